@@ -1,0 +1,182 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ------------------------------------------------------------------
+
+======================
+Hengelo-RLM design review
+======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviews that saw only the requirements
+and the plan, and a second time later from the same two documents. Each finding below
+gives a case that fails, its severity, the fix and the test or run that covers it.
+DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. The
+status column says whether the covering test has been run on the design; it is
+updated with each run record.
+
+The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-01
+     - The detector referenced earlier repetitions, so at R = 1 it never had a
+       reference and the frequency never updated; 200 Hz turns the channel by 57
+       degrees between symbols 0 and 11.
+     - high
+     - Symbols 7 and 11 are correlated with the single pilots of symbols 0 and 4 of the
+       same repetition; the loop updates twice per subframe at every R
+       (specification 5.5).
+     - bench run dr01 (R = 1 and R = 4 with an offset); loop bound in the combiner's
+       unit bench at R = 1 and R = 4
+     - open
+   * - DR-02
+     - With the neighbor power as the whole denominator, a neighbor on own pilots
+       (PCI 0 and 3) counts the own signal as interference, and with no neighbor the
+       mapper divides by zero.
+     - high
+     - Noise per PRB from the pilot pairs after the phase step is removed; the
+       interference counts only neighbor pilots on own data subcarriers; the
+       denominator is noise plus interference (specification 5.5, 6, 8.2).
+     - bench run dr02_dr04 (no neighbor, neighbor on own pilots, neighbor on data)
+     - open
+   * - DR-03
+     - Interpolator writes and mapper reads met on the single estimate RAM port, and
+       two lanes could finish two estimates for one port in one cycle.
+     - high
+     - The interpolator owns the estimate RAMs, with a write queue and an arbiter in
+       which no access is lost (specification 7.3).
+     - bench run workload (R = 1); interpolator unit bench at LANES = 1 to 4
+     - open
+   * - DR-04
+     - Neighbors with PCI 1 and 4 share all reference subcarriers; a read-modify-write
+       of a shared word lost one neighbor's power.
+     - high
+     - Each neighbor has its own variance words, so no two updates in flight address
+       one word (specification 6).
+     - bench run dr02_dr04 (PCI 1 and 4 back to back); interference unit bench
+     - open
+   * - DR-05
+     - Records before the first estimated window (256 ms at R = 256) carried flags from
+       unwritten estimate words.
+     - medium
+     - Records are issued but not valid, with both flags low, until a window of the
+       current configuration has been estimated (specification 8.1).
+     - bench runs config, rst_rx, rst_dsp
+     - open
+   * - DR-06
+     - Element words carried no position, so after a reset of one domain the dsp side
+       read symbol 7 as the end of symbol 4 and stayed out of step.
+     - high
+     - Headers ahead of every reference symbol; after any flush the dsp units discard
+       until a window-start header and check that headers follow in sequence
+       (specification 3.5, 5.2).
+     - bench runs rst_rx and rst_dsp, with an element and an APB access in the first
+       cycle after the reset
+     - open
+   * - DR-07
+     - With scan_se on the capture gate's test pin, a fall of scan_se while the fast
+       clock is high gave a third capture pulse.
+     - high
+     - Test pin tied low, the gate enabled only by test_mode low or the two-pulse
+       window, and the root mux switching only while both inputs are low
+       (specification 11.3).
+     - controller simulation on the routed netlist, scan_se changing in both phases
+     - open
+   * - DR-08
+     - Each domain took a new configuration at its own next window, so rx and dsp
+       parsed one subframe with different neighbor sets.
+     - medium
+     - Only ingest takes a configuration, at a take point, and sends it in
+       configuration words after every window-start header (specification 3.4, 3.5).
+     - bench run config (changes at several offsets from a subframe boundary)
+     - open
+   * - DR-09
+     - The MBIST tested the crossing buffer while ingest kept writing it, and switched
+       BIST_EN under a running read-modify-write.
+     - medium
+     - The MBIST holds the buffer flushed and the dsp units idle, with the enables low
+       around every BIST_EN change (specification 12).
+     - bench run mbist (started in mid-traffic, tables reloaded, records after)
+     - open
+   * - DR-10
+     - The unit cell estimates did not add up to the size that set the outline.
+     - high
+     - Units counted from multipliers, adders and flops; the outline is set from the
+       first synthesis.
+     - first synthesis, cells and area per unit in runs/
+     - open
+   * - DR-11
+     - In shift, scan_clk reaches every flop through three roots whose insertion delays
+       differ by 1.2 to 1.5 ns.
+     - medium
+     - The dsp controller stands north of the middle-row gap, and the three trees are
+       balanced to a common insertion delay.
+     - clock tree run, skew and insertion delay from the project's own measurement
+     - open
+   * - DR-12
+     - A neighbor pilot on an own data element at 0.01 of the data power, with noise at
+       0.01, read as about 1.02 of power when the power of the descrambled element was
+       averaged, so the SINR came out near 0 dB instead of 17 dB (and -3 dB with two
+       neighbors on one subcarrier).
+     - high
+     - The estimator averages the real part of the product of each neighbor pilot with
+       the conjugate of the next one, which the uncorrelated own data does not bias,
+       floors each neighbor at zero and adds the neighbors (specification 6, 8.2).
+     - model self-test of the case; bench run dr02_dr04
+     - open
+   * - DR-13
+     - For R above 1 the detector and noise estimate compared one pilot with the sum of
+       repetitions in the bank: with R = 8 and no noise the noise read 24.5 instead of 0.
+     - high
+     - The current repetition's pilots of symbols 0 and 4 are kept in the unused words of
+       the estimate RAMs, with priority access (specification 5.5, 7.3).
+     - bench run dr01 at R = 4; model self-test at R = 8 without noise
+     - open
+   * - DR-14
+     - A reset of one domain cleared the generation on one side only, so the dsp units
+       could see no change of generation and keep an old configuration.
+     - medium
+     - The dsp units load the configuration words at every window-start header,
+       whatever the generation; the register file applies the configuration again
+       when the rx domain leaves reset (specification 3.5, 10).
+     - bench runs rst_rx and rst_dsp, with a change of R after the reset
+     - open
+   * - DR-15
+     - An asynchronous reset assertion between clock edges could change an SRAM's
+       address inside its setup and hold window, and an rx reset could clear flops that
+       running dsp logic reads.
+     - high
+     - Flops on SRAM address and control pins and flops read by another reset domain
+       take a reset synchronized on both edges (specification 11.2).
+     - bench run rst_dsp (table read back after the reset); crossings check of the
+       final netlist
+     - open
+   * - DR-16
+     - At R = 1 and one element per cycle, the next subframe's symbols changed the
+       variance RAM before the mapper read it, and the mapper read an estimate half
+       that the interpolator was writing.
+     - high
+     - The variance words and the noise registers are double-buffered by subframe
+       parity, the record names the window whose estimates it used, and every mapper
+       read waits for writes (specification 5.5, 6, 8.1).
+     - bench run workload (R = 1)
+     - open
+   * - DR-17
+     - The March test used only port B of the crossing buffer, so a fault of port A's
+       decoder or drivers passed production test.
+     - medium
+     - The two-port engine also runs March C- through port A and a pass that writes
+       through A and reads through B (specification 12).
+     - MBIST unit bench with a port A fault
+     - open

@@ -1,0 +1,819 @@
+.. ------------------------------------------------------------------
+.. spec.rst
+.. Specification of the Hengelo-RLM radio link monitor
+.. ------------------------------------------------------------------
+
+=====================================
+Hengelo-RLM radio link monitor (rlm)
+=====================================
+
+1 Design
+========
+
+Hengelo-RLM is the radio link monitor of an LTE-M and NB-IoT modem. It takes the
+resource elements of 16 monitored PRBs from the FFT, estimates the channel of the
+serving cell on antenna ports 0 and 1 and the interference of up to two neighbor
+cells, and issues one 64-bit record per subframe with the effective SINR, the BLER
+of a hypothetical control channel, and in-sync and out-of-sync flags.
+
+The block is one flat hard macro, ``rlm``, on IHP SG13G2 with eight SRAM macros
+of the kit. It has four mutually asynchronous clocks and three modes (func,
+shift, capture). Ports and registers are specified in the interface document
+(*Hengelo-RLM interface*); this document specifies the function, the memories,
+the clocking and the physical plan.
+
+The main figures are given in the table below.
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+Element input                 one element per rx_clk cycle, no stall
+Monitored bandwidth           16 PRBs, 192 subcarriers, 14 symbols per subframe
+Reference symbols             0, 4, 7 and 11, ports 0 and 1
+Cells                         own cell and up to two neighbor cells
+Repetitions R                 1 to 256 subframes per accumulation window
+Interpolator                  LANES complex MAC lanes, 4,608/LANES cycles a window
+Loop bound                    at most 20 dsp_clk cycles (section 9)
+Record                        64 bits, one per subframe
+SRAMs                         8 kit macros, 503,150 um\ :sup:`2`
+============================  ==================================================
+
+2 Data flow
+===========
+
+Elements enter on the west edge in rx_clk and leave as records on the north edge
+in dsp_clk. The units are listed in data-flow order in the table below.
+
+==========================  ==================  ========  =====================================
+Unit                        Module              Clock     Function
+==========================  ==================  ========  =====================================
+Ingest                      ``rlm_ingest``      rx_clk    framing, reference element selection,
+                                                          Gold sequences, descrambling, headers,
+                                                          configuration take-up
+Crossing buffer             ``rlm_xbuf``        both      asynchronous FIFO on the two-port SRAM
+Combiner                    ``rlm_combiner``    dsp_clk   stream parsing, NCO, rotator, coherent
+                                                          accumulation, phase detector, loop
+                                                          filter, noise estimate
+Interference estimator      ``rlm_interf``      dsp_clk   neighbor reference correlation per
+                                                          colliding subcarrier
+Interpolator                ``rlm_interp``      dsp_clk   Wiener interpolation, estimate RAM
+                                                          arbitration
+Mapper                      ``rlm_mapper``      dsp_clk   SINR, EESM, BLER lookup, record
+Register file               ``rlm_regs``        apb_clk   APB3 slave, configuration, status,
+                                                          table access
+Memory BIST                 ``rlm_mbist``       dsp_clk   March test of all eight macros
+Clock controllers           ``rlm_clkctl``      per root  root mux and two-pulse capture gate
+==========================  ==================  ========  =====================================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the
+wrappers ``rlm_sram_sp``, ``rlm_sram_dp``, ``rlm_clkgate``, ``rlm_clkmux``,
+``rlm_sync`` and ``rlm_reset_sync``. The SRAM wrappers are instantiated in the top
+module under the instance names of section 4.
+
+2.1 Numbers and operators
+-------------------------
+
+All arithmetic is on two's complement integers. ``x >>> n`` is an arithmetic shift
+right (a floor division by 2\ :sup:`n`), ``sat_n(x)`` clamps ``x`` to the range of
+an n-bit signed number, and ``clamp(x, lo, hi)`` clamps to ``[lo, hi]``. ``conj``
+negates the imaginary part. A complex value has I as its real and Q as its
+imaginary part. No result is rounded unless a rounding is stated.
+
+3 Ingest (rx_clk)
+=================
+
+3.1 Element order and framing
+-----------------------------
+
+Elements arrive with a subframe number (0 to 9), a symbol number (0 to 13) and a
+subcarrier number (0 to 191). Within a symbol the subcarriers are expected in
+ascending order, one element each. Ingest keeps the tag of the current symbol and
+the next expected subcarrier ``next_sc``.
+
+An element is handled by the first rule that applies:
+
+1. *Stray.* The subframe is above 9, the symbol above 13 or the subcarrier above 191,
+   or the tag equals the current symbol's and the subcarrier is below ``next_sc``.
+   The element is dropped. A run of consecutive stray elements adds one to
+   STRAY_COUNT.
+2. *Same symbol.* The tag equals the current symbol's. Missing subcarriers from
+   ``next_sc`` up to the element's subcarrier are padded with zero elements, the
+   element is taken, and ``next_sc`` becomes its subcarrier plus one.
+3. *New symbol.* The tag differs from the current symbol's. If the current symbol
+   has ``next_sc`` below 192, its remaining subcarriers are padded with zero
+   elements. The element's tag becomes the current symbol, and the element is taken
+   as in rule 2 with ``next_sc`` starting at 0.
+
+A symbol that needed padding (in rule 2 or 3) adds one to SHORT_COUNT, once per
+symbol. A padded element is handled exactly as a received element with I and Q
+zero. Padding writes reference elements to the crossing buffer, so ingest may hold
+``elem_ready`` low while it pads; no other stall occurs at one element per cycle.
+Any change of tag starts a new symbol, so a missing symbol is simply absent from the
+stream, and the dsp units detect it from the headers (section 5.2).
+
+3.2 Reference elements
+----------------------
+
+A cell with physical cell identity ``pci`` (0 to 503) has ``vshift = pci mod 6``.
+Its reference element of port ``p`` in symbol ``l`` with pilot index ``i`` (0 to
+31) lies on subcarrier ``k = 6 i + ((v + vshift) mod 6)``, where ``v`` is given in
+the table below (3GPP TS 36.211, section 6.10.1.2, normal cyclic prefix).
+
+=========  ===================  ===================
+Port       symbols 0 and 7      symbols 4 and 11
+=========  ===================  ===================
+0          v = 0                v = 3
+1          v = 3                v = 0
+=========  ===================  ===================
+
+Reference symbols have the index ``s`` = 0, 1, 2, 3 for symbols 0, 4, 7, 11. The
+cells are the own cell (always), neighbor 1 and neighbor 2 (each when enabled).
+Where several cells or ports have a reference element on one subcarrier, one word
+is written for each, in the order own port 0, own port 1, neighbor 1 port 0,
+neighbor 1 port 1, neighbor 2 port 0, neighbor 2 port 1.
+
+3.3 Gold sequence and descrambling
+----------------------------------
+
+The reference sequence is that of 3GPP TS 36.211, section 6.10.1.1, with the Gold
+sequence of section 7.2 (``Nc`` = 1600). For a cell and a reference symbol,
+
+* ``ns = 2 * subframe + (symbol >= 7)`` and ``l = symbol mod 7``,
+* ``c_init = 2^10 * (7 * (ns + 1) + l + 1) * (2 * pci + 1) + 2 * pci + 1``
+  (normal cyclic prefix), taken modulo 2\ :sup:`31`,
+* ``x1(0) = 1``, ``x1(1..30) = 0``, ``x1(n + 31) = x1(n + 3) xor x1(n)``,
+* ``x2(0..30)`` are the bits of ``c_init``, LSB first,
+  ``x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)``,
+* ``c(n) = x1(n + 1600) xor x2(n + 1600)``.
+
+Pilot ``i`` of either port uses sequence index ``m = SEQ_OFFSET + i``, with
+``a = 1 - 2 c(2m)`` and ``b = 1 - 2 c(2m + 1)``. SEQ_OFFSET (0 to 219) is the index
+``m'`` of 3GPP TS 36.211 for the lowest monitored pilot. For the received element
+``x = xI + j xQ`` the descrambled value is ``x * conj(a + j b)``, without the
+factor 1/sqrt(2)::
+
+    dI = a * xI + b * xQ          (17 bits)
+    dQ = a * xQ - b * xI
+    I  = dI >>> 5                 (12 bits)
+    Q  = dQ >>> 5
+
+Ingest prepares the sequence state of the next reference symbol while earlier
+symbols arrive: at the first element of every symbol it starts preparing the next
+reference symbol after that symbol (after symbol 11, symbol 0 of the next subframe,
+modulo 10), with the configuration that will hold for it. The preparation takes at
+most 200 rx_clk cycles, well below the 576 cycles between two reference symbol
+starts. Only at the first element of a reference symbol that ingest is going to write
+and whose sequences are not ready (after a flush or a jump in the stream) does
+ingest hold ``elem_ready`` low until they are. The stream content therefore never
+depends on timing, and in a stream that starts at least one symbol before its first
+symbol 0 no stall occurs.
+
+3.4 Windows and configuration take-up
+-------------------------------------
+
+Ingest holds the configuration of the current window: the three cell identities,
+the two neighbor enables, SEQ_OFFSET, R and the dsp parameters of section 5.1. It
+counts the repetition index ``rep`` (0 to R - 1) of each subframe, and a subframe
+with ``rep = 0`` starts a window.
+
+After a flush ingest writes nothing until the next symbol 0, which starts a window
+with ``rep = 0``. Afterwards ``rep`` increases by one at
+every written symbol 0 and returns to 0 after R - 1.
+
+A configuration applied over APB reaches ingest through a four-phase handshake
+(section 10). Ingest takes a pending configuration at a *take point*:
+
+* the first element of symbol 11 of a subframe with ``rep = R - 1``, or
+* the first element of any symbol while no window has started since a flush.
+
+The new values (including the new R) hold from the next symbol 0, which starts a
+window, for the whole window. The sequences of that symbol 0 are prepared with the
+new cell identities. Each take increments the 4-bit generation ``gen`` (reset 0).
+
+3.5 Words written to the crossing buffer
+----------------------------------------
+
+Ingest writes 32-bit words. Bits [7:6] give the kind: 0 own cell, 1 neighbor 1,
+2 neighbor 2, 3 header.
+
+The element word is given in the table below.
+
+=======  ========  ================================================
+Bits     Field     Meaning
+=======  ========  ================================================
+31:20    I         descrambled I, 12 bits signed
+19:8     Q         descrambled Q, 12 bits signed
+7:6      kind      0 own, 1 neighbor 1, 2 neighbor 2
+5        port      antenna port
+4:0      pilot     pilot index i
+=======  ========  ================================================
+
+A header word (kind 3, bits [5:0] = 0) is written ahead of the element words of
+every reference symbol. Its fields are given in the table below.
+
+=======  =========  ================================================
+Bits     Field      Meaning
+=======  =========  ================================================
+31:28    subframe   0 to 9
+27:26    s          reference symbol index 0 to 3
+25:18    rep        repetition index within the window
+17       start      window start (``s = 0`` and ``rep = 0``)
+16:13    gen        generation of the window's configuration
+12:8     zero
+7:6      kind       3
+5:0      zero       header
+=======  =========  ================================================
+
+Every window-start header is followed by six configuration words (kind 3, bits
+[5:0] = 1 to 6, payload in bits [31:8]) that carry the window's parameters, as the
+table below gives. Unused payload bits are zero. The dsp units load them at every
+window-start header, so both sides of the buffer parse a window with the same
+values, whatever happened to either side's reset.
+
+=====  ============================================================================
+Word   Payload bits [31:8]
+=====  ============================================================================
+1      [16:8] own PCI, [25:17] neighbor 1 PCI, [26] neighbor 1 enable,
+       [27] neighbor 2 enable
+2      [16:8] neighbor 2 PCI, [24:17] R - 1, [31:25] LOOP_GAIN
+3      [23:8] EESM_SCALE
+4      [23:8] EESM_BETA
+5      [23:8] QIN
+6      [23:8] QOUT
+=====  ============================================================================
+
+3.6 Flow control
+----------------
+
+``elem_ready`` is low while the rx side of the crossing buffer is flushed (any
+reset, section 11, or the MBIST), while the buffer cannot take the words of the
+current element, while ingest pads, and while it waits for sequences (section 3.3). In the workload of one element per rx_clk
+cycle none of these occur, and the stall count is zero.
+
+While the write side of the buffer is flushed, ingest takes no element. It leaves a
+flush as it leaves a reset, with its framing and sequence state cleared, and keeps
+its configuration, generation and counters. The first element taken after a flush
+therefore starts a new symbol, and the next symbol 0 starts a window.
+
+4 Memories and crossing buffer
+==============================
+
+4.1 Macros
+----------
+
+Every macro is a kit macro with its ``*_DLY`` pins tied high and its bit masks all
+ones. Every read data bus is registered directly at the macro pins, because the
+clock-to-output delay at the slow corner (5.3 ns for 256 words, 6.4 ns for 512)
+leaves too little of the 8.695 ns period for logic. A read therefore returns its
+data two cycles after the address is presented. The macros and their use are given
+in the table below.
+
+=============================  ===============================  =======  =====================
+Instance                       Macro                            Written  Read
+=============================  ===============================  =======  =====================
+``u_xbuf_ram``                 RM_IHPSG13_2P_256x32_c2_bm_bist  ingest   combiner
+``u_acc0_ram``, ``u_acc1_ram``  RM_IHPSG13_1P_256x48_c2_bm_bist  combiner combiner, interpolator
+``u_est0_ram``, ``u_est1_ram``  RM_IHPSG13_1P_512x32_c2_bm_bist  interp., interpolator, mapper,
+                                                                combiner combiner
+``u_coef_ram``                 RM_IHPSG13_1P_256x32_c2_bm_bist  APB      interpolator
+``u_ivar_ram``                 RM_IHPSG13_1P_256x16_c2_bm_bist  interf.  interf., mapper
+``u_bler_ram``                 RM_IHPSG13_1P_256x16_c2_bm_bist  APB      mapper
+=============================  ===============================  =======  =====================
+
+Table memories (coefficients and BLER) keep their contents through a reset of any
+domain, because no reset reaches their address or control flops asynchronously
+(section 11.2). They are lost in a memory test.
+
+4.2 Word formats
+----------------
+
+The accumulator, estimate, coefficient, variance and BLER words are given in the
+table below.
+
+==========  ======  =========  ===============================================================
+RAM         Bits    Fields     Address
+==========  ======  =========  ===============================================================
+acc         48      [47:24] I, ``{port, s[1:0], pilot[4:0]}``
+                    [23:0] Q
+est         32      [31:16] I, estimates: ``half * 256 + k``, k = 0 to 191;
+                    [15:0] Q   single pilots: ``192 + 32 * s + pilot`` for s = 0, 1
+coef        32      [31:16]    ``class * 12 + tap``, class 0 to 19, tap 0 to 11
+                    real,
+                    [15:0]
+                    imag.
+ivar        16      signed     ``{half, neighbor, q[5:0]}``, neighbor 0 or 1, q = k div 3
+bler        16      unsigned   effective SINR index 0 to 255
+==========  ======  =========  ===============================================================
+
+Coefficients are in Q1.14 (16,384 is 1.0). BLER values are fractions of 65,536.
+Words 448 to 511 of the estimate RAMs are not used.
+
+4.3 Crossing buffer
+-------------------
+
+``rlm_xbuf`` is an asynchronous FIFO of 256 words on ``u_xbuf_ram``: port A writes
+in rx_clk and port B reads in dsp_clk. The pointers are 9-bit Gray counts, each
+passed to the other side through a two-flop ``rlm_sync``. The read side presents a
+valid/ready stream and hides the two-cycle RAM latency with a prefetch register.
+
+The buffer has two flush inputs. The write side is held flushed while the rx domain
+is in reset or while the dsp domain's reset or the MBIST hold, synchronized into
+rx_clk, is asserted. The read side is held flushed while the dsp domain is in reset,
+the MBIST hold is asserted, or the rx reset, synchronized into dsp_clk, is asserted.
+All these flushes are synchronous to the side's clock on both edges, so no pointer
+or RAM control flop changes between clock edges. While a side is flushed its
+pointers are zero and its RAM enable is low. The read side's flush is the dsp units'
+*flush* (section 5.2).
+
+A 192-element symbol with up to 192 reference words and its header takes 192 rx_clk
+cycles (360 dsp_clk cycles) to arrive and at most about 270 dsp_clk cycles to
+drain, so the buffer never fills in the workload.
+
+5 Combiner (dsp_clk)
+====================
+
+5.1 Stream parsing
+------------------
+
+The combiner reads every word of the buffer. It keeps the window parameters loaded
+from the configuration words (the *window configuration*): own PCI, neighbor PCIs and
+enables, R, LOOP_GAIN, EESM_SCALE, EESM_BETA, QIN, QOUT and ``gen``. It passes
+neighbor element words to the interference estimator, and processes own element
+words itself. The own cell's ``vshift`` gives ``a = vshift mod 3``, the offset of
+the own pilot grid used by the interpolator and mapper.
+
+5.2 Synchronization
+-------------------
+
+After a flush the dsp units are *unsynchronized*: they discard every word until a
+header with the window-start flag, then load the six configuration words that
+follow and process the window. A header is *in sequence* when it is the next
+reference symbol after the previous header: ``s`` increases by one with the same
+subframe, or ``s`` goes from 3 to 0 with the subframe increased by one modulo 10.
+The ``rep`` and ``start`` fields must also follow (``rep`` increases by one at
+``s = 0`` and returns to 0, with ``start``, after R - 1). A header out of sequence
+makes the dsp units unsynchronized (one count in RESYNC_COUNT), as does every flush.
+While unsynchronized the dsp units hold no partial state: the NCO phase and
+frequency, the window count, the validity of estimates, and every pending subframe
+are cleared. Table contents and a record already presented at the output are kept.
+
+5.3 NCO and rotator
+-------------------
+
+The NCO holds a 24-bit phase ``theta`` (2\ :sup:`24` is one turn) and a 24-bit
+signed frequency word ``freq`` in phase per OFDM symbol. Both are zero after a
+flush. Each reference symbol has the absolute symbol time
+``T = 14 * subframe + symbol`` (0 to 139). At a header, with ``T_prev`` the time of
+the previous header since the flush::
+
+    theta = theta + freq * ((T - T_prev) mod 140)      (modulo 2^24)
+
+The first header after a flush leaves ``theta`` at zero. ``freq`` is the value after
+every loop update that precedes the header in the stream. The phase applied to a
+symbol therefore depends only on the stream, not on when the words cross the buffer.
+The NCO steps once per symbol, not once per cycle, for that reason. To meet the loop
+bound, the combiner prepares the sine and cosine of the next reference symbol's
+phase as soon as the loop updates (section 9).
+
+The sine and cosine come from a quarter-wave table with 256 entries over a
+10-bit index ``n = theta[23:14]``: ``SIN(n) = round(2047 * sin(2 pi n / 1024))``
+and ``COS(n) = SIN(n + 256)``. The rotator multiplies each own element ``x`` by
+``exp(-j theta)``::
+
+    eI = (xI * COS + xQ * SIN) >>> 11          (14 bits)
+    eQ = (xQ * COS - xI * SIN) >>> 11
+
+5.4 Coherent accumulation
+-------------------------
+
+The two accumulator RAMs are banks of a ping-pong pair. The combiner writes the
+active bank, which changes at every window start; the first window after a flush
+uses bank 0. The rotated element ``e`` of port ``p``, reference symbol ``s`` and
+pilot ``i`` goes to address ``{p, s, i}``. In the window's first repetition
+(``rep = 0``) the word is written as ``e`` sign-extended to 24 bits; in later
+repetitions ``e`` is added to the stored word. The sum cannot overflow, since
+256 * 2\ :sup:`13` < 2\ :sup:`23`. The bank holds at most two accesses per own
+element, so an own element takes two cycles.
+
+A window is *complete* when the last own element of symbol 11 of repetition R - 1
+has been written. The combiner then hands the bank, the window configuration and
+the window number (counted from 0 since the flush) to the interpolator. A window
+broken by a flush or resynchronization is never handed over.
+
+5.5 Single pilots, phase detector and noise estimate
+----------------------------------------------------
+
+The phase step and noise of the current repetition come from single pilots, not from
+the accumulated bank, which holds a sum of repetitions for R > 1. In symbols 0 and 4
+(``s`` = 0, 1) the rotated own element is also written to the estimate RAM of its
+port at word ``192 + 32 * s + i``. In symbols 7 and 11 (``s`` = 2, 3) the single
+pilot of symbol ``s - 2`` is read back as ``r``, and for each own element ``e``::
+
+    c = e * conj(r)                      (complex, 29 bits)
+    p = eI^2 + eQ^2 + rI^2 + rQ^2
+
+Per symbol, ``C`` is the sum of ``c`` over all 64 own elements. Per PRB (subcarriers
+12 j to 12 j + 11, own pilots ``i`` = 2 j and 2 j + 1 of both ports), ``C_j`` and
+``P_j`` are the sums of ``c`` and ``p`` over its four own elements.
+
+The *magnitude* and *angle* of a complex value ``z`` are computed by one vectoring
+CORDIC, defined bit by bit:
+
+1. Normalization: ``m = (zI xor (zI >>> 63)) or (zQ xor (zQ >>> 63))``, ``nb`` the
+   number of significant bits of ``m`` (0 for m = 0), ``sh = max(0, nb - 15)``,
+   ``x = zI >>> sh``, ``y = zQ >>> sh`` (both now within 16 bits).
+2. If ``x < 0``: ``x = -x``, ``y = -y``, ``ang = 32768``; else ``ang = 0``.
+3. For ``t`` = 0 to 11: if ``y >= 0`` then ``x, y, ang = x + (y >>> t),
+   y - (x >>> t), ang + ATAN(t)`` else ``x, y, ang = x - (y >>> t), y + (x >>> t),
+   ang - ATAN(t)``, with ``ATAN(t) = round(atan(2^-t) * 65536 / (2 pi))``. All
+   values are exact integers (x and y stay within 18 bits).
+4. ``angle(z) = ang mod 65536`` (2\ :sup:`16` is one turn), and
+   ``magnitude(z) = ((x * 19898) >>> 15) << sh``.
+
+The ATAN values are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10 and 5.
+
+The phase detector gives ``phi = angle(C)`` as a signed 16-bit value, the residual
+phase step over seven symbols. The loop filter then updates::
+
+    freq = freq + phi * LOOP_GAIN                       (24 bits, wraps)
+
+LOOP_GAIN = 37 removes a step in one update (256 * 1/7 per symbol is about 36.6);
+the default of 18 halves it. The update takes effect for every header that follows
+the symbol in the stream.
+
+The noise of PRB ``j`` in symbol ``s`` is ``n_j,s = max(0, P_j - 2 * magnitude(C_j))``,
+the power of the pilot differences after the PRB's own phase step is removed. At the
+end of symbol 11 the PRB's noise variance for the subframe is::
+
+    N_j = (n_j,2 + n_j,3) >>> 4                        (27 bits)
+
+held in 16 registers for each subframe parity, so the mapper reads one subframe's
+values while the next subframe's are computed.
+
+5.6 Subframe completion and hold-off
+------------------------------------
+
+A subframe is *complete* when its symbol 11 has been processed by the combiner and
+the interference estimator. The combiner then hands the mapper the subframe number,
+its parity, its window number and repetition, the window configuration, and whether
+its window is the first since the flush. The combiner does not start a subframe (its
+symbol-0 header) while the mapper has not finished reading the inputs of the subframe
+two before it, because that subframe's noise registers, variance half and estimate
+half would be overwritten. In the workload this hold-off never occurs.
+
+6 Interference estimator (dsp_clk)
+==================================
+
+For each enabled neighbor ``n``, port and reference symbol, the descrambled
+neighbor pilots ``y_i`` give::
+
+    z_i = (yI_i * yI_(i+1) + yQ_i * yQ_(i+1)) >>> 9     for i = 0 to 30
+    z_31 = z_30
+
+the real part of ``y_i * conj(y_(i+1))``. The own cell's data is uncorrelated
+between pilots six subcarriers apart, while the neighbor's channel is correlated, so
+the average of ``z`` measures the neighbor's power without the own data power on the
+same elements. (Averaging ``|y|^2`` instead would count the own data as interference
+and, where both neighbors collide, twice.)
+
+Pilot ``i`` of neighbor ``n`` lies on subcarrier ``k``, with ``q = k div 3`` (0 to
+63). The variance word at ``{half, n, q}`` (half = subframe parity) accumulates::
+
+    s = 0:    word = z
+    s > 0:    word = sat16(word + z)
+
+so at the end of the subframe each word holds the sum of four ``z``, one from each
+reference symbol (ports 0 and 1 alternate). Each update is a read-modify-write of
+the single-port RAM, two cycles, and consecutive updates never address the same
+word. A symbol of one neighbor needs 66 updates, so two neighbors need at most 264
+cycles of the 360 that a symbol takes to arrive. The estimator signals the combiner
+when it has finished the symbol 11 updates of a subframe.
+
+7 Interpolator (dsp_clk)
+========================
+
+7.1 Pilot window
+----------------
+
+Both ports have their pilots on the grid ``k_g = 3 g + a`` for ``g`` = 0 to 63,
+with symbols 0 and 7 on one half of the positions and symbols 4 and 11 on the other.
+Let ``par_p = 1`` if the port's symbol-0 offset ``(v + vshift) mod 6`` is ``a + 3``,
+else 0. The merged pilot of port ``p`` at ``g`` with ``i = g >> 1`` is::
+
+    A = acc[p, 0, i] + acc[p, 2, i]      if (g and 1) = par_p
+    A = acc[p, 1, i] + acc[p, 3, i]      otherwise
+    pil_p(g) = (A * RECIP) >>> 16          (16 bits)
+
+with ``RECIP = floor(65536 / (2 R))``, computed by the interpolator from R.
+
+7.2 Wiener filter
+-----------------
+
+For subcarrier ``k`` (0 to 191) the window starts at
+``g0 = clamp(floor((k - a) / 3) - 5, 0, 52)`` and ``d = k - (3 g0 + a)`` (-2 to 35).
+For ``d <= 17`` the class is ``cls = d + 2`` and tap ``t`` uses
+``w_t = coef[cls * 12 + t]``. For ``d >= 18`` the class is ``cls = 35 - d`` and tap
+``t`` uses ``w_t = conj(coef[cls * 12 + 11 - t])``: the upper edge is the lower
+edge mirrored, which reverses the taps and conjugates the coefficients. Then::
+
+    h = sum over t = 0..11 of w_t * pil_p(g0 + t)       (exact)
+    estI = sat16(Re h >>> 14),  estQ = sat16(Im h >>> 14)
+
+The estimate of window ``w`` goes to word ``(w mod 2) * 256 + k`` of the port's
+estimate RAM.
+
+7.3 Lanes and schedule
+----------------------
+
+The interpolator issues LANES complex MACs per cycle, with the same coefficient word
+for every lane in a cycle, so the lanes work on estimates of the same class: at
+LANES = 2 one lane for each port. A window takes 2 x 192 x 12 = 4,608 MACs, issued
+in 4,608/LANES consecutive cycles. The pilot window register is refilled from the
+bank ahead of need, one word a cycle, so the issue never stalls. INTERP_CYCLES holds
+the cycles from the first to the last MAC issue of the last window, inclusive.
+
+Estimates reach each estimate RAM through a small write queue. The interpolator owns
+the estimate RAMs and arbitrates them: the combiner's single-pilot accesses always
+win (they have fixed latency), then the write queue, then the mapper's reads, which
+wait. No access is lost. The interpolator signals the mapper when window ``w`` is
+estimated, with ``w`` and the window's generation.
+
+8 Mapper (dsp_clk)
+==================
+
+8.1 Record timing and validity
+------------------------------
+
+The mapper issues one record for every complete subframe, in order. Subframe ``s``
+with repetition ``rep`` in window ``m`` uses the estimates of window ``e``::
+
+    e = m        if rep = R - 1   (the mapper waits until window m is estimated)
+    e = m - 1    otherwise
+
+The record is valid when window ``e`` exists (``e >= 0``) and has the same
+generation as window ``m``. Otherwise it is issued with the valid bit and both flags
+low and the SINR, BLER and window fields zero.
+
+8.2 SINR per subcarrier
+-----------------------
+
+The own data subcarriers are the 128 with ``k mod 3 != a``. For each, in ascending
+``k``, with ``j = k div 12``::
+
+    S  = h0I^2 + h0Q^2 + h1I^2 + h1Q^2             (estimates of window e, 33 bits)
+    I  = sum over enabled neighbors n with vshift_n mod 3 = k mod 3 of
+         max(0, ivar[half, n, k div 3]) << 7
+    D  = 2 * (N_j + I)
+    l  = -256                        if S = 0
+         255                         if S > 0 and D = 0
+         clamp(L(S) - L(D), -256, 255) otherwise
+
+``L(x)`` is a log2 with four fraction bits: for ``x > 0``, ``e = floor(log2 x)`` and
+``f = ((x << 4) >> e) and 15``, ``L(x) = 16 e + f``. ``l`` is the SINR in units of
+1/16 of a factor of two (0.188 dB).
+
+8.3 EESM and BLER
+-----------------
+
+For each subcarrier, with ``i = l >>> 4`` and ``f = l and 15``::
+
+    v = POW2(f) * EESM_SCALE                      (POW2(f) = round(32768 * 2^(f/16)))
+    u = floor(v * 2^i)                            (u / 2^27 = SINR * log2(e) / beta)
+    w = 0                                         if u >= 2^32
+        NPOW2((u >> 23) and 15) >> (u >> 27)      otherwise
+    NPOW2(f) = round(65536 * 2^(-f/16))
+
+``W`` is the sum of ``w`` over the 128 subcarriers. The effective SINR is::
+
+    mm    = 368 - L(W)                             (W > 0; 368 = 16 * 23)
+    g     = mm * EESM_BETA
+    l_eff = 255                      if W = 0
+            -256                     if g = 0
+            clamp(L(g) - 192, -256, 255) otherwise
+
+with EESM_SCALE = round(4096 * log2(e) / beta) and EESM_BETA =
+round(256 * beta * ln 2). The defaults are for beta = 1.5 (3939 and 266). The BLER
+is ``bler = BLER_TABLE[clamp(l_eff + 128, 0, 255)]``, and the flags are::
+
+    in_sync     = valid and bler <= QIN
+    out_of_sync = valid and bler >= QOUT
+
+8.4 Record
+----------
+
+The record is given in the table below.
+
+=======  =============  ========================================================
+Bits     Field          Meaning
+=======  =============  ========================================================
+63       valid          estimates of the current configuration were used
+62       in_sync
+61       out_of_sync
+60       zero
+59:56    subframe       0 to 9
+55:48    window         ``e mod 256`` (zero when not valid)
+47:32    bler           (zero when not valid)
+31:16    sinr           ``l_eff`` sign-extended (zero when not valid)
+15:12    gen            generation of the subframe's window
+11:0     sequence       records issued since the dsp reset, modulo 4096
+=======  =============  ========================================================
+
+The record waits in the output register until ``ind_ready`` is high, and one more
+record can wait inside the mapper. A record is never dropped: once both are held,
+the mapper stops, and the combiner's hold-off (section 5.6) and then the buffer stop
+the input with ``elem_ready`` low.
+
+9 Loop bound
+============
+
+The frequency loop updates twice per subframe, after symbols 7 and 11 (DR-01). The
+bound is counted from the cycle in which the rotator registers the symbol's last own
+element to the first cycle in which the rotator's multiplier inputs hold a sine and
+cosine computed with the updated frequency word. The budget is given in the table
+below.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+Detector product and correlation sum                       3
+Normalization                                              1
+Arctangent, CORDIC vectoring, 12 iterations at two a cycle 6
+Loop filter                                                2
+Phase of the next reference symbol                         2
+Sine and cosine lookup into the multiplier inputs          2
+Total                                                      16
+=========================================================  ======
+
+The limit is 20 cycles. The measured value is in the combiner's unit testbench
+(``make loop-bound``), at R = 1 and R = 4.
+
+10 Register file (apb_clk)
+==========================
+
+``rlm_regs`` is an APB3 slave with the register map of the interface document. It
+holds two copies of the configuration: the *staged* registers, which software writes
+at any time, and the *applied* copy, which is stable while ingest may read it. An
+apply copies the staged registers into the applied copy and raises a four-phase
+request to ingest, which takes the values at its next take point (section 3.4) and
+acknowledges. An apply is raised:
+
+* when software writes CTRL.APPLY (queued if one is in flight),
+* after a reset of the apb domain, with the default values,
+* when the rx domain leaves reset, with the applied values unchanged, so that a
+  reset of the rx domain alone does not lose the configuration.
+
+Values held in the rx and dsp domains (counters, INTERP_CYCLES, FREQ) and the two
+tables are reached through a four-phase request to that domain, with ``apb_pready``
+low until the other side acknowledges. The request's address and data are held
+stable while it is in flight, so the other side samples them only after its
+synchronized request rises.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks
+-----------
+
+All four clocks are mutually asynchronous and are created on their ports in every
+mode. The clocks are given in the table below.
+
+=========  =========  ===========  ====================  =================================
+Clock      Frequency  Period (ns)  Setup uncertainty     Registers
+=========  =========  ===========  ====================  =================================
+dsp_clk    115 MHz    8.695        0.261 ns              combiner, interf., interp., mapper,
+                                                         MBIST, buffer read side
+rx_clk     61.44 MHz  16.276       0.489 ns              ingest, buffer write side
+apb_clk    40 MHz     25.0         0.75 ns               register file
+scan_clk   25 MHz     40.0         1.2 ns                every scan flop in shift
+=========  =========  ===========  ====================  =================================
+
+Hold uncertainty is 0.05 ns for every clock. Each domain's root is a clock mux:
+``u_clkctl_dsp`` and ``u_clkctl_rx`` give the dsp and rx roots, ``u_clkmux_apb``
+the apb root.
+
+11.2 Resets
+-----------
+
+Each domain has an active-low reset port (``rst_dsp_n``, ``rst_rx_n``,
+``rst_apb_n``), synchronized by ``rlm_reset_sync`` into two signals: one asserted at
+once and released after two clock edges, and one asserted and released on clock
+edges. In test mode the raw port bypasses both. Flops that drive SRAM address or
+control pins, and flops read by logic outside their own reset (the buffer pointers
+and every flop flushed by another domain's reset), use the second, so that an
+asynchronous assertion can neither disturb a running macro nor be seen between clock
+edges by logic that is still running. Other flops use the first.
+
+What a reset of one domain alone does is given in the table below.
+
+=========  ===================================================================================
+Reset      Effect
+=========  ===================================================================================
+rx         Ingest returns to its initial state, both sides of the buffer are flushed, the dsp
+           units become unsynchronized (section 5.2), and ``elem_ready`` is low. When it ends
+           the register file applies the configuration again, and ingest starts a window at
+           the next symbol 0.
+dsp        The dsp units and the buffer's read side return to their initial state, the write
+           side is flushed, ``ind_valid`` is low, and APB accesses that need the dsp domain end
+           with PSLVERR. The tables keep their contents.
+apb        The register file returns to its defaults, and the default configuration is
+           applied, to be taken at ingest's next take point. Ingest and the dsp units run on.
+=========  ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``elem_ready`` is
+low while either side of the buffer is flushed, ``ind_valid`` is low while the dsp
+domain is in reset, and ``apb_pready`` is driven by flops of the apb domain, which an
+apb reset clears.
+
+11.3 Modes and clock controllers
+--------------------------------
+
+The modes are set by ``test_mode`` and ``scan_se``, as the table below gives.
+
+=========  =========  =======  ==========================================================
+Mode       test_mode  scan_se  Clock at the registers of each domain
+=========  =========  =======  ==========================================================
+func       0          0        dsp_clk, rx_clk and apb_clk
+shift      1          1        scan_clk at all three roots
+capture    1          0        two pulses of dsp_clk or rx_clk, as ``test_occ_sel``
+                               selects; the apb root is held, since scan_clk is held low
+=========  =========  =======  ==========================================================
+
+Each fast controller has a capture gate (``u_gate``, sg13g2_slgcp_1 with its test
+pin tied low) on the fast clock and a root mux (``u_mux``) after it. The gate is
+enabled by ``test_mode`` low or by the two-pulse window. The mux selects scan_clk
+when ``test_mode`` and ``scan_se`` are both high, and switches only while both its
+inputs are low, because the tester holds scan_clk low around the handshake and the
+gate is closed outside the window (DR-07).
+
+The capture handshake runs as follows. The tester holds scan_clk low and drops
+``scan_se``. The selected controller synchronizes that edge into its fast clock,
+opens the gate for exactly two cycles, and raises ``test_occ_done``. The tester
+raises ``scan_se`` to shift again, which clears ``test_occ_done``. The controller's
+flops and the synchronizer first stages are not scanned.
+
+12 Memory BIST
+==============
+
+A rising edge on ``bist_start``, synchronized into dsp_clk, starts a test. The MBIST
+holds both sides of the buffer flushed, which keeps ``elem_ready`` low and the dsp
+units idle and unsynchronized, waits 16 cycles so that the rx side has seen the
+flush, and starts the engines of all eight wrappers at once. Each engine drives the
+memory enables low for one cycle on each side of every BIST_EN change, as the macro
+datasheet requires. A single-port engine runs March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0) with solid and checkerboard backgrounds. The two-port
+engine runs March C- through the BIST port of port A, then of port B, and then
+writes through port A and reads through port B with the address repeated in the
+data and its inverse, so that a fault of port A's decoder or drivers is found. Both
+BIST clock pins of the two-port macro are on dsp_clk.
+
+When every engine is done, ``bist_done`` rises and ``bist_fail`` gives the OR of
+their results. Both hold until the next start. The coefficient and BLER tables must
+be reloaded after a test. A start while a test runs is ignored. APB table accesses
+during a test end with PSLVERR.
+
+13 Scan
+=======
+
+Eight scan chains are stitched by location after placement, each inside one clock
+domain, so no chain crosses between two clock trees: the split follows the flop
+count of each domain. Controller flops and synchronizer first stages are not
+scanned, and no chain ends on a synchronizer first stage. Functional clock gates,
+where the flow inserts them, are sg13g2_slgcp_1 with ``scan_se`` on the test pin.
+The scan ports ``scan_si`` and ``scan_so`` are declared in the RTL; ``scan_so`` is
+driven low until the chains are stitched.
+
+14 Floorplan
+============
+
+The core is a rectangle of aspect 1.25:1, wider than tall, sized for 54 %
+utilization, counted as standard-cell and macro area over the core less the
+keep-out. A 200 x 200 um keep-out at the south-east corner, for the chip's fuse
+bank, holds no cells and no metal of any layer. Signals use Metal1 to Metal5; the
+grid uses Metal1 rails, Metal5 and TopMetal1 straps, and a Metal5 macro grid over the
+SRAMs' Metal4 supply pins. The block's supply pins are on TopMetal1, and nothing is
+drawn on TopMetal2.
+
+Macros are placed in N or FS orientation only, so that their Metal4 supply pins
+cross the Metal5 straps, each with its pin edge toward its logic and a 40 um
+channel. The rows are given in the table below.
+
+==========================  ===========  ==================================================
+Row                         Orientation  Macros, west to east
+==========================  ===========  ==================================================
+South, along the core edge  FS           ``u_xbuf_ram``, gap for the south ports,
+                                         ``u_acc0_ram``, ending 40 um west of the keep-out
+Middle, lower               N            ``u_acc1_ram``, ``u_coef_ram``, ``u_ivar_ram``
+Middle, upper               FS           ``u_est0_ram``, ``u_est1_ram``, ``u_bler_ram``
+==========================  ===========  ==================================================
+
+Band A, between the south and middle rows, holds ingest at the west edge, the
+buffer logic, the combiner, the interference estimator and the interpolator. Band B,
+between the middle rows and the north edge, holds the mapper, the register file and
+the output registers. The middle rows leave a gap of at least 250 um for the nets
+and the clock trunk between the bands. The dsp_clk controller stands on the north
+side of that gap, below its port, and the rx_clk controller beside ingest. Pins are
+placed by interface: element input on the west edge, indications, APB, clocks and
+resets on the north edge, and scan, test and BIST on the south edge.
+
+The outline, the derived sizes and the grid pitches are given in section 15 from the
+first synthesis.
