@@ -1,0 +1,20 @@
+// ------------------------------------------------------------------
+// rlm_clkmux.sv
+// Clock multiplexer around the kit cell
+// ------------------------------------------------------------------
+
+module rlm_clkmux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
