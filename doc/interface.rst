@@ -68,7 +68,7 @@ in the table ends with PSLVERR and reads zero.
 Offset   Name            Access  Reset          Fields
 =======  ==============  ======  =============  ===========================================
 0x000    ID              RO      0x524C4D01     block identity and version
-0x004    CTRL            RW      0              [0] APPLY: write 1 to apply the staged
+0x004    CTRL            RW      --             [0] APPLY: write 1 to apply the staged
                                                 configuration; reads 1 while an apply is
                                                 queued or in flight
 0x008    STATUS          RO      --             [0] rx domain in reset, [1] dsp domain in
@@ -78,7 +78,7 @@ Offset   Name            Access  Reset          Fields
 0x014    NEIGHBOR        RW      0              [8:0] N1_PCI, [15] N1_EN, [24:16] N2_PCI,
                                                 [31] N2_EN
 0x018    WINDOW          RW      0x00120000     [7:0] REPS (R - 1), [22:16] LOOP_GAIN
-0x01C    EESM            RW      0x010A0F63     [15:0] EESM_SCALE, [31:16] EESM_BETA
+0x01C    EESM            RW      0x010A0F64     [15:0] EESM_SCALE, [31:16] EESM_BETA
 0x020    THRESH          RW      0x199A051F     [15:0] QIN, [31:16] QOUT
 0x040    INTERP_CYCLES   RO (d)  0              [15:0] MAC issue cycles of the last window
 0x044    FREQ            RO (d)  0              [23:0] NCO frequency word, signed
@@ -106,7 +106,8 @@ section 3.4). A write of APPLY while an apply is in flight is queued and copies 
 staged values when it starts; more writes while one is queued change nothing. The
 register file also applies the configuration after an apb reset (the defaults) and
 when the rx domain leaves reset (the applied values). GEN counts the applies that
-ingest has taken since the rx reset, modulo 16. Whether an apply written close to a
+ingest has taken since the rx reset, modulo 16. CTRL.APPLY reads 1 after an apb reset
+until the default apply has been taken. Whether an apply written close to a
 take point is taken there or at the next one is free.
 
 The configuration fields are given in the table below.
@@ -122,7 +123,7 @@ N2_PCI        0         neighbor 2 identity
 N2_EN         0         neighbor 2 enabled
 REPS          0         repetitions per window minus one (R = 1 to 256)
 LOOP_GAIN     18        frequency loop gain, 0 to 127
-EESM_SCALE    3939      round(4096 * log2(e) / beta)
+EESM_SCALE    3940      round(4096 * log2(e) / beta)
 EESM_BETA     266       round(256 * beta * ln 2)
 QIN           1311      in-sync BLER threshold, fraction of 65,536 (2 %)
 QOUT          6554      out-of-sync BLER threshold (10 %)

@@ -568,6 +568,11 @@ The own data subcarriers are the 128 with ``k mod 3 != a``. For each, in ascendi
          255                         if S > 0 and D = 0
          clamp(L(S) - L(D), -256, 255) otherwise
 
+Where a neighbor also sends data, its data power on the own pilots is already part
+of ``N_j``, so on the subcarriers that its pilots hit the denominator counts the
+neighbor twice and the SINR reads low by up to 3 dB there. The error is on the safe
+side for the out-of-sync decision and is kept.
+
 ``L(x)`` is a log2 with four fraction bits: for ``x > 0``, ``e = floor(log2 x)`` and
 ``f = ((x << 4) >> e) and 15``, ``L(x) = 16 e + f``. ``l`` is the SINR in units of
 1/16 of a factor of two (0.188 dB).
@@ -583,16 +588,19 @@ For each subcarrier, with ``i = l >>> 4`` and ``f = l and 15``::
         NPOW2((u >> 23) and 15) >> (u >> 27)      otherwise
     NPOW2(f) = round(65536 * 2^(-f/16))
 
-``W`` is the sum of ``w`` over the 128 subcarriers. The effective SINR is::
+``W`` is the sum of ``w`` over the 128 subcarriers. Its logarithm is taken with
+eight fraction bits, ``L8(x) = 256 e + (((x << 8) >> e) and 255)``, because near the
+out-of-sync point ``-log2`` of the mean is below one and four fraction bits would
+step the effective SINR by 1.5 to 3 dB. The effective SINR is::
 
-    mm    = 368 - L(W)                             (W > 0; 368 = 16 * 23)
+    mm    = 5888 - L8(W)                           (W > 0; 5888 = 256 * 23)
     g     = mm * EESM_BETA
     l_eff = 255                      if W = 0
             -256                     if g = 0
-            clamp(L(g) - 192, -256, 255) otherwise
+            clamp(L(g) - 256, -256, 255) otherwise
 
 with EESM_SCALE = round(4096 * log2(e) / beta) and EESM_BETA =
-round(256 * beta * ln 2). The defaults are for beta = 1.5 (3939 and 266). The BLER
+round(256 * beta * ln 2). The defaults are for beta = 1.5 (3940 and 266). The BLER
 is ``bler = BLER_TABLE[clamp(l_eff + 128, 0, 255)]``, and the flags are::
 
     in_sync     = valid and bler <= QIN
@@ -659,8 +667,9 @@ acknowledges. An apply is raised:
 
 * when software writes CTRL.APPLY (queued if one is in flight),
 * after a reset of the apb domain, with the default values,
-* when the rx domain leaves reset, with the applied values unchanged, so that a
-  reset of the rx domain alone does not lose the configuration.
+* when the rx domain leaves reset while the apb domain is out of reset, with the
+  applied values unchanged, so that a reset of the rx domain alone does not lose the
+  configuration.
 
 Values held in the rx and dsp domains (counters, INTERP_CYCLES, FREQ) and the two
 tables are reached through a four-phase request to that domain, with ``apb_pready``

@@ -30,7 +30,7 @@ package rlm_pkg;
     n2_en:      1'b0,
     reps:       8'd0,
     loop_gain:  7'd18,
-    eesm_scale: 16'd3939,
+    eesm_scale: 16'd3940,
     eesm_beta:  16'd266,
     qin:        16'd1311,
     qout:       16'd6554

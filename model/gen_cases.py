@@ -1,0 +1,610 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gen_cases.py
+# Test case generator for the rlm testbench
+# ------------------------------------------------------------------
+
+import argparse
+import filecmp
+import math
+import os
+import sys
+import tempfile
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import coefficients
+import rlm_model as model
+from rlm_model import Config
+
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/gen_cases.py"
+
+SYMBOL_SECONDS = 1e-3 / 14
+FULL_SCALE = 4000.0
+SEQ_OFFSET = 91
+TAKE_GUARD = 400
+FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
+
+
+# ------------------------------------------------------------------
+# Random source
+# ------------------------------------------------------------------
+
+class Source:
+    # Uniform and normal variates are built from the raw PCG64 output so that the cases do
+    # not depend on the variate algorithms of one numpy release.
+    def __init__(self, seed):
+        self.bits = np.random.PCG64(seed)
+
+    def uniform(self, count):
+        raw = self.bits.random_raw(count)
+        return (raw >> np.uint64(11)).astype(np.float64) * 2.0 ** -53
+
+    def normal(self, count):
+        radius = np.sqrt(-2.0 * np.log(1.0 - self.uniform(count)))
+        return radius * np.cos(2 * np.pi * self.uniform(count))
+
+    def complex_normal(self, count):
+        return (self.normal(count) + 1j * self.normal(count)) / math.sqrt(2)
+
+    def qpsk(self, count):
+        raw = self.bits.random_raw(count)
+        real = 1.0 - 2.0 * (raw & np.uint64(1)).astype(np.float64)
+        imag = 1.0 - 2.0 * ((raw >> np.uint64(1)) & np.uint64(1)).astype(np.float64)
+        return (real + 1j * imag) / math.sqrt(2)
+
+
+# ------------------------------------------------------------------
+# Radio scene
+# ------------------------------------------------------------------
+
+class Cell:
+    def __init__(self, pci, source, delay_spread_us=2.0, paths=6):
+        self.pci = pci
+        subcarriers = np.arange(model.SUBCARRIERS)
+        self.response = []
+        for _ in range(2):
+            delays = source.uniform(paths) * delay_spread_us * 1e-6
+            gains = source.complex_normal(paths) / math.sqrt(paths)
+            phases = np.exp(-2j * np.pi * np.outer(subcarriers, delays) * coefficients.SPACING_HZ)
+            self.response.append(phases @ gains)
+
+
+class Air:
+    def __init__(self, cells, noise_db, offset_hz=0.0):
+        self.cells = [(cell, 10 ** (gain_db / 20)) for cell, gain_db in cells]
+        self.noise = 10 ** (noise_db / 20)
+        self.offset_hz = offset_hz
+
+
+def synthesize(air, subframe, symbol, time, source):
+    total = np.zeros(model.SUBCARRIERS, dtype=complex)
+    for cell, gain in air.cells:
+        h0, h1 = cell.response
+        values = (h0 * source.qpsk(model.SUBCARRIERS)
+                  + h1 * source.qpsk(model.SUBCARRIERS)) / math.sqrt(2)
+        if symbol in model.REF_SYMBOLS:
+            signs = model.pilot_signs(cell.pci, subframe, symbol, SEQ_OFFSET)
+            reference = np.array([complex(a, b) for a, b in signs]) / math.sqrt(2)
+            for port in (0, 1):
+                offset = model.pilot_offset(cell.pci, port, symbol)
+                values[offset::6] = cell.response[port][offset::6] * reference
+        total += gain * values
+    total *= np.exp(2j * np.pi * air.offset_hz * SYMBOL_SECONDS * time)
+    total += air.noise * source.complex_normal(model.SUBCARRIERS)
+    total *= FULL_SCALE
+    real = np.clip(np.floor(total.real + 0.5), -32768, 32767).astype(int)
+    imag = np.clip(np.floor(total.imag + 0.5), -32768, 32767).astype(int)
+    return [(int(i) & 0xFFFF) << 16 | (int(q) & 0xFFFF) for i, q in zip(real, imag)]
+
+
+# ------------------------------------------------------------------
+# Scenario builder
+# ------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, title, first_subframe=0):
+        self.name = name
+        self.title = title
+        self.source = Source(seed)
+        self.first_subframe = first_subframe
+        self.time = 11
+        self.elements = []
+        self.commands = []
+        self.pending = None
+        self.current = []
+        self.coef = coefficients.coefficient_table()
+        self.bler = coefficients.bler_table()
+
+    def tag(self, time):
+        return ((self.first_subframe + time // model.SYMBOLS) % 10) << 4 | time % model.SYMBOLS
+
+    def command(self, line):
+        self._close()
+        self.commands.append(line)
+
+    def cfg(self, config):
+        self.command(config.command())
+
+    def _close(self):
+        if self.pending is not None:
+            first, count = self.pending
+            if count:
+                self.commands.append("elements %d %d" % (first, count))
+            self.pending = None
+
+    def put(self, symbol_tag, subcarrier, data):
+        if self.pending is None:
+            self.pending = (len(self.elements), 0)
+        self.elements.append((symbol_tag, subcarrier, data))
+        self.pending = (self.pending[0], self.pending[1] + 1)
+
+    def begin(self, air, edit=None):
+        if self.current:
+            raise ValueError("previous symbol not finished")
+        symbol_tag = self.tag(self.time)
+        data = synthesize(air, symbol_tag >> 4, symbol_tag & 15, self.time, self.source)
+        elements = [(symbol_tag, subcarrier, value) for subcarrier, value in enumerate(data)]
+        if edit is not None:
+            elements = edit(elements)
+        self.current = elements
+        self.time += 1
+
+    def emit(self, count=None):
+        count = len(self.current) if count is None else count
+        for element in self.current[:count]:
+            self.put(*element)
+        self.current = self.current[count:]
+
+    def symbols(self, air, count, edits=None):
+        for _ in range(count):
+            self.begin(air, (edits or {}).get(self.time % model.SYMBOLS))
+            self.emit()
+
+    def subframes(self, air, count):
+        self.symbols(air, count * model.SYMBOLS)
+
+    def until(self, air, symbol, subcarrier):
+        while self.time % model.SYMBOLS != symbol:
+            self.symbols(air, 1)
+        self.begin(air)
+        self.emit(subcarrier)
+
+    def to_subframe_start(self, air):
+        if self.current:
+            self.emit()
+        while self.time % model.SYMBOLS != 0:
+            self.symbols(air, 1)
+
+    def end(self):
+        if self.current:
+            self.emit()
+        self.command("end")
+
+
+def scene(source, cells, noise_db, offset_hz=0.0):
+    return Air([(Cell(pci, source), gain) for pci, gain in cells], noise_db, offset_hz)
+
+
+def configure(own, n1=None, n2=None, reps=0, **extra):
+    return Config(own_pci=own, seq_offset=SEQ_OFFSET,
+                  n1_pci=n1 or 0, n1_en=int(n1 is not None),
+                  n2_pci=n2 or 0, n2_en=int(n2 is not None), reps=reps, **extra)
+
+
+# ------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 101, "Sustained input at R = 1, own cell and two neighbors on own data",
+                first_subframe=4)
+    air = scene(case.source, [(17, 0.0), (30, -8.0), (43, -11.0)], -20.0, 60.0)
+    case.cfg(configure(17, 30, 43))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 10)
+    case.command("wait_records ?")
+    case.command("apb_read 0x04C ? 0xFFFF")
+    case.command("apb_read 0x058 ? 0xF")
+    case.command("apb_read 0x050 ? 0xFFFF")
+    case.command("apb_read 0x004 ? 0x1")
+    case.end()
+    return case
+
+
+def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe):
+    titles = {
+        "rx": "Reset of the rx domain alone in reference symbol 4, R = 2",
+        "dsp": "Reset of the dsp domain alone in reference symbol 7, R = 2",
+        "apb": "Reset of the apb domain alone in reference symbol 4, R = 2",
+    }
+    case = Case(name, seed, titles[domain], first_subframe)
+    air = scene(case.source, [(own, 0.0), (neighbor, -6.0)], -18.0, 40.0)
+    config = configure(own, neighbor, reps=1)
+    case.cfg(config)
+    case.command("tables")
+    case.subframes(air, 3)
+    case.symbols(air, 14)
+    case.until(air, 7 if domain == "dsp" else 4, 100)
+    case.command("reset %s %d" % (domain, cycles))
+    if domain == "apb":
+        case.command("apb_read 0x018 ? 0xFFFFFFFF")
+        case.command("apb_read 0x014 ? 0xFFFFFFFF")
+        case.cfg(config)
+    case.emit()
+    case.to_subframe_start(air)
+    case.subframes(air, 4)
+    case.command("wait_records ?")
+    case.command("apb_read 0x058 ? 0xF")
+    case.end()
+    return case
+
+
+def case_framing():
+    case = Case("framing", 105, "Short symbols and stray elements, R = 1", first_subframe=2)
+    air = scene(case.source, [(7, 0.0), (20, -6.0)], -20.0)
+    case.cfg(configure(7, 20))
+    case.command("tables")
+
+    def cut(last):
+        return lambda elements: elements[:last]
+
+    def hole(low, high):
+        return lambda elements: [e for e in elements if not low <= e[1] < high]
+
+    def late(first):
+        return lambda elements: elements[first:]
+
+    def strays(elements):
+        tag = elements[0][0]
+        out = list(elements[:40])
+        out.append((tag, 200, 0x12345678))
+        out += elements[40:80]
+        out += [(0xC0 | (tag & 15), 80, 0x0BAD0BAD), (tag & 0xF0 | 14, 80, 0x7FFF8000),
+                (tag, 255, 0x00010001)]
+        out += elements[80:101]
+        out.append(elements[100])
+        out += elements[101:150]
+        out += [elements[120], elements[149]]
+        out += elements[150:]
+        out.append((tag, 191, 0x55555555))
+        return out
+
+    case.symbols(air, 3)
+    case.symbols(air, 14, {4: cut(150), 9: hole(60, 70)})
+    case.symbols(air, 14, {0: strays, 7: hole(0, 1), 11: late(5), 13: cut(191)})
+    case.begin(air)
+    case.emit(96)
+    case.command("gap 40")
+    case.emit()
+    case.symbols(air, 13, {2: cut(10), 4: strays})
+    case.subframes(air, 2)
+    case.command("wait_records ?")
+    case.command("apb_read 0x050 ? 0xFFFF")
+    case.command("apb_read 0x054 ? 0xFFFF")
+    case.end()
+    return case
+
+
+def case_config():
+    case = Case("config", 106, "Changes of R and of the neighbor set near subframe boundaries",
+                first_subframe=6)
+    air = scene(case.source, [(55, 0.0), (62, -5.0), (75, -8.0)], -19.0, 30.0)
+    case.cfg(configure(55, 62, reps=0))
+    case.command("tables")
+    case.symbols(air, 3)
+
+    # both neighbors, 10 elements before a boundary, at R = 1
+    case.subframes(air, 1)
+    case.until(air, 13, 182)
+    case.cfg(configure(55, 62, 75, reps=0))
+    case.to_subframe_start(air)
+
+    # R = 4 without neighbor 2, exactly at a boundary
+    case.subframes(air, 1)
+    case.cfg(configure(55, 62, reps=3))
+    case.subframes(air, 2)
+
+    # R = 2 with neighbor 2 alone, 5 elements after a boundary
+    case.subframes(air, 1)
+    case.begin(air)
+    case.emit(5)
+    case.cfg(configure(55, n2=75, reps=1))
+    case.emit()
+    case.to_subframe_start(air)
+    case.subframes(air, 1)
+
+    # R = 1 with both neighbors, 300 elements before a boundary
+    case.until(air, 12, 84)
+    case.cfg(configure(55, 62, 75, reps=0))
+    case.to_subframe_start(air)
+    case.subframes(air, 3)
+    case.command("wait_records ?")
+    case.command("apb_read 0x058 ? 0xF")
+    case.end()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 107, "ind_ready held low across several records, then released",
+                first_subframe=9)
+    air = scene(case.source, [(150, 0.0), (152, -6.0)], -20.0)
+    case.cfg(configure(150, 152, reps=0))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 2)
+    case.command("ind_ready 0")
+    case.subframes(air, 2)
+    case.command("gap 20000")
+    case.command("ind_ready 1")
+    case.subframes(air, 1)
+    case.command("ind_ready 2")
+    case.subframes(air, 3)
+    case.command("ind_ready 1")
+    case.end()
+    return case
+
+
+def case_tables():
+    case = Case("tables", 108, "Identity, reset values, PSLVERR and table load with other tables",
+                first_subframe=1)
+    case.coef = coefficients.coefficient_table(delay_spread_us=1.0, snr_db=15.0)
+    case.bler = coefficients.bler_table(((-7.0, 0.10), (-3.0, 0.02)))
+    for address in (0x000, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x044, 0x04C, 0x050, 0x054,
+                    0x058, 0x100):
+        case.command("apb_read 0x%03X ? 0xFFFFFFFF" % address)
+    for address, write in ((0x00C, 0), (0x00C, 1), (0x024, 0), (0x03C, 1), (0x05C, 0),
+                           (0x0FC, 1), (0x108, 0), (0x200, 1), (0xFFC, 0)):
+        case.command("apb_err 0x%03X %d 0x%08X" % (address, write, 0xA5A50000 | address))
+    config = configure(404, 411, reps=1, loop_gain=30, eesm_scale=3000, eesm_beta=350,
+                       qin=1000, qout=7000)
+    case.cfg(config)
+    for address in (0x010, 0x014, 0x018, 0x01C, 0x020):
+        case.command("apb_read 0x%03X ? 0xFFFFFFFF" % address)
+    case.command("tables")
+    air = scene(case.source, [(404, 0.0), (411, -3.0)], -15.0)
+    case.symbols(air, 3)
+    case.subframes(air, 4)
+    case.command("wait_records ?")
+    case.command("apb_read 0x004 ? 0x1")
+    case.end()
+    return case
+
+
+def case_dr01():
+    case = Case("dr01", 109, "Residual offset of 200 Hz at R = 1, then R = 4", first_subframe=3)
+    air = scene(case.source, [(250, 0.0)], -12.0, 200.0)
+    case.cfg(configure(250, reps=0))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 3)
+    case.until(air, 2, 50)
+    case.cfg(configure(250, reps=3))
+    case.to_subframe_start(air)
+    case.subframes(air, 8)
+    case.command("wait_records ?")
+    case.command("apb_read 0x044 ? 0xFFFFFF")
+    case.end()
+    return case
+
+
+def case_dr02_dr04():
+    case = Case("dr02_dr04", 110, "No neighbor, neighbor on own pilots, neighbors on own data, "
+                "two neighbors of equal shift", first_subframe=5)
+    source = case.source
+    airs = [
+        scene(source, [(0, 0.0)], -16.0),
+        scene(source, [(0, 0.0), (3, -3.0)], -16.0),
+        scene(source, [(0, 0.0), (1, -3.0), (2, -6.0)], -16.0),
+        scene(source, [(0, 0.0), (1, -3.0), (4, -5.0)], -16.0),
+    ]
+    configs = [configure(0), configure(0, 3), configure(0, 1, 2), configure(0, 1, 4)]
+    case.cfg(configs[0])
+    case.command("tables")
+    case.symbols(airs[0], 3)
+    for number in range(4):
+        air = airs[number]
+        case.subframes(air, 1)
+        if number < 3:
+            case.until(air, 3, 0)
+            case.cfg(configs[number + 1])
+            case.to_subframe_start(air)
+        else:
+            case.subframes(air, 1)
+    case.end()
+    return case
+
+
+def case_mbist():
+    case = Case("mbist", 111, "Memory test started in mid-traffic, tables reloaded",
+                first_subframe=7)
+    air = scene(case.source, [(333, 0.0), (340, -5.0)], -19.0)
+    case.cfg(configure(333, 340, reps=1))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 3)
+    case.until(air, 7, 120)
+    case.command("mbist")
+    case.command("tables")
+    case.emit()
+    case.to_subframe_start(air)
+    case.subframes(air, 4)
+    case.end()
+    return case
+
+
+def case_low_sinr():
+    case = Case("low_sinr", 112, "Records go out of sync and come back", first_subframe=0)
+    source = case.source
+    own = Cell(412, source)
+    neighbor = Cell(420, source)
+    good = Air([(own, 0.0), (neighbor, -8.0)], -18.0)
+    bad = Air([(own, -16.0), (neighbor, 4.0)], -6.0)
+    case.cfg(configure(412, 420, reps=1))
+    case.command("tables")
+    case.symbols(good, 3)
+    case.subframes(good, 2)
+    case.subframes(bad, 5)
+    case.subframes(good, 4)
+    case.end()
+    return case
+
+
+CASE_NAMES = ("workload", "rst_rx", "rst_dsp", "rst_apb", "framing", "config",
+              "backpressure", "tables", "dr01", "dr02_dr04", "mbist", "low_sinr")
+
+
+def all_cases():
+    return [
+        case_workload(),
+        reset_case("rst_rx", 102, "rx", 20, 101, 262, 8),
+        reset_case("rst_dsp", 103, "dsp", 30, 205, 84, 6),
+        reset_case("rst_apb", 104, "apb", 10, 318, 322, 0),
+        case_framing(),
+        case_config(),
+        case_backpressure(),
+        case_tables(),
+        case_dr01(),
+        case_dr02_dr04(),
+        case_mbist(),
+        case_low_sinr(),
+    ]
+
+
+# ------------------------------------------------------------------
+# Scenario checks
+# ------------------------------------------------------------------
+
+def check_timing(case, chain):
+    ingest = chain.ingest
+    for index, _, symbol, _, _ in ingest.takes:
+        if symbol == 0:
+            raise model.ModelError("%s: apply taken at a symbol 0 (element %d)"
+                                   % (case.name, index))
+    for position, in_window in chain.apply_positions:
+        if not in_window:
+            continue
+        close = [point for point in ingest.take_points
+                 if position < point <= position + TAKE_GUARD]
+        if close:
+            raise model.ModelError("%s: apply at element %d is within %d elements of the take "
+                                   "point at %d" % (case.name, position, TAKE_GUARD, close[0]))
+    if chain.dsp.out_of_sequence:
+        raise model.ModelError("%s: header out of sequence" % case.name)
+    if ingest.late_applies:
+        raise model.ModelError("%s: apply still pending at a first window (element %d)"
+                               % (case.name, ingest.late_applies[0]))
+
+
+# ------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------
+
+def generated_line(prefix, case):
+    return "%s generated by %s, case %s" % (prefix, GENERATOR, case.name)
+
+
+def write_case(case, folder):
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    commands = chain.run(case.commands)
+    check_timing(case, chain)
+
+    path = os.path.join(folder, case.name)
+    os.makedirs(path, exist_ok=True)
+    with open(os.path.join(path, "commands.txt"), "w") as out:
+        out.write(generated_line("#", case) + "\n")
+        out.write("# %s\n" % case.title)
+        for line in commands:
+            out.write(line + "\n")
+    with open(os.path.join(path, "elements.hex"), "w") as out:
+        out.write(generated_line("//", case) + "\n")
+        for element in case.elements:
+            out.write(model.format_element(*element) + "\n")
+    with open(os.path.join(path, "records.hex"), "w") as out:
+        out.write(generated_line("//", case) + "\n")
+        for number, segment in enumerate(chain.segments):
+            out.write("// segment %d\n" % number)
+            for _, word in segment:
+                out.write("%016x\n" % word)
+    with open(os.path.join(path, "coef.hex"), "w") as out:
+        out.write(generated_line("//", case) + "\n")
+        for word in case.coef:
+            out.write("%08x\n" % word)
+    with open(os.path.join(path, "bler.hex"), "w") as out:
+        out.write(generated_line("//", case) + "\n")
+        for word in case.bler:
+            out.write("%04x\n" % word)
+    return chain
+
+
+def summary(case, chain, folder):
+    counts = []
+    for segment in chain.segments:
+        records = [model.decode_record(word) for _, word in segment]
+        counts.append((len(records), sum(r["valid"] for r in records),
+                       sum(r["in_sync"] for r in records), sum(r["out_of_sync"] for r in records)))
+    size = sum(os.path.getsize(os.path.join(folder, case.name, name)) for name in FILES)
+    return counts, size
+
+
+def write_readme(cases, folder):
+    with open(os.path.join(folder, "README.md"), "w") as out:
+        out.write("# Top-level test cases\n\n")
+        out.write("The folders below are generated by `python3 %s` from the reference model in "
+                  "model/ and are committed with it. Run `python3 %s --check` to confirm that "
+                  "they match the generator.\n\n" % (GENERATOR, GENERATOR))
+        out.write("| Case | Content |\n|---|---|\n")
+        for case in cases:
+            out.write("| %s | %s |\n" % (case.name, case.title))
+
+
+def generate(folder, verbose):
+    cases = all_cases()
+    for case in cases:
+        chain = write_case(case, folder)
+        if verbose:
+            counts, size = summary(case, chain, folder)
+            text = ", ".join("%d records (%d valid, %d in sync, %d out of sync)" % c
+                             for c in counts)
+            print("%-12s %6d elements  %8d bytes  %s" % (case.name, len(case.elements), size, text))
+    write_readme(cases, folder)
+    return cases
+
+
+def compare(cases, reference, fresh):
+    different = []
+    names = [os.path.join(case.name, name) for case in cases for name in FILES] + ["README.md"]
+    for name in names:
+        committed = os.path.join(reference, name)
+        if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(fresh, name),
+                                                            shallow=False):
+            different.append(name)
+    return different
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the rlm test cases")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", default=CASES, help="output folder")
+    arguments = parser.parse_args()
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as fresh:
+            cases = generate(fresh, False)
+            different = compare(cases, arguments.out, fresh)
+        for name in different:
+            print("differs: %s" % name)
+        print("%d files differ" % len(different))
+        return 1 if different else 0
+    generate(arguments.out, True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
