@@ -130,10 +130,13 @@ The findings are given in the table below.
        averaged, so the SINR came out near 0 dB instead of 17 dB (and -3 dB with two
        neighbors on one subcarrier).
      - high
-     - The estimator averages the real part of the product of each neighbor pilot with
-       the conjugate of the next one, which the uncorrelated own data does not bias,
-       floors each neighbor at zero and adds the neighbors (specification 6, 8.2).
-     - model self-test of the case; bench run dr02_dr04
+     - The estimator correlates each neighbor pilot with the next one, which the
+       uncorrelated own data does not bias, averages the product over groups of 24
+       subcarriers and over 16 subframes (the own data term needs thousands of terms to
+       average out), floors each neighbor at zero and adds the neighbors
+       (specification 6, 8.2).
+     - model self-test of the case (mean SINR of the affected subcarriers within
+       1.5 dB of 17 dB, and of 15.2 dB with two neighbors); bench run dr02_dr04
      - open
    * - DR-13
      - For R above 1 the detector and noise estimate compared one pilot with the sum of

@@ -464,30 +464,56 @@ half would be overwritten. In the workload this hold-off never occurs.
 6 Interference estimator (dsp_clk)
 ==================================
 
+6.1 Correlation per subframe
+----------------------------
+
 For each enabled neighbor ``n``, port and reference symbol, the descrambled
 neighbor pilots ``y_i`` give::
 
-    z_i = (yI_i * yI_(i+1) + yQ_i * yQ_(i+1)) >>> 9     for i = 0 to 30
+    z_i = (yI_i * yI_(i+1) + yQ_i * yQ_(i+1) + 256) >>> 9     for i = 0 to 30
     z_31 = z_30
 
-the real part of ``y_i * conj(y_(i+1))``. The own cell's data is uncorrelated
-between pilots six subcarriers apart, while the neighbor's channel is correlated, so
-the average of ``z`` measures the neighbor's power without the own data power on the
-same elements. (Averaging ``|y|^2`` instead would count the own data as interference
-and, where both neighbors collide, twice.)
+the real part of ``y_i * conj(y_(i+1))``, rounded. The own cell's data is
+uncorrelated between pilots six subcarriers apart, while the neighbor's channel is
+correlated, so the mean of ``z`` measures the neighbor's power without the own data
+power on the same elements. (Averaging ``|y|^2`` instead counts the own data as
+interference and, where both neighbors collide, twice.)
 
 Pilot ``i`` of neighbor ``n`` lies on subcarrier ``k``, with ``q = k div 3`` (0 to
 63). The variance word at ``{half, n, q}`` (half = subframe parity) accumulates::
 
-    s = 0:    word = z
+    s = 0:    word = sat16(z)
     s > 0:    word = sat16(word + z)
 
 so at the end of the subframe each word holds the sum of four ``z``, one from each
 reference symbol (ports 0 and 1 alternate). Each update is a read-modify-write of
 the single-port RAM, two cycles, and consecutive updates never address the same
-word. A symbol of one neighbor needs 66 updates, so two neighbors need at most 264
-cycles of the 360 that a symbol takes to arrive. The estimator signals the combiner
-when it has finished the symbol 11 updates of a subframe.
+word, since each neighbor has its own words (DR-04). A symbol of one neighbor needs
+66 updates, so two neighbors need at most 264 cycles of the 360 that a symbol takes
+to arrive.
+
+6.2 Long-term average
+---------------------
+
+A single ``z`` is dominated by the own data: with own data 20 dB above the
+neighbor's pilots, the product of two data elements is a hundred times the
+neighbor's power, with zero mean. A useful estimate therefore needs thousands of
+terms, which only averaging over nearby subcarriers and over subframes gives
+(DR-12). Once the symbol 11 updates of a subframe are done, the estimator reads the
+subframe's 64 words of each enabled neighbor and updates, for each group
+``g = q div 8`` of 24 subcarriers::
+
+    S      = sum of word[half, n, q] over q = 8 g to 8 g + 7     (19 bits)
+    G[n,g] = sat24(S << 4)                     if the average is fresh
+             sat24(G[n,g] + S - (G[n,g] >>> 4)) otherwise
+
+``G`` is a first-order average with a time constant of 16 subframes, scaled so that
+it equals the mean of ``yI_i yI_(i+1) + yQ_i yQ_(i+1)``, the neighbor's power in
+element units. The average is fresh in the first subframe after a flush or
+resynchronization, and in the first subframe in which the neighbor is enabled or has
+another PCI than in the previous subframe. The ``G`` of a disabled neighbor is zero.
+The estimator then signals the combiner that the subframe is done, and the mapper
+copies the 16 values of ``G`` when it takes the subframe.
 
 7 Interpolator (dsp_clk)
 ========================
@@ -562,7 +588,7 @@ The own data subcarriers are the 128 with ``k mod 3 != a``. For each, in ascendi
 
     S  = h0I^2 + h0Q^2 + h1I^2 + h1Q^2             (estimates of window e, 33 bits)
     I  = sum over enabled neighbors n with vshift_n mod 3 = k mod 3 of
-         max(0, ivar[half, n, k div 3]) << 7
+         max(0, G[n, k div 24])
     D  = 2 * (N_j + I)
     l  = -256                        if S = 0
          255                         if S > 0 and D = 0

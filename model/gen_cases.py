@@ -26,6 +26,9 @@ GENERATOR = "model/gen_cases.py"
 
 SYMBOL_SECONDS = 1e-3 / 14
 FULL_SCALE = 4000.0
+RX_PERIOD_NS = 16.276
+DSP_PERIOD_NS = 8.695
+SUBFRAME_DSP_CYCLES = int(model.SYMBOLS * model.SUBCARRIERS * RX_PERIOD_NS / DSP_PERIOD_NS)
 SEQ_OFFSET = 91
 TAKE_GUARD = 400
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
@@ -64,8 +67,9 @@ class Source:
 # ------------------------------------------------------------------
 
 class Cell:
-    def __init__(self, pci, source, delay_spread_us=2.0, paths=6):
+    def __init__(self, pci, source, delay_spread_us=2.0, paths=6, loaded=True):
         self.pci = pci
+        self.loaded = loaded
         subcarriers = np.arange(model.SUBCARRIERS)
         self.response = []
         for _ in range(2):
@@ -88,6 +92,10 @@ def synthesize(air, subframe, symbol, time, source):
         h0, h1 = cell.response
         values = (h0 * source.qpsk(model.SUBCARRIERS)
                   + h1 * source.qpsk(model.SUBCARRIERS)) / math.sqrt(2)
+        # An unloaded cell sends its reference signals only. Its data is still drawn, so
+        # that the other cells' variates do not depend on the load.
+        if not cell.loaded:
+            values[:] = 0
         if symbol in model.REF_SYMBOLS:
             signs = model.pilot_signs(cell.pci, subframe, symbol, SEQ_OFFSET)
             reference = np.array([complex(a, b) for a, b in signs]) / math.sqrt(2)
@@ -218,10 +226,11 @@ def case_workload():
     return case
 
 
-def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe):
+def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_reps=None):
     titles = {
-        "rx": "Reset of the rx domain alone in reference symbol 4, R = 2",
-        "dsp": "Reset of the dsp domain alone in reference symbol 7, R = 2",
+        "rx": "Reset of the rx domain alone in reference symbol 4, R = 2, then R = 4",
+        "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
+               "then R = 3",
         "apb": "Reset of the apb domain alone in reference symbol 4, R = 2",
     }
     case = Case(name, seed, titles[domain], first_subframe)
@@ -230,16 +239,24 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe):
     case.cfg(config)
     case.command("tables")
     case.subframes(air, 3)
-    case.symbols(air, 14)
     case.until(air, 7 if domain == "dsp" else 4, 100)
     case.command("reset %s %d" % (domain, cycles))
+    if domain == "dsp":
+        case.command("tables_check")
     if domain == "apb":
         case.command("apb_read 0x018 ? 0xFFFFFFFF")
         case.command("apb_read 0x014 ? 0xFFFFFFFF")
         case.cfg(config)
     case.emit()
     case.to_subframe_start(air)
-    case.subframes(air, 4)
+    if new_reps is None:
+        case.subframes(air, 4)
+    else:
+        # first window after the reset, then a change of R
+        case.subframes(air, 2)
+        case.command("wait_records ?")
+        case.cfg(configure(own, neighbor, reps=new_reps))
+        case.subframes(air, 6)
     case.command("wait_records ?")
     case.command("apb_read 0x058 ? 0xF")
     case.end()
@@ -332,20 +349,22 @@ def case_config():
 
 
 def case_backpressure():
-    case = Case("backpressure", 107, "ind_ready held low across several records, then released",
+    case = Case("backpressure", 107, "ind_ready held low until the input stops, then released",
                 first_subframe=9)
     air = scene(case.source, [(150, 0.0), (152, -6.0)], -20.0)
     case.cfg(configure(150, 152, reps=0))
     case.command("tables")
     case.symbols(air, 3)
-    case.subframes(air, 2)
-    case.command("ind_ready 0")
-    case.subframes(air, 2)
-    case.command("gap 20000")
-    case.command("ind_ready 1")
-    case.subframes(air, 1)
+    case.until(air, 12, 0)
+
+    # The hold starts before the first record can issue. Two records then wait and the
+    # combiner's hold-off stops the input about three and a half subframes later, so a
+    # hold of four subframes stalls the stream inside the elements command.
+    case.command("ind_ready 0 %d" % (4 * SUBFRAME_DSP_CYCLES))
+    case.emit()
+    case.subframes(air, 5)
     case.command("ind_ready 2")
-    case.subframes(air, 3)
+    case.subframes(air, 1)
     case.command("ind_ready 1")
     case.end()
     return case
@@ -463,8 +482,8 @@ CASE_NAMES = ("workload", "rst_rx", "rst_dsp", "rst_apb", "framing", "config",
 def all_cases():
     return [
         case_workload(),
-        reset_case("rst_rx", 102, "rx", 20, 101, 262, 8),
-        reset_case("rst_dsp", 103, "dsp", 30, 205, 84, 6),
+        reset_case("rst_rx", 102, "rx", 20, 101, 262, 8, new_reps=3),
+        reset_case("rst_dsp", 103, "dsp", 30, 205, 84, 6, new_reps=2),
         reset_case("rst_apb", 104, "apb", 10, 318, 322, 0),
         case_framing(),
         case_config(),
@@ -553,6 +572,46 @@ def summary(case, chain, folder):
     return counts, size
 
 
+README_FORMAT = """
+## Files
+
+The testbench runs from the repository root and reads the folder tests/cases/NAME/ for
+`+test=NAME`. Each folder holds the files in the table below.
+
+| File | Content |
+|---|---|
+| commands.txt | The scenario, one command a line. `#` starts a comment line. |
+| elements.hex | One element a line, 48 bits: elem_symbol [47:40], elem_subcarrier [39:32] and elem_data [31:0], indexed from 0. |
+| records.hex | Expected records, 64 bits a line. A line `// segment K` starts segment K. The sequence field [11:0] is written as zero, because the testbench checks it against its own count. |
+| coef.hex | Coefficient table, 256 words of 32 bits. |
+| bler.hex | BLER table, 256 words of 16 bits. |
+
+## Commands
+
+Numbers are decimal unless they start with 0x. The commands are given in the table below.
+
+| Command | Action |
+|---|---|
+| `cfg OWN SEQ N1 N1EN N2 N2EN REPS GAIN SCALE BETA QIN QOUT` | Write CELL, NEIGHBOR, WINDOW, EESM and THRESH, then CTRL.APPLY = 1, without waiting for the take. REPS is R - 1. |
+| `tables` | Load coef.hex into table 0 and bler.hex into table 1 through TBL_ADDR and TBL_DATA, then read both back and compare. |
+| `tables_check` | Read both tables back and compare them with coef.hex and bler.hex, without loading them. After a reset the reads start once STATUS shows no domain in reset, since table accesses end with PSLVERR until then. |
+| `elements FIRST COUNT` | Drive elements FIRST to FIRST + COUNT - 1 of elements.hex, each held until elem_ready takes it. |
+| `gap CYCLES` | Hold elem_valid low for CYCLES rx_clk cycles. |
+| `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
+| `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
+| `mbist` | Pulse bist_start, check that elem_ready stays low until bist_done and that bist_fail is low, then start a new record segment. The tables must be loaded again. |
+| `apb_read ADDR EXP MASK` | Read ADDR and check that data & MASK equals EXP. |
+| `apb_err ADDR WRITE DATA` | Read (WRITE = 0) or write ADDR and check that the access ends with PSLVERR. |
+| `wait_records N` | Wait until N records of the current segment have been received. |
+| `segment` | Start a new record segment. |
+| `end` | Wait for every expected record, check them and print the figures. |
+
+The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records
+pass, never their content. A hold of ind_ready without CYCLES must end before the next
+`wait_records` or `end`, which the model checks.
+"""
+
+
 def write_readme(cases, folder):
     with open(os.path.join(folder, "README.md"), "w") as out:
         out.write("# Top-level test cases\n\n")
@@ -562,6 +621,7 @@ def write_readme(cases, folder):
         out.write("| Case | Content |\n|---|---|\n")
         for case in cases:
             out.write("| %s | %s |\n" % (case.name, case.title))
+        out.write(README_FORMAT)
 
 
 def generate(folder, verbose):

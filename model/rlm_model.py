@@ -406,9 +406,24 @@ def interference_terms(pilots):
     for i in range(PILOTS - 1):
         yi, yq = pilots[i]
         ni, nq = pilots[i + 1]
-        z.append((yi * ni + yq * nq) >> 9)
+        z.append((yi * ni + yq * nq + 256) >> 9)
     z.append(z[-1])
     return z
+
+
+INTERF_GROUPS = 8
+
+
+def interference_close(average, words, fresh):
+    """Long-term interference of one neighbor per group of eight q, updated once a subframe."""
+    result = []
+    for g in range(INTERF_GROUPS):
+        total = sum(words[8 * g:8 * g + 8])
+        if fresh:
+            result.append(sat(total << 4, 24))
+        else:
+            result.append(sat(average[g] + total - (average[g] >> 4), 24))
+    return result
 
 
 # ------------------------------------------------------------------
@@ -536,7 +551,7 @@ def subcarrier_sinr(config, estimates, noise, ivar):
         interference = 0
         for n, pci in neighbors:
             if pci % 3 == k % 3:
-                interference += max(0, ivar[n][k // 3]) << 7
+                interference += max(0, ivar[n][k // 24])
         indices.append(sinr_index(signal, 2 * (noise[k // 12] + interference)))
     return indices
 
@@ -614,6 +629,8 @@ class Dsp:
         self.estimated = {}
         self.previous = None
         self.noise_parts = {}
+        self.interf_average = [[0] * INTERF_GROUPS, [0] * INTERF_GROUPS]
+        self.interf_cells = [None, None]
 
     # word parsing
     def push(self, word, index):
@@ -734,7 +751,22 @@ class Dsp:
                 row[q] = variance_update(row[q], z, s)
 
         if s == 3:
+            self._interference_close()
             self._subframe_done()
+
+    def _interference_close(self):
+        config = self.config
+        cells = [(config.n1_en, config.n1_pci), (config.n2_en, config.n2_pci)]
+        for n in range(2):
+            enabled, pci = cells[n]
+            if not enabled:
+                self.interf_average[n] = [0] * INTERF_GROUPS
+                self.interf_cells[n] = None
+                continue
+            fresh = self.interf_cells[n] != pci
+            self.interf_average[n] = interference_close(self.interf_average[n], self.ivar[n],
+                                                        fresh)
+            self.interf_cells[n] = pci
 
     def _subframe_done(self):
         header = self.header
@@ -755,7 +787,7 @@ class Dsp:
         if estimates is not None and self.bler is None:
             raise ModelError("BLER table used before it was loaded")
         word, detail = map_subframe(config, self.window_gen, header["subframe"], used,
-                                    estimates, noise, self.ivar, self.bler)
+                                    estimates, noise, self.interf_average, self.bler)
         self.records.append((self.index, word))
         self.record_count = (self.record_count + 1) & 0xFFFF
         self.trace.append(("record", header["subframe"], header["rep"], self.window, used,
@@ -834,6 +866,7 @@ class Chain:
         self.stream_started = False
         self.apply_positions = []
         self.tables_loaded = False
+        self.ready_held = False
 
     def _positions(self, commands):
         positions = [None] * len(commands)
@@ -881,6 +914,16 @@ class Chain:
             self.tables_loaded = True
             self.dsp.coef = self.coef_file
             self.dsp.bler = self.bler_file
+        elif name == "tables_check":
+            if self.dsp.coef is None:
+                raise ModelError("tables_check without loaded tables")
+        elif name == "ind_ready":
+            # The pattern changes only when records are taken, never their content.
+            if len(fields) not in (2, 3) or fields[1] not in ("0", "1", "2"):
+                raise ModelError("bad command: " + line)
+            if len(fields) == 3 and int(fields[2]) <= 0:
+                raise ModelError("bad hold length: " + line)
+            self.ready_held = fields[1] == "0" and len(fields) == 2
         elif name == "elements":
             first, count = int(fields[1]), int(fields[2])
             self.stream_started = True
@@ -917,10 +960,15 @@ class Chain:
                 mask = int(fields[3], 0)
                 line = "apb_read 0x%03X 0x%X 0x%X" % (address, value & mask, mask)
         elif name == "wait_records":
+            if self.ready_held:
+                raise ModelError("wait_records while ind_ready is held low")
             self._collect()
             if fields[1] == "?":
                 line = "wait_records %d" % len(self.segments[-1])
-        elif name in ("gap", "ind_ready", "apb_err", "end"):
+        elif name == "end":
+            if self.ready_held:
+                raise ModelError("end while ind_ready is held low")
+        elif name in ("gap", "apb_err"):
             pass
         else:
             raise ModelError("unknown command " + name)

@@ -25,6 +25,16 @@ ANGLE_TOLERANCE = 12          # units of 2^-16 turn, for |z| of at least 2^12
 MAGNITUDE_TOLERANCE = 0.002   # relative
 LOG_TOLERANCE = 0.15          # log2 units, L(x) / 16 below log2(x)
 EESM_BANDS = ((-10.0, -2.0, 0.5), (-2.0, 15.0, 0.5))   # dB from, dB to, tolerance in dB
+SINR_TOLERANCE_DB = 1.5
+
+# Review cases
+DR12_POWER = 0.01             # neighbor reference and noise, own data at 1
+DR13_DRIFT_DEGREES = 10.0     # per subframe
+PHASE_TOLERANCE = 182         # units of 2^-16 turn, 1 degree
+
+# Noise 30 dB below the pilots, in N_j units. A noise power s (pilots at 1) gives
+# N_j = 2 s FS^2 / 2^10, with FS the generator's full scale.
+NOISE_BOUND = 2 * 0.001 * gen_cases.FULL_SCALE ** 2 / 2 ** 10
 
 
 # ------------------------------------------------------------------
@@ -283,6 +293,138 @@ def test_committed_cases():
         chain = model.run_case_folder(folder)
         expected = model.read_records(os.path.join(folder, "records.hex"))
         assert [[word for _, word in segment] for segment in chain.segments] == expected, name
+
+
+# ------------------------------------------------------------------
+# Review cases DR-12 and DR-13
+# ------------------------------------------------------------------
+
+class FlatCell:
+    def __init__(self, pci, loaded=True):
+        self.pci = pci
+        self.loaded = loaded
+        self.response = [np.ones(model.SUBCARRIERS, dtype=complex)] * 2
+
+
+def run_case(case, dsp=None):
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    if dsp is not None:
+        chain.dsp = dsp
+        chain.ingest.sink = dsp.push
+    chain.run(case.commands)
+    return chain
+
+
+DR12_SUBFRAMES = 36
+DR12_SETTLED = 32
+
+
+def dr12_records(neighbors, terms):
+    # Own data at power 1, unloaded neighbors at 0.01 on own data subcarriers, noise 0.01
+    case = gen_cases.Case("dr12", 12, "neighbor reference on own data")
+    cells = [(FlatCell(0), 0.0)] + [(FlatCell(pci, loaded=False), -20.0) for pci in neighbors]
+    air = gen_cases.Air(cells, -20.0)
+    case.cfg(gen_cases.configure(0, *neighbors))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, DR12_SUBFRAMES)
+    case.end()
+    saved = model.interference_terms
+    model.interference_terms = terms
+    try:
+        chain = run_case(case)
+    finally:
+        model.interference_terms = saved
+    records = [item[6]["indices"] for item in chain.dsp.trace if item[0] == "record"]
+    # the long-term interference average settles over about 32 subframes
+    return records[DR12_SETTLED:]
+
+
+def check_dr12(records, neighbors):
+    # Single readings spread by several dB with the per-PRB noise estimate, on subcarriers
+    # without a neighbor too, so the check is on the mean of the affected subcarriers.
+    expected_db = 10 * math.log10(1 / (DR12_POWER + len(neighbors) * DR12_POWER))
+    own_data = [k for k in range(model.SUBCARRIERS) if k % 3 != 0]
+    assert len(records) == DR12_SUBFRAMES - DR12_SETTLED
+    readings = [l * coefficients.INDEX_DB for indices in records
+                for k, l in zip(own_data, indices) if k % 3 == neighbors[0] % 3]
+    mean_db = sum(readings) / len(readings)
+    assert abs(mean_db - expected_db) <= SINR_TOLERANCE_DB, \
+        "mean SINR %.1f dB on the affected subcarriers, not within %.1f dB of %.1f dB" \
+        % (mean_db, SINR_TOLERANCE_DB, expected_db)
+
+
+def power_terms(pilots):
+    return [(yi * yi + yq * yq) >> 9 for yi, yq in pilots]
+
+
+def test_dr12():
+    for neighbors in ([1], [1, 4]):
+        check_dr12(dr12_records(neighbors, model.interference_terms), neighbors)
+
+
+def test_dr12_check_fails():
+    try:
+        check_dr12(dr12_records([1], power_terms), [1])
+    except AssertionError:
+        return
+    raise AssertionError("the DR-12 check passed the power-averaging estimator")
+
+
+class BankView(dict):
+    def __init__(self, dsp):
+        super().__init__()
+        self.dsp = dsp
+
+    def __setitem__(self, key, value):
+        pass
+
+    def __getitem__(self, key):
+        return self.dsp.banks[self.dsp.bank_index][key]
+
+
+class BankReference(model.Dsp):
+    # wrong variant: symbols 7 and 11 compared with the accumulated bank
+    def _unsync(self):
+        super()._unsync()
+        self.single = BankView(self)
+
+
+def dr13_trace(dsp):
+    # The loop is open (LOOP_GAIN = 0), so the NCO stays at zero and phi is the raw step.
+    case = gen_cases.Case("dr13", 13, "drift at R = 8 without noise")
+    air = gen_cases.Air([(FlatCell(250), 0.0)], -math.inf, DR13_DRIFT_DEGREES / 360 / 1e-3)
+    case.cfg(gen_cases.configure(250, reps=7, loop_gain=0))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 9)
+    case.end()
+    return run_case(case, dsp).dsp.trace
+
+
+def check_dr13(trace):
+    step = DR13_DRIFT_DEGREES / 2 / 360 * 65536
+    updates = [item for item in trace if item[0] == "loop"]
+    records = [item for item in trace if item[0] == "record"]
+    assert len(updates) == 18 and len(records) == 9
+    for _, subframe, s, phi, _ in updates:
+        assert abs(phi - step) <= PHASE_TOLERANCE, \
+            "phi %d in subframe %d symbol %d, not %.0f" % (phi, subframe, s, step)
+    for _, subframe, rep, _, _, noise, _ in records:
+        assert max(noise) <= NOISE_BOUND, \
+            "N_j up to %d in subframe %d, repetition %d" % (max(noise), subframe, rep)
+
+
+def test_dr13():
+    check_dr13(dr13_trace(model.Dsp()))
+
+
+def test_dr13_check_fails():
+    try:
+        check_dr13(dr13_trace(BankReference()))
+    except AssertionError:
+        return
+    raise AssertionError("the DR-13 check passed the accumulated bank as reference")
 
 
 # ------------------------------------------------------------------

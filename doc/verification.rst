@@ -1,0 +1,327 @@
+.. ------------------------------------------------------------------
+.. verification.rst
+.. Verification plan of the rlm block
+.. ------------------------------------------------------------------
+
+==============================
+Hengelo-RLM verification plan
+==============================
+
+1 Testbench
+===========
+
+The block is verified at its ports by one self-checking testbench, ``rlm_tb``
+(``tb/rlm_tb.sv``). It is written from the specification (*Hengelo-RLM radio link
+monitor*) and the interface document (*Hengelo-RLM interface*), not from the RTL, and
+it observes ports only. The expected results come from the bit-exact reference model
+in ``model/``, which writes one folder of case files per run into ``tests/cases/``.
+The testbench reads those files and checks every record and register value against
+them.
+
+The testbench is built by Verilator with ``--binary --timing`` and runs from the
+repository root, once for each run of section 4. It uses no DPI, writes no file,
+overrides no parameter of ``rlm`` and reaches no signal inside it, so the same
+testbench runs on the RTL and on the netlists. Its parts are given in the table
+below.
+
+======================  ==========================================================
+Part                    Function
+======================  ==========================================================
+Clock generators        dsp_clk, rx_clk and apb_clk with unrelated phases
+Reset sequencer         initial reset of all domains, then each ``reset`` command
+Element source          drives ``elem_*``, holding each element until it is taken
+APB3 master             reads and writes with any number of wait states and
+                        PSLVERR
+Indication sink         drives ``ind_ready`` in one of three patterns and takes
+                        records
+Record matcher          compares records in order with the expected segments
+Port monitors           check the ports while a domain is in reset or under
+                        memory test
+Watchdog                ends a run that has no verdict within its time limit
+======================  ==========================================================
+
+A run passes when its last line is ``BENCH PASS``. Any mismatch prints one line
+``BENCH FAIL`` with the reason, the command line being executed and the simulation
+time, and ends the run.
+
+1.1 Clocks and modes
+--------------------
+
+The clocks are given in the table below. dsp_clk takes its period from the plusarg
+``+period_ns``, so that the same testbench runs at any period that the sign-off
+command sets.
+
+=========  =============  ================  ===========================
+Clock      Period (ns)    First edge (ns)   Source
+=========  =============  ================  ===========================
+dsp_clk    8.695          0.9               ``+period_ns``, else 8.695
+rx_clk     16.276         3.1               fixed
+apb_clk    25.0           5.7               fixed
+scan_clk   held low       none              functional mode only
+=========  =============  ================  ===========================
+
+The runs are in functional mode: ``test_mode``, ``scan_se``, ``scan_si`` and
+``test_occ_sel`` are held at zero. Scan shift and capture are verified by the scan
+shift simulation and the controller netlist simulation, not by this testbench.
+
+Inputs change 1 ns after the rising edge of their clock, and outputs are sampled at
+the falling edge. The clock controllers pass the clock through zero-delay cells, so
+the flops inside the block see an edge a few delta cycles after the port; an input
+driven at the edge itself could be taken at that edge. The value sampled at the
+falling edge is the one that the next rising edge takes.
+
+1.2 Initial reset
+-----------------
+
+Every run starts with the same sequence. All three reset ports fall 1 ns after time
+zero, so that every asynchronous reset sees an edge, and stay low for 16 apb_clk
+cycles. The port monitors are armed after the first 8, once every reset synchronizer
+has acted. rst_rx_n is released first, at an rx_clk drive point, and the first
+element of the first ``elements`` command is presented at once. rst_dsp_n follows two
+rx_clk cycles later. rst_apb_n is released at the first apb_clk drive point after
+that element has been taken, and an ID read starts in the same cycle.
+
+The apb domain leaves reset last so that no configuration apply can be pending at the
+first element, whatever the synchronizer latencies. The stream of every case starts
+at least three symbols before its first symbol 0, so the default apply and the first
+``cfg`` are both taken before the first window (generation 2), as the model assumes.
+
+2 Case files
+============
+
+Each run reads the folder ``tests/cases/NAME/`` given by ``+test=NAME``. The files are
+given in the table below. The testbench fails on a missing file, on a line that it
+cannot parse and on a value that does not fit its field.
+
+=================  ==================================================================
+File               Content
+=================  ==================================================================
+commands.txt       the scenario, one command a line (section 2.1)
+elements.hex       elements, 48 bits a line: symbol tag, subcarrier, I and Q
+records.hex        expected records, 64 bits a line, in segments opened by a line
+                   ``// segment K``; the sequence field is written as zero
+coef.hex           256 coefficient words of 32 bits (needed by ``tables``)
+bler.hex           256 BLER words of 16 bits (needed by ``tables``)
+=================  ==================================================================
+
+2.1 Commands
+------------
+
+Commands run in order, and element driving pauses while any other command runs,
+except across a reset or memory test (section 3.3). Numbers are decimal unless they
+start with ``0x``. The commands are given in the table below.
+
+================================  ====================================================
+Command                           Action
+================================  ====================================================
+``cfg`` and twelve values         writes CELL, NEIGHBOR, WINDOW, EESM and THRESH from
+                                  OWN, SEQ, N1, N1EN, N2, N2EN, REPS, GAIN, SCALE,
+                                  BETA, QIN and QOUT, reads the five back, then
+                                  writes CTRL.APPLY = 1
+``tables``                        loads both tables through TBL_ADDR and TBL_DATA,
+                                  checks that INDEX has wrapped to 0 after each, and
+                                  reads both back
+``tables_check``                  waits until STATUS shows no reset or memory test,
+                                  then reads both tables back without loading them
+``elements FIRST COUNT``          drives elements FIRST to FIRST + COUNT - 1, one per
+                                  rx_clk cycle while ``elem_ready`` allows
+``gap CYCLES``                    holds ``elem_valid`` low for CYCLES rx_clk cycles
+``reset DOMAIN CYCLES``           resets rx, dsp or apb alone for CYCLES cycles of its
+                                  clock in mid-traffic (section 3.3), then opens a
+                                  segment
+``ind_ready PATTERN [CYCLES]``    0 holds ``ind_ready`` low, 1 high, 2 random; with
+                                  CYCLES the pattern holds for CYCLES dsp_clk cycles
+                                  in the background and ``ind_ready`` then returns
+                                  high
+``mbist``                         runs the memory test in mid-traffic (section 3.4),
+                                  then opens a segment
+``apb_read ADDR EXP MASK``        reads ADDR, checks no PSLVERR and
+                                  ``(data & MASK) == EXP``
+``apb_err ADDR WRITE DATA``       reads or writes ADDR, checks PSLVERR, and for a read
+                                  checks that the data is zero
+``wait_records N``                waits until N records of the current segment are
+                                  received
+``segment``                       opens a segment
+``end``                           waits for the rest of the current segment, checks,
+                                  prints the figures and the verdict
+================================  ====================================================
+
+A hold of ``ind_ready`` without CYCLES must not outlast the elements that the block
+can absorb (two records waiting, then the hold-off and the crossing buffer), because
+the testbench reaches the next command only once the elements are taken. With CYCLES
+the input can stop and resume within one ``elements`` command.
+
+3 Checks
+========
+
+3.1 Records
+-----------
+
+Records are taken on ``ind_valid`` and ``ind_ready`` and compared in order with the
+current segment of ``records.hex``, with the sequence field masked. The sequence field
+is checked against the testbench's own count of records since the last dsp reset,
+modulo 4,096. A record that was offered and not yet taken must stay offered with the
+same data, except across a dsp reset.
+
+A segment boundary is opened by ``reset``, ``mbist`` and ``segment``, once the command
+has finished. The matching rules at a boundary are given in the table below.
+
+=====================================  ==================================================
+Records                                Allowed
+=====================================  ==================================================
+First record after a boundary          may be the previous segment's next record
+Head of a segment                      up to 3 records not received
+Tail before a reset or memory test     up to 3 records not received
+Tail before ``segment``                none missing
+Every other record                     received in order and equal to the model's
+=====================================  ==================================================
+
+Missing records that the rules allow are reported as ``NOTE`` lines. At ``end`` the
+testbench waits for the rest of the current segment and then for another 50 us, so
+that a record that the model does not expect fails the run. It then checks that the
+commands opened every segment of ``records.hex``, and, unless ``ind_ready`` is held
+low, that RECORD_COUNT equals the records received since the dsp reset.
+
+3.2 Ports while a domain is in reset
+------------------------------------
+
+The port monitors run throughout a run and sample at the falling edge of the port's
+clock. Their checks are given in the table below. A dsp reset and the memory test
+reach the write side of the crossing buffer through synchronizers (specification,
+section 4.3), so elem_ready is checked for them only after an allowance of four
+dsp_clk and four rx_clk cycles from the assertion. A dsp reset shorter than that
+allowance fails the run, since elem_ready would go unchecked.
+
+=====================================  ====================  ========================
+Condition                              Port                  Checked from
+=====================================  ====================  ========================
+rst_rx_n low                           ``elem_ready`` low    the first rx_clk edge
+rst_dsp_n low                          ``elem_ready`` low    after the allowance
+rst_dsp_n low                          ``ind_valid`` low     the first dsp_clk edge
+rst_apb_n low                          ``apb_pready`` low    the first apb_clk edge
+memory test running, bist_done low     ``elem_ready`` low    after the allowance
+=====================================  ====================  ========================
+
+3.3 Reset of one domain
+-----------------------
+
+A ``reset`` command starts while the stream runs. The elements of the next
+``elements`` command are presented throughout, so they wait at the port while
+``elem_ready`` is low, and an apb reset, which ingest runs through, leaves the stream
+going. When the reset ends the testbench checks the following:
+
+* An ID read starts in the first apb_clk cycle after the release. After an apb reset
+  its setup phase is sampled at the first apb_clk edge after the release. The access
+  must end without PSLVERR and return 0x524C4D01.
+* The held element is presented at the first rx_clk edge after the release and must
+  be taken within 256 rx_clk cycles.
+* If the tables are loaded, the testbench waits until STATUS shows no domain in reset
+  and reads both tables back without writing them, since the tables keep their
+  contents through a reset of any domain (specification, section 4.1).
+
+Elements taken before a dsp reset reaches the write side of the buffer are flushed
+with the partial symbol. The model does not depend on them, because a reset falls in
+the middle of a reference symbol and the stream resumes at least three symbols before
+a symbol 0.
+
+3.4 Memory test
+---------------
+
+The ``mbist`` command raises ``bist_start`` for four dsp_clk cycles while the stream
+runs, and checks that ``elem_ready`` stays low until ``bist_done`` rises (section
+3.2), that ``bist_done`` rises within 150,000 dsp_clk cycles, and that ``bist_fail``
+is low. A ``bist_done`` left high by an earlier test must fall within 64 cycles of the
+start. The tables count as lost afterwards, so the scenario reloads them with
+``tables``.
+
+3.5 Time limits
+---------------
+
+Every wait of the testbench is bounded, so that a fault fails a run with a reason
+instead of hanging it. The limits are given in the table below.
+
+=====================================  ================================================
+Wait                                   Limit
+=====================================  ================================================
+APB access                             4,096 wait states
+Element after a reset or memory test   256 rx_clk cycles after the release
+``wait_records`` and ``end``           500 us
+STATUS after a reset                   1,000 reads
+Whole run                              300 us, plus 100 us for each ``cfg``,
+                                       ``apb_read``, ``apb_err`` and ``reset``, the
+                                       length of each reset, 2 ms for
+                                       each ``tables`` and ``mbist``, four rx_clk cycles
+                                       for each element, the ``gap`` cycles, 500 us for
+                                       each ``wait_records`` and 650 us for ``end``
+=====================================  ================================================
+
+4 Runs
+======
+
+The runs and what each covers are given in the table below. Their scenarios come
+from the model's case generator, and every run checks its records against the model
+and applies the checks of section 3.
+
+==============  ==========================================================  ==========
+Run             Content                                                     Findings
+==============  ==========================================================  ==========
+workload        one element per rx_clk cycle with no gap, R = 1, own cell   DR-03,
+                and two neighbors on own data; the figures of section 5     DR-16
+rst_rx          rx reset alone in reference symbol 4, R = 2                 DR-05,
+                                                                            DR-06
+rst_dsp         dsp reset alone in reference symbol 7, R = 2, tables read   DR-05,
+                back after the reset                                        DR-06,
+                                                                            DR-15
+rst_apb         apb reset alone in reference symbol 4, defaults read back,
+                configuration applied again, R = 2
+framing         short symbols, a gap inside a symbol, stray elements,
+                SHORT_COUNT and STRAY_COUNT
+config          changes of R and of the neighbor set at several offsets     DR-05,
+                from a subframe boundary                                    DR-08
+backpressure    ``ind_ready`` held low across several records, then
+                released, then random
+tables          identity, reset values, PSLVERR on unmapped addresses,
+                staged registers, table load
+dr01            residual offset of 200 Hz at R = 1, then R = 4, FREQ read   DR-01,
+                after the stream stops                                      DR-13
+dr02_dr04       no neighbor, a neighbor on own pilots (PCI 0 and 3),        DR-02,
+                neighbors on own data, two neighbors of equal shift (PCI    DR-04,
+                1 and 4)                                                    DR-12
+mbist           memory test started in mid-traffic, tables reloaded,        DR-09
+                records after
+low_sinr        records go out of sync and come back
+==============  ==========================================================  ==========
+
+The findings of the design review that this testbench does not cover are DR-07 (the
+controller netlist simulation), DR-10 and DR-11 (synthesis and clock tree runs) and
+DR-17 (the memory test unit testbench with a port A fault). The loop bound of DR-01
+and the lane counts of DR-03 are measured by the unit testbenches. DR-14 needs a
+change of R after an rx or dsp reset, which the current cases do not contain.
+
+5 Figures
+=========
+
+The workload run prints two figures, which the sign-off command reads as goals. They
+are given in the table below.
+
+=====================  ======================================================  =======
+Figure                 Definition                                              Goal
+=====================  ======================================================  =======
+``elem_stall_cycles``  rx_clk cycles with ``elem_valid`` high and              0
+                       ``elem_ready`` low during the ``elements`` commands
+``interp_cycles``      INTERP_CYCLES read at the end of the run                2,304
+=====================  ======================================================  =======
+
+The testbench fails the workload run when INTERP_CYCLES is not 4,608/LANES for a
+LANES of 1 to 4, since any other value means that the MAC issue stalled. The stall
+count is left to the goal.
+
+6 Running
+=========
+
+``make -C tb all`` builds the testbench once into ``build/tb/`` with the RTL of
+``rtl/rlm.f`` and the kit models of the SRAM macros and clock cells, runs every case
+and prints the time of each run. ``make -C tb run TEST=NAME`` builds if needed and
+runs one case. Each run writes its log to ``build/tb/run.NAME.log``. All twelve runs
+together must take less than 40 s, because the gate-level and mutant checks repeat
+them many times.
