@@ -249,10 +249,11 @@ Element after a reset or memory test   256 rx_clk cycles after the release
 STATUS after a reset                   1,000 reads
 Whole run                              300 us, plus 100 us for each ``cfg``,
                                        ``apb_read``, ``apb_err`` and ``reset``, the
-                                       length of each reset, 2 ms for
-                                       each ``tables`` and ``mbist``, four rx_clk cycles
-                                       for each element, the ``gap`` cycles, 500 us for
-                                       each ``wait_records`` and 650 us for ``end``
+                                       length of each reset, 2 ms for each ``tables``,
+                                       ``tables_check`` and ``mbist``, four rx_clk
+                                       cycles for each element, the ``gap`` cycles and
+                                       ``ind_ready`` holds, 500 us for each
+                                       ``wait_records`` and 650 us for ``end``
 =====================================  ================================================
 
 4 Runs
@@ -267,10 +268,12 @@ Run             Content                                                     Find
 ==============  ==========================================================  ==========
 workload        one element per rx_clk cycle with no gap, R = 1, own cell   DR-03,
                 and two neighbors on own data; the figures of section 5     DR-16
-rst_rx          rx reset alone in reference symbol 4, R = 2                 DR-05,
-                                                                            DR-06
-rst_dsp         dsp reset alone in reference symbol 7, R = 2, tables read   DR-05,
-                back after the reset                                        DR-06,
+rst_rx          rx reset alone in reference symbol 4 at R = 2, then a       DR-05,
+                change to R = 4                                             DR-06,
+                                                                            DR-14
+rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-05,
+                read back after the reset, then a change to R = 3           DR-06,
+                                                                            DR-14,
                                                                             DR-15
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
                 configuration applied again, R = 2
@@ -278,7 +281,7 @@ framing         short symbols, a gap inside a symbol, stray elements,
                 SHORT_COUNT and STRAY_COUNT
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
-backpressure    ``ind_ready`` held low across several records, then
+backpressure    ``ind_ready`` held low until the input stops, then
                 released, then random
 tables          identity, reset values, PSLVERR on unmapped addresses,
                 staged registers, table load
@@ -295,8 +298,7 @@ low_sinr        records go out of sync and come back
 The findings of the design review that this testbench does not cover are DR-07 (the
 controller netlist simulation), DR-10 and DR-11 (synthesis and clock tree runs) and
 DR-17 (the memory test unit testbench with a port A fault). The loop bound of DR-01
-and the lane counts of DR-03 are measured by the unit testbenches. DR-14 needs a
-change of R after an rx or dsp reset, which the current cases do not contain.
+and the lane counts of DR-03 are measured by the unit testbenches.
 
 5 Figures
 =========

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build and run the rlm testbench with Verilator
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+ROOT  := $(abspath ..)
+BUILD := $(ROOT)/build/tb
+BENCH := $(BUILD)/obj/Vrlm_tb
+
+TEST   ?= workload
+PERIOD ?= 8.695
+TESTS  := workload rst_rx rst_dsp rst_apb framing config backpressure tables \
+          dr01 dr02_dr04 mbist low_sinr
+
+# RTL file list, one path a line from the repository root
+RTL_LIST := $(ROOT)/rtl/rlm.f
+RTL      ?= $(addprefix $(ROOT)/,$(shell [ -f $(RTL_LIST) ] && sed -e 's/\#.*//' $(RTL_LIST)))
+
+# Kit models: SRAM macros and the cells of the clock wrappers
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MODELS   := $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $(CELL_DIR)/sg13g2_stdcell.v \
+            $(CELL_DIR)/sg13g2_udp.v
+
+TB := $(ROOT)/tb/rlm_tb.sv
+
+# The sign-off command builds with the same options
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+                   -DFUNCTIONAL --x-initial unique --x-assign unique \
+                   --top-module rlm_tb -j 4
+
+.PHONY: bench run all clean FORCE
+
+bench: $(BENCH)
+
+# Rewritten only when the file list changes, so that a change rebuilds
+$(BUILD)/files: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(RTL) $(MODELS) $(TB)" | cmp -s - $@ || echo "$(RTL) $(MODELS) $(TB)" > $@
+
+$(BENCH): $(TB) $(RTL) $(wildcard $(RTL_LIST)) $(BUILD)/files
+	$(if $(strip $(RTL)),,$(error no RTL: $(RTL_LIST) is missing or empty))
+	@echo "verilator: building $(BENCH)"
+	@cd $(ROOT) && verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj -o Vrlm_tb \
+	    $(RTL) $(MODELS) $(TB) > $(BUILD)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BUILD)/build.log; echo "see $(BUILD)/build.log"; exit 1; }
+
+run: $(BENCH)
+	cd $(ROOT) && $(BENCH) +verilator+seed+1 +test=$(TEST) +period_ns=$(PERIOD)
+
+# Every run from the root, with its log in build/tb/ and its time
+all: $(BENCH)
+	@cd $(ROOT); failed=0; total=0; \
+	for test in $(TESTS); do \
+	    log=$(BUILD)/run.$$test.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD) > $$log 2>&1; \
+	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	    total=$$(echo "$$total $$seconds" | awk '{printf "%.1f", $$1 + $$2}'); \
+	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        verdict=PASS; \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf "%-14s %-5s %7s s\n" $$test $$verdict $$seconds; \
+	    [ $$verdict = PASS ] || grep -m 1 'BENCH FAIL' $$log || echo "  $$last"; \
+	done; \
+	printf "%-14s %-5s %7s s\n" total "" $$total; \
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed"; exit 1; }
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/build.log $(BUILD)/run.*.log

@@ -1,0 +1,1144 @@
+// ------------------------------------------------------------------
+// rlm_tb.sv
+// Self-checking top-level testbench of rlm
+// ------------------------------------------------------------------
+
+module rlm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------
+  localparam real RX_PERIOD  = 16.276;
+  localparam real APB_PERIOD = 25.0;
+
+  // Inputs change this long after the rising edge, clear of the
+  // zero-delay clock paths through the clock controllers.
+  localparam real DRIVE_SKEW = 1.0;
+
+  localparam int RX  = 0;
+  localparam int DSP = 1;
+  localparam int APB = 2;
+
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_CTRL          = 12'h004;
+  localparam logic [11:0] ADDR_STATUS        = 12'h008;
+  localparam logic [11:0] ADDR_CELL          = 12'h010;
+  localparam logic [11:0] ADDR_NEIGHBOR      = 12'h014;
+  localparam logic [11:0] ADDR_WINDOW        = 12'h018;
+  localparam logic [11:0] ADDR_EESM          = 12'h01C;
+  localparam logic [11:0] ADDR_THRESH        = 12'h020;
+  localparam logic [11:0] ADDR_INTERP_CYCLES = 12'h040;
+  localparam logic [11:0] ADDR_RECORD_COUNT  = 12'h04C;
+  localparam logic [11:0] ADDR_TBL_ADDR      = 12'h100;
+  localparam logic [11:0] ADDR_TBL_DATA      = 12'h104;
+  localparam logic [31:0] ID_VALUE           = 32'h524C_4D01;
+
+  // Limits
+  localparam int  TAIL_ALLOWANCE   = 3;
+  localparam int  HEAD_ALLOWANCE   = 3;
+  localparam int  APB_WAIT_LIMIT   = 4096;
+  localparam int  RESUME_LIMIT     = 256;
+  localparam int  BIST_START_LIMIT = 64;
+  localparam int  BIST_DONE_LIMIT  = 150_000;
+  localparam int  STATUS_POLLS     = 1000;
+  localparam real DRAIN_NS         = 50_000.0;
+  localparam real RECORD_WAIT_NS   = 500_000.0;
+
+  // ---------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------
+  logic        dsp_clk         = 1'b0;
+  logic        rx_clk          = 1'b0;
+  logic        apb_clk         = 1'b0;
+  logic        scan_clk        = 1'b0;
+  logic        rst_dsp_n       = 1'b1;
+  logic        rst_rx_n        = 1'b1;
+  logic        rst_apb_n       = 1'b1;
+  logic        elem_valid      = 1'b0;
+  logic        elem_ready;
+  logic [31:0] elem_data       = '0;
+  logic [7:0]  elem_symbol     = '0;
+  logic [7:0]  elem_subcarrier = '0;
+  logic        ind_valid;
+  logic        ind_ready       = 1'b0;
+  logic [63:0] ind_data;
+  logic        apb_psel        = 1'b0;
+  logic        apb_penable     = 1'b0;
+  logic        apb_pwrite      = 1'b0;
+  logic [11:0] apb_paddr       = '0;
+  logic [31:0] apb_pwdata      = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_se         = 1'b0;
+  logic [7:0]  scan_si         = '0;
+  logic [7:0]  scan_so;
+  logic        test_mode       = 1'b0;
+  logic        test_occ_sel    = 1'b0;
+  logic        test_occ_done;
+  logic        bist_start      = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
+
+  rlm dut (
+    .elem_valid      (elem_valid),
+    .elem_ready      (elem_ready),
+    .elem_data       (elem_data),
+    .elem_symbol     (elem_symbol),
+    .elem_subcarrier (elem_subcarrier),
+    .ind_valid       (ind_valid),
+    .ind_ready       (ind_ready),
+    .ind_data        (ind_data),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .dsp_clk         (dsp_clk),
+    .rx_clk          (rx_clk),
+    .apb_clk         (apb_clk),
+    .scan_clk        (scan_clk),
+    .rst_dsp_n       (rst_dsp_n),
+    .rst_rx_n        (rst_rx_n),
+    .rst_apb_n       (rst_apb_n),
+    .scan_se         (scan_se),
+    .scan_si         (scan_si),
+    .scan_so         (scan_so),
+    .test_mode       (test_mode),
+    .test_occ_sel    (test_occ_sel),
+    .test_occ_done   (test_occ_done),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail)
+  );
+
+  // ---------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------
+  real dsp_period      = 8.695;
+  real dsp_high        = 4.347;
+  real flush_allowance = 0.0;
+  real dsp_rise        = -1.0;
+  real rx_rise         = -1.0;
+  real apb_rise        = -1.0;
+
+  // Different start phases, and periods that drift against each other
+  initial begin
+    #0.9;
+    forever begin
+      dsp_clk  = 1'b1;
+      dsp_rise = $realtime;
+      #(dsp_high);
+      dsp_clk = 1'b0;
+      #(dsp_period - dsp_high);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      rx_clk  = 1'b1;
+      rx_rise = $realtime;
+      #(RX_PERIOD / 2.0);
+      rx_clk = 1'b0;
+      #(RX_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #5.7;
+    forever begin
+      apb_clk  = 1'b1;
+      apb_rise = $realtime;
+      #(APB_PERIOD / 2.0);
+      apb_clk = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  task automatic rx_step();
+    @(posedge rx_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic dsp_step();
+    @(posedge dsp_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic apb_step();
+    @(posedge apb_clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  function automatic bit at_drive_point(input real rise);
+    real offset;
+    offset = $realtime - rise - DRIVE_SKEW;
+    return offset > -0.0005 && offset < 0.0005;
+  endfunction
+
+  task automatic align_rx();
+    if (!at_drive_point(rx_rise)) rx_step();
+  endtask
+
+  task automatic align_apb();
+    if (!at_drive_point(apb_rise)) apb_step();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------
+  bit    failed       = 1'b0;
+  int    current_line = 0;
+  string current_text = "initial reset";
+
+  // The failing process stops here, since Verilator completes the time
+  // step after $finish.
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (commands.txt line %0d: %s, at %0.3f ns)",
+               reason, current_line, current_text, $realtime);
+      $finish;
+    end
+    forever #1000.0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Scenario files
+  // ---------------------------------------------------------------
+  typedef enum int {
+    CMD_CFG,
+    CMD_TABLES,
+    CMD_TABLES_CHECK,
+    CMD_ELEMENTS,
+    CMD_GAP,
+    CMD_RESET,
+    CMD_IND_READY,
+    CMD_MBIST,
+    CMD_APB_READ,
+    CMD_APB_ERR,
+    CMD_WAIT_RECORDS,
+    CMD_SEGMENT,
+    CMD_END
+  } command_kind_t;
+
+  typedef struct {
+    command_kind_t kind;
+    int            line;
+    string         text;
+    longint        arg [12];
+  } command_t;
+
+  string       test_name = "";
+  string       case_dir  = "";
+  command_t    commands [$];
+  logic [47:0] element_list [$];
+  logic [63:0] expected [$];
+  int          segment_first [$];
+  int          segment_size [$];
+  logic [31:0] coef_list [$];
+  logic [15:0] bler_list [$];
+  logic [63:0] hex_values [$];
+  int          hex_segments [$];
+  string       words [$];
+
+  // Words of a line, up to a '#' comment
+  function automatic void split_line(input string line);
+    int start;
+    words.delete();
+    start = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      byte character;
+      bit  blank;
+      character = (i < line.len()) ? line.getc(i) : 8'h20;
+      if (character == "#") begin
+        character = 8'h20;
+        i         = line.len();
+      end
+      blank = character == " " || character == "\t" || character == "\n" || character == "\r";
+      if (!blank && start < 0) begin
+        start = i;
+      end else if (blank && start >= 0) begin
+        words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end
+    end
+  endfunction
+
+  // Decimal, or hexadecimal with a 0x prefix
+  function automatic bit parse_number(input string word, input bit hex_only, output longint value);
+    int  first;
+    bit  hex;
+    value = 0;
+    hex   = hex_only;
+    first = 0;
+    if (!hex_only && word.len() > 2 && word.getc(0) == "0" && (word.getc(1) == "x" || word.getc(1) == "X")) begin
+      hex   = 1'b1;
+      first = 2;
+    end
+    if (word.len() <= first || word.len() - first > 16) return 1'b0;
+    for (int i = first; i < word.len(); i++) begin
+      byte    character;
+      longint digit;
+      character = word.getc(i);
+      if (character >= "0" && character <= "9") begin
+        digit = longint'(character - "0");
+      end else if (hex && character >= "a" && character <= "f") begin
+        digit = longint'(character - "a" + 10);
+      end else if (hex && character >= "A" && character <= "F") begin
+        digit = longint'(character - "A" + 10);
+      end else begin
+        return 1'b0;
+      end
+      value = hex ? (value << 4) | digit : value * 10 + digit;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic add_command(input int line_number);
+    command_t command;
+    int       count;
+    longint   value;
+    command.line = line_number;
+    command.text = words[0];
+    for (int i = 1; i < words.size(); i++) command.text = {command.text, " ", words[i]};
+    for (int i = 0; i < 12; i++) command.arg[i] = 0;
+
+    case (words[0])
+      "cfg":          begin command.kind = CMD_CFG;          count = 12; end
+      "tables":       begin command.kind = CMD_TABLES;       count = 0;  end
+      "tables_check": begin command.kind = CMD_TABLES_CHECK; count = 0;  end
+      "elements":     begin command.kind = CMD_ELEMENTS;     count = 2;  end
+      "gap":          begin command.kind = CMD_GAP;          count = 1;  end
+      "reset":        begin command.kind = CMD_RESET;        count = 2;  end
+      "ind_ready":    begin command.kind = CMD_IND_READY;    count = 1;  end
+      "mbist":        begin command.kind = CMD_MBIST;        count = 0;  end
+      "apb_read":     begin command.kind = CMD_APB_READ;     count = 3;  end
+      "apb_err":      begin command.kind = CMD_APB_ERR;      count = 3;  end
+      "wait_records": begin command.kind = CMD_WAIT_RECORDS; count = 1;  end
+      "segment":      begin command.kind = CMD_SEGMENT;      count = 0;  end
+      "end":          begin command.kind = CMD_END;          count = 0;  end
+      default: begin
+        fail($sformatf("commands.txt line %0d: unknown command '%s'", line_number, words[0]));
+        count = 0;
+      end
+    endcase
+    if (command.kind == CMD_IND_READY && words.size() == 3) count = 2;
+    if (words.size() != count + 1) begin
+      fail($sformatf("commands.txt line %0d: wrong number of arguments to '%s'", line_number, words[0]));
+    end
+
+    for (int i = 0; i < count; i++) begin
+      if (command.kind == CMD_RESET && i == 0) begin
+        case (words[1])
+          "rx":    command.arg[0] = RX;
+          "dsp":   command.arg[0] = DSP;
+          "apb":   command.arg[0] = APB;
+          default: fail($sformatf("commands.txt line %0d: unknown reset domain '%s'", line_number, words[1]));
+        endcase
+      end else if (parse_number(words[i + 1], 1'b0, value)) begin
+        command.arg[i] = value;
+      end else begin
+        fail($sformatf("commands.txt line %0d: '%s' is not a number", line_number, words[i + 1]));
+      end
+    end
+    commands.push_back(command);
+  endtask
+
+  task automatic read_commands();
+    int    file;
+    int    line_number;
+    string line;
+    file = $fopen({case_dir, "commands.txt"}, "r");
+    if (file == 0) fail({"cannot open ", case_dir, "commands.txt"});
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      split_line(line);
+      if (words.size() > 0) add_command(line_number);
+    end
+    $fclose(file);
+    if (commands.size() == 0 || commands[commands.size() - 1].kind != CMD_END) begin
+      fail("commands.txt does not finish with 'end'");
+    end
+  endtask
+
+  // One hex word a line. Lines from '//' on are comments, except that
+  // '// segment K' starts segment K in records.hex.
+  task automatic read_hex(input string name, input int bits, input bit segments);
+    int     file;
+    int     line_number;
+    string  line;
+    longint value;
+    longint number;
+    hex_values.delete();
+    hex_segments.delete();
+    file = $fopen({case_dir, name}, "r");
+    if (file == 0) fail({"cannot open ", case_dir, name});
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      split_line(line);
+      if (words.size() == 0) continue;
+      if (words[0].len() >= 2 && words[0].substr(0, 1) == "//") begin
+        if (segments && words.size() == 3 && words[0] == "//" && words[1] == "segment") begin
+          if (!parse_number(words[2], 1'b0, number) || number != hex_segments.size()) begin
+            fail($sformatf("%s line %0d: segment %0d expected", name, line_number, hex_segments.size()));
+          end
+          hex_segments.push_back(hex_values.size());
+        end
+        continue;
+      end
+      if (words.size() != 1 || words[0].len() > bits / 4 || !parse_number(words[0], 1'b1, value)) begin
+        fail($sformatf("%s line %0d: not a %0d-bit hex word", name, line_number, bits));
+      end
+      if (segments && hex_segments.size() == 0) begin
+        fail($sformatf("%s line %0d: record ahead of '// segment 0'", name, line_number));
+      end
+      hex_values.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic read_case();
+    bit uses_elements;
+    bit uses_tables;
+    case_dir = {"tests/cases/", test_name, "/"};
+    read_commands();
+
+    uses_elements = 1'b0;
+    uses_tables   = 1'b0;
+    foreach (commands[i]) begin
+      if (commands[i].kind == CMD_ELEMENTS) uses_elements = 1'b1;
+      if (commands[i].kind == CMD_TABLES || commands[i].kind == CMD_TABLES_CHECK) uses_tables = 1'b1;
+    end
+
+    if (uses_elements) begin
+      read_hex("elements.hex", 48, 1'b0);
+      foreach (hex_values[i]) element_list.push_back(hex_values[i][47:0]);
+    end
+
+    read_hex("records.hex", 64, 1'b1);
+    foreach (hex_values[i]) expected.push_back(hex_values[i]);
+    if (hex_segments.size() == 0) hex_segments.push_back(0);
+    foreach (hex_segments[i]) begin
+      segment_first.push_back(hex_segments[i]);
+      segment_size.push_back((i + 1 < hex_segments.size() ? hex_segments[i + 1] : expected.size()) - hex_segments[i]);
+    end
+
+    if (uses_tables) begin
+      read_hex("coef.hex", 32, 1'b0);
+      if (hex_values.size() != 256) fail($sformatf("coef.hex has %0d words, not 256", hex_values.size()));
+      foreach (hex_values[i]) coef_list.push_back(hex_values[i][31:0]);
+      read_hex("bler.hex", 16, 1'b0);
+      if (hex_values.size() != 256) fail($sformatf("bler.hex has %0d words, not 256", hex_values.size()));
+      foreach (hex_values[i]) bler_list.push_back(hex_values[i][15:0]);
+    end
+  endtask
+
+  // Field ranges, and a time limit from the scenario's length
+  function automatic bit fits(input longint value, input int bits);
+    return value >= 0 && value < (longint'(1) << bits);
+  endfunction
+
+  real watchdog_ns = 0.0;
+
+  task automatic check_case();
+    real limit;
+    limit = 300_000.0;
+    foreach (commands[i]) begin
+      command_t command;
+      bit       good;
+      command = commands[i];
+      good    = 1'b1;
+      case (command.kind)
+        CMD_CFG: begin
+          good = fits(command.arg[0], 9) && fits(command.arg[1], 8) && fits(command.arg[2], 9)
+              && fits(command.arg[3], 1) && fits(command.arg[4], 9) && fits(command.arg[5], 1)
+              && fits(command.arg[6], 8) && fits(command.arg[7], 7) && fits(command.arg[8], 16)
+              && fits(command.arg[9], 16) && fits(command.arg[10], 16) && fits(command.arg[11], 16);
+          limit += 100_000.0;
+        end
+        CMD_TABLES, CMD_TABLES_CHECK: begin
+          limit += 2_000_000.0;
+        end
+        CMD_ELEMENTS: begin
+          good = command.arg[0] >= 0 && command.arg[1] >= 0 && command.arg[0] + command.arg[1] <= element_list.size();
+          limit += 4.0 * RX_PERIOD * command.arg[1];
+        end
+        CMD_GAP: begin
+          good = fits(command.arg[0], 31);
+          limit += RX_PERIOD * command.arg[0];
+        end
+        CMD_RESET: begin
+          good = command.arg[1] >= 1 && fits(command.arg[1], 20);
+          limit += 100_000.0 + APB_PERIOD * command.arg[1];
+        end
+        CMD_IND_READY: begin
+          good = command.arg[0] >= 0 && command.arg[0] <= 2 && fits(command.arg[1], 31);
+          limit += dsp_period * command.arg[1];
+        end
+        CMD_MBIST: begin
+          limit += 2_000_000.0;
+        end
+        CMD_APB_READ: begin
+          good = fits(command.arg[0], 12) && fits(command.arg[1], 32) && fits(command.arg[2], 32);
+          limit += 100_000.0;
+        end
+        CMD_APB_ERR: begin
+          good = fits(command.arg[0], 12) && fits(command.arg[1], 1) && fits(command.arg[2], 32);
+          limit += 100_000.0;
+        end
+        CMD_WAIT_RECORDS: begin
+          good = fits(command.arg[0], 20);
+          limit += RECORD_WAIT_NS;
+        end
+        CMD_END: begin
+          limit += RECORD_WAIT_NS + DRAIN_NS + 100_000.0;
+        end
+        default: begin
+        end
+      endcase
+      if (!good) fail($sformatf("commands.txt line %0d: argument out of range in '%s'", command.line, command.text));
+    end
+    watchdog_ns = limit;
+  endtask
+
+  // ---------------------------------------------------------------
+  // APB3 master
+  // ---------------------------------------------------------------
+  task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    int    waited;
+    bit    done;
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+    align_apb();
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write ? write_data : 32'h0;
+    apb_step();
+    apb_penable <= 1'b1;
+
+    waited = 0;
+    done   = 1'b0;
+    while (!done) begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        done      = 1'b1;
+        read_data = apb_prdata;
+        error     = apb_pslverr;
+      end else begin
+        waited++;
+        if (waited > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB %s of 0x%03h not ended after %0d wait states", kind, address, APB_WAIT_LIMIT));
+        end
+      end
+      apb_step();
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit          error;
+    apb_access(address, 1'b1, data, ignored, error);
+    if (error) fail($sformatf("APB write of 0x%08h to 0x%03h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(address, 1'b0, 32'h0, data, error);
+    if (error) fail($sformatf("APB read of 0x%03h ended with PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != value) begin
+      fail($sformatf("APB read of 0x%03h: 0x%08h under mask 0x%08h, expected 0x%08h", address, data & mask, mask, value));
+    end
+  endtask
+
+  task automatic apb_expect_error(input logic [11:0] address, input bit write, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    string       kind;
+    kind = "read";
+    if (write) kind = "write";
+    apb_access(address, write, data, read_data, error);
+    if (!error) fail($sformatf("APB %s of 0x%03h ended without PSLVERR", kind, address));
+    if (!write && read_data != 32'h0) fail($sformatf("APB read of 0x%03h with PSLVERR returned 0x%08h, not zero", address, read_data));
+  endtask
+
+  // Register file access in the first apb_clk cycle after a reset ends
+  task automatic check_first_access(input string what);
+    logic [31:0] data;
+    bit          error;
+    apb_access(ADDR_ID, 1'b0, 32'h0, data, error);
+    if (error) fail({"ID read after ", what, " ended with PSLVERR"});
+    if (data != ID_VALUE) fail($sformatf("ID read after %s returned 0x%08h", what, data));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Element source
+  // ---------------------------------------------------------------
+  bit     count_stalls  = 1'b0;
+  longint stall_cycles  = 0;
+  bit     released      = 1'b0;
+  bit     tables_loaded = 1'b0;
+
+  task automatic present(input int index);
+    elem_valid      <= 1'b1;
+    elem_symbol     <= element_list[index][47:40];
+    elem_subcarrier <= element_list[index][39:32];
+    elem_data       <= element_list[index][31:0];
+  endtask
+
+  task automatic take_next(input int command);
+    commands[command].arg[0] = commands[command].arg[0] + 1;
+    commands[command].arg[1] = commands[command].arg[1] - 1;
+  endtask
+
+  // Each element is held until elem_ready takes it
+  task automatic run_elements(input int command);
+    bit taken;
+    align_rx();
+    while (commands[command].arg[1] > 0) begin
+      present(int'(commands[command].arg[0]));
+      @(negedge rx_clk);
+      taken = elem_ready;
+      if (!taken && count_stalls) stall_cycles++;
+      rx_step();
+      if (taken) take_next(command);
+    end
+    elem_valid <= 1'b0;
+  endtask
+
+  // Keeps the stream of a later elements command going across a reset
+  // or memory test, until one element is taken after it ends.
+  task automatic run_across(input int command, input string what);
+    bit taken;
+    bit after;
+    int waited;
+    align_rx();
+    waited = 0;
+    forever begin
+      if (commands[command].arg[1] == 0) begin
+        fail($sformatf("no element left in line %0d to present after %s", commands[command].line, what));
+      end
+      present(int'(commands[command].arg[0]));
+      @(negedge rx_clk);
+      taken = elem_ready;
+      after = released;
+      if (after && !taken) waited++;
+      if (waited > RESUME_LIMIT) fail($sformatf("element after %s not taken within %0d rx_clk cycles", what, RESUME_LIMIT));
+      rx_step();
+      if (taken) begin
+        take_next(command);
+        if (after) break;
+      end
+    end
+    elem_valid <= 1'b0;
+  endtask
+
+  function automatic int next_elements(input int from);
+    for (int i = from + 1; i < commands.size(); i++) begin
+      if (commands[i].kind == CMD_ELEMENTS && commands[i].arg[1] > 0) return i;
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Record matching
+  // ---------------------------------------------------------------
+  int     current_segment = 0;
+  int     open_tail       = -1;
+  int     segment_pos [$];
+  int     segment_received [$];
+  int     segment_allowance [$];
+  longint sequence_count  = 0;
+  longint records_total   = 0;
+
+  function automatic string record_text(input logic [63:0] record);
+    return $sformatf("%016h (valid %0d in %0d out %0d subframe %0d window %0d bler %0d sinr %0d gen %0d sequence %0d)",
+                     record, record[63], record[62], record[61], record[59:56], record[55:48], record[47:32],
+                     $signed(record[31:16]), record[15:12], record[11:0]);
+  endfunction
+
+  task automatic close_segment(input int segment);
+    int missing;
+    missing = segment_size[segment] - segment_pos[segment];
+    if (missing > segment_allowance[segment]) begin
+      fail($sformatf("segment %0d: %0d records at its end not received (at most %0d may be), first %s",
+                     segment, missing, segment_allowance[segment],
+                     record_text(expected[segment_first[segment] + segment_pos[segment]])));
+    end
+    if (missing > 0) $display("NOTE segment %0d: %0d records in flight at its end not received", segment, missing);
+  endtask
+
+  task automatic open_segment(input int allowance);
+    if (open_tail >= 0) close_segment(open_tail);
+    segment_allowance[current_segment] = allowance;
+    open_tail = current_segment;
+    current_segment++;
+    if (current_segment >= segment_size.size()) begin
+      fail($sformatf("records.hex has %0d segments, the commands open segment %0d", segment_size.size(), current_segment));
+    end
+  endtask
+
+  task automatic receive_record(input logic [63:0] record);
+    logic [63:0] value;
+    int          segment;
+    int          found;
+
+    if (record[11:0] != sequence_count[11:0]) begin
+      fail($sformatf("sequence %0d, expected %0d, in %s", record[11:0], sequence_count[11:0], record_text(record)));
+    end
+    sequence_count++;
+    records_total++;
+    value = {record[63:12], 12'h000};
+
+    // The first record after a boundary may still be the previous segment's
+    if (open_tail >= 0) begin
+      segment   = open_tail;
+      open_tail = -1;
+      if (segment_pos[segment] < segment_size[segment]
+          && value == expected[segment_first[segment] + segment_pos[segment]]) begin
+        segment_pos[segment]++;
+        segment_received[segment]++;
+        close_segment(segment);
+        return;
+      end
+      close_segment(segment);
+    end
+
+    segment = current_segment;
+    if (segment_received[segment] == 0) begin
+      found = -1;
+      for (int i = 0; i <= HEAD_ALLOWANCE && i < segment_size[segment]; i++) begin
+        if (found < 0 && value == expected[segment_first[segment] + i]) found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("segment %0d record 0: received %s, expected %s", segment, record_text(record),
+                       segment_size[segment] > 0 ? record_text(expected[segment_first[segment]]) : "none"));
+      end
+      if (found > 0) $display("NOTE segment %0d: first %0d records not received", segment, found);
+      segment_pos[segment] = found;
+    end else if (segment_pos[segment] >= segment_size[segment]) begin
+      fail($sformatf("segment %0d: record %s beyond its %0d expected", segment, record_text(record), segment_size[segment]));
+    end else if (value != expected[segment_first[segment] + segment_pos[segment]]) begin
+      fail($sformatf("segment %0d record %0d: received %s, expected %s", segment, segment_pos[segment],
+                     record_text(record), record_text(expected[segment_first[segment] + segment_pos[segment]])));
+    end
+    segment_pos[segment]++;
+    segment_received[segment]++;
+  endtask
+
+  // Records come only from elements already taken, so a wait is bounded
+  task automatic wait_records(input longint count, input bit whole_segment);
+    real deadline;
+    deadline = $realtime + RECORD_WAIT_NS;
+    while (whole_segment ? segment_pos[current_segment] < segment_size[current_segment]
+                         : segment_received[current_segment] < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("segment %0d: %0d of %0d records received after %0.0f us, next expected %s", current_segment,
+                       segment_received[current_segment], whole_segment ? segment_size[current_segment] : count,
+                       RECORD_WAIT_NS / 1000.0, segment_pos[current_segment] < segment_size[current_segment]
+                       ? record_text(expected[segment_first[current_segment] + segment_pos[current_segment]]) : "none"));
+      end
+      @(negedge dsp_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Indication sink
+  // ---------------------------------------------------------------
+  int          ready_pattern  = 1;
+  bit          collecting     = 1'b0;
+  bit          checks_armed   = 1'b0;
+  bit          record_waiting = 1'b0;
+  logic [63:0] waiting_data   = '0;
+
+  always @(posedge dsp_clk) begin
+    #(DRIVE_SKEW);
+    case (ready_pattern)
+      0:       ind_ready <= 1'b0;
+      1:       ind_ready <= 1'b1;
+      default: ind_ready <= 1'($urandom_range(0, 1));
+    endcase
+  end
+
+  always @(negedge dsp_clk) begin
+    if (!rst_dsp_n) begin
+      if (checks_armed && ind_valid) fail("ind_valid high while the dsp domain is in reset");
+      sequence_count = 0;
+      record_waiting = 1'b0;
+    end else if (collecting) begin
+      if (record_waiting && !(ind_valid && ind_data == waiting_data)) begin
+        fail($sformatf("record %s withdrawn or changed before it was taken", record_text(waiting_data)));
+      end
+      record_waiting = 1'b0;
+      if (ind_valid && ind_ready) begin
+        receive_record(ind_data);
+      end else if (ind_valid) begin
+        record_waiting = 1'b1;
+        waiting_data   = ind_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Ports while a domain is in reset or under memory test
+  // ---------------------------------------------------------------
+  real dsp_flush_from = 0.0;
+  int  dsp_flush_edges = 0;
+  bit  mbist_watch     = 1'b0;
+  real mbist_from      = 0.0;
+  int  mbist_edges     = 0;
+
+  // A dsp reset or memory test reaches the write side through
+  // synchronizers, so elem_ready may stay high for the allowance.
+  always @(negedge rx_clk) begin
+    if (checks_armed) begin
+      if (!rst_rx_n && elem_ready) fail("elem_ready high while the rx domain is in reset");
+      if (!rst_dsp_n && $realtime >= dsp_flush_from) begin
+        if (elem_ready) fail("elem_ready high while the dsp domain is in reset");
+        dsp_flush_edges++;
+      end
+      if (mbist_watch && $realtime >= mbist_from && !bist_done) begin
+        if (elem_ready) fail("elem_ready high during the memory test");
+        mbist_edges++;
+      end
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (checks_armed && !rst_apb_n && apb_pready) fail("apb_pready high while the apb domain is in reset");
+  end
+
+  // ---------------------------------------------------------------
+  // Commands
+  // ---------------------------------------------------------------
+  // The apb domain leaves reset last, once the first element has been
+  // taken, so no apply can be pending at that element whatever the
+  // synchronizer latencies.
+  task automatic initial_reset(input int command);
+    #1.0;
+    rst_rx_n       = 1'b0;
+    rst_dsp_n      = 1'b0;
+    rst_apb_n      = 1'b0;
+    dsp_flush_from = $realtime + flush_allowance;
+    repeat (8) apb_step();
+    checks_armed = 1'b1;
+    repeat (8) apb_step();
+
+    released = 1'b0;
+    rx_step();
+    rst_rx_n = 1'b1;
+    fork
+      begin
+        repeat (2) rx_step();
+        dsp_step();
+        rst_dsp_n  = 1'b1;
+        collecting = 1'b1;
+        released   = 1'b1;
+      end
+      begin
+        if (command >= 0) run_across(command, "the initial reset");
+      end
+    join
+    if (command < 0) $display("NOTE no elements in this run, no element presented after the initial reset");
+
+    apb_step();
+    rst_apb_n = 1'b1;
+    check_first_access("the initial reset");
+  endtask
+
+  task automatic do_reset(input int domain, input int cycles, input int command);
+    string what;
+    case (domain)
+      RX:      what = "the rx reset";
+      DSP:     what = "the dsp reset";
+      default: what = "the apb reset";
+    endcase
+    released = 1'b0;
+    if (command < 0) fail({"no elements command follows ", what});
+    fork
+      begin
+        case (domain)
+          RX: begin
+            rx_step();
+            rst_rx_n = 1'b0;
+            repeat (cycles) rx_step();
+            rst_rx_n = 1'b1;
+          end
+          DSP: begin
+            dsp_step();
+            rst_dsp_n       = 1'b0;
+            dsp_flush_from  = $realtime + flush_allowance;
+            dsp_flush_edges = 0;
+            repeat (cycles) dsp_step();
+            if (dsp_flush_edges == 0) fail("dsp reset too short to check elem_ready after the synchronizer allowance");
+            rst_dsp_n = 1'b1;
+          end
+          default: begin
+            apb_step();
+            rst_apb_n = 1'b0;
+            repeat (cycles) apb_step();
+            rst_apb_n = 1'b1;
+          end
+        endcase
+        released = 1'b1;
+        check_first_access(what);
+      end
+      run_across(command, what);
+    join
+    check_tables_kept(what);
+    open_segment(TAIL_ALLOWANCE);
+  endtask
+
+  task automatic do_mbist(input int command);
+    int waited;
+    released = 1'b0;
+    if (command < 0) fail("no elements command follows the memory test");
+    fork
+      begin
+        dsp_step();
+        bist_start  <= 1'b1;
+        mbist_from  = $realtime + flush_allowance;
+        mbist_edges = 0;
+        mbist_watch = 1'b1;
+        repeat (4) dsp_step();
+        bist_start <= 1'b0;
+
+        // bist_done holds from an earlier test until the start is seen
+        waited = 0;
+        forever begin
+          @(negedge dsp_clk);
+          if (!bist_done) break;
+          waited++;
+          if (waited > BIST_START_LIMIT) fail("bist_done still high after bist_start");
+        end
+        waited = 0;
+        forever begin
+          @(negedge dsp_clk);
+          if (bist_done) break;
+          waited++;
+          if (waited > BIST_DONE_LIMIT) fail($sformatf("bist_done not raised within %0d dsp_clk cycles", BIST_DONE_LIMIT));
+        end
+        mbist_watch   = 1'b0;
+        tables_loaded = 1'b0;
+        if (bist_fail) fail("bist_fail high at bist_done");
+        if (mbist_edges == 0) fail("elem_ready not checked during the memory test");
+        released = 1'b1;
+      end
+      run_across(command, "the memory test");
+    join
+    open_segment(TAIL_ALLOWANCE);
+  endtask
+
+  // With CYCLES the pattern holds in the background and ind_ready then
+  // returns high, unless a later ind_ready command has replaced it.
+  int ready_epoch = 0;
+
+  task automatic do_ind_ready(input int pattern, input longint cycles);
+    int epoch;
+    ready_pattern = pattern;
+    ready_epoch++;
+    epoch = ready_epoch;
+    if (cycles > 0) begin
+      fork
+        begin
+          repeat (cycles) @(posedge dsp_clk);
+          if (ready_epoch == epoch) ready_pattern = 1;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic do_cfg(input int command);
+    longint      arg [12];
+    logic [31:0] cell_value;
+    logic [31:0] neighbor_value;
+    logic [31:0] window_value;
+    logic [31:0] eesm_value;
+    logic [31:0] thresh_value;
+    arg            = commands[command].arg;
+    cell_value     = {8'h00, arg[1][7:0], 7'h00, arg[0][8:0]};
+    neighbor_value = {arg[5][0], 6'h00, arg[4][8:0], arg[3][0], 6'h00, arg[2][8:0]};
+    window_value   = {9'h000, arg[7][6:0], 8'h00, arg[6][7:0]};
+    eesm_value     = {arg[9][15:0], arg[8][15:0]};
+    thresh_value   = {arg[11][15:0], arg[10][15:0]};
+
+    apb_write(ADDR_CELL, cell_value);
+    apb_write(ADDR_NEIGHBOR, neighbor_value);
+    apb_write(ADDR_WINDOW, window_value);
+    apb_write(ADDR_EESM, eesm_value);
+    apb_write(ADDR_THRESH, thresh_value);
+
+    // Staged values read back before the apply
+    apb_expect(ADDR_CELL, cell_value, 32'hFFFF_FFFF);
+    apb_expect(ADDR_NEIGHBOR, neighbor_value, 32'hFFFF_FFFF);
+    apb_expect(ADDR_WINDOW, window_value, 32'hFFFF_FFFF);
+    apb_expect(ADDR_EESM, eesm_value, 32'hFFFF_FFFF);
+    apb_expect(ADDR_THRESH, thresh_value, 32'hFFFF_FFFF);
+
+    apb_write(ADDR_CTRL, 32'h0000_0001);
+  endtask
+
+  task automatic check_tables();
+    logic [31:0] data;
+    apb_write(ADDR_TBL_ADDR, 32'h000);
+    foreach (coef_list[i]) begin
+      apb_read(ADDR_TBL_DATA, data);
+      if (data != coef_list[i]) fail($sformatf("coefficient word %0d reads 0x%08h, not 0x%08h", i, data, coef_list[i]));
+    end
+    apb_write(ADDR_TBL_ADDR, 32'h100);
+    foreach (bler_list[i]) begin
+      apb_read(ADDR_TBL_DATA, data);
+      if (data != {16'h0000, bler_list[i]}) fail($sformatf("BLER word %0d reads 0x%08h, not 0x%04h", i, data, bler_list[i]));
+    end
+  endtask
+
+  task automatic do_tables();
+    // Load
+    apb_write(ADDR_TBL_ADDR, 32'h000);
+    foreach (coef_list[i]) apb_write(ADDR_TBL_DATA, coef_list[i]);
+    apb_expect(ADDR_TBL_ADDR, 32'h000, 32'hFFFF_FFFF);
+    apb_write(ADDR_TBL_ADDR, 32'h100);
+    foreach (bler_list[i]) apb_write(ADDR_TBL_DATA, {16'h0000, bler_list[i]});
+    apb_expect(ADDR_TBL_ADDR, 32'h100, 32'hFFFF_FFFF);
+
+    check_tables();
+    tables_loaded = 1'b1;
+  endtask
+
+  // Tables keep their contents through a reset of any domain. The read
+  // back waits until STATUS shows that no domain is in reset, since a
+  // table access ends with PSLVERR until the register file sees that.
+  task automatic wait_status_clear(input string what);
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    forever begin
+      apb_read(ADDR_STATUS, data);
+      if (data[2:0] == 3'b000) break;
+      polls++;
+      if (polls > STATUS_POLLS) fail($sformatf("STATUS 0x%08h still shows a reset or memory test %s", data, what));
+    end
+  endtask
+
+  task automatic check_tables_kept(input string what);
+    if (!tables_loaded) return;
+    wait_status_clear({"after ", what});
+    check_tables();
+  endtask
+
+  task automatic do_end();
+    logic [31:0] data;
+    int          cycles;
+
+    wait_records(0, 1'b1);
+
+    // A record that the model does not expect fails here
+    #(DRAIN_NS);
+    if (open_tail >= 0) begin
+      close_segment(open_tail);
+      open_tail = -1;
+    end
+    if (current_segment != segment_size.size() - 1) begin
+      fail($sformatf("records.hex has %0d segments, the commands opened %0d", segment_size.size(), current_segment + 1));
+    end
+
+    if (ready_pattern != 0) begin
+      apb_read(ADDR_RECORD_COUNT, data);
+      if (data[15:0] != sequence_count[15:0]) begin
+        fail($sformatf("RECORD_COUNT %0d, but %0d records received since the dsp reset", data[15:0], sequence_count[15:0]));
+      end
+    end
+
+    if (count_stalls) begin
+      $display("FIGURE elem_stall_cycles %0d", stall_cycles);
+      apb_read(ADDR_INTERP_CYCLES, data);
+      cycles = int'(data[15:0]);
+      if (cycles != 4608 && cycles != 2304 && cycles != 1536 && cycles != 1152) begin
+        fail($sformatf("INTERP_CYCLES %0d is not 4608/LANES for LANES 1 to 4", cycles));
+      end
+      $display("FIGURE interp_cycles %0d", cycles);
+    end
+
+    $display("run %s: %0d records received, %0d stall cycles", test_name, records_total, stall_cycles);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 8.695;
+    dsp_high        = $floor(dsp_period * 500.0) / 1000.0;
+    flush_allowance = 4.0 * dsp_period + 4.0 * RX_PERIOD;
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME");
+    count_stalls = test_name == "workload";
+
+    read_case();
+    check_case();
+    foreach (segment_size[i]) begin
+      segment_pos.push_back(0);
+      segment_received.push_back(0);
+      segment_allowance.push_back(0);
+    end
+    $display("run %s: %0d commands, %0d elements, %0d records in %0d segments, dsp_clk %0.3f ns, limit %0.0f us",
+             test_name, commands.size(), element_list.size(), expected.size(), segment_size.size(),
+             dsp_period, watchdog_ns / 1000.0);
+
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: no verdict after %0.0f us", watchdog_ns / 1000.0));
+      end
+    join_none
+
+    initial_reset(next_elements(-1));
+
+    foreach (commands[i]) begin
+      current_line = commands[i].line;
+      current_text = commands[i].text;
+      case (commands[i].kind)
+        CMD_CFG:          do_cfg(i);
+        CMD_TABLES:       do_tables();
+        CMD_TABLES_CHECK: begin
+          wait_status_clear("before the table check");
+          check_tables();
+        end
+        CMD_ELEMENTS:     run_elements(i);
+        CMD_GAP:          repeat (commands[i].arg[0]) rx_step();
+        CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i));
+        CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
+        CMD_MBIST:        do_mbist(next_elements(i));
+        CMD_APB_READ:     apb_expect(commands[i].arg[0][11:0], commands[i].arg[1][31:0], commands[i].arg[2][31:0]);
+        CMD_APB_ERR:      apb_expect_error(commands[i].arg[0][11:0], commands[i].arg[1][0], commands[i].arg[2][31:0]);
+        CMD_WAIT_RECORDS: wait_records(commands[i].arg[0], 1'b0);
+        CMD_SEGMENT:      open_segment(0);
+        CMD_END:          do_end();
+        default:          fail("unknown command");
+      endcase
+    end
+  end
+
+endmodule
