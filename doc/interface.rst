@@ -136,8 +136,9 @@ The coefficient table (256 words of 32 bits, specification section 4.2) and the 
 table (256 words of 16 bits) are reached through TBL_ADDR and TBL_DATA. A write of
 TBL_DATA writes the word at INDEX of the table selected by TABLE; a read returns it.
 Either access then increments INDEX, wrapping from 255 to 0, so a table is loaded or
-read back with consecutive accesses. BLER words use bits [15:0]; bits [31:16] are
-written as zero and read as zero.
+read back with consecutive accesses; an access that ends with PSLVERR leaves INDEX
+unchanged. BLER words use bits [15:0]; bits [31:16] are ignored on a write and read
+as zero.
 
 A TBL_DATA access holds ``apb_pready`` low until the dsp domain has done it. It waits
 while the interpolator reads the coefficient table for a window, or the mapper reads
@@ -145,7 +146,10 @@ the BLER table for a record, so it can take up to about 2,400 dsp_clk cycles. It
 ends with PSLVERR, without effect and reading zero, while the dsp domain is in reset
 or the memory test runs, and when the dsp domain enters reset during the access (the
 write may then have taken place). The other (d) and (r) registers are read the same
-way and end with PSLVERR while their domain is in reset.
+way and end with PSLVERR while their domain is in reset; a write to them ends without
+error and has no effect. The register file sees another domain's reset through a
+two-flop synchronizer, so an access in the first two apb_clk cycles after that domain
+leaves reset can still end with PSLVERR.
 
 3 Record
 ========

@@ -105,7 +105,8 @@ An element is handled by the first rule that applies:
    as in rule 2 with ``next_sc`` starting at 0.
 
 A symbol that needed padding (in rule 2 or 3) adds one to SHORT_COUNT, once per
-symbol. A padded element is handled exactly as a received element with I and Q
+symbol. The first symbol after a flush, resumed in the middle, counts as short, and a
+run of stray elements ends at a flush. A padded element is handled exactly as a received element with I and Q
 zero. Padding writes reference elements to the crossing buffer, so ingest may hold
 ``elem_ready`` low while it pads; no other stall occurs at one element per cycle.
 Any change of tag starts a new symbol, so a missing symbol is simply absent from the
@@ -152,10 +153,13 @@ Pilot ``i`` of either port uses sequence index ``m = SEQ_OFFSET + i``, with
 ``x = xI + j xQ`` the descrambled value is ``x * conj(a + j b)``, without the
 factor 1/sqrt(2)::
 
-    dI = a * xI + b * xQ          (17 bits)
-    dQ = a * xQ - b * xI
-    I  = dI >>> 5                 (12 bits)
+    dI = (a * xI + b * xQ) mod 2^17      (17 bits, two's complement)
+    dQ = (a * xQ - b * xI) mod 2^17
+    I  = dI >>> 5                        (12 bits)
     Q  = dQ >>> 5
+
+The sum wraps only for both inputs at -32768, which a front end with headroom never
+gives.
 
 Ingest prepares the sequence state of the next reference symbol while earlier
 symbols arrive: at the first element of every symbol it starts preparing the next
@@ -164,9 +168,11 @@ modulo 10), with the configuration that will hold for it. The preparation takes 
 most 200 rx_clk cycles, well below the 576 cycles between two reference symbol
 starts. Only at the first element of a reference symbol that ingest is going to write
 and whose sequences are not ready (after a flush or a jump in the stream) does
-ingest hold ``elem_ready`` low until they are. The stream content therefore never
-depends on timing, and in a stream that starts at least one symbol before its first
-symbol 0 no stall occurs.
+ingest hold ``elem_ready`` low until they are (at most 124 cycles). The stream
+content therefore never depends on timing, and in a stream that starts at least one
+symbol before its first symbol 0 no stall occurs. The one exception is an apply taken
+at the first element of the first symbol 0 after a flush, whose sequences are then
+prepared again. SEQ_OFFSET values above 219 are accepted and continue the sequence.
 
 3.4 Windows and configuration take-up
 -------------------------------------
@@ -321,7 +327,9 @@ is in reset or while the dsp domain's reset or the MBIST hold, synchronized into
 rx_clk, is asserted. The read side is held flushed while the dsp domain is in reset,
 the MBIST hold is asserted, or the rx reset, synchronized into dsp_clk, is asserted.
 All these flushes are synchronous to the side's clock on both edges, so no pointer
-or RAM control flop changes between clock edges. While a side is flushed its
+or RAM control flop changes between clock edges. Each side holds its flush request
+until the other side has followed it, and stays flushed until that exchange is
+complete, so that even a reset of one cycle leaves both pointers at zero. While a side is flushed its
 pointers are zero and its RAM enable is low. The read side's flush is the dsp units'
 *flush* (section 5.2).
 
@@ -351,8 +359,11 @@ follow and process the window. A header is *in sequence* when it is the next
 reference symbol after the previous header: ``s`` increases by one with the same
 subframe, or ``s`` goes from 3 to 0 with the subframe increased by one modulo 10.
 The ``rep`` and ``start`` fields must also follow (``rep`` increases by one at
-``s = 0`` and returns to 0, with ``start``, after R - 1). A header out of sequence
-makes the dsp units unsynchronized (one count in RESYNC_COUNT), as does every flush.
+``s = 0`` and returns to 0, with ``start``, after R - 1). A header out of sequence,
+or one that arrives before all element words of the previous symbol, makes the dsp
+units unsynchronized (one count in RESYNC_COUNT), as does every flush other than the
+one of a dsp reset, which clears the count. A header out of sequence that carries the
+start flag starts a window at once. Configuration words are taken by position.
 While unsynchronized the dsp units hold no partial state: the NCO phase and
 frequency, the window count, the validity of estimates, and every pending subframe
 are cleared. Table contents and a record already presented at the output are kept.
@@ -528,7 +539,7 @@ else 0. The merged pilot of port ``p`` at ``g`` with ``i = g >> 1`` is::
 
     A = acc[p, 0, i] + acc[p, 2, i]      if (g and 1) = par_p
     A = acc[p, 1, i] + acc[p, 3, i]      otherwise
-    pil_p(g) = (A * RECIP) >>> 16          (16 bits)
+    pil_p(g) = (A * RECIP) >>> 16          (16 bits; at most 4,094 in magnitude)
 
 with ``RECIP = floor(65536 / (2 R))``, computed by the interpolator from R.
 
@@ -554,15 +565,19 @@ estimate RAM.
 The interpolator issues LANES complex MACs per cycle, with the same coefficient word
 for every lane in a cycle, so the lanes work on estimates of the same class: at
 LANES = 2 one lane for each port. A window takes 2 x 192 x 12 = 4,608 MACs, issued
-in 4,608/LANES consecutive cycles. The pilot window register is refilled from the
+in 4,608/LANES consecutive cycles at LANES = 1 and 2. At LANES = 3 and 4 the edge
+classes occur an odd number of times, so the lanes cannot all be busy: the schedule
+then takes 1,692 and 1,368 cycles. The pilot window register is refilled from the
 bank ahead of need, one word a cycle, so the issue never stalls. INTERP_CYCLES holds
 the cycles from the first to the last MAC issue of the last window, inclusive.
 
 Estimates reach each estimate RAM through a small write queue. The interpolator owns
 the estimate RAMs and arbitrates them: the combiner's single-pilot accesses always
 win (they have fixed latency), then the write queue, then the mapper's reads, which
-wait. No access is lost. The interpolator signals the mapper when window ``w`` is
-estimated, with ``w`` and the window's generation.
+wait. No access is lost. A single-pilot read returns its data three cycles after the
+request, and a mapper read three cycles after its grant. The interpolator signals the
+mapper when window ``w`` is estimated, with ``w``. INTERP_CYCLES is updated at the
+end of every estimated window, kept through a flush, and saturates at 65,535.
 
 8 Mapper (dsp_clk)
 ==================
@@ -661,20 +676,21 @@ the input with ``elem_ready`` low.
 ============
 
 The frequency loop updates twice per subframe, after symbols 7 and 11 (DR-01). The
-bound is counted from the cycle in which the rotator registers the symbol's last own
-element to the first cycle in which the rotator's multiplier inputs hold a sine and
-cosine computed with the updated frequency word. The budget is given in the table
+bound is counted from the clock edge that loads the symbol's last own element into
+the rotator's multiplier input registers to the edge that loads them with a sine and
+cosine computed with the updated frequency word, so the rotator's own stages are
+inside the count. The budget is given in the table
 below.
 
 =========================================================  ======
 Step                                                       Cycles
 =========================================================  ======
+Rotator, aligned with the single pilot's return            3
 Detector product and correlation sum                       3
 Normalization                                              1
 Arctangent, CORDIC vectoring, 12 iterations at two a cycle 6
-Loop filter                                                2
-Phase of the next reference symbol                         2
-Sine and cosine lookup into the multiplier inputs          2
+Loop filter and phase of the next reference symbol         2
+Sine and cosine lookup into the multiplier inputs          1
 Total                                                      16
 =========================================================  ======
 
