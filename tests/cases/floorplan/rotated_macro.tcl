@@ -9,5 +9,7 @@ set macro [find_macro u_coef_ram]
 set box [$macro getBBox]
 set x [$box xMin]
 set y [$box yMin]
+$macro setPlacementStatus PLACED
 $macro setOrient R180
 $macro setLocation $x $y
+$macro setPlacementStatus FIRM

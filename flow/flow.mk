@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Make targets of the rlm physical flow
+# ------------------------------------------------------------------
+# Every stage runs through flow/stage.sh, which compares the SHA-1 of
+# its inputs with the stamp of its last run, so a stage is redone only
+# when the content of an input changed, whatever the file dates say.
+
+FLOW_OUT      ?= build/flow/rlm
+RLM_FILELIST  ?= rtl/rlm.f
+RLM_SOURCES    = $(shell sed -e 's/\#.*//' $(RLM_FILELIST))
+OPENROAD      ?= openroad
+OPENROAD_RUN   = $(OPENROAD) -no_init -threads 4 -exit
+STAGE          = flow/stage.sh
+STAGE_COMMON   = flow/common.tcl flow/settings.tcl flow/rlm_flow.sdc constraints/rlm_common.sdc
+
+export RLM_FILELIST FLOW_OUT
+
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-picture flow-ci \
+        check-floorplan check-floorplan-bad flow-clean flow-force
+
+flow-force:
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+$(FLOW_OUT)/synth.v: flow-force
+	@$(STAGE) synth "flow/synth.sh flow/config.mk scripts/unit_cells.sh $(RLM_FILELIST) $(RLM_SOURCES)" \
+	    flow/synth.sh
+
+flow-synth: $(FLOW_OUT)/synth.v
+
+# ---------------------------------------------------------------
+# OpenROAD stages, each from the previous database
+# ---------------------------------------------------------------
+# stage NAME, INPUT
+define openroad_stage
+$(FLOW_OUT)/$(1).odb: $(2) flow-force
+	@$(STAGE) $(1) "flow/$(1).tcl $(STAGE_COMMON) $(2)" $(OPENROAD_RUN) flow/$(1).tcl
+endef
+
+$(eval $(call openroad_stage,floorplan,$(FLOW_OUT)/synth.v))
+$(eval $(call openroad_stage,macros,$(FLOW_OUT)/floorplan.odb))
+$(eval $(call openroad_stage,pins,$(FLOW_OUT)/macros.odb))
+$(eval $(call openroad_stage,scan,$(FLOW_OUT)/pins.odb))
+$(eval $(call openroad_stage,grid,$(FLOW_OUT)/scan.odb))
+$(eval $(call openroad_stage,global,$(FLOW_OUT)/grid.odb))
+$(eval $(call openroad_stage,stitch,$(FLOW_OUT)/global.odb))
+$(eval $(call openroad_stage,placed,$(FLOW_OUT)/stitch.odb))
+
+flow-floorplan: $(FLOW_OUT)/grid.odb
+flow-place: $(FLOW_OUT)/placed.odb
+
+$(FLOW_OUT)/reports/placed.txt: $(FLOW_OUT)/placed.odb flow-force
+	@$(STAGE) report "flow/report.tcl $(STAGE_COMMON) $(FLOW_OUT)/placed.odb" $(OPENROAD_RUN) flow/report.tcl
+
+flow-report: $(FLOW_OUT)/reports/placed.txt
+
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow-force
+	@$(STAGE) picture "flow/picture.py $(FLOW_OUT)/placed.def" \
+	    klayout -zz -rd def=$(FLOW_OUT)/placed.def -rd png=$(FLOW_OUT)/placed.png -r flow/picture.py
+
+flow-picture: $(FLOW_OUT)/placed.png
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+check-floorplan: $(FLOW_OUT)/placed.odb
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The committed case rotates one macro and must be refused.
+check-floorplan-bad: $(FLOW_OUT)/placed.odb
+	@if FLOORPLAN_CASE=tests/cases/floorplan/rotated_macro.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_OUT)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the rotated macro was accepted"; exit 1; \
+	fi
+	@grep "FLOORPLAN FAIL" $(FLOW_OUT)/logs/check_floorplan_bad.log
+	@echo "check-floorplan-bad: refused as expected"
+
+# A constraint that names nothing leaves an STA warning in a stage log.
+flow-ci: flow-report flow-picture check-floorplan check-floorplan-bad
+	@if grep -H "WARNING STA-[0-9]*\].* not found" $(FLOW_OUT)/logs/*.log; then \
+	    echo "flow-ci: the constraints name objects that do not exist"; exit 1; \
+	fi
+	@echo "flow-ci: passed"
+
+flow-clean:
+	rm -rf $(FLOW_OUT) build/flow/orfs

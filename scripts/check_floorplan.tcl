@@ -1,0 +1,329 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets held against the placed rlm
+# ------------------------------------------------------------------
+# openroad -exit scripts/check_floorplan.tcl, from the repository root.
+# FLOORPLAN_CASE may name a Tcl file that alters the loaded design
+# before the checks, as the cases under tests/cases/floorplan do.
+
+source flow/common.tcl
+open_stage placed
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc verdict {name problems} {
+    global failures
+    if {[llength $problems]} {
+        incr failures
+        puts [format "FAIL %-14s %s" $name [join [lrange $problems 0 4] "; "]]
+        if {[llength $problems] > 5} {
+            puts [format "     %-14s and [expr {[llength $problems] - 5}] more" ""]
+        }
+    } else {
+        puts [format "ok   %s" $name]
+    }
+}
+
+if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
+    puts "check_floorplan: case $::env(FLOORPLAN_CASE)"
+    source $::env(FLOORPLAN_CASE)
+}
+
+# ---------------------------------------------------------------
+# Targets of the specification
+# ---------------------------------------------------------------
+set targets {
+    core_utilization 0.54
+    core_aspect_ratio 1.25
+    keepout_size     200.0
+    scan_chain_count 8
+    max_route_layer  Metal5
+    supply_pin_layer TopMetal1
+}
+set problems {}
+dict for {name value} $targets {
+    if {[set $name] != $value} {
+        lappend problems "$name is [set $name], not $value"
+    }
+}
+verdict settings $problems
+
+# ---------------------------------------------------------------
+# Outline and utilization
+# ---------------------------------------------------------------
+# The floorplan stage records its figures; the tolerance allows for
+# snapping the core to whole rows and sites.
+set problems {}
+set figures [open $flow_out/reports/floorplan.txt]
+set floorplan [read $figures]
+close $figures
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+if {abs([dict get $floorplan utilization] - $core_utilization) > $utilization_tolerance} {
+    lappend problems "utilization at floorplan [dict get $floorplan utilization]"
+}
+if {abs([dict get $floorplan core_width] - $core_width) > 0.001 ||
+    abs([dict get $floorplan core_height] - $core_height) > 0.001} {
+    lappend problems "core changed since the floorplan"
+}
+if {abs($core_width / $core_height - $core_aspect_ratio) > 0.01} {
+    lappend problems [format "aspect ratio %.3f" [expr {$core_width / $core_height}]]
+}
+verdict outline $problems
+
+# ---------------------------------------------------------------
+# Keep-out
+# ---------------------------------------------------------------
+set keepout [odb::Rect]
+$keepout init [dbu [expr {[um [$core xMax]] - $keepout_size}]] [[$block getDieArea] yMin] \
+    [[$block getDieArea] xMax] [dbu [expr {[um [$core yMin]] + $keepout_size}]]
+
+# Top layer of a wire or via shape
+proc box_layer {box} {
+    if {![$box isVia]} {
+        return [[$box getTechLayer] getName]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [[$via getTopLayer] getName]
+}
+
+proc overlaps {box} {
+    global keepout
+    return [expr {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
+                  [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]}]
+}
+
+set problems {}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox]]} {
+        lappend problems "cell [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps $box]} {
+                lappend problems "[$net getName] on [box_layer $box]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [overlaps [$wire getBBox]]} {
+        lappend problems "wire of [$net getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[overlaps $box]} {
+                lappend problems "pin [$bterm getName]"
+            }
+        }
+    }
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [$keepout xMin] && [$box yMax] >= [$keepout yMax]} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+foreach layer $all_metal_layers {
+    if {$layer ni $blocked} {
+        lappend problems "no routing blockage on $layer"
+    }
+}
+verdict keepout $problems
+
+# ---------------------------------------------------------------
+# Pins and layers
+# ---------------------------------------------------------------
+set die [$block getDieArea]
+set problems {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne $supply_pin_layer} {
+                    lappend problems "$name on $layer"
+                }
+                continue
+            }
+            if {$layer ni $signal_layers} {
+                lappend problems "$name on $layer"
+            }
+            set side ""
+            if {[$box xMin] == [$die xMin]} { set side west }
+            if {[$box xMax] == [$die xMax]} { set side east }
+            if {[$box yMax] == [$die yMax]} { set side north }
+            if {[$box yMin] == [$die yMin]} { set side south }
+            set wanted ""
+            dict for {edge patterns} $pin_sides {
+                foreach pattern $patterns {
+                    if {$wanted eq "" && [string match $pattern $name]} {
+                        set wanted $edge
+                    }
+                }
+            }
+            if {$side ne $wanted} {
+                lappend problems "$name on the [expr {$side eq {} ? {inside} : $side}] edge, not $wanted"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[box_layer $box] eq "TopMetal2"} {
+                lappend problems "[$net getName] on TopMetal2"
+            }
+        }
+    }
+}
+verdict pins $problems
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+set grid [$tech getManufacturingGrid]
+set macros {}
+set problems {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni $macro_orients} {
+        lappend problems "$name in [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend problems "$name off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "$name outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend problems "$name is [$inst getPlacementStatus]"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [[lindex $macros $i] getBBox]
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+            lappend problems "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        }
+    }
+}
+if {[llength $macros] != 8} {
+    lappend problems "[llength $macros] macros, not 8"
+}
+verdict macros $problems
+
+# ---------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------
+# Each chain is traced from scan_si[i] through SCD and Q to scan_so[i].
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_se]
+foreach {domain clock} {dsp dsp_clk rx rx_clk apb apb_clk} {
+    foreach cell [all_registers -edge_triggered -clock $clock -cells] {
+        set domain_of([[sta::sta_to_db_inst $cell] getName]) $domain
+    }
+}
+set excluded {}
+foreach inst [concat [sync_first_stages] [controller_flops]] {
+    dict set excluded [$inst getName] 1
+}
+
+# Loads of a net, seen through the buffers that repair inserted
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                set found [concat $found [loads $out]]
+            }
+        } else {
+            lappend found [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [list bterm $bterm]
+    }
+    return $found
+}
+
+set problems {}
+set chained 0
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set net [[$block findBTerm "scan_si\[$i\]"] getNet]
+    set scan_out "scan_so\[$i\]"
+    set domains {}
+    set last ""
+    set length 0
+    set reaches 0
+    while {$length <= 100000} {
+        set next ""
+        foreach entry [loads $net] {
+            lassign $entry kind load
+            if {$kind eq "bterm"} {
+                if {[$load getName] eq $scan_out} {
+                    set reaches 1
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq ""} break
+        set name [$next getName]
+        if {[dict exists $excluded $name]} {
+            lappend problems "chain $i passes $name"
+        }
+        lappend domains [expr {[info exists domain_of($name)] ? $domain_of($name) : "none"}]
+        set last $name
+        incr length
+        set net [[$next findITerm Q] getNet]
+    }
+    incr chained $length
+    set domains [lsort -unique $domains]
+    if {[llength $domains] != 1 || $domains eq "none"} {
+        lappend problems "chain $i in domains {$domains}"
+    }
+    if {[dict exists $excluded $last]} {
+        lappend problems "chain $i ends on $last"
+    }
+    if {!$reaches} {
+        lappend problems "chain $i does not reach $scan_out"
+    }
+    puts [format "     chain %d: %5d flops in %s, last %s" $i $length $domains $last]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$chained != $scan_flops} {
+    lappend problems "$chained of $scan_flops scan flops chained"
+}
+verdict scan $problems
+
+if {$failures} {
+    puts "FLOORPLAN FAIL: $failures checks failed"
+    exit 1
+}
+puts "FLOORPLAN PASS"
