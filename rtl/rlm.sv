@@ -319,11 +319,10 @@ module rlm
   logic [7:0]  ivar_addr;
   logic [15:0] ivar_wdata;
   logic [15:0] ivar_rdata;
-  logic        mr_req;
-  logic [7:0]  mr_addr;
-  logic        mr_gnt;
-  logic        mr_rvalid;
-  logic [15:0] mr_rdata;
+  logic        avg_rd_half;
+  logic [2:0]  avg_rd_group;
+  logic [23:0] avg_rd_data0;
+  logic [23:0] avg_rd_data1;
 
   rlm_interf u_interf (
     .clk       (clk_dsp_root),
@@ -343,11 +342,10 @@ module rlm
     .ivar_addr (ivar_addr),
     .ivar_wdata(ivar_wdata),
     .ivar_rdata(ivar_rdata),
-    .mr_req    (mr_req),
-    .mr_addr   (mr_addr),
-    .mr_gnt    (mr_gnt),
-    .mr_rvalid (mr_rvalid),
-    .mr_rdata  (mr_rdata)
+    .avg_rd_half (avg_rd_half),
+    .avg_rd_group(avg_rd_group),
+    .avg_rd_data0(avg_rd_data0),
+    .avg_rd_data1(avg_rd_data1)
   );
 
   // ================================================================
@@ -481,11 +479,10 @@ module rlm
     .er_rvalid    (er_rvalid),
     .er_rdata0    (er_rdata0),
     .er_rdata1    (er_rdata1),
-    .mr_req       (mr_req),
-    .mr_addr      (mr_addr),
-    .mr_gnt       (mr_gnt),
-    .mr_rvalid    (mr_rvalid),
-    .mr_rdata     (mr_rdata),
+    .avg_rd_half  (avg_rd_half),
+    .avg_rd_group (avg_rd_group),
+    .avg_rd_data0 (avg_rd_data0),
+    .avg_rd_data1 (avg_rd_data1),
     .noise_rd_half(noise_rd_half),
     .noise_rd_prb (noise_rd_prb),
     .noise_rd_data(noise_rd_data),

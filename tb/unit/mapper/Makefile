@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# Makefile
+# Unit test of the mapper
+# ------------------------------------------------------------------
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD := $(ROOT)/build/mapper/mapper
+BENCH := $(ROOT)/tb/unit/mapper
+SEED  ?= 1
+
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL  := $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_sram_sp.sv $(ROOT)/rtl/rlm_mapper.sv
+
+# Every size of the wrapper is elaborated, so every macro model is read
+MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+VERILATOR_FLAGS := --binary --timing -j 4 +define+FUNCTIONAL --timescale 1ns/1ps \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+
+.PHONY: run lint
+
+# The run passes only when the checker's last line is BENCH PASS
+run: $(BUILD)/Vmapper_tb
+	python3 $(BENCH)/gen_mapper.py $(BUILD) $(SEED)
+	cd $(BUILD) && ./Vmapper_tb +verilator+seed+$(SEED) > run.log 2>&1; \
+	  python3 $(BENCH)/check_mapper.py scenario.json run.log > check.log; status=$$?; \
+	  grep -E "ERROR|mapper_tb|check_mapper|BENCH" run.log check.log | tail -20; \
+	  test $$status -eq 0 && test "$$(tail -1 check.log)" = "BENCH PASS"
+
+$(BUILD)/Vmapper_tb: $(BENCH)/mapper_tb.sv $(RTL)
+	@mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --top-module mapper_tb --Mdir $(BUILD) -o Vmapper_tb \
+	  $(RTL) $(MODELS) $(BENCH)/mapper_tb.sv > $(BUILD)/build.log 2>&1 \
+	  || (tail -40 $(BUILD)/build.log; false)
+
+lint:
+	verilator --lint-only -Wall $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_mapper.sv
