@@ -148,6 +148,12 @@ if {$sdc_mode eq "flow"} {
     # test_mode is static in every mode; the flow leaves it free so
     # that both settings are timed, bounded by the fastest clock.
     bound_asynchronous [get_ports test_mode] 8.695
+
+    # The root muxes pass test_mode on their select into the clock
+    # trees, which is no data path (unbuffered before the tree is built,
+    # it ends 37 ns late on the macros' BIST clock pins).
+    set_false_path -setup -from [get_ports test_mode] \
+        -through [get_pins {u_clkctl_dsp/u_mux/u_cell/X u_clkctl_rx/u_mux/u_cell/X u_clkmux_apb/u_cell/X}]
 }
 
 # ---------------------------------------------------------------

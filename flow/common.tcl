@@ -112,6 +112,20 @@ proc controller_flops {} {
     return $found
 }
 
+# A flop has a real reset when no tie cell holds its RESET_B.
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Routing layers, which the database does not keep
 proc set_routing {} {
     global min_route_layer max_route_layer

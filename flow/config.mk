@@ -33,14 +33,24 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_HIERARCHICAL    = 1
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA              = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8695
-export REMOVE_ABC_BUFFERS    = 1
-export NUM_CORES             = 4
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+export REMOVE_ABC_BUFFERS      = 1
+export NUM_CORES               = 4
+
+# Yosys's generic ABC pass ahead of mapping (&fraig -x) does not end on
+# the mapper's arithmetic, so it is left out. Every kept module is then
+# mapped once, by the area script on the Liberty cells.
+export SYNTH_ARGS              = -noabc
+
+# Booth multipliers and the default adders, in place of the stock
+# Kogge-Stone carry chains, took 19 % of the cells and 12 % of the area
+# off the first synthesis.
+export SYNTH_OPERATIONS_ARGS   = -booth
 
 # The sine and cosine table of the combiner (5,632 bits) and the small
 # register arrays are mapped to logic; only the macros hold RAM.
-export SYNTH_MEMORY_MAX_BITS = 16384
+export SYNTH_MEMORY_MAX_BITS   = 16384

@@ -33,8 +33,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_area}]
-set site_width 0.48
-set row_height 3.78
 set core_height [expr {ceil(sqrt($core_area / $core_aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_height * $core_aspect_ratio / $site_width) * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]

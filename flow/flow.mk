@@ -85,4 +85,4 @@ flow-ci: flow-report flow-picture check-floorplan check-floorplan-bad
 	@echo "flow-ci: passed"
 
 flow-clean:
-	rm -rf $(FLOW_OUT) build/flow/orfs
+	rm -rf $(FLOW_OUT) $(FLOW_OUT).orfs

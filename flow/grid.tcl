@@ -2,9 +2,7 @@
 # grid.tcl
 # Power grid of rlm
 # ------------------------------------------------------------------
-# Core Metal5 straps, parallel to the rails, would block the rails' via
-# stacks up to TopMetal1 (PDN-0179), so Metal5 carries supply over the
-# macros only. The keep-out's obstructions cut the grid round it.
+# The keep-out's obstructions cut the grid round it.
 
 source flow/common.tcl
 open_stage scan
@@ -26,9 +24,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps above; nothing is drawn on TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+
+# Metal5 runs along the rails. Each strap lies on a rail of its own net
+# and is narrower than the rail pitch, so that the via stacks of the
+# rails in between pass beside it (a wider or offset strap blocks them,
+# PDN-0179). The offset is to the strap's centre, and the first VDD
+# rail lies one row above the core's lower edge.
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -spacing [expr {$row_height - $metal5_width}] -offset $row_height -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
     -offset [expr {$topmetal1_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------
 # SRAM grid

@@ -14,8 +14,6 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
-set site_width 0.48
-set row_height 3.78
 
 proc width_of {wrapper} {
     return [um [[[find_macro $wrapper] getMaster] getWidth]]

@@ -84,7 +84,7 @@ set gap_centre [expr {($gap_x0 + $gap_x1) / 2}]
 
 set apb_pins [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
                   [bus apb_prdata 32] apb_pready apb_pslverr]
-set clock_pins {rst_apb_n apb_clk scan_clk dsp_clk rst_dsp_n rx_clk rst_rx_n}
+set clock_pins {rst_apb_n apb_clk scan_clk dsp_clk rst_dsp_n}
 set ind_pins [concat ind_valid ind_ready [bus ind_data 64]]
 set north_pins [concat $apb_pins $clock_pins $ind_pins]
 
@@ -94,6 +94,10 @@ set start [expr {$gap_centre - $dsp_offset}]
 set start [expr {min($start, $die_x1 - 20.0 - [span north $north_pins])}]
 set start [expr {max($start, 20.0)}]
 place_edge north $north_pins $start
+
+# rx_clk and its reset stand at the west end, above ingest and the
+# rx_clk controller beside it, which keeps the rx root short.
+place_edge north {rx_clk rst_rx_n} 40.0
 
 # ---------------------------------------------------------------
 # South: scan, test and BIST, in the gap of the south row

@@ -10,6 +10,10 @@ set_routing
 estimate_parasitics -placement
 repair_design
 
+# Setup only: hold waits for the clock trees, which move every
+# launch and capture edge.
+repair_timing -setup -setup_margin 0
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

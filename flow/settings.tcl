@@ -14,6 +14,8 @@ set utilization_tolerance 0.005
 set core_aspect_ratio     1.25
 set core_margin           {10.08 11.34}
 set keepout_size          200.0
+set site_width            0.48
+set row_height            3.78
 
 # ---------------------------------------------------------------
 # Macros
@@ -27,6 +29,9 @@ set macro_orients   {R0 MX}
 # the crossing buffer, the combiner, the interference estimator and the
 # interpolator hold about 70 % of the logic in the unit table.
 set band_a_share    0.70
+
+# Side of the area that each clock controller is placed in
+set controller_size 40.0
 
 # Rows, west to east, with the orientation of each (N is R0, FS is MX)
 set south_row        {u_xbuf_ram u_acc0_ram}
@@ -57,6 +62,8 @@ set all_metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # Power grid
 # ---------------------------------------------------------------
 set rail_width       0.44
+set metal5_width     1.6
+set metal5_pitch     75.6
 set topmetal1_width  5.0
 set topmetal1_pitch  50.4
 set sram_strap_width 2.2

@@ -90,6 +90,17 @@ proc snake {insts direction} {
     return $ordered
 }
 
+# A chain ends on a flop with a real reset, so that scan_so is known
+# once the reset is asserted; the flop nearest the end is moved there.
+proc end_on_reset {order} {
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        if {[has_reset [lindex $order $i]]} {
+            return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+        }
+    }
+    error "stitch: no flop with a reset in a chain of [llength $order]"
+}
+
 set chain_list {}
 dict for {domain clock} $domains {
     set by_x {}
@@ -108,7 +119,7 @@ dict for {domain clock} $domains {
         set half [expr {[llength $strip] / 2}]
         set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] up] \
                           [snake [lrange $strip $half end] down]]
-        lappend chain_list [list $domain $order]
+        lappend chain_list [list $domain [end_on_reset $order]]
     }
 }
 

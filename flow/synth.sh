@@ -6,15 +6,20 @@
 
 set -e
 root=$(pwd)
-work=$root/build/flow/orfs
+out=${FLOW_OUT:-build/flow/rlm}
+filelist=${RLM_FILELIST:-rtl/rlm.f}
+
+# ORFS work folder beside the flow output, so that two runs with
+# different FLOW_OUT do not share one
+work=$root/$out.orfs
 results=$work/results/ihp-sg13g2/rlm/base
-orfs="make -C $FLOW_HOME DESIGN_CONFIG=$root/flow/config.mk WORK_HOME=$work RLM_FILELIST=$root/$RLM_FILELIST"
+orfs="make -C $FLOW_HOME DESIGN_CONFIG=$root/flow/config.mk WORK_HOME=$work RLM_FILELIST=$root/$filelist"
 
 $orfs clean_synth
 $orfs $results/1_2_yosys.v
 
-mkdir -p build/flow/rlm/reports
-cp $results/1_2_yosys.v build/flow/rlm/synth.v
-cp $work/reports/ihp-sg13g2/rlm/base/synth_stat.txt build/flow/rlm/reports/synth_stat.txt
-scripts/unit_cells.sh build/flow/rlm/reports/synth_stat.txt > build/flow/rlm/reports/unit_cells.txt
-cat build/flow/rlm/reports/unit_cells.txt
+mkdir -p $out/reports
+cp $results/1_2_yosys.v $out/synth.v
+cp $work/reports/ihp-sg13g2/rlm/base/synth_stat.txt $out/reports/synth_stat.txt
+scripts/unit_cells.sh $out/reports/synth_stat.txt > $out/reports/unit_cells.txt
+cat $out/reports/unit_cells.txt

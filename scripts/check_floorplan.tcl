@@ -231,6 +231,49 @@ if {[llength $macros] != 8} {
 verdict macros $problems
 
 # ---------------------------------------------------------------
+# Clock controllers
+# ---------------------------------------------------------------
+# The dsp_clk controller stands in the middle-row gap, at its north
+# end, and the rx_clk controller at the west edge of band A. Its flops,
+# gate and root mux are checked; buffers that repair put in its
+# hierarchy may stand elsewhere.
+set gap_x0 [um [$core xMin]]
+set gap_x1 [um [$core xMax]]
+set gap_top 0.0
+foreach row [list $middle_lower_row $middle_upper_row] {
+    set split [lsearch $row |]
+    set west [[find_macro [lindex $row [expr {$split - 1}]]] getBBox]
+    set east [[find_macro [lindex $row [expr {$split + 1}]]] getBBox]
+    set gap_x0 [expr {max($gap_x0, [um [$west xMax]])}]
+    set gap_x1 [expr {min($gap_x1, [um [$east xMin]])}]
+    set gap_top [expr {max($gap_top, [um [$west yMax]], [um [$east yMax]])}]
+}
+set band_a_y0 [um [[[find_macro [lindex $south_row 0]] getBBox] yMax]]
+set band_a_y1 [um [[[find_macro [lindex $middle_lower_row 0]] getBBox] yMin]]
+set areas [list \
+    u_clkctl_dsp/* [list $gap_x0 [expr {$gap_top - 2 * $controller_size}] $gap_x1 $gap_top] \
+    u_clkctl_rx/*  [list [um [$core xMin]] $band_a_y0 [expr {[um [$core xMin]] + 3 * $controller_size}] $band_a_y1]]
+set problems {}
+foreach {pattern area} $areas {
+    lassign $area x0 y0 x1 y1
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name]} continue
+        if {![[$inst getMaster] isSequential] && ![string match */u_mux/* $name] && ![string match */u_gate/* $name]} continue
+        incr count
+        set box [$inst getBBox]
+        if {[um [$box xMin]] < $x0 || [um [$box xMax]] > $x1 || [um [$box yMin]] < $y0 || [um [$box yMax]] > $y1} {
+            lappend problems "[$inst getName] outside its area"
+        }
+    }
+    if {!$count} {
+        lappend problems "no cell matches $pattern"
+    }
+}
+verdict controllers $problems
+
+# ---------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------
 # Each chain is traced from scan_si[i] through SCD and Q to scan_so[i].
@@ -305,6 +348,8 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     }
     if {[dict exists $excluded $last]} {
         lappend problems "chain $i ends on $last"
+    } elseif {$last ne "" && ![has_reset [$block findInst $last]]} {
+        lappend problems "chain $i ends on $last, which has no reset"
     }
     if {!$reaches} {
         lappend problems "chain $i does not reach $scan_out"
