@@ -10,7 +10,7 @@ CONFIG   := signoff/rlm.toml
 RTL      := $(shell sed -e 's/\#.*//' rtl/rlm.f)
 
 .PHONY: help lint model-test cases cases-check units loop-bound bench mutants \
-        coverage early ci signoff
+        coverage early ci ci-rtl ci-flow signoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -75,4 +75,13 @@ include scripts/sim/sim.mk
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-ci: model-test cases-check mutants flow-ci early
+# The RTL checks and the flow run side by side; the early sign-off and
+# the netlist simulations follow the placed database.
+ci-rtl: model-test cases-check units loop-bound
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/ci
+
+ci-flow: flow-ci
+
+ci:
+	$(MAKE) -j2 ci-rtl ci-flow
+	$(MAKE) early sim-own sim-own-bad

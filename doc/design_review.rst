@@ -14,8 +14,8 @@ The plan was reviewed before design work by reviews that saw only the requiremen
 and the plan, and a second time later from the same two documents. Each finding below
 gives a case that fails, its severity, the fix and the test or run that covers it.
 DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. The
-status column says whether the covering test has been run on the design; it is
-updated with each run record.
+status column gives the result of the covering test on the design at the commit
+named in the README, or says what has not been run.
 
 The findings are given in the table below.
 
@@ -39,7 +39,7 @@ The findings are given in the table below.
        (specification 5.5).
      - bench run dr01 (R = 1 and R = 4 with an offset); loop bound in the combiner's
        unit bench at R = 1 and R = 4
-     - open
+     - passed: bench run dr01; loop bound 16 cycles
    * - DR-02
      - With the neighbor power as the whole denominator, a neighbor on own pilots
        (PCI 0 and 3) counts the own signal as interference, and with no neighbor the
@@ -49,7 +49,7 @@ The findings are given in the table below.
        interference counts only neighbor pilots on own data subcarriers; the
        denominator is noise plus interference (specification 5.5, 6, 8.2).
      - bench run dr02_dr04 (no neighbor, neighbor on own pilots, neighbor on data)
-     - open
+     - passed: bench run dr02_dr04
    * - DR-03
      - Interpolator writes and mapper reads met on the single estimate RAM port, and
        two lanes could finish two estimates for one port in one cycle.
@@ -57,7 +57,7 @@ The findings are given in the table below.
      - The interpolator owns the estimate RAMs, with a write queue and an arbiter in
        which no access is lost (specification 7.3).
      - bench run workload (R = 1); interpolator unit bench at LANES = 1 to 4
-     - open
+     - passed: bench run workload; interpolator unit bench
    * - DR-04
      - Neighbors with PCI 1 and 4 share all reference subcarriers; a read-modify-write
        of a shared word lost one neighbor's power.
@@ -65,7 +65,7 @@ The findings are given in the table below.
      - Each neighbor has its own variance words, so no two updates in flight address
        one word (specification 6).
      - bench run dr02_dr04 (PCI 1 and 4 back to back); interference unit bench
-     - open
+     - passed: bench run dr02_dr04; interference unit bench
    * - DR-05
      - Records before the first estimated window (256 ms at R = 256) carried flags from
        unwritten estimate words.
@@ -73,7 +73,7 @@ The findings are given in the table below.
      - Records are issued but not valid, with both flags low, until a window of the
        current configuration has been estimated (specification 8.1).
      - bench runs config, rst_rx, rst_dsp
-     - open
+     - passed: bench runs config, rst_rx, rst_dsp
    * - DR-06
      - Element words carried no position, so after a reset of one domain the dsp side
        read symbol 7 as the end of symbol 4 and stayed out of step.
@@ -83,7 +83,7 @@ The findings are given in the table below.
        (specification 3.5, 5.2).
      - bench runs rst_rx and rst_dsp, with an element and an APB access in the first
        cycle after the reset
-     - open
+     - passed: bench runs rst_rx, rst_dsp
    * - DR-07
      - With scan_se on the capture gate's test pin, a fall of scan_se while the fast
        clock is high gave a third capture pulse.
@@ -92,7 +92,7 @@ The findings are given in the table below.
        window, and the root mux switching only while both inputs are low
        (specification 11.3).
      - controller simulation on the routed netlist, scan_se changing in both phases
-     - open
+     - passed on a yosys netlist; routed netlist not yet run
    * - DR-08
      - Each domain took a new configuration at its own next window, so rx and dsp
        parsed one subframe with different neighbor sets.
@@ -100,7 +100,7 @@ The findings are given in the table below.
      - Only ingest takes a configuration, at a take point, and sends it in
        configuration words after every window-start header (specification 3.4, 3.5).
      - bench run config (changes at several offsets from a subframe boundary)
-     - open
+     - passed: bench run config
    * - DR-09
      - The MBIST tested the crossing buffer while ingest kept writing it, and switched
        BIST_EN under a running read-modify-write.
@@ -108,14 +108,14 @@ The findings are given in the table below.
      - The MBIST holds the buffer flushed and the dsp units idle, with the enables low
        around every BIST_EN change (specification 12).
      - bench run mbist (started in mid-traffic, tables reloaded, records after)
-     - open
+     - passed: bench run mbist
    * - DR-10
      - The unit cell estimates did not add up to the size that set the outline.
      - high
      - Units counted from multipliers, adders and flops; the outline is set from the
        first synthesis.
      - first synthesis, cells and area per unit in runs/
-     - open
+     - done: first synthesis recorded in runs/
    * - DR-11
      - In shift, scan_clk reaches every flop through three roots whose insertion delays
        differ by 1.2 to 1.5 ns.
@@ -123,7 +123,7 @@ The findings are given in the table below.
      - The dsp controller stands north of the middle-row gap, and the three trees are
        balanced to a common insertion delay.
      - clock tree run, skew and insertion delay from the project's own measurement
-     - open
+     - open: no clock tree built yet
    * - DR-12
      - A neighbor pilot on an own data element at 0.01 of the data power, with noise at
        0.01, read as about 1.02 of power when the power of the descrambled element was
@@ -137,7 +137,7 @@ The findings are given in the table below.
        (specification 6, 8.2).
      - model self-test of the case (mean SINR of the affected subcarriers within
        1.5 dB of 17 dB, and of 15.2 dB with two neighbors); bench run dr02_dr04
-     - open
+     - passed: model self-test; bench run dr02_dr04
    * - DR-13
      - For R above 1 the detector and noise estimate compared one pilot with the sum of
        repetitions in the bank: with R = 8 and no noise the noise read 24.5 instead of 0.
@@ -145,7 +145,7 @@ The findings are given in the table below.
      - The current repetition's pilots of symbols 0 and 4 are kept in the unused words of
        the estimate RAMs, with priority access (specification 5.5, 7.3).
      - bench run dr01 at R = 4; model self-test at R = 8 without noise
-     - open
+     - passed: model self-test; bench run dr01
    * - DR-14
      - A reset of one domain cleared the generation on one side only, so the dsp units
        could see no change of generation and keep an old configuration.
@@ -154,7 +154,7 @@ The findings are given in the table below.
        whatever the generation; the register file applies the configuration again
        when the rx domain leaves reset (specification 3.5, 10).
      - bench runs rst_rx and rst_dsp, with a change of R after the reset
-     - open
+     - passed: bench runs rst_rx, rst_dsp
    * - DR-15
      - An asynchronous reset assertion between clock edges could change an SRAM's
        address inside its setup and hold window, and an rx reset could clear flops that
@@ -164,7 +164,7 @@ The findings are given in the table below.
        take a reset synchronized on both edges (specification 11.2).
      - bench run rst_dsp (table read back after the reset); crossings check of the
        final netlist
-     - open
+     - bench run rst_dsp passed; crossings check not yet run
    * - DR-16
      - At R = 1 and one element per cycle, the next subframe's symbols changed the
        variance RAM before the mapper read it, and the mapper read an estimate half
@@ -174,7 +174,7 @@ The findings are given in the table below.
        parity, the record names the window whose estimates it used, and every mapper
        read waits for writes (specification 5.5, 6, 8.1).
      - bench run workload (R = 1)
-     - open
+     - passed: bench run workload
    * - DR-17
      - The March test used only port B of the crossing buffer, so a fault of port A's
        decoder or drivers passed production test.
@@ -182,4 +182,4 @@ The findings are given in the table below.
      - The two-port engine also runs March C- through port A and a pass that writes
        through A and reads through B (specification 12).
      - MBIST unit bench with a port A fault
-     - open
+     - passed: MBIST unit bench
