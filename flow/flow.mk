@@ -57,8 +57,8 @@ $(FLOW_OUT)/reports/placed.txt: $(FLOW_OUT)/placed.odb flow-force
 flow-report: $(FLOW_OUT)/reports/placed.txt
 
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.odb flow-force
-	@$(STAGE) picture "flow/picture.py $(FLOW_OUT)/placed.def" \
-	    klayout -zz -rd def=$(FLOW_OUT)/placed.def -rd png=$(FLOW_OUT)/placed.png -r flow/picture.py
+	@$(STAGE) picture "flow/picture.py $(FLOW_OUT)/placed.odb" \
+	    $(OPENROAD) -python -no_init flow/picture.py $(FLOW_OUT)/placed.odb $(FLOW_OUT)/placed.png
 
 flow-picture: $(FLOW_OUT)/placed.png
 

@@ -1,49 +1,106 @@
 # ------------------------------------------------------------------
 # picture.py
-# Layout picture of a placed rlm DEF
+# Layout picture of the placed rlm database
 # ------------------------------------------------------------------
-# klayout -zz -rd def=DEF -rd png=PNG -r flow/picture.py
+# openroad -python flow/picture.py ODB PNG
 
-import os
+import struct
+import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import odb
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+WIDTH = 900
+BIN_UM = 12.0
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-macros = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist",
-          "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-          "RM_IHPSG13_1P_256x16_c2_bm_bist"]
-config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
-                    os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
-                   [os.path.join(sram, name + ".lef") for name in macros]
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
-config.read_lef_with_def = False
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+unit = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+die_w = die.dx() / unit
+die_h = die.dy() / unit
+scale = WIDTH / die_w
+height = int(die_h * scale) + 1
+pixels = [[(255, 255, 255)] * WIDTH for _ in range(height)]
 
-def_path = globals().get("def")
-png_path = globals().get("png")
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.load_layout(def_path, options, True)
-view.max_hier()
-view.add_missing_layers()
 
-# Cell and macro outlines, blockages, and the TopMetal1 supply straps
-layout = view.cellview(index).layout()
-shown = ("OUTLINE", "PLACEMENT_BLK", "TopMetal1")
-node = view.begin_layers()
-while not node.at_end():
-    properties = node.current()
-    name = layout.get_info(properties.layer_index()).name if properties.layer_index() >= 0 else ""
-    properties.visible = any(name.startswith(prefix) for prefix in shown)
-    node.next()
-view.zoom_fit()
-view.save_image(png_path, 900, 720)
+def fill(x0, y0, x1, y1, colour):
+    """Paint a box given in micrometres, y upwards."""
+    left = max(0, int(x0 * scale))
+    right = min(WIDTH, int(x1 * scale) + 1)
+    top = max(0, height - int(y1 * scale) - 1)
+    bottom = min(height, height - int(y0 * scale))
+    for row in range(top, bottom):
+        line = pixels[row]
+        for column in range(left, right):
+            line[column] = colour
+
+
+def box_um(box):
+    return (box.xMin() / unit, box.yMin() / unit, box.xMax() / unit, box.yMax() / unit)
+
+
+# Core and standard-cell density
+core = box_um(block.getCoreArea())
+fill(*core, (232, 232, 232))
+columns = int(die_w / BIN_UM) + 1
+rows = int(die_h / BIN_UM) + 1
+density = [[0.0] * columns for _ in range(rows)]
+macros = []
+for instance in block.getInsts():
+    master = instance.getMaster()
+    if master.isBlock():
+        macros.append(instance)
+        continue
+    if not instance.isPlaced() or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+        continue
+    x0, y0, x1, y1 = box_um(instance.getBBox())
+    cell_area = (x1 - x0) * (y1 - y0)
+    density[int(y0 / BIN_UM)][int(x0 / BIN_UM)] += cell_area / (BIN_UM * BIN_UM)
+for row in range(rows):
+    for column in range(columns):
+        value = min(1.0, density[row][column])
+        if value > 0.0:
+            shade = int(230 - 190 * value)
+            colour = (shade, shade + 10 if shade < 245 else shade, 250)
+            fill(column * BIN_UM, row * BIN_UM, (column + 1) * BIN_UM, (row + 1) * BIN_UM, colour)
+
+# Keep-out and other placement blockages
+for blockage in block.getBlockages():
+    x0, y0, x1, y1 = box_um(blockage.getBBox())
+    fill(x0, y0, x1, y1, (240, 150, 150))
+
+# Macros, with their pin edge marked
+for instance in macros:
+    x0, y0, x1, y1 = box_um(instance.getBBox())
+    fill(x0, y0, x1, y1, (90, 90, 90))
+    edge = 3.0 / scale
+    if instance.getOrient() == "MX":
+        fill(x0, y1 - edge, x1, y1, (250, 200, 40))
+    else:
+        fill(x0, y0, x1, y0 + edge, (250, 200, 40))
+
+# Ports
+for port in block.getBTerms():
+    for pin in port.getBPins():
+        x0, y0, x1, y1 = box_um(pin.getBBox())
+        middle_x = (x0 + x1) / 2
+        middle_y = (y0 + y1) / 2
+        size = 2.0 / scale
+        fill(middle_x - size, middle_y - size, middle_x + size, middle_y + size, (20, 140, 40))
+
+# PNG, written directly
+raw = b"".join(b"\x00" + bytes(value for pixel in line for value in pixel) for line in pixels)
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+with open(sys.argv[2], "wb") as image:
+    image.write(b"\x89PNG\r\n\x1a\n")
+    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)))
+    image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    image.write(chunk(b"IEND", b""))
