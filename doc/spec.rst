@@ -868,3 +868,61 @@ resets on the north edge, and scan, test and BIST on the south edge.
 
 The outline, the derived sizes and the grid pitches are given in section 15 from the
 first synthesis.
+
+15 Sizes and margins
+====================
+
+15.1 Size
+---------
+
+The plan estimated 31,000 cells of about 19.4 um\ :sup:`2`. The first synthesis of
+the complete RTL (ORFS, hierarchical, Booth multipliers, area mapping at the slow
+corner, LANES = 1) gives the unit sizes in the table below, without the buffers that
+ABC adds.
+
+==============================  ======  =====  ===================
+Unit                            Cells   Flops  Area (um\ :sup:`2`)
+==============================  ======  =====  ===================
+Combiner                        28,647  2,845  374,916
+Interpolator                    17,963  1,993  245,340
+Interference estimator          9,315   1,364  135,882
+Ingest                          7,908   1,314  124,827
+Mapper                          7,919   979    110,719
+Register file                   2,109   440    36,535
+Crossing buffer logic           1,179   289    21,704
+SRAM wrappers (BIST engines)    2,245   634    44,670
+Controllers, resets, MBIST      176     45     3,152
+Total                           77,461  9,897  1,097,744
+==============================  ======  =====  ===================
+
+LANES is set to 1, the value nearest to 31,000 cells; LANES = 2 adds about 5,800
+cells. The count stays well above the estimate: the combiner alone needs its CORDIC,
+six multipliers and 864 noise-register flops, and the interference estimator holds
+768 flops of long-term averages (DR-12). The design is neither padded nor cut to
+reach the estimate.
+
+15.2 Outline
+------------
+
+The core is sized from the standard-cell area at floorplan (1,161,987
+um\ :sup:`2`, after ABC's buffers are removed and tie cells added) and the macros'
+503,149 um\ :sup:`2`, at 54 % over the core less the 40,000 um\ :sup:`2`
+keep-out, and 1.25:1. This gives a core of 1980.00 x 1583.82 um (53.8 %) in a die of
+2000.16 x 1606.50 um. The middle rows leave a 610 um gap and band A is 797 um tall,
+band B 340 um.
+
+15.3 Throughput margins
+-----------------------
+
+The margins that set the pipeline are given in the table below, as measured in the
+unit benches and the workload run.
+
+===================================================  ===========  ===========
+Item                                                 Needed       Available
+===================================================  ===========  ===========
+Reference symbol drain, two neighbors (dsp_clk)      261          360
+Sequence preparation, three cells (rx_clk)           124          576
+Interpolation per window, LANES = 1 (dsp_clk)        4,608 + 20   5,031 at R = 1
+Mapper per record (dsp_clk)                          665          5,031
+Loop bound (dsp_clk)                                 16           20
+===================================================  ===========  ===========

@@ -1,0 +1,88 @@
+<!-- ------------------------------------------------------------------
+     README.md
+     Hengelo-RLM radio link monitor block
+     ------------------------------------------------------------------ -->
+
+# Hengelo-RLM
+
+Hengelo-RLM is the radio link monitor of an LTE-M and NB-IoT modem. It takes the
+resource elements of 16 monitored PRBs from the FFT, estimates the serving cell's
+channel on antenna ports 0 and 1 and the interference of up to two neighbor cells,
+and issues one 64-bit record per subframe with the effective SINR, the BLER of a
+hypothetical control channel, and in-sync and out-of-sync flags. It is one flat hard
+block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_clk
+115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
+shift, capture).
+
+<img src="runs/placed.png" width="420" alt="Placed rlm: cell density in blue, macros in grey with their pin edge in yellow, the south-east keep-out in red">
+
+The block is **not signed off**. It is placed, with timing met at placement; clock
+trees, routing, GDS and the whole sign-off run come next.
+
+## Targets and results
+
+The figures below come from commit 5a0a685 (RTL) and the runs named in the last
+column, which are recorded in runs/.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Placed setup, dsp_clk (slow, 5 % OCV) | WNS at least -0.43 ns | +0.161 ns | runs/placement.rst |
+| Placed setup, rx_clk, apb_clk, scan_clk | within 5 % of the period | +5.973, +5.795, +13.904 ns | runs/placement.rst |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.78 %, 1.250 | runs/placement.rst |
+| Element input stall, workload | 0 cycles | 0 | runs/bench.rst |
+| Interpolation per window | 2,304 cycles (locked, for LANES = 2) | 4,608 at LANES = 1 (open) | runs/bench.rst |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/bench.rst |
+| Testbench | 12 runs pass, under 40 s | 12 pass, 11.2 s | runs/bench.rst |
+| Mutants | 26 of 30, 14 of 20 | 18 of 30 (open), control draw passes | runs/bench.rst |
+| Size | 31,000 cells planned, 62,000 ceiling | 77,461 logic cells | runs/synthesis.rst |
+| Early sign-off, every mode | pass | lock, sdc, constrained, exceptions pass | runs/placement.rst |
+| Skew, insertion delay, hold, IR drop, DRC, LVS | specification section 11 | not run yet | -- |
+
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
+(doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
+the testbench, the loop bound, the three mode constraints, and the flow through
+detailed placement with the floorplan, grid and scan chains of the plan.
+
+Open, each listed in signoff/pending or below:
+- the locked interpolation goal, which assumes LANES = 2 while LANES = 1 is nearest
+  to the planned cell count;
+- mutants: better tests for the twelve survivors of the first draw;
+- hold at the SRAM inputs (266 dsp_clk endpoints at placement), for repair after the
+  clock trees;
+- three thin RTL paths noted in runs/placement.rst;
+- clock trees, routing, GDS and the full sign-off in every mode.
+
+## Tools
+
+The installed sign-off command `signoff` is the project's sign-off and is required.
+The flow also needs OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP
+SG13G2 kit at `$PDK_ROOT`. `.ci/run` installs xvfb if it is missing and checks that
+the others are present.
+
+## Test command
+
+    make ci
+
+This is what `.ci/run` calls. It runs the model's self-tests, checks that the
+committed cases regenerate, runs every unit bench and the loop bound, runs
+`signoff run signoff/rlm.toml --only lock,design,bench,mutants,goals`, takes the
+flow from synthesis through detailed placement with the floorplan checks, runs
+`signoff run --early` on the placed database, and runs the project's own netlist
+simulations (controllers, four-state, scan shift) with their bad inputs. Other
+targets: `make help`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, design review, verification plan |
+| rtl/ | SystemVerilog, one module per file, file list rtl/rlm.f |
+| model/ | bit-exact reference model and case generator |
+| tb/ | top-level testbench and unit benches |
+| tests/cases/ | generated bench cases and bad-input cases of the own checks |
+| constraints/ | SDC per mode |
+| flow/ | synthesis settings and the OpenROAD stages |
+| scripts/ | floorplan check, netlist simulations, generators |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| runs/ | run table, run records and the layout picture |
