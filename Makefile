@@ -77,8 +77,9 @@ include scripts/sim/sim.mk
 # ---------------------------------------------------------------
 # The RTL checks and the flow run side by side; the early sign-off and
 # the netlist simulations follow the placed database.
+# The flow runs beside it on four threads, so the simulations get eight.
 ci-rtl: model-test cases-check units loop-bound
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,goals --out build/signoff/ci
 
 ci-flow: flow-ci
 
