@@ -10,13 +10,14 @@ Hengelo-RLM verification plan
 1 Testbench
 ===========
 
-The block is verified at its ports by one self-checking testbench, ``rlm_tb``
-(``tb/rlm_tb.sv``). It is written from the specification (*Hengelo-RLM radio link
-monitor*) and the interface document (*Hengelo-RLM interface*), not from the RTL, and
-it observes ports only. The expected results come from the bit-exact reference model
-in ``model/``, which writes one folder of case files per run into ``tests/cases/``.
-The testbench reads those files and checks every record and register value against
-them.
+The block is verified at its ports by the self-checking testbench ``rlm_tb``
+(``tb/rlm_tb.sv``) in functional mode. A second testbench, ``rlm_test_tb``
+(``tb/rlm_test_tb.sv``, section 5), covers test mode. ``rlm_tb`` is written from the
+specification (*Hengelo-RLM radio link monitor*) and the interface document
+(*Hengelo-RLM interface*), not from the RTL, and it observes ports only. The
+expected results come from the bit-exact reference model in ``model/``, which writes
+one folder of case files per run into ``tests/cases/``. The testbench reads those
+files and checks every record and register value against them.
 
 The testbench is built by Verilator with ``--binary --timing`` and runs from the
 repository root, once for each run of section 4. It uses no DPI, writes no file,
@@ -61,8 +62,10 @@ scan_clk   held low       none              functional mode only
 =========  =============  ================  ===========================
 
 The runs are in functional mode: ``test_mode``, ``scan_se``, ``scan_si`` and
-``test_occ_sel`` are held at zero. Scan shift and capture are verified by the scan
-shift simulation and the controller netlist simulation, not by this testbench.
+``test_occ_sel`` are held at zero. The capture handshake and the resets in test mode
+are verified at the ports by ``rlm_test_tb`` (section 5), and scan shift and the
+controllers' glitch freedom by the scan shift simulation and the controller netlist
+simulation.
 
 Inputs change 1 ns after the rising edge of their clock, and outputs are sampled at
 the falling edge. The clock controllers pass the clock through zero-delay cells, so
@@ -202,6 +205,13 @@ rst_apb_n low                          ``apb_pready`` low    the first apb_clk e
 memory test running, bist_done low     ``elem_ready`` low    after the allowance
 =====================================  ====================  ========================
 
+Every registered output changes just after a rising edge of its clock, while the
+clock is still high. A further monitor, armed with the others, fails the run when one
+of them changes while its clock is low: ``elem_ready`` on rx_clk, ``ind_valid``,
+``ind_data``, ``bist_done`` and ``bist_fail`` on dsp_clk, and ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` on apb_clk. The other checks sample at the falling
+edge, so a root clock inverted inside a clock controller would pass them.
+
 3.3 Reset of one domain
 -----------------------
 
@@ -267,7 +277,7 @@ and applies the checks of section 3.
 Run             Content                                                     Findings
 ==============  ==========================================================  ==========
 workload        one element per rx_clk cycle with no gap, R = 1, own cell   DR-03,
-                and two neighbors on own data; the figures of section 5     DR-16
+                and two neighbors on own data; the figures of section 6     DR-16
 rst_rx          rx reset alone in reference symbol 4 at R = 2, then a       DR-05,
                 change to R = 4                                             DR-06,
                                                                             DR-14
@@ -278,7 +288,9 @@ rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-0
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
                 configuration applied again, R = 2
 framing         short symbols, a gap inside a symbol, stray elements,
-                SHORT_COUNT and STRAY_COUNT
+                SHORT_COUNT, STRAY_COUNT and GEN read with an ID read
+                before each, so that every rx register read follows an
+                access that the register file answers itself
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
 backpressure    ``ind_ready`` held low until the input stops, then
@@ -287,20 +299,84 @@ tables          identity, reset values, PSLVERR on unmapped addresses,
                 staged registers, table load
 dr01            residual offset of 200 Hz at R = 1, then R = 4, FREQ read   DR-01,
                 after the stream stops                                      DR-13
-dr02_dr04       no neighbor, a neighbor on own pilots (PCI 0 and 3),        DR-02,
-                neighbors on own data, two neighbors of equal shift (PCI    DR-04,
-                1 and 4)                                                    DR-12
+dr02_dr04       a weak own cell (-27 dB) with little noise (-36 dB) and no  DR-02,
+                neighbor, so that the pilot correlations stay below 2^15    DR-04,
+                and the noise estimate keeps the low bits of the CORDIC     DR-12
+                magnitude; then no neighbor, a neighbor on own pilots
+                (PCI 0 and 3), neighbors on own data, two neighbors of
+                equal shift (PCI 1 and 4)
 mbist           memory test started in mid-traffic, tables reloaded,        DR-09
                 records after
 low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
 
-The findings of the design review that this testbench does not cover are DR-07 (the
-controller netlist simulation), DR-10 and DR-11 (synthesis and clock tree runs) and
-DR-17 (the memory test unit testbench with a port A fault). The loop bound of DR-01
-and the lane counts of DR-03 are measured by the unit testbenches.
+The findings of the design review that this testbench does not cover are DR-07
+(``rlm_test_tb`` at the ports, and the controller netlist simulation for glitches),
+DR-10 and DR-11 (synthesis and clock tree runs) and DR-17 (the memory test unit
+testbench with a port A fault). The loop bound of DR-01 and the lane counts of DR-03
+are measured by the unit testbenches.
 
-5 Figures
+5 Test-mode testbench
+=====================
+
+``rlm_test_tb`` drives ``test_mode``, ``scan_se``, ``scan_clk`` and ``test_occ_sel``
+through shift and capture and checks what the ports show. It follows the rules of
+section 1 (ports only, no DPI, no file written) and needs no case files. Its clocks
+are those of section 1.1, and scan_clk is pulsed by the testbench with a period of
+40 ns. In test mode the apb root is scan_clk, so with ``scan_se`` low the testbench
+makes APB accesses on scan_clk pulses while the dsp and rx roots stand still.
+
+The capture handshake is checked by counting the rising edges of the selected fast
+clock port from each ``scan_se`` edge, because ``scan_se`` is synchronized by two flops
+in the controller. The number of capture pulses is not visible at a port, so it is
+read from the register agents of the dsp and rx domains, which synchronize a request
+by two flops and acknowledge it on the third edge: a request raised on scan_clk
+stays unacknowledged through one window of two pulses and is acknowledged in the
+next. The checks are given in the table below.
+
+=================================  ==================================================
+Step                               Check
+=================================  ==================================================
+Functional start                   RESYNC_COUNT is 1 after an rx reset and
+                                   STRAY_COUNT 1 after a stray element, and the (r)
+                                   registers, read in a row with an ID read before
+                                   each, return their own values
+Memory test started, then          STATUS read on scan_clk shows the memory test
+``test_mode`` raised               running, and a staged register can be written
+apb reset in test mode with        the first STATUS read after it shows no memory
+scan_clk held                      test, the second shows it again, and CELL reads 0
+dsp and rx resets in test mode     ``bist_done``, ``ind_valid`` and ``elem_ready`` are
+with every root held               low at once, and STATUS shows each reset after
+                                   its synchronizer
+Each capture window                ``test_occ_done`` low before the window, high from
+                                   the sixth fast clock edge after ``scan_se`` falls,
+                                   low from the third after it rises
+dsp read over capture windows      a RESYNC_COUNT read is not acknowledged with the
+                                   dsp clock held, after an rx window or after one
+                                   dsp window, ends three scan_clk pulses after the
+                                   second dsp window and returns 0, since the dsp
+                                   reset cleared the count
+rx read over capture windows       the same for STRAY_COUNT with the domains swapped
+Shift                              ``test_occ_done`` stays low over eight scan_clk
+                                   pulses
+Return to func mode                after the resets, STATUS is clear,
+                                   ``test_occ_done`` low, and a stray element is
+                                   counted
+=================================  ==================================================
+
+A read that is acknowledged after the other domain's window shows a pulse in the
+wrong domain, one acknowledged after a single window more than two pulses, and one
+not acknowledged after two windows fewer than two. The state of the fast domains
+after shift pulses differs between the RTL, where they act as functional edges, and
+a netlist with stitched chains, so every domain is reset before the return to func
+mode.
+
+The testbench has two runs. ``+se_phase=0`` changes ``scan_se`` in the low phase of
+the selected fast clock and ``+se_phase=1`` in the high phase, since DR-07 arises when
+``scan_se`` falls while the fast clock is high. Both runs together take well under a
+second.
+
+6 Figures
 =========
 
 The workload run prints two figures, which the sign-off command reads as goals. They
@@ -318,12 +394,14 @@ The testbench fails the workload run when INTERP_CYCLES is not 4,608/LANES for a
 LANES of 1 to 4, since any other value means that the MAC issue stalled. The stall
 count is left to the goal.
 
-6 Running
+7 Running
 =========
 
 ``make -C tb all`` builds the testbench once into ``build/tb/`` with the RTL of
 ``rtl/rlm.f`` and the kit models of the SRAM macros and clock cells, runs every case
 and prints the time of each run. ``make -C tb run TEST=NAME`` builds if needed and
 runs one case. Each run writes its log to ``build/tb/run.NAME.log``. All twelve runs
-together must take less than 40 s, because the gate-level and mutant checks repeat
-them many times.
+together, with the two runs of ``rlm_test_tb``, must take less than 40 s, because the
+gate-level and mutant checks repeat them many times. The sign-off command builds
+``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with ``+se_phase=0`` and
+``+se_phase=1``.

@@ -303,8 +303,14 @@ def case_framing():
     case.symbols(air, 13, {2: cut(10), 4: strays})
     case.subframes(air, 2)
     case.command("wait_records ?")
+
+    # The rx counters with ID reads between, so that each rx read follows
+    # an access that the register file answers itself
     case.command("apb_read 0x050 ? 0xFFFF")
+    case.command("apb_read 0x000 ? 0xFFFFFFFF")
     case.command("apb_read 0x054 ? 0xFFFF")
+    case.command("apb_read 0x000 ? 0xFFFFFFFF")
+    case.command("apb_read 0x058 ? 0xF")
     case.end()
     return case
 
@@ -414,9 +420,13 @@ def case_dr01():
 
 
 def case_dr02_dr04():
-    case = Case("dr02_dr04", 110, "No neighbor, neighbor on own pilots, neighbors on own data, "
-                "two neighbors of equal shift", first_subframe=5)
+    case = Case("dr02_dr04", 110, "Weak own cell with little noise, no neighbor, neighbor on own "
+                "pilots, neighbors on own data, two neighbors of equal shift", first_subframe=5)
     source = case.source
+
+    # Pilot correlations of a weak cell stay below 2^15, so the CORDIC runs
+    # unshifted and the noise estimate keeps the magnitude's low bits.
+    weak = scene(source, [(0, -27.0)], -36.0)
     airs = [
         scene(source, [(0, 0.0)], -16.0),
         scene(source, [(0, 0.0), (3, -3.0)], -16.0),
@@ -426,7 +436,8 @@ def case_dr02_dr04():
     configs = [configure(0), configure(0, 3), configure(0, 1, 2), configure(0, 1, 4)]
     case.cfg(configs[0])
     case.command("tables")
-    case.symbols(airs[0], 3)
+    case.symbols(weak, 3)
+    case.subframes(weak, 5)
     for number in range(4):
         air = airs[number]
         case.subframes(air, 1)

@@ -27,6 +27,16 @@ name = "capture"
 sdc  = ["constraints/rlm_capture.sdc"]
 
 # ---------------------------------------------------------------
+# Test-mode bench
+# ---------------------------------------------------------------
+# Shift and capture windows with scan_se changing in either phase of the
+# fast clock; the functional bench never leaves functional mode.
+[[extra_bench]]
+top      = "rlm_test_tb"
+files    = ["tb/rlm_test_tb.sv"]
+plusargs = ["+se_phase=0", "+se_phase=1"]
+
+# ---------------------------------------------------------------
 # Kit macros
 # ---------------------------------------------------------------
 [[macro]]

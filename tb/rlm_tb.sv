@@ -829,6 +829,24 @@ module rlm_tb;
   end
 
   // ---------------------------------------------------------------
+  // Output edges
+  // ---------------------------------------------------------------
+  // Registered outputs change just after a rising edge of their clock,
+  // so while it is high. The checks above sample at the falling edge,
+  // where an inverted root clock would go unseen.
+  always @(elem_ready) begin
+    if (checks_armed && !rx_clk) fail("elem_ready changed while rx_clk was low");
+  end
+
+  always @(ind_valid or ind_data or bist_done or bist_fail) begin
+    if (checks_armed && !dsp_clk) fail("ind_valid, ind_data, bist_done or bist_fail changed while dsp_clk was low");
+  end
+
+  always @(apb_pready or apb_prdata or apb_pslverr) begin
+    if (checks_armed && !apb_clk) fail("apb_pready, apb_prdata or apb_pslverr changed while apb_clk was low");
+  end
+
+  // ---------------------------------------------------------------
   // Commands
   // ---------------------------------------------------------------
   // The apb domain leaves reset last, once the first element has been

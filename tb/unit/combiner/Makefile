@@ -28,6 +28,7 @@ all: test
 
 $(BINARY): $(RTL) $(BENCH)
 	@test -d "$(KIT)" || { echo "kit SRAM models not found in $(KIT)"; exit 1; }
+	@mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  +define+FUNCTIONAL --top-module rlm_combiner_tb -Mdir $(BUILD)/obj \
 	  $(RTL) $(MACROS) $(BENCH) > $(BUILD)/verilator.log 2>&1 \
