@@ -33,7 +33,7 @@ column, which are recorded in runs/.
 | Interpolation per window | 2,304 cycles (locked, for LANES = 2) | 4,608 at LANES = 1 (open) | runs/bench.rst |
 | Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/bench.rst |
 | Testbench | 12 runs pass, under 40 s | 12 pass, 11.2 s | runs/bench.rst |
-| Mutants | 26 of 30, 14 of 20 | 18 of 30 (open), control draw passes | runs/bench.rst |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (main bench alone: 23 of 30) | runs/bench.rst |
 | Size | 31,000 cells planned, 62,000 ceiling | 77,461 logic cells | runs/synthesis.rst |
 | Early sign-off, every mode | pass | lock, sdc, constrained, exceptions pass | runs/placement.rst |
 | Skew, insertion delay, hold, IR drop, DRC, LVS | specification section 11 | not run yet | -- |
@@ -46,7 +46,8 @@ detailed placement with the floorplan, grid and scan chains of the plan.
 Open, each listed in signoff/pending or below:
 - the locked interpolation goal, which assumes LANES = 2 while LANES = 1 is nearest
   to the planned cell count;
-- mutants: better tests for the twelve survivors of the first draw;
+- mutants at a release, where only the main bench counts (23 of 30 without the
+  test-mode bench);
 - hold at the SRAM inputs (266 dsp_clk endpoints at placement), for repair after the
   clock trees;
 - three thin RTL paths noted in runs/placement.rst;
