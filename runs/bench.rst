@@ -55,3 +55,12 @@ checkerboard background stuck (a good memory passes either way; the memory-test 
 bench catches it with an injected fault). At a release only the main bench counts,
 and it alone catches 23 of 30 (76.7 %), so the test-mode sequence has to move into a
 run of the main bench before a release.
+
+The coverage check, ``signoff run signoff/rlm.toml --only coverage``, at the same
+commit, passed 3 of 3 items in 37 s::
+
+    note: lines: 92.7% by the design's own bench alone, which is what binds at a release
+    note: branches: 92.5% by the design's own bench alone, which is what binds at a release
+
+No exclusion is used; 38 points in constant functions or in code that parameters
+switch off are not counted.

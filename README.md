@@ -34,6 +34,7 @@ column, which are recorded in runs/.
 | Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/bench.rst |
 | Testbench | 12 runs pass, under 40 s | 12 pass, 11.2 s | runs/bench.rst |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (main bench alone: 23 of 30) | runs/bench.rst |
+| Coverage, lines and branches | 90 % | 92.7 %, 92.5 % (main bench alone) | runs/bench.rst |
 | Size | 31,000 cells planned, 62,000 ceiling | 77,461 logic cells | runs/synthesis.rst |
 | Early sign-off, every mode | pass | lock, sdc, constrained, exceptions pass | runs/placement.rst |
 | Skew, insertion delay, hold, IR drop, DRC, LVS | specification section 11 | not run yet | -- |
