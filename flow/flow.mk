@@ -86,3 +86,38 @@ flow-ci: flow-report flow-picture check-floorplan check-floorplan-bad
 
 flow-clean:
 	rm -rf $(FLOW_OUT) $(FLOW_OUT).orfs
+
+# ---------------------------------------------------------------
+# Clock trees, routing and layout (outside flow-ci)
+# ---------------------------------------------------------------
+.PHONY: flow-cts flow-route flow-gds flow-abstract clock-report clock-report-bad
+
+$(eval $(call openroad_stage,cts,$(FLOW_OUT)/placed.odb))
+$(eval $(call openroad_stage,route_global,$(FLOW_OUT)/cts.odb))
+$(eval $(call openroad_stage,routed,$(FLOW_OUT)/route_global.odb))
+$(eval $(call openroad_stage,final,$(FLOW_OUT)/routed.odb))
+
+flow-cts: $(FLOW_OUT)/cts.odb
+flow-route: $(FLOW_OUT)/routed.odb
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow-force
+	@$(STAGE) gds "flow/gds.sh $(FLOW_OUT)/final.odb" flow/gds.sh
+
+flow-gds: $(FLOW_OUT)/final.gds
+flow-abstract: $(FLOW_OUT)/final.odb
+
+# ---------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------
+clock-report: $(FLOW_OUT)/cts.odb
+	$(OPENROAD_RUN) scripts/clock_report.tcl
+
+# An insertion limit of 1 ns, which no tree of this die can meet,
+# must be refused.
+clock-report-bad: $(FLOW_OUT)/cts.odb
+	@if CLOCK_INSERTION_LIMIT=1.0 $(OPENROAD_RUN) scripts/clock_report.tcl \
+	    > $(FLOW_OUT)/logs/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-bad: the 1 ns limit was accepted"; exit 1; \
+	fi
+	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_bad.log
+	@echo "clock-report-bad: refused as expected"

@@ -30,11 +30,16 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 # rails in between pass beside it (a wider or offset strap blocks them,
 # PDN-0179). The offset is to the strap's centre, and the first VDD
 # rail lies one row above the core's lower edge.
+#
+# The via stacks from a rail up to the strap above it are held to a
+# few cuts. An unlimited array runs along the whole strap, a wall on
+# Metal2 to Metal4 that no vertical route can cross (35,000 edges of
+# global-route overflow, all at capacity 0).
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
     -spacing [expr {$row_height - $metal5_width}] -offset $row_height -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
     -offset [expr {$topmetal1_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_rows 2 -max_columns 2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -52,3 +52,12 @@ figure. Each run has a short record in this folder.
      - --
      - 1,365,966
      - placement.rst
+   * - 4, real RTL, clock trees
+     - global route, detailed route unfinished
+     - -0.784 at global route (+0.110 after the tree)
+     - -17.97
+     - -0.087
+     - 0
+     - about 6,500 after three passes
+     - --
+     - cts_route.rst

@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# route_global.tcl
+# Global routing, antenna repair and filler of rlm
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+set_thread_count 8
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+file mkdir $flow_out/reports
+
+# ---------------------------------------------------------------
+# Tracks
+# ---------------------------------------------------------------
+# The platform's tracks miss the cells' grid, so every signal layer
+# gets the site width across and a ninth of the row height along.
+foreach layer_name $signal_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid ne "NULL"} {
+        odb::dbTrackGrid_destroy $grid
+    }
+    make_tracks $layer_name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# ---------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------
+# Metal2 is held back most, since crowding it slows the detailed
+# router far more than the layers above.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing
+
+global_route -congestion_iterations 50 \
+    -congestion_report_file $flow_out/reports/congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas
+
+# ---------------------------------------------------------------
+# Filler
+# ---------------------------------------------------------------
+# Plain filler only: the decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+save_stage route_global

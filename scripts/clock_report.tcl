@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------
+# clock_report.tcl
+# Skew and insertion delay of the rlm clock trees
+# ------------------------------------------------------------------
+# openroad -exit scripts/clock_report.tcl, from the repository root.
+# CLOCK_DB names the database (default FLOW_OUT/cts.odb). The limits
+# are the specification's and can be overridden by CLOCK_SKEW_LIMIT
+# and CLOCK_INSERTION_LIMIT. Each mode is timed in its own session,
+# started from this script with CLOCK_MODE set, because case analysis
+# cannot be undone in one session.
+
+set skew_limit      [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 2.7}]
+set flow_out        [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/rlm"}]
+set database        [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$flow_out/cts.odb"}]
+
+# Root mux of each domain, the clock at that root in each mode
+set roots {
+    dsp u_clkctl_dsp/u_mux/u_cell
+    rx  u_clkctl_rx/u_mux/u_cell
+    apb u_clkmux_apb/u_cell
+}
+set mode_clocks {
+    func    {dsp dsp_clk rx rx_clk apb apb_clk}
+    capture {dsp dsp_clk rx rx_clk}
+    shift   {dsp scan_clk rx scan_clk apb scan_clk}
+}
+
+# ---------------------------------------------------------------
+# One mode, in a session of its own
+# ---------------------------------------------------------------
+# Prints one line per domain: SINKS mode domain clock count root min max.
+if {[info exists ::env(CLOCK_MODE)]} {
+    set mode $::env(CLOCK_MODE)
+    source flow/common.tcl
+    if {![file exists $database]} {
+        error "clock_report: no database $database"
+    }
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc constraints/rlm_$mode.sdc
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_routing
+    estimate_parasitics -placement
+
+    set block [ord::get_db_block]
+    dict for {domain clock} [dict get $mode_clocks $mode] {
+        set root [$block findInst [dict get $roots $domain]]
+        if {$root eq "NULL"} {
+            error "clock_report: no root mux [dict get $roots $domain]"
+        }
+
+        # Sinks: every pin below the root that is not a tree buffer
+        set sinks {}
+        set nets [list [[$root findITerm X] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {$inst eq $root} continue
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                    continue
+                }
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {![llength $sinks]} {
+            error "clock_report: no sink below the $domain root"
+        }
+
+        # Late arrival at the slow corner, from the clock port
+        set low 1e9
+        set high -1e9
+        set low_pin ""
+        set high_pin ""
+        foreach name $sinks {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                error "clock_report: no $clock arrival at $name in $mode"
+            }
+            if {$arrival < $low} {
+                set low $arrival
+                set low_pin $name
+            }
+            if {$arrival > $high} {
+                set high $arrival
+                set high_pin $name
+            }
+        }
+        set root_arrival [get_property [get_pins [dict get $roots $domain]/X] arrival_max_rise]
+        puts [format "SINKS %s %s %s %d %.3f %.3f %.3f %s %s" $mode $domain $clock [llength $sinks] \
+                  $root_arrival $low $high $low_pin $high_pin]
+    }
+    exit 0
+}
+
+# ---------------------------------------------------------------
+# Every mode, and the table
+# ---------------------------------------------------------------
+if {![file exists $database]} {
+    puts "CLOCK FAIL: no database $database"
+    exit 1
+}
+set rows {}
+foreach mode [dict keys $mode_clocks] {
+    set ::env(CLOCK_MODE) $mode
+    set ::env(CLOCK_DB) $database
+    if {[catch {exec openroad -no_init -threads 4 -exit [info script] 2>@1} output]} {
+        puts $output
+        puts "CLOCK FAIL: the $mode session failed"
+        exit 1
+    }
+    set found 0
+    foreach line [split $output \n] {
+        if {[string match "SINKS *" $line]} {
+            lappend rows [lrange $line 1 end]
+            incr found
+        }
+    }
+    if {$found != [llength [dict keys [dict get $mode_clocks $mode]]]} {
+        puts $output
+        puts "CLOCK FAIL: $found of the $mode domains measured"
+        exit 1
+    }
+}
+
+set failures 0
+puts "Clock trees of $database, late arrival at the slow corner (ns)"
+puts [format "%-8s %-7s %-9s %6s %7s %9s %9s %7s  %s" Mode Domain Clock Sinks Root Earliest Insertion Skew Verdict]
+proc judge {skew insertion} {
+    global skew_limit insertion_limit failures
+    set verdict ok
+    if {$skew > $skew_limit || $insertion > $insertion_limit} {
+        set verdict FAIL
+        incr failures
+    }
+    return $verdict
+}
+foreach row $rows {
+    lassign $row mode domain clock count root low high low_pin high_pin
+    set skew [expr {$high - $low}]
+    puts [format "%-8s %-7s %-9s %6d %7.3f %9.3f %9.3f %7.3f  %s" $mode $domain $clock $count \
+              $root $low $high $skew [judge $skew $high]]
+}
+
+# In shift, scan_clk reaches the scan flops through all three trees.
+set low 1e9
+set high -1e9
+set count 0
+foreach row $rows {
+    lassign $row mode domain clock sinks root earliest latest
+    if {$mode ne "shift"} continue
+    set low [expr {min($low, $earliest)}]
+    set high [expr {max($high, $latest)}]
+    incr count $sinks
+}
+set skew [expr {$high - $low}]
+puts [format "%-8s %-7s %-9s %6d %7s %9.3f %9.3f %7.3f  %s" shift all scan_clk $count - $low $high $skew \
+          [judge $skew $high]]
+puts "Limits: skew $skew_limit ns, insertion $insertion_limit ns"
+
+foreach row $rows {
+    lassign $row mode domain clock count root low high low_pin high_pin
+    puts [format "  %-8s %-4s earliest %s, latest %s" $mode $domain $low_pin $high_pin]
+}
+
+if {$failures} {
+    puts "CLOCK FAIL: $failures rows over the limits"
+    exit 1
+}
+puts "CLOCK PASS"
