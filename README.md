@@ -16,13 +16,14 @@ shift, capture).
 
 <img src="runs/placed.png" width="420" alt="Placed rlm: cell density in blue, macros in grey with their pin edge in yellow, the south-east keep-out in red">
 
-The block is **not signed off**. It is placed, with timing met at placement; clock
-trees, routing, GDS and the whole sign-off run come next.
+The block is **not signed off**. It is placed with timing met at placement, and a
+first clock tree and global route exist; detailed routing, GDS and the whole
+sign-off run come next.
 
 ## Targets and results
 
-The figures below come from commit 5a0a685 (RTL) and the runs named in the last
-column, which are recorded in runs/.
+The figures below come from the RTL of commit 5a0a685, unchanged since, and from the
+runs named in the last column, which are recorded in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +38,11 @@ column, which are recorded in runs/.
 | Coverage, lines and branches | 90 % | 92.7 %, 92.5 % (main bench alone) | runs/bench.rst |
 | Size | 31,000 cells planned, 62,000 ceiling | 77,461 logic cells | runs/synthesis.rst |
 | Early sign-off, every mode | pass | lock, sdc, constrained, exceptions pass | runs/placement.rst |
-| Skew, insertion delay, hold, IR drop, DRC, LVS | specification section 11 | not run yet | -- |
+| Clock skew per domain, after the tree | 0.6 ns | dsp 1.395, rx 1.330, apb 0.326 ns (fails) | runs/cts_route.rst |
+| Insertion delay, after the tree | 2.7 ns | dsp 3.217, rx 3.437, apb 1.566 ns (fails) | runs/cts_route.rst |
+| Hold after the tree (fast corner) | no failure | none (440 endpoints repaired) | runs/cts_route.rst |
+| Global route overflow | none | none | runs/cts_route.rst |
+| Detailed route, DRC, LVS, IR drop, full sign-off | no violation | not finished or not run | runs/cts_route.rst |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
@@ -49,10 +54,11 @@ Open, each listed in signoff/pending or below:
   to the planned cell count;
 - mutants at a release, where only the main bench counts (23 of 30 without the
   test-mode bench);
-- hold at the SRAM inputs (266 dsp_clk endpoints at placement), for repair after the
-  clock trees;
-- three thin RTL paths noted in runs/placement.rst;
-- clock trees, routing, GDS and the full sign-off in every mode.
+- the clock trees miss the skew and insertion limits, and the three trees are not yet
+  balanced to a common insertion delay (DR-11);
+- setup at global route (dsp_clk -0.784 ns, the CORDIC's normalization) and three
+  thin RTL paths noted in runs/placement.rst;
+- detailed routing, GDS, the LEF abstract and the full sign-off in every mode.
 
 ## Tools
 
