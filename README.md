@@ -65,8 +65,8 @@ Open, each listed in signoff/pending or below:
 The installed sign-off command `signoff` is the project's sign-off and is required.
 The flow also needs OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP
-SG13G2 kit at `$PDK_ROOT`. `.ci/run` installs xvfb if it is missing and checks that
-the others are present.
+SG13G2 kit at `$PDK_ROOT`. `.ci/run` checks that they are present and fails if one
+is missing.
 
 ## Test command
 
