@@ -3,9 +3,9 @@
 .. Design review findings and their coverage
 .. ------------------------------------------------------------------
 
-======================
+=========================
 Hengelo-RLM design review
-======================
+=========================
 
 1 Findings
 ==========

@@ -274,17 +274,19 @@ leaves too little of the 8.695 ns period for logic. A read therefore returns its
 data two cycles after the address is presented. The macros and their use are given
 in the table below.
 
-=============================  ===============================  =======  =====================
-Instance                       Macro                            Written  Read
-=============================  ===============================  =======  =====================
-``u_xbuf_ram``                 RM_IHPSG13_2P_256x32_c2_bm_bist  ingest   combiner
-``u_acc0_ram``, ``u_acc1_ram``  RM_IHPSG13_1P_256x48_c2_bm_bist  combiner combiner, interpolator
-``u_est0_ram``, ``u_est1_ram``  RM_IHPSG13_1P_512x32_c2_bm_bist  interp., interpolator, mapper,
-                                                                combiner combiner
-``u_coef_ram``                 RM_IHPSG13_1P_256x32_c2_bm_bist  APB      interpolator
-``u_ivar_ram``                 RM_IHPSG13_1P_256x16_c2_bm_bist  interf.  interf., mapper
-``u_bler_ram``                 RM_IHPSG13_1P_256x16_c2_bm_bist  APB      mapper
-=============================  ===============================  =======  =====================
+==============================  ===============================  ============  ======================
+Instance                        Macro                            Written by    Read by
+==============================  ===============================  ============  ======================
+``u_xbuf_ram``                  RM_IHPSG13_2P_256x32_c2_bm_bist  ingest        combiner
+``u_acc0_ram``, ``u_acc1_ram``  RM_IHPSG13_1P_256x48_c2_bm_bist  combiner      combiner, interpolator
+``u_est0_ram``, ``u_est1_ram``  RM_IHPSG13_1P_512x32_c2_bm_bist  interpolator  mapper, combiner
+``u_coef_ram``                  RM_IHPSG13_1P_256x32_c2_bm_bist  APB           interpolator
+``u_ivar_ram``                  RM_IHPSG13_1P_256x16_c2_bm_bist  interference  interference
+``u_bler_ram``                  RM_IHPSG13_1P_256x16_c2_bm_bist  APB           mapper
+==============================  ===============================  ============  ======================
+
+The combiner also writes and reads the single pilots in the estimate RAMs (section
+5.5), through the interpolator's arbiter.
 
 Table memories (coefficients and BLER) keep their contents through a reset of any
 domain, because no reset reaches their address or control flops asynchronously
@@ -296,20 +298,19 @@ domain, because no reset reaches their address or control flops asynchronously
 The accumulator, estimate, coefficient, variance and BLER words are given in the
 table below.
 
-==========  ======  =========  ===============================================================
-RAM         Bits    Fields     Address
-==========  ======  =========  ===============================================================
-acc         48      [47:24] I, ``{port, s[1:0], pilot[4:0]}``
-                    [23:0] Q
-est         32      [31:16] I, estimates: ``half * 256 + k``, k = 0 to 191;
-                    [15:0] Q   single pilots: ``192 + 32 * s + pilot`` for s = 0, 1
-coef        32      [31:16]    ``class * 12 + tap``, class 0 to 19, tap 0 to 11
-                    real,
-                    [15:0]
-                    imag.
-ivar        16      signed     ``{half, neighbor, q[5:0]}``, neighbor 0 or 1, q = k div 3
-bler        16      unsigned   effective SINR index 0 to 255
-==========  ======  =========  ===============================================================
+======  ====  ==================================  ==========================================
+RAM     Bits  Fields                              Address
+======  ====  ==================================  ==========================================
+acc     48    [47:24] I, [23:0] Q                 ``{port, s[1:0], pilot[4:0]}``
+est     32    [31:16] I, [15:0] Q                 estimates ``half * 256 + k``, k = 0 to 191;
+                                                  single pilots ``192 + 32 * s + pilot``,
+                                                  s = 0, 1
+coef    32    [31:16] real, [15:0] imaginary      ``class * 12 + tap``, class 0 to 19,
+                                                  tap 0 to 11
+ivar    16    signed sum of four z                ``{half, neighbor, q[5:0]}``, neighbor 0 or
+                                                  1, q = k div 3
+bler    16    unsigned                            effective SINR index 0 to 255
+======  ====  ==================================  ==========================================
 
 Coefficients are in Q1.14 (16,384 is 1.0). BLER values are fractions of 65,536.
 Words 448 to 511 of the estimate RAMs are not used.
@@ -682,17 +683,17 @@ cosine computed with the updated frequency word, so the rotator's own stages are
 inside the count. The budget is given in the table
 below.
 
-=========================================================  ======
-Step                                                       Cycles
-=========================================================  ======
-Rotator, aligned with the single pilot's return            3
-Detector product and correlation sum                       3
-Normalization                                              1
-Arctangent, CORDIC vectoring, 12 iterations at two a cycle 6
-Loop filter and phase of the next reference symbol         2
-Sine and cosine lookup into the multiplier inputs          1
-Total                                                      16
-=========================================================  ======
+===========================================================  ======
+Step                                                         Cycles
+===========================================================  ======
+Rotator, aligned with the single pilot's return              3
+Detector product and correlation sum                         3
+Normalization                                                1
+Arctangent, CORDIC vectoring, 12 iterations at two a cycle   6
+Loop filter and phase of the next reference symbol           2
+Sine and cosine lookup into the multiplier inputs            1
+Total                                                        16
+===========================================================  ======
 
 The limit is 20 cycles. The measured value is in the combiner's unit testbench
 (``make loop-bound``), at R = 1 and R = 4.

@@ -3,9 +3,9 @@
 .. Floorplan and placement of the real RTL
 .. ------------------------------------------------------------------
 
-===============
+================
 Placement, run 3
-===============
+================
 
 The first run of the complete RTL, at commit 5a0a685, went from synthesis to
 detailed placement in 17 minutes (``make flow-ci``, four threads). The floorplan came
