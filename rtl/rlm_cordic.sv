@@ -29,7 +29,6 @@ module rlm_cordic #(
   };
 
   logic [IN_BITS-1:0]        magnitude_bits;
-  logic [5:0]                length;
   logic [4:0]                shift;
   logic signed [15:0]        shifted_i;
   logic signed [15:0]        shifted_q;
@@ -47,16 +46,34 @@ module rlm_cordic #(
   assign magnitude_bits = (in_i ^ {IN_BITS{in_i[IN_BITS-1]}})
                         | (in_q ^ {IN_BITS{in_q[IN_BITS-1]}});
 
-  always_comb begin
-    length = 6'd0;
-    for (int b = 0; b < IN_BITS; b++) begin
-      if (magnitude_bits[b]) begin
-        length = 6'(b + 1);
-      end
-    end
-  end
+  // Bit length of the magnitude bits by halving: each step keeps the
+  // upper half of the window if it holds a one, so the six index bits
+  // come from six OR reductions and muxes instead of a 35-deep priority
+  // chain.
+  logic [63:0] window64;
+  logic [31:0] window32;
+  logic [15:0] window16;
+  logic [7:0]  window8;
+  logic [3:0]  window4;
+  logic [1:0]  window2;
+  logic [5:0]  top_index;
 
-  assign shift     = (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
+  assign window64     = 64'(magnitude_bits);
+  assign top_index[5] = |window64[63:32];
+  assign window32     = top_index[5] ? window64[63:32] : window64[31:0];
+  assign top_index[4] = |window32[31:16];
+  assign window16     = top_index[4] ? window32[31:16] : window32[15:0];
+  assign top_index[3] = |window16[15:8];
+  assign window8      = top_index[3] ? window16[15:8] : window16[7:0];
+  assign top_index[2] = |window8[7:4];
+  assign window4      = top_index[2] ? window8[7:4] : window8[3:0];
+  assign top_index[1] = |window4[3:2];
+  assign window2      = top_index[1] ? window4[3:2] : window4[1:0];
+  assign top_index[0] = window2[1];
+
+  // The bit length is top_index + 1 (0 without a one), and the shift
+  // keeps 15 magnitude bits: max(0, length - 15).
+  assign shift = (top_index > 6'd14) ? 5'(top_index - 6'd14) : 5'd0;
   assign shifted_i = 16'(in_i >>> shift);
   assign shifted_q = 16'(in_q >>> shift);
 
