@@ -927,3 +927,24 @@ Interpolation per window, LANES = 1 (dsp_clk)        4,608 + 20   5,031 at R = 1
 Mapper per record (dsp_clk)                          665          5,031
 Loop bound (dsp_clk)                                 16           20
 ===================================================  ===========  ===========
+
+15.4 Power grid
+---------------
+
+The grid's layers and pitches are given in the table below. The TopMetal1 straps
+are the block's supply pins.
+
+==========================  ==========  ==========  ==================================
+Layer                       Width (um)  Pitch (um)  Use
+==========================  ==========  ==========  ==================================
+Metal1                      0.44        row         Rails along every row
+Metal5                      1.6         75.6        Straps over the rails
+Metal5, over SRAMs          2.2         10.08       Straps across the SRAMs' Metal4 pins
+TopMetal1                   5.0         50.4        Block supply pins, VDD and VSS in turn
+TopMetal2 (chip, assumed)   chip's      100         VDD and VSS in turn, first VDD 50 um
+                                                    above the die's lower edge
+==========================  ==========  ==========  ==================================
+
+Static IR drop is judged with the supply fed only where an assumed chip TopMetal2
+strap crosses a TopMetal1 pin of its own net, so each net is fed every 200 um along
+each of its pins. The limit is 3 % of the supply on each rail.

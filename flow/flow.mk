@@ -121,3 +121,15 @@ clock-report-bad: $(FLOW_OUT)/cts.odb
 	fi
 	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_bad.log
 	@echo "clock-report-bad: refused as expected"
+
+# ---------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------
+# The [power] table of signoff/rlm.toml must equal what the final
+# grid gives.
+.PHONY: power-sources
+power-sources: $(FLOW_OUT)/final.odb
+	SOURCES_DB=$< SOURCES_OUT=$(FLOW_OUT)/power_sources.toml $(OPENROAD_RUN) scripts/power_sources.tcl
+	@sed -n '/^\[power\]/,$$p' signoff/rlm.toml | diff - $(FLOW_OUT)/power_sources.toml \
+	    || { echo "power-sources: signoff/rlm.toml differs from the grid's feed points"; exit 1; }
+	@echo "power-sources: the feed points match the grid"
