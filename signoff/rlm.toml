@@ -6,6 +6,9 @@
 include = "signoff/rlm.limits.toml"
 design  = "design.json"
 
+# About 95,000 cells and eight macros: the tools' time-outs are stretched
+patience = 4
+
 [files]
 synth = "build/flow/rlm/synth.v"
 odb   = "build/flow/rlm/final.odb"
