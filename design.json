@@ -48,7 +48,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -86,8 +86,8 @@
       "+test=rst_apb",
       "+test=framing",
       "+test=config",
-      "+test=backpressure",
-      "+test=tables",
+      "+test=backpressure +ind_hold=40248",
+      "+test=tables +test_modes",
       "+test=dr01",
       "+test=dr02_dr04",
       "+test=mbist",

@@ -11,8 +11,9 @@ Hengelo-RLM verification plan
 ===========
 
 The block is verified at its ports by the self-checking testbench ``rlm_tb``
-(``tb/rlm_tb.sv``) in functional mode. A second testbench, ``rlm_test_tb``
-(``tb/rlm_test_tb.sv``, section 5), covers test mode. ``rlm_tb`` is written from the
+(``tb/rlm_tb.sv``). Its runs are in functional mode, and one of them first takes the
+block through shift and capture (section 5). A second testbench, ``rlm_test_tb``
+(``tb/rlm_test_tb.sv``), runs the same test-mode sequence on its own. ``rlm_tb`` is written from the
 specification (*Hengelo-RLM radio link monitor*) and the interface document
 (*Hengelo-RLM interface*), not from the RTL, and it observes ports only. The
 expected results come from the bit-exact reference model in ``model/``, which writes
@@ -35,9 +36,12 @@ APB3 master             reads and writes with any number of wait states and
                         PSLVERR
 Indication sink         drives ``ind_ready`` in one of three patterns and takes
                         records
+Hold monitor            checks the input stop while ``ind_ready`` is held low
 Record matcher          compares records in order with the expected segments
 Port monitors           check the ports while a domain is in reset or under
                         memory test
+Test-mode sequencer     drives ``test_mode``, ``scan_se``, ``scan_clk`` and
+                        ``test_occ_sel``, and APB accesses on scan_clk
 Watchdog                ends a run that has no verdict within its time limit
 ======================  ==========================================================
 
@@ -58,14 +62,13 @@ Clock      Period (ns)    First edge (ns)   Source
 dsp_clk    8.695          0.9               ``+period_ns``, else 8.695
 rx_clk     16.276         3.1               fixed
 apb_clk    25.0           5.7               fixed
-scan_clk   held low       none              functional mode only
+scan_clk   40.0           none              test-mode sequence only
 =========  =============  ================  ===========================
 
-The runs are in functional mode: ``test_mode``, ``scan_se``, ``scan_si`` and
-``test_occ_sel`` are held at zero. The capture handshake and the resets in test mode
-are verified at the ports by ``rlm_test_tb`` (section 5), and scan shift and the
-controllers' glitch freedom by the scan shift simulation and the controller netlist
-simulation.
+Outside the test-mode sequence of section 5, ``test_mode``, ``scan_se``, ``scan_si``
+and ``test_occ_sel`` are held at zero. Scan shift through the stitched chains and the
+controllers' glitch freedom are verified by the scan shift simulation and the
+controller netlist simulation.
 
 Inputs change 1 ns after the rising edge of their clock, and outputs are sampled at
 the falling edge. The clock controllers pass the clock through zero-delay cells, so
@@ -153,6 +156,23 @@ A hold of ``ind_ready`` without CYCLES must not outlast the elements that the bl
 can absorb (two records waiting, then the hold-off and the crossing buffer), because
 the testbench reaches the next command only once the elements are taken. With CYCLES
 the input can stop and resume within one ``elements`` command.
+
+2.2 Plusargs
+------------
+
+Besides ``+test=NAME`` and ``+period_ns``, a run takes the plusargs in the table
+below. Both act on the testbench alone and leave the case files as generated.
+
+====================  ============================================================
+Plusarg               Effect
+====================  ============================================================
+``+ind_hold=CYCLES``  every ``ind_ready 0 CYCLES`` command holds for the given
+                      number of dsp_clk cycles instead, and each such hold must stop
+                      the input (section 3.5). A case without one fails.
+``+test_modes``       the test-mode sequence of section 5 runs twice, with
+                      ``scan_se`` changing in the low and then the high phase of the
+                      fast clock, before the initial reset
+====================  ============================================================
 
 3 Checks
 ========
@@ -244,7 +264,42 @@ is low. A ``bist_done`` left high by an earlier test must fall within 64 cycles 
 start. The tables count as lost afterwards, so the scenario reloads them with
 ``tables``.
 
-3.5 Time limits
+3.5 Input stop while ind_ready is held low
+------------------------------------------
+
+While ``ind_ready`` is held low, the block keeps one record at the port and one more
+in the mapper, and then stops the input with ``elem_ready`` low. No record is lost
+(*Hengelo-RLM interface*, section 4, and specification, section 8.4). The hold
+monitor counts the rx_clk cycles in which an element waits at the port with the rx
+and dsp domains out of reset. A wait of 512 cycles marks the input as stopped, since
+every other stall of the specification, section 3.6, is far shorter in the cases
+(sequence preparation takes at most 124 cycles). The checks are given in the table
+below.
+
+==================  ==============================================================
+Check               Fails when
+==================  ==============================================================
+Record waiting      the input stops with ``ind_valid`` low
+Stop point          the input stops before the buffer can be full (below)
+Input held          an element is taken after the stop while ``ind_ready`` is still
+                    held low
+Input resumed       the waiting element is not taken within 2,048 rx_clk cycles
+                    after ``ind_ready`` returns high
+Stop reached        under ``+ind_hold``, a hold ends without a stop
+==================  ==============================================================
+
+The stop point follows from the hold-off of the specification, section 5.6. With
+the record of subframe S at the port and that of S + 1 in the mapper, the combiner
+may start subframes up to S + 3 and holds off S + 4 at its symbol-0 header. That
+symbol writes at most 199 words (header, six configuration words and 192 element
+words) and symbols 1 to 3 write none, so the 256-word buffer cannot be full before
+symbol 4 of S + 4 has written its header and 56 more words, at most three an element.
+The element waiting at the stop must therefore be at least the 19th of that symbol,
+counted in the case's element list from the start of the hold. Records that are lost
+or taken twice fail the record matcher of section 3.1, and a record withdrawn while
+waiting fails the indication sink.
+
+3.6 Time limits
 ---------------
 
 Every wait of the testbench is bounded, so that a fault fails a run with a reason
@@ -255,6 +310,7 @@ Wait                                   Limit
 =====================================  ================================================
 APB access                             4,096 wait states
 Element after a reset or memory test   256 rx_clk cycles after the release
+Element after an ``ind_ready`` hold    2,048 rx_clk cycles after the stop ends
 ``wait_records`` and ``end``           500 us
 STATUS after a reset                   1,000 reads
 Whole run                              300 us, plus 100 us for each ``cfg``,
@@ -263,15 +319,17 @@ Whole run                              300 us, plus 100 us for each ``cfg``,
                                        ``tables_check`` and ``mbist``, four rx_clk
                                        cycles for each element, the ``gap`` cycles and
                                        ``ind_ready`` holds, 500 us for each
-                                       ``wait_records`` and 650 us for ``end``
+                                       ``wait_records`` and 650 us for ``end``, and
+                                       400 us for ``+test_modes``
 =====================================  ================================================
 
 4 Runs
 ======
 
-The runs and what each covers are given in the table below. Their scenarios come
-from the model's case generator, and every run checks its records against the model
-and applies the checks of section 3.
+The runs and what each covers are given in the table below, with the plusargs of
+section 2.2 where a run has them. Their scenarios come from the model's case
+generator, and every run checks its records against the model and applies the checks
+of section 3.
 
 ==============  ==========================================================  ==========
 Run             Content                                                     Findings
@@ -293,10 +351,13 @@ framing         short symbols, a gap inside a symbol, stray elements,
                 access that the register file answers itself
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
-backpressure    ``ind_ready`` held low until the input stops, then
-                released, then random
-tables          identity, reset values, PSLVERR on unmapped addresses,
-                staged registers, table load
+backpressure    ``ind_ready`` held low for eight subframes
+                (``+ind_hold=40248``), so that the input stops about four
+                subframes in and stays stopped for the rest of the hold,
+                then released, then random
+tables          the test-mode sequence of section 5 (``+test_modes``),      DR-07
+                then identity, reset values, PSLVERR on unmapped
+                addresses, staged registers, table load
 dr01            residual offset of 200 Hz at R = 1, then R = 4, FREQ read   DR-01,
                 after the stream stops                                      DR-13
 dr02_dr04       a weak own cell (-27 dB) with little noise (-36 dB) and no  DR-02,
@@ -310,19 +371,20 @@ mbist           memory test started in mid-traffic, tables reloaded,        DR-0
 low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
 
-The findings of the design review that this testbench does not cover are DR-07
-(``rlm_test_tb`` at the ports, and the controller netlist simulation for glitches),
-DR-10 and DR-11 (synthesis and clock tree runs) and DR-17 (the memory test unit
-testbench with a port A fault). The loop bound of DR-01 and the lane counts of DR-03
+The findings of the design review that this testbench does not cover are the glitch
+freedom of DR-07 (the controller netlist simulation), DR-10 and DR-11 (synthesis and
+clock tree runs) and DR-17 (the memory test unit testbench with a port A fault). The loop bound of DR-01 and the lane counts of DR-03
 are measured by the unit testbenches.
 
-5 Test-mode testbench
-=====================
+5 Test-mode sequence
+====================
 
-``rlm_test_tb`` drives ``test_mode``, ``scan_se``, ``scan_clk`` and ``test_occ_sel``
-through shift and capture and checks what the ports show. It follows the rules of
-section 1 (ports only, no DPI, no file written) and needs no case files. Its clocks
-are those of section 1.1, and scan_clk is pulsed by the testbench with a period of
+The test-mode sequence drives ``test_mode``, ``scan_se``, ``scan_clk`` and
+``test_occ_sel`` through shift and capture and checks what the ports show. It runs in
+``rlm_tb`` under ``+test_modes``, ahead of the initial reset and before the port
+monitors of section 3.2 are armed, and in ``rlm_test_tb``, which needs no case files
+and follows the same rules (ports only, no DPI, no file written). The clocks are
+those of section 1.1, and scan_clk is pulsed by the testbench with a period of
 40 ns. In test mode the apb root is scan_clk, so with ``scan_se`` low the testbench
 makes APB accesses on scan_clk pulses while the dsp and rx roots stand still.
 
@@ -371,10 +433,11 @@ after shift pulses differs between the RTL, where they act as functional edges, 
 a netlist with stitched chains, so every domain is reset before the return to func
 mode.
 
-The testbench has two runs. ``+se_phase=0`` changes ``scan_se`` in the low phase of
-the selected fast clock and ``+se_phase=1`` in the high phase, since DR-07 arises when
-``scan_se`` falls while the fast clock is high. Both runs together take well under a
-second.
+``scan_se`` changes in the low phase of the selected fast clock in one pass and in
+the high phase in the other, since DR-07 arises when ``scan_se`` falls while the fast
+clock is high. ``rlm_tb`` makes both passes in one run, and ``rlm_test_tb`` one in
+each of its runs, ``+se_phase=0`` and ``+se_phase=1``. The two passes take about
+17 us of simulated time and well under a second.
 
 6 Figures
 =========
@@ -398,10 +461,45 @@ count is left to the goal.
 =========
 
 ``make -C tb all`` builds the testbench once into ``build/tb/`` with the RTL of
-``rtl/rlm.f`` and the kit models of the SRAM macros and clock cells, runs every case
-and prints the time of each run. ``make -C tb run TEST=NAME`` builds if needed and
-runs one case. Each run writes its log to ``build/tb/run.NAME.log``. All twelve runs
-together, with the two runs of ``rlm_test_tb``, must take less than 40 s, because the
-gate-level and mutant checks repeat them many times. The sign-off command builds
-``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with ``+se_phase=0`` and
-``+se_phase=1``.
+``rtl/rlm.f`` and the kit models of the SRAM macros and clock cells, and makes the
+runs of the ``bench`` entry of ``design.json``, one for each line of plusargs, as the
+sign-off command does. It prints the time of each run. ``make -C tb run TEST=NAME``
+builds if needed and makes the run of case NAME with its plusargs. Each run writes its
+log to ``build/tb/run.NAME.log``. The twelve runs together must take less than 40 s,
+because the gate-level and mutant checks repeat them many times. The sign-off command
+builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with
+``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
+
+8 Mutants
+=========
+
+The mutant check of the sign-off command must catch 26 of the 30 mutants drawn over
+all modules and 14 of the 20 drawn in control logic. At a release only ``rlm_tb``
+counts, so every test that a mutant needs is placed there, and ``rlm_test_tb`` adds
+nothing that ``rlm_tb`` lacks. The surviving mutants of the current draw, and why no
+port-level test of these runs reaches them, are given in the table below.
+
+=========================================  ==============================================
+Mutant                                     Reason
+=========================================  ==============================================
+MBIST wait of 16 cycles shortened to 12    the rx side follows the flush within the
+(``rlm_mbist``)                            shorter wait, and the macros ignore their
+                                           functional pins while BIST_EN is high
+BLER RAM enable not gated in a test        nothing requests the BLER RAM while the
+(``rlm_sram_sp``)                          memory test holds the dsp units
+Checkerboard background stuck              a good memory passes either way, and the
+(``rlm_sram_sp``)                          memory test unit testbench injects a fault
+First power sum of a PRB loaded only       an own element takes two cycles
+when ``sum_valid`` is low                  (specification, section 5.4), so a PRB's
+(``rlm_combiner``)                         sums never come in consecutive cycles and
+                                           the load happens in the idle cycle between
+CORDIC results not cleared by a flush      a flush meets a CORDIC operation in flight
+(``rlm_cordic``)                           once in the runs (mbist), on a PRB magnitude
+                                           that is not used again. Only a flush in the
+                                           six cycles after a symbol's angle request
+                                           could reach FREQ, and placing one needs a
+                                           case with a reference symbol out of sequence
+                                           right after symbol 11.
+=========================================  ==============================================
+
+The figures of each mutant run are recorded in ``runs/bench.rst``.

@@ -11,8 +11,11 @@ BENCH := $(BUILD)/obj/Vrlm_tb
 
 TEST   ?= workload
 PERIOD ?= 8.695
-TESTS  := workload rst_rx rst_dsp rst_apb framing config backpressure tables \
-          dr01 dr02_dr04 mbist low_sinr
+
+# The runs of the sign-off command, one plusargs entry of design.json a line
+PYTHON ?= python3
+DESIGN := $(ROOT)/design.json
+RUNS    = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN)
 
 # RTL file list, one path a line from the repository root
 RTL_LIST := $(ROOT)/rtl/rlm.f
@@ -56,16 +59,21 @@ $(BENCH): $(TB) $(RTL) $(wildcard $(RTL_LIST)) $(BUILD)/files
 	    $(RTL) $(MODELS) $(TB) > $(BUILD)/build.log 2>&1 \
 	    || { grep -m 5 '%Error' $(BUILD)/build.log; echo "see $(BUILD)/build.log"; exit 1; }
 
+# One case, with the other plusargs of its run in design.json
 run: $(BENCH)
-	cd $(ROOT) && $(BENCH) +verilator+seed+1 +test=$(TEST) +period_ns=$(PERIOD)
+	@cd $(ROOT) && args=$$($(RUNS) | grep -m 1 -E '^\+test=$(TEST)( |$$)'); \
+	echo "$(BENCH) +verilator+seed+1 $${args:-+test=$(TEST)} +period_ns=$(PERIOD)"; \
+	$(BENCH) +verilator+seed+1 $${args:-+test=$(TEST)} +period_ns=$(PERIOD)
 
 # Every run from the root, with its log in build/tb/ and its time
 all: $(BENCH)
-	@cd $(ROOT); failed=0; total=0; \
-	for test in $(TESTS); do \
+	@cd $(ROOT); failed=0; total=0; runs=0; \
+	while read -r args; do \
+	    runs=$$((runs + 1)); \
+	    test=$${args%% *}; test=$${test#+test=}; \
 	    log=$(BUILD)/run.$$test.log; \
 	    start=$$(date +%s.%N); \
-	    $(BENCH) +verilator+seed+1 +test=$$test +period_ns=$(PERIOD) > $$log 2>&1; \
+	    $(BENCH) +verilator+seed+1 $$args +period_ns=$(PERIOD) < /dev/null > $$log 2>&1; \
 	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
 	    total=$$(echo "$$total $$seconds" | awk '{printf "%.1f", $$1 + $$2}'); \
 	    last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
@@ -74,10 +82,11 @@ all: $(BENCH)
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \
 	    fi; \
-	    printf "%-14s %-5s %7s s\n" $$test $$verdict $$seconds; \
+	    printf "%-14s %-5s %7s s%s\n" $$test $$verdict $$seconds "$${args#+test=$$test}"; \
 	    [ $$verdict = PASS ] || grep -m 1 'BENCH FAIL' $$log || echo "  $$last"; \
-	done; \
+	done < <($(RUNS)); \
 	printf "%-14s %-5s %7s s\n" total "" $$total; \
+	[ $$runs -gt 0 ] || { echo "no runs read from $(DESIGN)"; exit 1; }; \
 	[ $$failed -eq 0 ] || { echo "$$failed runs failed"; exit 1; }
 
 clean:

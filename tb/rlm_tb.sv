@@ -11,8 +11,9 @@ module rlm_tb;
   // ---------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------
-  localparam real RX_PERIOD  = 16.276;
-  localparam real APB_PERIOD = 25.0;
+  localparam real RX_PERIOD   = 16.276;
+  localparam real APB_PERIOD  = 25.0;
+  localparam real SCAN_PERIOD = 40.0;
 
   // Inputs change this long after the rising edge, clear of the
   // zero-delay clock paths through the clock controllers.
@@ -31,7 +32,11 @@ module rlm_tb;
   localparam logic [11:0] ADDR_EESM          = 12'h01C;
   localparam logic [11:0] ADDR_THRESH        = 12'h020;
   localparam logic [11:0] ADDR_INTERP_CYCLES = 12'h040;
+  localparam logic [11:0] ADDR_RESYNC_COUNT  = 12'h048;
   localparam logic [11:0] ADDR_RECORD_COUNT  = 12'h04C;
+  localparam logic [11:0] ADDR_SHORT_COUNT   = 12'h050;
+  localparam logic [11:0] ADDR_STRAY_COUNT   = 12'h054;
+  localparam logic [11:0] ADDR_GEN           = 12'h058;
   localparam logic [11:0] ADDR_TBL_ADDR      = 12'h100;
   localparam logic [11:0] ADDR_TBL_DATA      = 12'h104;
   localparam logic [31:0] ID_VALUE           = 32'h524C_4D01;
@@ -46,6 +51,9 @@ module rlm_tb;
   localparam int  STATUS_POLLS     = 1000;
   localparam real DRAIN_NS         = 50_000.0;
   localparam real RECORD_WAIT_NS   = 500_000.0;
+  localparam real TEST_MODES_NS    = 200_000.0;
+  localparam int  STOP_CYCLES      = 512;
+  localparam int  REFILL_LIMIT     = 2048;
 
   // ---------------------------------------------------------------
   // Ports
@@ -599,7 +607,10 @@ module rlm_tb;
   bit     released      = 1'b0;
   bit     tables_loaded = 1'b0;
 
+  int presented_index = 0;
+
   task automatic present(input int index);
+    presented_index = index;
     elem_valid      <= 1'b1;
     elem_symbol     <= element_list[index][47:40];
     elem_subcarrier <= element_list[index][39:32];
@@ -800,6 +811,72 @@ module rlm_tb;
   end
 
   // ---------------------------------------------------------------
+  // Input stop while ind_ready is held low
+  // ---------------------------------------------------------------
+  // Only a full buffer behind a stopped mapper holds an element at the
+  // port for STOP_CYCLES. Nothing drains until ind_ready rises again.
+  //
+  // With record S waiting at the port and S + 1 in the mapper, the
+  // combiner holds off subframe S + 4 at its symbol-0 header. That
+  // symbol writes at most 199 words (header, six configuration words,
+  // 192 element words) and symbols 1 to 3 write none, so the 256-word
+  // buffer cannot be full before symbol 4 has written its header and 56
+  // more words, at most three an element.
+  localparam int HELD_SYMBOL4_ELEMENTS = 19;
+
+  bit     stop_required = 1'b0;
+  bit     input_stopped = 1'b0;
+  int     stall_run     = 0;
+  int     refill_wait   = 0;
+  longint hold_taken    = 0;
+  int     hold_first    = 0;
+
+  task automatic check_stop_point(input logic [3:0] waiting_subframe);
+    logic [7:0] held_tag;
+    int         first;
+    held_tag = {4'((waiting_subframe + 4'd4) % 4'd10), 4'd4};
+    first    = -1;
+    for (int i = hold_first; i <= presented_index && first < 0; i++) begin
+      if (element_list[i][47:40] == held_tag) first = i;
+    end
+    if (first < 0 || presented_index < first + HELD_SYMBOL4_ELEMENTS) begin
+      fail($sformatf("input stopped at element %0d (tag 0x%02h) with the record of subframe %0d waiting, before the buffer could be full",
+                     presented_index, element_list[presented_index][47:40], waiting_subframe));
+    end
+  endtask
+
+  always @(negedge rx_clk) begin
+    int stopped_for;
+    stopped_for = stall_run;
+    if (elem_valid && !elem_ready && rst_rx_n && rst_dsp_n) stall_run++;
+    else stall_run = 0;
+
+    if (ready_pattern == 0) begin
+      if (elem_valid && elem_ready) begin
+        if (input_stopped) fail("element taken while ind_ready was held low after the input had stopped");
+        hold_taken++;
+      end
+      if (stall_run == STOP_CYCLES && !input_stopped) begin
+        if (!ind_valid) fail("input stopped while ind_ready was held low, with no record offered");
+        check_stop_point(ind_data[59:56]);
+        input_stopped = 1'b1;
+        $display("NOTE input stopped after %0d elements of the ind_ready hold, at element %0d (tag 0x%02h, subcarrier %0d), record of subframe %0d waiting",
+                 hold_taken, presented_index, element_list[presented_index][47:40],
+                 element_list[presented_index][39:32], ind_data[59:56]);
+      end
+    end else if (input_stopped) begin
+      if (elem_valid && elem_ready) begin
+        $display("NOTE input stopped for %0d rx_clk cycles, resumed %0d after the ind_ready hold",
+                 stopped_for, refill_wait);
+        input_stopped = 1'b0;
+        refill_wait   = 0;
+      end else if (refill_wait++ > REFILL_LIMIT) begin
+        fail($sformatf("element not taken within %0d rx_clk cycles after the ind_ready hold", REFILL_LIMIT));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Ports while a domain is in reset or under memory test
   // ---------------------------------------------------------------
   real dsp_flush_from = 0.0;
@@ -975,12 +1052,19 @@ module rlm_tb;
     int epoch;
     ready_pattern = pattern;
     ready_epoch++;
-    epoch = ready_epoch;
+    epoch      = ready_epoch;
+    hold_taken = 0;
+    hold_first = presented_index;
     if (cycles > 0) begin
       fork
         begin
           repeat (cycles) @(posedge dsp_clk);
-          if (ready_epoch == epoch) ready_pattern = 1;
+          if (ready_epoch == epoch) begin
+            if (pattern == 0 && stop_required && !input_stopped) begin
+              fail($sformatf("ind_ready held low for %0d dsp_clk cycles without stopping the input", cycles));
+            end
+            ready_pattern = 1;
+          end
         end
       join_none
     end
@@ -1105,9 +1189,402 @@ module rlm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test modes
+  // ---------------------------------------------------------------
+  // Fast clock edges from a scan_se edge: the window opens on the third
+  // after the fall, pulses on the fourth and fifth, and test_occ_done
+  // rises on the sixth and falls on the third after the rise.
+  localparam int DONE_EDGE  = 6;
+  localparam int CLEAR_EDGE = 3;
+
+  // A request to a dsp or rx agent is synchronized by two flops and
+  // acknowledged on the third edge, so one window of two pulses leaves
+  // it unacknowledged and a second one acknowledges it.
+  localparam int QUIET_PULSES = 4;
+  localparam int ACK_PULSES   = 3;
+
+  int se_phase = 0;
+
+  task automatic fast_edge(input int domain);
+    if (domain == DSP) begin
+      @(posedge dsp_clk);
+    end else begin
+      @(posedge rx_clk);
+    end
+  endtask
+
+  function automatic string domain_name(input int domain);
+    return domain == DSP ? "dsp" : "rx";
+  endfunction
+
+  function automatic void test_step(input string name);
+    current_text = $sformatf("test modes, se_phase %0d: %s", se_phase, name);
+  endfunction
+
+  // scan_clk rises half a period after the call and falls at its end,
+  // so inputs driven between pulses change while it is low.
+  task automatic scan_pulse();
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = 1'b0;
+  endtask
+
+  // In test mode the apb root is scan_clk, and with scan_se low no
+  // other root sees it.
+  task automatic scan_setup(input logic [11:0] address, input bit write, input logic [31:0] write_data);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? write_data : 32'h0;
+    scan_pulse();
+    apb_penable = 1'b1;
+  endtask
+
+  task automatic scan_finish(input logic [11:0] address, output logic [31:0] read_data, output bit error);
+    int waited;
+    waited = 0;
+    while (!apb_pready) begin
+      scan_pulse();
+      waited++;
+      if (waited > 16) fail($sformatf("APB access to 0x%03h on scan_clk not ended", address));
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+    scan_pulse();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic scan_access(input logic [11:0] address, input bit write, input logic [31:0] write_data,
+                             output logic [31:0] read_data, output bit error);
+    scan_setup(address, write, write_data);
+    scan_finish(address, read_data, error);
+  endtask
+
+  task automatic scan_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    bit          error;
+    scan_access(address, 1'b0, 32'h0, data, error);
+    if (error) fail($sformatf("APB read of 0x%03h on scan_clk ended with PSLVERR", address));
+    if ((data & mask) != value) begin
+      fail($sformatf("APB read of 0x%03h on scan_clk: 0x%08h under mask 0x%08h, expected 0x%08h",
+                     address, data & mask, mask, value));
+    end
+  endtask
+
+  task automatic scan_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit          error;
+    scan_access(address, 1'b1, value, ignored, error);
+    if (error) fail($sformatf("APB write to 0x%03h on scan_clk ended with PSLVERR", address));
+  endtask
+
+  // STATUS bits under a mask, polled while the synchronizers follow
+  task automatic scan_wait_status(input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    bit          error;
+    for (int poll = 0; poll < 4; poll++) begin
+      scan_access(ADDR_STATUS, 1'b0, 32'h0, data, error);
+      if (!error && (data & mask) == value) return;
+    end
+    fail($sformatf("STATUS on scan_clk 0x%08h, expected 0x%08h under mask 0x%08h", data, value, mask));
+  endtask
+
+  // scan_se changes a quarter period into the low (se_phase 0) or the
+  // high (se_phase 1) phase of the selected clock.
+  task automatic se_change(input int domain, input logic value);
+    fast_edge(domain);
+    #((domain == DSP ? dsp_period : RX_PERIOD) * (se_phase == 0 ? 0.75 : 0.25));
+    scan_se = value;
+  endtask
+
+  // From shift with scan_clk held low: one window of the domain, then
+  // scan_se stays low so that scan_clk clocks the apb domain alone.
+  task automatic capture_window(input int domain);
+    string name;
+    name = domain_name(domain);
+    if (!scan_se) fail("capture window started outside shift");
+
+    // Domain select while in shift
+    repeat (4) fast_edge(RX);
+    test_occ_sel = (domain == RX);
+    repeat (4) fast_edge(RX);
+    if (test_occ_done) fail($sformatf("test_occ_done high before the %s window", name));
+
+    se_change(domain, 1'b0);
+    for (int edge_count = 1; edge_count <= DONE_EDGE; edge_count++) begin
+      fast_edge(domain);
+      #(0.5);
+      if (test_occ_done != (edge_count == DONE_EDGE)) begin
+        fail($sformatf("test_occ_done %0d at %s_clk edge %0d after scan_se fell", test_occ_done, name, edge_count));
+      end
+    end
+    repeat (8) begin
+      fast_edge(domain);
+      if (!test_occ_done) fail($sformatf("test_occ_done fell in capture after the %s window", name));
+    end
+  endtask
+
+  // Back to shift, which clears test_occ_done of the selected domain
+  task automatic shift_state();
+    int    domain;
+    bit    was_done;
+    string name;
+    domain   = test_occ_sel ? RX : DSP;
+    name     = domain_name(domain);
+    was_done = test_occ_done;
+    se_change(domain, 1'b1);
+    for (int edge_count = 1; edge_count <= CLEAR_EDGE; edge_count++) begin
+      fast_edge(domain);
+      #(0.5);
+      if (test_occ_done != (was_done && edge_count < CLEAR_EDGE)) begin
+        fail($sformatf("test_occ_done %0d at %s_clk edge %0d after scan_se rose", test_occ_done, name, edge_count));
+      end
+    end
+  endtask
+
+  // A register of the domain is read while only capture windows clock
+  // the domain. The request waits through a window of the other domain
+  // and one of its own, and is acknowledged in a second one of its own.
+  // It starts and ends in capture, with scan_se low.
+  task automatic counted_read(input int domain, input logic [11:0] address, input logic [31:0] value);
+    string       name;
+    int          other;
+    int          pulses;
+    logic [31:0] data;
+    bit          error;
+    name  = domain_name(domain);
+    other = domain == DSP ? RX : DSP;
+
+    scan_setup(address, 1'b0, 32'h0);
+    repeat (QUIET_PULSES) begin
+      scan_pulse();
+      if (apb_pready) fail($sformatf("read of 0x%03h ended with the %s clock stopped", address, name));
+    end
+
+    shift_state();
+    capture_window(other);
+    repeat (QUIET_PULSES) begin
+      scan_pulse();
+      if (apb_pready) fail($sformatf("read of 0x%03h ended after a %s window", address, domain_name(other)));
+    end
+
+    shift_state();
+    capture_window(domain);
+    repeat (QUIET_PULSES) begin
+      scan_pulse();
+      if (apb_pready) fail($sformatf("read of 0x%03h ended after one %s window: more than two pulses", address, name));
+    end
+
+    shift_state();
+    capture_window(domain);
+    pulses = 0;
+    while (!apb_pready) begin
+      scan_pulse();
+      pulses++;
+      if (pulses > ACK_PULSES) begin
+        fail($sformatf("read of 0x%03h not ended after two %s windows: fewer than two pulses each", address, name));
+      end
+    end
+    if (pulses != ACK_PULSES) begin
+      fail($sformatf("read of 0x%03h ended %0d scan_clk pulses after the second %s window, not %0d",
+                     address, pulses, name, ACK_PULSES));
+    end
+    scan_finish(address, data, error);
+    if (error) fail($sformatf("read of 0x%03h after the %s windows ended with PSLVERR", address, name));
+    if (data != value) begin
+      fail($sformatf("read of 0x%03h after the %s windows returned 0x%08h, not 0x%08h", address, name, data, value));
+    end
+  endtask
+
+  task automatic wait_elem_ready();
+    int waited;
+    waited = 0;
+    while (!elem_ready) begin
+      rx_step();
+      waited++;
+      if (waited > RESUME_LIMIT) fail("elem_ready not high");
+    end
+  endtask
+
+  // One element with subcarrier 200, which ingest drops as stray
+  task automatic stray_element();
+    int waited;
+    wait_elem_ready();
+    elem_symbol     <= 8'h00;
+    elem_subcarrier <= 8'd200;
+    elem_data       <= 32'h0123_4567;
+    elem_valid      <= 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge rx_clk);
+      if (elem_ready) break;
+      waited++;
+      if (waited > RESUME_LIMIT) fail("stray element not taken");
+    end
+    rx_step();
+    elem_valid <= 1'b0;
+    repeat (8) rx_step();
+  endtask
+
+  task automatic test_release();
+    rx_step();
+    rst_rx_n = 1'b1;
+    repeat (2) rx_step();
+    dsp_step();
+    rst_dsp_n = 1'b1;
+    apb_step();
+    rst_apb_n = 1'b1;
+    wait_status_clear("after the release");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  // Both roots are low at the switch: apb_clk in its low phase and
+  // scan_clk held, and the capture gates close or open glitch-free.
+  task automatic set_test_mode(input logic value);
+    @(negedge apb_clk);
+    #(DRIVE_SKEW);
+    test_mode = value;
+  endtask
+
+  // Ahead of the scenario, with the port monitors not yet armed. The
+  // fast domains take shift pulses as functional edges in RTL but not
+  // in a netlist with stitched chains, so every domain is reset before
+  // the return to func mode.
+  task automatic run_test_modes(input int phase);
+    se_phase = phase;
+
+    // Functional start
+    test_step("functional start");
+    #1.0;
+    rst_rx_n  = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_apb_n = 1'b0;
+    repeat (16) apb_step();
+    test_release();
+    wait_elem_ready();
+    repeat (32) dsp_step();
+
+    // Counters away from their reset values: an rx reset flushes the
+    // dsp units once, and a stray element starts a run.
+    test_step("functional rx reset");
+    rx_step();
+    rst_rx_n = 1'b0;
+    repeat (4) rx_step();
+    rst_rx_n = 1'b1;
+    wait_status_clear("after the rx reset");
+    apb_expect(ADDR_RESYNC_COUNT, 32'd1, 32'hFFFF);
+    test_step("functional stray element");
+    stray_element();
+
+    // (r) registers in a row, with local reads between
+    test_step("functional counter reads");
+    apb_expect(ADDR_STRAY_COUNT, 32'd1, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_GEN, 32'd0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STRAY_COUNT, 32'd1, 32'hFFFF_FFFF);
+    apb_expect(ADDR_SHORT_COUNT, 32'd0, 32'hFFFF_FFFF);
+
+    // Memory test left running, so that STATUS shows it when the apb
+    // domain is reset in test mode
+    test_step("memory test start");
+    dsp_step();
+    bist_start = 1'b1;
+    repeat (4) dsp_step();
+    bist_start = 1'b0;
+    begin
+      logic [31:0] data;
+      int          polls;
+      polls = 0;
+      forever begin
+        apb_read(ADDR_STATUS, data);
+        if (data[2]) break;
+        polls++;
+        if (polls > 64) fail("STATUS does not show the memory test");
+      end
+    end
+
+    // Capture mode, scan_clk held: only scan_clk pulses clock the apb
+    // domain, and the fast domains stand still.
+    test_step("entry to test mode");
+    set_test_mode(1'b1);
+    scan_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_001F);
+    scan_write(ADDR_CELL, 32'h00AB_0123);
+    scan_expect(ADDR_CELL, 32'h00AB_0123, 32'hFFFF_FFFF);
+
+    // apb reset with its root held: the raw port acts alone
+    test_step("apb reset in test mode");
+    #(SCAN_PERIOD / 4.0);
+    rst_apb_n = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    if (apb_pready) fail("apb_pready high in the apb reset");
+    rst_apb_n = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    scan_expect(ADDR_STATUS, 32'h0000_0000, 32'h0000_001F);
+    scan_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_001F);
+    scan_expect(ADDR_CELL, 32'h0000_0000, 32'hFFFF_FFFF);
+
+    // dsp and rx resets with every root held
+    test_step("dsp reset in test mode");
+    rst_dsp_n = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    if (bist_done || ind_valid) fail("bist_done or ind_valid high in the dsp reset");
+    scan_wait_status(32'h0000_0002, 32'h0000_0006);
+    rst_dsp_n = 1'b1;
+    scan_wait_status(32'h0000_0000, 32'h0000_0006);
+
+    test_step("rx reset in test mode");
+    rst_rx_n = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    if (elem_ready) fail("elem_ready high in the rx reset");
+    scan_wait_status(32'h0000_0001, 32'h0000_0001);
+    rst_rx_n = 1'b1;
+    scan_wait_status(32'h0000_0000, 32'h0000_0001);
+
+    // Two pulses per window, in the selected domain alone. Both counters
+    // were cleared by the resets above.
+    test_step("dsp capture windows");
+    counted_read(DSP, ADDR_RESYNC_COUNT, 32'd0);
+    test_step("rx capture windows");
+    counted_read(RX, ADDR_STRAY_COUNT, 32'd0);
+
+    // Shift, then every domain reset before the return to func mode
+    test_step("shift");
+    shift_state();
+    scan_si = 8'hA5;
+    repeat (8) begin
+      scan_pulse();
+      if (test_occ_done) fail("test_occ_done high in shift");
+      scan_si = {scan_si[6:0], scan_si[7]};
+    end
+    scan_si   = 8'h00;
+    rst_rx_n  = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(SCAN_PERIOD / 4.0);
+    scan_se = 1'b0;
+    test_step("return to func mode");
+    set_test_mode(1'b0);
+    test_occ_sel = 1'b0;
+    repeat (8) apb_step();
+    test_release();
+    if (test_occ_done) fail("test_occ_done high in func mode after the resets");
+    stray_element();
+    apb_expect(ADDR_STRAY_COUNT, 32'd1, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_GEN, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------
   initial begin : main
+    int hold_cycles;
+    int holds;
+    holds = 0;
     if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 8.695;
     dsp_high        = $floor(dsp_period * 500.0) / 1000.0;
     flush_allowance = 4.0 * dsp_period + 4.0 * RX_PERIOD;
@@ -1115,7 +1592,21 @@ module rlm_tb;
     count_stalls = test_name == "workload";
 
     read_case();
+
+    // A longer hold than the case's, which must stop the input
+    if ($value$plusargs("ind_hold=%d", hold_cycles)) begin
+      stop_required = 1'b1;
+      foreach (commands[i]) begin
+        if (commands[i].kind == CMD_IND_READY && commands[i].arg[0] == 0 && commands[i].arg[1] > 0) begin
+          commands[i].arg[1] = hold_cycles;
+          holds++;
+        end
+      end
+      if (holds == 0 || hold_cycles <= 0) fail("+ind_hold given, but no timed ind_ready 0 command to lengthen");
+    end
+
     check_case();
+    if ($test$plusargs("test_modes")) watchdog_ns += 2.0 * TEST_MODES_NS;
     foreach (segment_size[i]) begin
       segment_pos.push_back(0);
       segment_received.push_back(0);
@@ -1132,6 +1623,13 @@ module rlm_tb;
       end
     join_none
 
+    if ($test$plusargs("test_modes")) begin
+      run_test_modes(0);
+      run_test_modes(1);
+      $display("run %s: test modes passed with scan_se edges in the low and the high phase", test_name);
+    end
+
+    current_text = "initial reset";
     initial_reset(next_elements(-1));
 
     foreach (commands[i]) begin
