@@ -70,6 +70,7 @@ early: build/flow/rlm/placed.odb
 # Physical flow
 # ---------------------------------------------------------------
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/sim/sim.mk
 
 # ---------------------------------------------------------------
@@ -86,3 +87,61 @@ ci-flow: flow-ci
 ci:
 	$(MAKE) -j2 ci-rtl ci-flow
 	$(MAKE) early sim-own sim-own-bad
+
+# ---------------------------------------------------------------
+# Sign-off of the final layout
+# ---------------------------------------------------------------
+# The flow is taken to GDS first, and the target stops if it fails,
+# since nothing after it would judge current results. Every check then
+# runs, whatever the one before it gave. The summary lists each result,
+# and the target fails if a check failed or the verdict is not
+# SIGNOFF PASS.
+SIGNOFF_OUT     := build/signoff/full
+SIGNOFF_RESULTS := build/signoff/checks
+FINAL_NETLIST    = NETLIST=$(FLOW_OUT)/final.v
+FINAL_DB         = CLOCK_DB=$(FLOW_OUT)/final.odb
+
+# check NAME, COMMAND
+define signoff_check
+@echo "signoff: $(1)"
+@$(2) > $(SIGNOFF_RESULTS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_RESULTS)/results
+endef
+
+signoff:
+	@$(MAKE) flow-gds || { echo "signoff: the flow did not reach GDS, nothing to judge"; exit 1; }
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+
+	@echo "signoff: $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)"
+	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
+	    grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RESULTS)/signoff.log | tail -n 1 > $(SIGNOFF_RESULTS)/verdict; true
+
+	$(call signoff_check,sim-clkctl,$(MAKE) sim-clkctl $(FINAL_NETLIST))
+	$(call signoff_check,sim-clkctl-bad,$(MAKE) sim-clkctl-bad)
+	$(call signoff_check,sim-xcheck,$(MAKE) sim-xcheck $(FINAL_NETLIST))
+
+# The four-state check's bad case finds bist_done's flop by its output
+# net, which a placement buffer separates from the port in the final
+# netlist, so the bad partner runs on the synthesized netlist.
+	$(call signoff_check,sim-xcheck-bad,$(MAKE) sim-xcheck-bad)
+
+	$(call signoff_check,clock-report,$(MAKE) clock-report $(FINAL_DB))
+	$(call signoff_check,clock-report-bad,$(MAKE) clock-report-bad $(FINAL_DB))
+	$(call signoff_check,check-floorplan,$(MAKE) check-floorplan)
+	$(call signoff_check,check-floorplan-bad,$(MAKE) check-floorplan-bad)
+	$(call signoff_check,loop-bound,$(MAKE) loop-bound)
+	$(call signoff_check,power-sources,$(MAKE) power-sources)
+	$(call signoff_check,sim-scan,$(MAKE) sim-scan $(FINAL_NETLIST))
+	$(call signoff_check,sim-scan-bad,$(MAKE) sim-scan-bad)
+	$(call signoff_check,handoff,$(MAKE) handoff)
+
+	@verdict=$$(cat $(SIGNOFF_RESULTS)/verdict); failed=0; \
+	echo; echo "Sign-off of rlm, logs in $(SIGNOFF_RESULTS)"; \
+	printf "  %-20s %s\n" "signoff run" "$${verdict:-no verdict}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	while read -r name status; do \
+	    if [ "$$status" = 0 ]; then result=pass; else result="FAIL (exit $$status)"; failed=1; fi; \
+	    printf "  %-20s %s\n" $$name "$$result"; \
+	done < $(SIGNOFF_RESULTS)/results; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: PASS"

@@ -4,43 +4,111 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
-set_thread_count 8
+source flow/clock_tree.tcl
+set_thread_count [expr {[info exists ::env(CTS_THREADS)] ? $::env(CTS_THREADS) : 8}]
 open_stage placed
 set_routing
+
+set root_muxes {u_clkctl_dsp/u_mux/u_cell u_clkctl_rx/u_mux/u_cell u_clkmux_apb/u_cell}
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------
+# Macro clock pins
+# ---------------------------------------------------------------
+# The tree builder gives macros a short tree of their own, which
+# clocked the SRAMs 1.4 ns before the registers. Their pins are taken
+# off the roots here and joined to the register trees after them.
+set macro_clock_pins [detach_macro_clocks $root_muxes]
+
+# ---------------------------------------------------------------
+# Wires ahead of the roots
+# ---------------------------------------------------------------
+# The ports' wires to the controllers and muxes are up to 2.4 mm long.
+# Unbuffered, they cost up to 1.5 ns before the rx root.
+set repeater_spacing 800.0
+foreach port {dsp_clk rx_clk apb_clk} {
+    set loads {}
+    foreach iterm [[$block findNet $port] getITerms] {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    buffer_clock_wire $port $loads $repeater_spacing sg13g2_buf_16 clkwire_$port
+}
+foreach mux $root_muxes name {dsp rx apb} {
+    buffer_clock_wire scan_clk [list $mux/A1] $repeater_spacing sg13g2_buf_16 clkwire_scan_$name
+}
+
+set root_nets {}
+foreach mux $root_muxes {
+    lappend root_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+}
 
 # ---------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------
-# One tree per root mux. The Liberty fanout limit of 8 binds the tree
-# too, so leaf clusters hold at most 8 sinks. Buffers 100 um apart
-# gave the dsp_clk tree 17 levels and 3.9 ns of insertion, 200 um
-# gave 11 levels and 3.2 ns. The non-default rule is left off, since
+# The Liberty fanout limit of 8 binds the tree too, so leaf clusters
+# hold at most 8 sinks. The non-default rule is left off, since
 # repair_timing on a tree that carries it can stop with ODB-0445.
-set clock_roots {clk_dsp_root clk_rx_root clk_apb_root}
-clock_tree_synthesis -clk_nets $clock_roots \
+clock_tree_synthesis -clk_nets $root_nets \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 200 \
-    -apply_ndr none \
-    -repair_clock_nets
+    -sink_clustering_levels 2 \
+    -distance_between_buffers 300 \
+    -apply_ndr none
+
+# The tree's root buffer stands in the middle of its sinks, up to 830 um
+# from the mux, which drove that wire alone (0.47 ns of slew at the dsp
+# root). The tree builder skips a root net that a buffer drives, so
+# that wire is repeated after the tree.
+foreach mux $root_muxes net $root_nets {
+    set loads {}
+    foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    buffer_clock_wire $net $loads $repeater_spacing sg13g2_buf_16 clkwire_[lindex [split $mux /] 0]
+}
+
+attach_macro_clocks $macro_clock_pins 8
+
+# ---------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_se]
+trim_early_registers $root_muxes 0.45
+balance_shift $root_muxes 0.05
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_se]
 
 # Port budgets count from the mean arrival at the registers, which
-# exists only once the tree is built: read the constraints again.
-set ::clock_tree_built 1
+# exists only once the tree is built and balanced: read the
+# constraints again.
 read_constraints
 estimate_parasitics -placement
 
-proc report_trees {title} {
+proc report_slacks {title} {
     puts "cts: $title"
-    report_clock_latency -include_internal_latency
-    report_worst_slack -max
-    report_worst_slack -min
+    foreach {delay corner} {max slow min fast} {
+        foreach group {dsp_clk rx_clk apb_clk scan_clk} {
+            set worst [find_timing_paths -path_delay $delay -scenes $corner -path_group [list $group] \
+                           -group_path_count 1]
+            set slack -
+            if {[llength $worst]} {
+                set slack [format %.3f [get_property [lindex $worst 0] slack]]
+            }
+            puts [format "cts: %-5s %-4s %-9s worst slack %s" \
+                      [expr {$delay eq "max" ? "setup" : "hold"}] $corner $group $slack]
+        }
+    }
     report_tns
 }
-report_trees "after the tree"
+report_slacks "after the tree"
 
 # ---------------------------------------------------------------
 # Timing repair
@@ -54,6 +122,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_trees "after repair"
+report_slacks "after repair"
 
 save_stage cts

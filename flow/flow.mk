@@ -33,10 +33,13 @@ flow-synth: $(FLOW_OUT)/synth.v
 # ---------------------------------------------------------------
 # OpenROAD stages, each from the previous database
 # ---------------------------------------------------------------
+# Scripts that a stage sources besides common.tcl
+STAGE_SOURCES_cts = flow/clock_tree.tcl
+
 # stage NAME, INPUT
 define openroad_stage
 $(FLOW_OUT)/$(1).odb: $(2) flow-force
-	@$(STAGE) $(1) "flow/$(1).tcl $(STAGE_COMMON) $(2)" $(OPENROAD_RUN) flow/$(1).tcl
+	@$(STAGE) $(1) "flow/$(1).tcl $(STAGE_COMMON) $(STAGE_SOURCES_$(1)) $(2)" $(OPENROAD_RUN) flow/$(1).tcl
 endef
 
 $(eval $(call openroad_stage,floorplan,$(FLOW_OUT)/synth.v))
@@ -95,7 +98,8 @@ flow-clean:
 $(eval $(call openroad_stage,cts,$(FLOW_OUT)/placed.odb))
 $(eval $(call openroad_stage,route_global,$(FLOW_OUT)/cts.odb))
 $(eval $(call openroad_stage,routed,$(FLOW_OUT)/route_global.odb))
-$(eval $(call openroad_stage,final,$(FLOW_OUT)/routed.odb))
+$(eval $(call openroad_stage,eco,$(FLOW_OUT)/routed.odb))
+$(eval $(call openroad_stage,final,$(FLOW_OUT)/eco.odb))
 
 flow-cts: $(FLOW_OUT)/cts.odb
 flow-route: $(FLOW_OUT)/routed.odb
@@ -109,17 +113,27 @@ flow-abstract: $(FLOW_OUT)/final.odb
 # ---------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------
-clock-report: $(FLOW_OUT)/cts.odb
+# CLOCK_DB may name a routed database (routed.odb, final.odb), which
+# the report extracts.
+CLOCK_DB ?= $(FLOW_OUT)/cts.odb
+export CLOCK_DB
+
+clock-report: $(CLOCK_DB)
 	$(OPENROAD_RUN) scripts/clock_report.tcl
 
-# An insertion limit of 1 ns, which no tree of this die can meet,
-# must be refused.
-clock-report-bad: $(FLOW_OUT)/cts.odb
+# An insertion limit of 1 ns, which no tree of this die can meet, and
+# a database that does not exist must be refused.
+clock-report-bad: $(CLOCK_DB)
 	@if CLOCK_INSERTION_LIMIT=1.0 $(OPENROAD_RUN) scripts/clock_report.tcl \
 	    > $(FLOW_OUT)/logs/clock_report_bad.log 2>&1; then \
 	    echo "clock-report-bad: the 1 ns limit was accepted"; exit 1; \
 	fi
 	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_bad.log
+	@if CLOCK_DB=$(FLOW_OUT)/missing.odb $(OPENROAD_RUN) scripts/clock_report.tcl \
+	    > $(FLOW_OUT)/logs/clock_report_missing.log 2>&1; then \
+	    echo "clock-report-bad: a missing database was accepted"; exit 1; \
+	fi
+	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_missing.log
 	@echo "clock-report-bad: refused as expected"
 
 # ---------------------------------------------------------------

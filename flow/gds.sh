@@ -21,7 +21,10 @@ done
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2.lyt \
     --output $out/klayout.lyt --reference-dir $out --use-relative-paths --lef-files $lefs
 
+# The kit's SRAM GDS holds some bit-cell edge, corner and tap cells empty
+export GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*'
+
 cd $out
 klayout -zz -rd design_name=rlm -rd in_def=final.def -rd in_files="$gds" \
-    -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=final.gds \
+    -rd seal_file= -rd layer_map=$platform/sg13g2.map -rd tech_file=klayout.lyt -rd out_file=final.gds \
     -r $FLOW_HOME/util/def2stream.py

@@ -76,12 +76,14 @@ place_controller dsp_controller u_clkctl_dsp/* \
     [expr {$pin_x - $controller_size / 2}] [expr {$gap_top - $controller_size}] \
     [expr {$pin_x + $controller_size / 2}]
 
-set band_a_y0 [um [[[find_macro [lindex $south_row 0]] getBBox] yMax]]
+# The rx_clk controller stands in ingest's part of band A, up against
+# the middle row. At the west edge, scan_clk ran 2.4 mm from its port to
+# the rx root mux and back north to the rx agent, which made the rx tree,
+# and with it the balanced shift insertion, 0.5 ns late.
 set band_a_y1 [um [[[find_macro [lindex $middle_lower_row 0]] getBBox] yMin]]
-set band_a_centre [expr {($band_a_y0 + $band_a_y1) / 2}]
-set west_x [expr {[um [$core xMin]] + $controller_size / 2}]
+set rx_x [expr {[um [$core xMin]] + [lindex $rx_controller_inset 0]}]
 place_controller rx_controller u_clkctl_rx/* \
-    $west_x [expr {$band_a_centre - $controller_size / 2}] [expr {$west_x + $controller_size}]
+    $rx_x [expr {$band_a_y1 - [lindex $rx_controller_inset 1]}] [expr {$rx_x + $controller_size}]
 
 # ---------------------------------------------------------------
 # Placement

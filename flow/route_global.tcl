@@ -47,6 +47,30 @@ report_worst_slack -min
 report_tns
 
 # ---------------------------------------------------------------
+# Repair with routed estimates
+# ---------------------------------------------------------------
+# Cells that repair adds or moves are legalized, and only their nets
+# are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# Hold repair puts delay cells in front of SRAM inputs, whose slow edges
+# break the macros' 0.595 ns transition limit (run 5).
+repair_design
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+    -congestion_report_file $flow_out/reports/congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -33,6 +33,10 @@ set band_a_share    0.70
 # Side of the area that each clock controller is placed in
 set controller_size 40.0
 
+# Corner of the rx_clk controller's area, from the core's west edge and
+# down from the middle row
+set rx_controller_inset {533.0 128.0}
+
 # Rows, west to east, with the orientation of each (N is R0, FS is MX)
 set south_row        {u_xbuf_ram u_acc0_ram}
 set middle_lower_row {u_acc1_ram u_coef_ram | u_ivar_ram}

@@ -3,7 +3,8 @@
 # Skew and insertion delay of the rlm clock trees
 # ------------------------------------------------------------------
 # openroad -exit scripts/clock_report.tcl, from the repository root.
-# CLOCK_DB names the database (default FLOW_OUT/cts.odb). The limits
+# CLOCK_DB names the database (default FLOW_OUT/cts.odb), which is
+# extracted if it holds routed wires and estimated otherwise. The limits
 # are the specification's and can be overridden by CLOCK_SKEW_LIMIT
 # and CLOCK_INSERTION_LIMIT. Each mode is timed in its own session,
 # started from this script with CLOCK_MODE set, because case analysis
@@ -41,9 +42,34 @@ if {[info exists ::env(CLOCK_MODE)]} {
     read_sdc constraints/rlm_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_routing
-    estimate_parasitics -placement
 
+    # Parasitics: extracted where the database holds routed wires
     set block [ord::get_db_block]
+    set routed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        if {![file exists $rules]} {
+            error "clock_report: no extraction rules $rules"
+        }
+        set spef $::env(CLOCK_SPEF)
+        if {![file exists $spef]} {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $rules
+            write_spef $spef
+        }
+        read_spef $spef
+        puts "PARASITICS extracted from the routed wires with [file tail $rules]"
+    } else {
+        estimate_parasitics -placement
+        puts "PARASITICS estimated from placement"
+    }
+
     dict for {domain clock} [dict get $mode_clocks $mode] {
         set root [$block findInst [dict get $roots $domain]]
         if {$root eq "NULL"} {
@@ -110,13 +136,22 @@ if {![file exists $database]} {
     puts "CLOCK FAIL: no database $database"
     exit 1
 }
+# The first session of a routed database extracts it, the others read
+# its SPEF.
+set spef_file [file tempfile spef_path clock_report.spef]
+close $spef_file
+file delete $spef_path
+set ::env(CLOCK_SPEF) $spef_path
+
 set rows {}
+set parasitics {}
 foreach mode [dict keys $mode_clocks] {
     set ::env(CLOCK_MODE) $mode
     set ::env(CLOCK_DB) $database
     if {[catch {exec openroad -no_init -threads 4 -exit [info script] 2>@1} output]} {
         puts $output
         puts "CLOCK FAIL: the $mode session failed"
+        file delete $spef_path
         exit 1
     }
     set found 0
@@ -125,16 +160,26 @@ foreach mode [dict keys $mode_clocks] {
             lappend rows [lrange $line 1 end]
             incr found
         }
+        if {[string match "PARASITICS *" $line]} {
+            lappend parasitics [lrange $line 1 end]
+        }
     }
     if {$found != [llength [dict keys [dict get $mode_clocks $mode]]]} {
         puts $output
         puts "CLOCK FAIL: $found of the $mode domains measured"
+        file delete $spef_path
         exit 1
     }
+}
+file delete $spef_path
+if {[llength $parasitics] != [llength [dict keys $mode_clocks]] || [llength [lsort -unique $parasitics]] != 1} {
+    puts "CLOCK FAIL: the sessions named no parasitics or differing ones ($parasitics)"
+    exit 1
 }
 
 set failures 0
 puts "Clock trees of $database, late arrival at the slow corner (ns)"
+puts "Parasitics: [lindex $parasitics 0]"
 puts [format "%-8s %-7s %-9s %6s %7s %9s %9s %7s  %s" Mode Domain Clock Sinks Root Earliest Insertion Skew Verdict]
 proc judge {skew insertion} {
     global skew_limit insertion_limit failures

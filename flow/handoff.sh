@@ -1,0 +1,76 @@
+#!/bin/sh
+# ------------------------------------------------------------------
+# handoff.sh
+# Checks and copies the layout and netlist of rlm
+# ------------------------------------------------------------------
+# handoff.sh gds|lef|netlist, from the repository root
+
+set -e
+out=${FLOW_OUT:-build/flow/rlm}
+handoff=$out/handoff
+mkdir -p $handoff
+
+fail() {
+    echo "handoff: $*" >&2
+    exit 1
+}
+
+# Copied through a temporary name, so that a failed copy leaves no file
+publish() {
+    cp "$1" "$2.tmp"
+    mv "$2.tmp" "$2"
+    echo "handoff: wrote $2 ($(wc -c < "$2") bytes)"
+}
+
+case $1 in
+gds)
+    gds=$out/final.gds
+    [ -s $gds ] || fail "no GDS $gds"
+    top=$($PYTHON_EXE -c "
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+print(' '.join(cell.name for cell in layout.top_cells()))
+" $gds) || fail "KLayout cannot read $gds"
+    [ "$top" = rlm ] || fail "$gds has the top cells '$top', not rlm alone"
+    publish $gds $handoff/rlm.gds
+    ;;
+
+lef)
+    lef=$out/final.lef
+    [ -s $lef ] || fail "no abstract $lef"
+    grep -q "^MACRO rlm$" $lef || fail "$lef holds no MACRO rlm"
+    pins=$(grep -c "^ *PIN " $lef || true)
+    [ "$pins" -gt 0 ] || fail "$lef has no pins"
+    echo "handoff: $pins pins in the abstract"
+    publish $lef $handoff/rlm.lef
+    ;;
+
+netlist)
+    netlist=$out/final.v
+    def=$out/final.def
+    [ -s $netlist ] || fail "no netlist $netlist"
+    [ -s $def ] || fail "no DEF $def"
+
+    # Supplies are joined by the layout alone, so the netlist must name
+    # none of the supply pins of the cells or macros (VDD!, VDDARRAY!).
+    supplies=$(grep -cE '(^|[^A-Za-z0-9_$])(VDD|VSS|VDDARRAY)([^A-Za-z0-9_$]|$)' $netlist || true)
+    [ "$supplies" -eq 0 ] || fail "$netlist names a supply in $supplies lines"
+
+    # Every macro of the layout stands in the netlist under its kit name.
+    placed=$(grep -cE '^ *- \S+ RM_IHPSG13_\S+ ' $def || true)
+    named=$(grep -cE '^ *RM_IHPSG13_\S+ \S+ *\(' $netlist || true)
+    [ "$placed" -gt 0 ] || fail "$def places no macro"
+    [ "$named" -eq "$placed" ] || fail "$netlist names $named macros, the layout places $placed"
+    for macro in $(sed -n 's/^ *\(RM_IHPSG13_[^ ]*\)$/\1/p' flow/common.tcl); do
+        grep -qE "^ *$macro " $netlist || fail "$netlist has no $macro"
+    done
+    echo "handoff: $named macros named, no supply pin"
+    publish $netlist $handoff/rlm.v
+    ;;
+
+*)
+    fail "usage: handoff.sh gds|lef|netlist"
+    ;;
+esac

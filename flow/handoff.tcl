@@ -1,0 +1,181 @@
+# ------------------------------------------------------------------
+# handoff.tcl
+# Parasitics, constraints and timing views of the final rlm
+# ------------------------------------------------------------------
+# openroad -exit flow/handoff.tcl, from the repository root, with
+# HANDOFF_STEP (spef, sdc or view), HANDOFF_CORNER and, for sdc and
+# view, HANDOFF_MODE. HANDOFF_DB replaces FLOW_OUT/final.odb, and
+# HANDOFF_PARASITICS=placement estimates the wires of a database that
+# is not yet routed in place of reading the corner's SPEF.
+
+set_thread_count 4
+
+set flow_out   [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/rlm"}]
+set database   [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$flow_out/final.odb"}]
+set parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] ? $::env(HANDOFF_PARASITICS) : "spef"}]
+set step       $::env(HANDOFF_STEP)
+set corner     $::env(HANDOFF_CORNER)
+set handoff    $flow_out/handoff
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+file mkdir $handoff
+
+if {$step ni {spef sdc view}} {
+    error "handoff: unknown step $step"
+}
+if {$corner ni {slow fast}} {
+    error "handoff: unknown corner $corner"
+}
+if {$parasitics ni {spef placement}} {
+    error "handoff: unknown parasitics $parasitics"
+}
+if {![file exists $database]} {
+    error "handoff: no database $database"
+}
+
+# Write to a temporary name, then rename, so that a failed step
+# leaves no file behind that looks finished.
+proc publish {path} {
+    if {![file exists $path.tmp] || [file size $path.tmp] == 0} {
+        error "handoff: $path was not written"
+    }
+    file rename -force $path.tmp $path
+    puts "handoff: wrote $path ([file size $path] bytes)"
+}
+
+# ---------------------------------------------------------------
+# Parasitics per corner
+# ---------------------------------------------------------------
+# The platform's rules hold one nominal RC model. The slow corner's
+# capacitance is scaled up by 12 % and the fast corner's down by 12 %,
+# as the sign-off extraction does. Extraction drops the router's
+# patches in this session, which is never saved.
+if {$step eq "spef"} {
+    read_db $database
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    if {!$routed} {
+        error "handoff: $database has no detailed routing"
+    }
+
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner 0
+    set capacitance_factor [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -res_factor 1.0 -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
+    set spef $handoff/rlm_$corner.spef
+    file delete $spef.tmp
+    write_spef $spef.tmp
+
+    if {![file exists $spef.tmp]} {
+        error "handoff: extraction wrote no SPEF"
+    }
+    # grep exits 1 on no match, which leaves the count at zero.
+    if {[catch {exec grep -c {^\*D_NET } $spef.tmp} extracted]} {
+        set extracted 0
+    }
+    puts "handoff: $routed routed signal nets, $extracted in the $corner SPEF"
+    if {!$extracted} {
+        error "handoff: the $corner SPEF holds no net"
+    }
+    publish $spef
+    exit 0
+}
+
+# ---------------------------------------------------------------
+# Libraries of one corner
+# ---------------------------------------------------------------
+# One corner per session: with both loaded, write_timing_model gives
+# the fast view the slow corner's clock-to-output.
+set mode $::env(HANDOFF_MODE)
+if {![file exists constraints/rlm_$mode.sdc]} {
+    error "handoff: no constraints for mode $mode"
+}
+
+set corner_files [dict get {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_[lindex $corner_files 0].lib
+
+# The macros are those that every stage reads, listed in common.tcl.
+set file [open flow/common.tcl]
+regexp {set sram_macros \{([^\}]*)\}} [read $file] -> sram_macros
+close $file
+if {![info exists sram_macros] || ![llength $sram_macros]} {
+    error "handoff: no macro list in flow/common.tcl"
+}
+foreach macro $sram_macros {
+    read_liberty $sram_dir/lib/${macro}_[lindex $corner_files 1].lib
+}
+read_db $database
+
+# ---------------------------------------------------------------
+# Extracted wires of the corner
+# ---------------------------------------------------------------
+# Read ahead of the constraints, so that the budgets' reference pins
+# are chosen from the extracted clock arrivals.
+if {$parasitics eq "spef"} {
+    set spef $handoff/rlm_$corner.spef
+    if {![file exists $spef]} {
+        error "handoff: no SPEF $spef"
+    }
+    read_spef $spef
+    report_parasitic_annotation
+}
+
+# ---------------------------------------------------------------
+# Constraints of the mode
+# ---------------------------------------------------------------
+# The view is written without the ports' driving cell, since
+# write_timing_model counts the clock port's driver into every arc.
+# The committed SDC is read with set_driving_cell made to do nothing,
+# so that constraints/ stays as the sign-off reads it.
+set ::clock_tree_built 1
+set dropped_drivers 0
+if {$step eq "view"} {
+    proc set_driving_cell {args} {
+        incr ::dropped_drivers
+    }
+}
+read_sdc constraints/rlm_$mode.sdc
+if {$step eq "view"} {
+    puts "handoff: $dropped_drivers set_driving_cell commands left out of the view"
+}
+
+# Estimated wires need the clocks, since clock nets take their own RC.
+if {$parasitics eq "placement"} {
+    puts "handoff: wires estimated from placement, not extracted"
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------
+# Constraints file of the mode, at the slow corner
+# ---------------------------------------------------------------
+# The committed files are not copied, since they need the project's
+# Tcl and the sign-off helpers that they source.
+if {$step eq "sdc"} {
+    set sdc $handoff/rlm_$mode.sdc
+    write_sdc -no_timestamp $sdc.tmp
+    publish $sdc
+    exit 0
+}
+
+# ---------------------------------------------------------------
+# Timing view of the mode and corner
+# ---------------------------------------------------------------
+set view $handoff/rlm_${mode}_$corner.lib
+write_timing_model -library_name rlm_${mode}_$corner -cell_name rlm $view.tmp
+set file [open $view.tmp]
+set text [read $file]
+close $file
+if {![regexp {cell *\(\s*"?rlm"?\s*\)} $text]} {
+    error "handoff: $view.tmp holds no cell rlm"
+}
+publish $view

@@ -94,3 +94,28 @@ targets: `make help`.
 | scripts/ | floorplan check, netlist simulations, generators |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and the layout picture |
+
+## Hand-off views
+
+`make handoff` writes the views that the chip takes into build/flow/rlm/handoff
+(FLOW_OUT/handoff), from the flow's final results as they stand, and `make signoff`
+writes them last, after the flow and every check. A step stops when its input is
+missing, and it is redone only when the content of an input has changed.
+
+| File | Contents | Made by |
+|---|---|---|
+| rlm.gds | layout, one top cell rlm | final.gds of flow/gds.sh, copied once its top cell is checked |
+| rlm.lef | abstract with pins and obstructions | final.lef of flow/final.tcl (write_abstract_lef), copied |
+| rlm.v | gate netlist without supply pins, the eight SRAMs under their kit names | final.v of flow/final.tcl (write_verilog), copied once checked against final.def |
+| rlm_slow.spef, rlm_fast.spef | parasitics of the routed nets | extract_parasitics with the platform's rules, write_spef |
+| rlm_func.sdc, rlm_shift.sdc, rlm_capture.sdc | constraints of each mode as plain SDC | constraints/rlm_MODE.sdc read on the final database at the slow corner, write_sdc |
+| rlm_MODE_CORNER.lib | timing view of cell rlm for each mode and corner, six files | write_timing_model, in a session of its own with only that corner's Liberty and SPEF |
+
+The platform's extraction rules hold one nominal RC model, so the slow SPEF scales
+its capacitance by 1.12 and the fast one by 0.88, as the sign-off extraction does;
+resistance is nominal in both. The SDC files are written
+out rather than copied, because the committed files source the sign-off command's
+helpers and work out each budget in Tcl. The timing views leave out the ports'
+driving cell, which write_timing_model would otherwise count into every arc from the
+clock port. flow/handoff.tcl reads the mode's SDC for them with set_driving_cell
+turned off, and the SDC files keep it.
