@@ -48,8 +48,13 @@ units:
 	    echo "== $$d"; $(MAKE) -C $$d || exit 1; \
 	done
 
-loop-bound:
+# The unit benches and the loop bound share the combiner's build, so
+# under make -j they run one after the other.
+loop-bound: units
 	$(MAKE) -C tb/unit/combiner loop-bound
+
+loop-bound-bad: loop-bound
+	$(MAKE) -C tb/unit/combiner loop-bound-bad
 
 # ---------------------------------------------------------------
 # Sign-off command, by group
@@ -79,8 +84,9 @@ include scripts/sim/sim.mk
 # The RTL checks and the flow run side by side; the early sign-off and
 # the netlist simulations follow the placed database.
 # The flow runs beside it on four threads, so the simulations get eight.
-ci-rtl: model-test cases-check units loop-bound
-	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,goals --out build/signoff/ci
+# Coverage is held from RTL freeze on.
+ci-rtl: model-test cases-check units loop-bound loop-bound-bad
+	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci
 
 ci-flow: flow-ci
 
@@ -130,7 +136,9 @@ signoff:
 	$(call signoff_check,check-floorplan,$(MAKE) check-floorplan)
 	$(call signoff_check,check-floorplan-bad,$(MAKE) check-floorplan-bad)
 	$(call signoff_check,loop-bound,$(MAKE) loop-bound)
+	$(call signoff_check,loop-bound-bad,$(MAKE) loop-bound-bad)
 	$(call signoff_check,power-sources,$(MAKE) power-sources)
+	$(call signoff_check,power-sources-bad,$(MAKE) power-sources-bad)
 	$(call signoff_check,sim-scan,$(MAKE) sim-scan $(FINAL_NETLIST))
 	$(call signoff_check,sim-scan-bad,$(MAKE) sim-scan-bad)
 	$(call signoff_check,handoff,$(MAKE) handoff)

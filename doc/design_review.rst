@@ -164,7 +164,8 @@ The findings are given in the table below.
        take a reset synchronized on both edges (specification 11.2).
      - bench run rst_dsp (table read back after the reset); crossings check of the
        final netlist
-     - bench run rst_dsp passed; crossings check not yet run
+     - passed: bench run rst_dsp; crossings check of run 4's final netlist (16 of 16
+       items)
    * - DR-16
      - At R = 1 and one element per cycle, the next subframe's symbols changed the
        variance RAM before the mapper read it, and the mapper read an estimate half

@@ -841,9 +841,9 @@ The core is a rectangle of aspect 1.25:1, wider than tall, sized for 54 %
 utilization, counted as standard-cell and macro area over the core less the
 keep-out. A 200 x 200 um keep-out at the south-east corner, for the chip's fuse
 bank, holds no cells and no metal of any layer. Signals use Metal1 to Metal5; the
-grid uses Metal1 rails, Metal5 and TopMetal1 straps, and a Metal5 macro grid over the
-SRAMs' Metal4 supply pins. The block's supply pins are on TopMetal1, and nothing is
-drawn on TopMetal2.
+grid uses Metal1 rails, TopMetal1 straps, and a Metal5 macro grid over the SRAMs'
+Metal4 supply pins. The block's supply pins are on TopMetal1, and nothing is drawn on
+TopMetal2.
 
 Macros are placed in N or FS orientation only, so that their Metal4 supply pins
 cross the Metal5 straps, each with its pin edge toward its logic and a 40 um
@@ -932,13 +932,14 @@ Loop bound (dsp_clk)                                 16           20
 ---------------
 
 The grid's layers and pitches are given in the table below. The TopMetal1 straps
-are the block's supply pins.
+are the block's supply pins, and every rail is joined to each TopMetal1 strap of its
+net by a via stack. Rows end 10 um from each macro, and rows narrower than 60 um
+are left out, so that every rail crosses a strap of its net.
 
 ==========================  ==========  ==========  ==================================
 Layer                       Width (um)  Pitch (um)  Use
 ==========================  ==========  ==========  ==================================
 Metal1                      0.44        row         Rails along every row
-Metal5                      1.6         75.6        Straps over the rails
 Metal5, over SRAMs          2.2         10.08       Straps across the SRAMs' Metal4 pins
 TopMetal1                   5.0         50.4        Block supply pins, VDD and VSS in turn
 TopMetal2 (chip, assumed)   chip's      100         VDD and VSS in turn, first VDD 50 um

@@ -107,7 +107,12 @@ flow-route: $(FLOW_OUT)/routed.odb
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow-force
 	@$(STAGE) gds "flow/gds.sh $(FLOW_OUT)/final.odb" flow/gds.sh
 
-flow-gds: $(FLOW_OUT)/final.gds
+# Routing layers Metal2 to Metal5 and the TopMetal1 pins
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.gds flow-force
+	@$(STAGE) gds_picture "flow/gds_picture.py $(FLOW_OUT)/final.gds" \
+	    $(PYTHON_EXE) flow/gds_picture.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
+
+flow-gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 flow-abstract: $(FLOW_OUT)/final.odb
 
 # ---------------------------------------------------------------
@@ -147,3 +152,14 @@ power-sources: $(FLOW_OUT)/final.odb
 	@sed -n '/^\[power\]/,$$p' signoff/rlm.toml | diff - $(FLOW_OUT)/power_sources.toml \
 	    || { echo "power-sources: signoff/rlm.toml differs from the grid's feed points"; exit 1; }
 	@echo "power-sources: the feed points match the grid"
+
+# A table without its first feed point must be refused.
+.PHONY: power-sources-bad
+power-sources-bad: $(FLOW_OUT)/final.odb
+	@test -f $(FLOW_OUT)/power_sources.toml || $(MAKE) power-sources
+	@sed -n '/^\[power\]/,$$p' signoff/rlm.toml | sed -f tests/cases/power/dropped_point.sed \
+	    > $(FLOW_OUT)/power_sources_bad.toml
+	@if diff -q $(FLOW_OUT)/power_sources_bad.toml $(FLOW_OUT)/power_sources.toml > /dev/null; then \
+	    echo "power-sources-bad: the table without a feed point was accepted"; exit 1; \
+	fi
+	@echo "power-sources-bad: refused as expected"

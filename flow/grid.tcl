@@ -25,23 +25,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
-# Metal5 runs along the rails. Each strap lies on a rail of its own net
-# and is narrower than the rail pitch, so that the via stacks of the
-# rails in between pass beside it (a wider or offset strap blocks them,
-# PDN-0179). The offset is to the strap's centre, and the first VDD
-# rail lies one row above the core's lower edge.
-#
-# The via stacks from a rail up to the strap above it are held to a
-# few cuts. An unlimited array runs along the whole strap, a wall on
-# Metal2 to Metal4 that no vertical route can cross (35,000 edges of
-# global-route overflow, all at capacity 0).
-add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -spacing [expr {$row_height - $metal5_width}] -offset $row_height -starts_with POWER
+# Every rail is fed by a via stack at each TopMetal1 strap of its net.
+# Core Metal5 straps along the rails were dropped: a rail under one was
+# joined to it at a single point, and the rail's own length then gave
+# up to 58 mV of static drop (run 4).
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
     -offset [expr {$topmetal1_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_rows 2 -max_columns 2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------
 # SRAM grid

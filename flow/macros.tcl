@@ -119,4 +119,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Rows end at the halos. The grid's Metal1 rails follow the rows, and
+# across a macro they short to its own Metal1 (found by LVS, run 4).
+# Rows narrower than 60 um, in the channels between macros and beside
+# the core's edge, are dropped: no TopMetal1 strap of each net is sure
+# to cross them (pitch 50.4 um, width 5 um), which leaves their rails
+# unfed (PDN-0179).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 60
+
 save_stage macros

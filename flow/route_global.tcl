@@ -51,14 +51,16 @@ report_tns
 # ---------------------------------------------------------------
 # Cells that repair adds or moves are legalized, and only their nets
 # are routed again.
+# The slew and capacitance margins cover the 12 % that the sign-off
+# extraction adds to the capacitance at the slow corner.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 
 # Hold repair puts delay cells in front of SRAM inputs, whose slow edges
 # break the macros' 0.595 ns transition limit (run 5).
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

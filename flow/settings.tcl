@@ -66,8 +66,6 @@ set all_metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # Power grid
 # ---------------------------------------------------------------
 set rail_width       0.44
-set metal5_width     1.6
-set metal5_pitch     75.6
 set topmetal1_width  5.0
 set topmetal1_pitch  50.4
 set sram_strap_width 2.2

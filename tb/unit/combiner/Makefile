@@ -22,7 +22,7 @@ MACROS  := $(KIT)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
 BENCH   := rlm_combiner_tb.sv
 BINARY  := $(BUILD)/obj/Vrlm_combiner_tb
 
-.PHONY: all cases test loop-bound clean
+.PHONY: all cases test loop-bound loop-bound-bad clean
 
 all: test
 
@@ -42,6 +42,14 @@ test: $(BINARY) cases
 
 loop-bound: $(BINARY) cases
 	$(BINARY) +cases=$(CASES)/r1,$(CASES)/r4
+
+# A limit of 12 cycles, below the measured bound, must be refused.
+loop-bound-bad: $(BINARY) cases
+	@if $(BINARY) +cases=$(CASES)/r1,$(CASES)/r4 +loop_limit=12 > $(BUILD)/loop_bound_bad.log 2>&1; then \
+	    echo "loop-bound-bad: a 12-cycle limit was accepted"; exit 1; \
+	fi
+	@grep "LOOP_BOUND max=.* limit=12 FAIL" $(BUILD)/loop_bound_bad.log
+	@echo "loop-bound-bad: refused as expected"
 
 clean:
 	rm -rf $(BUILD)/obj $(CASES) $(BUILD)/verilator.log

@@ -141,6 +141,7 @@ module rlm_combiner_tb;
 
   int          errors;
   int          loop_max;
+  int          loop_limit;
   int          loop_count;
   int          drain_max;
   int          cycle;
@@ -674,6 +675,10 @@ module rlm_combiner_tb;
     drain_max  = 0;
     cycle      = 0;
 
+    // A tighter limit is given only to see the check refuse the design
+    if (!$value$plusargs("loop_limit=%d", loop_limit)) begin
+      loop_limit = LOOP_LIMIT;
+    end
     if (!$value$plusargs("cases=%s", cases)) begin
       $display("ERROR no +cases=DIR[,DIR...]");
       $fatal(1);
@@ -690,9 +695,9 @@ module rlm_combiner_tb;
 
     $display("DRAIN max=%0d limit=%0d %s", drain_max, DRAIN_LIMIT,
              (drain_max < DRAIN_LIMIT) ? "PASS" : "FAIL");
-    $display("LOOP_BOUND max=%0d limit=%0d %s", loop_max, LOOP_LIMIT,
-             (loop_count > 0 && loop_max <= LOOP_LIMIT) ? "PASS" : "FAIL");
-    if (errors != 0 || loop_count == 0 || loop_max > LOOP_LIMIT || drain_max >= DRAIN_LIMIT) begin
+    $display("LOOP_BOUND max=%0d limit=%0d %s", loop_max, loop_limit,
+             (loop_count > 0 && loop_max <= loop_limit) ? "PASS" : "FAIL");
+    if (errors != 0 || loop_count == 0 || loop_max > loop_limit || drain_max >= DRAIN_LIMIT) begin
       $display("COMBINER FAIL errors=%0d", errors);
       $fatal(1);
     end
