@@ -234,9 +234,10 @@ verdict macros $problems
 # Clock controllers
 # ---------------------------------------------------------------
 # The dsp_clk controller stands in the middle-row gap, at its north
-# end, and the rx_clk controller at the west edge of band A. Its flops,
-# gate and root mux are checked; buffers that repair put in its
-# hierarchy may stand elsewhere.
+# end, and the rx_clk controller in ingest's part of band A, against the
+# middle row, within a controller's size of its planned corner. Their
+# flops, gates and root muxes are checked; buffers that repair put in
+# their hierarchy may stand elsewhere.
 set gap_x0 [um [$core xMin]]
 set gap_x1 [um [$core xMax]]
 set gap_top 0.0
@@ -248,11 +249,13 @@ foreach row [list $middle_lower_row $middle_upper_row] {
     set gap_x1 [expr {min($gap_x1, [um [$east xMin]])}]
     set gap_top [expr {max($gap_top, [um [$west yMax]], [um [$east yMax]])}]
 }
-set band_a_y0 [um [[[find_macro [lindex $south_row 0]] getBBox] yMax]]
 set band_a_y1 [um [[[find_macro [lindex $middle_lower_row 0]] getBBox] yMin]]
+set rx_x [expr {[um [$core xMin]] + [lindex $rx_controller_inset 0]}]
+set rx_y [expr {$band_a_y1 - [lindex $rx_controller_inset 1]}]
 set areas [list \
     u_clkctl_dsp/* [list $gap_x0 [expr {$gap_top - 2 * $controller_size}] $gap_x1 $gap_top] \
-    u_clkctl_rx/*  [list [um [$core xMin]] $band_a_y0 [expr {[um [$core xMin]] + 3 * $controller_size}] $band_a_y1]]
+    u_clkctl_rx/*  [list [expr {$rx_x - $controller_size}] [expr {$rx_y - $controller_size}] \
+                        [expr {$rx_x + 2 * $controller_size}] [expr {min($band_a_y1, $rx_y + 2 * $controller_size)}]]]
 set problems {}
 foreach {pattern area} $areas {
     lassign $area x0 y0 x1 y1
