@@ -199,6 +199,14 @@ from   = ["apb_paddr", "apb_penable", "apb_psel", "apb_pwdata", "apb_pwrite", "u
 reason = "the APB domain runs on scan_clk, which is held low through a capture window, and the bus is idle in test mode"
 
 # ---------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------
+# The kit's extra rules are left out, as a release run does for a block
+# of over 10,000 cells; with them the deck took over an hour (run 4).
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps cross the TopMetal1
