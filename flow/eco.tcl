@@ -74,18 +74,24 @@ if {[llength $reroute]} {
 # ---------------------------------------------------------------
 # Detailed routing can lengthen a net past the ratio that the repair
 # at global route allowed for, so diodes are added on the routed wires
-# and their nets routed again, up to four rounds.
+# and their nets routed again, up to four rounds. A round that places
+# no diode ends the repair, since routing again changes nothing.
 set round 0
 while {[check_antennas] && $round < 4} {
     incr round
+    set cells [llength [$block getInsts]]
     repair_antennas sg13g2_antennanp -ratio_margin 20
+    if {[llength [$block getInsts]] == $cells} {
+        puts "eco: antenna round $round placed no diode"
+        break
+    }
     detailed_route \
         -output_drc $flow_out/reports/antenna_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
     puts "eco: [router_markers $flow_out/reports/antenna_drc.rpt] router violations after antenna round $round"
 }
-if {[check_antennas]} {
+if {[check_antennas -verbose]} {
     puts "eco: antenna violations remain after $round rounds"
 }
 
