@@ -49,7 +49,6 @@ and 128,026 filler cells (no decap) were placed. Setup at global route is dsp_cl
 -0.784 ns (TNS -17.97 ns over 54 endpoints), the worst path being the CORDIC's
 normalization noted in placement.rst, and hold -0.087 ns on 8 dsp_clk endpoints.
 Detailed routing was started without repair at global route; its first passes gave
-22,820, 6,628 and about 6,500 violations (mostly Metal2 spacing and shorts), and it
-had not finished when the session ended. No routed database, GDS or LEF abstract
-exists yet, and IR drop, the stricter antenna deck and the sign-off run were not
-checked.
+22,820, 6,628 and about 6,070 violations (mostly Metal2 spacing and shorts), and the
+later passes brought them to one marker. The routed layout, the GDS and the first
+whole sign-off run are recorded in signoff_run4.rst.

@@ -53,11 +53,20 @@ figure. Each run has a short record in this folder.
      - 1,365,966
      - placement.rst
    * - 4, real RTL, clock trees
-     - global route, detailed route unfinished
-     - -0.784 at global route (+0.110 after the tree)
-     - -17.97
-     - -0.087
+     - GDS and whole sign-off (SIGNOFF FAIL)
+     - -0.041 at sign-off (-0.784 at global route)
+     - -0.132
+     - -0.185 in shift
      - 0
-     - about 6,500 after three passes
+     - 101,323 markers (M1.b, M1.e), 0 router markers
+     - 1,478,100
+     - cts_route.rst, signoff_run4.rst
+   * - 5, RTL of commit 8961d39, balanced trees
+     - detailed route; ECO stage stopped by an edit of its script during the run
+     - -0.00 at global route after repair (+0.062 after the tree)
+     - 0.00
+     - -0.05 at global route
+     - 0
+     - 0 router markers after 11 passes (40.5 min)
      - --
-     - cts_route.rst
+     - this table

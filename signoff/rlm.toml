@@ -803,7 +803,6 @@ sources.VSS = [
     ["TopMetal1", 1736.280, 1150.000],
     ["TopMetal1", 1736.280, 1350.000],
     ["TopMetal1", 1736.280, 1550.000],
-    ["TopMetal1", 1770.740, 150.000],
     ["TopMetal1", 1786.680, 350.000],
     ["TopMetal1", 1786.680, 550.000],
     ["TopMetal1", 1786.680, 750.000],
