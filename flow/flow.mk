@@ -116,6 +116,26 @@ flow-gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 flow-abstract: $(FLOW_OUT)/final.odb
 
 # ---------------------------------------------------------------
+# Timing ECO on the routed layout
+# ---------------------------------------------------------------
+# Repairs the final database on the extracted parasitics of its own
+# sign-off run and takes the result to GDS in ECO_OUT; that folder then
+# serves as FLOW_OUT for the sign-off files (run 7 of runs/run6.rst).
+ECO_OUT      ?= build/flow/rlm_eco
+ECO_SPEF_DIR ?= build/signoff/full/parasitics
+.PHONY: flow-eco-timing
+
+flow-eco-timing:
+	@test -f $(FLOW_OUT)/final.odb || { echo "flow-eco-timing: no $(FLOW_OUT)/final.odb"; exit 1; }
+	@mkdir -p $(ECO_OUT)/logs
+	cp $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v
+	ECO_START_DB=$(FLOW_OUT)/final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_OUT=$(ECO_OUT) \
+	    $(OPENROAD_RUN) flow/eco_timing.tcl > $(ECO_OUT)/logs/eco_timing.log 2>&1
+	FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/final.tcl > $(ECO_OUT)/logs/final.log 2>&1
+	FLOW_OUT=$(ECO_OUT) flow/gds.sh > $(ECO_OUT)/logs/gds.log 2>&1
+	@echo "flow-eco-timing: $(ECO_OUT)/final.gds"
+
+# ---------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------
 # CLOCK_DB may name a routed database (routed.odb, final.odb), which

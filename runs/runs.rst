@@ -11,7 +11,8 @@ Every run that decided something is listed in the table below, failed ones too.
 Timing is at the slow corner (setup) and the fast corner (hold) with 5 % OCV, the
 uncertainties of the limits and ideal clocks before the clock tree. WNS and TNS are
 those of dsp_clk, the binding clock; a dash means that the stage does not give the
-figure. Each run has a short record in this folder.
+figure. Rows that reached sign-off give its figures, with extracted parasitics and
+propagated clocks. Each run has a short record in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,21 @@ figure. Each run has a short record in this folder.
      - 0 router markers after 11 passes (40.5 min)
      - --
      - this table
+   * - 6, RTL of commit 8961d39, new grid, rows cut at the macros
+     - GDS and sign-off without rtl, mutants and coverage (SIGNOFF FAIL)
+     - -0.080 at sign-off (+0.01 at global route after repair)
+     - -0.201
+     - -0.095
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,480,900
+     - run6.rst
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 8961d39 (the CORDIC normalization by halving, which
+removed run 4's worst path at global route). Runs 5 and 6 are built from it, and
+rtl/ has not changed since. At that RTL the main bench alone covers 93.0 % of lines
+and of branches and catches 27 of 30 and 18 of 20 mutants (signoff_run4.rst). A later
+RTL change needs a reason from a report, a review finding or a failing test.

@@ -3,9 +3,9 @@
 .. First routed layout and whole sign-off run, run 4
 .. ------------------------------------------------------------------
 
-=====================================
+=======================================
 First routed layout and sign-off, run 4
-=====================================
+=======================================
 
 Run 4 was taken from the global route of cts_route.rst through detailed routing, the
 ECO stage, the final database and GDS, and then through the whole sign-off run in

@@ -14,51 +14,72 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/placed.png" width="420" alt="Placed rlm: cell density in blue, macros in grey with their pin edge in yellow, the south-east keep-out in red">
+<img src="runs/routed.png" width="420" alt="Routed rlm, run 6: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
 
-The block is **not signed off**. It is placed with timing met at placement, and a
-first clock tree and global route exist; detailed routing, GDS and the whole
-sign-off run come next.
+The block is **not signed off**. Run 6 is routed to GDS with every fix that the
+first whole sign-off run (run 4) called for; its sign-off figures are below, and
+what is left is listed under Open.
 
 ## Targets and results
 
-The figures below come from the RTL of commit 5a0a685, unchanged since, and from the
-runs named in the last column, which are recorded in runs/.
+The RTL is frozen at commit 8961d39 (section RTL freeze). Figures come from the runs
+named in the last column, which are recorded in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed setup, dsp_clk (slow, 5 % OCV) | WNS at least -0.43 ns | +0.161 ns | runs/placement.rst |
-| Placed setup, rx_clk, apb_clk, scan_clk | within 5 % of the period | +5.973, +5.795, +13.904 ns | runs/placement.rst |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | -0.080 ns on 4 endpoints in func and capture, shift met (open) | runs/run6.rst |
+| Hold, every mode and corner | no negative slack | -0.095 ns, at most 19 endpoints, SRAM inputs (open) | runs/run6.rst |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.545, rx 0.462, apb 0.268 ns | runs/run6.rst |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.405, rx 2.089, apb 1.232 ns; shift 2.476 ns | runs/run6.rst |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.638 ns (open) | runs/run6.rst |
+| Clock-pin slew, typical corner | 150 ps | 328.6 ps on 2 of 9,895 pins (open) | runs/run6.rst |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 38 and 36 pins over, mostly SRAM pins; 187 ports without a buffer (open) | runs/run6.rst |
+| Global route overflow | none | none | runs/run6.rst |
+| Router markers, antennas | none | none, none | runs/run6.rst |
+| DRC (kit's main rules), LVS | no marker, clean | 0 markers, 14 of 14 | runs/run6.rst |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.070 %, VSS 0.056 % | runs/run6.rst |
+| Power, workload | figure | 96.6 mW | runs/run6.rst |
 | Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.78 %, 1.250 | runs/placement.rst |
 | Element input stall, workload | 0 cycles | 0 | runs/bench.rst |
 | Interpolation per window | 2,304 cycles (locked, for LANES = 2) | 4,608 at LANES = 1 (open) | runs/bench.rst |
 | Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/bench.rst |
-| Testbench | 12 runs pass, under 40 s | 12 pass, 11.2 s | runs/bench.rst |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (main bench alone: 23 of 30) | runs/bench.rst |
-| Coverage, lines and branches | 90 % | 92.7 %, 92.5 % (main bench alone) | runs/bench.rst |
-| Size | 31,000 cells planned, 62,000 ceiling | 77,461 logic cells | runs/synthesis.rst |
-| Early sign-off, every mode | pass | lock, sdc, constrained, exceptions pass | runs/placement.rst |
-| Clock skew per domain, after the tree | 0.6 ns | dsp 1.395, rx 1.330, apb 0.326 ns (fails) | runs/cts_route.rst |
-| Insertion delay, after the tree | 2.7 ns | dsp 3.217, rx 3.437, apb 1.566 ns (fails) | runs/cts_route.rst |
-| Hold after the tree (fast corner) | no failure | none (440 endpoints repaired) | runs/cts_route.rst |
-| Global route overflow | none | none | runs/cts_route.rst |
-| Detailed route, DRC, LVS, IR drop, full sign-off | no violation | not finished or not run | runs/cts_route.rst |
+| Testbench | 12 runs pass, under 40 s | 12 pass, 14.4 s | runs/bench.rst |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/signoff_run4.rst |
+| Coverage, lines and branches, main bench alone | 90 % | 93.0 %, 93.0 % | runs/signoff_run4.rst |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | runs/run6.rst |
+| Equivalence, crossings, structure | pass | pass (final netlist of run 6) | runs/run6.rst |
+| Size | 62,000 cells, 1.5 times at most | 83,747 synthesized cells (size check passes) | runs/run6.rst |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
-the testbench, the loop bound, the three mode constraints, and the flow through
-detailed placement with the floorplan, grid and scan chains of the plan.
+the testbench, the three mode constraints, and the flow from synthesis to GDS with
+the floorplan, grid, scan chains and clock trees of the plan, an ECO stage, and the
+hand-off views.
 
 Open, each listed in signoff/pending or below:
+- timing after routing: setup -0.080 ns on four interpolator multiplier endpoints and
+  hold -0.095 ns on up to 19 SRAM inputs, with slew and load over the limits on 38 and
+  36 pins (mostly the coefficient SRAM's) and 187 ports without a buffer; these are for
+  a timing ECO on the routed database (a first script, flow/eco_timing.tcl, was
+  started on run 6 and is not yet part of the flow);
+- two clock pins at 328.6 ps of slew at the typical corner, behind a register-group
+  pad of the tree, and 0.638 ns of scan_clk skew across the three trees once routed
+  (the balance is set with placement parasitics);
 - the locked interpolation goal, which assumes LANES = 2 while LANES = 1 is nearest
   to the planned cell count;
-- mutants at a release, where only the main bench counts (23 of 30 without the
-  test-mode bench);
-- the clock trees miss the skew and insertion limits, and the three trees are not yet
-  balanced to a common insertion delay (DR-11);
-- setup at global route (dsp_clk -0.784 ns, the CORDIC's normalization) and three
-  thin RTL paths noted in runs/placement.rst;
-- detailed routing, GDS, the LEF abstract and the full sign-off in every mode.
+- the `rtl` proof, mutants and coverage were not rerun on run 6 (run 4's sign-off ran
+  them on the same RTL and testbench; `rtl` took 115 minutes), and the kit's extra DRC
+  rules are left out, as at a release of a block over 10,000 cells;
+- `make signoff` has not yet been run as a whole.
+
+## RTL freeze
+
+The RTL was frozen at commit 8961d39, after the CORDIC change that the global route
+of run 4 called for, and rtl/ has not changed since. At that RTL the main bench alone
+covers 93.0 % of the lines and 93.0 % of the branches, with no exclusion, and catches
+27 of 30 mutants of the all-module draw and 18 of 20 of the control draw (sign-off run
+of runs/signoff_run4.rst). CI now runs the coverage check too. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Tools
 
@@ -73,12 +94,19 @@ is missing.
     make ci
 
 This is what `.ci/run` calls. It runs the model's self-tests, checks that the
-committed cases regenerate, runs every unit bench and the loop bound, runs
-`signoff run signoff/rlm.toml --only lock,design,bench,mutants,goals`, takes the
-flow from synthesis through detailed placement with the floorplan checks, runs
-`signoff run --early` on the placed database, and runs the project's own netlist
-simulations (controllers, four-state, scan shift) with their bad inputs. Other
-targets: `make help`.
+committed cases regenerate, runs every unit bench and the loop bound (with its bad
+input), runs `signoff run signoff/rlm.toml --only
+lock,design,bench,mutants,coverage,goals`, takes the flow from synthesis through
+detailed placement with the floorplan checks, runs `signoff run --early` on the
+placed database, and runs the project's own netlist simulations (controllers,
+four-state, scan shift) with their bad inputs. Other targets: `make help`.
+
+`make signoff` rebuilds the flow to GDS, runs the whole `signoff run` and then every
+own script on the final results, each with its bad input (controller and four-state
+simulations on the routed netlist, clock report from the routed database, floorplan
+and utilization, loop bound, scan shift on the routed netlist, supply feed points),
+and the hand-off views, and prints a summary. It takes several hours and has not yet
+been run as a whole; its parts were run one by one on runs 4 and 6.
 
 ## Layout
 
