@@ -5,6 +5,10 @@
 # ECO_START_DB names a final database and ECO_SPEF_DIR the parasitics
 # folder of its sign-off run, whose slow and fast SPEF files are read.
 # Writes FLOW_OUT/eco.odb, from which final.tcl and gds.sh go on.
+#
+# In its first trial (run 7) the global router, started after the edits,
+# gave the 42 new nets no guides, and they were left unrouted. It is not
+# part of make signoff until that is mended.
 
 source flow/common.tcl
 set_thread_count 4

@@ -178,3 +178,32 @@ with the sign-off's extracted parasitics. A first script for it,
 flow/eco_timing.tcl, was started on a copy of run 6 and is not yet part of the flow.
 The flow inserts no port buffers yet. The kit's extra DRC rules and the density rules
 were not run.
+
+7 Timing ECO trial, run 7
+=========================
+
+flow/eco_timing.tcl was tried on a copy of run 6's final database with the slow and
+fast SPEF files of run 6's sign-off (the commands of ``make flow-eco-timing``, four
+threads). Read that way, the database gave the sign-off's own worst slacks (-0.08 ns
+setup, -0.09 ns hold). Repair inserted 11 buffers for slew and load, 31 hold buffers
+and resized 8 cells, and the 269 nets of the changed cells were routed again with no
+router marker.
+
+The first attempt stopped in setup repair with RSZ-0074 (the resizer read the global
+router's unfinished routes), because the incremental global route had been started
+before the edits. With the global router started after them, it gave no guides to
+the new nets. A sign-off run on the result (without rtl, mutants and coverage)
+found::
+
+    PASS  slack        57 of 57 items passed
+    FAIL  parasitics   42 of 97828 loaded nets have no or partial parasitics
+                       (unrouted or open?): net32915, net32916, ...
+    FAIL  antenna      acc0_wdata[35] on Metal4 (ratio 239.19, at most 200.00)
+    FAIL  electrical   27 pins over their slew limit, 28 over their load limit
+
+The slack pass does not stand, since 42 new nets carry no wire. Run 7 is not used;
+run 6 stays the best routed database. The ECO needs the changed nets registered with
+the global router (its incremental mode started before the edits, with the resizer
+reading the extracted parasitics rather than the router's routes) and the antenna
+rounds of flow/eco.tcl after it, and the SRAM pins on long nets need buffers that the
+resizer does not insert on its own.

@@ -80,6 +80,15 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router markers
      - 1,480,900
      - run6.rst
+   * - 7, timing ECO trial on run 6
+     - ECO and GDS; 42 new nets left unrouted, not used
+     - slack check passes, not valid without those nets
+     - --
+     - --
+     - --
+     - 0 router markers, 1 antenna net
+     - --
+     - run6.rst, section 7
 
 RTL freeze
 ==========

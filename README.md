@@ -60,8 +60,9 @@ Open, each listed in signoff/pending or below:
 - timing after routing: setup -0.080 ns on four interpolator multiplier endpoints and
   hold -0.095 ns on up to 19 SRAM inputs, with slew and load over the limits on 38 and
   36 pins (mostly the coefficient SRAM's) and 187 ports without a buffer; these are for
-  a timing ECO on the routed database (a first script, flow/eco_timing.tcl, was
-  started on run 6 and is not yet part of the flow);
+  a timing ECO on the routed database; the first trial of flow/eco_timing.tcl (run 7)
+  met setup and hold but left 42 new nets unrouted and one antenna, so run 6 stays
+  the best routed database (runs/run6.rst, section 7);
 - two clock pins at 328.6 ps of slew at the typical corner, behind a register-group
   pad of the tree, and 0.638 ns of scan_clk skew across the three trees once routed
   (the balance is set with placement parasitics);
