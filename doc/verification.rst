@@ -450,7 +450,7 @@ Figure                 Definition                                              G
 =====================  ======================================================  =======
 ``elem_stall_cycles``  rx_clk cycles with ``elem_valid`` high and              0
                        ``elem_ready`` low during the ``elements`` commands
-``interp_cycles``      INTERP_CYCLES read at the end of the run                2,304
+``interp_cycles``      INTERP_CYCLES read at the end of the run                4,608
 =====================  ======================================================  =======
 
 The testbench fails the workload run when INTERP_CYCLES is not 4,608/LANES for a

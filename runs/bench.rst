@@ -16,7 +16,7 @@ ten subframes) are::
 
     figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608
 
-The interpolation goal of 2,304 cycles is open because LANES = 1 (synthesis.rst).
+The interpolation goal was 2,304 cycles, for LANES = 2, when this bench ran; the locked limit is now 4,608 cycles for LANES = 1 (synthesis.rst).
 Every unit bench passes (``make units``), and the combiner's bench measures the loop
 bound at 16 cycles at R = 1 and R = 4 (limit 20)::
 

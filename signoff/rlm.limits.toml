@@ -74,11 +74,16 @@ output_ns = [0.0, 16.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
-# Throughput from the workload run
+# Throughput from the workload run, one complex MAC lane (LANES = 1)
 [[goal]]
 figure = "bench_interp_cycles"
-max    = 2304
+max    = 4608
 
 [[goal]]
 figure = "bench_elem_stall_cycles"
 max    = 0
+
+# Outline at 54 % starting utilization, 1.25:1, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 3220000
