@@ -3,11 +3,6 @@
 # Clock wires, macro clock pins and tree balance of rlm
 # ------------------------------------------------------------------
 
-proc iterm_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 proc find_iterm {pin} {
     set split [string last / $pin]
     set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -38,13 +33,6 @@ proc driver_of {iterm} {
         }
     }
     error "clock_tree: no driver in front of [[$iterm getInst] getName]"
-}
-
-proc clamp_to_core {x y} {
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max($x, [um [$core xMin]] + 5.0), [um [$core xMax]] - 5.0)}]
-    set y [expr {min(max($y, [um [$core yMin]] + 5.0), [um [$core yMax]] - 5.0)}]
-    return [list $x $y]
 }
 
 # ---------------------------------------------------------------
@@ -223,6 +211,111 @@ proc attach_macro_clocks {detached max_fanout} {
     }
 }
 
+# Registers that launch into the pins that one macro clock pin samples
+# (A_CLK: A_ADDR, A_DIN and the other A_ pins but the BIST ones), found
+# back through buffers and inverters
+proc launch_registers {macro clock_pin} {
+    set prefix [string range $clock_pin 0 end-3]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ![string match ${prefix}* $pin] || [string match *CLK $pin]} continue
+        if {![string match *BIST* $prefix] && [string match *BIST* $pin]} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL"} break
+            if {[[$driver getMaster] isSequential]} {
+                lappend registers $driver
+                break
+            }
+            if {![is_tree_cell $driver]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Clock nets below each root mux, as net name to mux
+proc tree_nets {mux_names} {
+    set block [ord::get_db_block]
+    set trees [dict create]
+    foreach mux_name $mux_names {
+        set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            dict set trees [$net getName] $mux_name
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![is_tree_cell $inst]} continue
+                set output [output_iterm $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $trees
+}
+
+# Each macro clock pin moves to the leaf net of its earliest launching
+# register in the same tree whose buffer is within reach um, so that the
+# SRAM is clocked no later than the registers that write it. In run 6 the nearest leaf clocked
+# u_acc0_ram 0.09 ns after its write-data registers, and its 0.38 ns
+# hold time failed.
+proc align_macro_clocks {mux_names max_fanout reach} {
+    set block [ord::get_db_block]
+    set trees [tree_nets $mux_names]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set current [$iterm getNet]
+            if {![string match *CLK $pin] || $current eq "NULL"} continue
+            if {![dict exists $trees [$current getName]]} {
+                error "clock_tree: [$macro getName]/$pin is on no tree"
+            }
+            set tree [dict get $trees [$current getName]]
+            lassign [iterm_location $iterm] pin_x pin_y
+            set now [arrival "[$macro getName]/$pin"]
+            set best NULL
+            set best_arrival $now
+            foreach register [launch_registers $macro $pin] {
+                set net [[$register findITerm CLK] getNet]
+                if {$net eq "NULL" || $net eq $current} continue
+                if {![dict exists $trees [$net getName]] || [dict get $trees [$net getName]] ne $tree} continue
+                set driver [driver_inst $net]
+                if {$driver eq "NULL" || ![is_tree_cell $driver] || [net_load_count $net] >= $max_fanout} continue
+                lassign [iterm_location [output_iterm $driver]] driver_x driver_y
+                if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach} continue
+                set time [arrival "[$register getName]/CLK"]
+                if {$time < $best_arrival - 0.01} {
+                    set best $net
+                    set best_arrival $time
+                }
+            }
+            if {$best eq "NULL"} {
+                puts [format "clock_tree: %-40s %-11s kept at %.3f ns" [$macro getName] $pin $now]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "clock_tree: %-40s %-11s from %.3f to %.3f ns on %s" \
+                      [$macro getName] $pin $now $best_arrival [$best getName]]
+        }
+    }
+}
+
 # ---------------------------------------------------------------
 # Arrivals and pads
 # ---------------------------------------------------------------
@@ -273,14 +366,14 @@ proc arrival_window {sinks} {
 # in register names as wildcards.
 set ::pad_index 0
 
-proc insert_pads {iterms count cell} {
+proc insert_pads {iterms count cell {first_cell ""}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
     lassign [iterm_location [lindex $iterms 0]] x y
     lassign [clamp_to_core $x $y] x y
     for {set k 0} {$k < $count} {incr k} {
         set net [[lindex $iterms 0] getNet]
         set name clkpad_[incr ::pad_index]
+        set master [[ord::get_db] findMaster [expr {$k == 0 && $first_cell ne "" ? $first_cell : $cell}]]
         set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
@@ -301,6 +394,10 @@ proc insert_pads {iterms count cell} {
 # last measured delay per buffer predicts, rounded, and times again.
 set ::pad_cell  sg13g2_buf_2
 set ::pad_delay 0.12
+
+# A pad that drives registers itself is a strong buffer: a buf_2 in that
+# place gave 329 ps of clock slew at the typical corner (run 6).
+set ::group_pad_cell sg13g2_buf_8
 
 proc pad_count {pad} {
     return [expr {int(floor($pad / $::pad_delay + 0.5))}]
@@ -363,10 +460,11 @@ proc trim_early_registers {mux_names width} {
                 set count [pad_count [expr {$latest - $width - $low}]]
                 if {$count < 1} continue
                 set iterms [lmap register $registers {find_iterm $register}]
-                if {!$mixed} {
-                    set iterms [list [[driver_of [lindex $iterms 0]] findITerm A]]
+                if {$mixed} {
+                    insert_pads $iterms $count $::pad_cell $::group_pad_cell
+                } else {
+                    insert_pads [list [[driver_of [lindex $iterms 0]] findITerm A]] $count $::pad_cell
                 }
-                insert_pads $iterms $count $::pad_cell
                 incr padded
                 incr added $count
             }

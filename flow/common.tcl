@@ -41,6 +41,16 @@ proc read_constraints {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
+# The slow Liberty allows 2.5 ns of slew on a cell input. Repair after
+# global placement is held to 1 ns, since routed wires added up to
+# 1.4 ns to edges that placement had left near the Liberty limit (run 6:
+# 3.6 ns in ingest, and a flop output at 1.5 ns on the interpolator's
+# critical path). The placer's own timing-driven repair is left at the
+# Liberty limit, which it reaches far faster.
+proc set_repair_rules {} {
+    set_max_transition 1.0 [current_design]
+}
+
 proc open_stage {name} {
     read_db $::flow_out/$name.odb
     read_constraints
@@ -72,6 +82,18 @@ proc um {dbu} {
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc iterm_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc clamp_to_core {x y {margin 5.0}} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [um [$core xMin]] + $margin), [um [$core xMax]] - $margin)}]
+    set y [expr {min(max($y, [um [$core yMin]] + $margin), [um [$core yMax]] - $margin)}]
+    return [list $x $y]
 }
 
 # First stages of the synchronizers: the stage0 flops of every rlm_sync
@@ -124,6 +146,16 @@ proc has_reset {inst} {
         }
     }
     return 1
+}
+
+# Metal2 is held back most, since crowding it slows the detailed
+# router far more than the layers above. The ECO's global route must
+# see the same capacities as the first.
+proc set_global_routing_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
 }
 
 # Routing layers, which the database does not keep

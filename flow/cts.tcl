@@ -8,6 +8,7 @@ source flow/clock_tree.tcl
 set_thread_count [expr {[info exists ::env(CTS_THREADS)] ? $::env(CTS_THREADS) : 8}]
 open_stage placed
 set_routing
+set_repair_rules
 
 set root_muxes {u_clkctl_dsp/u_mux/u_cell u_clkctl_rx/u_mux/u_cell u_clkmux_apb/u_cell}
 set block [ord::get_db_block]
@@ -79,9 +80,19 @@ attach_macro_clocks $macro_clock_pins 8
 # ---------------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints
+
+# The registers' window is kept within 0.35 ns, so that the three trees
+# still fit the 0.6 ns skew limit together in shift once routed (run 6:
+# 0.49 ns at placement became 0.55 ns routed on dsp_clk). Below the
+# muxes the trees are the same in every mode, so shift serves for all.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
-trim_early_registers $root_muxes 0.45
+trim_early_registers $root_muxes 0.35
+estimate_parasitics -placement
+# A register that writes two SRAMs (the combiner's accumulator address)
+# may sit 800 um from one of them, so only leaf buffers within 200 um of
+# the clock pin are taken.
+align_macro_clocks $root_muxes 8 200.0
 balance_shift $root_muxes 0.05
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_se]
@@ -90,6 +101,7 @@ unset_case_analysis [get_ports scan_se]
 # exists only once the tree is built and balanced: read the
 # constraints again.
 read_constraints
+set_repair_rules
 estimate_parasitics -placement
 
 proc report_slacks {title} {
@@ -114,7 +126,7 @@ report_slacks "after the tree"
 # Timing repair
 # ---------------------------------------------------------------
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 detailed_placement
 optimize_mirroring

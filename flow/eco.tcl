@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set_thread_count 8
 open_stage routed
 set ::clock_tree_built 1
@@ -11,18 +12,6 @@ read_constraints
 set_routing
 file mkdir $flow_out/reports
 set block [ord::get_db_block]
-
-proc router_markers {report_file} {
-    set markers 0
-    set report [open $report_file]
-    while {[gets $report line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $report
-    return $markers
-}
 
 # ---------------------------------------------------------------
 # Nets named in the router's report
@@ -54,46 +43,13 @@ puts "eco: [llength $reroute] nets named by the router's markers"
 # diode, and placed again at the end.
 remove_fillers
 if {[llength $reroute]} {
-    global_route -start_incremental
-    foreach name $reroute {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    detailed_route \
-        -output_drc $flow_out/reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    puts "eco: [router_markers $flow_out/reports/eco_drc.rpt] router violations after the reroute"
+    reroute_nets $reroute eco_drc
 }
 
 # ---------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------
-# Detailed routing can lengthen a net past the ratio that the repair
-# at global route allowed for, so diodes are added on the routed wires
-# and their nets routed again, up to four rounds. A round that places
-# no diode ends the repair, since routing again changes nothing.
-set round 0
-while {[check_antennas] && $round < 4} {
-    incr round
-    set cells [llength [$block getInsts]]
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    if {[llength [$block getInsts]] == $cells} {
-        puts "eco: antenna round $round placed no diode"
-        break
-    }
-    detailed_route \
-        -output_drc $flow_out/reports/antenna_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    puts "eco: [router_markers $flow_out/reports/antenna_drc.rpt] router violations after antenna round $round"
-}
-if {[check_antennas -verbose]} {
-    puts "eco: antenna violations remain after $round rounds"
-}
+antenna_rounds eco
 
 # ---------------------------------------------------------------
 # Filler

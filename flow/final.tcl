@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 set_thread_count 8
-open_stage eco
+open_stage eco_timing
 global_connect
 
 # Written before any extraction, which drops the router's patches
@@ -19,7 +19,9 @@ write_verilog $flow_out/final.v
 # Every layer that the block uses is blocked over the die but for the
 # fuse bank's keep-out, and TopMetal2 is left free for the chip's
 # straps. The tool's own obstructions cover the whole die on every
-# layer, so its OBS section is replaced.
+# layer, so its OBS section is replaced. The OVERLAP shapes give the
+# outline without the keep-out, so that the chip's placer sees the
+# fuse bank's corner as free.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set keepout {}
@@ -48,7 +50,7 @@ foreach line $lines {
     if {[string trim $line] eq "OBS"} {
         set in_obs 1
         puts $output $line
-        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        foreach layer {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
             puts $output "    LAYER $layer ;"
             puts $output [format "     RECT 0 0 %.3f %.3f ;" $keepout_x $keepout_y]
             puts $output [format "     RECT 0 %.3f %.3f %.3f ;" $keepout_y $die_x $die_y]

@@ -34,7 +34,9 @@ flow-synth: $(FLOW_OUT)/synth.v
 # OpenROAD stages, each from the previous database
 # ---------------------------------------------------------------
 # Scripts that a stage sources besides common.tcl
-STAGE_SOURCES_cts = flow/clock_tree.tcl
+STAGE_SOURCES_cts        = flow/clock_tree.tcl
+STAGE_SOURCES_eco        = flow/eco_common.tcl
+STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl
 
 # stage NAME, INPUT
 define openroad_stage
@@ -71,13 +73,20 @@ flow-picture: $(FLOW_OUT)/placed.png
 check-floorplan: $(FLOW_OUT)/placed.odb
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The committed case rotates one macro and must be refused.
+# Each committed case (a rotated macro, a port without its buffer) must
+# be refused.
+FLOORPLAN_BAD_CASES = rotated_macro missing_port_buffer
+
 check-floorplan-bad: $(FLOW_OUT)/placed.odb
-	@if FLOORPLAN_CASE=tests/cases/floorplan/rotated_macro.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
-	    > $(FLOW_OUT)/logs/check_floorplan_bad.log 2>&1; then \
-	    echo "check-floorplan-bad: the rotated macro was accepted"; exit 1; \
-	fi
-	@grep "FLOORPLAN FAIL" $(FLOW_OUT)/logs/check_floorplan_bad.log
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+	    log=$(FLOW_OUT)/logs/check_floorplan_$$case.log; \
+	    if FLOORPLAN_CASE=tests/cases/floorplan/$$case.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	        > $$log 2>&1; then \
+	        echo "check-floorplan-bad: $$case was accepted"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $$log; \
+	    grep -q "FLOORPLAN FAIL" $$log || { echo "check-floorplan-bad: $$case gave no verdict"; exit 1; }; \
+	done
 	@echo "check-floorplan-bad: refused as expected"
 
 # A constraint that names nothing leaves an STA warning in a stage log.
@@ -99,7 +108,8 @@ $(eval $(call openroad_stage,cts,$(FLOW_OUT)/placed.odb))
 $(eval $(call openroad_stage,route_global,$(FLOW_OUT)/cts.odb))
 $(eval $(call openroad_stage,routed,$(FLOW_OUT)/route_global.odb))
 $(eval $(call openroad_stage,eco,$(FLOW_OUT)/routed.odb))
-$(eval $(call openroad_stage,final,$(FLOW_OUT)/eco.odb))
+$(eval $(call openroad_stage,eco_timing,$(FLOW_OUT)/eco.odb))
+$(eval $(call openroad_stage,final,$(FLOW_OUT)/eco_timing.odb))
 
 flow-cts: $(FLOW_OUT)/cts.odb
 flow-route: $(FLOW_OUT)/routed.odb
@@ -114,26 +124,6 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.gds flow-force
 
 flow-gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 flow-abstract: $(FLOW_OUT)/final.odb
-
-# ---------------------------------------------------------------
-# Timing ECO on the routed layout
-# ---------------------------------------------------------------
-# Repairs the final database on the extracted parasitics of its own
-# sign-off run and takes the result to GDS in ECO_OUT; that folder then
-# serves as FLOW_OUT for the sign-off files (run 7 of runs/run6.rst).
-ECO_OUT      ?= build/flow/rlm_eco
-ECO_SPEF_DIR ?= build/signoff/full/parasitics
-.PHONY: flow-eco-timing
-
-flow-eco-timing:
-	@test -f $(FLOW_OUT)/final.odb || { echo "flow-eco-timing: no $(FLOW_OUT)/final.odb"; exit 1; }
-	@mkdir -p $(ECO_OUT)/logs
-	cp $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v
-	ECO_START_DB=$(FLOW_OUT)/final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) FLOW_OUT=$(ECO_OUT) \
-	    $(OPENROAD_RUN) flow/eco_timing.tcl > $(ECO_OUT)/logs/eco_timing.log 2>&1
-	FLOW_OUT=$(ECO_OUT) $(OPENROAD_RUN) flow/final.tcl > $(ECO_OUT)/logs/final.log 2>&1
-	FLOW_OUT=$(ECO_OUT) flow/gds.sh > $(ECO_OUT)/logs/gds.log 2>&1
-	@echo "flow-eco-timing: $(ECO_OUT)/final.gds"
 
 # ---------------------------------------------------------------
 # Clock trees

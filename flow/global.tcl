@@ -86,10 +86,110 @@ place_controller rx_controller u_clkctl_rx/* \
     $rx_x [expr {$band_a_y1 - [lindex $rx_controller_inset 1]}] [expr {$rx_x + $controller_size}]
 
 # ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+# Every signal port drives or is driven by a buffer at its pin. The
+# clock ports get theirs in the tree stage (a repeater at the port),
+# and the scan ports at stitching, which joins them to the chains.
+set_dont_touch [get_nets scan_so*]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+unset_dont_touch [get_nets scan_so*]
+
+set anchored {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_4 [[$inst getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        lassign [clamp_to_core [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [um [expr {([$box yMin] + [$box yMax]) / 2}]] 3.0] x y
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+    }
+}
+puts "global: [llength $anchored] port buffers at their pins"
+
+# ---------------------------------------------------------------
+# SRAM pin registers
+# ---------------------------------------------------------------
+# Registers wired straight to an SRAM pin are fixed in rows just outside
+# the halo at the pin edge, before the placer runs, so that the pins see
+# short wires. Left free in run 6, the coefficient RAM's read registers
+# were placed beside the macro, 220 um of wire around its corner.
+set pin_registers [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+        lassign [iterm_location $iterm] pin_x pin_y
+        if {$pin_y - [um [$box yMin]] < [um [$box yMax]] - $pin_y} {
+            set edge [list [expr {[um [$box yMin]] - $macro_halo}] -1]
+        } else {
+            set edge [list [expr {[um [$box yMax]] + $macro_halo}] 1]
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential]} continue
+            if {[$iterm isOutputSignal] ? [[$other getMTerm] getName] ne "D" : ![$other isOutputSignal]} continue
+            dict lappend pin_registers [$inst getName] [list $pin_x $edge]
+        }
+    }
+}
+
+# Registers of one edge are packed into rows by pin position, each
+# row filled west to east, a register going one row further out when
+# it would sit more than two widths east of its pins.
+set rows [dict create]
+foreach name [dict keys $pin_registers] {
+    set pins [dict get $pin_registers $name]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lindex $pin 0]}]
+    }
+    dict lappend rows [lindex $pins 0 1] [list $name [expr {$sum / [llength $pins]}]]
+}
+dict for {edge registers} $rows {
+    lassign $edge edge_y direction
+    set row_ends {}
+    foreach entry [lsort -real -index 1 $registers] {
+        lassign $entry name target_x
+        set inst [$block findInst $name]
+        set width [um [[$inst getMaster] getWidth]]
+        set want [expr {$target_x - $width / 2}]
+        for {set row 0} {1} {incr row} {
+            if {$row == [llength $row_ends]} {
+                lappend row_ends -1e9
+            }
+            set x [expr {max($want, [lindex $row_ends $row])}]
+            if {$x - $want <= 2 * $width} break
+        }
+        lset row_ends $row [expr {$x + $width}]
+        set y [expr {$edge_y + $direction * ($row + 0.5) * $row_height - $row_height / 2}]
+        lassign [clamp_to_core $x $y 3.0] x y
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+    }
+    puts [format "global: %3d pin registers in %d rows at y %.1f" [llength $registers] [llength $row_ends] $edge_y]
+}
+
+# ---------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------
 set place_density 0.60
 global_placement -density $place_density -timing_driven
+
+# The anchored cells are legalized with the rest.
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -6,9 +6,12 @@
 source flow/common.tcl
 open_stage stitch
 set_routing
+set_repair_rules
 
+# The margins leave room for routed wires, which run longer than the
+# placement estimate at the SRAM pin edges.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup only: hold waits for the clock trees, which move every
 # launch and capture edge.

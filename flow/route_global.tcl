@@ -8,6 +8,7 @@ set_thread_count 8
 open_stage cts
 set ::clock_tree_built 1
 read_constraints
+set_repair_rules
 
 set block [ord::get_db_block]
 file mkdir $flow_out/reports
@@ -29,12 +30,7 @@ foreach layer_name $signal_layers {
 # ---------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------
-# Metal2 is held back most, since crowding it slows the detailed
-# router far more than the layers above.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_adjustments
 set_routing
 
 global_route -congestion_iterations 50 \
@@ -55,8 +51,8 @@ report_tns
 # extraction adds to the capacitance at the slow corner.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # Hold repair puts delay cells in front of SRAM inputs, whose slow edges
 # break the macros' 0.595 ns transition limit (run 5).

@@ -5,8 +5,8 @@
 # Each chain stays inside one clock domain, so that shift needs no
 # lockup latch. The chains of a domain take equal vertical strips of
 # its flops; each runs up the west half of its strip and down the east
-# half, from scan_si[i] to scan_so[i] on the south edge. The chains'
-# last flops drive scan_so through a buffer onto the port's own net.
+# half, from scan_si[i] to scan_so[i] on the south edge. Each scan port
+# meets its chain through a buffer at the pin.
 
 source flow/common.tcl
 open_stage global
@@ -126,7 +126,15 @@ dict for {domain clock} $domains {
 # ---------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc place_at_pin {inst bterm} {
+    set box [$bterm getBBox]
+    lassign [clamp_to_core [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [um [expr {([$box yMin] + [$box yMax]) / 2}]] 3.0] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
 set report [open $flow_out/reports/scan_chains.txt w]
 puts $report [format "%-6s %-5s %6s  %s" Chain Domain Flops "First flop, last flop"]
 set index 0
@@ -135,7 +143,14 @@ foreach chain $chain_list {
     set scan_in [[$block findBTerm "scan_si\[$index\]"] getNet]
     set scan_out [[$block findBTerm "scan_so\[$index\]"] getNet]
 
-    set previous $scan_in
+    # Port buffer at scan_si, placed at the pin like the others
+    set bterm [$block findBTerm "scan_si\[$index\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_si_buffer_$index"]
+    set previous [odb::dbNet_create $block "scan_si_buffer_net_$index"]
+    [$buffer findITerm A] connect $scan_in
+    [$buffer findITerm X] connect $previous
+    place_at_pin $buffer $bterm
+
     set position 0
     foreach inst $order {
         [$inst findITerm SCD] connect $previous
@@ -159,9 +174,7 @@ foreach chain $chain_list {
     set buffer [odb::dbInst_create $block $buffer_master "scan_so_buffer_$index"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $scan_out
-    lassign [centre [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer [$block findBTerm "scan_so\[$index\]"]
 
     puts $report [format "%-6d %-5s %6d  %s, %s" $index $domain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]

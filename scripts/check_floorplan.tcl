@@ -277,6 +277,42 @@ foreach {pattern area} $areas {
 verdict controllers $problems
 
 # ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+# Every port that switches meets one buffer and nothing else, placed at
+# its pin. The clock ports get their repeaters in the tree stage.
+set clock_ports {dsp_clk rx_clk apb_clk scan_clk}
+set port_buffer_reach 40.0
+set problems {}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms] && [$bterm getIoType] eq "INPUT"} continue
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+        lappend problems "[$bterm getName] meets [llength $iterms] cell pins"
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend problems "[$bterm getName] meets [[$inst getMaster] getName] [$inst getName]"
+        continue
+    }
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set distance [um [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2)
+                            + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]]
+    if {$distance > $port_buffer_reach} {
+        lappend problems [format "%s buffer %.0f um from its pin" [$bterm getName] $distance]
+        continue
+    }
+    incr buffered
+}
+puts "     $buffered ports buffered at their pins"
+verdict port_buffers $problems
+
+# ---------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------
 # Each chain is traced from scan_si[i] through SCD and Q to scan_so[i].
