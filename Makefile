@@ -21,6 +21,8 @@ help:
 	@echo "make flow-place  synthesis through detailed placement"
 	@echo "make early       sign-off constraints check on the placed database"
 	@echo "make signoff     every stage to GDS, then the whole sign-off"
+	@echo "make handoff     hand-off views of the final layout, each checked"
+	@echo "make handoff-compare  view arcs against the sign-off timing (after make signoff)"
 
 # ---------------------------------------------------------------
 # RTL and model
@@ -142,6 +144,8 @@ signoff:
 	$(call signoff_check,sim-scan,$(MAKE) sim-scan $(FINAL_NETLIST))
 	$(call signoff_check,sim-scan-bad,$(MAKE) sim-scan-bad)
 	$(call signoff_check,handoff,$(MAKE) handoff)
+	$(call signoff_check,handoff-bad,$(MAKE) handoff-bad)
+	$(call signoff_check,handoff-compare,$(MAKE) handoff-compare SIGNOFF_DIR=$(SIGNOFF_OUT))
 
 	@verdict=$$(cat $(SIGNOFF_RESULTS)/verdict); failed=0; \
 	echo; echo "Sign-off of rlm, logs in $(SIGNOFF_RESULTS)"; \

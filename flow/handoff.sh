@@ -3,7 +3,7 @@
 # handoff.sh
 # Checks and copies the layout and netlist of rlm
 # ------------------------------------------------------------------
-# handoff.sh gds|lef|netlist, from the repository root
+# handoff.sh gds|lef|netlist|list, from the repository root
 
 set -e
 out=${FLOW_OUT:-build/flow/rlm}
@@ -44,6 +44,12 @@ lef)
     pins=$(grep -c "^ *PIN " $lef || true)
     [ "$pins" -gt 0 ] || fail "$lef has no pins"
     echo "handoff: $pins pins in the abstract"
+
+    # Pins against the netlist and the settings, obstructions, keep-out
+    LEF_FILE=$lef ${OPENROAD:-openroad} -no_init -exit scripts/check_lef.tcl > $out/logs/check_lef.log 2>&1 \
+        || { grep -E "^(FAIL|LEF FAIL)" $out/logs/check_lef.log >&2; fail "$lef is refused, see $out/logs/check_lef.log"; }
+    grep -qx "LEF PASS" $out/logs/check_lef.log || fail "no verdict in $out/logs/check_lef.log"
+    grep -E "^(check_lef|ok)" $out/logs/check_lef.log
     publish $lef $handoff/rlm.lef
     ;;
 
@@ -70,7 +76,26 @@ netlist)
     publish $netlist $handoff/rlm.v
     ;;
 
+list)
+    # Every view of the hand-off, each present and not empty
+    missing=0
+    views="rlm.gds rlm.lef rlm.v rlm_slow.spef rlm_fast.spef"
+    for mode in func shift capture; do
+        views="$views rlm_$mode.sdc rlm_${mode}_slow.lib rlm_${mode}_fast.lib"
+    done
+    for view in $views; do
+        if [ -s $handoff/$view ]; then
+            printf "  %-24s %12d bytes\n" $view $(wc -c < $handoff/$view)
+        else
+            echo "  $view missing or empty" >&2
+            missing=$((missing + 1))
+        fi
+    done
+    [ $missing -eq 0 ] || fail "$missing of 14 views missing or empty in $handoff"
+    echo "handoff: 14 views in $handoff"
+    ;;
+
 *)
-    fail "usage: handoff.sh gds|lef|netlist"
+    fail "usage: handoff.sh gds|lef|netlist|list"
     ;;
 esac

@@ -178,4 +178,17 @@ close $file
 if {![regexp {cell *\(\s*"?rlm"?\s*\)} $text]} {
     error "handoff: $view.tmp holds no cell rlm"
 }
+
+# The view is read back in a session of its own, since this one holds
+# the design rlm, and checked against the netlist's ports.
+set ::env(LIBERTY_VIEW) $view.tmp
+set ::env(LIBERTY_MODE) $mode
+if {[catch {exec [info nameofexecutable] -no_init -exit scripts/check_liberty.tcl 2>@1} result]} {
+    puts $result
+    error "handoff: $view.tmp is refused"
+}
+puts $result
+if {![regexp -line {^LIBERTY PASS$} $result]} {
+    error "handoff: no verdict from the check of $view.tmp"
+}
 publish $view
