@@ -9,7 +9,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/rlm.toml
 RTL      := $(shell sed -e 's/\#.*//' rtl/rlm.f)
 
-.PHONY: help lint model-test cases cases-check units loop-bound bench mutants \
+.PHONY: help lint model-test bench-bad cases cases-check units loop-bound bench mutants \
         coverage early ci ci-rtl ci-flow signoff
 
 help:
@@ -87,7 +87,12 @@ include scripts/sim/sim.mk
 # the netlist simulations follow the placed database.
 # The flow runs beside it on four threads, so the simulations get eight.
 # Coverage is held from RTL freeze on.
-ci-rtl: model-test cases-check units loop-bound loop-bound-bad
+# Each bad case breaks the RTL as a mutant that once survived did, and
+# the bench must fail on it.
+bench-bad:
+	$(MAKE) -C tb bad
+
+ci-rtl: model-test cases-check units loop-bound loop-bound-bad bench-bad
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci
 
 ci-flow: flow-ci

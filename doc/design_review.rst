@@ -92,7 +92,8 @@ The findings are given in the table below.
        window, and the root mux switching only while both inputs are low
        (specification 11.3).
      - controller simulation on the routed netlist, scan_se changing in both phases
-     - passed on the synthesized netlist (own controller simulation) and the test-mode bench; routed netlist not yet run
+     - passed on the synthesized netlist, on run 6's routed netlist (own controller
+       simulation, runs/run6.rst) and in the test-mode bench
    * - DR-08
      - Each domain took a new configuration at its own next window, so rx and dsp
        parsed one subframe with different neighbor sets.

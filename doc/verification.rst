@@ -141,6 +141,10 @@ Command                           Action
                                   high
 ``mbist``                         runs the memory test in mid-traffic (section 3.4),
                                   then opens a segment
+``mbist_reset DELAY CYCLES``      starts the memory test as ``mbist`` does and resets
+                                  the dsp domain for CYCLES dsp_clk cycles from DELAY
+                                  cycles after ``bist_start`` rises (section 3.4),
+                                  then continues as ``reset dsp``
 ``apb_read ADDR EXP MASK``        reads ADDR, checks no PSLVERR and
                                   ``(data & MASK) == EXP``
 ``apb_err ADDR WRITE DATA``       reads or writes ADDR, checks PSLVERR, and for a read
@@ -148,6 +152,8 @@ Command                           Action
 ``wait_records N``                waits until N records of the current segment are
                                   received
 ``segment``                       opens a segment
+``resync``                        opens a segment at the header out of sequence that
+                                  the next ``elements`` command makes ingest write
 ``end``                           waits for the rest of the current segment, checks,
                                   prints the figures and the verdict
 ================================  ====================================================
@@ -186,18 +192,23 @@ is checked against the testbench's own count of records since the last dsp reset
 modulo 4,096. A record that was offered and not yet taken must stay offered with the
 same data, except across a dsp reset.
 
-A segment boundary is opened by ``reset``, ``mbist`` and ``segment``, once the command
-has finished. The matching rules at a boundary are given in the table below.
+A segment boundary is opened by ``reset``, ``mbist``, ``mbist_reset``, ``resync`` and
+``segment``, once the command has finished. The matching rules at a boundary are
+given in the table below.
 
-=====================================  ==================================================
-Records                                Allowed
-=====================================  ==================================================
-First record after a boundary          may be the previous segment's next record
-Head of a segment                      up to 3 records not received
-Tail before a reset or memory test     up to 3 records not received
-Tail before ``segment``                none missing
-Every other record                     received in order and equal to the model's
-=====================================  ==================================================
+================================================  ==================================================
+Records                                           Allowed
+================================================  ==================================================
+First record after a boundary                     may be the previous segment's next record
+Head of a segment                                 up to 3 records not received
+Tail before a reset, memory test or ``resync``    up to 3 records not received
+Tail before ``segment``                           none missing
+Every other record                                received in order and equal to the model's
+================================================  ==================================================
+
+At a header out of sequence the dsp units drop every subframe that they have not
+finished (specification, section 5.2), and which ones have finished depends on timing,
+so ``resync`` allows the same tail as a reset.
 
 Missing records that the rules allow are reported as ``NOTE`` lines. At ``end`` the
 testbench waits for the rest of the current segment and then for another 50 us, so
@@ -264,6 +275,14 @@ is low. A ``bist_done`` left high by an earlier test must fall within 64 cycles 
 start. The tables count as lost afterwards, so the scenario reloads them with
 ``tables``.
 
+The ``mbist_reset`` command raises ``bist_start`` in the same way and asserts
+``rst_dsp_n`` DELAY dsp_clk cycles after it rises. ``bist_start`` reaches the MBIST
+through a two-flop synchronizer and an edge detector, and the reset through the two
+edges of its synchronizer, so with a DELAY of 17 the reset reaches the MBIST in the
+cycle that ends its 16-cycle wait (specification, section 12), before any engine has
+driven a macro. The tables must then read back unchanged, as after any reset (section
+3.3). ``elem_ready`` is checked low from the allowance of section 3.2 until the reset.
+
 3.5 Input stop while ind_ready is held low
 ------------------------------------------
 
@@ -314,8 +333,10 @@ Element after an ``ind_ready`` hold    2,048 rx_clk cycles after the stop ends
 ``wait_records`` and ``end``           500 us
 STATUS after a reset                   1,000 reads
 Whole run                              300 us, plus 100 us for each ``cfg``,
-                                       ``apb_read``, ``apb_err`` and ``reset``, the
-                                       length of each reset, 2 ms for each ``tables``,
+                                       ``apb_read``, ``apb_err``, ``reset`` and
+                                       ``mbist_reset``, the length of each reset and the
+                                       DELAY of each ``mbist_reset``, 2 ms for each
+                                       ``tables``,
                                        ``tables_check`` and ``mbist``, four rx_clk
                                        cycles for each element, the ``gap`` cycles and
                                        ``ind_ready`` holds, 500 us for each
@@ -348,7 +369,12 @@ rst_apb         apb reset alone in reference symbol 4, defaults read back,
 framing         short symbols, a gap inside a symbol, stray elements,
                 SHORT_COUNT, STRAY_COUNT and GEN read with an ID read
                 before each, so that every rx register read follows an
-                access that the register file answers itself
+                access that the register file answers itself; then, with
+                two neighbors and an offset of 150 Hz, six headers out of
+                sequence (``resync``), each two subframes on from a symbol
+                11 and placed in one of the six cycles in which the loop's
+                angle is in the CORDIC, FREQ read as zero after each, and
+                RESYNC_COUNT read at the end
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
 backpressure    ``ind_ready`` held low for eight subframes
@@ -366,7 +392,10 @@ dr02_dr04       a weak own cell (-27 dB) with little noise (-36 dB) and no  DR-0
                 magnitude; then no neighbor, a neighbor on own pilots
                 (PCI 0 and 3), neighbors on own data, two neighbors of
                 equal shift (PCI 1 and 4)
-mbist           memory test started in mid-traffic, tables reloaded,        DR-09
+mbist           memory test ended by a dsp reset 17 dsp_clk cycles after    DR-09
+                ``bist_start`` rises (``mbist_reset``), at the end of the
+                MBIST's 16-cycle wait, tables read back unchanged; then a
+                memory test started in mid-traffic, tables reloaded,
                 records after
 low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
@@ -476,30 +505,53 @@ builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with
 The mutant check of the sign-off command must catch 26 of the 30 mutants drawn over
 all modules and 14 of the 20 drawn in control logic. At a release only ``rlm_tb``
 counts, so every test that a mutant needs is placed there, and ``rlm_test_tb`` adds
-nothing that ``rlm_tb`` lacks. The surviving mutants of the current draw, and why no
-port-level test of these runs reaches them, are given in the table below.
+nothing that ``rlm_tb`` lacks. The five mutants that survived the draw of the frozen
+RTL (commit 8961d39), and the test or the reason for each, are given in the table
+below.
 
 =========================================  ==============================================
-Mutant                                     Reason
+Mutant                                     Test or reason
 =========================================  ==============================================
-MBIST wait of 16 cycles shortened to 12    the rx side follows the flush within the
-(``rlm_mbist``)                            shorter wait, and the macros ignore their
-                                           functional pins while BIST_EN is high
-BLER RAM enable not gated in a test        nothing requests the BLER RAM while the
-(``rlm_sram_sp``)                          memory test holds the dsp units
-Checkerboard background stuck              a good memory passes either way, and the
-(``rlm_sram_sp``)                          memory test unit testbench injects a fault
-First power sum of a PRB loaded only       an own element takes two cycles
-when ``sum_valid`` is low                  (specification, section 5.4), so a PRB's
-(``rlm_combiner``)                         sums never come in consecutive cycles and
-                                           the load happens in the idle cycle between
-CORDIC results not cleared by a flush      a flush meets a CORDIC operation in flight
-(``rlm_cordic``)                           once in the runs (mbist), on a PRB magnitude
-                                           that is not used again. Only a flush in the
-                                           six cycles after a symbol's angle request
-                                           could reach FREQ, and placing one needs a
-                                           case with a reference symbol out of sequence
-                                           right after symbol 11.
+MBIST wait of 16 cycles shortened to 12    mbist run: the dsp reset of its
+(``rlm_mbist``)                            ``mbist_reset`` command reaches the MBIST as
+                                           the wait ends. With the shorter wait the
+                                           engines have written the first words of every
+                                           table, and the coefficient table reads 0 at
+                                           word 0.
+BLER RAM enable not gated in a test        not visible at the ports. Once the dsp reset
+(``rlm_sram_sp``, ``u_bler_ram``)          has acted, the BLER RAM's functional enable
+                                           is low whenever ``bist_run`` is high: the
+                                           hold rises 16 cycles before ``bist_run`` and
+                                           falls after it, no table request starts
+                                           while it is high, one in flight ends within
+                                           four cycles, and the mapper's table read
+                                           stops at the flush that the hold raises.
+Checkerboard background stuck              not visible at the ports with the kit's
+(``rlm_sram_sp``, ``u_est1_ram``)          fault-free macro model. A good memory passes
+                                           with either background, the last write of
+                                           each pass stores the same words, and no
+                                           estimate word is read before it is written.
+                                           The memory test unit testbench passes with
+                                           this change too, because the checkerboard
+                                           pass alone finds its stuck data bits.
+First power sum of a PRB loaded only       not visible at the ports. Own elements are
+when ``sum_valid`` is low                  taken at least two cycles apart
+(``rlm_combiner``)                         (specification, section 5.4), so the load
+                                           comes one cycle later with the same sum and
+                                           PRB, and the register of that parity is read
+                                           for PRB j - 2 at least two cycles before it.
+CORDIC stage 4 not cleared by a flush      framing run: FREQ must read zero after each
+(``rlm_cordic``)                           of the six headers out of sequence, and a
+                                           stage that keeps its angle through the
+                                           resynchronization lets it update FREQ. Each
+                                           of the six stages is caught.
 =========================================  ==============================================
+
+The changes of the first and the last row are applied by the sed scripts in
+``tests/cases/bench/``, as bad inputs of the two checks. The six headers of the
+framing run reach the CORDIC in its six stage cycles only with the cycle timing of
+the frozen RTL and of the case as generated. The gaps that place them were found with
+a probe of the RTL, and a change that moves the combiner's timing needs them found
+again, although the run still passes without them.
 
 The figures of each mutant run are recorded in ``runs/bench.rst``.

@@ -31,6 +31,8 @@ DSP_PERIOD_NS = 8.695
 SUBFRAME_DSP_CYCLES = int(model.SYMBOLS * model.SUBCARRIERS * RX_PERIOD_NS / DSP_PERIOD_NS)
 SEQ_OFFSET = 91
 TAKE_GUARD = 400
+RESYNC_EVENTS = ((0, 5), (5, 5), (0, 6), (0, 6), (0, 7), (0, 7))
+FREQ_READ_ELEMENTS = 96
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
 
 
@@ -174,6 +176,13 @@ class Case:
             self.begin(air, (edits or {}).get(self.time % model.SYMBOLS))
             self.emit()
 
+    def reference_symbols(self, air, count):
+        # the other symbols are absent from the stream
+        for _ in range(count):
+            while self.time % model.SYMBOLS not in model.REF_SYMBOLS:
+                self.time += 1
+            self.symbols(air, 1)
+
     def subframes(self, air, count):
         self.symbols(air, count * model.SYMBOLS)
 
@@ -263,8 +272,33 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
     return case
 
 
+def resync_events(case, air, events):
+    # Three subframes of reference symbols alone arrive faster than the first
+    # window is estimated and mapped, so the third window start waits, and with two
+    # neighbors the combiner then ends that subframe's symbol 11 just behind the
+    # stream. The two gaps of an event, in
+    # rx_clk cycles before symbol 11 of the first subframe and after symbol 11 of
+    # the third, place the header out of sequence in one of the six cycles in
+    # which the loop's angle is in the CORDIC. They were set with a probe of the
+    # RTL, and any change to the case ahead of them moves those cycles.
+    case.reference_symbols(air, 1)
+    for shift, gap in events:
+        case.reference_symbols(air, 2)
+        if shift:
+            case.command("gap %d" % shift)
+        case.reference_symbols(air, 9)
+        case.command("gap %d" % gap)
+        case.time += 2 + model.SYMBOLS
+        case.command("resync")
+        case.begin(air)
+        case.emit(FREQ_READ_ELEMENTS)
+        case.command("apb_read 0x044 ? 0xFFFFFF")
+        case.emit()
+
+
 def case_framing():
-    case = Case("framing", 105, "Short symbols and stray elements, R = 1", first_subframe=2)
+    case = Case("framing", 105, "Short symbols, stray elements and headers out of sequence, R = 1",
+                first_subframe=2)
     air = scene(case.source, [(7, 0.0), (20, -6.0)], -20.0)
     case.cfg(configure(7, 20))
     case.command("tables")
@@ -311,6 +345,16 @@ def case_framing():
     case.command("apb_read 0x054 ? 0xFFFF")
     case.command("apb_read 0x000 ? 0xFFFFFFFF")
     case.command("apb_read 0x058 ? 0xF")
+
+    # Missing subframes with two neighbors and a residual offset
+    three = scene(case.source, [(7, 0.0), (20, -6.0), (33, -9.0)], -20.0, 150.0)
+    case.cfg(configure(7, 20, 33))
+    case.subframes(three, 2)
+    resync_events(case, three, RESYNC_EVENTS)
+    case.to_subframe_start(three)
+    case.subframes(three, 2)
+    case.command("wait_records ?")
+    case.command("apb_read 0x048 ? 0xFFFF")
     case.end()
     return case
 
@@ -452,13 +496,22 @@ def case_dr02_dr04():
 
 
 def case_mbist():
-    case = Case("mbist", 111, "Memory test started in mid-traffic, tables reloaded",
-                first_subframe=7)
+    case = Case("mbist", 111, "Memory test ended by a dsp reset in its wait, tables kept; memory "
+                "test started in mid-traffic, tables reloaded", first_subframe=7)
     air = scene(case.source, [(333, 0.0), (340, -5.0)], -19.0)
     case.cfg(configure(333, 340, reps=1))
     case.command("tables")
     case.symbols(air, 3)
     case.subframes(air, 3)
+
+    # Through the synchronizers of bist_start and of the reset, a dsp reset 17
+    # cycles after bist_start reaches the MBIST at the end of its 16-cycle wait,
+    # before any engine has driven a macro, so the tables are kept.
+    case.until(air, 4, 100)
+    case.command("mbist_reset 17 30")
+    case.emit()
+    case.to_subframe_start(air)
+    case.subframes(air, 2)
     case.until(air, 7, 120)
     case.command("mbist")
     case.command("tables")
@@ -525,8 +578,9 @@ def check_timing(case, chain):
         if close:
             raise model.ModelError("%s: apply at element %d is within %d elements of the take "
                                    "point at %d" % (case.name, position, TAKE_GUARD, close[0]))
-    if chain.dsp.out_of_sequence:
-        raise model.ModelError("%s: header out of sequence" % case.name)
+    if chain.dsp.out_of_sequence != chain.resync_positions:
+        raise model.ModelError("%s: headers out of sequence at elements %s, resync commands at %s"
+                               % (case.name, chain.dsp.out_of_sequence, chain.resync_positions))
     if ingest.late_applies:
         raise model.ModelError("%s: apply still pending at a first window (element %d)"
                                % (case.name, ingest.late_applies[0]))
@@ -611,10 +665,12 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
 | `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
 | `mbist` | Pulse bist_start, check that elem_ready stays low until bist_done and that bist_fail is low, then start a new record segment. The tables must be loaded again. |
+| `mbist_reset DELAY CYCLES` | Pulse bist_start as `mbist` does, and DELAY dsp_clk cycles after it rises assert the dsp reset for CYCLES dsp_clk cycles. The rest is as for `reset dsp`, and both tables must read back unchanged. |
 | `apb_read ADDR EXP MASK` | Read ADDR and check that data & MASK equals EXP. |
 | `apb_err ADDR WRITE DATA` | Read (WRITE = 0) or write ADDR and check that the access ends with PSLVERR. |
 | `wait_records N` | Wait until N records of the current segment have been received. |
 | `segment` | Start a new record segment. |
+| `resync` | Start a new record segment at a header out of sequence, which the next `elements` command makes ingest write. Up to three records at the end of the previous segment may be missing, since the dsp units drop the subframes that they have not finished. |
 | `end` | Wait for every expected record, check them and print the figures. |
 
 The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records

@@ -604,7 +604,7 @@ class Dsp:
         self.resync_count = 0
         self.freq = 0
         self.trace = []
-        self.out_of_sequence = 0
+        self.out_of_sequence = []
         self._unsync()
 
     def reset(self):
@@ -656,7 +656,7 @@ class Dsp:
     def _header(self, header):
         if self.synced and not self._in_sequence(header):
             self.resync_count = (self.resync_count + 1) & 0xFFFF
-            self.out_of_sequence += 1
+            self.out_of_sequence.append(self.index)
             self._unsync()
         if not self.synced:
             if not header["start"]:
@@ -865,6 +865,7 @@ class Chain:
         self.segments = [[]]
         self.stream_started = False
         self.apply_positions = []
+        self.resync_positions = []
         self.tables_loaded = False
         self.ready_held = False
 
@@ -951,7 +952,18 @@ class Chain:
             self.dsp.coef = None
             self.dsp.bler = None
             self._new_segment()
+        elif name == "mbist_reset":
+            # The dsp reset ends the memory test before its engines start, so the
+            # tables are kept.
+            if len(fields) != 3:
+                raise ModelError("bad command: " + line)
+            self.ingest.flush()
+            self.dsp.reset()
+            self._new_segment()
         elif name == "segment":
+            self._new_segment()
+        elif name == "resync":
+            self.resync_positions.append(position)
             self._new_segment()
         elif name == "apb_read":
             address = int(fields[1], 0)
@@ -984,6 +996,8 @@ class Chain:
             return int(self.applies.busy())
         if address == 0x044:
             return self.dsp.freq & 0xFFFFFF
+        if address == 0x048:
+            return self.dsp.resync_count
         if address == 0x04C:
             return self.dsp.record_count
         if address == 0x050:

@@ -286,6 +286,51 @@ def test_chain():
     assert [(item[1], item[2]) for item in updates] == [(sf, s) for sf in range(1, 7) for s in (2, 3)]
 
 
+def resync_case(marked):
+    # Symbols 0 to 11, then the stream resumes two subframes on
+    case = gen_cases.Case("resync", 2, "header out of sequence after symbol 11")
+    air = gen_cases.scene(case.source, [(123, 0.0)], -15.0, 100.0)
+    case.cfg(gen_cases.configure(123))
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 2)
+    case.symbols(air, 12)
+    case.time += 2 + model.SYMBOLS
+    if marked:
+        case.command("resync")
+    case.begin(air)
+    case.emit(10)
+    case.command("apb_read 0x044 ? 0xFFFFFF")
+    case.emit()
+    case.subframes(air, 2)
+    case.command("apb_read 0x048 ? 0xFFFF")
+    case.end()
+    return case
+
+
+def test_resync():
+    case = resync_case(True)
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    commands = chain.run(case.commands)
+    gen_cases.check_timing(case, chain)
+    assert "apb_read 0x044 0x0 0xFFFFFF" in commands
+    assert "apb_read 0x048 0x1 0xFFFF" in commands
+    records = [[model.decode_record(word) for _, word in segment] for segment in chain.segments]
+    assert [record["subframe"] for record in records[0]] == [1, 2, 3]
+    assert [(record["subframe"], record["window"]) for record in records[1]] == [(5, 0), (6, 1)]
+
+
+def test_resync_check_fails():
+    case = resync_case(False)
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    chain.run(case.commands)
+    try:
+        gen_cases.check_timing(case, chain)
+    except model.ModelError:
+        return
+    raise AssertionError("a header out of sequence without a resync command was accepted")
+
+
 def test_committed_cases():
     # the committed records must follow from the committed inputs
     for name in gen_cases.CASE_NAMES:

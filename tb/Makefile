@@ -91,3 +91,37 @@ all: $(BENCH)
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/build.log $(BUILD)/run.*.log
+
+# ---------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------
+# Each sed script of tests/cases/bench/ breaks one RTL file, and the
+# named run of the bench built on that copy must fail with the text.
+BAD_CASES := mbist_wait_12 cordic_stage_clear
+
+BAD_FILE_mbist_wait_12      := rlm_mbist.sv
+BAD_RUN_mbist_wait_12       := mbist
+BAD_TEXT_mbist_wait_12      := BENCH FAIL coefficient word 0 reads
+BAD_FILE_cordic_stage_clear := rlm_cordic.sv
+BAD_RUN_cordic_stage_clear  := framing
+BAD_TEXT_cordic_stage_clear := BENCH FAIL APB read of 0x044
+
+.PHONY: bad $(addprefix bad-,$(BAD_CASES))
+
+bad: $(addprefix bad-,$(BAD_CASES))
+
+$(addprefix bad-,$(BAD_CASES)): bad-%: $(TB) $(RTL) $(ROOT)/tests/cases/bench/%.sed
+	@rm -rf $(BUILD)/bad/$* && mkdir -p $(BUILD)/bad/$*/rtl
+	@cp $(RTL) $(BUILD)/bad/$*/rtl/
+	@sed -f $(ROOT)/tests/cases/bench/$*.sed $(ROOT)/rtl/$(BAD_FILE_$*) > $(BUILD)/bad/$*/rtl/$(BAD_FILE_$*)
+	@! cmp -s $(ROOT)/rtl/$(BAD_FILE_$*) $(BUILD)/bad/$*/rtl/$(BAD_FILE_$*) \
+	    || { echo "bad-$*: $*.sed changed nothing"; exit 1; }
+	@cd $(ROOT) && verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/bad/$*/obj -o Vrlm_tb \
+	    $(addprefix $(BUILD)/bad/$*/rtl/,$(notdir $(RTL))) $(MODELS) $(TB) > $(BUILD)/bad/$*/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BUILD)/bad/$*/build.log; echo "see $(BUILD)/bad/$*/build.log"; exit 1; }
+	@cd $(ROOT) && args=$$($(RUNS) | grep -m 1 -E '^\+test=$(BAD_RUN_$*)( |$$)'); \
+	$(BUILD)/bad/$*/obj/Vrlm_tb +verilator+seed+1 $${args:-+test=$(BAD_RUN_$*)} +period_ns=$(PERIOD) \
+	    < /dev/null > $(BUILD)/bad/$*/run.log 2>&1; \
+	grep -m 1 "$(BAD_TEXT_$*)" $(BUILD)/bad/$*/run.log \
+	    || { echo "bad-$*: run $(BAD_RUN_$*) did not fail with '$(BAD_TEXT_$*)', see $(BUILD)/bad/$*/run.log"; exit 1; }
+	@echo "bad-$*: refused as expected"

@@ -47,6 +47,7 @@ module rlm_tb;
   localparam int  APB_WAIT_LIMIT   = 4096;
   localparam int  RESUME_LIMIT     = 256;
   localparam int  BIST_START_LIMIT = 64;
+  localparam int  BIST_PULSE       = 4;
   localparam int  BIST_DONE_LIMIT  = 150_000;
   localparam int  STATUS_POLLS     = 1000;
   localparam real DRAIN_NS         = 50_000.0;
@@ -230,10 +231,12 @@ module rlm_tb;
     CMD_RESET,
     CMD_IND_READY,
     CMD_MBIST,
+    CMD_MBIST_RESET,
     CMD_APB_READ,
     CMD_APB_ERR,
     CMD_WAIT_RECORDS,
     CMD_SEGMENT,
+    CMD_RESYNC,
     CMD_END
   } command_kind_t;
 
@@ -328,10 +331,12 @@ module rlm_tb;
       "reset":        begin command.kind = CMD_RESET;        count = 2;  end
       "ind_ready":    begin command.kind = CMD_IND_READY;    count = 1;  end
       "mbist":        begin command.kind = CMD_MBIST;        count = 0;  end
+      "mbist_reset":  begin command.kind = CMD_MBIST_RESET;  count = 2;  end
       "apb_read":     begin command.kind = CMD_APB_READ;     count = 3;  end
       "apb_err":      begin command.kind = CMD_APB_ERR;      count = 3;  end
       "wait_records": begin command.kind = CMD_WAIT_RECORDS; count = 1;  end
       "segment":      begin command.kind = CMD_SEGMENT;      count = 0;  end
+      "resync":       begin command.kind = CMD_RESYNC;       count = 0;  end
       "end":          begin command.kind = CMD_END;          count = 0;  end
       default: begin
         fail($sformatf("commands.txt line %0d: unknown command '%s'", line_number, words[0]));
@@ -495,6 +500,11 @@ module rlm_tb;
         end
         CMD_MBIST: begin
           limit += 2_000_000.0;
+        end
+        CMD_MBIST_RESET: begin
+          good = command.arg[0] >= BIST_PULSE && fits(command.arg[0], 20)
+              && command.arg[1] >= 1 && fits(command.arg[1], 20);
+          limit += 100_000.0 + dsp_period * (command.arg[0] + command.arg[1]);
         end
         CMD_APB_READ: begin
           good = fits(command.arg[0], 12) && fits(command.arg[1], 32) && fits(command.arg[2], 32);
@@ -961,11 +971,13 @@ module rlm_tb;
     check_first_access("the initial reset");
   endtask
 
-  task automatic do_reset(input int domain, input int cycles, input int command);
+  // With bist_lead, a memory test is started first and rst_dsp_n falls
+  // bist_lead dsp_clk cycles after bist_start rises.
+  task automatic do_reset(input int domain, input int cycles, input int command, input int bist_lead);
     string what;
     case (domain)
       RX:      what = "the rx reset";
-      DSP:     what = "the dsp reset";
+      DSP:     what = bist_lead > 0 ? "the dsp reset in the memory test" : "the dsp reset";
       default: what = "the apb reset";
     endcase
     released = 1'b0;
@@ -981,6 +993,18 @@ module rlm_tb;
           end
           DSP: begin
             dsp_step();
+            if (bist_lead > 0) begin
+              bist_start <= 1'b1;
+              mbist_from  = $realtime + flush_allowance;
+              mbist_edges = 0;
+              mbist_watch = 1'b1;
+              for (int cycle = 1; cycle <= bist_lead; cycle++) begin
+                dsp_step();
+                if (cycle == BIST_PULSE) bist_start <= 1'b0;
+              end
+              mbist_watch = 1'b0;
+              if (mbist_edges == 0) fail("elem_ready not checked during the memory test");
+            end
             rst_dsp_n       = 1'b0;
             dsp_flush_from  = $realtime + flush_allowance;
             dsp_flush_edges = 0;
@@ -1015,7 +1039,7 @@ module rlm_tb;
         mbist_from  = $realtime + flush_allowance;
         mbist_edges = 0;
         mbist_watch = 1'b1;
-        repeat (4) dsp_step();
+        repeat (BIST_PULSE) dsp_step();
         bist_start <= 1'b0;
 
         // bist_done holds from an earlier test until the start is seen
@@ -1644,13 +1668,15 @@ module rlm_tb;
         end
         CMD_ELEMENTS:     run_elements(i);
         CMD_GAP:          repeat (commands[i].arg[0]) rx_step();
-        CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i));
+        CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i), 0);
         CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
         CMD_MBIST:        do_mbist(next_elements(i));
+        CMD_MBIST_RESET:  do_reset(DSP, int'(commands[i].arg[1]), next_elements(i), int'(commands[i].arg[0]));
         CMD_APB_READ:     apb_expect(commands[i].arg[0][11:0], commands[i].arg[1][31:0], commands[i].arg[2][31:0]);
         CMD_APB_ERR:      apb_expect_error(commands[i].arg[0][11:0], commands[i].arg[1][0], commands[i].arg[2][31:0]);
         CMD_WAIT_RECORDS: wait_records(commands[i].arg[0], 1'b0);
         CMD_SEGMENT:      open_segment(0);
+        CMD_RESYNC:       open_segment(TAIL_ALLOWANCE);
         CMD_END:          do_end();
         default:          fail("unknown command");
       endcase
