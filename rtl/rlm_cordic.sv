@@ -36,7 +36,7 @@ module rlm_cordic #(
   logic [STAGES:0]           valid;
   logic signed [17:0]        x     [STAGES+1];
   logic signed [17:0]        y     [STAGES+1];
-  logic [15:0]               angle [1:STAGES];
+  logic [STAGES:1][15:0]     angle;
   logic [4:0]                shift_stage [STAGES+1];
   logic [TAG_BITS-1:0]       tag   [STAGES+1];
 
