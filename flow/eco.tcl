@@ -43,7 +43,7 @@ puts "eco: [llength $reroute] nets named by the router's markers"
 # diode, and placed again at the end.
 remove_fillers
 if {[llength $reroute]} {
-    reroute_nets $reroute eco_drc
+    reroute_in_place $reroute eco_drc
 }
 
 # ---------------------------------------------------------------

@@ -28,17 +28,62 @@ proc unrouted_nets {} {
     return $found
 }
 
+# Guides of every signal net, as {layer via_layer box flags} lists by net
+proc save_guides {} {
+    set saved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides]} {
+            dict set saved [$net getName] $guides
+        }
+    }
+    return $saved
+}
+
+proc restore_guides {saved skip} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set restored 0
+    dict for {name guides} $saved {
+        if {[dict exists $skip $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        $net clearGuides
+        foreach entry $guides {
+            lassign $entry layer via x0 y0 x1 y1 congested jumper to_term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
+        incr restored
+    }
+    return $restored
+}
+
 # The global router routes in its incremental mode only the nets that
-# change while that mode is on, and it ignores nets made since its last
-# full run: the 42 new nets of run 7 got no guides. Inside the mode,
-# each net without guides is therefore made again under a new name and
-# its pins moved over, and every other net has one pin taken off and put
-# back. The router must have routed in this session already, or it
-# routes nothing. Returns the names of the nets as routed.
-proc reroute_nets {names report_name} {
+# change while that mode is on, and only once it has routed in the same
+# session: started cold, it left 42 new nets of run 7 without guides.
+# The caller therefore runs a full global route before its edits, which
+# moves the guides of every net, and hands over the guides as they were
+# before it. Inside the incremental mode, each changed net without
+# guides is made again under a new name with its pins moved over, and
+# every other one has a pin taken off and put back, so that the router
+# routes it. Every net not routed again then gets its old guides back,
+# which match its wires: a trial on run 6 without that began detailed
+# routing with 6,124 markers and still had 61 after 43 passes.
+proc reroute_nets {names report_name saved_guides} {
     global flow_out
     set block [ord::get_db_block]
-    set routed {}
+    set routed [dict create]
     global_route -start_incremental
     foreach name $names {
         set net [$block findNet $name]
@@ -46,7 +91,7 @@ proc reroute_nets {names report_name} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        if {![llength [$net getGuides]]} {
+        if {![dict exists $saved_guides $name]} {
             set copy [odb::dbNet_create $block ${name}_eco]
             $copy setSigType [$net getSigType]
             foreach iterm [$net getITerms] {
@@ -57,7 +102,7 @@ proc reroute_nets {names report_name} {
                 $bterm connect $copy
             }
             odb::dbNet_destroy $net
-            lappend routed ${name}_eco
+            dict set routed ${name}_eco 1
             continue
         }
         set iterm [lindex [$net getITerms] 0]
@@ -67,11 +112,12 @@ proc reroute_nets {names report_name} {
             $iterm disconnect
             [$inst findITerm $pin] connect $net
         }
-        lappend routed $name
+        dict set routed $name 1
     }
     global_route -end_incremental
+
     set missing {}
-    foreach name $routed {
+    foreach name [dict keys $routed] {
         set net [$block findNet $name]
         if {[$net getITermCount] + [$net getBTermCount] >= 2 && ![llength [$net getGuides]]} {
             lappend missing $name
@@ -80,12 +126,31 @@ proc reroute_nets {names report_name} {
     if {[llength $missing]} {
         error "eco: [llength $missing] nets have no global route: [lrange $missing 0 9]"
     }
+    puts "eco: [restore_guides $saved_guides $routed] nets keep their old guides"
+
     detailed_route \
         -output_drc $flow_out/reports/$report_name.rpt \
         -droute_end_iter 64 \
         -verbose 1
     puts "eco: [router_markers $flow_out/reports/$report_name.rpt] router violations after $report_name"
-    return $routed
+}
+
+# Nets named by the router's markers keep their guides, since no pin of
+# theirs moved.
+proc reroute_in_place {names report_name} {
+    global flow_out
+    set block [ord::get_db_block]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route \
+        -output_drc $flow_out/reports/$report_name.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    puts "eco: [router_markers $flow_out/reports/$report_name.rpt] router violations after $report_name"
 }
 
 # Detailed routing can lengthen a net past the ratio that the repair

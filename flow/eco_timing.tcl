@@ -20,17 +20,14 @@ set root_muxes {u_clkctl_dsp/u_mux/u_cell u_clkctl_rx/u_mux/u_cell u_clkmux_apb/
 # ---------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------
-# One nominal model: the slow corner's capacitance is scaled up by 12 %
-# and the fast corner's down by 12 %, as for the hand-off SPEF. Each
-# adjust_rc scales the extracted values, not the last adjusted ones.
-define_process_corner -ext_model_index 0 nominal
-
-proc extract_corners {tag} {
+# In a session of its own, since extraction alters the wires that the
+# detailed router reads afterwards
+proc extract_corners {database tag} {
     global flow_out
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -corner 0
-    foreach corner {slow fast} factor {1.12 0.88} {
-        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-        write_spef $flow_out/reports/${tag}_$corner.spef
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
+    exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
+    foreach corner {slow fast} {
         read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
     }
 }
@@ -46,14 +43,15 @@ proc report_slacks {title} {
 # ---------------------------------------------------------------
 # Global routes
 # ---------------------------------------------------------------
-# The global router routes the ECO's nets incrementally only once it
-# holds the routes of this session: started cold, it left every new net
-# without guides (run 7, and a trial on run 6).
+# A full global route, so that the router can route the ECO's nets
+# incrementally later (see reroute_nets). The guides that the wires
+# were routed in are kept aside first.
+set saved_guides [save_guides]
 set_global_routing_adjustments
 global_route -congestion_iterations 50 \
     -congestion_report_file $flow_out/reports/congestion_eco.rpt
 
-extract_corners before
+extract_corners $flow_out/eco.odb before
 report_slacks "extracted, before repair"
 
 set before [dict create]
@@ -66,11 +64,12 @@ remove_fillers
 # Shift balance on extracted wires
 # ---------------------------------------------------------------
 # The pads on the muxes' scan_clk inputs were sized with placement
-# estimates, and routing made the rx tree 0.1 ns faster than the dsp
-# tree (run 6: 0.638 ns across the trees). The pads are swapped for
-# other buffers and delay cells until the middles of the three trees'
-# windows meet within 20 ps. Every change ahead of a mux moves its
-# whole tree alike, so the mux input alone is timed for each trial.
+# estimates, and routed wires move the trees against each other (run 6:
+# 0.638 ns across the trees). Pads are swapped for other buffers and
+# delay cells, one at a time, while a swap narrows the span from the
+# earliest to the latest register of the three trees by 5 ps or more.
+# Every change ahead of a mux moves its whole tree alike, so the mux
+# input alone is timed for each trial.
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -86,43 +85,57 @@ proc mux_pads {mux_name} {
     return $pads
 }
 
+proc shift_span {windows offsets} {
+    set low 1e9
+    set high -1e9
+    dict for {mux_name window} $windows {
+        set offset [dict get $offsets $mux_name]
+        set low [expr {min($low, [lindex $window 0] + $offset)}]
+        set high [expr {max($high, [lindex $window 1] + $offset)}]
+    }
+    return [expr {$high - $low}]
+}
+
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
-set middles [dict create]
+set windows [dict create]
+set offsets [dict create]
 foreach mux_name $root_muxes {
     lassign [arrival_window [tree_sinks $mux_name]] low high
-    dict set middles $mux_name [expr {($low + $high) / 2}]
+    dict set windows $mux_name [list $low $high]
+    dict set offsets $mux_name 0.0
     puts [format "eco_timing: shift %-26s %.3f to %.3f, scan_clk input %.3f" \
               $mux_name $low $high [arrival $mux_name/A1]]
 }
-set target [tcl::mathfunc::max {*}[dict values $middles]]
-foreach mux_name $root_muxes {
-    set need [expr {$target - [dict get $middles $mux_name]}]
-    set pads [mux_pads $mux_name]
-    for {set swap 0} {$swap < 6 && $need > 0.02 && [llength $pads]} {incr swap} {
+set span [shift_span $windows $offsets]
+puts [format "eco_timing: shift span across the trees %.3f ns" $span]
+for {set swap 0} {$swap < 8} {incr swap} {
+    set best {}
+    set best_span [expr {$span - 0.005}]
+    foreach mux_name $root_muxes {
         set start [arrival $mux_name/A1]
-        set best {}
-        set best_error [expr {abs($need)}]
-        foreach pad $pads {
+        foreach pad [mux_pads $mux_name] {
             set master [[$pad getMaster] getName]
             foreach trial $pad_masters {
                 if {$trial eq $master} continue
                 replace_cell [$pad getName] $trial
-                set error [expr {abs($need - ([arrival $mux_name/A1] - $start))}]
-                if {$error < $best_error - 0.005} {
-                    set best [list $pad $trial]
-                    set best_error $error
+                set trial_offsets $offsets
+                dict set trial_offsets $mux_name \
+                    [expr {[dict get $offsets $mux_name] + [arrival $mux_name/A1] - $start}]
+                set trial_span [shift_span $windows $trial_offsets]
+                if {$trial_span < $best_span} {
+                    set best [list $mux_name $pad $trial $trial_offsets]
+                    set best_span $trial_span
                 }
                 replace_cell [$pad getName] $master
             }
         }
-        if {![llength $best]} break
-        lassign $best pad trial
-        replace_cell [$pad getName] $trial
-        set need [expr {$need - ([arrival $mux_name/A1] - $start)}]
-        puts [format "eco_timing: %s %s to %s, %.3f ns left to add" \
-                  $mux_name [$pad getName] $trial $need]
     }
+    if {![llength $best]} break
+    lassign $best mux_name pad trial offsets
+    replace_cell [$pad getName] $trial
+    set span $best_span
+    puts [format "eco_timing: %s %s to %s, span %.3f ns" $mux_name [$pad getName] $trial $span]
 }
 foreach mux_name $root_muxes {
     lassign [arrival_window [tree_sinks $mux_name]] low high
@@ -134,8 +147,8 @@ unset_case_analysis [get_ports scan_se]
 # ---------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------
-# The resizer works on the extracted wires, with the global router
-# left off: started first, it made the resizer read its unfinished
+# The resizer works on the extracted wires, outside the global router's
+# incremental mode: inside it, the resizer read the router's unfinished
 # routes (RSZ-0074, run 7).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.02
@@ -176,7 +189,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco_timing: $changed cells added or changed, [dict size $nets] nets to route again"
 if {[dict size $nets]} {
-    reroute_nets [dict keys $nets] eco_timing_drc
+    reroute_nets [dict keys $nets] eco_timing_drc $saved_guides
 }
 antenna_rounds eco_timing
 
@@ -194,18 +207,23 @@ if {[llength $unrouted]} {
 
 save_stage eco_timing
 
-# The saved database keeps the router's patches, which extraction drops.
-extract_corners after
-set unannotated {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getRSegCount] == 0} {
-        lappend unannotated [$net getName]
-    }
-}
-if {[llength $unannotated]} {
+# Every loaded net of the saved layout must come out of extraction with
+# parasitics (extract.tcl stops otherwise), and none with some of its
+# pins left off them, as an open wire leaves it.
+if {[catch {extract_corners $flow_out/eco_timing.odb after} message]} {
     file delete $flow_out/eco_timing.odb
-    error "eco_timing: [llength $unannotated] loaded nets have no parasitics: [lrange $unannotated 0 9]"
+    error "eco_timing: $message"
+}
+with_output_to_variable annotation {
+    report_parasitic_annotation
+}
+puts $annotation
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    file delete $flow_out/eco_timing.odb
+    error "eco_timing: no count of partly annotated drivers"
+}
+if {$partial > 0} {
+    file delete $flow_out/eco_timing.odb
+    error "eco_timing: $partial drivers partly annotated"
 }
 report_slacks "extracted, after repair"

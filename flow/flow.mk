@@ -36,7 +36,7 @@ flow-synth: $(FLOW_OUT)/synth.v
 # Scripts that a stage sources besides common.tcl
 STAGE_SOURCES_cts        = flow/clock_tree.tcl
 STAGE_SOURCES_eco        = flow/eco_common.tcl
-STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl
+STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl flow/extract.tcl
 
 # stage NAME, INPUT
 define openroad_stage
@@ -124,6 +124,20 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.gds flow-force
 
 flow-gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 flow-abstract: $(FLOW_OUT)/final.odb
+
+# ---------------------------------------------------------------
+# Extraction check of the ECO stage
+# ---------------------------------------------------------------
+# A net whose wire is taken off must stop the extraction check that
+# the timing ECO ends with.
+.PHONY: extract-bad
+extract-bad: $(FLOW_OUT)/final.odb
+	@if EXTRACT_DB=$< EXTRACT_SPEF=$(FLOW_OUT)/logs/extract_bad EXTRACT_CASE=tests/cases/eco/dropped_wire.tcl \
+	    $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_OUT)/logs/extract_bad.log 2>&1; then \
+	    echo "extract-bad: the net without a wire was accepted"; exit 1; \
+	fi
+	@grep "loaded nets have no parasitics" $(FLOW_OUT)/logs/extract_bad.log
+	@echo "extract-bad: refused as expected"
 
 # ---------------------------------------------------------------
 # Clock trees
