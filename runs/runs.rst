@@ -89,12 +89,23 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router markers, 1 antenna net
      - --
      - run6.rst, section 7
+   * - 8, RTL of commit 8961d39, port buffers, pin registers, ECO stage
+     - timing ECO; stopped when the rtl check called for an RTL change
+     - +0.40 extracted after detailed routing (-0.03 at global route after repair)
+     - 0.00
+     - -0.06 extracted after detailed routing
+     - 0
+     - 0 router markers after the ECO
+     - --
+     - run8.rst
 
 RTL freeze
 ==========
 
 The RTL was frozen at commit 8961d39 (the CORDIC normalization by halving, which
-removed run 4's worst path at global route). Runs 5 and 6 are built from it, and
-rtl/ has not changed since. At that RTL the main bench alone covers 93.0 % of lines
-and of branches and catches 27 of 30 and 18 of 20 mutants (signoff_run4.rst). A later
-RTL change needs a reason from a report, a review finding or a failing test.
+removed run 4's worst path at global route), and runs 5 to 8 are built from it. The
+sign-off rtl check on that RTL then failed, because synthesis turned the CORDIC's
+angle array into a memory whose register names overlap the RTL's at other stages
+(run8.rst, section 6). Commit 6f16884 makes the array packed, with a proof that the
+RTL is unchanged in function, and the RTL is frozen there; run 9 is built from it. A
+later RTL change needs a reason from a report, a review finding or a failing test.
