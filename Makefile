@@ -146,6 +146,8 @@ signoff:
 	$(call signoff_check,loop-bound-bad,$(MAKE) loop-bound-bad)
 	$(call signoff_check,power-sources,$(MAKE) power-sources)
 	$(call signoff_check,power-sources-bad,$(MAKE) power-sources-bad)
+	$(call signoff_check,extract-bad,$(MAKE) extract-bad)
+	$(call signoff_check,bench-bad,$(MAKE) bench-bad)
 	$(call signoff_check,sim-scan,$(MAKE) sim-scan $(FINAL_NETLIST))
 	$(call signoff_check,sim-scan-bad,$(MAKE) sim-scan-bad)
 	$(call signoff_check,handoff,$(MAKE) handoff)

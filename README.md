@@ -75,12 +75,13 @@ Open, each listed in signoff/pending or below:
 
 ## RTL freeze
 
-The RTL was frozen at commit 8961d39, after the CORDIC change that the global route
-of run 4 called for, and rtl/ has not changed since. At that RTL the main bench alone
-covers 93.0 % of the lines and 93.0 % of the branches, with no exclusion, and catches
-27 of 30 mutants of the all-module draw and 18 of 20 of the control draw (sign-off run
-of runs/signoff_run4.rst). CI now runs the coverage check too. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 6f16884. It was first frozen at 8961d39, after the CORDIC
+change that the global route of run 4 called for; the sign-off `rtl` check then
+failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
+memory whose register names overlap the RTL's at other stages, and 6f16884 makes the
+array packed, with a miter proof that the function is unchanged (runs/run8.rst,
+section 6). A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Tools
 
@@ -100,14 +101,19 @@ input), runs `signoff run signoff/rlm.toml --only
 lock,design,bench,mutants,coverage,goals`, takes the flow from synthesis through
 detailed placement with the floorplan checks, runs `signoff run --early` on the
 placed database, and runs the project's own netlist simulations (controllers,
-four-state, scan shift) with their bad inputs. Other targets: `make help`.
+four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
+the bench on RTL copies that carry two once-surviving mutants and requires the named
+runs to fail. Other targets: `make help`.
 
-`make signoff` rebuilds the flow to GDS, runs the whole `signoff run` and then every
-own script on the final results, each with its bad input (controller and four-state
-simulations on the routed netlist, clock report from the routed database, floorplan
-and utilization, loop bound, scan shift on the routed netlist, supply feed points),
-and the hand-off views, and prints a summary. It takes several hours and has not yet
-been run as a whole; its parts were run one by one on runs 4 and 6.
+`make signoff` rebuilds the flow to GDS, the timing ECO stage included, runs the
+whole `signoff run` and then every own script on the final results, each with its
+bad input (controller and four-state simulations on the routed netlist, clock report
+from the routed database, floorplan, utilization and port buffers, loop bound, scan
+shift on the routed netlist, supply feed points, the ECO stage's extraction check,
+the bench's mutant cases), then writes and checks the hand-off views and compares
+their arcs with the sign-off timing, and prints a summary. It takes several hours and
+has not yet been run as a whole from a clean checkout; its parts were run one by one
+on runs 6 and 9.
 
 ## Layout
 
@@ -129,7 +135,14 @@ been run as a whole; its parts were run one by one on runs 4 and 6.
 `make handoff` writes the views that the chip takes into build/flow/rlm/handoff
 (FLOW_OUT/handoff), from the flow's final results as they stand, and `make signoff`
 writes them last, after the flow and every check. A step stops when its input is
-missing, and it is redone only when the content of an input has changed.
+missing, and it is redone only when the content of an input has changed. Each view
+is checked before it is published: the GDS has one top cell, the LEF
+(scripts/check_lef.tcl) has every port on its edge and layer, obstructions on Metal1
+to TopMetal1 over the outline and nothing in the keep-out or on TopMetal2, and each
+Liberty view (scripts/check_liberty.tcl) reads back with cell rlm, every port and
+the arcs of its mode. `make handoff-bad` shows four bad inputs refused, and `make
+handoff-compare` times a few arcs of each view against the sign-off timing of the
+same database (doc/integration.rst, section 7).
 
 | File | Contents | Made by |
 |---|---|---|
