@@ -80,6 +80,11 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/sim/sim.mk
 
+# Each bad case breaks the RTL as a mutant that once survived did, and
+# the bench must fail on it.
+bench-bad:
+	$(MAKE) -C tb bad
+
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
@@ -87,13 +92,10 @@ include scripts/sim/sim.mk
 # the netlist simulations follow the placed database.
 # The flow runs beside it on four threads, so the simulations get eight.
 # Coverage is held from RTL freeze on.
-# Each bad case breaks the RTL as a mutant that once survived did, and
-# the bench must fail on it.
-bench-bad:
-	$(MAKE) -C tb bad
-
+# The goals are left to the whole sign-off, since the die-area goal needs
+# the routed layout; the bench runs still print the workload's figures.
 ci-rtl: model-test cases-check units loop-bound loop-bound-bad bench-bad
-	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage,goals --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-flow: flow-ci
 

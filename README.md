@@ -98,7 +98,8 @@ is missing.
 This is what `.ci/run` calls. It runs the model's self-tests, checks that the
 committed cases regenerate, runs every unit bench and the loop bound (with its bad
 input), runs `signoff run signoff/rlm.toml --only
-lock,design,bench,mutants,coverage,goals`, takes the flow from synthesis through
+lock,design,bench,mutants,coverage` (the goals are judged by the whole sign-off,
+since the die-area goal needs the routed layout), takes the flow from synthesis through
 detailed placement with the floorplan checks, runs `signoff run --early` on the
 placed database, and runs the project's own netlist simulations (controllers,
 four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
