@@ -170,19 +170,19 @@ integration notes, section 5, as the gate-level bench does.
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
 ``scan_so[i]``. The chains are given in the table below, from the stitch report and
-the scan shift simulation of run 6.
+the scan shift simulation of run 9.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,618   ``u_xbuf_ram/rdata_a_q[8]``                 ``u_xbuf_ram/bist_fail``                    6
-1      dsp     1,619   ``u_interp/window[0][41]``                  ``u_xbuf/prefetch_tail[0]``                 6
-2      dsp     1,619   ``u_interp/u_fill/prod_low[14]``            ``u_acc0_ram/state[2]``                     6
-3      dsp     1,619   ``u_acc0_ram/bist_addr[4]``                 ``u_interf/issue_history[1]``               6
-4      dsp     1,619   ``u_interf/partial_high[14]``               ``u_interf/update_select[23]``              6
-5      rx      707     ``u_ingest/u_writer/slots[4][44]``          ``u_xbuf/write_pointer[6]``                 6
-6      rx      707     ``u_xbuf/ram_a_addr[6]``                    ``u_xbuf/wr_request``                       6
-7      apb     335     ``u_regs/cfg[105]``                         ``u_regs/cfg[103]``                         6
+0      dsp     1,618   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                9
+1      dsp     1,619   ``u_interp/u_fill/prod_low[16]``            ``u_combiner/acc0_wdata[24]``               9
+2      dsp     1,619   ``u_interp/recip[0]``                       ``u_acc0_ram/state[5]``                     9
+3      dsp     1,619   ``u_acc0_ram/rdata[25]``                    ``u_interf/context_half``                   9
+4      dsp     1,619   ``u_acc0_ram/rdata[46]``                    ``u_ivar_ram/check_sample``                 9
+5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/cells_sent[1]``         9
+6      rx      707     ``u_xbuf/ram_a_addr[5]``                    ``u_ingest/u_gold/remaining[0]``            9
+7      apb     335     ``u_regs/cfg[70]``                          ``u_regs/cfg[100]``                         9
 =====  ======  ======  ==========================================  ==========================================  =====
 
 The chains hold 9,843 scan flops, every scan flop of the netlist, and no chain is
@@ -262,37 +262,37 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 6. The netlist simulations use the kit's cell
+case on the final netlist of run 9. The netlist simulations use the kit's cell
 models without delays, so they show the logic of the hand-over and the order of
 events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     6
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     9
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   6
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   9
                                               in each domain, 18 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,843 of 9,843 scan        6
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,843 of 9,843 scan        9
                                               flops, 100 to 1,384 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  6
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  9
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         6
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         9
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
-The controller and scan simulations and the DR-07 case of run 6 are recorded in
-``runs/run6.rst``, section 5, and the gate simulations in its sign-off, section 4.
-The DR-07 case runs on the controller alone, synthesized from the altered RTL.
+The controller and scan simulations, the DR-07 case and the gate simulations of run
+9 belong to the record of that run (``runs/run9.rst``). The DR-07 case runs on the
+controller alone, synthesized from the altered RTL.
 
 The items of the table below are not covered by these results.
 
@@ -304,6 +304,5 @@ flops and the root muxes                       ``scan_se`` is a constant
 Port A read data in the memory test            the kit's Liberty gives A_DOUT arcs only from
                                                A_CLK, so the read on A_BIST_CLK (dsp_clk) is
                                                not timed
-scan_clk skew across the three trees in shift  0.638 ns, limit 0.6 ns (run 6)
 Test patterns and fault coverage               no ATPG run
 =============================================  ==============================================

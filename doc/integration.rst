@@ -19,7 +19,8 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``, and run 6 is the routed layout of ``runs/run6.rst``.
+``runs/``. Run 9 is the routed layout of ``runs/run9.rst``, and a figure that run 9
+has not given is run 6's (``runs/run6.rst``).
 
 2 Outline and pins
 ==================
@@ -33,12 +34,12 @@ corner of the macro.
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  2000.16 x 1606.50 um                             6
-Core                        1980.00 x 1583.82 um at (10.08, 11.34)           6
-Keep-out                    x 1790.08 to 2000.16, y 0 to 211.34              6
-Signal pin layers           Metal2 (north, south), Metal3 (west)             6
-Supply pins                 VDD and VSS, TopMetal1                           6
-Layers free over the block  TopMetal2                                        6
+Macro size                  2000.16 x 1606.50 um                             9
+Core                        1980.00 x 1583.82 um at (10.08, 11.34)           9
+Keep-out                    x 1790.08 to 2000.16, y 0 to 211.34              9
+Signal pin layers           Metal2 (north, south), Metal3 (west)             9
+Supply pins                 VDD and VSS, TopMetal1                           9
+Layers free over the block  TopMetal2                                        9
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -51,26 +52,26 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 6. The pins are given in the
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 9. The pins are given in the
 table below by interface, with the range of their centres along the edge. A bus is
 laid out with its highest bit first, at the low end of the range.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 444.00 to 649.92  6
+Element input          elem_valid, elem_ready,                   west   y 444.00 to 649.92  9
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    6
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 1005.06 to        6
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    9
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 1005.06 to        9
                        apb_paddr[11:0], apb_pwdata[31:0],               1388.94
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1393.98 to        6
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1393.98 to        9
                        rst_dsp_n                                        1413.30
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1417.92 to        6
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1417.92 to        9
                                                                         1729.98
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 880.74 to 986.58  6
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 880.74 to 986.58  9
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -81,26 +82,25 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 2.3 Abstract and keep-out
 -------------------------
 
-The abstract (``rlm.lef``) holds the pins and one obstruction per layer. The
-obstruction of each layer from Metal1 to TopMetal1 is two rectangles that cover the
-whole outline but the keep-out, as the table below gives for run 6.
+The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
+per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
+TopMetal1 are the same two rectangles, which cover the whole outline but the
+keep-out, as the table below gives for run 9.
 
 =================================  ===================================================
-Obstruction rectangle (um)         Covers
+Rectangle (um)                     Covers
 =================================  ===================================================
 (0, 0) to (1790.08, 211.34)        the south strip west of the keep-out
 (0, 211.34) to (2000.16, 1606.50)  the rest of the outline above the keep-out
 =================================  ===================================================
 
-The keep-out is therefore shown to the chip by the absence of any shape. It holds no
-obstruction and no pin on any layer. The abstract has no OVERLAP shape, so placement
-tools take the full rectangle as the block's outline, keep-out included. The fuse
-bank placed in the keep-out overlaps that outline, and the chip must accept the
-overlap (or the abstract must gain an OVERLAP outline, see section 8).
+The keep-out holds no obstruction and no pin on any layer. Because the OVERLAP
+outline leaves it out, placement tools take the block's outline without the keep-out,
+and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 6), and its
+metal layer over it (``check-floorplan`` on the placed database of run 9), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -116,9 +116,9 @@ y = 212.98 um, above the keep-out. The straps are given in the table below.
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    39      47.88 to 1963.08        0 to 1606.50, the 4 east       6
+VDD    39      47.88 to 1963.08        0 to 1606.50, the 4 east       9
                                        straps from 212.98
-VSS    40      22.68 to 1988.28        0 to 1606.50, the 5 east       6
+VSS    40      22.68 to 1988.28        0 to 1606.50, the 5 east       9
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -134,15 +134,15 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  308                  315                  6
-Static drop, workload          0.070 % (0.836 mV)   0.056 % (0.668 mV)   6
+Feed points (strap crossings)  308                  315                  9
+Static drop, workload          0.053 % (0.633 mV)   0.044 % (0.525 mV)   9
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner (96.6 mW), in the run recorded in ``runs/run6.rst``, section 4.
-The block takes 0.07 % of the 3 % budget, so the rest is left to the chip's grid
-down to the crossings.
+the typical corner, in the sign-off of run 9. Its power figure was not read there,
+and run 6 gave 96.6 mW (``runs/run6.rst``, section 4). The block takes 0.05 % of the
+3 % budget, so the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
 ========
@@ -150,7 +150,7 @@ down to the crossings.
 The four clocks are asynchronous to one another and enter on their own ports. Each
 fast clock passes a clock controller (``u_clkctl_dsp``, ``u_clkctl_rx``) and the apb
 clock a root mux (``u_clkmux_apb``) before its tree. The trees after routing are
-given in the table below, from the clock report on the final database of run 6
+given in the table below, from the clock report on the final database of run 9
 (extracted, slow corner). Insertion is the latest arrival at a flop or SRAM clock pin
 from the port, and skew the spread between earliest and latest.
 
@@ -158,19 +158,22 @@ from the port, and skew the spread between earliest and latest.
 Clock      Mode   Sinks  Root (ns)    Earliest     Insertion  Skew (ns)   Run
                                       (ns)         (ns)
 =========  =====  =====  ===========  ===========  =========  ==========  =====
-dsp_clk    func   8126   0.574        1.860        2.405      0.545       6
-rx_clk     func   1430   0.761        1.627        2.089      0.462       6
-apb_clk    func   345    0.427        0.964        1.232      0.268       6
-scan_clk   shift  9901   --           1.838        2.476      0.638       6
+dsp_clk    func   8126   0.560        1.916        2.354      0.438       9
+rx_clk     func   1430   0.817        1.683        2.070      0.387       9
+apb_clk    func   345    0.467        1.128        1.290      0.162       9
+scan_clk   shift  9901   --           1.892        2.480      0.588       9
 =========  =====  =====  ===========  ===========  =========  ==========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.638 ns of skew between them, which is open
-(``runs/run6.rst``, section 5). Within each tree in shift the skew is that of func.
+reaches the three trees with 0.588 ns of skew between them, within the limit. Within
+each tree the skew in shift is that of func, to 0.001 ns. The clock pin of each SRAM
+is on the leaf net of the earliest register that writes it, within 200 um of the
+pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 6.
+are given in the table below, from the sign-off's ``clocks`` check of run 6. The
+``clocks`` check of run 9 has not been read for these figures.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Spread, slow (ns)      Run
@@ -182,8 +185,8 @@ scan_clk   shift  2.060            1.338          0.929           0.279 (16 regi
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.10 and 0.29 ns at the
-slow corner in the func views of run 6) is that of the controllers' own flops, which
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.35 ns at the
+slow corner in the func views of run 9) is that of the controllers' own flops, which
 the fast clocks reach ahead of the capture gate.
 
 5 Resets
@@ -220,7 +223,7 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 6 in the sign-off's gate simulation, from
+rst_apb) pass on the final netlist of run 9 in the sign-off's gate simulation, from
 four initial states each.
 
 6 Port timing
@@ -349,41 +352,38 @@ corner and the committed SDC, in a session that must first give the sign-off's w
 setup and hold slack. Each view is timed on an instance of rlm with the same drivers
 and loads. The figures are taken between the ports with the external delays at zero,
 and the flat timing is taken with the SDC's 5 % derates and again without them. The
-table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 6 are
+table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 9 are
 summarized in the table below, as the view less the flat figure.
 
 ==================================================  ================  =================  =====
 Arcs                                                Against flat      Against flat       Run
                                                     timing (ns)       without OCV (ns)
 ==================================================  ================  =================  =====
-Setup and hold of elem_data[0], apb_pwdata[0],      -0.308 to -0.029  -0.038 to +0.031   6
+Setup and hold of elem_data[0], apb_pwdata[0],      -0.224 to -0.038  -0.076 to +0.076   9
 ind_ready, scan_si[0] (24 arcs)
-Clock-to-output of ind_data[0], apb_prdata[0],      -0.162 to -0.014  -0.004 to +0.044   6
+Clock-to-output of ind_data[0], apb_prdata[0],      -0.206 to -0.045  -0.065 to -0.001   9
 scan_so[0] (8 arcs)
-Clock-to-output of elem_ready (4 arcs)              -0.051 to -0.014  +0.065 to +0.146   6
+Clock-to-output of elem_ready (4 arcs)              -0.221 to -0.082  -0.014 to -0.000   9
 ==================================================  ================  =================  =====
 
 The views carry no on-chip variation, because write_timing_model leaves the SDC's
-derates out. Against the sign-off's timing they are therefore optimistic by up to
-0.308 ns (setup of apb_pwdata[0] at the slow corner). A chip that times rlm with these
-views must derate the block's arcs itself or keep that margin. Without the derates the
-views agree with the flat timing within 0.044 ns, except at elem_ready, whose
-clock-to-output the view gives up to 0.146 ns late. elem_ready is driven by a logic
-gate of ingest without an output buffer, and its pin in the view has 0.031 pF of
-capacitance, which the chip's timer adds to the 20 fF load.
+derates out. Against the sign-off's timing the views of run 9 are therefore
+optimistic by up to 0.224 ns (setup of ind_ready at the slow corner; run 6: 0.308 ns).
+A chip that times rlm with these views must derate the block's arcs itself or keep
+that margin. Without the derates the views of run 9 agree with the flat timing within
+0.076 ns. In run 6 elem_ready was driven by a logic gate of ingest without an output
+buffer, and its view gave its clock-to-output up to 0.146 ns late; in run 9 every
+signal port meets a buffer at its pin (a buf_16 repeater on the clock ports), and
+elem_ready's view agrees with the flat timing within 0.014 ns.
 
 8 Open items
 ============
 
-The items of the table below concern integration and are open at run 6.
+The items of the table below concern integration and are open at run 9.
 
 =====================================================  ==========================================
 Item                                                   State
 =====================================================  ==========================================
-scan_clk skew across the three trees in shift          0.638 ns, limit 0.6 ns (run 6)
-Timing views without on-chip variation                 optimistic by up to 0.308 ns (run 6)
-Abstract without an OVERLAP outline                    the keep-out lies inside the outline that
-                                                       placement sees
-187 ports reach logic without a buffer                 open in the sign-off's ``electrical``
-                                                       check (run 6)
+Timing views without on-chip variation                 optimistic by up to 0.224 ns against the
+                                                       sign-off (run 9)
 =====================================================  ==========================================
