@@ -98,6 +98,15 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router markers after the ECO
      - --
      - run8.rst
+   * - 9, RTL of commit 6f16884, flow of commit 9f272b5
+     - GDS and whole sign-off
+     - -0.138 at sign-off (+0.01 extracted before the timing ECO)
+     - -0.394
+     - met
+     - 0
+     - 0 (main rules), 0 router markers
+     - --
+     - run9.rst
 
 RTL freeze
 ==========

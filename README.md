@@ -14,64 +14,67 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/routed.png" width="420" alt="Routed rlm, run 6: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
+<img src="runs/routed.png" width="420" alt="Routed rlm, run 9: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
 
-The block is **not signed off**. Run 6 is routed to GDS with every fix that the
-first whole sign-off run (run 4) called for; its sign-off figures are below, and
-what is left is listed under Open.
+The block is **not signed off**. Run 9, the first layout of the RTL frozen at commit
+6f16884, went through the whole sign-off with rtl, mutants and coverage included.
+Every check but rtl had ended at this commit, and three failed (setup, one SRAM pin's
+slew, one clock pin's slew); the rtl check was still running, so the run has no
+verdict line yet. What failed is listed under Open and in signoff/pending. `make
+signoff` has not yet been run as a whole from a clean checkout.
 
 ## Targets and results
 
-The RTL is frozen at commit 8961d39 (section RTL freeze). Figures come from the runs
-named in the last column, which are recorded in runs/.
+Figures come from the runs named in the last column, recorded in runs/. Run 9 is
+built at commit 9f272b5 from the RTL of commit 6f16884; its sign-off ran on commit
+8ed0a70.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | -0.080 ns on 4 endpoints in func and capture, shift met (open) | runs/run6.rst |
-| Hold, every mode and corner | no negative slack | -0.095 ns, at most 19 endpoints, SRAM inputs (open) | runs/run6.rst |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.545, rx 0.462, apb 0.268 ns | runs/run6.rst |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.405, rx 2.089, apb 1.232 ns; shift 2.476 ns | runs/run6.rst |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.638 ns (open) | runs/run6.rst |
-| Clock-pin slew, typical corner | 150 ps | 328.6 ps on 2 of 9,895 pins (open) | runs/run6.rst |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 38 and 36 pins over, mostly SRAM pins; 187 ports without a buffer (open) | runs/run6.rst |
-| Global route overflow | none | none | runs/run6.rst |
-| Router markers, antennas | none | none, none | runs/run6.rst |
-| DRC (kit's main rules), LVS | no marker, clean | 0 markers, 14 of 14 | runs/run6.rst |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.070 %, VSS 0.056 % | runs/run6.rst |
-| Power, workload | figure | 96.6 mW | runs/run6.rst |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.78 %, 1.250 | runs/placement.rst |
-| Element input stall, workload | 0 cycles | 0 | runs/bench.rst |
-| Interpolation per window | 4,608 cycles (locked, LANES = 1) | 4,608 | runs/bench.rst |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/bench.rst |
-| Testbench | 12 runs pass, under 40 s | 12 pass, 14.4 s | runs/bench.rst |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/signoff_run4.rst |
-| Coverage, lines and branches, main bench alone | 90 % | 93.0 %, 93.0 % | runs/signoff_run4.rst |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | runs/run6.rst |
-| Equivalence, crossings, structure | pass | pass (final netlist of run 6) | runs/run6.rst |
-| Size | 62,000 cells, 1.5 times at most | 83,747 synthesized cells (size check passes) | runs/run6.rst |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | -0.138 ns on 4 dsp_clk endpoints in func and capture (open); shift met | runs/run9.rst |
+| Hold, every mode and corner | no negative slack | met | runs/run9.rst |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.438, rx 0.387, apb 0.162 ns | runs/run9.rst |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.354, rx 2.070, apb 1.290 ns; shift 2.480 ns | runs/run9.rst |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.588 ns | runs/run9.rst |
+| Clock-pin slew, typical corner | 150 ps | 202.2 ps on 1 of 9,895 pins (open) | runs/run9.rst |
+| Slew and capacitance | Liberty's and the SDC's limits | 1 pin over at the slow corner, u_est0_ram A_MEN 0.623 ns against 0.595 ns (open) | runs/run9.rst |
+| Port buffers | a buffer at each port that switches | 221 ports, each at its pin | runs/run9.rst |
+| Global route overflow | none | none | runs/run9.rst |
+| Router markers, antennas | none | none, none | runs/run9.rst |
+| DRC (kit's main rules), LVS | no marker, clean | 0 markers, 14 of 14 | runs/run9.rst |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.05 %, VSS 0.04 % | runs/run9.rst |
+| Power, workload | figure | not written before the run ended (run 6: 96.6 mW) | runs/run6.rst |
+| Die area | at most 3,220,000 um2 | 3,213,260 um2 | runs/run9.rst |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.76 %, 1.250 | runs/run9.rst |
+| Element input stall, workload | 0 cycles | 0 | runs/run9.rst |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | runs/run9.rst |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1 and R = 4 | runs/run9.rst |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | runs/run9.rst |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/run9.rst |
+| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | runs/run9.rst |
+| RTL against the final netlist (rtl) | pass | not judged at the stop (still running) | runs/run9.rst |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | runs/run9.rst |
+| Equivalence, crossings, structure | pass | pass | runs/run9.rst |
+| Size | 62,000 cells, 1.5 times at most | size check passes | runs/run9.rst |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
-the testbench, the three mode constraints, and the flow from synthesis to GDS with
-the floorplan, grid, scan chains and clock trees of the plan, an ECO stage, and the
-hand-off views.
+the testbench, the three mode constraints, the flow from synthesis to GDS with the
+floorplan, grid, port buffers, SRAM pin registers, scan chains and clock trees of
+the plan, the antenna and timing ECO stages, the hand-off views with their checks,
+and the integration and test notes (doc/integration.rst, doc/dft.rst).
 
-Open, each listed in signoff/pending or below:
-- timing after routing: setup -0.080 ns on four interpolator multiplier endpoints and
-  hold -0.095 ns on up to 19 SRAM inputs, with slew and load over the limits on 38 and
-  36 pins (mostly the coefficient SRAM's) and 187 ports without a buffer; these are for
-  a timing ECO on the routed database; the first trial of flow/eco_timing.tcl (run 7)
-  met setup and hold but left 42 new nets unrouted and one antenna, so run 6 stays
-  the best routed database (runs/run6.rst, section 7);
-- two clock pins at 328.6 ps of slew at the typical corner, behind a register-group
-  pad of the tree, and 0.638 ns of scan_clk skew across the three trees once routed
-  (the balance is set with placement parasitics);
-- the locked interpolation goal, which assumes LANES = 2 while LANES = 1 is nearest
-  to the planned cell count;
-- the `rtl` proof, mutants and coverage were not rerun on run 6 (run 4's sign-off ran
-  them on the same RTL and testbench; `rtl` took 115 minutes), and the kit's extra DRC
-  rules are left out, as at a release of a block over 10,000 cells;
-- `make signoff` has not yet been run as a whole.
+Open, each listed in signoff/pending:
+- setup -0.138 ns on four dsp_clk endpoints of run 9, behind a buf_1 that the timing
+  ECO's fanout repair added to a net that it could not yet estimate (the net was
+  routed at 195 fF); the ECO stage needs a second repair on the extraction that it
+  ends with (runs/run9.rst, section 3);
+- u_est0_ram's A_MEN at 0.623 ns of slew against 0.595 ns, driven by the wrapper's
+  enable gate 106 um away, since only registers are pulled to the SRAM pin edges;
+- one clock pin at 202 ps of slew at the typical corner, a register left by the tree
+  builder on a level-6 net of the rx tree 470 um from its buffer;
+- the rtl check of run 9's sign-off, which had not ended at this commit;
+- `make signoff` from a clean checkout, and the release.
 
 ## RTL freeze
 
