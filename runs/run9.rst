@@ -93,8 +93,9 @@ coverage       pass     94.0 % of lines and 93.8 % of branches by the main bench
 mutants        pass     28 of 30 and 19 of 20 by the main bench alone; survivors 26,
                         27 and 98 are not observable at the ports (verification plan,
                         section 8)
-rtl            open     still running when this record was written; its result
-                        goes into the next record
+rtl            fail     1,764 of 9,704 registers unmatched or differing (1 differs,
+                        1,763 unmatched), among them u_interf.context_s and
+                        u_combiner.acc0_wdata, far from the CORDIC; cause not found
 gatesim        pass     24 of 24
 equiv          pass
 crossings      pass     16 of 16
@@ -106,7 +107,7 @@ antenna        pass
 drc            pass     no marker with the kit's main rules (extra rules and density
                         not run)
 lvs            pass     14 of 14
-power          pass     its figure is written only when the run ends
+power          pass     98.2 mW on the workload
 ir             pass     VDD 0.05 % (0.63 mV), VSS 0.04 % (0.53 mV)
 corners, sdc   pass
 constrained    pass
@@ -120,9 +121,17 @@ electrical     fail     1 pin over its slew limit at slow (u_est0_ram A_MEN 0.62
 goals          open     not judged when this record was written
 =============  =======  ==============================================================
 
-The rtl check was still running when this record was written, so the run had not
-ended with a verdict line or written its figures (report.json and runs/signoff.csv);
-every other check had ended, with the results above.
+The run ended with ``SIGNOFF FAIL rlm (not signed off): 25 passed; failed: rtl,
+slack, clocks, electrical``. Its figures::
+
+    synth_cells=83779 die_area_um2=3.2133e+06 core_area_um2=3.136e+06
+    cell_area_um2=1.4999e+06 wire_length_um=4.2152e+06 power_mw=98.208
+    setup_slack_ns=-0.13756 hold_slack_ns=0.022584
+
+The packed angle array did not mend the rtl check: on run 9 it leaves 1,764 registers
+unmatched or differing (110 on run 6's netlist), most of them outside the CORDIC, and a
+trial of the check on run 9's floorplan netlist gave the same count. The cause of the
+wider mismatch was not found in this session.
 
 The three classes that fail are each a single small cause, and each is listed in
 signoff/pending: the ECO's own fanout buffer on the setup path (section 3), the

@@ -99,13 +99,13 @@ propagated clocks. Each run has a short record in this folder.
      - --
      - run8.rst
    * - 9, RTL of commit 6f16884, flow of commit 9f272b5
-     - GDS and whole sign-off
+     - GDS and whole sign-off (SIGNOFF FAIL)
      - -0.138 at sign-off (+0.01 extracted before the timing ECO)
      - -0.394
      - met
      - 0
      - 0 (main rules), 0 router markers
-     - --
+     - 1,499,900
      - run9.rst
 
 RTL freeze

@@ -18,10 +18,9 @@ shift, capture).
 
 The block is **not signed off**. Run 9, the first layout of the RTL frozen at commit
 6f16884, went through the whole sign-off with rtl, mutants and coverage included.
-Every check but rtl had ended at this commit, and three failed (setup, one SRAM pin's
-slew, one clock pin's slew); the rtl check was still running, so the run has no
-verdict line yet. What failed is listed under Open and in signoff/pending. `make
-signoff` has not yet been run as a whole from a clean checkout.
+It ended in SIGNOFF FAIL with 25 checks passed; rtl, slack, clocks and electrical
+failed. What failed is listed under Open and in signoff/pending. `make signoff` has
+not yet been run as a whole from a clean checkout.
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ built at commit 9f272b5 from the RTL of commit 6f16884; its sign-off ran on comm
 | Router markers, antennas | none | none, none | runs/run9.rst |
 | DRC (kit's main rules), LVS | no marker, clean | 0 markers, 14 of 14 | runs/run9.rst |
 | Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.05 %, VSS 0.04 % | runs/run9.rst |
-| Power, workload | figure | not written before the run ended (run 6: 96.6 mW) | runs/run6.rst |
+| Power, workload | figure | 98.2 mW | runs/run9.rst |
 | Die area | at most 3,220,000 um2 | 3,213,260 um2 | runs/run9.rst |
 | Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.76 %, 1.250 | runs/run9.rst |
 | Element input stall, workload | 0 cycles | 0 | runs/run9.rst |
@@ -52,10 +51,10 @@ built at commit 9f272b5 from the RTL of commit 6f16884; its sign-off ran on comm
 | Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | runs/run9.rst |
 | Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/run9.rst |
 | Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | runs/run9.rst |
-| RTL against the final netlist (rtl) | pass | not judged at the stop (still running) | runs/run9.rst |
+| RTL against the final netlist (rtl) | pass | 1,764 of 9,704 registers unmatched or differing (open) | runs/run9.rst |
 | Gate simulation, synthesized and final netlists | pass | 24 of 24 | runs/run9.rst |
 | Equivalence, crossings, structure | pass | pass | runs/run9.rst |
-| Size | 62,000 cells, 1.5 times at most | size check passes | runs/run9.rst |
+| Size | 62,000 cells, 1.5 times at most | 83,779 synthesized cells (size check passes) | runs/run9.rst |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
@@ -73,7 +72,9 @@ Open, each listed in signoff/pending:
   enable gate 106 um away, since only registers are pulled to the SRAM pin edges;
 - one clock pin at 202 ps of slew at the typical corner, a register left by the tree
   builder on a level-6 net of the rx tree 470 um from its buffer;
-- the rtl check of run 9's sign-off, which had not ended at this commit;
+- the rtl check: 1,764 of 9,704 registers unmatched or differing on run 9 (110 on run 6,
+  where the cause was the CORDIC angle memory); the packed array did not mend it, and
+  the wider mismatch is not yet understood (runs/run9.rst, section 4);
 - `make signoff` from a clean checkout, and the release.
 
 ## RTL freeze
@@ -83,7 +84,8 @@ change that the global route of run 4 called for; the sign-off `rtl` check then
 failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
 memory whose register names overlap the RTL's at other stages, and 6f16884 makes the
 array packed, with a miter proof that the function is unchanged (runs/run8.rst,
-section 6). A later RTL change needs a reason from a report, a review finding or a
+section 6). The check still fails on run 9, on many more registers and mostly outside
+the CORDIC (runs/run9.rst, section 4). A later RTL change needs a reason from a report, a review finding or a
 failing test.
 
 ## Tools
