@@ -112,6 +112,8 @@ ci:
 # and the target fails if a check failed or the verdict is not
 # SIGNOFF PASS.
 SIGNOFF_OUT     := build/signoff/full
+# Extra flags of the sign-off run, such as --record or -j
+SIGNOFF_FLAGS   ?=
 SIGNOFF_RESULTS := build/signoff/checks
 FINAL_NETLIST    = NETLIST=$(FLOW_OUT)/final.v
 FINAL_DB         = CLOCK_DB=$(FLOW_OUT)/final.odb
@@ -127,8 +129,8 @@ signoff:
 	@rm -rf $(SIGNOFF_RESULTS)
 	@mkdir -p $(SIGNOFF_RESULTS)
 
-	@echo "signoff: $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)"
-	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
+	@echo "signoff: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)"
+	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
 	    grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RESULTS)/signoff.log | tail -n 1 > $(SIGNOFF_RESULTS)/verdict; true
 
 	$(call signoff_check,sim-clkctl,$(MAKE) sim-clkctl $(FINAL_NETLIST))

@@ -474,6 +474,30 @@ proc trim_early_registers {mux_names width} {
     }
 }
 
+# The tree builder can leave a register on a net that also drives the
+# next level, far from that net's buffer: one rx register sat 470 um
+# away and saw 202 ps of clock slew at the typical corner, against 150
+# (run 9). Such a register gets a strong pad of its own beside it.
+proc pad_far_registers {mux_names distance} {
+    set padded 0
+    foreach mux_name $mux_names {
+        foreach group [register_groups $mux_name] {
+            lassign $group net mixed registers
+            if {!$mixed} continue
+            lassign [net_driver_location $net] driver_x driver_y
+            foreach register $registers {
+                set iterm [find_iterm $register]
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                lassign [iterm_location $iterm] x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance} continue
+                insert_pads [list $iterm] 1 $::group_pad_cell
+                incr padded
+            }
+        }
+    }
+    puts "clock_tree: $padded registers more than $distance um from their tree buffer padded"
+}
+
 # ---------------------------------------------------------------
 # Tree balance in shift
 # ---------------------------------------------------------------

@@ -88,6 +88,7 @@ read_constraints
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
 trim_early_registers $root_muxes 0.35
+pad_far_registers $root_muxes 200.0
 estimate_parasitics -placement
 # A register that writes two SRAMs (the combiner's accumulator address)
 # may sit 800 um from one of them, so only leaf buffers within 200 um of

@@ -40,6 +40,14 @@ proc report_slacks {title} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
 # ---------------------------------------------------------------
 # Global routes
 # ---------------------------------------------------------------
@@ -54,10 +62,7 @@ global_route -congestion_iterations 50 \
 extract_corners $flow_out/eco.odb before
 report_slacks "extracted, before repair"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_states]
 remove_fillers
 
 # ---------------------------------------------------------------
@@ -145,85 +150,95 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_se]
 
 # ---------------------------------------------------------------
-# Repair
+# Repair rounds
 # ---------------------------------------------------------------
 # The resizer works on the extracted wires, outside the global router's
 # incremental mode: inside it, the resizer read the router's unfinished
-# routes (RSZ-0074, run 7).
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.02
-repair_timing -setup -setup_margin 0.02
+# routes (RSZ-0074, run 7). A net that a round creates has no wires yet
+# and is only estimated (EST-0027), so a second round repairs again on
+# the extraction of the first round's routed result. In run 9 a single
+# round left -0.138 ns behind a fanout buffer that drove 195 fF once
+# routed, and one SRAM enable pin at 0.623 ns of slew.
+proc repair_round {round before saved_guides} {
+    global flow_out
+    set block [ord::get_db_block]
+    remove_fillers
 
-# Only new and changed cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 0.02
+    repair_timing -setup -setup_margin 0.02
 
-# ---------------------------------------------------------------
-# Reroute
-# ---------------------------------------------------------------
-# Nets of every added, resized or moved cell
-set nets {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] 1
+    # Only new and changed cells are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-puts "eco_timing: $changed cells added or changed, [dict size $nets] nets to route again"
-if {[dict size $nets]} {
-    reroute_nets [dict keys $nets] eco_timing_drc $saved_guides
-}
-antenna_rounds eco_timing
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 
-# ---------------------------------------------------------------
-# Filler and checks
-# ---------------------------------------------------------------
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
+    # Nets of every added, resized or moved cell
+    set nets {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    puts "eco_timing: round $round, $changed cells added or changed, [dict size $nets] nets to route again"
+    if {[dict size $nets]} {
+        reroute_nets [dict keys $nets] eco_timing_drc_$round $saved_guides
+    }
+    antenna_rounds eco_timing
 
-set unrouted [unrouted_nets]
-if {[llength $unrouted]} {
-    error "eco_timing: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement
+    global_connect
+
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        error "eco_timing: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+    }
+    save_stage eco_timing
+
+    # Every loaded net of the saved layout must come out of extraction
+    # with parasitics (extract.tcl stops otherwise), and none with some
+    # of its pins left off them, as an open wire leaves it.
+    if {[catch {extract_corners $flow_out/eco_timing.odb after_$round} message]} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: $message"
+    }
+    with_output_to_variable annotation {
+        report_parasitic_annotation
+    }
+    puts $annotation
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: no count of partly annotated drivers"
+    }
+    if {$partial > 0} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: $partial drivers partly annotated"
+    }
+    report_slacks "extracted, after round $round"
+    return $changed
 }
 
-save_stage eco_timing
+repair_round 1 $before $saved_guides
 
-# Every loaded net of the saved layout must come out of extraction with
-# parasitics (extract.tcl stops otherwise), and none with some of its
-# pins left off them, as an open wire leaves it.
-if {[catch {extract_corners $flow_out/eco_timing.odb after} message]} {
-    file delete $flow_out/eco_timing.odb
-    error "eco_timing: $message"
-}
-with_output_to_variable annotation {
-    report_parasitic_annotation
-}
-puts $annotation
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    file delete $flow_out/eco_timing.odb
-    error "eco_timing: no count of partly annotated drivers"
-}
-if {$partial > 0} {
-    file delete $flow_out/eco_timing.odb
-    error "eco_timing: $partial drivers partly annotated"
-}
-report_slacks "extracted, after repair"
+# The second round starts from the guides that match the wires as the
+# first round left them.
+repair_round 2 [cell_states] [save_guides]

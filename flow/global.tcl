@@ -118,7 +118,10 @@ puts "global: [llength $anchored] port buffers at their pins"
 # Registers wired straight to an SRAM pin are fixed in rows just outside
 # the halo at the pin edge, before the placer runs, so that the pins see
 # short wires. Left free in run 6, the coefficient RAM's read registers
-# were placed beside the macro, 220 um of wire around its corner.
+# were placed beside the macro, 220 um of wire around its corner. Gates
+# that drive an SRAM input and little else (the wrappers' enables and
+# address muxes) join them: a free nor2b_1 drove the estimate RAM's
+# enable over 106 um, at 0.623 ns of slew against 0.595 (run 9).
 set pin_registers [dict create]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -136,8 +139,12 @@ foreach macro [$block getInsts] {
         foreach other [$net getITerms] {
             set inst [$other getInst]
             set master [$inst getMaster]
-            if {[$master isBlock] || ![$master isSequential]} continue
-            if {[$iterm isOutputSignal] ? [[$other getMTerm] getName] ne "D" : ![$other isOutputSignal]} continue
+            if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+            if {[$master isSequential]} {
+                if {[$iterm isOutputSignal] ? [[$other getMTerm] getName] ne "D" : ![$other isOutputSignal]} continue
+            } elseif {[$iterm isOutputSignal] || ![$other isOutputSignal] || [$net getITermCount] > 4} {
+                continue
+            }
             dict lappend pin_registers [$inst getName] [list $pin_x $edge]
         }
     }
