@@ -27,6 +27,13 @@ proc extract_corners {database tag} {
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
     exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
+
+    # Placement estimates first, so that the resizer has a model for the
+    # nets that it makes or changes. With only the SPEF read, such a net
+    # fell back to wire-load models (EST-0027), zero wire here: run 9's
+    # ECO added a buf_1 that drove 195 fF once routed, and its second
+    # round then found no setup violation at -0.14 ns (trial on run 9).
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
     }
