@@ -27,12 +27,19 @@ proc extract_corners {database tag} {
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
     exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
+    load_parasitics $tag
+}
 
-    # Placement estimates first, so that the resizer has a model for the
-    # nets that it makes or changes. With only the SPEF read, such a net
-    # fell back to wire-load models (EST-0027), zero wire here: run 9's
-    # ECO added a buf_1 that drove 195 fF once routed, and its second
-    # round then found no setup violation at -0.14 ns (trial on run 9).
+# Placement estimates first, so that the resizer has a model for the
+# nets that it makes or changes. With only the SPEF read, such a net
+# fell back to wire-load models (EST-0027), zero wire here: run 9's ECO
+# added a buf_1 that drove 195 fF once routed, and its second round then
+# found no setup violation at -0.14 ns (trial on run 9). Edits between
+# the loading and the resizer (the pad swaps, removed fillers) left the
+# estimator inconsistent (EST-0104, trial on run 10), so each repair
+# round loads the parasitics again once the fillers are gone.
+proc load_parasitics {tag} {
+    global flow_out
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
@@ -166,10 +173,11 @@ unset_case_analysis [get_ports scan_se]
 # the extraction of the first round's routed result. In run 9 a single
 # round left -0.138 ns behind a fanout buffer that drove 195 fF once
 # routed, and one SRAM enable pin at 0.623 ns of slew.
-proc repair_round {round before saved_guides} {
+proc repair_round {round tag before saved_guides} {
     global flow_out
     set block [ord::get_db_block]
     remove_fillers
+    load_parasitics $tag
 
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.02
@@ -244,8 +252,8 @@ proc repair_round {round before saved_guides} {
     return $changed
 }
 
-repair_round 1 $before $saved_guides
+repair_round 1 before $before $saved_guides
 
 # The second round starts from the guides that match the wires as the
 # first round left them.
-repair_round 2 [cell_states] [save_guides]
+repair_round 2 after_1 [cell_states] [save_guides]
