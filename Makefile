@@ -23,6 +23,7 @@ help:
 	@echo "make signoff     every stage to GDS, then the whole sign-off"
 	@echo "make handoff     hand-off views of the final layout, each checked"
 	@echo "make handoff-compare  view arcs against the sign-off timing (after make signoff)"
+	@echo "make rtl-equiv   RTL against the synthesized netlist, module by module"
 
 # ---------------------------------------------------------------
 # RTL and model
@@ -79,6 +80,7 @@ early: build/flow/rlm/placed.odb
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/sim/sim.mk
+include scripts/rtl_equiv/rtl_equiv.mk
 
 # Each bad case breaks the RTL as a mutant that once survived did, and
 # the bench must fail on it.
