@@ -555,3 +555,34 @@ a probe of the RTL, and a change that moves the combiner's timing needs them fou
 again, although the run still passes without them.
 
 The figures of each mutant run are recorded in ``runs/bench.rst``.
+
+9 RTL against the synthesized netlist
+=====================================
+
+The sign-off command compares the final netlist with the RTL register by register
+(check ``rtl``). Where it leaves registers without a partner, ``make rtl-equiv``
+compares the RTL with the flow's synthesized netlist, one kept module at a time, with
+Yosys's equivalence passes. Registers and ports are paired by name, each pair is
+proved from its combinational cone, and the registers that synthesis merged, cloned or
+recoded are proved by induction over four cycles. An unproven point, a Yosys error and
+a time-out of 3,600 s each fail the module. The RTL side goes through the same state
+machine, memory and Booth passes as synthesis, so a fault of those passes is not
+found, and the SRAM macros are black boxes on both sides. ``make rtl-equiv-bad`` runs
+the check on a netlist in which u_interf's ``count[0]`` loads ``count[1]``
+(``tests/cases/rtl/interf_count_d.sed``) and requires that point to be left unproven.
+
+The results on the synthesized netlist of run 9, which equals that of run 10 except
+for source paths, are given in the table below. The combiner is not proved, so the
+check fails.
+
+============  ==========  ======  ==============================================
+Module        Points      Time    Result
+============  ==========  ======  ==============================================
+u_regs        467         21 s    proved
+u_mapper      1,047       71 s    proved
+u_ingest      1,363       173 s   proved
+u_interf      1,427       310 s   proved
+u_combiner    2,720       3600 s  time-out, about 500 of 2,083 proof groups tried
+============  ==========  ======  ==============================================
+
+u_interp, u_xbuf, u_clkctl and the small modules were not run.

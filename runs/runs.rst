@@ -107,6 +107,24 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router markers
      - 1,499,900
      - run9.rst
+   * - 10, clean make signoff at commit 0327d25
+     - timing ECO; the machine was stopped at the start of sign-off
+     - +0.41 extracted after the ECO (-0.68 after its first round)
+     - 0.00
+     - +0.02 extracted after the ECO
+     - 0
+     - 0 router markers after the ECO
+     - --
+     - run10.rst
+   * - 11, ECO stage of commit 9f13cfd on run 10's ECO database
+     - timing ECO; the machine was stopped before its final stage
+     - +0.41 extracted after the ECO (+0.41 after its first round)
+     - 0.00
+     - +0.02 extracted after the ECO
+     - --
+     - 0 router markers after the ECO
+     - --
+     - run10.rst, section 7.2
 
 RTL freeze
 ==========
