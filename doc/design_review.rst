@@ -124,9 +124,9 @@ The findings are given in the table below.
      - The dsp controller stands north of the middle-row gap, and the three trees are
        balanced to a common insertion delay.
      - clock tree run, skew and insertion delay from the project's own measurement
-     - passed: run 9's routed trees meet skew and insertion in every domain and mode
-       (at most 0.439 ns and 2.480 ns), and scan_clk's skew across the three trees is
-       0.588 ns (own clock report)
+     - passed: run 12's routed trees (release 1.0) meet skew and insertion in every
+       domain and mode (at most 0.494 ns and 2.568 ns), and scan_clk's skew across the
+       three trees is 0.591 ns (own clock report; run 9: 0.588 ns)
    * - DR-12
      - A neighbor pilot on an own data element at 0.01 of the data power, with noise at
        0.01, read as about 1.02 of power when the power of the descrambled element was

@@ -170,19 +170,19 @@ integration notes, section 5, as the gate-level bench does.
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
 ``scan_so[i]``. The chains are given in the table below, from the stitch report and
-the scan shift simulation of run 9.
+the scan shift simulation of run 12.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,618   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                9
-1      dsp     1,619   ``u_interp/u_fill/prod_low[16]``            ``u_combiner/acc0_wdata[24]``               9
-2      dsp     1,619   ``u_interp/recip[0]``                       ``u_acc0_ram/state[5]``                     9
-3      dsp     1,619   ``u_acc0_ram/rdata[25]``                    ``u_interf/context_half``                   9
-4      dsp     1,619   ``u_acc0_ram/rdata[46]``                    ``u_ivar_ram/check_sample``                 9
-5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/cells_sent[1]``         9
-6      rx      707     ``u_xbuf/ram_a_addr[5]``                    ``u_ingest/u_gold/remaining[0]``            9
-7      apb     335     ``u_regs/cfg[70]``                          ``u_regs/cfg[100]``                         9
+0      dsp     1,618   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                12
+1      dsp     1,619   ``u_interp/u_fill/prod_low[16]``            ``u_combiner/acc0_wdata[24]``               12
+2      dsp     1,619   ``u_acc0_ram/rdata[7]``                     ``u_acc0_ram/state[2]``                     12
+3      dsp     1,619   ``u_acc0_ram/rdata[25]``                    ``u_interf/finished[0]``                    12
+4      dsp     1,619   ``u_acc0_ram/rdata[46]``                    ``u_interf/ivar_en``                        12
+5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[1]``       12
+6      rx      707     ``u_xbuf/ram_a_addr[5]``                    ``u_xbuf/u_read_gray_sync/q[5]``            12
+7      apb     335     ``u_regs/cfg[104]``                         ``u_regs/cfg[1]``                           12
 =====  ======  ======  ==========================================  ==========================================  =====
 
 The chains hold 9,843 scan flops, every scan flop of the netlist, and no chain is
@@ -262,37 +262,38 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 9. The netlist simulations use the kit's cell
-models without delays, so they show the logic of the hand-over and the order of
-events, not their timing.
+case on the final netlist of run 12, built by ``make signoff`` from a clean
+checkout. The netlist simulations use the kit's cell models without delays, so
+they show the logic of the hand-over and the order of events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     9
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     12
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   9
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   12
                                               in each domain, 18 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,843 of 9,843 scan        9
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,843 of 9,843 scan        12
                                               flops, 100 to 1,384 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  9
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  12
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         9
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         12
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
 The controller and scan simulations, the DR-07 case and the gate simulations of run
-9 belong to the record of that run (``runs/run9.rst``). The DR-07 case runs on the
-controller alone, synthesized from the altered RTL.
+12 belong to the record of that run (``runs/run12.rst``); run 9 gave the same
+results. The DR-07 case runs on the controller alone, synthesized from the altered
+RTL.
 
 The items of the table below are not covered by these results.
 

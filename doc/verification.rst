@@ -571,18 +571,21 @@ found, and the SRAM macros are black boxes on both sides. ``make rtl-equiv-bad``
 the check on a netlist in which u_interf's ``count[0]`` loads ``count[1]``
 (``tests/cases/rtl/interf_count_d.sed``) and requires that point to be left unproven.
 
-The results on the synthesized netlist of run 9, which equals that of run 10 except
-for source paths, are given in the table below. The combiner is not proved, so the
-check fails.
+The results are given in the table below, on the synthesized netlist of run 9 with
+the default limit of 3,600 s, and on that of run 12 (release 1.0, the same netlist
+but for source paths) with the limit raised to 18,000 s for the combiner
+(``RTL_EQUIV_TIMEOUT=18000``). The combiner is not proved, so the check fails.
 
-============  ==========  ======  ==============================================
-Module        Points      Time    Result
-============  ==========  ======  ==============================================
-u_regs        467         21 s    proved
-u_mapper      1,047       71 s    proved
-u_ingest      1,363       173 s   proved
-u_interf      1,427       310 s   proved
-u_combiner    2,720       3600 s  time-out, about 500 of 2,083 proof groups tried
-============  ==========  ======  ==============================================
+============  ==========  ===================================  ===============================================
+Module        Points      Run 9 netlist, 3,600 s limit         Run 12 netlist, 18,000 s limit
+============  ==========  ===================================  ===============================================
+u_regs        467         proved, 21 s                         proved, 22 s
+u_mapper      1,047       proved, 71 s                         proved, 67 s
+u_ingest      1,363       proved, 173 s                        proved, 163 s
+u_interf      1,427       proved, 310 s                        proved, 279 s
+u_combiner    2,720       time-out, about 500 of 2,083 proof   time-out; 1,612 of 2,083 groups tried in the
+                          groups tried                         first 1.5 h, none logged in the last 3.5 h
+============  ==========  ===================================  ===============================================
 
-u_interp, u_xbuf, u_clkctl and the small modules were not run.
+The combiner's log shows no proof after that of ``noise_table[0][16]``; the group
+that it then stood on was not read, since Yosys buffers its log. u_interp, u_xbuf, u_clkctl and the small modules were not run.

@@ -125,6 +125,25 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router markers after the ECO
      - --
      - run10.rst, section 7.2
+   * - 12, make signoff from a clean checkout at commit dbe488b (release 1.0)
+     - GDS, whole sign-off (SIGNOFF FAIL on run 9's pending rows; rtl and one SRAM
+       pin open), own scripts and views
+     - +0.410 at sign-off (+0.41 extracted after the ECO)
+     - 0.00
+     - +0.023
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,506,810
+     - run12.rst
+   * - 13, trial: a buf_2 at each gate-driven SRAM input
+     - GDS; sign-off of slack, clocks and electrical only
+     - +0.291 at sign-off
+     - 0.00
+     - +0.022
+     - 0
+     - 0 router markers
+     - --
+     - run12.rst, section 6
 
 RTL freeze
 ==========
