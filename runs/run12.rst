@@ -215,7 +215,9 @@ skew across the three trees in shift is 0.591 ns, which keeps DR-11 closed (run 
 The module-by-module RTL check (``make rtl-equiv``, verification plan, section 9)
 was run beside the flow on run 12's synthesized netlist with the combiner's limit
 raised to 18,000 s. It proved u_regs, u_mapper, u_ingest and u_interf and timed out
-on u_combiner, so it fails and the combiner has no stand-in proof.
+on u_combiner, so it fails and the combiner has no stand-in proof. ``make
+rtl-equiv-bad`` on the same netlist left u_interf's altered ``count[0]`` unproven and
+was refused as expected.
 
 6 Trial 13: a buffer at each gate-driven SRAM input
 ===================================================
@@ -256,16 +258,30 @@ the trial's final database found no pin over its slew or load limit and met setu
 (+0.291 ns) and hold (+0.022 ns) in every mode and corner; its failures were run 9's
 pending rows with nothing under them. It also found one clock pin at 441.79 ps at
 the typical corner (limit 150 ps), on u_ingest/cfg_next[22], which run 12 does not
-have. Its cause was not read in this session; the tree stage's pad step
-(``pad_far_registers``) checks only registers more than 200 um from the buffer of a
-net that also drives the next tree level. The trial is therefore not taken into the
-flow yet, and the A_ADDR[5] row stays in signoff/pending.
+have. Read on the trial's final database, the register sits on a level-6 net of
+the rx tree that also drives three leaf buffers about 450 um to the north::
+
+    flop u_ingest/cfg_next[22] sg13g2_sdfrbpq_1, net clknet_6_58__leaf_clk_rx_root, 5 pins
+      clkbuf_leaf_81_clk_rx_root   sg13g2_buf_16  ld  (1127.5, 1357.0)
+      clkbuf_leaf_80_clk_rx_root   sg13g2_buf_16  ld  (1116.0, 1398.6)
+      clkbuf_leaf_77_clk_rx_root   sg13g2_buf_16  ld  (1034.9, 1364.6)
+      clkbuf_6_58__f_clk_rx_root   sg13g2_buf_16  drv (1001.3, 918.5)
+
+The register stands 193 um from the net's buffer at (989.8, 1100.0), so the tree
+stage's pad step (``pad_far_registers``), which pads only registers more than
+200 um from the buffer of such a mixed net, left it on the net. It is the class of
+run 9's stray_count[0] again, moved by the changed placement; a pad for every
+register on a net that also drives the next tree level, or a limit on the net's
+slew rather than on distance, is the fix to try with the buffers. The trial is
+therefore not taken into the flow yet, and the A_ADDR[5] row stays in
+signoff/pending.
 
 7 Not run and left open
 =======================
 
 - u_acc0_ram A_ADDR[5], 0.6286 ns against 0.5952 ns (section 2); trial 13 clears it
-  and brings a clock pin over its limit (section 6).
+  and brings a clock pin over its limit, a register 193 um from the buffer of a
+  mixed tree net, under the pad step's 200 um threshold (section 6).
 - The rtl check, as a row whose reason starts with 'tool:' (runs/run10.rst, section
   7.3), with ``make rtl-equiv`` beside it, which leaves u_combiner unproven (section
   5).

@@ -1,0 +1,78 @@
+.. ------------------------------------------------------------------
+.. release.rst
+.. Release 1.0 of the rlm hard macro
+.. ------------------------------------------------------------------
+
+=====================
+rlm release 1.0
+=====================
+
+Release 1.0 of ``rlm`` is commit dbe488b: the RTL of commit 6f16884 and the flow,
+constraints and scripts of dbe488b. Its layout and views are those of run 12
+(``runs/run12.rst``), ``make signoff`` from a clean checkout of dbe488b with an empty
+build folder. The commits after dbe488b change records, documents and
+signoff/pending only; a clean ``make signoff`` at any of them builds the same layout.
+
+**The block is not signed off.** Two items are open, each in signoff/pending with
+its figure and cause:
+
+=====================================  ==========================================
+Item                                   Figure (run 12)
+=====================================  ==========================================
+Slew at u_acc0_ram A_ADDR[5], slow     0.6286 ns against 0.5952 ns, in func, shift
+corner                                 and capture
+Sign-off ``rtl`` check (reason starts  1,786 of 9,704 registers differ; the own
+with 'tool:')                          check proves four of the five
+                                       modules it runs and times out on
+                                       u_combiner
+=====================================  ==========================================
+
+1 Release sign-off
+==================
+
+``signoff run signoff/rlm.toml --release -j 10`` was run on run 12's final database
+(its synthesized netlist, final.odb and final.gds, copied unchanged) from a clone of
+commit 6d421ac, which holds run 12's figures in runs/signoff.csv and the pending
+list above (its reasons were reworded after, with the same keys). It ran from 19:12
+to 20:26 (UTC, 2026-12-21) and ended with::
+
+    SIGNOFF FAIL rlm (not signed off): 28 passed; failed: rtl, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the two pending items failed: the
+slew of u_acc0_ram A_ADDR[5] (0.6286 ns against 0.5952 ns at slow in each mode) and
+the rtl check. Every other check passed, slack and clocks among them, and the record
+check found run 12's 17 figures within 2 % of runs/signoff.csv. The rtl check
+counted 1,763 of 9,704 registers differing, where run 12's own sign-off counted
+1,786 on the same netlist; the command's count is not the same from run to run.
+
+2 The mission's own checks at release
+=====================================
+
+Each was run by ``make signoff`` of run 12 on the final netlist or database, with its
+bad input refused:
+
+======================================  ==================================================
+Check                                   Result on run 12
+======================================  ==================================================
+Controller simulation on the routed     CLKCTL PASS: two pulses per window at each
+netlist                                 domain's period (8.695 and 16.276 ns), none in
+                                        shift, no glitch at hand-over in either phase
+Loop bound                              16 dsp_clk cycles at R = 1, 2 and 4 (limit 20)
+Throughput goals, workload run          interp_cycles 4,608 (limit 4,608),
+                                        elem_stall_cycles 0 (limit 0)
+Mutants, main bench alone               28 of 30 and 19 of 20 (bars 26 of 30 and 14 of
+                                        20)
+Coverage, main bench alone              94.0 % of lines, 93.8 % of branches (bar 90 %)
+Scan shift simulation                   SIM-SCAN PASS, 8 chains, 9,843 scan flops
+Clock report                            CLOCK PASS, skew at most 0.494 ns, insertion at
+                                        most 2.568 ns, 0.591 ns across the trees in
+                                        shift
+======================================  ==================================================
+
+3 Views
+=======
+
+``make signoff`` wrote the hand-off views last, from run 12's final database, and
+checked each (README, section Hand-off views). They are build results and are not
+committed; ``make handoff`` at the release commit writes them again from the same
+flow results.
