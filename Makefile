@@ -109,10 +109,11 @@ ci:
 # Sign-off of the final layout
 # ---------------------------------------------------------------
 # The flow is taken to GDS first, and the target stops if it fails,
-# since nothing after it would judge current results. Every check then
-# runs, whatever the one before it gave. The summary lists each result,
-# and the target fails if a check failed or the verdict is not
-# SIGNOFF PASS.
+# since nothing after it would judge current results. The sign-off run
+# and the own checks then go side by side, each check whatever the one
+# before it gave; only the views' comparison waits for the sign-off's
+# parasitics. The summary lists each result, and the target fails if a
+# check failed or the verdict is not SIGNOFF PASS.
 SIGNOFF_OUT     := build/signoff/full
 # Extra flags of the sign-off run, such as --record or -j
 SIGNOFF_FLAGS   ?=
@@ -126,15 +127,32 @@ define signoff_check
 @$(2) > $(SIGNOFF_RESULTS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_RESULTS)/results
 endef
 
+.PHONY: signoff signoff-run signoff-own
+
 signoff:
 	@$(MAKE) flow-gds || { echo "signoff: the flow did not reach GDS, nothing to judge"; exit 1; }
 	@rm -rf $(SIGNOFF_RESULTS)
 	@mkdir -p $(SIGNOFF_RESULTS)
+	@$(MAKE) -j2 signoff-run signoff-own
+	$(call signoff_check,handoff-compare,$(MAKE) handoff-compare SIGNOFF_DIR=$(SIGNOFF_OUT))
 
+	@verdict=$$(cat $(SIGNOFF_RESULTS)/verdict); failed=0; \
+	echo; echo "Sign-off of rlm, logs in $(SIGNOFF_RESULTS)"; \
+	printf "  %-20s %s\n" "signoff run" "$${verdict:-no verdict}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	while read -r name status; do \
+	    if [ "$$status" = 0 ]; then result=pass; else result="FAIL (exit $$status)"; failed=1; fi; \
+	    printf "  %-20s %s\n" $$name "$$result"; \
+	done < $(SIGNOFF_RESULTS)/results; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: PASS"
+
+signoff-run:
 	@echo "signoff: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)"
 	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_RESULTS)/signoff.log 2>&1; \
 	    grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RESULTS)/signoff.log | tail -n 1 > $(SIGNOFF_RESULTS)/verdict; true
 
+signoff-own:
 	$(call signoff_check,sim-clkctl,$(MAKE) sim-clkctl $(FINAL_NETLIST))
 	$(call signoff_check,sim-clkctl-bad,$(MAKE) sim-clkctl-bad)
 	$(call signoff_check,sim-xcheck,$(MAKE) sim-xcheck $(FINAL_NETLIST))
@@ -158,15 +176,4 @@ signoff:
 	$(call signoff_check,sim-scan-bad,$(MAKE) sim-scan-bad)
 	$(call signoff_check,handoff,$(MAKE) handoff)
 	$(call signoff_check,handoff-bad,$(MAKE) handoff-bad)
-	$(call signoff_check,handoff-compare,$(MAKE) handoff-compare SIGNOFF_DIR=$(SIGNOFF_OUT))
 
-	@verdict=$$(cat $(SIGNOFF_RESULTS)/verdict); failed=0; \
-	echo; echo "Sign-off of rlm, logs in $(SIGNOFF_RESULTS)"; \
-	printf "  %-20s %s\n" "signoff run" "$${verdict:-no verdict}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
-	while read -r name status; do \
-	    if [ "$$status" = 0 ]; then result=pass; else result="FAIL (exit $$status)"; failed=1; fi; \
-	    printf "  %-20s %s\n" $$name "$$result"; \
-	done < $(SIGNOFF_RESULTS)/results; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: PASS"

@@ -236,15 +236,6 @@ proc launch_registers {macro clock_pin} {
     return [lsort -unique $registers]
 }
 
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 # Clock nets below each root mux, as net name to mux
 proc tree_nets {mux_names} {
     set block [ord::get_db_block]
@@ -368,8 +359,14 @@ set ::pad_index 0
 
 proc insert_pads {iterms count cell {first_cell ""}} {
     set block [ord::get_db_block]
-    lassign [iterm_location [lindex $iterms 0]] x y
-    lassign [clamp_to_core $x $y] x y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [clamp_to_core [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]] x y
     for {set k 0} {$k < $count} {incr k} {
         set net [[lindex $iterms 0] getNet]
         set name clkpad_[incr ::pad_index]
@@ -474,28 +471,36 @@ proc trim_early_registers {mux_names width} {
     }
 }
 
-# The tree builder can leave a register on a net that also drives the
-# next level, far from that net's buffer: one rx register sat 470 um
-# away and saw 202 ps of clock slew at the typical corner, against 150
-# (run 9). Such a register gets a strong pad of its own beside it.
-proc pad_far_registers {mux_names distance} {
-    set padded 0
+# ---------------------------------------------------------------
+# Mixed tree nets
+# ---------------------------------------------------------------
+# The tree builder can leave sinks on a net that also drives the next
+# tree level. Such a register saw 202 ps of clock slew at the typical
+# corner 470 um from the net's buffer (run 9), and another 441.79 ps at
+# 193 um (trial 13), so distance is no guide. Every sink of such a net,
+# SRAM clock pins included, moves behind one strong pad at the sinks'
+# centre, whatever its distance.
+proc mixed_tree_nets {mux_names} {
+    set mixed {}
     foreach mux_name $mux_names {
         foreach group [register_groups $mux_name] {
-            lassign $group net mixed registers
-            if {!$mixed} continue
-            lassign [net_driver_location $net] driver_x driver_y
-            foreach register $registers {
-                set iterm [find_iterm $register]
-                if {[[[$iterm getInst] getMaster] isBlock]} continue
-                lassign [iterm_location $iterm] x y
-                if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance} continue
-                insert_pads [list $iterm] 1 $::group_pad_cell
-                incr padded
+            if {[lindex $group 1]} {
+                lappend mixed $group
             }
         }
     }
-    puts "clock_tree: $padded registers more than $distance um from their tree buffer padded"
+    return $mixed
+}
+
+proc separate_mixed_nets {mux_names} {
+    set groups [mixed_tree_nets $mux_names]
+    set sinks 0
+    foreach group $groups {
+        lassign $group net mixed registers
+        insert_pads [lmap register $registers {find_iterm $register}] 1 $::group_pad_cell
+        incr sinks [llength $registers]
+    }
+    puts "clock_tree: [llength $groups] mixed tree nets, $sinks sinks moved behind a pad"
 }
 
 # ---------------------------------------------------------------

@@ -74,6 +74,7 @@ foreach mux $root_muxes net $root_nets {
 }
 
 attach_macro_clocks $macro_clock_pins 8
+separate_mixed_nets $root_muxes
 
 # ---------------------------------------------------------------
 # Balance
@@ -88,13 +89,19 @@ read_constraints
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
 trim_early_registers $root_muxes 0.35
-pad_far_registers $root_muxes 200.0
 estimate_parasitics -placement
 # A register that writes two SRAMs (the combiner's accumulator address)
 # may sit 800 um from one of them, so only leaf buffers within 200 um of
 # the clock pin are taken.
 align_macro_clocks $root_muxes 8 200.0
+separate_mixed_nets $root_muxes
 balance_shift $root_muxes 0.05
+
+set mixed [llength [mixed_tree_nets $root_muxes]]
+puts "cts: $mixed mixed tree nets"
+if {$mixed} {
+    error "cts: $mixed tree nets drive sinks and tree buffers together"
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_se]
 

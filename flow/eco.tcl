@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 source flow/eco_common.tcl
-set_thread_count 8
+set_thread_count 12
 open_stage routed
 set ::clock_tree_built 1
 read_constraints

@@ -150,14 +150,21 @@ export CLOCK_DB
 clock-report: $(CLOCK_DB)
 	$(OPENROAD_RUN) scripts/clock_report.tcl
 
-# An insertion limit of 1 ns, which no tree of this die can meet, and
-# a database that does not exist must be refused.
+# An insertion limit of 1 ns, which no tree of this die can meet, a
+# register moved onto a mixed tree net and a database that does not
+# exist must be refused.
 clock-report-bad: $(CLOCK_DB)
 	@if CLOCK_INSERTION_LIMIT=1.0 $(OPENROAD_RUN) scripts/clock_report.tcl \
 	    > $(FLOW_OUT)/logs/clock_report_bad.log 2>&1; then \
 	    echo "clock-report-bad: the 1 ns limit was accepted"; exit 1; \
 	fi
 	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_bad.log
+	@if CLOCK_CASE=tests/cases/clock/mixed_net.tcl $(OPENROAD_RUN) scripts/clock_report.tcl \
+	    > $(FLOW_OUT)/logs/clock_report_mixed.log 2>&1; then \
+	    echo "clock-report-bad: a mixed tree net was accepted"; exit 1; \
+	fi
+	@grep -E "^func +dsp +dsp_clk .* [1-9][0-9]* +FAIL" $(FLOW_OUT)/logs/clock_report_mixed.log \
+	    || { echo "clock-report-bad: no mixed net counted, see $(FLOW_OUT)/logs/clock_report_mixed.log"; exit 1; }
 	@if CLOCK_DB=$(FLOW_OUT)/missing.odb $(OPENROAD_RUN) scripts/clock_report.tcl \
 	    > $(FLOW_OUT)/logs/clock_report_missing.log 2>&1; then \
 	    echo "clock-report-bad: a missing database was accepted"; exit 1; \

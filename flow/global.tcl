@@ -113,15 +113,47 @@ foreach bterm [$block getBTerms] {
 puts "global: [llength $anchored] port buffers at their pins"
 
 # ---------------------------------------------------------------
+# SRAM input buffers
+# ---------------------------------------------------------------
+# A gate that drives an SRAM input does so through a buf_2 of its own,
+# which joins the pin rows below. Pulled to the pin edge itself, the
+# gate took its inputs over long unrepeated wires, and an o21ai_1 drove
+# u_acc0_ram A_ADDR[5] at 0.63 ns against 0.60 ns (run 12). The buffers
+# are not dont-touch, since that stops repair in front of them (RSZ-3006).
+set pin_buffers {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} continue
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+
+        # insert_buffer may rename the buffer, so it is found as the new driver.
+        set index [llength $pin_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_2 \
+            -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
+            -buffer_name sram_pin_buf_$index -net_name sram_pin_net_$index
+        set buffer [driver_inst [$iterm getNet]]
+        if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_2"} {
+            error "global: no buffer in front of [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend pin_buffers $buffer
+    }
+}
+puts "global: [llength $pin_buffers] gate-driven SRAM inputs buffered"
+
+# ---------------------------------------------------------------
 # SRAM pin registers
 # ---------------------------------------------------------------
-# Registers wired straight to an SRAM pin are fixed in rows just outside
-# the halo at the pin edge, before the placer runs, so that the pins see
-# short wires. Left free in run 6, the coefficient RAM's read registers
-# were placed beside the macro, 220 um of wire around its corner. Gates
-# that drive an SRAM input and little else (the wrappers' enables and
-# address muxes) join them: a free nor2b_1 drove the estimate RAM's
-# enable over 106 um, at 0.623 ns of slew against 0.595 (run 9).
+# Registers and input buffers wired straight to an SRAM pin are fixed in
+# rows just outside the halo at the pin edge, before the placer runs, so
+# that the pins see short wires. Left free in run 6, the coefficient
+# RAM's read registers were placed beside the macro, 220 um of wire
+# around its corner.
 set pin_registers [dict create]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue

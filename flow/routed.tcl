@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
-set_thread_count 8
+set_thread_count 12
 open_stage route_global
 set ::clock_tree_built 1
 read_constraints

@@ -6,7 +6,8 @@
 # CLOCK_DB names the database (default FLOW_OUT/cts.odb), which is
 # extracted if it holds routed wires and estimated otherwise. The limits
 # are the specification's and can be overridden by CLOCK_SKEW_LIMIT
-# and CLOCK_INSERTION_LIMIT. Each mode is timed in its own session,
+# and CLOCK_INSERTION_LIMIT, and CLOCK_CASE names a bad case that is
+# sourced on the loaded database. Each mode is timed in its own session,
 # started from this script with CLOCK_MODE set, because case analysis
 # cannot be undone in one session.
 
@@ -38,6 +39,9 @@ if {[info exists ::env(CLOCK_MODE)]} {
         error "clock_report: no database $database"
     }
     read_db $database
+    if {[info exists ::env(CLOCK_CASE)]} {
+        source $::env(CLOCK_CASE)
+    }
     set ::clock_tree_built 1
     read_sdc constraints/rlm_$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -76,27 +80,37 @@ if {[info exists ::env(CLOCK_MODE)]} {
             error "clock_report: no root mux [dict get $roots $domain]"
         }
 
-        # Sinks: every pin below the root that is not a tree buffer
+        # Sinks: every pin below the root that is not a tree buffer.
+        # A net that drives sinks and tree buffers together is mixed.
         set sinks {}
+        set mixed 0
         set nets [list [[$root findITerm X] getNet]]
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
+            set net_sinks 0
+            set net_buffers 0
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {$inst eq $root} continue
                 set master [[$inst getMaster] getName]
+                # The tree builder's dummy loads drive nothing and do not count.
                 if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend nets [$output getNet]
+                            incr net_buffers
                         }
                     }
                     continue
                 }
                 lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                incr net_sinks
+            }
+            if {$net_sinks && $net_buffers} {
+                incr mixed
             }
         }
         if {![llength $sinks]} {
@@ -123,8 +137,8 @@ if {[info exists ::env(CLOCK_MODE)]} {
             }
         }
         set root_arrival [get_property [get_pins [dict get $roots $domain]/X] arrival_max_rise]
-        puts [format "SINKS %s %s %s %d %.3f %.3f %.3f %s %s" $mode $domain $clock [llength $sinks] \
-                  $root_arrival $low $high $low_pin $high_pin]
+        puts [format "SINKS %s %s %s %d %.3f %.3f %.3f %s %s %d" $mode $domain $clock [llength $sinks] \
+                  $root_arrival $low $high $low_pin $high_pin $mixed]
     }
     exit 0
 }
@@ -180,21 +194,21 @@ if {[llength $parasitics] != [llength [dict keys $mode_clocks]] || [llength [lso
 set failures 0
 puts "Clock trees of $database, late arrival at the slow corner (ns)"
 puts "Parasitics: [lindex $parasitics 0]"
-puts [format "%-8s %-7s %-9s %6s %7s %9s %9s %7s  %s" Mode Domain Clock Sinks Root Earliest Insertion Skew Verdict]
-proc judge {skew insertion} {
+puts [format "%-8s %-7s %-9s %6s %7s %9s %9s %7s %5s  %s" Mode Domain Clock Sinks Root Earliest Insertion Skew Mixed Verdict]
+proc judge {skew insertion {mixed 0}} {
     global skew_limit insertion_limit failures
     set verdict ok
-    if {$skew > $skew_limit || $insertion > $insertion_limit} {
+    if {$skew > $skew_limit || $insertion > $insertion_limit || $mixed > 0} {
         set verdict FAIL
         incr failures
     }
     return $verdict
 }
 foreach row $rows {
-    lassign $row mode domain clock count root low high low_pin high_pin
+    lassign $row mode domain clock count root low high low_pin high_pin mixed
     set skew [expr {$high - $low}]
-    puts [format "%-8s %-7s %-9s %6d %7.3f %9.3f %9.3f %7.3f  %s" $mode $domain $clock $count \
-              $root $low $high $skew [judge $skew $high]]
+    puts [format "%-8s %-7s %-9s %6d %7.3f %9.3f %9.3f %7.3f %5d  %s" $mode $domain $clock $count \
+              $root $low $high $skew $mixed [judge $skew $high $mixed]]
 }
 
 # In shift, scan_clk reaches the scan flops through all three trees.
@@ -209,9 +223,9 @@ foreach row $rows {
     incr count $sinks
 }
 set skew [expr {$high - $low}]
-puts [format "%-8s %-7s %-9s %6d %7s %9.3f %9.3f %7.3f  %s" shift all scan_clk $count - $low $high $skew \
-          [judge $skew $high]]
-puts "Limits: skew $skew_limit ns, insertion $insertion_limit ns"
+puts [format "%-8s %-7s %-9s %6d %7s %9.3f %9.3f %7.3f %5s  %s" shift all scan_clk $count - $low $high $skew \
+          - [judge $skew $high]]
+puts "Limits: skew $skew_limit ns, insertion $insertion_limit ns, no mixed tree net"
 
 foreach row $rows {
     lassign $row mode domain clock count root low high low_pin high_pin
