@@ -54,3 +54,6 @@ export SYNTH_OPERATIONS_ARGS   = -booth
 # The sine and cosine table of the combiner (5,632 bits) and the small
 # register arrays are mapped to logic; only the macros hold RAM.
 export SYNTH_MEMORY_MAX_BITS   = 16384
+
+# Registers keep the RTL's names and state encoding for the RTL check.
+export SYNTH_CANONICALIZE_TCL  = $(RLM_ROOT)/flow/synth_register_names.tcl

@@ -122,6 +122,37 @@ names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte address bits [1:0] are ignored (interface, register map)"
 
 # ---------------------------------------------------------------
+# Registers that synthesis merges
+# ---------------------------------------------------------------
+# Each names the RTL registers that the netlist lacks, so that their
+# readers are compared over random cycles.
+[[retimed]]
+registers = ["hdr_half", "sf_half", "ctbl_we", "ctbl_addr", "btbl_wdata",
+             "noise_rd_prb[1]", "noise_rd_prb[2]", "noise_rd_prb[3]",
+             "u_combiner.rotator_valid", "u_combiner.rotator_second", "u_combiner.rotator_imag",
+             "u_interf.second_cycle", "u_interf.stage1[9]", "u_interf.stage2[9]", "u_interf.stage3[9]"]
+reason = "each equals another register in every cycle, and synthesis keeps only that one (current_subframe[0], sf_subframe[0] and own_history in u_combiner, btbl_we, btbl_addr and ctbl_wdata in the dsp agent, avg_rd_group in u_mapper, issue_history in u_interf)"
+
+[[retimed]]
+registers = ["sp_wdata[13]", "sp_wdata[14]", "sp_wdata[30]", "sp_wdata[31]",
+             "u_combiner.u_cordic.x[0][16]", "u_combiner.u_cordic.x[0][17]",
+             "u_combiner.u_cordic.y[0][16]", "u_combiner.u_cordic.y[0][17]",
+             "u_mapper.output_queue[88]", "u_mapper.output_queue[89]", "u_mapper.output_queue[90]",
+             "u_mapper.output_queue[91]", "u_mapper.output_queue[92]", "u_mapper.output_queue[93]",
+             "u_mapper.output_queue[94]"]
+reason = "copies of a sign bit in a sign extension, which synthesis merges into sp_wdata[15] and [29], x[0][15], y[0][15] and output_queue[95]"
+
+[[retimed]]
+registers = ["u_combiner.u_cordic.angle[3]", "u_combiner.u_cordic.angle[4]", "u_combiner.u_cordic.angle[5]",
+             "u_combiner.u_cordic.angle[6]", "u_combiner.u_cordic.angle[7]", "u_combiner.u_cordic.angle[8]",
+             "u_combiner.u_cordic.angle[9]", "u_combiner.u_cordic.angle[10]", "u_combiner.u_cordic.angle[12]"]
+reason = "the first stage's angle bits 3 to 13 follow from the sign of its second step alone (bit 11) or its inverse (bit 13), so synthesis keeps those two"
+
+[[retimed]]
+registers = ["u_ingest.header_word[6]", "u_ingest.header_word[7]", "u_ingest.u_gold.c_init[0]"]
+reason = "loaded only with a constant 1 and never reset, so synthesis ties the readers to 1"
+
+# ---------------------------------------------------------------
 # Crossings, functional mode
 # ---------------------------------------------------------------
 [[crossing]]
@@ -830,12 +861,5 @@ sources.VSS = [
     ["TopMetal1", 1937.880, 950.000],
     ["TopMetal1", 1937.880, 1150.000],
     ["TopMetal1", 1937.880, 1350.000],
-    ["TopMetal1", 1937.880, 1550.000],
-    ["TopMetal1", 1988.280, 350.000],
-    ["TopMetal1", 1988.280, 550.000],
-    ["TopMetal1", 1988.280, 750.000],
-    ["TopMetal1", 1988.280, 950.000],
-    ["TopMetal1", 1988.280, 1150.000],
-    ["TopMetal1", 1988.280, 1350.000],
-    ["TopMetal1", 1988.280, 1550.000]
+    ["TopMetal1", 1937.880, 1550.000]
 ]
