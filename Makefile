@@ -90,20 +90,37 @@ bench-bad:
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-# The RTL checks and the flow run side by side; the early sign-off and
-# the netlist simulations follow the placed database.
-# The flow runs beside it on four threads, so the simulations get eight.
+# The flow to the placed database is the longest chain, so its half
+# starts at once at normal priority, and each simulation and the early
+# sign-off start as soon as their netlist or database is there. The RTL
+# half runs beside it at lower priority, since it ends long before the
+# flow (runs/ci_time.rst).
 # Coverage is held from RTL freeze on.
 # The goals are left to the whole sign-off, since the die-area goal needs
 # the routed layout; the bench runs still print the workload's figures.
-ci-rtl: model-test cases-check units loop-bound loop-bound-bad bench-bad
+CI_FLOW_JOBS := 8
+CI_RTL_JOBS  := 6
+CI_RTL_NICE  := 10
+
+.PHONY: ci-signoff
+
+ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-flow: flow-ci
+ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad
 
+ci-flow: sim-own early flow-ci sim-own-bad
+
+# Both halves run to their end, so that a failure in one does not hide
+# one in the other. A stopped job stops both.
 ci:
-	$(MAKE) -j2 ci-rtl ci-flow
-	$(MAKE) early sim-own sim-own-bad
+	@nice -n $(CI_RTL_NICE) $(MAKE) -j$(CI_RTL_JOBS) ci-rtl & rtl=$$!; \
+	$(MAKE) -j$(CI_FLOW_JOBS) ci-flow & flow=$$!; \
+	trap 'kill $$rtl $$flow 2> /dev/null' EXIT; \
+	trap 'exit 130' INT; trap 'exit 143' TERM; \
+	wait $$flow; flow=$$?; wait $$rtl; rtl=$$?; trap - EXIT; \
+	echo "ci: flow half exit $$flow, RTL half exit $$rtl"; \
+	[ $$flow -eq 0 ] && [ $$rtl -eq 0 ]
 
 # ---------------------------------------------------------------
 # Sign-off of the final layout
