@@ -562,30 +562,76 @@ The figures of each mutant run are recorded in ``runs/bench.rst``.
 The sign-off command compares the final netlist with the RTL register by register
 (check ``rtl``). Where it leaves registers without a partner, ``make rtl-equiv``
 compares the RTL with the flow's synthesized netlist, one kept module at a time, with
-Yosys's equivalence passes. Registers and ports are paired by name, each pair is
-proved from its combinational cone, and the registers that synthesis merged, cloned or
-recoded are proved by induction over four cycles. An unproven point, a Yosys error and
-a time-out of 3,600 s each fail the module. The RTL side goes through the same state
-machine, memory and Booth passes as synthesis, so a fault of those passes is not
-found, and the SRAM macros are black boxes on both sides. ``make rtl-equiv-bad`` runs
-the check on a netlist in which u_interf's ``count[0]`` loads ``count[1]``
-(``tests/cases/rtl/interf_count_d.sed``) and requires that point to be left unproven.
+Yosys and the ABC that comes with it (``scripts/rtl_equiv/README.md``). Registers that
+both sides name alike are cut, and their next states are compared beside the module's
+outputs. The points without a register in their cone are proved by ABC's SAT sweep, by
+simulation on all input values where they have at most 30 inputs, or by ABC's
+combinational checker. The others go to ABC's sequential sweep, which pairs the
+registers that synthesis merged, recoded or named otherwise by induction from the reset
+state. A register left unproven is kept uncut in a next round, up to four rounds and
+400 kept registers. A point still unproven, a tool error and a time-out of 1,800 s
+each fail the module.
 
-The results are given in the table below, on the synthesized netlist of run 9 with
-the default limit of 3,600 s, and on that of run 12 (release 1.0, the same netlist
-but for source paths) with the limit raised to 18,000 s for the combiner
-(``RTL_EQUIV_TIMEOUT=18000``). The combiner is not proved, so the check fails.
+The RTL side goes through the same state machine, memory, arithmetic and Booth passes
+as synthesis, so a fault of those passes is not found. The SRAM macros and the kit's
+clock gate and clock multiplexer are black boxes on both sides. The RTL side also runs
+the ``SYNTH_CANONICALIZE_TCL`` script of ``flow/config.mk``, as synthesis does. A netlist
+made without that script, such as run 12's, is checked with ``RTL_EQUIV_HOOK=`` left
+empty.
 
-============  ==========  ===================================  ===============================================
-Module        Points      Run 9 netlist, 3,600 s limit         Run 12 netlist, 18,000 s limit
-============  ==========  ===================================  ===============================================
-u_regs        467         proved, 21 s                         proved, 22 s
-u_mapper      1,047       proved, 71 s                         proved, 67 s
-u_ingest      1,363       proved, 173 s                        proved, 163 s
-u_interf      1,427       proved, 310 s                        proved, 279 s
-u_combiner    2,720       time-out, about 500 of 2,083 proof   time-out; 1,612 of 2,083 groups tried in the
-                          groups tried                         first 1.5 h, none logged in the last 3.5 h
-============  ==========  ===================================  ===============================================
+``make rtl-equiv-bad`` runs the check on the two altered netlists of the table below,
+made by the sed scripts in ``tests/cases/rtl/``, and requires each to be refused with
+its register among the unproven points.
 
-The combiner's log shows no proof after that of ``noise_table[0][16]``; the group
-that it then stood on was not read, since Yosys buffers its log. u_interp, u_xbuf, u_clkctl and the small modules were not run.
+===========================  ==========  ============================================
+Case                         Module      Change
+===========================  ==========  ============================================
+``interf_count_d.sed``       u_interf    ``count[0]`` loads ``count[1]``
+``combiner_theta_d.sed``     u_combiner  phase bit ``theta[5]`` loads ``theta[6]``
+===========================  ==========  ============================================
+
+The results on run 12's synthesized netlist (``make rtl-equiv NETLIST=...
+RTL_EQUIV_HOOK=``) are given in the table below, with two modules at a time beside a
+third check, on a machine shared with a layout run. The ports and cut registers are the
+points of the last round, and the kept registers those left uncut in it. All points are
+proved, so the check passes.
+
+=================  ============  =============  ==============  ======  =====
+Module             Output ports  Cut registers  Kept registers  Rounds  Time
+=================  ============  =============  ==============  ======  =====
+u_combiner         36            2,304          72              2       229 s
+u_interp           25            1,844          0               1       74 s
+u_interf           8             1,307          0               1       46 s
+u_ingest           7             1,188          0               1       43 s
+u_mapper           17            915            0               1       39 s
+u_regs             13            258            0               1       22 s
+u_xbuf             10            238            0               1       20 s
+u_mbist            4             13             0               1       18 s
+u_clkctl_dsp       8             6              0               1       17 s
+u_clkctl_rx        8             6              0               1       16 s
+u_rst_dsp          2             4              0               1       17 s
+u_rst_rx           2             4              0               1       17 s
+u_rst_apb          2             4              0               1       17 s
+u_bist_start_sync  1             2              0               1       18 s
+=================  ============  =============  ==============  ======  =====
+
+In u_combiner's last round 10 points, products of its multipliers, were proved by
+simulation on all input values, a number that varies slightly with ABC's random
+patterns. Its first round left the window count unproven, because the RTL side merges
+``win_count[0]`` with ``bank``, which always holds the same value, and the netlist keeps
+both. The second round keeps the 72 registers of that count and of the parser cone that
+feeds it uncut and pairs them by the sequential sweep. The ports of the clock controllers
+include the pins of their clock gate and clock multiplexer. Before this method, the
+check's equivalence passes proved u_regs, u_mapper, u_ingest and u_interf of the same
+netlist and ran out of 18,000 s on u_combiner.
+
+Both altered netlists are refused, as the table below gives, on run 12's synthesized
+netlist and two modules at a time. Each named register is unproven in the first round,
+and the u_interf case stops after its third round at the limit of 400 kept registers.
+
+===========================  ==========  =====================================  =====
+Case                         Module      Outcome                                Time
+===========================  ==========  =====================================  =====
+``interf_count_d.sed``       u_interf    unproven after 3 rounds, 851 points    489 s
+``combiner_theta_d.sed``     u_combiner  unproven after 4 rounds, 24 points     617 s
+===========================  ==========  =====================================  =====

@@ -3,35 +3,30 @@
 # RTL against synthesized netlist, module by module
 # ------------------------------------------------------------------
 # NETLIST=... replaces the flow's synthesized netlist. RTL_EQUIV_HOOK
-# names the flow's SYNTH_CANONICALIZE_TCL script, if it has one.
+# names the SYNTH_CANONICALIZE_TCL script that the netlist was made
+# with, by default the one of flow/config.mk, and RTL_EQUIV_HOOK= checks
+# a netlist made without one, such as run 12's.
 
 RTL_EQUIV           := build/rtl_equiv
 RTL_EQUIV_NETLIST   := $(or $(NETLIST),build/flow/rlm/synth.v)
-RTL_EQUIV_INSTANCES ?= u_interf u_regs u_ingest u_combiner u_mapper
-RTL_EQUIV_HOOK      ?=
-RTL_EQUIV_RUN        = EQUIV_GOLD_HOOK=$(RTL_EQUIV_HOOK) scripts/rtl_equiv/run.sh
-RTL_EQUIV_TOOLS     := scripts/rtl_equiv/run.sh scripts/rtl_equiv/rtl_equiv.tcl \
-                       scripts/rtl_equiv/cells.sed scripts/rtl_equiv/udp_models.v \
-                       scripts/rtl_equiv/set_flops.py scripts/rtl_equiv/names.py
-RTL_EQUIV_BAD_CASE  := tests/cases/rtl/interf_count_d.sed
+RTL_EQUIV_INSTANCES ?= u_combiner u_interp u_interf u_ingest u_mapper u_xbuf u_regs u_mbist \
+                       u_clkctl_dsp u_clkctl_rx u_rst_dsp u_rst_rx u_rst_apb u_bist_start_sync
+RTL_EQUIV_HOOK      ?= $(shell sed -n 's|^export SYNTH_CANONICALIZE_TCL *= *$$(RLM_ROOT)/||p' flow/config.mk)
+RTL_EQUIV_BOXES     ?= rlm_clkgate* rlm_clkmux*
+RTL_EQUIV_RUN        = EQUIV_GOLD_HOOK=$(RTL_EQUIV_HOOK) EQUIV_BOXES="$(RTL_EQUIV_BOXES)"
+RTL_EQUIV_TOOLS     := $(addprefix scripts/rtl_equiv/,run.sh bad.sh rtl_equiv.tcl cells.sed \
+                       udp_models.v sync_reset.v undefined.v set_flops.py names.py \
+                       reset_state.py pair_registers.py miter_module.py split_miter.py exhaust.py \
+                       sweep_status.py)
+
+# Each altered netlist must leave its register unproven
+RTL_EQUIV_BAD_CASES := interf_count_d:u_interf:count[0] combiner_theta_d:u_combiner:theta[5]
 
 .PHONY: rtl-equiv rtl-equiv-bad
 
 rtl-equiv: $(RTL_EQUIV_NETLIST) $(RTL_EQUIV_TOOLS)
-	$(RTL_EQUIV_RUN) $(RTL_EQUIV_NETLIST) $(RTL_EQUIV)/check $(RTL_EQUIV_INSTANCES)
+	$(RTL_EQUIV_RUN) scripts/rtl_equiv/run.sh $(RTL_EQUIV_NETLIST) $(RTL_EQUIV)/check $(RTL_EQUIV_INSTANCES)
 
-# The altered netlist must leave points of u_interf unproven.
-$(RTL_EQUIV)/bad/synth.v: $(RTL_EQUIV_NETLIST) $(RTL_EQUIV_BAD_CASE)
-	@mkdir -p $(dir $@)
-	sed -f $(RTL_EQUIV_BAD_CASE) $< > $@
-	@! cmp -s $< $@ || { echo "$(notdir $(RTL_EQUIV_BAD_CASE)) changed nothing"; rm $@; exit 1; }
-
-rtl-equiv-bad: $(RTL_EQUIV)/bad/synth.v $(RTL_EQUIV_TOOLS)
-	@if $(RTL_EQUIV_RUN) $< $(RTL_EQUIV)/bad/check u_interf > $(RTL_EQUIV)/bad/run.log 2>&1; then \
-	    echo "rtl-equiv-bad: the altered netlist passed"; exit 1; \
-	fi
-	@grep -E "^u_interf +unproven .* [1-9][0-9]* +" $(RTL_EQUIV)/bad/run.log > /dev/null \
-	    || { echo "rtl-equiv-bad: no unproven point found, see $(RTL_EQUIV)/bad/run.log"; exit 1; }
-	@grep -E "Unproven .*\\\\count\[0\]_gold" $(RTL_EQUIV)/bad/check/u_interf/status.txt > /dev/null \
-	    || { echo "rtl-equiv-bad: count[0] not among the unproven points, see $(RTL_EQUIV)/bad/run.log"; exit 1; }
-	@echo "rtl-equiv-bad: refused as expected"
+rtl-equiv-bad: $(RTL_EQUIV_NETLIST) $(RTL_EQUIV_TOOLS) $(wildcard tests/cases/rtl/*.sed)
+	$(RTL_EQUIV_RUN) scripts/rtl_equiv/bad.sh $(RTL_EQUIV_NETLIST) $(RTL_EQUIV)/bad \
+	    $(foreach case,$(RTL_EQUIV_BAD_CASES),'$(case)')

@@ -12,7 +12,7 @@ netlist=$1
 out=$2
 shift 2
 instances=("$@")
-limit=${RTL_EQUIV_TIMEOUT:-3600}
+limit=${RTL_EQUIV_TIMEOUT:-1800}
 jobs=${RTL_EQUIV_JOBS:-3}
 
 fail() {
@@ -25,6 +25,7 @@ fail() {
 [ ${#instances[@]} -gt 0 ] || fail "no instance given"
 [ -n "$PDK_ROOT" ] || fail "PDK_ROOT is not set"
 command -v yosys > /dev/null || fail "yosys is not installed"
+command -v yosys-abc > /dev/null || fail "yosys-abc is not installed"
 command -v timeout > /dev/null || fail "timeout is not installed"
 command -v python3 > /dev/null || fail "python3 is not installed"
 
@@ -42,6 +43,16 @@ sed -f "$root/scripts/rtl_equiv/cells.sed" "$kit/sg13g2_stdcell/verilog/sg13g2_s
 # Run-time copy of the netlist with preset registers in true polarity
 python3 "$root/scripts/rtl_equiv/set_flops.py" "$netlist" "$out/netlist.v" \
     || fail "cannot prepare the netlist"
+
+# Points compared and left unproven, from the sweep's status list
+points() {
+    awk '/^(outputs|registers) / { sum += $2; found = 1 } END { print found ? sum : "-" }' \
+        "$1/status.txt" 2>/dev/null || echo -
+}
+unproven() {
+    awk '/^(outputs|registers) / { sum += $6; found = 1 } END { print found ? sum : "-" }' \
+        "$1/status.txt" 2>/dev/null || echo -
+}
 
 # One yosys run per instance, at most $jobs at once
 prove() {
@@ -62,9 +73,9 @@ prove() {
     echo $((SECONDS - start)) > "$dir/seconds"
     if [ $code -eq 124 ]; then
         echo "time-out" > "$dir/status"
-    elif [ $code -eq 0 ] && grep -q "Equivalence successfully proven" "$dir/status.txt" 2>/dev/null; then
+    elif [ $code -eq 0 ] && [ "$(unproven "$dir")" = 0 ]; then
         echo "proved" > "$dir/status"
-    elif grep -q "ERROR: Found [0-9]* unproven" "$dir/yosys.log"; then
+    elif [ "$(unproven "$dir")" != - ] && [ "$(unproven "$dir")" != 0 ]; then
         echo "unproven" > "$dir/status"
     else
         echo "error $code" > "$dir/status"
@@ -82,21 +93,19 @@ wait
 
 # Summary
 result=0
-printf "%-12s %-10s %8s %10s  %s\n" instance status seconds unproven log | tee "$out/summary.txt"
+printf "%-18s %-10s %8s %8s %9s  %s\n" instance status seconds points unproven log | tee "$out/summary.txt"
 for instance in "${instances[@]}"; do
     dir=$out/$instance
     status=$(cat "$dir/status" 2>/dev/null || echo "not run")
     seconds=$(cat "$dir/seconds" 2>/dev/null || echo -)
-    unproven=$(sed -n 's/^ *Of those cells [0-9]* are proven and \([0-9]*\) are unproven\./\1/p' \
-        "$dir/status.txt" 2>/dev/null | tail -1)
-    printf "%-12s %-10s %8s %10s  %s\n" "$instance" "$status" "$seconds" "${unproven:--}" "$dir/yosys.log" \
-        | tee -a "$out/summary.txt"
+    printf "%-18s %-10s %8s %8s %9s  %s\n" "$instance" "$status" "$seconds" "$(points "$dir")" \
+        "$(unproven "$dir")" "$dir/yosys.log" | tee -a "$out/summary.txt"
     [ "$status" = proved ] || result=1
 done
 
 if [ $result -ne 0 ]; then
     for instance in "${instances[@]}"; do
-        grep -h "Unproven \$equiv" "$out/$instance/status.txt" 2>/dev/null | head -10 \
+        grep -h "^  unproven " "$out/$instance/status.txt" 2>/dev/null | head -10 \
             | sed "s/^ */  $instance: /"
     done
     echo "RTL-EQUIV FAIL"

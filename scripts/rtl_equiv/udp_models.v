@@ -23,3 +23,12 @@ module ihp_latch (output reg q, input v, input clk, input d);
     if (clk)
       q = d;
 endmodule
+
+// Register that presets to one, in true polarity (set_flops.py)
+module equiv_preset_dff (input CLK, input D, input RESET_B, output reg Q);
+  always @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= 1'b1;
+    else
+      Q <= D;
+endmodule
