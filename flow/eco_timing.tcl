@@ -6,7 +6,8 @@
 source flow/common.tcl
 source flow/clock_tree.tcl
 source flow/eco_common.tcl
-set_thread_count 8
+source flow/eco_repair.tcl
+set_thread_count 12
 open_stage eco
 set ::clock_tree_built 1
 read_constraints
@@ -16,51 +17,6 @@ file mkdir $flow_out/reports
 set block [ord::get_db_block]
 
 set root_muxes {u_clkctl_dsp/u_mux/u_cell u_clkctl_rx/u_mux/u_cell u_clkmux_apb/u_cell}
-
-# ---------------------------------------------------------------
-# Extraction
-# ---------------------------------------------------------------
-# In a session of its own, since extraction alters the wires that the
-# detailed router reads afterwards
-proc extract_corners {database tag} {
-    global flow_out
-    set ::env(EXTRACT_DB) $database
-    set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
-    exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
-    load_parasitics $tag
-}
-
-# Placement estimates first, so that the resizer has a model for the
-# nets that it makes or changes. With only the SPEF read, such a net
-# fell back to wire-load models (EST-0027), zero wire here: run 9's ECO
-# added a buf_1 that drove 195 fF once routed, and its second round then
-# found no setup violation at -0.14 ns (trial on run 9). Edits between
-# the loading and the resizer (the pad swaps, removed fillers) left the
-# estimator inconsistent (EST-0104, trial on run 10), so each repair
-# round loads the parasitics again once the fillers are gone.
-proc load_parasitics {tag} {
-    global flow_out
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
-    }
-}
-
-proc report_slacks {title} {
-    puts "eco_timing: $title"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $states
-}
 
 # ---------------------------------------------------------------
 # Global routes
@@ -104,6 +60,14 @@ proc mux_pads {mux_name} {
     return $pads
 }
 
+proc shift_latest {windows offsets} {
+    set high -1e9
+    dict for {mux_name window} $windows {
+        set high [expr {max($high, [lindex $window 1] + [dict get $offsets $mux_name])}]
+    }
+    return $high
+}
+
 proc shift_span {windows offsets} {
     set low 1e9
     set high -1e9
@@ -128,6 +92,37 @@ foreach mux_name $root_muxes {
 }
 set span [shift_span $windows $offsets]
 puts [format "eco_timing: shift span across the trees %.3f ns" $span]
+
+# A tree that is early by more than a swap can make up gets new pads
+# first, as far as its latest register stays ahead of the latest of all
+# trees, so that no insertion delay grows. The dsp tree had no pad to
+# swap after routing, and the span ended at 0.591 ns against 0.6
+# (run 12).
+foreach pad [$block getInsts] {
+    if {[regexp {^clkpad_(\d+)$} [$pad getName] -> index]} {
+        set ::pad_index [expr {max($::pad_index, $index)}]
+    }
+}
+set middles [dict create]
+set latest -1e9
+dict for {mux_name window} $windows {
+    dict set middles $mux_name [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
+    set latest [expr {max($latest, [lindex $window 1])}]
+}
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+foreach mux_name $root_muxes {
+    set room [expr {$latest - [lindex [dict get $windows $mux_name] 1]}]
+    set want [expr {$target - [dict get $middles $mux_name]}]
+    set count [expr {int(floor(min($want, $room) / $::pad_delay))}]
+    if {$count < 1} continue
+    set start [arrival $mux_name/A1]
+    insert_pads [list [find_iterm $mux_name/A1]] $count $::pad_cell
+    dict set offsets $mux_name [expr {[arrival $mux_name/A1] - $start}]
+    puts [format "eco_timing: %d pads ahead of %s, %.3f ns later" $count $mux_name [dict get $offsets $mux_name]]
+}
+set span [shift_span $windows $offsets]
+puts [format "eco_timing: shift span across the trees %.3f ns with the new pads" $span]
+
 for {set swap 0} {$swap < 8} {incr swap} {
     set best {}
     set best_span [expr {$span - 0.005}]
@@ -142,7 +137,7 @@ for {set swap 0} {$swap < 8} {incr swap} {
                 dict set trial_offsets $mux_name \
                     [expr {[dict get $offsets $mux_name] + [arrival $mux_name/A1] - $start}]
                 set trial_span [shift_span $windows $trial_offsets]
-                if {$trial_span < $best_span} {
+                if {$trial_span < $best_span && [shift_latest $windows $trial_offsets] <= $latest + 0.001} {
                     set best [list $mux_name $pad $trial $trial_offsets]
                     set best_span $trial_span
                 }
@@ -166,94 +161,26 @@ unset_case_analysis [get_ports scan_se]
 # ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
-# The resizer works on the extracted wires, outside the global router's
-# incremental mode: inside it, the resizer read the router's unfinished
-# routes (RSZ-0074, run 7). A net that a round creates has no wires yet
-# and is only estimated (EST-0027), so a second round repairs again on
-# the extraction of the first round's routed result. In run 9 a single
-# round left -0.138 ns behind a fanout buffer that drove 195 fF once
-# routed, and one SRAM enable pin at 0.623 ns of slew.
-proc repair_round {round tag before saved_guides} {
-    global flow_out
-    set block [ord::get_db_block]
-    remove_fillers
-    load_parasitics $tag
-
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -hold -hold_margin 0.02
-    repair_timing -setup -setup_margin 0.02
-
-    # Only new and changed cells are legalized.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-
-    # Nets of every added, resized or moved cell
-    set nets {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    puts "eco_timing: round $round, $changed cells added or changed, [dict size $nets] nets to route again"
-    if {[dict size $nets]} {
-        reroute_nets [dict keys $nets] eco_timing_drc_$round $saved_guides
-    }
-    antenna_rounds eco_timing
-
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    check_placement
-    global_connect
-
-    set unrouted [unrouted_nets]
-    if {[llength $unrouted]} {
-        error "eco_timing: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
-    }
-    save_stage eco_timing
-
-    # Every loaded net of the saved layout must come out of extraction
-    # with parasitics (extract.tcl stops otherwise), and none with some
-    # of its pins left off them, as an open wire leaves it.
-    if {[catch {extract_corners $flow_out/eco_timing.odb after_$round} message]} {
-        file delete $flow_out/eco_timing.odb
-        error "eco_timing: $message"
-    }
-    with_output_to_variable annotation {
-        report_parasitic_annotation
-    }
-    puts $annotation
-    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        file delete $flow_out/eco_timing.odb
-        error "eco_timing: no count of partly annotated drivers"
-    }
-    if {$partial > 0} {
-        file delete $flow_out/eco_timing.odb
-        error "eco_timing: $partial drivers partly annotated"
-    }
-    report_slacks "extracted, after round $round"
-    return $changed
-}
-
 repair_round 1 before $before $saved_guides
+puts "eco_timing: round 1, [llength [slew_violations]] pins over their slew limit"
 
-# The second round starts from the guides that match the wires as the
-# first round left them.
-repair_round 2 after_1 [cell_states] [save_guides]
+# Each later round runs in a session of its own on the saved database.
+# In the session of round 1, the global router of round 2 stopped with a
+# segmentation fault in the pin access (run 14), and the same round ran
+# clean from the saved database. Rounds go on while a pin stays over its
+# slew limit on the extraction, four at most.
+for {set round 2} {$round <= 4} {incr round} {
+    set ::env(ECO_ROUND) $round
+    set log $flow_out/logs/eco_timing_round_$round.log
+    if {[catch {exec openroad -no_init -threads 12 -exit flow/eco_round.tcl > $log 2>@1}]} {
+        error "eco_timing: round $round failed, see $log"
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp "eco_timing: round $round, (\\d+) pins over their slew limit" $text -> over]} {
+        error "eco_timing: round $round gave no count of slew violations, see $log"
+    }
+    puts "eco_timing: round $round, $over pins over their slew limit"
+    if {!$over} break
+}

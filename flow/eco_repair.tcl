@@ -1,0 +1,249 @@
+# ------------------------------------------------------------------
+# eco_repair.tcl
+# Repair rounds of the timing ECO on extracted wires
+# ------------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------
+# In a session of its own, since extraction alters the wires that the
+# detailed router reads afterwards
+proc extract_corners {database tag} {
+    global flow_out
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
+    exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
+    load_parasitics $tag
+}
+
+# Placement estimates first, so that the resizer has a model for the
+# nets that it makes or changes. With only the SPEF read, such a net
+# fell back to wire-load models (EST-0027), zero wire here: run 9's ECO
+# added a buf_1 that drove 195 fF once routed, and its second round then
+# found no setup violation at -0.14 ns (trial on run 9). Edits between
+# the loading and the resizer (the pad swaps, removed fillers) left the
+# estimator inconsistent (EST-0104, trial on run 10), so each repair
+# round loads the parasitics again once the fillers are gone.
+proc load_parasitics {tag} {
+    global flow_out
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
+    }
+}
+
+proc report_slacks {title} {
+    puts "eco_timing: $title"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
+# ---------------------------------------------------------------
+# Slew buffers
+# ---------------------------------------------------------------
+# On routed nets the resizer only sizes the driver, since it buffers on
+# the placement's wire model, which read up to 27 % below extraction:
+# two rounds left 46 pins over the flow's 1 ns, worst 1.27 ns at
+# u_interp/coef_4[10] D behind a sdfrbpq_1 of the coefficient RAM
+# (run 12). Each net that the extraction shows over a slew limit gets a
+# buf_8 beside its driver, or halfway to the middle of its loads where
+# the driver is already a strong buffer. The net in front of the buffer
+# gets a new global route, since the buffer's pin can lie outside its old
+# guides: held to them, two such nets shorted to the grid on Metal4 and
+# Metal5 in 41 places after 64 router passes (run 14).
+proc slew_violations {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc buffer_slow_nets {} {
+    set block [ord::get_db_block]
+    if {![info exists ::slew_buffer_index]} {
+        set ::slew_buffer_index 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^slewbuf_(\d+)$} [$inst getName] -> index]} {
+                set ::slew_buffer_index [expr {max($::slew_buffer_index, $index)}]
+            }
+        }
+    }
+    set nets [dict create]
+    foreach pin [slew_violations] {
+        set split [string last / $pin]
+        set inst_name [regsub -all {[][]} [string range $pin 0 [expr {$split - 1}]] {\\&}]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco_timing: no instance for the slew violation at $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [driver_inst $net] ne "NULL" && ![llength [$net getBTerms]]} {
+            dict set nets [$net getName] $net
+        }
+    }
+
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set buffered {}
+    dict for {name net} $nets {
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+            lassign [iterm_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [iterm_location $driver] x y
+        if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
+            set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+            set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+        }
+        lassign [clamp_to_core $x $y] x y
+
+        set buffer_name slewbuf_[incr ::slew_buffer_index]
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set output [odb::dbNet_create $block ${buffer_name}_net]
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        puts [format "eco_timing: %s on %s, %d loads, at (%.1f, %.1f)" $buffer_name $name [llength $loads] $x $y]
+        lappend buffered $name
+    }
+    return $buffered
+}
+
+# ---------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------
+# The resizer works on the extracted wires, outside the global router's
+# incremental mode: inside it, the resizer read the router's unfinished
+# routes (RSZ-0074, run 7). A net that a round creates has no wires yet
+# and is only estimated (EST-0027), so a second round repairs again on
+# the extraction of the first round's routed result. In run 9 a single
+# round left -0.138 ns behind a fanout buffer that drove 195 fF once
+# routed, and one SRAM enable pin at 0.623 ns of slew.
+proc repair_round {round tag before saved_guides} {
+    global flow_out
+    set block [ord::get_db_block]
+    remove_fillers
+    load_parasitics $tag
+
+    # Buffered nets fall back to placement estimates until extracted.
+    set buffered [buffer_slow_nets]
+    if {[llength $buffered]} {
+        set names $flow_out/reports/${tag}_buffered_nets.txt
+        set file [open $names w]
+        puts $file [join $buffered \n]
+        close $file
+        foreach corner {slow fast} {
+            exec python3 flow/spef_drop.py $flow_out/reports/${tag}_$corner.spef \
+                $flow_out/reports/${tag}_buffered_$corner.spef $names
+        }
+        load_parasitics ${tag}_buffered
+        foreach name $buffered {
+            dict unset saved_guides $name
+        }
+    }
+
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 0.02
+    repair_timing -setup -setup_margin 0.02
+
+    # Only new and changed cells are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # Nets of every added, resized or moved cell
+    set nets {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    puts "eco_timing: round $round, $changed cells added or changed, [dict size $nets] nets to route again"
+    if {[dict size $nets]} {
+        reroute_nets [dict keys $nets] eco_timing_drc_$round $saved_guides
+    }
+    antenna_rounds eco_timing
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement
+    global_connect
+
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        error "eco_timing: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+    }
+    save_stage eco_timing
+
+    # Every loaded net of the saved layout must come out of extraction
+    # with parasitics (extract.tcl stops otherwise), and none with some
+    # of its pins left off them, as an open wire leaves it.
+    if {[catch {extract_corners $flow_out/eco_timing.odb after_$round} message]} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: $message"
+    }
+    with_output_to_variable annotation {
+        report_parasitic_annotation
+    }
+    puts $annotation
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: no count of partly annotated drivers"
+    }
+    if {$partial > 0} {
+        file delete $flow_out/eco_timing.odb
+        error "eco_timing: $partial drivers partly annotated"
+    }
+    report_slacks "extracted, after round $round"
+    return $changed
+}
