@@ -13,7 +13,8 @@ Hengelo-RLM design review
 The plan was reviewed before design work by reviews that saw only the requirements
 and the plan, and a second time later from the same two documents. Each finding below
 gives a case that fails, its severity, the fix and the test or run that covers it.
-DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. The
+DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. DR-18
+comes from the report of the sign-off rtl check on run 12 (runs/rtl_check.rst). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -187,3 +188,17 @@ The findings are given in the table below.
        through A and reads through B (specification 12).
      - MBIST unit bench with a port A fault
      - passed: MBIST unit bench
+   * - DR-18
+     - Fourteen RTL registers always hold the value of another register (u_combiner
+       hdr_s, hdr_half, sf_half and the three rotator flags, the dsp agent's ctbl_we,
+       ctbl_addr and btbl_wdata, u_mapper noise_rd_prb[3:1], u_interf second_cycle and
+       the stage valid bits). Synthesis merges them, so the netlist lacks their names
+       and the rtl check cannot pair their readers.
+     - low
+     - The RTL stays frozen, since the copies cost no function and synthesis removes
+       them. Synthesis keeps hdr_s beside current_s, and the other copies are named
+       in [[retimed]] of the sign-off configuration, so that their readers are
+       compared over random cycles.
+     - sign-off rtl check
+     - passed on a new synthesis at floorplan (runs/rtl_check.rst); not yet run on a
+       routed layout

@@ -183,14 +183,31 @@ u_interf         second_cycle, stage1.valid         issue_history[0]
 u_interf         stage2.valid, stage3.valid         issue_history[1], [2]
 ===============  =================================  ==================================
 
-6 Not checked
+6 After the clock tree
+======================
+
+The hook was committed (459d0cb) with the [[retimed]] entries and taken through
+placement, scan and the clock tree by the current flow (build/syn2), and the check
+then ran on that cts.odb with the same scratch configuration. It passed, with scan
+held off as [[inserted]] states::
+
+    PASS  rtl          7 of 7 items passed, 1365 s
+    note: behind [[retimed]], and never changed in the random cycles: u_combiner.acc0_wdata[0], ... and 1460 more
+    note: not a full proof: 2219 of 30706 compare points rest on 20000 random cycles (...)
+
+It proved 7,534 of 9,753 registers' next states, the 103 outputs, and the clocks,
+edges, resets and sets of all 9,730 registers. The weakness of trial 2 stays. Of the
+registers whose readers rest on random cycles, 1,465 never changed in them, among
+them the combiner's accumulator write data, so those readers were not compared in
+any cycle that moved them. The routed layout of this synthesis has not been checked.
+
+7 Not checked
 =============
 
-Trial 2's pass is not a full proof. 2,215 compare points rest on random cycles, and
-310 points behind [[retimed]] never changed in them, among them the combiner's
-noise_table, so the random runs did not test those. The check ran on floorplan
-netlists, not on a routed layout with scan. The combiner has no proof of the own
-check. No timing, gatesim, equiv, mutants or other sign-off check was run on the new
-synthesis, and the flow was not run past floorplan.odb. The power sources in
-signoff/rlm.toml follow run 12's outline and were not made again for the smaller
-core.
+The passes of section 4 and 6 are not full proofs. Over 2,200 compare points rest on
+random cycles, and up to 1,465 registers behind [[retimed]] never changed in them,
+so their readers were not tested by those cycles. The check has not run on a routed
+layout of the new synthesis. The combiner has no proof of the own check. No timing,
+gatesim, equiv, mutants or other sign-off check was run on the new synthesis past
+the clock tree. The supply feed points of signoff/rlm.toml were made again from the
+new synthesis's grid, which loses one column of VSS points at the right edge.

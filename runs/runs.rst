@@ -144,6 +144,27 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router markers
      - --
      - run12.rst, section 6
+   * - 14, development run: SRAM input buffers, no mixed tree net, ECO slew buffers,
+       on run 12's netlist
+     - GDS from the ECO's first round (round 2 faulted in the router); sign-off
+       without the RTL checks (SIGNOFF FAIL on one hold endpoint and the goals of the
+       bench left out), own scripts
+     - +0.279 at sign-off (+0.28 extracted after round 1)
+     - 0.00
+     - -0.004
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,500,917
+     - run14.rst
+   * - Synthesis with the register-name hook, through the clock tree
+     - clock tree; sign-off rtl check only (PASS)
+     - +0.063 after the tree and its repair
+     - --
+     - +0.029 after the tree
+     - --
+     - --
+     - --
+     - rtl_check.rst
 
 RTL freeze
 ==========

@@ -31,6 +31,17 @@ with the pending list of run 12, ended in SIGNOFF FAIL with 28 checks passed; rt
 and electrical, the two open items, failed, as the release bars fail every open
 item (runs/release.rst).
 
+Commits after the release change the flow and synthesis to remove both open items
+at their cause, and none of them has been through a whole `make signoff` yet. A
+buf_2 now drives each gate-driven SRAM input from the pin rows, the tree stage
+leaves no register or SRAM clock pin on a net that also drives the next tree level,
+and the timing ECO buffers every net that its extraction shows over a slew limit.
+Run 14, a development run of these changes on run 12's netlist, is recorded in
+runs/run14.rst. Synthesis now keeps the RTL's register names and state encoding,
+and the sign-off `rtl` check, with the merged registers named in `[[retimed]]`,
+passed on the new synthesis after the clock tree (runs/rtl_check.rst). Release 1.1 waits for
+one `make signoff` from a clean checkout of these commits.
+
 ## Targets and results
 
 Figures come from run 12, `make signoff` at commit dbe488b (RTL of commit 6f16884),
@@ -61,7 +72,7 @@ Commits after dbe488b change only documents, records and signoff/pending.
 | Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 12, commit dbe488b |
 | Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | run 12, commit dbe488b |
 | RTL against the final netlist (rtl) | pass | 1,786 of 9,704 registers differ (open, tool row) | run 12, commit dbe488b |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | u_regs, u_mapper, u_ingest, u_interf proved; u_combiner time-out at 18,000 s (fails) | run 12, commit dbe488b |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved, u_combiner in 229 s (the check of the commits after the release; the check of dbe488b timed out on u_combiner at 18,000 s) | run 12's synthesized netlist |
 | Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 12, commit dbe488b |
 | Equivalence, crossings, structure | pass | pass | run 12, commit dbe488b |
 | Size | 62,000 cells, 1.5 times at most | 83,779 synthesized cells (size check passes) | run 12, commit dbe488b |
@@ -75,27 +86,24 @@ plan, the antenna and timing ECO stages, the hand-off views with their checks, t
 integration and test notes (doc/integration.rst, doc/dft.rst), and `make signoff`
 from a clean checkout.
 
-Open, each listed in signoff/pending:
+Open at release 1.0, each then listed in signoff/pending:
 - u_acc0_ram A_ADDR[5] at 0.6286 ns of slew against 0.5952 ns at the slow corner in
   every mode. The address gate that drives it (sg13g2_o21ai_1, the only size in the
-  kit) is pulled to the macro edge with the pin cells, and two of its inputs arrive
-  over 553 and 847 um of wire at 0.85 and 0.53 ns, inside the flow's 1 ns limit. A
-  buf_2 at each gate-driven SRAM input (trial 13) brings the pin to 0.11 ns but left
-  one clock pin at 441.79 ps at the typical corner (a register 193 um from the
-  buffer of a mixed tree net, under the tree stage's 200 um pad threshold), so it is
-  not yet in the flow (runs/run12.rst, sections 2 and 6).
-- The sign-off `rtl` check: 1,786 of 9,704 registers differ on run 12. The check
-  pairs registers by name and counts the readers of an unpaired register as
-  differing. On run 9 every register that it left without a partner had one of the
-  same function as far as the RTL shows (merged equal registers, sign copies,
-  constant bits, recoded state), and u_interf count and context_s were unpaired
-  under the same name on both sides (runs/run10.rst, section 7.3); run 12's list was
-  not read register by register. The row's reason starts with 'tool:'. The own check
-  `make rtl-equiv` stands in: it proves u_regs, u_mapper, u_ingest and u_interf of
-  the synthesized netlist against the RTL and times out on u_combiner after
-  18,000 s, so the combiner has no stand-in proof (verification plan, section 9).
-- The kit's extra DRC rules and the density rules were not run; the sign-off leaves
-  them out at this size.
+  kit) was pulled to the macro edge with the pin cells, and two of its inputs arrived
+  over 553 and 847 um of wire at 0.85 and 0.53 ns, inside the flow's 1 ns limit
+  (runs/run12.rst, section 2). A buf_2 now drives each gate-driven SRAM input from
+  the pin rows, and run 14 met every slew, capacitance and fanout limit with it
+  (runs/run14.rst).
+- The sign-off `rtl` check: 1,786 of 9,704 registers differed on run 12. Synthesis
+  had recoded state machines, widened an array, renamed registers behind ROMs and
+  merged 64 bits with equal registers, and the check then doubted every reader
+  (runs/rtl_check.rst, section 1). Synthesis now keeps the names and encodings, the
+  merged bits stand in `[[retimed]]`, and the check passed on the new synthesis after
+  the clock tree, with scan (runs/rtl_check.rst, section 6).
+
+signoff/pending holds no row now, since no whole run of the current commits has
+shown a miss. The kit's extra DRC rules and the density rules are not run; the
+sign-off leaves them out at this size.
 
 ## RTL freeze
 
@@ -104,11 +112,13 @@ change that the global route of run 4 called for; the sign-off `rtl` check then
 failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
 memory whose register names overlap the RTL's at other stages, and 6f16884 makes the
 array packed, with a miter proof that the function is unchanged (runs/run8.rst,
-section 6). The check still fails on runs 9 and 12, on many more registers and mostly outside the
-CORDIC, where every register without a partner has one of the same function
-(runs/run10.rst, section 7.3); it stands in signoff/pending as a fault of the check,
-with `make rtl-equiv` beside it. A later RTL change needs a reason from a report, a review finding or a
-failing test.
+section 6). The check still failed on runs 9 and 12, on many more registers and
+mostly outside the CORDIC, because synthesis renamed, recoded and merged registers.
+The synthesis hook flow/synth_register_names.tcl now keeps their names, with no RTL
+change (runs/rtl_check.rst). Fourteen RTL registers always equal another register,
+which synthesis merges; that is finding DR-18 of the review table, left in the frozen
+RTL. A later RTL change needs a reason from a report, a review finding or a failing
+test.
 
 ## Tools
 
@@ -118,12 +128,14 @@ The flow also needs OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with
 SG13G2 kit at `$PDK_ROOT`. `.ci/run` checks that they are present and fails if one
 is missing.
 
-Where the command's `rtl` check cannot serve the design (signoff/pending, row
-`rlm:rtl`, reason 'tool:'), `make rtl-equiv` stands in: it compares the RTL with
-the synthesized netlist module by module with Yosys's equivalence passes
-(verification plan, section 9), and `make rtl-equiv-bad` shows it refusing an
-altered netlist. It is not part of `make signoff`, and it fails today, since it
-leaves u_combiner unproven.
+`make rtl-equiv` compares the RTL with the synthesized netlist module by module, as
+a check of the project's own beside the sign-off's `rtl` check (verification plan,
+section 9). It cuts registers that have the same name on both sides, proves the
+rest with ABC's sweeps, exhaustive simulation of small cones and `&cec`, and fails a
+module on any unproven point, tool error or time-out (1,800 s a module). On run 12's
+synthesized netlist it proved all 14 kept modules, u_combiner in 229 s, and `make
+rtl-equiv-bad` shows it refusing two altered netlists (u_interf count[0] and
+u_combiner theta[5]). It is not part of `make signoff`.
 
 ## Test command
 
@@ -138,17 +150,50 @@ detailed placement with the floorplan checks, runs `signoff run --early` on the
 placed database, and runs the project's own netlist simulations (controllers,
 four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
 the bench on RTL copies that carry two once-surviving mutants and requires the named
-runs to fail. Other targets: `make help`.
+runs to fail. Other targets: `make help`. The flow half, which sets the time,
+starts at once, and the RTL half runs beside it at lower priority. A dry run of
+`.ci/run` on a clean clone of commit 459d0cb with an empty HOME took 1,354 s beside
+other load, against 2,225 s before (runs/ci_time.rst), so CI is still a little over
+its 20-minute aim.
 
 `make signoff` rebuilds the flow to GDS, the timing ECO stage included, runs the
-whole `signoff run` and then every own script on the final results, each with its
+whole `signoff run` and, beside it, every own script on the final results, each with its
 bad input (controller and four-state simulations on the routed netlist, clock report
 from the routed database, floorplan, utilization and port buffers, loop bound, scan
 shift on the routed netlist, supply feed points, the ECO stage's extraction check,
 the bench's mutant cases), then writes and checks the hand-off views and compares
 their arcs with the sign-off timing, and prints a summary. It takes several hours and
 was run as a whole from a clean checkout at commit dbe488b as run 12 (5 h 39 min on
-this machine: 3 h 26 min of flow, 1 h 26 min of sign-off, then the scripts and views).
+this machine: 3 h 26 min of flow, 1 h 26 min of sign-off, then the scripts and views,
+which then ran after the sign-off rather than beside it).
+
+## Repeatability
+
+The flow runs every stage at a fixed thread count (four for placement, eight for
+the tree and global routing, twelve for detailed routing and the ECO stages), and on
+one machine a stage gives the same result each time it runs: runs 10 and 12 agree
+to the last marker up to the timing ECO. A clean `make signoff` of commit 262e2c1 on
+a second machine of the same kind gave run 12's figures exactly through the clock
+tree (568 placement buffers, 205 port buffers, 731 hold buffers, +0.169 ns setup
+after the tree), and the detailed router's first pass already differed there (21,724
+against 21,834 markers). Figures from detailed routing on therefore repeat only
+within the router's variation between machines.
+
+The table below lists the figures of that comparison beside run 14, the development
+run of the changes since release 1.0 (database of the ECO's first round), and how the
+flow now keeps a margin.
+
+| Figure | Run 12 | Second machine | Run 14 | Limit | Margin kept by |
+|---|---|---|---|---|---|
+| Synthesis, placement, tree, setup and hold after the tree | same | same | | | repeat exactly on one thread count |
+| Setup, slow corner | +0.410 ns | +0.304 ns | +0.279 ns | 0 | repair on each ECO round's own extraction |
+| Worst SRAM input slew | 0.6286 ns | 0.6234 ns | 0.4671 ns | 0.5952 ns | a buf_2 in the pin rows at each gate-driven SRAM input |
+| scan_clk span across the trees | 0.591 ns | 0.548 ns | 0.478 ns | 0.6 ns | no mixed tree net, pads added in the ECO's shift balance |
+
+The timing ECO stage repairs on its own extraction of the routed layout, which uses
+the same rules as the sign-off, so its repairs follow each machine's routes. Hold is
+held by that repair alone (+0.02 ns margin on the ECO's extraction), so a round that
+ends before its repair, as run 14's first did, can leave a few picoseconds.
 
 ## Layout
 
