@@ -154,6 +154,28 @@ that both sessions use lie in flow/eco_repair.tcl. A new session also found the
 slew buffer names of round 1 taken, so the buffer count now starts from the
 database.
 
+The round in the new session put one slew buffer on acc0_rdata[44], resized 4 cells,
+added 7 fanout and 3 hold buffers, and its 39 nets routed to no marker in four
+passes. Its extraction met setup and hold::
+
+    eco_timing: extracted, after round 2
+    worst slack max 0.27
+    worst slack min 0.02
+
+It also left 14 pins over the flow's 1 ns, worst 1.47 ns at fanout37411/A, on the
+nets of the new fanout buffers. The resizer had counted the antenna diodes of round
+1 as fanout against Liberty's limit of 8, which the sign-off does not, and buffered
+those nets on placement estimates. The flow's loop would go on to a third round on
+them. That third round, and whether the loop ends with no pin over within four
+rounds, was not run.
+
+The database of round 2 was taken to GDS by hand, and ``signoff run --only
+slack,electrical`` on it passed both checks::
+
+    PASS  electrical   28 of 28 items passed, 426 s
+    PASS  slack        57 of 57 items passed, 427 s
+    figures: period_ns=8.695 setup_slack_ns=0.27343 hold_slack_ns=0.022258
+
 7 Not run and left open
 =======================
 
@@ -161,8 +183,12 @@ database.
   12's synthesized netlist, not the synthesis with the register-name hook
   (runs/rtl_check.rst), and its sign-off left out the RTL checks and the bench.
 - The database of section 5 is that of round 1. The flow's round 2 in a session of
-  its own was run on it once (section 6), but that result was not taken to GDS or
-  signed off.
+  its own was run on it once (section 6) and signed off for slack and electrical
+  only, and the later rounds were not run.
+- The ECO's repair counts antenna diodes as fanout, which sent round 2 to buffer
+  nets that the sign-off finds within limits, and those buffers broke the flow's
+  1 ns slew limit again. Leaving the diodes out of the fanout that the ECO repairs is
+  the next change to make.
 - The hand-off views were written and checked (``make handoff``, ``make
   handoff-bad``), and their comparison with the sign-off timing was not run.
 - Two synchronizers of the register interface have their stages far apart:

@@ -37,7 +37,10 @@ buf_2 now drives each gate-driven SRAM input from the pin rows, the tree stage
 leaves no register or SRAM clock pin on a net that also drives the next tree level,
 and the timing ECO buffers every net that its extraction shows over a slew limit.
 Run 14, a development run of these changes on run 12's netlist, is recorded in
-runs/run14.rst. Synthesis now keeps the RTL's register names and state encoding,
+runs/run14.rst. It met every slew, capacitance and fanout limit of the sign-off
+after the ECO's first round. Its second round, which repairs hold, left new pins
+over the flow's own 1 ns limit behind buffers that the resizer put on nets whose
+antenna diodes it counts as fanout, and the later rounds have not been run. Synthesis now keeps the RTL's register names and state encoding,
 and the sign-off `rtl` check, with the merged registers named in `[[retimed]]`,
 passed on the new synthesis after the clock tree (runs/rtl_check.rst). Release 1.1 waits for
 one `make signoff` from a clean checkout of these commits.
