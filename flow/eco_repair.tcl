@@ -143,6 +143,52 @@ proc buffer_slow_nets {} {
 }
 
 # ---------------------------------------------------------------
+# Antenna diodes and the fanout limit
+# ---------------------------------------------------------------
+# The resizer counts each antenna diode as a load against Liberty's
+# default_max_fanout of 8 (default_fanout_load 1), and the sign-off
+# counts diodes as capacitance only. Round 2 of run 14 buffered nets of
+# slew buffers with 10 to 12 loads, of which at most 4 were gates, and
+# the new fanout buffers, placed on estimates, left 14 pins over the
+# flow's 1 ns (worst 1.47 ns). A net whose gate loads are within the
+# limit and which is over it only with its diodes is held out of
+# repair_design (dont_touch); repair_design still sizes and buffers
+# every other net.
+proc diode_fanout_nets {max_fanout} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set gates 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            } else {
+                incr gates
+            }
+        }
+        if {$diodes && $gates + [llength [$net getBTerms]] <= $max_fanout
+            && $gates + $diodes + [llength [$net getBTerms]] > $max_fanout} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc repair_design_without_diodes {} {
+    set held [diode_fanout_nets 8]
+    puts "eco_timing: [llength $held] nets over the fanout limit only with their antenna diodes, held out of repair_design"
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
+# ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
 # The resizer works on the extracted wires, outside the global router's
@@ -175,7 +221,7 @@ proc repair_round {round tag before saved_guides} {
         }
     }
 
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design_without_diodes
     repair_timing -hold -hold_margin 0.02
     repair_timing -setup -setup_margin 0.02
 
