@@ -176,19 +176,39 @@ slack,electrical`` on it passed both checks::
     PASS  slack        57 of 57 items passed, 427 s
     figures: period_ns=8.695 setup_slack_ns=0.27343 hold_slack_ns=0.022258
 
-7 Not run and left open
+7 Round 2 with the diodes held out
+=================================
+
+The ECO now holds out of repair_design each net that is over Liberty's fanout limit
+only with its antenna diodes (commit e3cf54c). Round 2 was run again with that
+change by flow/eco_round.tcl, in a session of its own, on a copy of round 1's saved
+database and extraction. Three nets, those of slewbuf_5, slewbuf_11 and slewbuf_13
+with 10 to 12 loads of which at most 8 are gates, were held out; repair_design
+resized 4 cells and added 1 buffer, against 7 fanout buffers before, and 3 hold
+buffers went in. The 30 nets of the 9 changed cells routed to no marker, and no
+antenna was found. The extraction after the round gave::
+
+    eco_timing: extracted, after round 2
+    worst slack max 0.28
+    worst slack min 0.02
+    eco_timing: round 2, 0 pins over their slew limit
+
+The loop therefore ends after round 2 with no pin over the flow's 1 ns limit or
+Liberty's limits. The flow's own report still lists the three slew buffers as over
+the fanout limit, since it counts their diodes; the sign-off, which does not, found
+at most 4 loads on a slew buffer in section 5. This database was not taken to GDS
+or signed off; ``make signoff`` of commit e3cf54c (run 15) is the whole run of the
+change.
+
+8 Not run and left open
 =======================
 
 - No ``make signoff`` from a clean checkout has run on these changes. Run 14 used run
   12's synthesized netlist, not the synthesis with the register-name hook
   (runs/rtl_check.rst), and its sign-off left out the RTL checks and the bench.
 - The database of section 5 is that of round 1. The flow's round 2 in a session of
-  its own was run on it once (section 6) and signed off for slack and electrical
-  only, and the later rounds were not run.
-- The ECO's repair counts antenna diodes as fanout, which sent round 2 to buffer
-  nets that the sign-off finds within limits, and those buffers broke the flow's
-  1 ns slew limit again. Leaving the diodes out of the fanout that the ECO repairs is
-  the next change to make.
+  its own was run on it (sections 6 and 7); the database of section 6 was signed off
+  for slack and electrical only, and that of section 7 not at all.
 - The hand-off views were written and checked (``make handoff``, ``make
   handoff-bad``), and their comparison with the sign-off timing was not run.
 - Two synchronizers of the register interface have their stages far apart:
