@@ -107,7 +107,8 @@ CI_RTL_NICE  := 10
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad
+ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad \
+        signoff-summary-bad
 
 ci-flow: sim-own early flow-ci sim-own-bad
 
@@ -129,8 +130,9 @@ ci:
 # since nothing after it would judge current results. The sign-off run
 # and the own checks then go side by side, each check whatever the one
 # before it gave; only the views' comparison waits for the sign-off's
-# parasitics. The summary lists each result, and the target fails if a
-# check failed or the verdict is not SIGNOFF PASS.
+# parasitics. The summary (scripts/signoff_summary.sh) lists each result,
+# and the target fails if a check failed or the verdict line does not
+# start with SIGNOFF PASS.
 SIGNOFF_OUT     := build/signoff/full
 # Extra flags of the sign-off run, such as --record or -j
 SIGNOFF_FLAGS   ?=
@@ -144,7 +146,18 @@ define signoff_check
 @$(2) > $(SIGNOFF_RESULTS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_RESULTS)/results
 endef
 
-.PHONY: signoff signoff-run signoff-own
+.PHONY: signoff signoff-run signoff-own signoff-summary-bad
+
+# The summary on its cases: the passing verdict line of a whole run must
+# pass, and each bad case must fail.
+SUMMARY_CASES := tests/cases/summary
+signoff-summary-bad:
+	@scripts/signoff_summary.sh $(SUMMARY_CASES)/pass > /dev/null || \
+	    { echo "signoff-summary-bad: the passing case failed"; exit 1; }
+	@for c in open partial own_fail bad_line no_verdict; do \
+	    if scripts/signoff_summary.sh $(SUMMARY_CASES)/$$c > /dev/null; then \
+	        echo "signoff-summary-bad: case $$c passed"; exit 1; fi; \
+	done; echo "signoff-summary-bad: pass case passed, 5 bad cases failed"
 
 signoff:
 	@$(MAKE) flow-gds || { echo "signoff: the flow did not reach GDS, nothing to judge"; exit 1; }
@@ -153,16 +166,7 @@ signoff:
 	@$(MAKE) -j2 signoff-run signoff-own
 	$(call signoff_check,handoff-compare,$(MAKE) handoff-compare SIGNOFF_DIR=$(SIGNOFF_OUT))
 
-	@verdict=$$(cat $(SIGNOFF_RESULTS)/verdict); failed=0; \
-	echo; echo "Sign-off of rlm, logs in $(SIGNOFF_RESULTS)"; \
-	printf "  %-20s %s\n" "signoff run" "$${verdict:-no verdict}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
-	while read -r name status; do \
-	    if [ "$$status" = 0 ]; then result=pass; else result="FAIL (exit $$status)"; failed=1; fi; \
-	    printf "  %-20s %s\n" $$name "$$result"; \
-	done < $(SIGNOFF_RESULTS)/results; \
-	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: PASS"
+	@scripts/signoff_summary.sh $(SIGNOFF_RESULTS)
 
 signoff-run:
 	@echo "signoff: $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)"
