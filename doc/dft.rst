@@ -170,23 +170,23 @@ integration notes, section 5, as the gate-level bench does.
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
 ``scan_so[i]``. The chains are given in the table below, from the stitch report and
-the scan shift simulation of run 12.
+the scan shift simulation of run 16.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,618   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                12
-1      dsp     1,619   ``u_interp/u_fill/prod_low[16]``            ``u_combiner/acc0_wdata[24]``               12
-2      dsp     1,619   ``u_acc0_ram/rdata[7]``                     ``u_acc0_ram/state[2]``                     12
-3      dsp     1,619   ``u_acc0_ram/rdata[25]``                    ``u_interf/finished[0]``                    12
-4      dsp     1,619   ``u_acc0_ram/rdata[46]``                    ``u_interf/ivar_en``                        12
-5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[1]``       12
-6      rx      707     ``u_xbuf/ram_a_addr[5]``                    ``u_xbuf/u_read_gray_sync/q[5]``            12
-7      apb     335     ``u_regs/cfg[104]``                         ``u_regs/cfg[1]``                           12
+0      dsp     1,606   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                16
+1      dsp     1,606   ``u_interp/u_fill/prod_high[9]``            ``u_combiner/acc0_wdata[24]``               16
+2      dsp     1,606   ``u_acc0_ram/rdata[7]``                     ``u_acc0_ram/state[2]``                     16
+3      dsp     1,606   ``u_acc0_ram/rdata[28]``                    ``u_interf/count[0]``                       16
+4      dsp     1,606   ``u_acc0_ram/rdata[47]``                    ``u_ivar_ram/state[2]``                     16
+5      rx      706     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/next_sc[1]``                     16
+6      rx      707     ``u_xbuf/ram_a_wdata[14]``                  ``u_xbuf/write_gray[8]``                    16
+7      apb     333     ``u_regs/cfg[68]``                          ``u_regs/cfg[100]``                         16
 =====  ======  ======  ==========================================  ==========================================  =====
 
-The chains hold 9,843 scan flops, every scan flop of the netlist, and no chain is
-inverted. The 52 other registers of the 9,895 that the sign-off counts are not scan
+The chains hold 9,776 scan flops, every scan flop of the netlist, and no chain is
+inverted. The 52 other registers of the 9,828 that the sign-off counts are not scan
 flops. The specification leaves the controllers' flops and the synchronizer first
 stages unscanned, and no chain ends on a synchronizer first stage.
 
@@ -262,37 +262,37 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 12, built by ``make signoff`` from a clean
+case on the final netlist of run 16, built by ``make signoff`` from a clean
 checkout. The netlist simulations use the kit's cell models without delays, so
 they show the logic of the hand-over and the order of events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     12
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     16
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   12
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   16
                                               in each domain, 18 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,843 of 9,843 scan        12
-                                              flops, 100 to 1,384 bits through each chain
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,776 of 9,776 scan        16
+                                              flops, 100 to 1,373 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  12
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  16
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         12
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         16
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
 The controller and scan simulations, the DR-07 case and the gate simulations of run
-12 belong to the record of that run (``runs/run12.rst``); run 9 gave the same
-results. The DR-07 case runs on the controller alone, synthesized from the altered
+16 belong to the record of that run (``runs/run16.rst``); runs 9 and 12 gave the
+same results, with 9,843 scan flops. The DR-07 case runs on the controller alone, synthesized from the altered
 RTL.
 
 The items of the table below are not covered by these results.

@@ -19,11 +19,12 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 12 is the routed layout of release 1.0 (``runs/run12.rst``), built by
-``make signoff`` from a clean checkout. The floorplan, pin, grid and synthesis
-stages have not changed since run 9 (``runs/run9.rst``); the outline, the pin
-centres and the abstract's rectangles below were read again on run 12's DEF and LEF
-and equal run 9's, and the strap figures are run 9's.
+``runs/``. Run 16 is the routed layout of release 1.1 (``runs/run16.rst``), built by
+``make signoff`` from a clean checkout. Its synthesis keeps the RTL's register names
+and gives fewer cells than run 12's, and the outline follows the cell area at the
+floorplan's starting utilization, so the outline, the pin centres, the abstract's
+rectangles and the straps below were read again on run 16's DEF and LEF and differ
+from run 12's by a few micrometres.
 
 2 Outline and pins
 ==================
@@ -37,12 +38,12 @@ corner of the macro.
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  2000.16 x 1606.50 um                             12
-Core                        1980.00 x 1583.82 um at (10.08, 11.34)           12
-Keep-out                    x 1790.08 to 2000.16, y 0 to 211.34              12
-Signal pin layers           Metal2 (north, south), Metal3 (west)             12
-Supply pins                 VDD and VSS, TopMetal1                           12
-Layers free over the block  TopMetal2                                        12
+Macro size                  1995.36 x 1602.72 um                             16
+Core                        1975.20 x 1580.04 um at (10.08, 11.34)           16
+Keep-out                    x 1785.28 to 1995.36, y 0 to 211.34              16
+Signal pin layers           Metal2 (north, south), Metal3 (west)             16
+Supply pins                 VDD and VSS, TopMetal1                           16
+Layers free over the block  TopMetal2                                        16
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -55,26 +56,26 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in runs 9 and 12. The pins are given in the
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in runs 9, 12 and 16. The pins are given in the
 table below by interface, with the range of their centres along the edge. A bus is
 laid out with its highest bit first, at the low end of the range.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 444.00 to 649.92  12
+Element input          elem_valid, elem_ready,                   west   y 442.08 to 647.52  16
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    12
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 1005.06 to        12
-                       apb_paddr[11:0], apb_pwdata[31:0],               1388.94
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    16
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 1002.54 to        16
+                       apb_paddr[11:0], apb_pwdata[31:0],               1386.84
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1393.98 to        12
-                       rst_dsp_n                                        1413.30
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1417.92 to        12
-                                                                        1729.98
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 880.74 to 986.58  12
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1391.46 to        16
+                       rst_dsp_n                                        1410.78
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1415.40 to        16
+                                                                        1727.46
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 877.80 to 983.64  16
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -88,13 +89,13 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
 per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
 TopMetal1 are the same two rectangles, which cover the whole outline but the
-keep-out, as the table below gives for runs 9 and 12.
+keep-out, as the table below gives for run 16.
 
 =================================  ===================================================
 Rectangle (um)                     Covers
 =================================  ===================================================
-(0, 0) to (1790.08, 211.34)        the south strip west of the keep-out
-(0, 211.34) to (2000.16, 1606.50)  the rest of the outline above the keep-out
+(0, 0) to (1785.28, 211.34)        the south strip west of the keep-out
+(0, 211.34) to (1995.36, 1602.72)  the rest of the outline above the keep-out
 =================================  ===================================================
 
 The keep-out holds no obstruction and no pin on any layer. Because the OVERLAP
@@ -103,7 +104,7 @@ and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 12), and its
+metal layer over it (``check-floorplan`` on the placed database of run 16), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -119,9 +120,9 @@ y = 212.98 um, above the keep-out. The straps are given in the table below.
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    39      47.88 to 1963.08        0 to 1606.50, the 4 east       9
+VDD    39      47.88 to 1963.08        0 to 1602.72, the 4 east       16
                                        straps from 212.98
-VSS    40      22.68 to 1988.28        0 to 1606.50, the 5 east       9
+VSS    39      22.68 to 1937.88        0 to 1602.72, the 4 east       16
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -137,13 +138,13 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  308                  315                  9
-Static drop, workload          0.061 % (0.728 mV)   0.055 % (0.656 mV)   12
+Feed points (strap crossings)  308                  308                  16
+Static drop, workload          0.055 % (0.654 mV)   0.053 % (0.633 mV)   16
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 12, where the block drew 100.7 mW. The
+the typical corner, in the sign-off of run 16, where the block drew 97.63 mW. The
 block takes 0.06 % of the 3 % budget, so the rest is left to the chip's grid down to
 the crossings.
 
@@ -153,7 +154,7 @@ the crossings.
 The four clocks are asynchronous to one another and enter on their own ports. Each
 fast clock passes a clock controller (``u_clkctl_dsp``, ``u_clkctl_rx``) and the apb
 clock a root mux (``u_clkmux_apb``) before its tree. The trees after routing are
-given in the table below, from the clock report on the final database of run 12
+given in the table below, from the clock report on the final database of run 16
 (extracted, slow corner). Insertion is the latest arrival at a flop or SRAM clock pin
 from the port, and skew the spread between earliest and latest.
 
@@ -161,34 +162,34 @@ from the port, and skew the spread between earliest and latest.
 Clock      Mode   Sinks  Root (ns)    Earliest     Insertion  Skew (ns)   Run
                                       (ns)         (ns)
 =========  =====  =====  ===========  ===========  =========  ==========  =====
-dsp_clk    func   8126   0.568        2.005        2.446      0.441       12
-rx_clk     func   1430   0.746        1.637        2.131      0.494       12
-apb_clk    func   345    0.473        1.168        1.378      0.210       12
-scan_clk   shift  9901   --           1.977        2.568      0.591       12
+dsp_clk    func   8062   0.573        1.946        2.327      0.381       16
+rx_clk     func   1429   0.768        1.773        2.103      0.330       16
+apb_clk    func   343    0.471        1.129        1.194      0.065       16
+scan_clk   shift  9834   --           2.011        2.518      0.507       16
 =========  =====  =====  ===========  ===========  =========  ==========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.591 ns of skew between them, within the limit. Within
-each tree the skew in shift is that of func, to 0.001 ns. The clock pin of each SRAM
+reaches the three trees with 0.507 ns of skew between them, within the limit. Within
+each tree the skew in shift is that of func. The clock pin of each SRAM
 is on the leaf net of the earliest register that writes it, within 200 um of the
 pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 12.
+are given in the table below, from the sign-off's ``clocks`` check of run 16.
 
 =========  =====  ===============  =============  ==============  =====================  =====
-Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Spread, slow (ns)      Run
+Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.094            1.360          0.941           0.116 (122 registers)  12
-rx_clk     func   1.725            1.113          0.768           0.046 (102 registers)  12
-apb_clk    func   1.213            0.789          0.548           0.142 (320 registers)  12
-scan_clk   shift  2.086            1.351          0.935           0.398 (16 registers)   12
+dsp_clk    func   2.017            1.309          0.906           0.038 (122 registers)  16
+rx_clk     func   1.821            1.178          0.816           0.084 (102 registers)  16
+apb_clk    func   1.134            0.745          0.520           0.037 (318 registers)  16
+scan_clk   shift  2.089            1.351          0.934           0.333 (16 registers)   16
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.29 ns at the
-slow corner in the func views of run 12) is that of the controllers' own flops, which
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.31 ns at the
+slow corner in the func views of run 16) is that of the controllers' own flops, which
 the fast clocks reach ahead of the capture gate.
 
 5 Resets
@@ -225,7 +226,7 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 12 in the sign-off's gate simulation, from
+rst_apb) pass on the final netlist of run 16 in the sign-off's gate simulation, from
 four initial states each.
 
 6 Port timing
@@ -354,39 +355,39 @@ corner and the committed SDC, in a session that must first give the sign-off's w
 setup and hold slack. Each view is timed on an instance of rlm with the same drivers
 and loads. The figures are taken between the ports with the external delays at zero,
 and the flat timing is taken with the SDC's 5 % derates and again without them. The
-table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 12 are
+table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 16 are
 summarized in the table below, as the view less the flat figure.
 
 ==================================================  ================  =================  =====
 Arcs                                                Against flat      Against flat       Run
                                                     timing (ns)       without OCV (ns)
 ==================================================  ================  =================  =====
-Setup and hold of elem_data[0], apb_pwdata[0],      -0.224 to -0.039  -0.076 to +0.075   12
+Setup and hold of elem_data[0], apb_pwdata[0],      -0.210 to -0.029  -0.074 to +0.071   16
 ind_ready, scan_si[0] (24 arcs)
-Clock-to-output of ind_data[0], apb_prdata[0],      -0.210 to -0.043  -0.065 to -0.001   12
+Clock-to-output of ind_data[0], apb_prdata[0],      -0.249 to -0.046  -0.066 to +0.000   16
 scan_so[0] (8 arcs)
-Clock-to-output of elem_ready (4 arcs)              -0.258 to -0.100  -0.013 to -0.000   12
+Clock-to-output of elem_ready (4 arcs)              -0.260 to -0.100  -0.013 to -0.000   16
 ==================================================  ================  =================  =====
 
 The views carry no on-chip variation, because write_timing_model leaves the SDC's
-derates out. Against the sign-off's timing the views of run 12 are therefore
-optimistic by up to 0.258 ns (clock-to-output of elem_ready at the slow corner; run
-9: 0.224 ns).
+derates out. Against the sign-off's timing the views of run 16 are therefore
+optimistic by up to 0.260 ns (clock-to-output of elem_ready at the slow corner; run
+12: 0.258 ns).
 A chip that times rlm with these views must derate the block's arcs itself or keep
-that margin. Without the derates the views of run 12 agree with the flat timing within
-0.076 ns. In run 6 elem_ready was driven by a logic gate of ingest without an output
-buffer, and its view gave its clock-to-output up to 0.146 ns late; in run 12 every
+that margin. Without the derates the views of run 16 agree with the flat timing within
+0.074 ns. In run 6 elem_ready was driven by a logic gate of ingest without an output
+buffer, and its view gave its clock-to-output up to 0.146 ns late; in runs 12 and 16 every
 signal port meets a buffer at its pin (a buf_16 repeater on the clock ports), and
 elem_ready's view agrees with the flat timing within 0.013 ns.
 
 8 Open items
 ============
 
-The items of the table below concern integration and are open at run 12.
+The items of the table below concern integration and are open at run 16.
 
 =====================================================  ==========================================
 Item                                                   State
 =====================================================  ==========================================
-Timing views without on-chip variation                 optimistic by up to 0.258 ns against the
-                                                       sign-off (run 12)
+Timing views without on-chip variation                 optimistic by up to 0.260 ns against the
+                                                       sign-off (run 16)
 =====================================================  ==========================================

@@ -625,6 +625,11 @@ include the pins of their clock gate and clock multiplexer. Before this method, 
 check's equivalence passes proved u_regs, u_mapper, u_ingest and u_interf of the same
 netlist and ran out of 18,000 s on u_combiner.
 
+On run 16's synthesized netlist, made with the register-name hook (``make rtl-equiv
+NETLIST=...``, the hook left at its default), all 14 modules were proved with no point
+unproven, u_combiner in 186 s on 2,141 points and the other modules in 8 to 68 s, on a
+machine shared with a sign-off run. The bad cases below were not run again on that netlist.
+
 Both altered netlists are refused, as the table below gives, on run 12's synthesized
 netlist and two modules at a time. Each named register is unproven in the first round,
 and the u_interf case stops after its third round at the limit of 400 kept registers.

@@ -1,7 +1,34 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Release 1.0 of the rlm hard macro
+.. Releases 1.1 and 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.1
+=====================
+
+Release 1.1 of ``rlm`` is commit fb36b52: the RTL of commit 6f16884 and the flow,
+constraints and scripts of fb36b52. Its layout and views are those of run 16
+(``runs/run16.rst``), ``make signoff`` from a clean checkout of commit 79493d7 with
+an empty build folder. Commit fb36b52 changes only the summary of ``make signoff``
+(the summary had misread the verdict line, section 3 of run 16's record) and the
+record of figures; the commits after it change records and documents only.
+
+**The block is signed off.** The sign-off run of run 16 ended in ``SIGNOFF PASS rlm:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 19 own
+scripts of ``make signoff`` passed. The release sign-off,
+``signoff run signoff/rlm.toml --release -j 6`` on run 16's database in the clone of
+that run, ended::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=83707
+    die_area_um2=3.198e+06 core_area_um2=3.1209e+06 cell_area_um2=1.4991e+06
+    wire_length_um=4.1806e+06 power_mw=97.633 period_ns=8.695 setup_slack_ns=0.35947
+    hold_slack_ns=0.02171 timed_endpoints=66369 exceptions=34 excepted_endpoints=10248
+    max_delays_ns=89.971
+
+signoff/pending holds no row. Not run: a whole ``make signoff`` of fb36b52 itself,
+the kit's extra DRC rules and the density rules (no fill in the block).
 
 =====================
 rlm release 1.0

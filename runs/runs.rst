@@ -165,6 +165,26 @@ propagated clocks. Each run has a short record in this folder.
      - --
      - --
      - rtl_check.rst
+   * - 15, make signoff from a clean checkout at commit e3cf54c
+     - GDS and whole sign-off; make signoff printed FAIL, and the machine was lost
+       before the sign-off's report was read
+     - +0.36 extracted after the ECO's round 2
+     - --
+     - +0.02 extracted after round 2
+     - 0
+     - 0 router markers
+     - --
+     - run16.rst
+   * - 16, make signoff from a clean checkout at commit 79493d7
+     - GDS and whole sign-off: SIGNOFF PASS (29 passed), 19 of 19 own scripts; the
+       target's summary misread the verdict line (corrected in fb36b52)
+     - +0.359 at sign-off
+     - 0.00
+     - +0.022
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,499,100
+     - run16.rst
 
 RTL freeze
 ==========

@@ -14,72 +14,66 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/routed.png" width="420" alt="Routed rlm, run 12: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
+<img src="runs/routed.png" width="420" alt="Routed rlm, run 16: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
 
-**Release 1.0 is commit dbe488b, and the block is not signed off.** `make signoff`
-from a clean checkout of that commit with an empty build folder (run 12,
-runs/run12.rst) built the layout and ended in SIGNOFF FAIL with 25 checks passed:
-slack and clocks failed only on run 9's pending rows, under which nothing failed any
-more, and rtl and electrical were open. Every own script of `make signoff` passed.
-Setup and hold are met in every mode and corner, and the clock trees meet their
-limits. Two items stay open, each in signoff/pending: one SRAM address pin is
-0.033 ns over its slew limit, and the sign-off `rtl` check does not pair the
-registers that synthesis merges (a row whose reason starts with 'tool:'; the
-project's own module-by-module check stands in and leaves the combiner unproven).
-The release sign-off, `signoff run signoff/rlm.toml --release` on run 12's database
-with the pending list of run 12, ended in SIGNOFF FAIL with 28 checks passed; rtl
-and electrical, the two open items, failed, as the release bars fail every open
-item (runs/release.rst).
+**Release 1.1 is commit fb36b52, signed off on run 16; the commits after it change only records and documents.** `make signoff` from a
+clean checkout of commit 79493d7 with an empty build folder (run 16,
+runs/run16.rst) built the layout and its sign-off run ended in `SIGNOFF PASS rlm: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record`, with all 19 own
+scripts passing. The target's summary line then printed `signoff: FAIL`, because it
+compared the whole verdict line with `SIGNOFF PASS`; commit fb36b52 corrects the
+summary (scripts/signoff_summary.sh, with bad cases in CI) and changes no input of
+the flow or the sign-off, and the corrected summary on run 16's results prints
+`signoff: PASS`. A whole `make signoff` of fb36b52 itself has not been run.
+The release sign-off, `signoff run signoff/rlm.toml --release` on run 16's database,
+ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
+faults` (runs/release.rst). signoff/pending holds no sign-off row.
 
-Commits after the release change the flow and synthesis to remove both open items
-at their cause, and none of them has been through a whole `make signoff` yet. A
-buf_2 now drives each gate-driven SRAM input from the pin rows, the tree stage
-leaves no register or SRAM clock pin on a net that also drives the next tree level,
-and the timing ECO buffers every net that its extraction shows over a slew limit.
-Run 14, a development run of these changes on run 12's netlist, is recorded in
-runs/run14.rst. It met every slew, capacitance and fanout limit of the sign-off
-after the ECO's first round. Its second round, which repairs hold, left new pins
-over the flow's own 1 ns limit behind buffers that the resizer put on nets whose
-antenna diodes it counts as fanout, and the later rounds have not been run. Synthesis now keeps the RTL's register names and state encoding,
-and the sign-off `rtl` check, with the merged registers named in `[[retimed]]`,
-passed on the new synthesis after the clock tree (runs/rtl_check.rst). Release 1.1 waits for
-one `make signoff` from a clean checkout of these commits.
+Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
+address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
+pair the registers that synthesis had merged. Both are closed at their cause in
+release 1.1: a buf_2 drives each gate-driven SRAM input from the pin rows, the tree
+stage leaves no register or SRAM clock pin on a net that drives the next tree level,
+the timing ECO buffers each net over a slew limit until no pin is over, synthesis
+keeps the RTL's register names and encodings, and the merged registers are named in
+`[[retimed]]` (runs/rtl_check.rst).
 
 ## Targets and results
 
-Figures come from run 12, `make signoff` at commit dbe488b (RTL of commit 6f16884),
-recorded in runs/run12.rst; the sign-off's figures are in runs/signoff.csv.
-Commits after dbe488b change only documents, records and signoff/pending.
+Figures come from run 16, `make signoff` at commit 79493d7 (RTL of commit 6f16884),
+recorded in runs/run16.rst; the sign-off's figures are in runs/signoff.csv.
+Commits after 79493d7 change only the summary of `make signoff`, documents and
+records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.410 ns (func and capture; shift +5.453 ns) | run 12, commit dbe488b |
-| Hold, every mode and corner | no negative slack | +0.023 ns (fast corner) | run 12, commit dbe488b |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.441, rx 0.494, apb 0.210 ns | run 12, commit dbe488b |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.446, rx 2.131, apb 1.378 ns; shift 2.568 ns | run 12, commit dbe488b |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.591 ns | run 12, commit dbe488b |
-| Clock-pin slew, typical corner | 150 ps | 68.98 ps, no pin over | run 12, commit dbe488b |
-| Slew and capacitance | Liberty's and the SDC's limits | 1 pin over at the slow corner, u_acc0_ram A_ADDR[5] 0.6286 ns against 0.5952 ns (open) | run 12, commit dbe488b |
-| Port buffers | a buffer at each port that switches | 221 ports, each at its pin | run 12, commit dbe488b |
-| Global route overflow | none | none | run 12, commit dbe488b |
-| Router markers, antennas | none | none, none | run 12, commit dbe488b |
-| DRC (kit's main rules), LVS | no marker, clean | 0 markers, 14 of 14 | run 12, commit dbe488b |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.061 %, VSS 0.055 % | run 12, commit dbe488b |
-| Power, workload | figure | 100.7 mW | run 12, commit dbe488b |
-| Die area | at most 3,220,000 um2 | 3,213,260 um2 | run 12, commit dbe488b |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.74 %, 1.250 (core) | run 12, commit dbe488b |
-| Element input stall, workload | 0 cycles | 0 | run 12, commit dbe488b |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 12, commit dbe488b |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 12, commit dbe488b |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 12, commit dbe488b |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 12, commit dbe488b |
-| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | run 12, commit dbe488b |
-| RTL against the final netlist (rtl) | pass | 1,786 of 9,704 registers differ (open, tool row) | run 12, commit dbe488b |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved, u_combiner in 229 s (the check of the commits after the release; the check of dbe488b timed out on u_combiner at 18,000 s) | run 12's synthesized netlist |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 12, commit dbe488b |
-| Equivalence, crossings, structure | pass | pass | run 12, commit dbe488b |
-| Size | 62,000 cells, 1.5 times at most | 83,779 synthesized cells (size check passes) | run 12, commit dbe488b |
-| Own scripts of make signoff, each with its bad input | pass | 19 of 19 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, scan shift, views, with their bad inputs) | run 12, commit dbe488b |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.359 ns | run 16, commit 79493d7 |
+| Hold, every mode and corner | no negative slack | +0.022 ns (fast corner) | run 16, commit 79493d7 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.381, rx 0.330, apb 0.065 ns | run 16, commit 79493d7 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.327, rx 2.103, apb 1.194 ns; shift 2.518 ns | run 16, commit 79493d7 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.507 ns | run 16, commit 79493d7 |
+| Clock-pin slew, typical corner | 150 ps | 65.357 ps, no pin over | run 16, commit 79493d7 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst SRAM input u_acc0_ram A_DIN[6] 0.4889 ns against 0.5952 ns (slow) | run 16, commit 79493d7 |
+| Port buffers | a buffer at each port that switches | 221 ports, each at its pin | run 16, commit 79493d7 |
+| Global route overflow | none | none | run 16, commit 79493d7 |
+| Router markers, antennas | none | none, none | run 16, commit 79493d7 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 16, commit 79493d7 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0545 %, VSS 0.0528 % | run 16, commit 79493d7 |
+| Power, workload | figure | 97.63 mW | run 16, commit 79493d7 |
+| Die area | at most 3,220,000 um2 | 3,197,963 um2 | run 16, commit 79493d7 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.93 %, 1.250 (core) | run 16, commit 79493d7 |
+| Element input stall, workload | 0 cycles | 0 | run 16, commit 79493d7 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 16, commit 79493d7 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 16, commit 79493d7 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 16, commit 79493d7 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 16, commit 79493d7 |
+| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | run 16, commit 79493d7 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 2,213 of 30,706 compare points rest on 20,000 random cycles, not on a proof | run 16, commit 79493d7 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved, 0 points unproven, u_combiner in 186 s (2,141 points) | run 16's synthesized netlist, commit fb36b52 |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 16, commit 79493d7 |
+| Equivalence, crossings, structure | pass | pass | run 16, commit 79493d7 |
+| Size | 62,000 cells, 1.5 times at most | 83,707 synthesized cells (size check passes) | run 16, commit 79493d7 |
+| Own scripts of make signoff, each with its bad input | pass | 19 of 19 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 16, commit 79493d7 |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
@@ -89,24 +83,22 @@ plan, the antenna and timing ECO stages, the hand-off views with their checks, t
 integration and test notes (doc/integration.rst, doc/dft.rst), and `make signoff`
 from a clean checkout.
 
-Open at release 1.0, each then listed in signoff/pending:
-- u_acc0_ram A_ADDR[5] at 0.6286 ns of slew against 0.5952 ns at the slow corner in
-  every mode. The address gate that drives it (sg13g2_o21ai_1, the only size in the
-  kit) was pulled to the macro edge with the pin cells, and two of its inputs arrived
-  over 553 and 847 um of wire at 0.85 and 0.53 ns, inside the flow's 1 ns limit
-  (runs/run12.rst, section 2). A buf_2 now drives each gate-driven SRAM input from
-  the pin rows, and run 14 met every slew, capacitance and fanout limit with it
-  (runs/run14.rst).
+Open at release 1.0 and closed in release 1.1 (runs/run16.rst, section 4):
+- u_acc0_ram A_ADDR[5] was at 0.6286 ns of slew against 0.5952 ns at the slow corner
+  in every mode on run 12. The address gate that drove it had been pulled to the
+  macro edge with the pin cells, with two inputs over 553 and 847 um of wire. A buf_2
+  now drives each gate-driven SRAM input from the pin rows, and the timing ECO buffers
+  each net over a slew limit: on run 16 no pin is over a limit, the worst SRAM input
+  is 0.4889 ns, and no pin is over the flow's own 1 ns.
 - The sign-off `rtl` check: 1,786 of 9,704 registers differed on run 12. Synthesis
   had recoded state machines, widened an array, renamed registers behind ROMs and
   merged 64 bits with equal registers, and the check then doubted every reader
   (runs/rtl_check.rst, section 1). Synthesis now keeps the names and encodings, the
-  merged bits stand in `[[retimed]]`, and the check passed on the new synthesis after
-  the clock tree, with scan (runs/rtl_check.rst, section 6).
+  merged bits stand in `[[retimed]]`, and the check passed on run 16.
 
-signoff/pending holds no row now, since no whole run of the current commits has
-shown a miss. The kit's extra DRC rules and the density rules are not run; the
-sign-off leaves them out at this size.
+signoff/pending holds no row. The kit's extra DRC rules and the density rules are
+not run; the sign-off leaves them out at this size, and the block has no fill, which
+goes in at chip level.
 
 ## RTL freeze
 
@@ -135,10 +127,11 @@ is missing.
 a check of the project's own beside the sign-off's `rtl` check (verification plan,
 section 9). It cuts registers that have the same name on both sides, proves the
 rest with ABC's sweeps, exhaustive simulation of small cones and `&cec`, and fails a
-module on any unproven point, tool error or time-out (1,800 s a module). On run 12's
-synthesized netlist it proved all 14 kept modules, u_combiner in 229 s, and `make
-rtl-equiv-bad` shows it refusing two altered netlists (u_interf count[0] and
-u_combiner theta[5]). It is not part of `make signoff`.
+module on any unproven point, tool error or time-out (1,800 s a module). On run 16's
+synthesized netlist it proved all 14 kept modules, u_combiner in 186 s (on run
+12's, 229 s), and `make rtl-equiv-bad` shows it refusing two altered netlists
+(u_interf count[0] and u_combiner theta[5]); the bad cases were not run again on
+run 16's netlist. It is not part of `make signoff`.
 
 ## Test command
 
@@ -165,10 +158,12 @@ bad input (controller and four-state simulations on the routed netlist, clock re
 from the routed database, floorplan, utilization and port buffers, loop bound, scan
 shift on the routed netlist, supply feed points, the ECO stage's extraction check,
 the bench's mutant cases), then writes and checks the hand-off views and compares
-their arcs with the sign-off timing, and prints a summary. It takes several hours and
-was run as a whole from a clean checkout at commit dbe488b as run 12 (5 h 39 min on
-this machine: 3 h 26 min of flow, 1 h 26 min of sign-off, then the scripts and views,
-which then ran after the sign-off rather than beside it).
+their arcs with the sign-off timing, and prints a summary (scripts/signoff_summary.sh,
+checked on bad cases by `make signoff-summary-bad`, part of CI). It was run as a whole
+from a clean checkout at commit 79493d7 as run 16 in 1 h 31 min on this machine (1 h
+2 min of flow, then the sign-off beside the own scripts); run 15 of commit e3cf54c,
+with the same flow figures, took 3 h 9 min on a slower machine of the same kind, and
+run 12 of commit dbe488b took 5 h 39 min.
 
 ## Repeatability
 
@@ -182,21 +177,25 @@ after the tree), and the detailed router's first pass already differed there (21
 against 21,834 markers). Figures from detailed routing on therefore repeat only
 within the router's variation between machines.
 
-The table below lists the figures of that comparison beside run 14, the development
-run of the changes since release 1.0 (database of the ECO's first round), and how the
-flow now keeps a margin.
+Runs 15 and 16, clean runs of the same flow (commits e3cf54c and 79493d7, which
+differ only in a record) on two machines of the same kind, gave the same figures in
+every line of the flow's logs that run 16's record compares, through the ECO's last
+round (runs/run16.rst, section 1). The table below lists the figures of the
+comparison of run 12 with the second machine beside run 16, and how the flow keeps a
+margin.
 
-| Figure | Run 12 | Second machine | Run 14 | Limit | Margin kept by |
+| Figure | Run 12 | Second machine | Run 16 | Limit | Margin kept by |
 |---|---|---|---|---|---|
-| Synthesis, placement, tree, setup and hold after the tree | same | same | | | repeat exactly on one thread count |
-| Setup, slow corner | +0.410 ns | +0.304 ns | +0.279 ns | 0 | repair on each ECO round's own extraction |
-| Worst SRAM input slew | 0.6286 ns | 0.6234 ns | 0.4671 ns | 0.5952 ns | a buf_2 in the pin rows at each gate-driven SRAM input |
-| scan_clk span across the trees | 0.591 ns | 0.548 ns | 0.478 ns | 0.6 ns | no mixed tree net, pads added in the ECO's shift balance |
+| Synthesis, placement, tree, setup and hold after the tree | same | same | same as run 15 | | repeat exactly on one thread count |
+| Setup, slow corner | +0.410 ns | +0.304 ns | +0.359 ns | 0 | repair on each ECO round's own extraction |
+| Worst SRAM input slew | 0.6286 ns | 0.6234 ns | 0.4889 ns | 0.5952 ns | a buf_2 in the pin rows at each gate-driven SRAM input |
+| scan_clk span across the trees | 0.591 ns | 0.548 ns | 0.507 ns | 0.6 ns | no mixed tree net, pads added in the ECO's shift balance |
 
 The timing ECO stage repairs on its own extraction of the routed layout, which uses
 the same rules as the sign-off, so its repairs follow each machine's routes. Hold is
-held by that repair alone (+0.02 ns margin on the ECO's extraction), so a round that
-ends before its repair, as run 14's first did, can leave a few picoseconds.
+held by that repair alone (+0.02 ns on the ECO's extraction, +0.022 ns at sign-off in
+run 16), so a round that ends before its repair, as run 14's first did, can leave a
+few picoseconds.
 
 ## Layout
 
