@@ -88,6 +88,24 @@ bench-bad:
 	$(MAKE) -C tb bad
 
 # ---------------------------------------------------------------
+# Enable duty of the register banks on the workload
+# ---------------------------------------------------------------
+# Each bank's load duty and each SRAM port's select duty, measured on
+# the generic netlist of DUTY_SRC/rtl/rlm.f (default this tree) under
+# the workload run (scripts/enable_duty/run.sh). The bad cases are in
+# tests/cases/duty/.
+DUTY_SRC ?= .
+DUTY_OUT ?= build/duty
+
+.PHONY: enable-duty enable-duty-bad
+
+enable-duty:
+	scripts/enable_duty/run.sh $(DUTY_SRC) $(DUTY_OUT)
+
+enable-duty-bad:
+	scripts/enable_duty/bad.sh tests/cases/duty $(DUTY_OUT)/bad
+
+# ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
 # The flow to the placed database is the longest chain, so its half

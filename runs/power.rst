@@ -1,0 +1,1299 @@
+.. ------------------------------------------------------------------
+.. power.rst
+.. Power of rlm on the workload run, by part, enable duty and clock tree
+.. ------------------------------------------------------------------
+
+==================================
+Power on the workload, release 1.1
+==================================
+
+Release 1.1 takes 97.63 mW on the locked workload run (run 16,
+runs/run16.rst), most of it in the dsp_clk tree and the clock pins of
+registers that hold their value; no register is clock-gated. This record
+gives the power by part, the enable duty of each register bank on the
+same workload, and the clock tree, for the choice of functional clock
+gates.
+
+1 Power by part
+===============
+
+2 Enable duty on the workload
+=============================
+
+The duty of a bank is the fraction of its clock's cycles in which it
+loads: its enable is active at the rising edge (for a flop whose
+synchronous reset overrides the enable, or the reset is). A bank is the
+flop bits of one module instance with the same clock and the same enable
+function. The RTL is that of commit c669d89 (HEAD of main, release 1.1's
+RTL), exported and measured with::
+
+    git -C /work/main archive HEAD rtl | tar -x -C /var/cache/power-duty/src
+    make enable-duty DUTY_SRC=/var/cache/power-duty/src
+
+scripts/enable_duty/ (README.md there) reads the RTL with its hierarchy
+kept (read_slang, proc, opt, opt_dff, arrays as registers with one enable
+per word), merges the enable nets that are the same function (freduce),
+and simulates the flat generic netlist with the locked bench
+(tb/rlm_tb.sv, ``+verilator+seed+1 +test=workload +period_ns=8.695``,
+tb/Makefile's Verilator options). A probe bound into rlm counts, at each
+edge, each clock's cycles, each bank's loads and each SRAM port's selects,
+over the whole run (0 to 745 us). The RTL and the netlist runs both ended
+in BENCH PASS with the same figures (elem_stall_cycles 0, interp_cycles
+4608); every enable net of a bank counted the bank's loads. The cycles
+counted are 85,634 of clk_dsp_root and dsp_clk, 45,748 of clk_rx_root and
+rx_clk, and 29,784 of clk_apb_root. A check in the RTL simulation itself
+gave the same counts for the interp queues' push, the fill unit's
+products, the noise table's writes and the seven single-port SRAM
+selects.
+
+The whole table, one row per bank with its clock, enable, register names
+and counts, is build/duty/duty.tsv (a copy is kept in
+/var/cache/power-duty/duty.tsv), each flop bit is in build/duty/flops.tsv,
+and build/duty/summary.txt has the totals. ``make enable-duty-bad`` shows
+the script refusing its bad cases (tests/cases/duty/).
+
+2.1 Banks of 16 bits or more
+----------------------------
+
+Sorted by unit and bits. The bank is named by its instance below the unit
+and its registers; words of an array by their index. The enable is the
+RTL expression that the netlist gives, with the source line of its
+nearest cell; ``(none)`` is a bank without an enable, which loads in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 6 44 8
+
+   * - Unit
+     - Bank
+     - Bits
+     - Enable
+     - Duty
+   * - u_acc0_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 67
+     - ``(none)``
+     - 1.0000
+   * - u_acc1_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 67
+     - ``(none)``
+     - 1.0000
+   * - u_bler_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 35
+     - ``(none)``
+     - 1.0000
+   * - u_coef_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 51
+     - ``(none)``
+     - 1.0000
+   * - u_combiner
+     - ``noise_table[0]``
+     - 432
+     - ``noise_valid && ~hdr_half @rlm_combiner.sv:1057``
+     - 0.0019
+   * - u_combiner
+     - ``noise_table[1]``
+     - 432
+     - ``noise_valid && hdr_half @rlm_combiner.sv:1057``
+     - 0.0019
+   * - u_combiner
+     - ``u_cordic: angle shift_stage[0..5] out_shift tag valid +2 more``
+     - 414
+     - ``(none)``
+     - 1.0000
+   * - u_combiner
+     - ``noise_value freq_step acc_en acc_we angle_request +39 more``
+     - 376
+     - ``(none)``
+     - 1.0000
+   * - u_combiner
+     - ``correlation_i correlation_q prb_correlation_i prb_correlation_q``
+     - 132
+     - ``correlation_valid @rlm_combiner.sv:912``
+     - 0.0149
+   * - u_combiner
+     - ``sf_cfg``
+     - 112
+     - ``sf_fire @rlm_combiner.sv:587``
+     - 0.0001
+   * - u_combiner
+     - ``win_cfg``
+     - 112
+     - ``hand_over @rlm_combiner.sv:551``
+     - 0.0001
+   * - u_combiner
+     - ``detector_index detector_first detector_prb_first multiplicand[0..1] multiplier[2..3]``
+     - 64
+     - ``e_valid @rlm_combiner.sv:785``
+     - 0.0299
+   * - u_combiner
+     - ``multiplicand[2..3] multiplier[0..1]``
+     - 56
+     - ``e_valid || detector_valid @rlm_combiner.sv:785``
+     - 0.0448
+   * - u_combiner
+     - ``acc_wdata``
+     - 48
+     - ``~rotator_valid && ~clear && e_valid @rlm_combiner.sv:785``
+     - 0.0299
+   * - u_combiner
+     - ``freq theta_next``
+     - 48
+     - ``clear || gain_valid @rlm_combiner.sv:254``
+     - 0.0012
+   * - u_combiner
+     - ``queue_data[0]``
+     - 32
+     - ``take_nbr && (~queue_write[0] & ~queue_write[1]) @rlm_combiner.sv:359``
+     - 0.0149
+   * - u_combiner
+     - ``queue_data[1]``
+     - 32
+     - ``take_nbr && (queue_write[0] & ~queue_write[1]) @rlm_combiner.sv:359``
+     - 0.0149
+   * - u_combiner
+     - ``queue_data[2]``
+     - 32
+     - ``take_nbr && (~queue_write[0] & queue_write[1]) @rlm_combiner.sv:359``
+     - 0.0149
+   * - u_combiner
+     - ``queue_data[3]``
+     - 32
+     - ``take_nbr && (queue_write[0] & queue_write[1]) @rlm_combiner.sv:359``
+     - 0.0149
+   * - u_combiner
+     - ``sp_wdata``
+     - 32
+     - ``(~(take_own && hdr_s[1])) && ~clear && (e_valid && !e_tag[14]) @rlm_combiner.sv:893``
+     - 0.0149
+   * - u_combiner
+     - ``word``
+     - 32
+     - ``in_ready @rlm_combiner.sv:285``
+     - 0.9993
+   * - u_combiner
+     - ``e_tag e_q``
+     - 30
+     - ``rotator_imag @rlm_combiner.sv:785``
+     - 0.0299
+   * - u_combiner
+     - ``sum_index power_sum``
+     - 30
+     - ``power_valid @rlm_combiner.sv:912``
+     - 0.0149
+   * - u_combiner
+     - ``prb_power[0]``
+     - 27
+     - ``sum_valid && ~sum_index[2] @rlm_combiner.sv:912``
+     - 0.0075
+   * - u_combiner
+     - ``prb_power[1]``
+     - 27
+     - ``sum_valid && sum_index[2] @rlm_combiner.sv:912``
+     - 0.0075
+   * - u_combiner
+     - ``rotator_cos_operand rotator_sin_operand``
+     - 24
+     - ``take_own || rotator_valid @rlm_combiner.sv:359``
+     - 0.0598
+   * - u_combiner
+     - ``rotator_sin rotator_cos``
+     - 24
+     - ``clear || lookup_valid @rlm_combiner.sv:254``
+     - 0.0012
+   * - u_combiner
+     - ``theta``
+     - 24
+     - ``clear || (take_start || take_header) @rlm_combiner.sv:254``
+     - 0.0012
+   * - u_combiner
+     - ``wcfg[92:84,82:68]``
+     - 24
+     - ``~clear && take_config && (config_index == 2) @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_combiner
+     - ``wcfg[111:93,83]``
+     - 20
+     - ``~clear && take_config && (config_index == 1) @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_combiner
+     - ``product_tag``
+     - 16
+     - ``rotator_valid @rlm_combiner.sv:785``
+     - 0.0299
+   * - u_combiner
+     - ``resync_count``
+     - 16
+     - ``out_of_sequence || (flush && !flush_previous) @rlm_combiner.sv:277``
+     - 0.0000
+   * - u_combiner
+     - ``rotator_tag``
+     - 16
+     - ``take_own @rlm_combiner.sv:359``
+     - 0.0299
+   * - u_combiner
+     - ``wcfg[19:4]``
+     - 16
+     - ``~|... && ~clear && take_config @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_combiner
+     - ``wcfg[35:20]``
+     - 16
+     - ``~clear && take_config && (config_index == 5) @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_combiner
+     - ``wcfg[51:36]``
+     - 16
+     - ``~clear && take_config && (config_index == 4) @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_combiner
+     - ``wcfg[67:52]``
+     - 16
+     - ``~clear && take_config && (config_index == 3) @rlm_combiner.sv:359``
+     - 0.0001
+   * - u_est0_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 52
+     - ``(none)``
+     - 1.0000
+   * - u_est1_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 52
+     - ``(none)``
+     - 1.0000
+   * - u_ingest
+     - ``u_gold: x1_run x2_run``
+     - 124
+     - ``load || advance @rlm_ingest_gold.sv:197``
+     - 0.0289
+   * - u_ingest
+     - ``gen cfg_next``
+     - 120
+     - ``take @rlm_ingest.sv:228``
+     - 0.0000
+   * - u_ingest
+     - ``u_gold: x1_work x2_work``
+     - 62
+     - ``(state == 3) || (state == 2) @rlm_ingest_gold.sv:132``
+     - 0.0433
+   * - u_ingest
+     - ``u_writer: slots[0]``
+     - 50
+     - ``push && (~write_pointer[0] & ~write_pointer[1]) & (~write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[1]``
+     - 50
+     - ``push && (write_pointer[0] & ~write_pointer[1]) & (~write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[2]``
+     - 50
+     - ``push && (~write_pointer[0] & write_pointer[1]) & (~write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[3]``
+     - 50
+     - ``push && (write_pointer[0] & write_pointer[1]) & (~write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[4]``
+     - 50
+     - ``push && (~write_pointer[0] & ~write_pointer[1]) & (write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[5]``
+     - 50
+     - ``push && (write_pointer[0] & ~write_pointer[1]) & (write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[6]``
+     - 50
+     - ``push && (~write_pointer[0] & write_pointer[1]) & (write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[7]``
+     - 50
+     - ``push && (write_pointer[0] & write_pointer[1]) & (write_pointer[2] & ~write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[8]``
+     - 50
+     - ``push && (~write_pointer[0] & ~write_pointer[1]) & (~write_pointer[2] & write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``u_writer: slots[9]``
+     - 50
+     - ``push && (write_pointer[0] & ~write_pointer[1]) & (~write_pointer[2] & write_pointer[3]) @rlm_ingest_writer.sv:96``
+     - 0.0168
+   * - u_ingest
+     - ``slot0``
+     - 48
+     - ``(take_element && !held) || pop @rlm_ingest.sv:187``
+     - 0.6002
+   * - u_ingest
+     - ``slot1``
+     - 48
+     - ``take_element && (({sub(...), sub(...)}) == 1) @rlm_ingest.sv:190``
+     - 0.0000
+   * - u_ingest
+     - ``window_own_pci window_n1_pci window_n1_en window_n2_pci window_n2_en +2 more``
+     - 45
+     - ``window_start @rlm_ingest.sv:229``
+     - 0.0002
+   * - u_ingest
+     - ``event_first event_s_odd event_mod3 event_odd event_pilot +1 more``
+     - 42
+     - ``emit @rlm_ingest.sv:246``
+     - 0.1679
+   * - u_ingest
+     - ``u_writer: wr_data``
+     - 32
+     - ``advance @rlm_ingest_writer.sv:188``
+     - 0.1701
+   * - u_ingest
+     - ``u_gold: x1_ready``
+     - 31
+     - ``cell_done @rlm_ingest_gold.sv:107``
+     - 0.0028
+   * - u_ingest
+     - ``u_gold: x2_ready[0]``
+     - 31
+     - ``cell_done && (~cell_index[0] & ~cell_index[1]) @rlm_ingest_gold.sv:107``
+     - 0.0009
+   * - u_ingest
+     - ``u_gold: x2_ready[1]``
+     - 31
+     - ``cell_done && (cell_index[0] & ~cell_index[1]) @rlm_ingest_gold.sv:107``
+     - 0.0009
+   * - u_ingest
+     - ``u_gold: x2_ready[2]``
+     - 31
+     - ``cell_done && (~cell_index[0] & cell_index[1]) @rlm_ingest_gold.sv:107``
+     - 0.0009
+   * - u_ingest
+     - ``u_gold: c_init[27:1]``
+     - 27
+     - ``state == 1 @rlm_ingest_gold.sv:125``
+     - 0.0028
+   * - u_ingest
+     - ``header_word[31:13]``
+     - 19
+     - ``symbol_begin && begin_written @rlm_ingest.sv:367``
+     - 0.0009
+   * - u_ingest
+     - ``short_count``
+     - 16
+     - ``pad && !short_before @rlm_ingest.sv:308``
+     - 0.0000
+   * - u_ingest
+     - ``stray_count``
+     - 16
+     - ``(head_valid && stray) && !stray_run @rlm_ingest.sv:311``
+     - 0.0000
+   * - u_interf
+     - ``closing context_half context_s count fetch_index +14 more``
+     - 162
+     - ``(none)``
+     - 1.0000
+   * - u_interf
+     - ``update_neighbor update_last update_sum update_old``
+     - 45
+     - ``group_ready @rlm_interf.sv:393``
+     - 0.0019
+   * - u_interf
+     - ``head``
+     - 35
+     - ``pop || (push && (!({sub(...), sub(...), sub(...)}))) @rlm_interf.sv:164``
+     - 0.0849
+   * - u_interf
+     - ``queue[104:70]``
+     - 35
+     - ``pop || (push && (2 == ({sub(...), sub(...), sub(...)}))) @rlm_interf.sv:164``
+     - 0.0602
+   * - u_interf
+     - ``queue[139:105]``
+     - 35
+     - ``push && (3 == ({sub(...), sub(...), sub(...)})) @rlm_interf.sv:137``
+     - 0.0000
+   * - u_interf
+     - ``queue[69:35]``
+     - 35
+     - ``pop || (push && (1 == ({sub(...), sub(...), sub(...)}))) @rlm_interf.sv:164``
+     - 0.0761
+   * - u_interf
+     - ``average[0][119:96]``
+     - 24
+     - ``update_select[11] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][143:120]``
+     - 24
+     - ``update_select[10] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][167:144]``
+     - 24
+     - ``update_select[9] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][191:168]``
+     - 24
+     - ``update_select[8] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][215:192]``
+     - 24
+     - ``update_select[7] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][239:216]``
+     - 24
+     - ``update_select[6] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][23:0]``
+     - 24
+     - ``update_select[15] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][263:240]``
+     - 24
+     - ``update_select[5] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][287:264]``
+     - 24
+     - ``update_select[4] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][311:288]``
+     - 24
+     - ``update_select[3] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][335:312]``
+     - 24
+     - ``update_select[2] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][359:336]``
+     - 24
+     - ``update_select[1] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][383:360]``
+     - 24
+     - ``update_select[0] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][47:24]``
+     - 24
+     - ``update_select[14] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][71:48]``
+     - 24
+     - ``update_select[13] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[0][95:72]``
+     - 24
+     - ``update_select[12] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][119:96]``
+     - 24
+     - ``update_select[27] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][143:120]``
+     - 24
+     - ``update_select[26] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][167:144]``
+     - 24
+     - ``update_select[25] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][191:168]``
+     - 24
+     - ``update_select[24] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][215:192]``
+     - 24
+     - ``update_select[23] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][239:216]``
+     - 24
+     - ``update_select[22] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][23:0]``
+     - 24
+     - ``update_select[31] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][263:240]``
+     - 24
+     - ``update_select[21] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][287:264]``
+     - 24
+     - ``update_select[20] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][311:288]``
+     - 24
+     - ``update_select[19] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][335:312]``
+     - 24
+     - ``update_select[18] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][359:336]``
+     - 24
+     - ``update_select[17] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][383:360]``
+     - 24
+     - ``update_select[16] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][47:24]``
+     - 24
+     - ``update_select[30] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][71:48]``
+     - 24
+     - ``update_select[29] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``average[1][95:72]``
+     - 24
+     - ``update_select[28] @rlm_interf.sv:393``
+     - 0.0001
+   * - u_interf
+     - ``factor_a factor_b``
+     - 24
+     - ``issue || stage1[9] @rlm_interf.sv:212``
+     - 0.1196
+   * - u_interf
+     - ``group_sum group_id group_last``
+     - 24
+     - ``fetch_valid[2] @rlm_interf.sv:393``
+     - 0.0149
+   * - u_interf
+     - ``previous_i[0] previous_q[0]``
+     - 24
+     - ``pop && (~head[9] & ~head[10]) @rlm_interf.sv:164``
+     - 0.0149
+   * - u_interf
+     - ``previous_i[1] previous_q[1]``
+     - 24
+     - ``pop && (head[9] & ~head[10]) @rlm_interf.sv:164``
+     - 0.0149
+   * - u_interf
+     - ``previous_i[2] previous_q[2]``
+     - 24
+     - ``pop && (~head[9] & head[10]) @rlm_interf.sv:164``
+     - 0.0149
+   * - u_interf
+     - ``previous_i[3] previous_q[3]``
+     - 24
+     - ``pop && (head[9] & head[10]) @rlm_interf.sv:164``
+     - 0.0149
+   * - u_interf
+     - ``product_i``
+     - 24
+     - ``issue_history[1] @rlm_interf.sv:169``
+     - 0.0598
+   * - u_interf
+     - ``close_enable close_fresh close_pci``
+     - 22
+     - ``close_start @rlm_interf.sv:324``
+     - 0.0001
+   * - u_interf
+     - ``tracked_pci``
+     - 18
+     - ``(closing && update_ready) && update_last @rlm_interf.sv:384``
+     - 0.0001
+   * - u_interf
+     - ``ivar_wdata``
+     - 16
+     - ``~clear && stage4[9] @rlm_interf.sv:251``
+     - 0.0598
+   * - u_interp
+     - ``gen_lane[0].u_lane: pilot_im pilot_re prod_ii prod_ir prod_ri +3 more``
+     - 226
+     - ``(none)``
+     - 1.0000
+   * - u_interp
+     - ``coef_4 coef_en coef_we credit ctbl_ack +41 more``
+     - 91
+     - ``(none)``
+     - 1.0000
+   * - u_interp
+     - ``u_fill: iacc_en pilot_valid prod_first prod_high prod_low +7 more``
+     - 85
+     - ``(none)``
+     - 1.0000
+   * - u_interp
+     - ``gen_lane[0].u_lane: acc_re acc_im``
+     - 74
+     - ``acc_en``
+     - 0.5381
+   * - u_interp
+     - ``u_fill: sum_re sum_im sum_port sum_slot``
+     - 55
+     - ``tag_valid[0] && tag_word[0] @rlm_interp_fill.sv:179``
+     - 0.0149
+   * - u_interp
+     - ``u_fill: first_word``
+     - 48
+     - ``tag_valid[0] && !tag_word[0] @rlm_interp_fill.sv:165``
+     - 0.0149
+   * - u_interp
+     - ``gen_queue[0].u_queue: entry[0]``
+     - 40
+     - ``push && ~write_point @rlm_interp_queue.sv:55``
+     - 0.0112
+   * - u_interp
+     - ``gen_queue[0].u_queue: entry[1]``
+     - 40
+     - ``push && write_point @rlm_interp_queue.sv:55``
+     - 0.0112
+   * - u_interp
+     - ``gen_queue[1].u_queue: entry[0]``
+     - 40
+     - ``push && ~write_point @rlm_interp_queue.sv:55``
+     - 0.0112
+   * - u_interp
+     - ``gen_queue[1].u_queue: entry[1]``
+     - 40
+     - ``push && write_point @rlm_interp_queue.sv:55``
+     - 0.0112
+   * - u_interp
+     - ``u_fill: pilot_port pilot_slot pilot_data``
+     - 37
+     - ``prod_second @rlm_interp_fill.sv:190``
+     - 0.0149
+   * - u_interp
+     - ``coef_wdata``
+     - 32
+     - ``table_accept @rlm_interp.sv:852``
+     - 0.0060
+   * - u_interp
+     - ``est_wdata[0]``
+     - 32
+     - ``pop[1] || sp_hit[1] @rlm_interp.sv:754``
+     - 0.0374
+   * - u_interp
+     - ``est_wdata[1]``
+     - 32
+     - ``pop[0] || sp_hit[0] @rlm_interp.sv:754``
+     - 0.0374
+   * - u_interp
+     - ``window[0][127:96]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][159:128]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][191:160]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][223:192]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][255:224]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][287:256]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][319:288]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][31:0]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0005
+   * - u_interp
+     - ``window[0][351:320]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][383:352]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][415:384]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][63:32]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[0][95:64]``
+     - 32
+     - ``pilot_valid && (~pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][127:96]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][159:128]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][191:160]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][223:192]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][255:224]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][287:256]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][319:288]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][31:0]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0005
+   * - u_interp
+     - ``window[1][351:320]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][383:352]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][415:384]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][63:32]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``window[1][95:64]``
+     - 32
+     - ``pilot_valid && (pilot_port && (... & ...) & (... & ...)) @rlm_interp.sv:648``
+     - 0.0006
+   * - u_interp
+     - ``gen_lane[0].u_lane: estimate``
+     - 32
+     - ``done``
+     - 0.0448
+   * - u_interp
+     - ``pend_num pend_pci pend_reps``
+     - 25
+     - ``win_done``
+     - 0.0001
+   * - u_interp
+     - ``u_fill: operand``
+     - 25
+     - ``second || sum_valid @rlm_interp_fill.sv:190``
+     - 0.0299
+   * - u_interp
+     - ``trial[8:1] recip``
+     - 24
+     - ``wstate == 1 | reset start @rlm_interp.sv:287``
+     - 0.0020
+   * - u_interp
+     - ``half divisor est_num``
+     - 18
+     - ``start @rlm_interp.sv:272``
+     - 0.0001
+   * - u_interp
+     - ``interp_cycles``
+     - 16
+     - ``((wstate == 3) && credits_full) && !clear @rlm_interp.sv:844``
+     - 0.0001
+   * - u_interp
+     - ``span``
+     - 16
+     - ``((counting || issue) && (span != 65535) || prep_last) && ((wstate == 2) || prep_last) @rlm_interp.sv:835``
+     - 0.5382
+   * - u_interp
+     - ``u_fill: pilot_re``
+     - 16
+     - ``prod_first @rlm_interp_fill.sv:190``
+     - 0.0149
+   * - u_ivar_ram
+     - ``bist_addr bist_board bist_even bist_men bist_ren +8 more``
+     - 35
+     - ``(none)``
+     - 1.0000
+   * - u_mapper
+     - ``bler_en bler_we btbl_ack estimate_fill estimate_head +9 more``
+     - 263
+     - ``(none)``
+     - 1.0000
+   * - u_mapper
+     - ``partial product``
+     - 112
+     - ``multiply @rlm_mapper.sv:462``
+     - 0.0764
+   * - u_mapper
+     - ``pending[179:90]``
+     - 90
+     - ``(sf_done && ((pending_count != 2) || record_push)) && (sub(...) && (({0, sub(...), sub(...)}) < 2)) @rlm_mapper.sv:221``
+     - 0.0001
+   * - u_mapper
+     - ``estimate_queue[127:64]``
+     - 64
+     - ``estimate_push && (sub(...) && (({0, sub(...), sub(...)}) < 2)) @rlm_mapper.sv:315``
+     - 0.0133
+   * - u_mapper
+     - ``interference noise term_overflow term_index term_shift``
+     - 61
+     - ``advance && (phase == 2) @rlm_mapper.sv:565``
+     - 0.0152
+   * - u_mapper
+     - ``output_queue[127:125,123:96,88:64]``
+     - 56
+     - ``record_push && (sub(...) && (({0, sub(...), sub(...)}) < 2)) @rlm_mapper.sv:720``
+     - 0.0000
+   * - u_mapper
+     - ``average1 average2``
+     - 46
+     - ``advance && (phase == 1) @rlm_mapper.sv:512``
+     - 0.0152
+   * - u_mapper
+     - ``power``
+     - 33
+     - ``(advance && (phase != 2)) || (state == 2) && (tail_step == 4) @rlm_mapper.sv:505``
+     - 0.0608
+   * - u_mapper
+     - ``factor_a[12:0] factor_b``
+     - 29
+     - ``(advance && (phase == 4)) || (state == 2) && (tail_step == 1) || advance @rlm_mapper.sv:630``
+     - 0.0760
+   * - u_mapper
+     - ``denominator[28:1]``
+     - 28
+     - ``(advance && (phase == 3)) || run_end @rlm_mapper.sv:520``
+     - 0.0153
+   * - u_mapper
+     - ``sinr term``
+     - 26
+     - ``advance && (phase == 3) @rlm_mapper.sv:368``
+     - 0.0152
+   * - u_mapper
+     - ``wsum``
+     - 24
+     - ``(advance && (phase == 4)) && stage_c | reset !state @rlm_mapper.sv:630``
+     - 0.9372
+   * - u_mapper
+     - ``er_addr estimate_issued estimate_residue``
+     - 18
+     - ``(state != 1) || estimate_take @rlm_mapper.sv:395``
+     - 0.9385
+   * - u_mapper
+     - ``bler_wdata``
+     - 16
+     - ``~table_read && table_access @rlm_mapper.sv:787``
+     - 0.0060
+   * - u_mapper
+     - ``record[11:0] record_count[15:12]``
+     - 16
+     - ``record_push @rlm_mapper.sv:720``
+     - 0.0001
+   * - u_regs
+     - ``cfg``
+     - 116
+     - ``(apply_copy || apply_write) && !apply_state && apply_queued @rlm_regs.sv:408``
+     - 0.0000
+   * - u_regs
+     - ``u_dsp_agent: ctbl_wdata btbl_we btbl_addr btbl_wdata``
+     - 57
+     - ``start @rlm_regs_dsp_agent.sv:60``
+     - 0.0120
+   * - u_regs
+     - ``request_select request_write request_wdata``
+     - 36
+     - ``(!state && apb_psel) && remote @rlm_regs.sv:331``
+     - 0.0345
+   * - u_regs
+     - ``apb_prdata apb_pslverr``
+     - 33
+     - ``&... @rlm_regs.sv:259``
+     - 0.0353
+   * - u_regs
+     - ``staged[31:0]``
+     - 32
+     - ``((finish && apb_pwrite) && !apb_pslverr) && (word == 8) @rlm_regs.sv:347``
+     - 0.0000
+   * - u_regs
+     - ``staged[63:32]``
+     - 32
+     - ``((finish && apb_pwrite) && !apb_pslverr) && (word == 7) @rlm_regs.sv:347``
+     - 0.0000
+   * - u_regs
+     - ``u_dsp_agent: value``
+     - 32
+     - ``(btbl_req && btbl_ack) || (ctbl_req && ctbl_ack) || start @rlm_regs_dsp_agent.sv:133``
+     - 0.0240
+   * - u_regs
+     - ``staged[98:79]``
+     - 20
+     - ``((finish && apb_pwrite) && !apb_pslverr) && (word == 5) @rlm_regs.sv:347``
+     - 0.0000
+   * - u_regs
+     - ``staged[115:99]``
+     - 17
+     - ``((finish && apb_pwrite) && !apb_pslverr) && (word == 4) @rlm_regs.sv:347``
+     - 0.0000
+   * - u_regs
+     - ``u_rx_agent: value``
+     - 16
+     - ``request_seen && !ack @rlm_regs_rx_agent.sv:42``
+     - 0.0000
+   * - u_xbuf
+     - ``prefetch_count ram_b_addr ram_b_en rd_follow rd_request +4 more``
+     - 34
+     - ``(none)``
+     - 1.0000
+   * - u_xbuf
+     - ``prefetch[0]``
+     - 32
+     - ``returning[0] && (~prefetch_tail[0] & ~prefetch_tail[1]) @rlm_xbuf.sv:234``
+     - 0.0227
+   * - u_xbuf
+     - ``prefetch[1]``
+     - 32
+     - ``returning[0] && (prefetch_tail[0] & ~prefetch_tail[1]) @rlm_xbuf.sv:234``
+     - 0.0227
+   * - u_xbuf
+     - ``prefetch[2]``
+     - 32
+     - ``returning[0] && (~prefetch_tail[0] & prefetch_tail[1]) @rlm_xbuf.sv:234``
+     - 0.0227
+   * - u_xbuf
+     - ``prefetch[3]``
+     - 32
+     - ``returning[0] && (prefetch_tail[0] & prefetch_tail[1]) @rlm_xbuf.sv:234``
+     - 0.0227
+   * - u_xbuf
+     - ``ram_a_wdata``
+     - 32
+     - ``write @rlm_xbuf.sv:173``
+     - 0.1701
+   * - u_xbuf
+     - ``ram_a_addr ram_a_en read_gray_view[7:0] read_view[8] wr_follow +2 more``
+     - 29
+     - ``(none)``
+     - 1.0000
+   * - u_xbuf
+     - ``u_read_gray_sync: chain[8:0] q``
+     - 18
+     - ``(none)``
+     - 1.0000
+   * - u_xbuf
+     - ``u_write_gray_sync: chain[8:0] q``
+     - 18
+     - ``(none)``
+     - 1.0000
+   * - u_xbuf_ram
+     - ``addr_compare addr_sample bist_a_men bist_a_ren bist_a_wen +16 more``
+     - 104
+     - ``(none)``
+     - 1.0000
+
+2.2 Totals by unit
+------------------
+
+Mean duty is bit-weighted over the bits with an enable; load is the mean
+over all bits, a bit without an enable loading in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bits
+     - With enable
+     - Without
+     - Enable banks
+     - Mean duty
+     - Load
+   * - u_acc0_ram
+     - 85
+     - 18
+     - 67
+     - 7
+     - 0.7222
+     - 0.9412
+   * - u_acc1_ram
+     - 85
+     - 18
+     - 67
+     - 7
+     - 0.7222
+     - 0.9412
+   * - u_bist_start_sync
+     - 2
+     - 0
+     - 2
+     - 0
+     - -
+     - 1.0000
+   * - u_bler_ram
+     - 53
+     - 18
+     - 35
+     - 7
+     - 0.7222
+     - 0.9057
+   * - u_clkctl_dsp
+     - 6
+     - 2
+     - 4
+     - 2
+     - 0.0000
+     - 0.6667
+   * - u_clkctl_rx
+     - 6
+     - 2
+     - 4
+     - 2
+     - 0.0000
+     - 0.6667
+   * - u_coef_ram
+     - 69
+     - 18
+     - 51
+     - 7
+     - 0.7222
+     - 0.9275
+   * - u_combiner
+     - 2,873
+     - 2,083
+     - 790
+     - 53
+     - 0.0250
+     - 0.2931
+   * - u_est0_ram
+     - 71
+     - 19
+     - 52
+     - 7
+     - 0.7368
+     - 0.9296
+   * - u_est1_ram
+     - 71
+     - 19
+     - 52
+     - 7
+     - 0.7368
+     - 0.9296
+   * - u_ingest
+     - 1,313
+     - 1,299
+     - 14
+     - 45
+     - 0.0572
+     - 0.0673
+   * - u_interf
+     - 1,364
+     - 1,202
+     - 162
+     - 55
+     - 0.0134
+     - 0.1306
+   * - u_interp
+     - 2,012
+     - 1,610
+     - 402
+     - 77
+     - 0.0421
+     - 0.2335
+   * - u_ivar_ram
+     - 53
+     - 18
+     - 35
+     - 7
+     - 0.7222
+     - 0.9057
+   * - u_mapper
+     - 981
+     - 718
+     - 263
+     - 34
+     - 0.1141
+     - 0.3516
+   * - u_mbist
+     - 11
+     - 10
+     - 1
+     - 4
+     - 0.0000
+     - 0.0909
+   * - u_regs
+     - 454
+     - 432
+     - 22
+     - 26
+     - 0.0154
+     - 0.0631
+   * - u_rst_apb
+     - 4
+     - 0
+     - 4
+     - 0
+     - -
+     - 1.0000
+   * - u_rst_dsp
+     - 4
+     - 0
+     - 4
+     - 0
+     - -
+     - 1.0000
+   * - u_rst_rx
+     - 4
+     - 0
+     - 4
+     - 0
+     - -
+     - 1.0000
+   * - u_xbuf
+     - 289
+     - 182
+     - 107
+     - 9
+     - 0.0609
+     - 0.4086
+   * - u_xbuf_ram
+     - 123
+     - 19
+     - 104
+     - 7
+     - 0.7368
+     - 0.9593
+   * - total
+     - 9,933
+     - 7,687
+     - 2,246
+     - 363
+     - 0.0542
+     - 0.2681
+
+2.3 SRAM select duty
+--------------------
+
+The fraction of the port clock's cycles with the macro selected at the
+rising edge (``BIST_EN ? BIST_MEN : MEN``); no memory test runs in the
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro instance
+     - Port
+     - Clock
+     - Duty
+     - Selects
+   * - u_acc0_ram.gen_256x48.u_macro
+     - A
+     - clk_dsp_root
+     - 0.0299
+     - 2,560 of 85,634
+   * - u_acc1_ram.gen_256x48.u_macro
+     - A
+     - clk_dsp_root
+     - 0.0299
+     - 2,560 of 85,634
+   * - u_bler_ram.gen_256x16.u_macro
+     - A
+     - clk_dsp_root
+     - 0.0061
+     - 522 of 85,634
+   * - u_coef_ram.gen_256x32.u_macro
+     - A
+     - clk_dsp_root
+     - 0.5441
+     - 46,592 of 85,634
+   * - u_est0_ram.gen_512x32.u_macro
+     - A
+     - clk_dsp_root
+     - 0.0523
+     - 4,480 of 85,634
+   * - u_est1_ram.gen_512x32.u_macro
+     - A
+     - clk_dsp_root
+     - 0.0523
+     - 4,480 of 85,634
+   * - u_ivar_ram.gen_256x16.u_macro
+     - A
+     - clk_dsp_root
+     - 0.1196
+     - 10,240 of 85,634
+   * - u_xbuf_ram.u_macro
+     - A
+     - clk_rx_root
+     - 0.1701
+     - 7,780 of 45,748
+   * - u_xbuf_ram.u_macro
+     - B
+     - clk_dsp_root
+     - 0.0909
+     - 7,780 of 85,634
+
+3 Clock tree
+============

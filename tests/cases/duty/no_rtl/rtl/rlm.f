@@ -1,0 +1,1 @@
+rtl/rlm_missing.sv
