@@ -9,6 +9,7 @@ module rlm_combiner
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_sync_n,
+  input  logic        scan_se,
   input  logic        flush,
   output logic        clear,
 
@@ -22,7 +23,10 @@ module rlm_combiner
   output logic        hdr_valid,
   output logic [1:0]  hdr_s,
   output logic        hdr_half,
+  /* verilator lint_off MULTIDRIVEN */
+  // Each configuration word on its own clock gate
   output wcfg_t       wcfg,
+  /* verilator lint_on MULTIDRIVEN */
   input  logic        nbr_busy,
 
   output logic        acc0_en,
@@ -145,7 +149,9 @@ module rlm_combiner
   logic         nbr_idle;
 
   // Neighbor queue
-  logic [31:0]  queue_data [QUEUE_DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   queue_read;
   logic [1:0]   queue_write;
   logic [2:0]   queue_count;
@@ -202,8 +208,10 @@ module rlm_combiner
   logic                detector_prb_first;
   logic signed [13:0]  r_i;
   logic signed [13:0]  r_q;
-  logic signed [13:0]  multiplicand [4];
-  logic signed [13:0]  multiplier [4];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][13:0]    multiplicand;
+  logic [3:0][13:0]    multiplier;
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [27:0]  detector_product [4];
   logic                correlation_valid;
   logic                power_valid;
@@ -218,7 +226,9 @@ module rlm_combiner
   logic signed [34:0]  correlation_q;
   logic signed [30:0]  prb_correlation_i;
   logic signed [30:0]  prb_correlation_q;
-  logic [26:0]         prb_power [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][26:0]    prb_power;
+  /* verilator lint_on MULTIDRIVEN */
   logic                angle_request;
   logic                prb_request;
   logic [3:0]          prb_number;
@@ -245,7 +255,9 @@ module rlm_combiner
   logic                noise_valid;
   logic [26:0]         noise_value;
   logic [4:0]          noise_prb;
-  logic [26:0]         noise_table [2][16];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][15:0][26:0] noise_table;
+  /* verilator lint_on MULTIDRIVEN */
   logic [27:0]         noise_sum;
 
   // ---------------------------------------------------------------
@@ -467,41 +479,98 @@ module rlm_combiner
     end
   end
 
-  // Window configuration from the configuration words
+  // Window configuration from the configuration words, one gate a word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wcfg <= '0;
-    end else if (!clear) begin
-      if (take_start) begin
-        wcfg.gen <= header_gen;
-      end
-      if (take_config) begin
-        case (config_index)
-          3'd1: begin
-            wcfg.own_pci <= word[16:8];
-            wcfg.n1_pci  <= word[25:17];
-            wcfg.n1_en   <= word[26];
-            wcfg.n2_en   <= word[27];
-          end
-          3'd2: begin
-            wcfg.n2_pci    <= word[16:8];
-            wcfg.reps      <= word[24:17];
-            wcfg.loop_gain <= word[31:25];
-          end
-          3'd3: begin
-            wcfg.eesm_scale <= word[23:8];
-          end
-          3'd4: begin
-            wcfg.eesm_beta <= word[23:8];
-          end
-          3'd5: begin
-            wcfg.qin <= word[23:8];
-          end
-          default: begin
-            wcfg.qout <= word[23:8];
-          end
-        endcase
-      end
+      wcfg.gen <= '0;
+    end else if (!clear && take_start) begin
+      wcfg.gen <= header_gen;
+    end
+  end
+
+  logic [6:1] config_load;
+  logic [6:1] config_clk;
+
+  always_comb begin
+    config_load = '0;
+    if (take_config && !clear) begin
+      case (config_index)
+        3'd1:    config_load[1] = 1'b1;
+        3'd2:    config_load[2] = 1'b1;
+        3'd3:    config_load[3] = 1'b1;
+        3'd4:    config_load[4] = 1'b1;
+        3'd5:    config_load[5] = 1'b1;
+        default: config_load[6] = 1'b1;
+      endcase
+    end
+  end
+
+  // The gates also open while rst_n is low, so that the words take their
+  // reset value in simulation even when the reset has no falling edge.
+  for (genvar k = 1; k <= 6; k++) begin : gen_config
+    rlm_clkgate u_gate_config (
+      .clk         (clk),
+      .enable      (config_load[k] || !rst_n),
+      .test_enable (scan_se),
+      .gclk        (config_clk[k])
+    );
+  end
+
+  always_ff @(posedge config_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.own_pci <= '0;
+      wcfg.n1_pci  <= '0;
+      wcfg.n1_en   <= '0;
+      wcfg.n2_en   <= '0;
+    end else begin
+      wcfg.own_pci <= word[16:8];
+      wcfg.n1_pci  <= word[25:17];
+      wcfg.n1_en   <= word[26];
+      wcfg.n2_en   <= word[27];
+    end
+  end
+
+  always_ff @(posedge config_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.n2_pci    <= '0;
+      wcfg.reps      <= '0;
+      wcfg.loop_gain <= '0;
+    end else begin
+      wcfg.n2_pci    <= word[16:8];
+      wcfg.reps      <= word[24:17];
+      wcfg.loop_gain <= word[31:25];
+    end
+  end
+
+  always_ff @(posedge config_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.eesm_scale <= '0;
+    end else begin
+      wcfg.eesm_scale <= word[23:8];
+    end
+  end
+
+  always_ff @(posedge config_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.eesm_beta <= '0;
+    end else begin
+      wcfg.eesm_beta <= word[23:8];
+    end
+  end
+
+  always_ff @(posedge config_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.qin <= '0;
+    end else begin
+      wcfg.qin <= word[23:8];
+    end
+  end
+
+  always_ff @(posedge config_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      wcfg.qout <= '0;
+    end else begin
+      wcfg.qout <= word[23:8];
     end
   end
 
@@ -550,10 +619,17 @@ module rlm_combiner
 
   assign hand_over = win_pending && !interp_busy;
 
-  always_ff @(posedge clk) begin
-    if (hand_over) begin
-      win_cfg <= wcfg;
-    end
+  logic win_cfg_clk;
+
+  rlm_clkgate u_gate_win_cfg (
+    .clk         (clk),
+    .enable      (hand_over),
+    .test_enable (scan_se),
+    .gclk        (win_cfg_clk)
+  );
+
+  always_ff @(posedge win_cfg_clk) begin
+    win_cfg <= wcfg;
   end
 
   // The interpolator owns the bank last handed over, the combiner the
@@ -623,10 +699,17 @@ module rlm_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sf_fire) begin
-      sf_cfg <= wcfg;
-    end
+  logic sf_cfg_clk;
+
+  rlm_clkgate u_gate_sf_cfg (
+    .clk         (clk),
+    .enable      (sf_fire),
+    .test_enable (scan_se),
+    .gclk        (sf_cfg_clk)
+  );
+
+  always_ff @(posedge sf_cfg_clk) begin
+    sf_cfg <= wcfg;
   end
 
   // ---------------------------------------------------------------
@@ -661,9 +744,18 @@ module rlm_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_nbr) begin
-      queue_data[queue_write] <= word;
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_queue
+    logic entry_clk;
+
+    rlm_clkgate u_gate_queue_data (
+      .clk         (clk),
+      .enable      (take_nbr && (queue_write == 2'(e))),
+      .test_enable (scan_se),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data[e] <= word;
     end
   end
 
@@ -714,23 +806,37 @@ module rlm_combiner
     gain_product <= 23'(signed'(phi) * signed'({1'b0, wcfg.loop_gain}));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic loop_clk;
+
+  rlm_clkgate u_gate_loop (
+    .clk         (clk),
+    .enable      (clear || gain_valid || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq       <= 24'd0;
-      theta      <= 24'd0;
       theta_next <= 24'd0;
     end else if (clear) begin
       freq       <= 24'd0;
-      theta      <= 24'd0;
       theta_next <= 24'd0;
     end else begin
-      if (gain_valid) begin
-        freq       <= freq + 24'(signed'(gain_product));
-        theta_next <= theta_base + gain_delta;
-      end
-      if (take_start || take_header) begin
-        theta <= theta_next;
-      end
+      freq       <= freq + 24'(signed'(gain_product));
+      theta_next <= theta_base + gain_delta;
+    end
+  end
+
+  // theta keeps its load enable on the root clock, because the
+  // combiner_theta_d case of the RTL check alters that enable flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= 24'd0;
+    end else if (clear) begin
+      theta <= 24'd0;
+    end else if (take_start || take_header) begin
+      theta <= theta_next;
     end
   end
 
@@ -741,16 +847,23 @@ module rlm_combiner
     .quarter_cos (quarter_cos)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic phase_clk;
+
+  rlm_clkgate u_gate_phase (
+    .clk         (clk),
+    .enable      (clear || lookup_valid || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotator_sin <= 12'sd0;
       rotator_cos <= 12'sd2047;
-      phase_ready <= 1'b1;
     end else if (clear) begin
       rotator_sin <= 12'sd0;
       rotator_cos <= 12'sd2047;
-      phase_ready <= 1'b1;
-    end else if (lookup_valid) begin
+    end else begin
       case (theta_next[23:22])
         2'd0: begin
           rotator_sin <= 12'(quarter_sin);
@@ -769,6 +882,13 @@ module rlm_combiner
           rotator_cos <= 12'(quarter_sin);
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_ready <= 1'b1;
+    end else if (clear || lookup_valid) begin
       phase_ready <= 1'b1;
     end else if (take_start || take_header) begin
       phase_ready <= 1'b0;
@@ -801,33 +921,57 @@ module rlm_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+  logic tag_clk;
+  logic product_tag_clk;
+
+  rlm_clkgate u_gate_operand (
+    .clk         (clk),
+    .enable      (take_own || rotator_valid),
+    .test_enable (scan_se),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (take_own) begin
       rotator_cos_operand <= word[31:20];
       rotator_sin_operand <= word[19:8];
-    end else if (rotator_valid) begin
+    end else begin
       rotator_cos_operand <= rotator_sin_operand;
       rotator_sin_operand <= rotator_cos_operand;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_own) begin
-      rotator_tag.port       <= word[5];
-      rotator_tag.pilot      <= word[4:0];
-      rotator_tag.s          <= current_s;
-      rotator_tag.index      <= own_count[5:0];
-      rotator_tag.first_rep  <= (current_rep == 8'd0);
-      rotator_tag.window_end <= (own_count[5:0] == 6'd63) && (current_s == 2'd3) && last_rep;
-    end
+  rlm_clkgate u_gate_rotator_tag (
+    .clk         (clk),
+    .enable      (take_own),
+    .test_enable (scan_se),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    rotator_tag.port       <= word[5];
+    rotator_tag.pilot      <= word[4:0];
+    rotator_tag.s          <= current_s;
+    rotator_tag.index      <= own_count[5:0];
+    rotator_tag.first_rep  <= (current_rep == 8'd0);
+    rotator_tag.window_end <= (own_count[5:0] == 6'd63) && (current_s == 2'd3) && last_rep;
   end
 
   always_ff @(posedge clk) begin
     product_cos <= rotator_cos_operand * rotator_cos;
     product_sin <= rotator_sin_operand * rotator_sin;
-    if (rotator_valid) begin
-      product_tag <= rotator_tag;
-    end
+  end
+
+  rlm_clkgate u_gate_product_tag (
+    .clk         (clk),
+    .enable      (rotator_valid),
+    .test_enable (scan_se),
+    .gclk        (product_tag_clk)
+  );
+
+  always_ff @(posedge product_tag_clk) begin
+    product_tag <= rotator_tag;
   end
 
   assign product_sum = rotator_imag ? 25'(product_cos) - 25'(product_sin)
@@ -837,10 +981,20 @@ module rlm_combiner
     if (rotator_second) begin
       e_i <= 14'(product_sum >>> 11);
     end
-    if (rotator_imag) begin
-      e_q   <= 14'(product_sum >>> 11);
-      e_tag <= product_tag;
-    end
+  end
+
+  logic e_clk;
+
+  rlm_clkgate u_gate_e (
+    .clk         (clk),
+    .enable      (rotator_imag),
+    .test_enable (scan_se),
+    .gclk        (e_clk)
+  );
+
+  always_ff @(posedge e_clk) begin
+    e_q   <= 14'(product_sum >>> 11);
+    e_tag <= product_tag;
   end
 
   // ---------------------------------------------------------------
@@ -851,10 +1005,9 @@ module rlm_combiner
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      acc_en    <= 1'b0;
-      acc_we    <= 1'b0;
-      acc_addr  <= 8'd0;
-      acc_wdata <= 48'd0;
+      acc_en   <= 1'b0;
+      acc_we   <= 1'b0;
+      acc_addr <= 8'd0;
     end else if (clear) begin
       acc_en <= 1'b0;
       acc_we <= 1'b0;
@@ -863,13 +1016,29 @@ module rlm_combiner
       acc_we   <= 1'b0;
       acc_addr <= {rotator_tag.port, rotator_tag.s, rotator_tag.pilot};
     end else if (e_valid) begin
-      acc_en    <= 1'b1;
-      acc_we    <= 1'b1;
-      acc_addr  <= {e_tag.port, e_tag.s, e_tag.pilot};
-      acc_wdata <= e_tag.first_rep ? {24'(e_i), 24'(e_q)} : {acc_sum_i, acc_sum_q};
+      acc_en   <= 1'b1;
+      acc_we   <= 1'b1;
+      acc_addr <= {e_tag.port, e_tag.s, e_tag.pilot};
     end else begin
       acc_en <= 1'b0;
       acc_we <= 1'b0;
+    end
+  end
+
+  logic acc_wdata_clk;
+
+  rlm_clkgate u_gate_acc_wdata (
+    .clk         (clk),
+    .enable      ((e_valid && !rotator_valid && !clear) || !rst_sync_n),
+    .test_enable (scan_se),
+    .gclk        (acc_wdata_clk)
+  );
+
+  always_ff @(posedge acc_wdata_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      acc_wdata <= 48'd0;
+    end else begin
+      acc_wdata <= e_tag.first_rep ? {24'(e_i), 24'(e_q)} : {acc_sum_i, acc_sum_q};
     end
   end
 
@@ -877,11 +1046,10 @@ module rlm_combiner
   // pilot of the symbol 0.5 ms earlier at the same address.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      sp_en    <= 1'b0;
-      sp_we    <= 1'b0;
-      sp_port  <= 1'b0;
-      sp_addr  <= 6'd0;
-      sp_wdata <= 32'd0;
+      sp_en   <= 1'b0;
+      sp_we   <= 1'b0;
+      sp_port <= 1'b0;
+      sp_addr <= 6'd0;
     end else if (clear) begin
       sp_en <= 1'b0;
       sp_we <= 1'b0;
@@ -891,14 +1059,30 @@ module rlm_combiner
       sp_port <= word[5];
       sp_addr <= {current_s[0], word[4:0]};
     end else if (e_valid && !e_tag.s[1]) begin
-      sp_en    <= 1'b1;
-      sp_we    <= 1'b1;
-      sp_port  <= e_tag.port;
-      sp_addr  <= {e_tag.s[0], e_tag.pilot};
-      sp_wdata <= {16'(e_i), 16'(e_q)};
+      sp_en   <= 1'b1;
+      sp_we   <= 1'b1;
+      sp_port <= e_tag.port;
+      sp_addr <= {e_tag.s[0], e_tag.pilot};
     end else begin
       sp_en <= 1'b0;
       sp_we <= 1'b0;
+    end
+  end
+
+  logic sp_wdata_clk;
+
+  rlm_clkgate u_gate_sp_wdata (
+    .clk         (clk),
+    .enable      ((e_valid && !e_tag.s[1] && !(take_own && current_s[1]) && !clear) || !rst_sync_n),
+    .test_enable (scan_se),
+    .gclk        (sp_wdata_clk)
+  );
+
+  always_ff @(posedge sp_wdata_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      sp_wdata <= 32'd0;
+    end else begin
+      sp_wdata <= {16'(e_i), 16'(e_q)};
     end
   end
 
@@ -931,20 +1115,41 @@ module rlm_combiner
   assign r_i = 14'(sp_rdata[31:16]);
   assign r_q = 14'(sp_rdata[15:0]);
 
-  always_ff @(posedge clk) begin
+  // Operands loaded once per element, and those moved for the squares
+  logic detector_clk;
+  logic moved_clk;
+
+  rlm_clkgate u_gate_detector (
+    .clk         (clk),
+    .enable      (e_valid),
+    .test_enable (scan_se),
+    .gclk        (detector_clk)
+  );
+
+  always_ff @(posedge detector_clk) begin
+    multiplicand[0]    <= e_i;
+    multiplicand[1]    <= e_q;
+    multiplier[2]      <= r_i;
+    multiplier[3]      <= r_q;
+    detector_index     <= e_tag.index;
+    detector_first     <= (e_tag.index == 6'd0);
+    detector_prb_first <= (e_tag.index[1:0] == 2'd0);
+  end
+
+  rlm_clkgate u_gate_moved (
+    .clk         (clk),
+    .enable      (e_valid || detector_valid),
+    .test_enable (scan_se),
+    .gclk        (moved_clk)
+  );
+
+  always_ff @(posedge moved_clk) begin
     if (e_valid) begin
-      multiplicand[0] <= e_i;
       multiplier[0]   <= r_i;
-      multiplicand[1] <= e_q;
       multiplier[1]   <= r_q;
       multiplicand[2] <= e_q;
-      multiplier[2]   <= r_i;
       multiplicand[3] <= e_i;
-      multiplier[3]   <= r_q;
-      detector_index     <= e_tag.index;
-      detector_first     <= (e_tag.index == 6'd0);
-      detector_prb_first <= (e_tag.index[1:0] == 2'd0);
-    end else if (detector_valid) begin
+    end else begin
       multiplier[0]   <= multiplicand[0];
       multiplier[1]   <= multiplicand[1];
       multiplicand[2] <= multiplier[2];
@@ -954,7 +1159,7 @@ module rlm_combiner
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      detector_product[m] <= multiplicand[m] * multiplier[m];
+      detector_product[m] <= signed'(multiplicand[m]) * signed'(multiplier[m]);
     end
     correlation_index     <= detector_index;
     correlation_first     <= detector_first;
@@ -963,41 +1168,67 @@ module rlm_combiner
   end
 
   // Correlation of the symbol and of each PRB (own elements 4j to 4j+3)
-  always_ff @(posedge clk) begin
-    if (correlation_valid) begin
-      if (correlation_first) begin
-        correlation_i <= 35'(detector_product[0]) + 35'(detector_product[1]);
-        correlation_q <= 35'(detector_product[2]) - 35'(detector_product[3]);
-      end else begin
-        correlation_i <= correlation_i + 35'(detector_product[0]) + 35'(detector_product[1]);
-        correlation_q <= correlation_q + 35'(detector_product[2]) - 35'(detector_product[3]);
-      end
-      if (correlation_prb_first) begin
-        prb_correlation_i <= 31'(detector_product[0]) + 31'(detector_product[1]);
-        prb_correlation_q <= 31'(detector_product[2]) - 31'(detector_product[3]);
-      end else begin
-        prb_correlation_i <= prb_correlation_i
-                           + 31'(detector_product[0]) + 31'(detector_product[1]);
-        prb_correlation_q <= prb_correlation_q
-                           + 31'(detector_product[2]) - 31'(detector_product[3]);
-      end
+  logic correlation_clk;
+
+  rlm_clkgate u_gate_correlation (
+    .clk         (clk),
+    .enable      (correlation_valid),
+    .test_enable (scan_se),
+    .gclk        (correlation_clk)
+  );
+
+  always_ff @(posedge correlation_clk) begin
+    if (correlation_first) begin
+      correlation_i <= 35'(detector_product[0]) + 35'(detector_product[1]);
+      correlation_q <= 35'(detector_product[2]) - 35'(detector_product[3]);
+    end else begin
+      correlation_i <= correlation_i + 35'(detector_product[0]) + 35'(detector_product[1]);
+      correlation_q <= correlation_q + 35'(detector_product[2]) - 35'(detector_product[3]);
+    end
+    if (correlation_prb_first) begin
+      prb_correlation_i <= 31'(detector_product[0]) + 31'(detector_product[1]);
+      prb_correlation_q <= 31'(detector_product[2]) - 31'(detector_product[3]);
+    end else begin
+      prb_correlation_i <= prb_correlation_i
+                         + 31'(detector_product[0]) + 31'(detector_product[1]);
+      prb_correlation_q <= prb_correlation_q
+                         + 31'(detector_product[2]) - 31'(detector_product[3]);
     end
   end
 
   // PRB powers alternate between two registers, so PRB j's sum stays
   // until its magnitude returns from the CORDIC. p is below 2^24 because
   // a rotated 12-bit element has a power below 2^23, so 27 bits hold P.
-  always_ff @(posedge clk) begin
-    if (power_valid) begin
-      power_sum <= 27'(detector_product[0]) + 27'(detector_product[1])
-                 + 27'(detector_product[2]) + 27'(detector_product[3]);
-      sum_index <= power_index;
-    end
-    if (sum_valid) begin
+  logic power_clk;
+
+  rlm_clkgate u_gate_power (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_se),
+    .gclk        (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power_sum <= 27'(detector_product[0]) + 27'(detector_product[1])
+               + 27'(detector_product[2]) + 27'(detector_product[3]);
+    sum_index <= power_index;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_prb_power
+    logic prb_power_clk;
+
+    rlm_clkgate u_gate_prb_power (
+      .clk         (clk),
+      .enable      (sum_valid && (sum_index[2] == 1'(b))),
+      .test_enable (scan_se),
+      .gclk        (prb_power_clk)
+    );
+
+    always_ff @(posedge prb_power_clk) begin
       if (sum_index[1:0] == 2'd0) begin
-        prb_power[sum_index[2]] <= power_sum;
+        prb_power[b] <= power_sum;
       end else begin
-        prb_power[sum_index[2]] <= prb_power[sum_index[2]] + power_sum;
+        prb_power[b] <= prb_power[b] + power_sum;
       end
     end
   end
@@ -1103,12 +1334,21 @@ module rlm_combiner
   // The mapper reads the other parity meanwhile.
   assign noise_sum = 28'(noise_table[hdr_half][0]) + 28'(noise_value);
 
-  always_ff @(posedge clk) begin
-    if (noise_valid) begin
+  for (genvar h = 0; h < 2; h++) begin : gen_noise
+    logic noise_clk;
+
+    rlm_clkgate u_gate_noise_table (
+      .clk         (clk),
+      .enable      (noise_valid && (hdr_half == 1'(h))),
+      .test_enable (scan_se),
+      .gclk        (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
       for (int j = 0; j < 15; j++) begin
-        noise_table[hdr_half][j] <= noise_table[hdr_half][j+1];
+        noise_table[h][j] <= noise_table[h][j+1];
       end
-      noise_table[hdr_half][15] <= noise_prb[0] ? 27'(noise_sum >> 4) : noise_value;
+      noise_table[h][15] <= noise_prb[0] ? 27'(noise_sum >> 4) : noise_value;
     end
   end
 

@@ -8,6 +8,7 @@ module rlm_ingest
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_se,
   input  logic        flush,
 
   input  logic        elem_valid,
@@ -187,9 +188,19 @@ module rlm_ingest
     end else if (take_element && held == 2'd0) begin
       slot0 <= incoming;
     end
-    if (take_element && (held - 2'(pop)) == 2'd1) begin
-      slot1 <= incoming;
-    end
+  end
+
+  logic slot1_clk;
+
+  rlm_clkgate u_gate_slot1 (
+    .clk         (clk),
+    .enable      (take_element && (held - 2'(pop)) == 2'd1),
+    .test_enable (scan_se),
+    .gclk        (slot1_clk)
+  );
+
+  always_ff @(posedge slot1_clk) begin
+    slot1 <= incoming;
   end
 
   assign head_valid      = (held != 2'd0) && !flush;
@@ -300,28 +311,58 @@ module rlm_ingest
   // ---------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates also open while rst_n is low, so that the counters take
+  // their reset value in simulation even when the reset has no falling edge.
+  logic short_clk;
+  logic stray_clk;
+
+  rlm_clkgate u_gate_short_count (
+    .clk         (clk),
+    .enable      ((pad && !short_before) || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (short_clk)
+  );
+
+  always_ff @(posedge short_clk or negedge rst_n) begin
     if (!rst_n) begin
       short_count <= 16'd0;
+    end else begin
+      short_count <= short_count + 16'd1;
+    end
+  end
+
+  rlm_clkgate u_gate_stray_count (
+    .clk         (clk),
+    .enable      ((head_valid && stray && !stray_run) || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (stray_clk)
+  );
+
+  always_ff @(posedge stray_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stray_count <= 16'd0;
     end else begin
-      if (pad && !short_before) begin
-        short_count <= short_count + 16'd1;
-      end
-      if (head_valid && stray && !stray_run) begin
-        stray_count <= stray_count + 16'd1;
-      end
+      stray_count <= stray_count + 16'd1;
     end
   end
 
   // ---------------------------------------------------------------
   // Configuration take-up and windows
   // ---------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_clk;
+
+  rlm_clkgate u_gate_take (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_next <= CFG_DEFAULT;
       gen      <= 4'd0;
-    end else if (take) begin
+    end else begin
       cfg_next <= cfg;
       gen      <= gen_next;
     end
@@ -341,7 +382,16 @@ module rlm_ingest
   end
 
   // Parameters of the window in force
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  rlm_clkgate u_gate_window (
+    .clk         (clk),
+    .enable      (window_start || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_gen        <= 4'd0;
       window_own_pci    <= CFG_DEFAULT.own_pci;
@@ -351,7 +401,7 @@ module rlm_ingest
       window_n2_en      <= CFG_DEFAULT.n2_en;
       window_reps       <= CFG_DEFAULT.reps;
       window_seq_offset <= CFG_DEFAULT.seq_offset;
-    end else if (window_start) begin
+    end else begin
       window_gen        <= gen_next;
       window_own_pci    <= take ? cfg.own_pci : cfg_next.own_pci;
       window_n1_pci     <= take ? cfg.n1_pci : cfg_next.n1_pci;
@@ -363,19 +413,26 @@ module rlm_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (symbol_begin && begin_written) begin
-      header_word <= {
-        head_subframe,
-        head_s,
-        rep_next,
-        window_start,
-        window_start ? gen_next : window_gen,
-        5'd0,
-        KIND_HEADER,
-        6'd0
-      };
-    end
+  logic header_clk;
+
+  rlm_clkgate u_gate_header (
+    .clk         (clk),
+    .enable      (symbol_begin && begin_written),
+    .test_enable (scan_se),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_word <= {
+      head_subframe,
+      head_s,
+      rep_next,
+      window_start,
+      window_start ? gen_next : window_gen,
+      5'd0,
+      KIND_HEADER,
+      6'd0
+    };
   end
 
   // ---------------------------------------------------------------
@@ -429,6 +486,7 @@ module rlm_ingest
   rlm_ingest_gold u_gold (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_se   (scan_se),
     .clear     (flush),
     .prepare   (prep_start),
     .subframe  (prep_subframe),
@@ -456,15 +514,22 @@ module rlm_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      event_first <= (position == 8'd0);
-      event_s_odd <= symbol_begin ? head_s[0] : symbol_s[0];
-      event_mod3  <= position_mod3;
-      event_odd   <= position[0];
-      event_pilot <= position_pilot;
-      event_data  <= (tail_pad || gap) ? 32'd0 : head_data;
-    end
+  logic event_clk;
+
+  rlm_clkgate u_gate_event (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_se),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_first <= (position == 8'd0);
+    event_s_odd <= symbol_begin ? head_s[0] : symbol_s[0];
+    event_mod3  <= position_mod3;
+    event_odd   <= position[0];
+    event_pilot <= position_pilot;
+    event_data  <= (tail_pad || gap) ? 32'd0 : head_data;
   end
 
   // Port 0 of a cell lies where k and pci have equal parity in symbols
@@ -480,6 +545,7 @@ module rlm_ingest
   rlm_ingest_writer u_writer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_se     (scan_se),
     .clear       (flush),
     .push        (event_push),
     .push_header (event_first),

@@ -6,6 +6,7 @@
 module rlm_ingest_gold (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_se,
   input  logic       clear,
 
   // Preparation of one reference symbol for all three cells
@@ -49,7 +50,9 @@ module rlm_ingest_gold (
   logic [17:0] product;
 
   logic [30:0] x1_ready;
-  logic [30:0] x2_ready [3];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [2:0][30:0] x2_ready;
+  /* verilator lint_on MULTIDRIVEN */
   logic [30:0] x1_run;
   logic [30:0] x2_run [3];
   logic [30:0] x1_now;
@@ -149,27 +152,62 @@ module rlm_ingest_gold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PRODUCT) begin
-      c_init <= {product, pci_term};
-    end
+  logic product_clk;
+  logic work_clk;
+  logic ready_clk;
+
+  rlm_clkgate u_gate_c_init (
+    .clk         (clk),
+    .enable      (state == PRODUCT),
+    .test_enable (scan_se),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    c_init <= {product, pci_term};
   end
 
-  always_ff @(posedge clk) begin
+  rlm_clkgate u_gate_work (
+    .clk         (clk),
+    .enable      ((state == JUMP) || (state == STEP)),
+    .test_enable (scan_se),
+    .gclk        (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (state == JUMP) begin
       x1_work <= x1_jump;
       x2_work <= x2_jump;
-    end else if (state == STEP) begin
+    end else begin
       x1_work <= advance_x1(x1_work, long_step);
       x2_work <= advance_x2(x2_work, long_step);
     end
   end
 
   // Prepared registers of the next reference symbol
-  always_ff @(posedge clk) begin
-    if (cell_done) begin
-      x1_ready       <= x1_work;
-      x2_ready[cell_index] <= x2_work;
+  rlm_clkgate u_gate_x1_ready (
+    .clk         (clk),
+    .enable      (cell_done),
+    .test_enable (scan_se),
+    .gclk        (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    x1_ready <= x1_work;
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : gen_ready
+    logic cell_clk;
+
+    rlm_clkgate u_gate_x2_ready (
+      .clk         (clk),
+      .enable      (cell_done && (cell_index == 2'(c))),
+      .test_enable (scan_se),
+      .gclk        (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk) begin
+      x2_ready[c] <= x2_work;
     end
   end
 
@@ -179,24 +217,29 @@ module rlm_ingest_gold (
   // The first pilot of a symbol reads the prepared registers directly.
   // A new preparation writes them no earlier than three cycles after
   // its start, later than that first read.
+  logic run_clk;
+
   assign x1_now = load ? x1_ready : x1_run;
+
+  rlm_clkgate u_gate_run (
+    .clk         (clk),
+    .enable      (load || advance),
+    .test_enable (scan_se),
+    .gclk        (run_clk)
+  );
 
   for (genvar c = 0; c < 3; c++) begin : gen_cell
     assign x2_now[c]         = load ? x2_ready[c] : x2_run[c];
     assign seq_bits[2*c]     = x1_now[0] ^ x2_now[c][0];
     assign seq_bits[2*c + 1] = x1_now[1] ^ x2_now[c][1];
 
-    always_ff @(posedge clk) begin
-      if (load || advance) begin
-        x2_run[c] <= advance ? advance_x2(x2_now[c], 1'b0) : x2_now[c];
-      end
+    always_ff @(posedge run_clk) begin
+      x2_run[c] <= advance ? advance_x2(x2_now[c], 1'b0) : x2_now[c];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load || advance) begin
-      x1_run <= advance ? advance_x1(x1_now, 1'b0) : x1_now;
-    end
+  always_ff @(posedge run_clk) begin
+    x1_run <= advance ? advance_x1(x1_now, 1'b0) : x1_now;
   end
 
 endmodule

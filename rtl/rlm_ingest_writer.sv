@@ -10,6 +10,7 @@ module rlm_ingest_writer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_se,
   input  logic        clear,
 
   // One entry per reference subcarrier
@@ -45,7 +46,9 @@ module rlm_ingest_writer
     logic [4:0]  pilot;
   } entry_t;
 
-  entry_t                  slots [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  entry_t [DEPTH-1:0]      slots;
+  /* verilator lint_on MULTIDRIVEN */
   entry_t                  head;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -91,9 +94,18 @@ module rlm_ingest_writer
   assign space = (32'(count) + 32'(push)) < DEPTH;
   assign head  = slots[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slots[write_pointer] <= '{
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_slot
+    logic slot_clk;
+
+    rlm_clkgate u_gate_slot (
+      .clk         (clk),
+      .enable      (push && (write_pointer == POINTER_BITS'(e))),
+      .test_enable (scan_se),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slots[e] <= '{
         header:  push_header,
         data:    push_data,
         present: push_present,
@@ -215,10 +227,17 @@ module rlm_ingest_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      wr_data <= word;
-    end
+  logic data_clk;
+
+  rlm_clkgate u_gate_wr_data (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_se),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wr_data <= word;
   end
 
 endmodule

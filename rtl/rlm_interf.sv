@@ -9,6 +9,7 @@ module rlm_interf
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_sync_n,
+  input  logic        scan_se,
   input  logic        clear,
 
   input  logic        nbr_valid,
@@ -96,7 +97,9 @@ module rlm_interf
   // Input queue
   // ---------------------------------------------------------------
   element_t               incoming;
+  /* verilator lint_off MULTIDRIVEN */
   element_t [DEPTH-1:0]   queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic     [2:0]         count;
   logic                   push;
   logic                   pop;
@@ -132,12 +135,37 @@ module rlm_interf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && (3'(e) == count - 3'(pop))) begin
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_queue
+    logic load;
+    logic entry_clk;
+
+    assign load = push && (3'(e) == count - 3'(pop));
+
+    if (e < DEPTH - 1) begin : gen_move
+      rlm_clkgate u_gate_queue (
+        .clk         (clk),
+        .enable      (load || pop),
+        .test_enable (scan_se),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (load) begin
+          queue[e] <= incoming;
+        end else begin
+          queue[e] <= queue[e+1];
+        end
+      end
+    end else begin : gen_tail
+      rlm_clkgate u_gate_queue (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_se),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         queue[e] <= incoming;
-      end else if (pop && (e < DEPTH - 1)) begin
-        queue[e] <= queue[e+1];
       end
     end
   end
@@ -190,8 +218,10 @@ module rlm_interf
   // Registered factors, two 12 x 6 partial products, then the I product
   // and finally the rounded z, one stage each. The partials hold the I
   // factors' products two cycles after an issue.
-  logic signed [11:0] previous_i [4];
-  logic signed [11:0] previous_q [4];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][11:0]   previous_i;
+  logic [3:0][11:0]   previous_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [11:0] factor_a;
   logic signed [11:0] factor_b;
   logic signed [17:0] partial_low;
@@ -201,18 +231,34 @@ module rlm_interf
   logic signed [24:0] correlation;
   logic signed [15:0] z;
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      previous_i[pair] <= head.di;
-      previous_q[pair] <= head.dq;
+  for (genvar c = 0; c < 4; c++) begin : gen_previous
+    logic previous_clk;
+
+    rlm_clkgate u_gate_previous (
+      .clk         (clk),
+      .enable      (pop && (pair == 2'(c))),
+      .test_enable (scan_se),
+      .gclk        (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+      previous_i[c] <= head.di;
+      previous_q[c] <= head.dq;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue || second_cycle) begin
-      factor_a <= second_cycle ? previous_q[pair] : previous_i[pair];
-      factor_b <= second_cycle ? head.dq : head.di;
-    end
+  logic factor_clk;
+
+  rlm_clkgate u_gate_factor (
+    .clk         (clk),
+    .enable      (issue || second_cycle),
+    .test_enable (scan_se),
+    .gclk        (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_a <= second_cycle ? previous_q[pair] : previous_i[pair];
+    factor_b <= second_cycle ? head.dq : head.di;
   end
 
   // Low digit unsigned, high digit signed
@@ -223,10 +269,17 @@ module rlm_interf
 
   assign partial_sum = 24'(partial_low) + (24'(partial_high) <<< 6);
 
-  always_ff @(posedge clk) begin
-    if (issue_history[1]) begin
-      product_i <= partial_sum;
-    end
+  logic product_clk;
+
+  rlm_clkgate u_gate_product (
+    .clk         (clk),
+    .enable      (issue_history[1]),
+    .test_enable (scan_se),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_i <= partial_sum;
   end
 
   assign correlation = 25'(product_i) + 25'(partial_sum) + 25'sd256;
@@ -315,7 +368,9 @@ module rlm_interf
   logic               update_last;
   logic signed [18:0] update_sum;
   logic signed [23:0] update_old;
-  logic signed [23:0] average [2][2][8];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][1:0][7:0][23:0] average;
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [25:0] average_step;
   logic signed [23:0] average_new;
 
@@ -373,18 +428,34 @@ module rlm_interf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_start) begin
-      close_enable   <= {wcfg.n2_en, wcfg.n1_en};
-      close_pci[0]   <= wcfg.n1_pci;
-      close_pci[1]   <= wcfg.n2_pci;
-      close_fresh[0] <= !tracked[0] || (tracked_pci[0] != wcfg.n1_pci);
-      close_fresh[1] <= !tracked[1] || (tracked_pci[1] != wcfg.n2_pci);
-    end
-    if (closing && update_ready && update_last) begin
-      tracked_pci[0] <= close_pci[0];
-      tracked_pci[1] <= close_pci[1];
-    end
+  logic close_clk;
+  logic tracked_clk;
+
+  rlm_clkgate u_gate_close (
+    .clk         (clk),
+    .enable      (close_start),
+    .test_enable (scan_se),
+    .gclk        (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    close_enable   <= {wcfg.n2_en, wcfg.n1_en};
+    close_pci[0]   <= wcfg.n1_pci;
+    close_pci[1]   <= wcfg.n2_pci;
+    close_fresh[0] <= !tracked[0] || (tracked_pci[0] != wcfg.n1_pci);
+    close_fresh[1] <= !tracked[1] || (tracked_pci[1] != wcfg.n2_pci);
+  end
+
+  rlm_clkgate u_gate_tracked (
+    .clk         (clk),
+    .enable      (closing && update_ready && update_last),
+    .test_enable (scan_se),
+    .gclk        (tracked_clk)
+  );
+
+  always_ff @(posedge tracked_clk) begin
+    tracked_pci[0] <= close_pci[0];
+    tracked_pci[1] <= close_pci[1];
   end
 
   // Read data follows the read by two cycles
@@ -413,22 +484,38 @@ module rlm_interf
     fetch_index[0] <= close_count[6:0];
     fetch_index[1] <= fetch_index[0];
     fetch_index[2] <= fetch_index[1];
-    if (fetch_valid[2]) begin
-      group_sum  <= ((fetch_index[2][2:0] == 3'd0) ? 19'sd0 : group_sum)
-                  + 19'(signed'(ivar_rdata));
-      group_id   <= fetch_index[2][6:3];
-      group_last <= (fetch_index[2] == 7'd127);
-    end
+  end
+
+  logic group_clk;
+  logic update_clk;
+
+  rlm_clkgate u_gate_group (
+    .clk         (clk),
+    .enable      (fetch_valid[2]),
+    .test_enable (scan_se),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_sum  <= ((fetch_index[2][2:0] == 3'd0) ? 19'sd0 : group_sum)
+                + 19'(signed'(ivar_rdata));
+    group_id   <= fetch_index[2][6:3];
+    group_last <= (fetch_index[2] == 7'd127);
   end
 
   // G update of one group: the old value and the sum first, then the step
-  always_ff @(posedge clk) begin
-    if (group_ready) begin
-      update_neighbor <= group_id[3];
-      update_last     <= group_last;
-      update_sum      <= group_sum;
-      update_old      <= average[!close_half][group_id[3]][group_id[2:0]];
-    end
+  rlm_clkgate u_gate_update (
+    .clk         (clk),
+    .enable      (group_ready),
+    .test_enable (scan_se),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_neighbor <= group_id[3];
+    update_last     <= group_last;
+    update_sum      <= group_sum;
+    update_old      <= average[!close_half][group_id[3]][group_id[2:0]];
   end
 
   assign average_step = close_fresh[update_neighbor]
@@ -447,11 +534,18 @@ module rlm_interf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 32; e++) begin
-      if (update_select[e]) begin
-        average[e / 16][(e / 8) % 2][e % 8] <= average_new;
-      end
+  for (genvar e = 0; e < 32; e++) begin : gen_average
+    logic average_clk;
+
+    rlm_clkgate u_gate_average (
+      .clk         (clk),
+      .enable      (update_select[e]),
+      .test_enable (scan_se),
+      .gclk        (average_clk)
+    );
+
+    always_ff @(posedge average_clk) begin
+      average[e / 16][(e / 8) % 2][e % 8] <= average_new;
     end
   end
 
@@ -472,18 +566,16 @@ module rlm_interf
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      ivar_en    <= 1'b0;
-      ivar_we    <= 1'b0;
-      ivar_addr  <= 8'd0;
-      ivar_wdata <= 16'd0;
+      ivar_en   <= 1'b0;
+      ivar_we   <= 1'b0;
+      ivar_addr <= 8'd0;
     end else if (clear) begin
       ivar_en <= 1'b0;
       ivar_we <= 1'b0;
     end else if (stage4.valid) begin
-      ivar_en    <= 1'b1;
-      ivar_we    <= 1'b1;
-      ivar_addr  <= stage4.addr;
-      ivar_wdata <= updated;
+      ivar_en   <= 1'b1;
+      ivar_we   <= 1'b1;
+      ivar_addr <= stage4.addr;
     end else if (update_read) begin
       ivar_en   <= 1'b1;
       ivar_we   <= 1'b0;
@@ -495,6 +587,25 @@ module rlm_interf
     end else begin
       ivar_en <= 1'b0;
       ivar_we <= 1'b0;
+    end
+  end
+
+  // The gate also opens while rst_sync_n is low, so that the register takes
+  // its reset value in simulation even when the reset has no falling edge.
+  logic wdata_clk;
+
+  rlm_clkgate u_gate_ivar_wdata (
+    .clk         (clk),
+    .enable      ((stage4.valid && !clear) || !rst_sync_n),
+    .test_enable (scan_se),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      ivar_wdata <= 16'd0;
+    end else begin
+      ivar_wdata <= updated;
     end
   end
 

@@ -11,6 +11,7 @@ module rlm_interp
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_sync_n,
+  input  logic        scan_se,
   input  logic        clear,
 
   // Window handover
@@ -209,7 +210,9 @@ module rlm_interp
   logic                   result_step  [PAIRS];
 
   // Pilot window
-  logic [31:0]            window [2][SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][SLOTS-1:0][31:0] window;
+  /* verilator lint_on MULTIDRIVEN */
   logic                   reading;
   logic                   pilot_valid;
   logic                   pilot_port;
@@ -230,7 +233,9 @@ module rlm_interp
   logic                   est_en    [2];
   logic                   est_we    [2];
   logic [8:0]             est_addr  [2];
-  logic [31:0]            est_wdata [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][31:0]       est_wdata;
+  /* verilator lint_on MULTIDRIVEN */
   logic                   sp_port_1;
   logic                   sp_port_2;
   logic                   sp_port_3;
@@ -261,12 +266,19 @@ module rlm_interp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_done) begin
-      pend_num  <= win_num;
-      pend_pci  <= win_cfg.own_pci;
-      pend_reps <= win_cfg.reps;
-    end
+  logic pending_clk;
+
+  rlm_clkgate u_gate_pending (
+    .clk         (clk),
+    .enable      (win_done),
+    .test_enable (scan_se),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pend_num  <= win_num;
+    pend_pci  <= win_cfg.own_pci;
+    pend_reps <= win_cfg.reps;
   end
 
   assign start = (wstate == W_IDLE) && pending && !clear;
@@ -302,19 +314,28 @@ module rlm_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens while rst_n is low, so that est_num takes its
+  // reset value in simulation even when the reset has no falling edge.
+  logic start_clk;
+
+  rlm_clkgate u_gate_start (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_num <= '0;
-    end else if (start) begin
+    end else begin
       est_num <= pend_num;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      half    <= pend_num[0];
-      divisor <= {1'b0, pend_reps} + 9'd1;
-    end
+  always_ff @(posedge start_clk) begin
+    half    <= pend_num[0];
+    divisor <= {1'b0, pend_reps} + 9'd1;
   end
 
   // ---------------------------------------------------------------
@@ -345,12 +366,21 @@ module rlm_interp
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divider_clk;
+
+  rlm_clkgate u_gate_divider (
+    .clk         (clk),
+    .enable      (start || (wstate == W_PREP)),
+    .test_enable (scan_se),
+    .gclk        (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
     if (start) begin
       remainder <= '0;
       recip     <= '0;
       pci_bits  <= pend_pci;
-    end else if (wstate == W_PREP) begin
+    end else begin
       if (trial >= divisor) begin
         remainder <= 8'(trial - divisor);
         recip     <= {recip[14:0], 1'b1};
@@ -587,6 +617,7 @@ module rlm_interp
 
     rlm_interp_lane u_lane (
       .clk       (clk),
+      .scan_se   (scan_se),
       .pilot     (operand[l]),
       .coef      (coef_4),
       .conj      (mirror_5),
@@ -629,11 +660,23 @@ module rlm_interp
 
   always_ff @(posedge clk) begin
     if (table_accept) begin
-      coef_addr  <= ctbl_addr;
-      coef_wdata <= ctbl_wdata;
+      coef_addr <= ctbl_addr;
     end else if (issue) begin
       coef_addr <= coef_index;
     end
+  end
+
+  logic coef_wdata_clk;
+
+  rlm_clkgate u_gate_coef_wdata (
+    .clk         (clk),
+    .enable      (table_accept),
+    .test_enable (scan_se),
+    .gclk        (coef_wdata_clk)
+  );
+
+  always_ff @(posedge coef_wdata_clk) begin
+    coef_wdata <= ctbl_wdata;
   end
 
   // ---------------------------------------------------------------
@@ -649,6 +692,7 @@ module rlm_interp
     .clk         (clk),
     .rst_n       (rst_n),
     .rst_sync_n  (rst_sync_n),
+    .scan_se     (scan_se),
     .clear       (clear),
     .start       (prep_last),
     .parity      (parity),
@@ -664,9 +708,20 @@ module rlm_interp
     .pilot_data  (pilot_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (pilot_valid) begin
-      window[pilot_port][pilot_slot] <= pilot_data;
+  for (genvar p = 0; p < 2; p++) begin : gen_window_port
+    for (genvar s = 0; s < SLOTS; s++) begin : gen_window_slot
+      logic slot_clk;
+
+      rlm_clkgate u_gate_window (
+        .clk         (clk),
+        .enable      (pilot_valid && (pilot_port == 1'(p)) && (pilot_slot == SLOT_BITS'(s))),
+        .test_enable (scan_se),
+        .gclk        (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        window[p][s] <= pilot_data;
+      end
     end
   end
 
@@ -721,6 +776,7 @@ module rlm_interp
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_se   (scan_se),
       .flush     (clear),
       .push      (push[p]),
       .push_data (push_data[p]),
@@ -765,13 +821,28 @@ module rlm_interp
 
     always_ff @(posedge clk) begin
       if (sp_hit[p]) begin
-        est_addr[p]  <= {3'b011, sp_addr};
-        est_wdata[p] <= sp_wdata;
+        est_addr[p] <= {3'b011, sp_addr};
       end else if (pop[p]) begin
-        est_addr[p]  <= {half, queue_head[p][39:32]};
-        est_wdata[p] <= queue_head[p][31:0];
+        est_addr[p] <= {half, queue_head[p][39:32]};
       end else if (er_gnt) begin
-        est_addr[p]  <= {er_half, er_addr};
+        est_addr[p] <= {er_half, er_addr};
+      end
+    end
+
+    logic wdata_clk;
+
+    rlm_clkgate u_gate_est_wdata (
+      .clk         (clk),
+      .enable      (sp_hit[p] || pop[p]),
+      .test_enable (scan_se),
+      .gclk        (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      if (sp_hit[p]) begin
+        est_wdata[p] <= sp_wdata;
+      end else begin
+        est_wdata[p] <= queue_head[p][31:0];
       end
     end
   end
@@ -838,10 +909,19 @@ module rlm_interp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cycles_clk;
+
+  rlm_clkgate u_gate_interp_cycles (
+    .clk         (clk),
+    .enable      (((wstate == W_DRAIN) && credits_full && !clear) || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_cycles <= '0;
-    end else if ((wstate == W_DRAIN) && credits_full && !clear) begin
+    end else begin
       interp_cycles <= span;
     end
   end

@@ -12,6 +12,7 @@ module rlm_interp_fill #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 rst_sync_n,
+  input  logic                 scan_se,
   input  logic                 clear,
   input  logic                 start,
   input  logic                 parity,
@@ -161,10 +162,18 @@ module rlm_interp_fill #(
   // ---------------------------------------------------------------
   // Merge the two words of a pilot
   // ---------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (tag_valid[ACC_LATENCY] && !tag_word[ACC_LATENCY]) begin
-      first_word <= iacc_rdata;
-    end
+  logic first_clk;
+  logic sum_clk;
+
+  rlm_clkgate u_gate_first_word (
+    .clk         (clk),
+    .enable      (tag_valid[ACC_LATENCY] && !tag_word[ACC_LATENCY]),
+    .test_enable (scan_se),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= iacc_rdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,13 +184,18 @@ module rlm_interp_fill #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[ACC_LATENCY] && tag_word[ACC_LATENCY]) begin
-      sum_re   <= 25'($signed(first_word[47:24])) + 25'($signed(iacc_rdata[47:24]));
-      sum_im   <= 25'($signed(first_word[23:0])) + 25'($signed(iacc_rdata[23:0]));
-      sum_port <= tag_port[ACC_LATENCY];
-      sum_slot <= tag_slot[ACC_LATENCY];
-    end
+  rlm_clkgate u_gate_sum (
+    .clk         (clk),
+    .enable      (tag_valid[ACC_LATENCY] && tag_word[ACC_LATENCY]),
+    .test_enable (scan_se),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_re   <= 25'($signed(first_word[47:24])) + 25'($signed(iacc_rdata[47:24]));
+    sum_im   <= 25'($signed(first_word[23:0])) + 25'($signed(iacc_rdata[23:0]));
+    sum_port <= tag_port[ACC_LATENCY];
+    sum_slot <= tag_slot[ACC_LATENCY];
   end
 
   // ---------------------------------------------------------------
@@ -202,11 +216,25 @@ module rlm_interp_fill #(
   end
 
   // Operand register, so that no select precedes the multipliers
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+
+  rlm_clkgate u_gate_operand (
+    .clk         (clk),
+    .enable      (sum_valid || second),
+    .test_enable (scan_se),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (sum_valid) begin
       operand <= sum_re;
-    end else if (second) begin
-      operand      <= sum_im;
+    end else begin
+      operand <= sum_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sum_valid && second) begin
       operand_port <= sum_port;
       operand_slot <= sum_slot;
     end
@@ -219,15 +247,31 @@ module rlm_interp_fill #(
 
   assign scaled = 16'(((32'(prod_high) << 13) + 32'(prod_low)) >> 16);
 
-  always_ff @(posedge clk) begin
-    if (prod_first) begin
-      pilot_re <= scaled;
-    end
-    if (prod_second) begin
-      pilot_data <= {pilot_re, scaled};
-      pilot_port <= operand_port;
-      pilot_slot <= operand_slot;
-    end
+  logic pilot_re_clk;
+  logic pilot_clk;
+
+  rlm_clkgate u_gate_pilot_re (
+    .clk         (clk),
+    .enable      (prod_first),
+    .test_enable (scan_se),
+    .gclk        (pilot_re_clk)
+  );
+
+  always_ff @(posedge pilot_re_clk) begin
+    pilot_re <= scaled;
+  end
+
+  rlm_clkgate u_gate_pilot (
+    .clk         (clk),
+    .enable      (prod_second),
+    .test_enable (scan_se),
+    .gclk        (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk) begin
+    pilot_data <= {pilot_re, scaled};
+    pilot_port <= operand_port;
+    pilot_slot <= operand_slot;
   end
 
 endmodule

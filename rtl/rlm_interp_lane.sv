@@ -5,6 +5,7 @@
 
 module rlm_interp_lane (
   input  logic        clk,
+  input  logic        scan_se,
   input  logic [31:0] pilot,
   input  logic [31:0] coef,
   input  logic        conj,
@@ -59,15 +60,22 @@ module rlm_interp_lane (
   end
 
   // Exact accumulation over the twelve taps
-  always_ff @(posedge clk) begin
-    if (acc_en) begin
-      if (acc_first) begin
-        acc_re <= 37'(term_re);
-        acc_im <= 37'(term_im);
-      end else begin
-        acc_re <= acc_re + 37'(term_re);
-        acc_im <= acc_im + 37'(term_im);
-      end
+  logic acc_clk;
+
+  rlm_clkgate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (acc_en),
+    .test_enable (scan_se),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (acc_first) begin
+      acc_re <= 37'(term_re);
+      acc_im <= 37'(term_im);
+    end else begin
+      acc_re <= acc_re + 37'(term_re);
+      acc_im <= acc_im + 37'(term_im);
     end
   end
 
@@ -79,10 +87,17 @@ module rlm_interp_lane (
     return value[22] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (done) begin
-      estimate <= {saturate(acc_re[36:14]), saturate(acc_im[36:14])};
-    end
+  logic estimate_clk;
+
+  rlm_clkgate u_gate_estimate (
+    .clk         (clk),
+    .enable      (done),
+    .test_enable (scan_se),
+    .gclk        (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    estimate <= {saturate(acc_re[36:14]), saturate(acc_im[36:14])};
   end
 
 endmodule

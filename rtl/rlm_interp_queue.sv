@@ -11,6 +11,7 @@ module rlm_interp_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_se,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -19,7 +20,9 @@ module rlm_interp_queue #(
   output logic [WIDTH-1:0] head
 );
 
-  logic [WIDTH-1:0]      entry [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [POINT_BITS-1:0] write_point;
   logic [POINT_BITS-1:0] read_point;
   logic [COUNT_BITS-1:0] count;
@@ -50,9 +53,18 @@ module rlm_interp_queue #(
   end
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_point] <= push_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic entry_clk;
+
+    rlm_clkgate u_gate_entry (
+      .clk         (clk),
+      .enable      (push && (write_point == POINT_BITS'(e))),
+      .test_enable (scan_se),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= push_data;
     end
   end
 

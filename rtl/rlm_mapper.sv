@@ -9,6 +9,7 @@ module rlm_mapper
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_sync_n,
+  input  logic        scan_se,
   input  logic        clear,
 
   input  logic        sf_done,
@@ -181,7 +182,9 @@ module rlm_mapper
   // The combiner holds off with two subframes outstanding, so two
   // entries are enough. The head is popped when its record is made.
   subframe_t       incoming;
+  /* verilator lint_off MULTIDRIVEN */
   subframe_t [1:0] pending;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]      pending_count;
   logic            record_push;
   subframe_t       sf;
@@ -214,13 +217,38 @@ module rlm_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
+  logic       pending_load;
+  logic [1:0] pending_index;
+  logic       head_clk;
+  logic       second_clk;
+
+  assign pending_load  = sf_done && (pending_count != 2'd2 || record_push);
+  assign pending_index = pending_count - 2'(record_push);
+
+  rlm_clkgate u_gate_pending_head (
+    .clk         (clk),
+    .enable      (record_push || (pending_load && pending_index == 2'd0)),
+    .test_enable (scan_se),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (pending_load && pending_index == 2'd0) begin
+      pending[0] <= incoming;
+    end else begin
       pending[0] <= pending[1];
     end
-    if (sf_done && (pending_count != 2'd2 || record_push)) begin
-      pending[pending_count - 2'(record_push)] <= incoming;
-    end
+  end
+
+  rlm_clkgate u_gate_pending_second (
+    .clk         (clk),
+    .enable      (pending_load && pending_index == 2'd1),
+    .test_enable (scan_se),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    pending[1] <= incoming;
   end
 
   assign sf         = pending[0];
@@ -307,7 +335,9 @@ module rlm_mapper
   // ---------------------------------------------------------------
   // Estimate queue
   // ---------------------------------------------------------------
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][63:0] estimate_queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]       estimate_fill;
   logic [63:0]      estimate_head;
   logic             estimate_push;
@@ -325,13 +355,36 @@ module rlm_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (estimate_pop) begin
+  logic [1:0] estimate_index;
+  logic       estimate_head_clk;
+  logic       estimate_second_clk;
+
+  assign estimate_index = estimate_fill - 2'(estimate_pop);
+
+  rlm_clkgate u_gate_estimate_head (
+    .clk         (clk),
+    .enable      (estimate_pop || (estimate_push && estimate_index == 2'd0)),
+    .test_enable (scan_se),
+    .gclk        (estimate_head_clk)
+  );
+
+  always_ff @(posedge estimate_head_clk) begin
+    if (estimate_push && estimate_index == 2'd0) begin
+      estimate_queue[0] <= {er_rdata0, er_rdata1};
+    end else begin
       estimate_queue[0] <= estimate_queue[1];
     end
-    if (estimate_push) begin
-      estimate_queue[estimate_fill - 2'(estimate_pop)] <= {er_rdata0, er_rdata1};
-    end
+  end
+
+  rlm_clkgate u_gate_estimate_second (
+    .clk         (clk),
+    .enable      (estimate_push && estimate_index == 2'd1),
+    .test_enable (scan_se),
+    .gclk        (estimate_second_clk)
+  );
+
+  always_ff @(posedge estimate_second_clk) begin
+    estimate_queue[1] <= {er_rdata0, er_rdata1};
   end
 
   // ---------------------------------------------------------------
@@ -446,14 +499,24 @@ module rlm_mapper
   // Squares are taken of |x|, which fits 16 bits unsigned for -32768 too
   assign magnitude = component[15] ? 16'(-component) : component;
 
-  always_ff @(posedge clk) begin
+  logic factor_clk;
+  logic multiply_clk;
+
+  rlm_clkgate u_gate_factor (
+    .clk         (clk),
+    .enable      ((state == TAIL && tail_step == 4'd1) || advance),
+    .test_enable (scan_se),
+    .gclk        (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
     if (state == TAIL && tail_step == 4'd1) begin
       factor_a <= {3'd0, margin};
       factor_b <= sf.beta;
-    end else if (advance && phase == 3'd4) begin
+    end else if (phase == 3'd4) begin
       factor_a <= pow2(sinr[3:0]);
       factor_b <= sf.scale;
-    end else if (advance) begin
+    end else begin
       factor_a <= magnitude;
       factor_b <= magnitude;
     end
@@ -461,14 +524,19 @@ module rlm_mapper
 
   assign multiply = advance || (state == TAIL && tail_step <= 4'd3);
 
-  always_ff @(posedge clk) begin
-    if (multiply) begin
-      for (int d = 0; d < 4; d++) begin
-        partial[d] <= factor_a * factor_b[4*d +: 4];
-      end
-      product <= 32'(partial[0]) + (32'(partial[1]) << 4) + (32'(partial[2]) << 8)
-               + (32'(partial[3]) << 12);
+  rlm_clkgate u_gate_multiply (
+    .clk         (clk),
+    .enable      (multiply),
+    .test_enable (scan_se),
+    .gclk        (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    for (int d = 0; d < 4; d++) begin
+      partial[d] <= factor_a * factor_b[4*d +: 4];
     end
+    product <= 32'(partial[0]) + (32'(partial[1]) << 4) + (32'(partial[2]) << 8)
+             + (32'(partial[3]) << 12);
   end
 
   // ---------------------------------------------------------------
@@ -501,25 +569,60 @@ module rlm_mapper
 
   assign power_base = power_restart ? 33'd0 : power;
 
-  always_ff @(posedge clk) begin
-    if ((advance && phase != 3'd2) || (state == TAIL && tail_step == 4'd4)) begin
-      power <= power_base + 33'(product);
-    end
+  logic power_clk;
+
+  rlm_clkgate u_gate_power (
+    .clk         (clk),
+    .enable      ((advance && phase != 3'd2) || (state == TAIL && tail_step == 4'd4)),
+    .test_enable (scan_se),
+    .gclk        (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= power_base + 33'(product);
   end
 
+  // Registers loaded in phases 1 and 2
+  logic phase1_clk;
+  logic phase2_clk;
+  logic denominator_clk;
+
+  rlm_clkgate u_gate_phase1 (
+    .clk         (clk),
+    .enable      (advance && phase == 3'd1),
+    .test_enable (scan_se),
+    .gclk        (phase1_clk)
+  );
+
+  rlm_clkgate u_gate_phase2 (
+    .clk         (clk),
+    .enable      (advance && phase == 3'd2),
+    .test_enable (scan_se),
+    .gclk        (phase2_clk)
+  );
+
   // Negative averages count as zero
-  always_ff @(posedge clk) begin
-    if (advance && phase == 3'd1) begin
-      average1 <= (entry_need1 && !avg_rd_data0[23]) ? avg_rd_data0[22:0] : 23'd0;
-      average2 <= (entry_need2 && !avg_rd_data1[23]) ? avg_rd_data1[22:0] : 23'd0;
-    end
-    if (advance && phase == 3'd2) begin
-      interference <= 24'(average1) + 24'(average2);
-      noise        <= noise_rd_data;
-    end
+  always_ff @(posedge phase1_clk) begin
+    average1 <= (entry_need1 && !avg_rd_data0[23]) ? avg_rd_data0[22:0] : 23'd0;
+    average2 <= (entry_need2 && !avg_rd_data1[23]) ? avg_rd_data1[22:0] : 23'd0;
+  end
+
+  always_ff @(posedge phase2_clk) begin
+    interference <= 24'(average1) + 24'(average2);
+    noise        <= noise_rd_data;
+  end
+
+  rlm_clkgate u_gate_denominator (
+    .clk         (clk),
+    .enable      ((advance && phase == 3'd3) || run_end),
+    .test_enable (scan_se),
+    .gclk        (denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk) begin
     if (advance && phase == 3'd3) begin
       denominator <= {1'b0, 28'(noise) + 28'(interference)} << 1;
-    end else if (run_end) begin
+    end else begin
       denominator <= 29'(wsum_next);
     end
   end
@@ -566,27 +669,32 @@ module rlm_mapper
       log_power  <= log_a;
       power_zero <= power_empty;
     end
-    if (advance) begin
-      case (phase)
-        3'd3: begin
-          if (power_zero) begin
-            sinr <= -9'sd256;
-          end else if (noise_zero) begin
-            sinr <= 9'sd255;
-          end else if (log_ratio < -11'sd256) begin
-            sinr <= -9'sd256;
-          end else if (log_ratio > 11'sd255) begin
-            sinr <= 9'sd255;
-          end else begin
-            sinr <= 9'(log_ratio);
-          end
-        end
-        3'd4: begin
-          exponent <= sinr[8:4];
-        end
-        default: begin
-        end
-      endcase
+    if (advance && phase == 3'd4) begin
+      exponent <= sinr[8:4];
+    end
+  end
+
+  // Registers loaded in phase 3
+  logic phase3_clk;
+
+  rlm_clkgate u_gate_phase3 (
+    .clk         (clk),
+    .enable      (advance && phase == 3'd3),
+    .test_enable (scan_se),
+    .gclk        (phase3_clk)
+  );
+
+  always_ff @(posedge phase3_clk) begin
+    if (power_zero) begin
+      sinr <= -9'sd256;
+    end else if (noise_zero) begin
+      sinr <= 9'sd255;
+    end else if (log_ratio < -11'sd256) begin
+      sinr <= -9'sd256;
+    end else if (log_ratio > 11'sd255) begin
+      sinr <= 9'sd255;
+    end else begin
+      sinr <= 9'(log_ratio);
     end
   end
 
@@ -605,21 +713,14 @@ module rlm_mapper
   assign shift_right = 6'd16 - 6'(exponent);
   assign scaled      = 25'(({product, 16'd0} >> shift_right) >> 23);
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      case (phase)
-        3'd2: begin
-          term_overflow <= (scaled[24:9] != 16'd0);
-          term_index    <= scaled[3:0];
-          term_shift    <= scaled[8:4];
-        end
-        3'd3: begin
-          term <= term_overflow ? 17'd0 : npow2(term_index) >> term_shift;
-        end
-        default: begin
-        end
-      endcase
-    end
+  always_ff @(posedge phase2_clk) begin
+    term_overflow <= (scaled[24:9] != 16'd0);
+    term_index    <= scaled[3:0];
+    term_shift    <= scaled[8:4];
+  end
+
+  always_ff @(posedge phase3_clk) begin
+    term <= term_overflow ? 17'd0 : npow2(term_index) >> term_shift;
   end
 
   assign wsum_next = wsum + 24'(term);
@@ -737,20 +838,37 @@ module rlm_mapper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_count <= 16'd0;
-      map_done     <= 1'b0;
+      map_done <= 1'b0;
     end else begin
       map_done <= record_push;
-      if (record_push) begin
-        record_count <= record_count + 16'd1;
-      end
+    end
+  end
+
+  // The gate also opens while rst_n is low, so that the count takes its
+  // reset value in simulation even when the reset has no falling edge.
+  logic count_clk;
+
+  rlm_clkgate u_gate_record_count (
+    .clk         (clk),
+    .enable      (record_push || !rst_n),
+    .test_enable (scan_se),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count <= 16'd0;
+    end else begin
+      record_count <= record_count + 16'd1;
     end
   end
 
   // ---------------------------------------------------------------
   // Output register and one waiting record
   // ---------------------------------------------------------------
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][63:0] output_queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic             output_pop;
 
   assign output_pop = ind_valid && ind_ready;
@@ -765,13 +883,36 @@ module rlm_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_pop) begin
+  logic [1:0] output_index;
+  logic       output_head_clk;
+  logic       output_second_clk;
+
+  assign output_index = output_count - 2'(output_pop);
+
+  rlm_clkgate u_gate_output_head (
+    .clk         (clk),
+    .enable      (output_pop || (record_push && output_index == 2'd0)),
+    .test_enable (scan_se),
+    .gclk        (output_head_clk)
+  );
+
+  always_ff @(posedge output_head_clk) begin
+    if (record_push && output_index == 2'd0) begin
+      output_queue[0] <= record;
+    end else begin
       output_queue[0] <= output_queue[1];
     end
-    if (record_push) begin
-      output_queue[output_count - 2'(output_pop)] <= record;
-    end
+  end
+
+  rlm_clkgate u_gate_output_second (
+    .clk         (clk),
+    .enable      (record_push && output_index == 2'd1),
+    .test_enable (scan_se),
+    .gclk        (output_second_clk)
+  );
+
+  always_ff @(posedge output_second_clk) begin
+    output_queue[1] <= record;
   end
 
   // ---------------------------------------------------------------
@@ -812,22 +953,37 @@ module rlm_mapper
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      bler_en    <= 1'b0;
-      bler_we    <= 1'b0;
-      bler_addr  <= 8'd0;
-      bler_wdata <= 16'd0;
+      bler_en   <= 1'b0;
+      bler_we   <= 1'b0;
+      bler_addr <= 8'd0;
     end else if (table_read) begin
       bler_en   <= 1'b1;
       bler_we   <= 1'b0;
       bler_addr <= bler_index;
     end else if (table_access) begin
-      bler_en    <= 1'b1;
-      bler_we    <= btbl_we;
-      bler_addr  <= btbl_addr;
-      bler_wdata <= btbl_wdata;
+      bler_en   <= 1'b1;
+      bler_we   <= btbl_we;
+      bler_addr <= btbl_addr;
     end else begin
       bler_en <= 1'b0;
       bler_we <= 1'b0;
+    end
+  end
+
+  logic wdata_clk;
+
+  rlm_clkgate u_gate_bler_wdata (
+    .clk         (clk),
+    .enable      ((table_access && !table_read) || !rst_sync_n),
+    .test_enable (scan_se),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      bler_wdata <= 16'd0;
+    end else begin
+      bler_wdata <= btbl_wdata;
     end
   end
 

@@ -13,6 +13,7 @@ module rlm_regs
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
   input  logic        dsp_rst_sync_n,
+  input  logic        scan_se,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -130,7 +131,9 @@ module rlm_regs
   logic        dsp_error;
 
   // Registers
+  /* verilator lint_off MULTIDRIVEN */
   cfg_t        staged;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]  table_index;
   logic        table_select;
   logic        table_step;
@@ -327,12 +330,19 @@ module rlm_regs
   end
 
   // Request fields, held until the next request
-  always_ff @(posedge apb_clk) begin
-    if (state == IDLE && transfer_start && remote) begin
-      request_select <= (word == ADDR_TBL_DATA) ? 3'd4 : {1'b0, word[1:0]};
-      request_write  <= apb_pwrite;
-      request_wdata  <= apb_pwdata;
-    end
+  logic request_clk;
+
+  rlm_clkgate u_gate_request (
+    .clk         (apb_clk),
+    .enable      (state == IDLE && transfer_start && remote),
+    .test_enable (scan_se),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_select <= (word == ADDR_TBL_DATA) ? 3'd4 : {1'b0, word[1:0]};
+    request_write  <= apb_pwrite;
+    request_wdata  <= apb_pwdata;
   end
 
   // ---------------------------------------------------------------
@@ -341,36 +351,93 @@ module rlm_regs
   assign apply_write = finish && apb_pwrite && !apb_pslverr && (word == ADDR_CTRL) && apb_pwdata[0];
   assign table_step  = finish && !apb_pslverr && (word == ADDR_TBL_DATA);
 
+  // One gate per register word, except the 15 bits of WINDOW. The gates
+  // also open while apb_rst_n is low, so that the words take their reset
+  // value in simulation even when the reset has no falling edge.
+  logic       register_write;
+  logic [3:0] word_clk;
+
+  assign register_write = finish && apb_pwrite && !apb_pslverr;
+
+  rlm_clkgate u_gate_cell (
+    .clk         (apb_clk),
+    .enable      ((register_write && word == ADDR_CELL) || !apb_rst_n),
+    .test_enable (scan_se),
+    .gclk        (word_clk[0])
+  );
+
+  rlm_clkgate u_gate_neighbor (
+    .clk         (apb_clk),
+    .enable      ((register_write && word == ADDR_NEIGHBOR) || !apb_rst_n),
+    .test_enable (scan_se),
+    .gclk        (word_clk[1])
+  );
+
+  rlm_clkgate u_gate_eesm (
+    .clk         (apb_clk),
+    .enable      ((register_write && word == ADDR_EESM) || !apb_rst_n),
+    .test_enable (scan_se),
+    .gclk        (word_clk[2])
+  );
+
+  rlm_clkgate u_gate_thresh (
+    .clk         (apb_clk),
+    .enable      ((register_write && word == ADDR_THRESH) || !apb_rst_n),
+    .test_enable (scan_se),
+    .gclk        (word_clk[3])
+  );
+
+  always_ff @(posedge word_clk[0] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      staged.own_pci    <= CFG_DEFAULT.own_pci;
+      staged.seq_offset <= CFG_DEFAULT.seq_offset;
+    end else begin
+      staged.own_pci    <= apb_pwdata[8:0];
+      staged.seq_offset <= apb_pwdata[23:16];
+    end
+  end
+
+  always_ff @(posedge word_clk[1] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      staged.n1_pci <= CFG_DEFAULT.n1_pci;
+      staged.n1_en  <= CFG_DEFAULT.n1_en;
+      staged.n2_pci <= CFG_DEFAULT.n2_pci;
+      staged.n2_en  <= CFG_DEFAULT.n2_en;
+    end else begin
+      staged.n1_pci <= apb_pwdata[8:0];
+      staged.n1_en  <= apb_pwdata[15];
+      staged.n2_pci <= apb_pwdata[24:16];
+      staged.n2_en  <= apb_pwdata[31];
+    end
+  end
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      staged <= CFG_DEFAULT;
-    end else if (finish && apb_pwrite && !apb_pslverr) begin
-      case (word)
-        ADDR_CELL: begin
-          staged.own_pci    <= apb_pwdata[8:0];
-          staged.seq_offset <= apb_pwdata[23:16];
-        end
-        ADDR_NEIGHBOR: begin
-          staged.n1_pci <= apb_pwdata[8:0];
-          staged.n1_en  <= apb_pwdata[15];
-          staged.n2_pci <= apb_pwdata[24:16];
-          staged.n2_en  <= apb_pwdata[31];
-        end
-        ADDR_WINDOW: begin
-          staged.reps      <= apb_pwdata[7:0];
-          staged.loop_gain <= apb_pwdata[22:16];
-        end
-        ADDR_EESM: begin
-          staged.eesm_scale <= apb_pwdata[15:0];
-          staged.eesm_beta  <= apb_pwdata[31:16];
-        end
-        ADDR_THRESH: begin
-          staged.qin  <= apb_pwdata[15:0];
-          staged.qout <= apb_pwdata[31:16];
-        end
-        default: begin
-        end
-      endcase
+      staged.reps      <= CFG_DEFAULT.reps;
+      staged.loop_gain <= CFG_DEFAULT.loop_gain;
+    end else if (register_write && word == ADDR_WINDOW) begin
+      staged.reps      <= apb_pwdata[7:0];
+      staged.loop_gain <= apb_pwdata[22:16];
+    end
+  end
+
+  always_ff @(posedge word_clk[2] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      staged.eesm_scale <= CFG_DEFAULT.eesm_scale;
+      staged.eesm_beta  <= CFG_DEFAULT.eesm_beta;
+    end else begin
+      staged.eesm_scale <= apb_pwdata[15:0];
+      staged.eesm_beta  <= apb_pwdata[31:16];
+    end
+  end
+
+  always_ff @(posedge word_clk[3] or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      staged.qin  <= CFG_DEFAULT.qin;
+      staged.qout <= CFG_DEFAULT.qout;
+    end else begin
+      staged.qin  <= apb_pwdata[15:0];
+      staged.qout <= apb_pwdata[31:16];
     end
   end
 
@@ -398,16 +465,12 @@ module rlm_regs
     if (!apb_rst_n) begin
       apply_state <= APPLY_IDLE;
       cfg_req     <= 1'b0;
-      cfg         <= CFG_DEFAULT;
     end else begin
       case (apply_state)
         APPLY_IDLE: begin
           if (apply_queued) begin
             apply_state <= APPLY_REQUEST;
             cfg_req     <= 1'b1;
-            if (apply_copy || apply_write) begin
-              cfg <= staged;
-            end
           end
         end
         APPLY_REQUEST: begin
@@ -422,6 +485,24 @@ module rlm_regs
           end
         end
       endcase
+    end
+  end
+
+  // Applied values, stable while the request is high
+  logic cfg_clk;
+
+  rlm_clkgate u_gate_cfg (
+    .clk         (apb_clk),
+    .enable      ((apply_start && (apply_copy || apply_write)) || !apb_rst_n),
+    .test_enable (scan_se),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      cfg <= CFG_DEFAULT;
+    end else begin
+      cfg <= staged;
     end
   end
 
@@ -449,6 +530,7 @@ module rlm_regs
   rlm_regs_rx_agent u_rx_agent (
     .clk        (rx_clk),
     .rst_n      (rx_rst_n),
+    .scan_se    (scan_se),
     .request    (rx_request),
     .select     (request_select[1:0]),
     .ack        (rx_ack),
@@ -461,6 +543,7 @@ module rlm_regs
   rlm_regs_dsp_agent u_dsp_agent (
     .clk          (dsp_clk),
     .rst_sync_n   (dsp_rst_sync_n),
+    .scan_se      (scan_se),
     .request      (dsp_request),
     .select       (request_select),
     .write        (request_write),

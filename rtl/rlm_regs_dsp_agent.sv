@@ -6,6 +6,7 @@
 module rlm_regs_dsp_agent (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_se,
 
   // Four-phase request from the apb domain, fields held while it runs
   input  logic        request,
@@ -79,15 +80,22 @@ module rlm_regs_dsp_agent (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      ctbl_we    <= write;
-      ctbl_addr  <= index;
-      ctbl_wdata <= wdata;
-      btbl_we    <= write;
-      btbl_addr  <= index;
-      btbl_wdata <= wdata[15:0];
-    end
+  logic start_clk;
+
+  rlm_clkgate u_gate_fields (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_se),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    ctbl_we    <= write;
+    ctbl_addr  <= index;
+    ctbl_wdata <= wdata;
+    btbl_we    <= write;
+    btbl_addr  <= index;
+    btbl_wdata <= wdata[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
@@ -119,7 +127,16 @@ module rlm_regs_dsp_agent (
   end
 
   // Read by the apb domain only while ack is high
-  always_ff @(posedge clk) begin
+  logic value_clk;
+
+  rlm_clkgate u_gate_value (
+    .clk         (clk),
+    .enable      (start || (ctbl_req && ctbl_ack) || (btbl_req && btbl_ack)),
+    .test_enable (scan_se),
+    .gclk        (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     if (start) begin
       case (select)
         SELECT_INTERP_CYCLES: value <= {16'd0, interp_cycles};
@@ -130,7 +147,7 @@ module rlm_regs_dsp_agent (
       endcase
     end else if (ctbl_req && ctbl_ack) begin
       value <= ctbl_rdata;
-    end else if (btbl_req && btbl_ack) begin
+    end else begin
       value <= {16'd0, btbl_rdata};
     end
   end

@@ -6,6 +6,7 @@
 module rlm_regs_rx_agent (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_se,
 
   // Four-phase request from the apb domain, select held while it runs
   input  logic        request,
@@ -38,14 +39,21 @@ module rlm_regs_rx_agent (
   end
 
   // Read by the apb domain only while ack is high
-  always_ff @(posedge clk) begin
-    if (request_seen && !ack) begin
-      case (select)
-        2'd0:    value <= short_count;
-        2'd1:    value <= stray_count;
-        default: value <= {12'd0, gen};
-      endcase
-    end
+  logic value_clk;
+
+  rlm_clkgate u_gate_value (
+    .clk         (clk),
+    .enable      (request_seen && !ack),
+    .test_enable (scan_se),
+    .gclk        (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    case (select)
+      2'd0:    value <= short_count;
+      2'd1:    value <= stray_count;
+      default: value <= {12'd0, gen};
+    endcase
   end
 
 endmodule

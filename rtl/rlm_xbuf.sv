@@ -8,6 +8,7 @@ module rlm_xbuf (
   input  logic        wr_rst_n,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        scan_se,
   input  logic        hold,
 
   input  logic        wr_valid,
@@ -58,7 +59,9 @@ module rlm_xbuf (
   logic        consume;
   logic        returning [2];
   logic [2:0]  occupancy;
-  logic [31:0] prefetch [PREFETCH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [PREFETCH-1:0][31:0] prefetch;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  prefetch_head;
   logic [1:0]  prefetch_tail;
   logic [2:0]  prefetch_count;
@@ -195,10 +198,17 @@ module rlm_xbuf (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      ram_a_wdata <= wr_data;
-    end
+  logic wdata_clk;
+
+  rlm_clkgate u_gate_ram_a_wdata (
+    .clk         (wr_clk),
+    .enable      (write),
+    .test_enable (scan_se),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    ram_a_wdata <= wr_data;
   end
 
   // ---------------------------------------------------------------
@@ -279,9 +289,18 @@ module rlm_xbuf (
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (returning[1]) begin
-      prefetch[prefetch_tail] <= ram_b_rdata;
+  for (genvar e = 0; e < PREFETCH; e++) begin : gen_prefetch
+    logic entry_clk;
+
+    rlm_clkgate u_gate_prefetch (
+      .clk         (rd_clk),
+      .enable      (returning[1] && (prefetch_tail == 2'(e))),
+      .test_enable (scan_se),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      prefetch[e] <= ram_b_rdata;
     end
   end
 

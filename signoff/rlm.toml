@@ -40,6 +40,15 @@ files    = ["tb/rlm_test_tb.sv"]
 plusargs = ["+se_phase=0", "+se_phase=1"]
 
 # ---------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------
+# Workload power of the clock-gated design with a tree sized to its
+# loads; release 1.1 took 97.63 mW (run 16)
+[[goal]]
+figure = "power_mw"
+max    = 50
+
+# ---------------------------------------------------------------
 # Kit macros
 # ---------------------------------------------------------------
 [[macro]]

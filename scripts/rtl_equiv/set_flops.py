@@ -27,6 +27,12 @@ def escaped(name):
     return f'\\{name} '
 
 
+def terminated(net):
+    # An escaped name keeps the space that ends it, which a gated clock
+    # such as \word_clk[0] needs inside the pin's parentheses
+    return f'{net} ' if net.startswith('\\') else net
+
+
 def rename(lines, old, new):
     # An escaped name ends at white space, so the pattern with its
     # terminator matches whole names only
@@ -65,7 +71,7 @@ def convert(module):
             pin = PIN.match(module[index])
             if not pin:
                 sys.exit(f'set_flops: cannot read a pin of {name}: {module[index].strip()}')
-            pins[pin.group(1)] = pin.group(2).strip()
+            pins[pin.group(1)] = terminated(pin.group(2).strip())
             index += 1
         index += 1
         if set(pins) - {'CLK', 'D', 'RESET_B', 'Q', 'Q_N'} or not {'CLK', 'D', 'RESET_B'} <= set(pins):

@@ -10,11 +10,14 @@ KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PYTHON  ?= python3
 
 RTL     := $(ROOT)/rtl/rlm_pkg.sv \
+           $(ROOT)/rtl/rlm_clkgate.sv \
            $(ROOT)/rtl/rlm_sincos.sv \
            $(ROOT)/rtl/rlm_cordic.sv \
            $(ROOT)/rtl/rlm_combiner.sv \
            $(ROOT)/rtl/rlm_sram_sp.sv
-MACROS  := $(KIT)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+CELL    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MACROS  := $(CELL)/sg13g2_udp.v $(CELL)/sg13g2_stdcell.v \
+           $(KIT)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
            $(KIT)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
            $(KIT)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
            $(KIT)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \

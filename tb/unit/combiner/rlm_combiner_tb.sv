@@ -16,6 +16,7 @@ module rlm_combiner_tb;
   logic        clk = 1'b0;
   logic        rst_n;
   logic        rst_sync_n;
+  logic        scan_se = 1'b0;
   logic        flush;
   logic        clear;
   logic        in_valid;

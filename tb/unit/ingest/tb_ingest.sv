@@ -54,6 +54,7 @@ module tb_ingest;
   rlm_ingest dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_se        (1'b0),
     .flush          (flush),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),

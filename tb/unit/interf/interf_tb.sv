@@ -36,6 +36,7 @@ module interf_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_sync_n(rst_sync_n),
+    .scan_se   (1'b0),
     .clear     (clear),
     .nbr_valid (nbr_valid),
     .nbr_ready (nbr_ready),

@@ -15,10 +15,12 @@ MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_256x48_c2_bm_bist \
           RM_IHPSG13_1P_512x32_c2_bm_bist
 
-RTL := $(addprefix $(ROOT)/rtl/,rlm_pkg.sv rlm_sram_sp.sv rlm_interp_lane.sv \
+RTL := $(addprefix $(ROOT)/rtl/,rlm_pkg.sv rlm_clkgate.sv rlm_sram_sp.sv rlm_interp_lane.sv \
          rlm_interp_queue.sv rlm_interp_fill.sv rlm_interp.sv)
 
-MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+CELL   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MODELS := $(CELL)/sg13g2_udp.v $(CELL)/sg13g2_stdcell.v \
+          $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
           $(foreach m,$(MACROS),$(SRAM)/$(m).v)
 
 VERILATOR_FLAGS := --binary --timing -j 4 +define+FUNCTIONAL --timescale 1ns/1ps \

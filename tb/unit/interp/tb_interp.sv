@@ -77,6 +77,7 @@ module tb_interp;
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_sync_n    (rst_n),
+    .scan_se       (1'b0),
     .clear         (clear),
     .win_done      (win_done),
     .win_bank      (1'b0),

@@ -9,10 +9,12 @@ BENCH := $(ROOT)/tb/unit/mapper
 SEED  ?= 1
 
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RTL  := $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_sram_sp.sv $(ROOT)/rtl/rlm_mapper.sv
+CELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RTL  := $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_clkgate.sv $(ROOT)/rtl/rlm_sram_sp.sv $(ROOT)/rtl/rlm_mapper.sv
 
 # Every size of the wrapper is elaborated, so every macro model is read
-MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+MODELS := $(CELL)/sg13g2_udp.v $(CELL)/sg13g2_stdcell.v \
+          $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
           $(SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
           $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
           $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \

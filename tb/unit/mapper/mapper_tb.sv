@@ -58,6 +58,7 @@ module mapper_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .rst_sync_n   (rst_sync_n),
+    .scan_se      (1'b0),
     .clear        (clear),
     .sf_done      (sf_done),
     .sf_subframe  (sf_subframe),

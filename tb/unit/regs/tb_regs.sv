@@ -15,6 +15,7 @@ module tb_regs;
   logic        rx_rst_n = 1'b0;
   logic        dsp_rst_n = 1'b0;
   logic        dsp_rst_sync_n = 1'b0;
+  logic        scan_se = 1'b0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;

@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/rxside/xbuf
-RTL   := $(ROOT)/rtl/rlm_sync.sv $(ROOT)/rtl/rlm_xbuf.sv
+RTL   := $(ROOT)/rtl/rlm_sync.sv $(ROOT)/rtl/rlm_clkgate.sv $(ROOT)/rtl/rlm_xbuf.sv
+CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SEEDS := 1 2 3
 
 .PHONY: all run clean
@@ -14,7 +15,7 @@ all: run
 $(BUILD)/obj/Vtb_xbuf: $(RTL) tb_xbuf.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_xbuf \
-	  -Mdir $(BUILD)/obj $(RTL) tb_xbuf.sv > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
+	  -Mdir $(BUILD)/obj $(RTL) tb_xbuf.sv $(CELLS) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
 
 run: $(BUILD)/obj/Vtb_xbuf
 	@status=0; for s in $(SEEDS); do \

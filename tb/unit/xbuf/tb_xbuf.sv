@@ -11,6 +11,7 @@ module tb_xbuf;
   logic        rd_clk = 1'b0;
   logic        wr_rst_n = 1'b0;
   logic        rd_rst_n = 1'b0;
+  logic        scan_se = 1'b0;
   logic        hold = 1'b0;
   logic        wr_valid = 1'b0;
   logic        wr_ready;
