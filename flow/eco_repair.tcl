@@ -60,7 +60,8 @@ proc cell_states {} {
 # the driver is already a strong buffer. The net in front of the buffer
 # gets a new global route, since the buffer's pin can lie outside its old
 # guides: held to them, two such nets shorted to the grid on Metal4 and
-# Metal5 in 41 places after 64 router passes (run 14).
+# Metal5 in 41 places after 64 router passes (run 14). A dont-touch net,
+# such as the one between two synchronizer stages, gets no buffer.
 proc slew_violations {} {
     with_output_to_variable report {
         report_check_types -max_slew -violators
@@ -93,7 +94,7 @@ proc buffer_slow_nets {} {
             error "eco_timing: no instance for the slew violation at $pin"
         }
         set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {$net ne "NULL" && [driver_inst $net] ne "NULL" && ![llength [$net getBTerms]]} {
+        if {$net ne "NULL" && [driver_inst $net] ne "NULL" && ![llength [$net getBTerms]] && ![$net isDoNotTouch]} {
             dict set nets [$net getName] $net
         }
     }
@@ -153,11 +154,12 @@ proc buffer_slow_nets {} {
 # flow's 1 ns (worst 1.47 ns). A net whose gate loads are within the
 # limit and which is over it only with its diodes is held out of
 # repair_design (dont_touch); repair_design still sizes and buffers
-# every other net.
+# every other net. Nets that are dont-touch already are left out of the
+# set, since it is released afterwards.
 proc diode_fanout_nets {max_fanout} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set gates 0
         set diodes 0
         foreach iterm [$net getITerms] {

@@ -1,13 +1,25 @@
 # ------------------------------------------------------------------
 # check_floorplan.tcl
-# Floorplan and scan targets held against the placed rlm
+# Floorplan, scan and synchronizer targets held against rlm
 # ------------------------------------------------------------------
 # openroad -exit scripts/check_floorplan.tcl, from the repository root.
+# FLOORPLAN_DB may name a later database of the same build folder
+# (cts.odb, routed.odb, final.odb) in place of placed.odb.
 # FLOORPLAN_CASE may name a Tcl file that alters the loaded design
 # before the checks, as the cases under tests/cases/floorplan do.
 
 source flow/common.tcl
-open_stage placed
+set database $flow_out/placed.odb
+if {[info exists ::env(FLOORPLAN_DB)] && $::env(FLOORPLAN_DB) ne ""} {
+    set database $::env(FLOORPLAN_DB)
+}
+if {![file exists $database]} {
+    puts "FLOORPLAN FAIL: no database $database"
+    exit 1
+}
+puts "check_floorplan: $database"
+read_db $database
+read_constraints
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -236,8 +248,8 @@ verdict macros $problems
 # The dsp_clk controller stands in the middle-row gap, at its north
 # end, and the rx_clk controller in ingest's part of band A, against the
 # middle row, within a controller's size of its planned corner. Their
-# flops, gates and root muxes are checked; buffers that repair put in
-# their hierarchy may stand elsewhere.
+# flops, gates and root muxes are checked; buffers that repair and the
+# tree stage put in their hierarchy may stand elsewhere.
 set gap_x0 [um [$core xMin]]
 set gap_x1 [um [$core xMax]]
 set gap_top 0.0
@@ -264,6 +276,7 @@ foreach {pattern area} $areas {
         set name [$inst getName]
         if {![string match $pattern $name]} continue
         if {![[$inst getMaster] isSequential] && ![string match */u_mux/* $name] && ![string match */u_gate/* $name]} continue
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         incr count
         set box [$inst getBBox]
         if {[um [$box xMin]] < $x0 || [um [$box xMax]] > $x1 || [um [$box yMin]] < $y0 || [um [$box yMax]] > $y1} {
@@ -285,6 +298,7 @@ set clock_ports {dsp_clk rx_clk apb_clk scan_clk}
 set port_buffer_reach 40.0
 set problems {}
 set buffered 0
+set constant {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
@@ -295,6 +309,13 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set inst [[lindex $iterms 0] getInst]
+
+    # An output that synthesis found constant is driven by a tie cell and
+    # never switches.
+    if {[$bterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend constant [$bterm getName]
+        continue
+    }
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend problems "[$bterm getName] meets [[$inst getMaster] getName] [$inst getName]"
         continue
@@ -309,7 +330,7 @@ foreach bterm [$block getBTerms] {
     }
     incr buffered
 }
-puts "     $buffered ports buffered at their pins"
+puts "     $buffered ports buffered at their pins, [llength $constant] constant outputs tied: $constant"
 verdict port_buffers $problems
 
 # ---------------------------------------------------------------
@@ -328,13 +349,15 @@ foreach inst [concat [sync_first_stages] [controller_flops]] {
     dict set excluded [$inst getName] 1
 }
 
-# Loads of a net, seen through the buffers that repair inserted
+# Loads of a net, seen through the buffers that repair inserted and the
+# delay cells of hold repair
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal]} continue
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+            [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
                 set found [concat $found [loads $out]]
@@ -405,6 +428,108 @@ if {$chained != $scan_flops} {
     lappend problems "$chained of $scan_flops scan flops chained"
 }
 verdict scan $problems
+
+# ---------------------------------------------------------------
+# Synchronizers
+# ---------------------------------------------------------------
+# The first stage of each synchronizer bit drives the next flop alone,
+# with no cell on the net between them, and the two stand side by side.
+# 20 um: the flow joins stages 15.4 um apart in a row, 19.1 um a row apart.
+set sync_reach 20.0
+
+set expected 0
+set netlist [open $flow_out/synth.v]
+set inside 0
+while {[gets $netlist line] >= 0} {
+    if {[string match "module *" $line]} {
+        set inside [string match {module \\rlm_sync$*} $line]
+    } elseif {$inside && [regexp {^\s+sg13g2_\S+ \\stage0\S*\$_DFF} $line]} {
+        incr expected
+    }
+}
+close $netlist
+
+# Flops that a first stage reaches, and the cells on the way
+proc next_stages {first} {
+    set found {}
+    set between {}
+    set nets [list [[$first findITerm Q] getNet]]
+    for {set count 0} {[llength $nets] && $count < 20} {incr count} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+                continue
+            }
+            lappend between $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $found $between]
+}
+
+set problems {}
+if {[catch {sync_first_stages} firsts]} {
+    lappend problems $firsts
+    set firsts {}
+}
+set widest [dict create]
+set pairs 0
+set largest -1.0
+set largest_name ""
+foreach first $firsts {
+    if {![[$first getMaster] isSequential]} continue
+    incr pairs
+    set plain [string map {\\ {}} [$first getName]]
+    if {![regexp {^(.*)/stage0(\[\d+\])?\$} $plain -> path bit]} {
+        lappend problems "first stage $plain not named stage0"
+        continue
+    }
+    lassign [next_stages $first] found between
+    if {[llength $between]} {
+        lappend problems "$path$bit has [join [lmap inst $between {$inst getName}] {, }] between its stages"
+    }
+    if {[llength $found] != 1} {
+        lappend problems "$path$bit reaches [llength $found] flops"
+        continue
+    }
+    set box [$first getBBox]
+    set second_box [[lindex $found 0] getBBox]
+    set distance [um [expr {(abs([$box xMin] + [$box xMax] - [$second_box xMin] - [$second_box xMax])
+                             + abs([$box yMin] + [$box yMax] - [$second_box yMin] - [$second_box yMax])) / 2.0}]]
+    set bits 0
+    set most 0.0
+    if {[dict exists $widest $path]} {
+        lassign [dict get $widest $path] bits most
+    }
+    dict set widest $path [list [incr bits] [expr {max($most, $distance)}]]
+    if {$distance > $sync_reach} {
+        lappend problems [format "%s stages %.1f um apart" $path$bit $distance]
+    }
+    if {$distance > $largest} {
+        set largest $distance
+        set largest_name $path$bit
+    }
+}
+dict for {path entry} $widest {
+    puts [format "     %-36s %2d bits, stages %6.1f um apart at most" $path {*}$entry]
+}
+if {!$pairs || $pairs != $expected} {
+    lappend problems "$pairs first stages placed, $expected in the netlist"
+}
+if {$largest >= 0} {
+    puts [format "     %d synchronizer bits, largest distance %.1f um (%s), limit %.1f um" \
+              $pairs $largest $largest_name $sync_reach]
+}
+verdict synchronizers $problems
 
 if {$failures} {
     puts "FLOORPLAN FAIL: $failures checks failed"
