@@ -106,6 +106,28 @@ enable-duty-bad:
 	scripts/enable_duty/bad.sh tests/cases/duty $(DUTY_OUT)/bad
 
 # ---------------------------------------------------------------
+# Workload power by part
+# ---------------------------------------------------------------
+# From the instance table of the sign-off power check; the parts must
+# add up to its power_mw.
+POWER_DIR ?= $(SIGNOFF_OUT)
+
+.PHONY: power-parts power-parts-bad
+
+power-parts:
+	python3 scripts/power_parts.py $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json
+
+POWER_CASES := tests/cases/power_parts
+power-parts-bad:
+	@python3 scripts/power_parts.py $(POWER_CASES)/good.tsv $(POWER_CASES)/good.json > /dev/null || \
+	    { echo "power-parts-bad: the good case failed"; exit 1; }
+	@for c in short_line.tsv bad_value.tsv "good.tsv other_total.json"; do \
+	    set -- $$c; \
+	    if python3 scripts/power_parts.py $(POWER_CASES)/$$1 $${2:+$(POWER_CASES)/$$2} > /dev/null 2>&1; then \
+	        echo "power-parts-bad: $$c was accepted"; exit 1; fi; \
+	done; echo "power-parts-bad: good case passed, 3 bad cases refused"
+
+# ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
 # The flow to the placed database is the longest chain, so its half
@@ -126,7 +148,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad \
-        signoff-summary-bad
+        signoff-summary-bad enable-duty-bad power-parts-bad
 
 ci-flow: sim-own early flow-ci sim-own-bad
 

@@ -14,7 +14,11 @@ The plan was reviewed before design work by reviews that saw only the requiremen
 and the plan, and a second time later from the same two documents. Each finding below
 gives a case that fails, its severity, the fix and the test or run that covers it.
 DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. DR-18
-comes from the report of the sign-off rtl check on run 12 (runs/rtl_check.rst). The
+comes from the report of the sign-off rtl check on run 12 (runs/rtl_check.rst).
+DR-19 and DR-20 come from a review of the clocking change (specification, sections
+11.4 and 11.5) that saw the requirements, the specification and the plan of the
+change, and DR-21 from the tree stage of its first trial (runs/power.rst,
+section 3). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -202,3 +206,39 @@ The findings are given in the table below.
      - sign-off rtl check
      - passed on a new synthesis at floorplan (runs/rtl_check.rst); not yet run on a
        routed layout
+   * - DR-19
+     - The tree stage's procedures (early register trim, shift balance, mixed nets)
+       and the clock report walked through buffers only. A functional gate's clock
+       pin counted as a register, and its flops were not seen. In a test layout with
+       3,000 free flops and gated banks of 132 and 432 flops, the trim padded both
+       gates as early registers, the gated flops moved to 2.370 to 2.549 ns against
+       1.933 to 2.103 ns, and the real skew of 0.616 ns read as 0.411 ns.
+     - high
+     - The procedures and the clock report pass from a gate's clock pin to its gated
+       net and count its flops as sinks of the domain; a gate's pin is never padded
+       as a register. The report gives the gated sinks and the gates of each domain.
+     - clock report on the tree stage (runs/power.rst, section 3); a bad case with a
+       late gated bank is not yet written
+     - open: procedures changed, trial tree over the insertion limit (DR-21)
+   * - DR-20
+     - With ``clock_tree_synthesis -clk_nets`` naming only the three root nets, no
+       gated net got a tree, so each gate drove its whole bank. In the test layout the
+       gate to flop delay was 2.586 ns for 132 flops and 8.134 ns for 432 flops,
+       against 1.46 ns with 1.88 ns of slew at the gate's 0.3 pF limit.
+     - high
+     - The tree stage finds every functional gate's net by query and names it to the
+       tree builder with the root nets.
+     - tree stage log (``174 gated clock nets``)
+     - passed: trial tree stage, every gated net has a tree
+   * - DR-21
+     - The tree builder hangs most gates on leaf nets beside flops, so a gated bank's
+       flops come a gate and a subtree (0.5 to 1.0 ns) after their neighbors. On the
+       trial placement the dsp flops spread from 1.99 to 3.21 ns before the trim, the
+       trim then added 5,814 pads, and the dsp insertion was 3.209 ns against the
+       2.7 ns limit.
+     - high
+     - Open. Moving a gate up its branch is limited by the fanout limit of 8 on the
+       tree's upper nets; the tree must be built with room for the gates above the
+       leaf level, or the gates must stand in place of leaf cluster buffers.
+     - clock report on the tree stage
+     - open (runs/power.rst, section 3)

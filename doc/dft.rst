@@ -148,6 +148,20 @@ A new window starts only after ``test_occ_done`` has fallen, three fast edges af
 ``scan_se`` rose, which a full shift of 1,619 cycles leaves far behind. Each pattern
 captures in one fast domain.
 
+3.3.1 Functional clock gates in capture
+---------------------------------------
+
+Functional clock gates (specification, section 11.5) have ``scan_se`` on their test
+pin. In shift every gate is open, so every gated flop shifts on scan_clk. In capture
+``scan_se`` is low, and each gate follows its functional enable. A pulse reaches a
+gated bank only if the bank's enable is asserted before it: for the first pulse the
+enable comes from the loaded state, for the second from the state that the first
+pulse launched, so the enable paths and the gates' latches are tested at the
+domain's period. Holding the gates
+open in capture would leave those paths untested and would let a flop whose bank
+is idle capture in every pattern. The root is low for at least three fast periods
+before the first pulse, so each gate's latch has settled its enable by then.
+
 3.4 Capture in the apb domain
 -----------------------------
 

@@ -803,6 +803,94 @@ opens the gate for exactly two cycles, and raises ``test_occ_done``. The tester
 raises ``scan_se`` to shift again, which clears ``test_occ_done``. The controller's
 flops and the synchronizer first stages are not scanned.
 
+11.4 Clock trees
+----------------
+
+Each domain's tree starts at its root mux. The port's wire to the controller is
+repeated every 800 um by sg13g2_buf_16, and the tree below the mux is built by the
+tree builder from the placed sinks, with the SRAM clock pins joined to the leaf nets
+of the registers that write them. The loads of the tree's levels are given in the
+table below for the dsp domain of release 1.1 (8,062 sinks), at the slow corner
+(1.08 V, 125 C) with an input slew of 0.1 ns.
+
+=====================  ==========  =======================================  =============
+Level                  Fanout      Load                                     Cell
+=====================  ==========  =======================================  =============
+Leaf cluster buffer    8 sinks     8 x 2.75 fF clock pins + about 10 fF     sg13g2_buf_4
+                                   of wire in a 60 um cluster, 30 to 36 fF
+Second cluster level   8 leaves    8 x 3.46 fF inputs + wire                sg13g2_buf_8
+                                                                            or buf_16
+Upper levels, root     2 to 8      long wires between regions               sg13g2_buf_16
+=====================  ==========  =======================================  =============
+
+Liberty's fanout limit of 8 sets the cluster size. At a 30 fF load a buf_4 takes
+0.194 ns and a buf_16 0.138 ns, but the buf_16 presents 15.9 fF to the level above
+against 3.5 fF, and its internal energy per edge is about four times larger. The
+leaf level holds about 1,000 of the tree's 1,600 buffers, so the leaves are buf_4
+and the upper levels keep buf_16 for their long wires. The tree builder adds no
+dummy load, and early register groups are delayed by buf_2 pads only where the
+balance needs them.
+
+The insertion budget of 2.7 ns runs from the clock port through the controller and
+any functional gate to every flop and SRAM clock pin. The port, its repeated wire,
+the capture gate and the mux take about 0.6 ns, which leaves 2.1 ns for the tree.
+A functional gate takes 0.24 ns at a 20 fF load and 0.29 ns at 30 fF
+(sg13g2_slgcp_1, CLK to GCLK), and the flops behind it need one or two cluster
+levels of their own. A gate must therefore stand at least one cluster level above
+the leaves, in place of a cluster buffer, so that its flops arrive with the flops
+around them. The skew limit is 0.6 ns in each domain, and in shift the three trees
+are balanced to a common arrival within 0.6 ns by pads ahead of each mux's scan_clk
+input.
+
+11.5 Functional clock gates
+---------------------------
+
+A register bank that the workload leaves idle most of the time is clocked through a
+functional clock gate, an ``rlm_clkgate`` (sg13g2_slgcp_1) placed in the unit beside
+the bank. Its enable is the bank's load enable, which the RTL computes as before, and
+the bank's flops load on every edge of the gated clock. A bank is gated when it holds
+16 bits or more and its enable duty on the workload is below 0.6. Smaller banks,
+pipeline registers that load in every cycle, the clock controllers, the reset
+synchronizers and every synchronizer stage stay on the domain's root tree. The duty
+of each bank and the workload that gave it are recorded in the power record
+(runs/power.rst, section 2).
+
+The gates of each unit are given in the table below, counted on the placed
+netlist. The other 647 flops of the block are in the SRAM wrappers' memory test
+engines, the clock controllers, the reset synchronizers and the MBIST, none of
+them gated.
+
+=======================  ============  =====  ===========  ===========
+Unit                     Clock         Gates  Gated flops  Unit flops
+=======================  ============  =====  ===========  ===========
+Combiner                 dsp           28     1,894        2,845
+Interpolator             dsp           44     1,467        1,989
+Interference estimator   dsp           47     1,177        1,361
+Mapper                   dsp           15     791          938
+Crossing buffer logic    dsp, rx       5      160          289
+Ingest                   rx            25     1,179        1,313
+Register file            apb, dsp, rx  9      342          438
+Total                                  173    7,010        9,173
+=======================  ============  =====  ===========  ===========
+
+Each gate's test pin is ``scan_se``. Its behavior in each mode is given in the table
+below.
+
+=========  ================================================================
+Mode       Gated clock
+=========  ================================================================
+func       follows the enable, latched while the root clock is low
+shift      open, since ``scan_se`` is high, so every gated flop shifts
+capture    follows the enable, so the enable paths are tested at speed in
+           the two pulses of the window
+=========  ================================================================
+
+The enable is latched while the clock is low, so it must arrive before the rising
+edge at the gate. The gate stands above its bank in the tree by the gate's own
+delay and its subtree, which the gating check of the timing analysis takes from the
+path's budget in every mode and corner. The gates' enables are register outputs or
+short cones of the unit's control state.
+
 12 Memory BIST
 ==============
 
@@ -829,8 +917,9 @@ during a test end with PSLVERR.
 Eight scan chains are stitched by location after placement, each inside one clock
 domain, so no chain crosses between two clock trees: the split follows the flop
 count of each domain. Controller flops and synchronizer first stages are not
-scanned, and no chain ends on a synchronizer first stage. Functional clock gates,
-where the flow inserts them, are sg13g2_slgcp_1 with ``scan_se`` on the test pin.
+scanned, and no chain ends on a synchronizer first stage. Functional clock gates are
+sg13g2_slgcp_1 with ``scan_se`` on the test pin, so every gated flop shifts
+(section 11.5).
 The scan ports ``scan_si`` and ``scan_so`` are declared in the RTL; ``scan_so`` is
 driven low until the chains are stitched.
 

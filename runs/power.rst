@@ -17,6 +17,39 @@ gates.
 1 Power by part
 ===============
 
+The power by part below is that of release 1.1's layout. Commit c669d89 was
+built again from a clean clone to GDS on 2026-12-22 (``make flow-gds``, the
+same stages and thread counts as run 16), and the sign-off power check was run
+alone on it::
+
+    signoff run signoff/rlm.toml --only power -j 4 --out build/signoff/power
+    make power-parts POWER_DIR=build/signoff/power
+
+It gave ``power_mw=97.633``, run 16's figure to the last digit.
+scripts/power_parts.py sorts the check's instance table (power/instances.tsv)
+into the parts below by instance and cell name, and fails unless they add up to
+the check's power_mw; ``make power-parts-bad`` shows it refusing its cases.
+
+============================  =======  =========
+Part                          mW       Instances
+============================  =======  =========
+Clock wire repeaters          0.06     3
+Tree leaf buffers, dsp        37.58    1,579
+Tree upper buffers, dsp       4.35     91
+Tree buffers, rx and apb      4.69     365
+Tree pads and dummy loads     3.58     956
+Registers                     39.78    9,828
+SRAM macros                   3.47     8
+Other cells                   4.12     210,408
+Total                         97.63    223,238
+============================  =======  =========
+
+Every tree buffer is a buf_16. The dsp leaf buffers (1,179 of the first cluster
+level and 400 of the second) drive 7 or 8 sinks of 30 to 36 fF, a load for a
+buf_4. Register power is mostly that of clock pins: of the 9,933 flop bits of
+the RTL, 7,687 load through an enable, at a bit-weighted mean duty of 0.054
+(section 2). Other cells are the logic, hold buffers, tie and filler cells.
+
 2 Enable duty on the workload
 =============================
 
@@ -27,8 +60,8 @@ flop bits of one module instance with the same clock and the same enable
 function. The RTL is that of commit c669d89 (HEAD of main, release 1.1's
 RTL), exported and measured with::
 
-    git -C /work/main archive HEAD rtl | tar -x -C /var/cache/power-duty/src
-    make enable-duty DUTY_SRC=/var/cache/power-duty/src
+    mkdir -p /tmp/rlm-c669d89 && git archive c669d89 rtl | tar -x -C /tmp/rlm-c669d89
+    make enable-duty DUTY_SRC=/tmp/rlm-c669d89
 
 scripts/enable_duty/ (README.md there) reads the RTL with its hierarchy
 kept (read_slang, proc, opt, opt_dff, arrays as registers with one enable
@@ -47,8 +80,7 @@ products, the noise table's writes and the seven single-port SRAM
 selects.
 
 The whole table, one row per bank with its clock, enable, register names
-and counts, is build/duty/duty.tsv (a copy is kept in
-/var/cache/power-duty/duty.tsv), each flop bit is in build/duty/flops.tsv,
+and counts, is build/duty/duty.tsv, each flop bit is in build/duty/flops.tsv,
 and build/duty/summary.txt has the totals. ``make enable-duty-bad`` shows
 the script refusing its bad cases (tests/cases/duty/).
 
@@ -1297,3 +1329,105 @@ workload.
 
 3 Clock tree
 ============
+
+3.1 Tree sized to its loads
+---------------------------
+
+The tree stage was run on release 1.1's placed netlist (commit c669d89) with the
+tree builder's stock buffer choice and with buf_4 leaf cluster buffers, buf_4 to
+buf_16 above them and no dummy load (``-sink_clustering_buffer sg13g2_buf_4
+-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -distance_between_buffers 600
+-dont_use_dummy_load``). The clock report (``make clock-report``) and the tree's
+power at the typical corner (scripts/tree_power.tcl, every clock net at its clock's
+rate) gave the figures below, from placement parasitics.
+
+===================================  ===========  ==============
+Figure                               Release 1.1  Sized tree
+===================================  ===========  ==============
+dsp insertion, func (ns)             2.641        2.523
+dsp skew, func (ns)                  0.432        0.392
+Insertion, shift, latest tree (ns)   2.712        2.485
+scan_clk span across the trees (ns)  0.462        0.432
+Tree buffers, leaf and upper (mW)    28.90        20.63
+Pads and dummy loads (mW)            2.28         0.32
+Whole tree, all domains (mW)         31.3         21.1
+===================================  ===========  ==============
+
+The sized tree meets every limit of the clock report at the tree stage and takes
+about 10 mW less. It was not taken further than the tree stage on release 1.1's
+netlist.
+
+3.2 Trees below functional gates
+--------------------------------
+
+The clock-gated RTL (specification, section 11.5, 173 gates) was synthesized and
+placed, and the tree stage run with every gated net named to the tree builder and
+the sized tree's settings. The tree builder hung most gates on leaf nets beside
+flops, so a gated bank's flops came a gate and a subtree (0.5 to 1.0 ns) after
+their neighbors. Before the trim, the free dsp flops spread from 1.99 to 2.45 ns
+and the gated ones from 2.03 to 3.21 ns. Moving each late gate up its branch
+(``tap_gates_early``) is held back by the fanout limit of 8, since the tree's upper
+nets each drive eight buffers: 19 of the 140 dsp gates found room. The trim then
+added 2,505 pads, and the clock report on the tree stage gave the figures below.
+
+========  ======  =====  =====  =========  =========  =====  =======
+Domain    Sinks   Gated  Gates  Earliest   Insertion  Skew   Verdict
+========  ======  =====  =====  =========  =========  =====  =======
+dsp       8,054   5,530  140    2.549      3.031      0.482  FAIL
+rx        1,429   1,227  27     2.274      2.656      0.382  ok
+apb       343     253    6      1.440      1.846      0.406  ok
+shift     9,826                 2.626      3.108      0.482  FAIL
+========  ======  =====  =====  =========  =========  =====  =======
+
+The dsp tree misses the 2.7 ns insertion limit by 0.33 ns in func and the shift
+arrival by 0.41 ns; skew and the span across the trees are within their limits.
+The gates must stand a cluster level above the leaves, in place of a cluster
+buffer, which the tree builder does not do (DR-21). After the tree stage's repair
+the worst setup slack was +0.053 ns and the worst hold slack -0.005 ns.
+
+4 Workload power of the gated design
+====================================
+
+The clock-gated RTL, with the tree of section 3.2, was taken on 2026-12-22 through
+global and detailed routing (``make build/flow/rlm/routed.odb``, 8 threads in the
+tree stage), but not through the timing ECO, so its tree is still over the
+insertion limit. The run used the RTL and the placement scripts of commit 1697b70
+and 80f4d47; its tree stage set the buffer sizes through the tree builder's options
+alone. The sizing pass that flow/cts.tcl now runs after the tree builder
+(``size_tree_buffers`` in flow/clock_tree.tcl) came later, and no layout has been
+routed with it. The detailed router ended with no violation (3,883,038 um of
+wire against 4,180,600 um in run 16). The sign-off power check was run alone on
+that routed database, through a copy of signoff/rlm.toml whose ``files.odb``
+names it (``signoff run ... --only power``), and gave ``power_mw=34.672``, against
+the 50 mW goal and release 1.1's 97.633 mW. Its parts are given below beside
+release 1.1's (section 1).
+
+============================  ===========  =========  ===========  =========
+Part                          Release 1.1  Instances  Gated trial  Instances
+                              (mW)                    (mW)
+============================  ===========  =========  ===========  =========
+Clock wire repeaters          0.06         3          0.09         3
+Tree leaf buffers, dsp        37.58        1,579      5.80         604
+Tree upper buffers, dsp       4.35         91         2.27         62
+Tree buffers, rx and apb      4.69         365        0.70         81
+Tree buffers below gates      0.00         0          0.73         1,642
+Tree pads and dummy loads     3.58         956        3.63         2,559
+Functional clock gates        0.00         0          0.29         173
+Registers                     39.78        9,828      13.84        9,820
+SRAM macros                   3.47         8          3.47         8
+Other cells                   4.12         210,408    3.86         181,173
+Total                         97.63        223,238    34.67        196,125
+============================  ===========  =========  ===========  =========
+
+Register power falls from 39.78 to 13.84 mW, since 7,010 of the 9,820 flops now
+see a clock edge only when their bank loads. The tree below the gates takes
+0.73 mW for 1,642 buffers. The largest parts left are the registers that stay on
+the free tree (the pipeline registers without an enable, the CORDIC among them,
+and the SRAM wrappers' memory test engines) and the 2,559 pads (3.63 mW) that
+the trim put ahead of early groups because the gated branches arrive late
+(DR-21). A tree with the gates above the leaf level would need fewer pads and
+leave the insertion within its limit.
+
+The figure is not a sign-off figure. The layout is not through the timing ECO,
+and its tree misses the 2.7 ns insertion limit. No whole ``make signoff`` of the
+gated design has been run.

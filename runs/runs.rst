@@ -185,6 +185,17 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router markers
      - 1,499,100
      - run16.rst
+   * - 17, trial of the clock-gated RTL from a copy of the working tree of
+       2026-12-22, through detailed routing
+     - routed, no timing ECO; sign-off power check alone: power_mw=34.672; tree
+       stage dsp insertion 3.031 ns over the 2.7 ns limit (DR-21)
+     - +0.053 after the tree stage's repair
+     - --
+     - -0.005 after the tree stage's repair
+     - 0
+     - 0 router markers
+     - --
+     - power.rst
 
 RTL freeze
 ==========
@@ -196,3 +207,5 @@ angle array into a memory whose register names overlap the RTL's at other stages
 (run8.rst, section 6). Commit 6f16884 makes the array packed, with a proof that the
 RTL is unchanged in function, and the RTL is frozen there; run 9 is built from it. A
 later RTL change needs a reason from a report, a review finding or a failing test.
+The functional clock gates after release 1.1 are such a change, with the power
+record (power.rst) as the reason.

@@ -16,18 +16,32 @@ shift, capture).
 
 <img src="runs/routed.png" width="420" alt="Routed rlm, run 16: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
 
-**Release 1.1 is commit fb36b52, signed off on run 16; the commits after it change only records and documents.** `make signoff` from a
-clean checkout of commit 79493d7 with an empty build folder (run 16,
-runs/run16.rst) built the layout and its sign-off run ended in `SIGNOFF PASS rlm: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`, with all 19 own
-scripts passing. The target's summary line then printed `signoff: FAIL`, because it
-compared the whole verdict line with `SIGNOFF PASS`; commit fb36b52 corrects the
-summary (scripts/signoff_summary.sh, with bad cases in CI) and changes no input of
-the flow or the sign-off, and the corrected summary on run 16's results prints
-`signoff: PASS`. A whole `make signoff` of fb36b52 itself has not been run.
+**Release 1.1 (commit fb36b52, run 16) is the signed-off release. The commits after
+c669d89 change the RTL and the flow for lower power, and their layout is not closed
+nor signed off.** To rebuild release 1.1, check out fb36b52 and run `make signoff`
+with an empty build folder (1 h 31 min on the machine of run 16).
+
+Release 1.1 was built by `make signoff` from a clean checkout of commit 79493d7
+(run 16, runs/run16.rst), whose sign-off run ended in `SIGNOFF PASS rlm: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`, with all 19 own scripts
+passing. Commit fb36b52 corrects only the summary of `make signoff`
+(scripts/signoff_summary.sh). A clean `make signoff` of commit c669d89 on another
+machine of the same kind gave `SIGNOFF PASS rlm: 30 passed` with `record` among them,
+19 of 19 own scripts and `signoff: PASS`, with run 16's figures to the last digit.
 The release sign-off, `signoff run signoff/rlm.toml --release` on run 16's database,
 ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` (runs/release.rst). signoff/pending holds no sign-off row.
+faults` (runs/release.rst).
+
+Release 1.1 takes 97.63 mW on the workload. The work since then (runs/power.rst)
+adds 173 functional clock gates (specification, section 11.5), a clock tree sized
+to its loads (section 11.4), synchronizer stages kept next to each other, and a
+workload power goal of 50 mW in signoff/rlm.toml. The RTL passes the testbench
+with the same figures. The tree stage meets the clock limits with the sized tree on
+release 1.1's netlist, but with the gates the dsp insertion is 3.031 ns against
+2.7 ns (DR-21). A routed trial of the gated design, before its timing ECO, took
+34.67 mW on the workload against the 50 mW goal (runs/power.rst, section 4). No
+`make signoff` of these commits has been run, and signoff/pending says what is
+open.
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
@@ -102,9 +116,12 @@ goes in at chip level.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6f16884. It was first frozen at 8961d39, after the CORDIC
-change that the global route of run 4 called for; the sign-off `rtl` check then
-failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
+Release 1.1's RTL is that of commit 6f16884. The functional clock gates change the
+RTL after it, with the power record (runs/power.rst) as the reason; the function at
+the ports is unchanged cycle for cycle, as the locked testbench checks.
+
+The RTL was first frozen at 8961d39, after the CORDIC change that the global route
+of run 4 called for; the sign-off `rtl` check then failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
 memory whose register names overlap the RTL's at other stages, and 6f16884 makes the
 array packed, with a miter proof that the function is unchanged (runs/run8.rst,
 section 6). The check still failed on runs 9 and 12, on many more registers and
