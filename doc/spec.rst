@@ -888,8 +888,15 @@ capture    follows the enable, so the enable paths are tested at speed in
 The enable is latched while the clock is low, so it must arrive before the rising
 edge at the gate. The gate stands above its bank in the tree by the gate's own
 delay and its subtree, which the gating check of the timing analysis takes from the
-path's budget in every mode and corner. The gates' enables are register outputs or
-short cones of the unit's control state.
+path's budget in every mode and corner. Twenty gates of banks with an asynchronous reset
+are also open while that reset is asserted, so that a reset held from time zero
+still reaches their flops in a zero-delay simulation, where the asynchronous reset
+of a flop acts only on an edge of its inputs. Most enables are register outputs or
+short cones of the unit's control state. The deeper ones are the stream parser's
+decodes in the combiner (``take_own``, ``take_nbr``, the configuration word loads),
+the cross-unit ``sf_fire`` and ``hand_over``, the crossing buffer's ``write`` and
+enables from ports (the APB signals in the register file, ``elem_valid`` and
+``ind_ready``).
 
 12 Memory BIST
 ==============

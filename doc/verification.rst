@@ -556,6 +556,24 @@ again, although the run still passes without them.
 
 The figures of each mutant run are recorded in ``runs/bench.rst``.
 
+On the clock-gated RTL (commit 1697b70) the check caught 27 of 30 and 20 of 20 with
+``rlm_tb`` alone. The survivors were the two ``rlm_sram_sp`` mutants of the table
+above and a new one, the interference estimator's fourth queue entry
+(``u_interf.queue[105]``) stuck at 0. The workload never fills that entry. The
+interference estimator's unit testbench fills it and catches the mutant, but the
+sign-off counts ``rlm_tb`` alone, and no test of ``rlm_tb`` fills it yet, so the
+mutant stands as a listed miss.
+
+Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
+primitive) was seen to diverge from the ungated RTL when trace-only modules were
+bound into the testbench: the element source lost one rx_clk cycle at about
+212.95 us, and the framing run then failed. The committed testbench, without those
+modules, passes all 12 runs with the figures of release 1.1. A behavioral latch and
+AND in place of the cell for Verilator alone removed the divergence, but the
+sign-off's design check refuses such a tool switch, so the wrapper keeps the kit
+cell and the fragility is open. The netlist simulations are not affected, since the
+cells' clock-to-output delays order the gated and ungated flops.
+
 9 RTL against the synthesized netlist
 =====================================
 

@@ -109,6 +109,18 @@ proc is_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+}
+
+# Net below a functional gate, reached from its clock pin
+proc gated_net {iterm} {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+        return NULL
+    }
+    return [[[$iterm getInst] findITerm GCLK] getNet]
+}
+
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -330,6 +342,13 @@ proc tree_sinks {mux_name} {
                 }
                 continue
             }
+            if {[is_clock_gate $inst]} {
+                set gated [gated_net $iterm]
+                if {$gated ne "NULL"} {
+                    lappend nets $gated
+                }
+                continue
+            }
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
@@ -387,14 +406,57 @@ proc insert_pads {iterms count cell {first_cell ""}} {
 }
 
 # Pads are buffers rather than delay cells, so that they track the
-# tree's buffers between corners. Each round inserts the pad that the
-# last measured delay per buffer predicts, rounded, and times again.
-set ::pad_cell  sg13g2_buf_2
+# tree's buffers between corners. A buf_1 gives about the delay of a
+# buf_2 (0.12 against 0.13 ns at the slow corner) for 60 % of its
+# energy. Each round inserts the pad that the last measured delay per
+# buffer predicts, rounded, and times again.
+set ::pad_cell  sg13g2_buf_1
 set ::pad_delay 0.12
 
-# A pad that drives registers itself is a strong buffer: a buf_2 in that
-# place gave 329 ps of clock slew at the typical corner (run 6).
-set ::group_pad_cell sg13g2_buf_8
+# Largest load (pF) that each cell drives within the slew target at
+# the slow corner, from the Liberty tables at 0.15 ns of input slew.
+# A net that drives sinks is held to 0.15 ns (0.10 ns at the typical
+# corner), a net inside the tree to 0.12 ns.
+set ::leaf_slew    0.15
+set ::leaf_limits  {sg13g2_buf_2 0.043 sg13g2_buf_4 0.082 sg13g2_buf_8 0.170 sg13g2_buf_16 0.338}
+set ::inner_slew   0.12
+set ::inner_limits {sg13g2_buf_2 0.033 sg13g2_buf_4 0.061 sg13g2_buf_8 0.129 sg13g2_buf_16 0.255}
+
+# Wire repeaters (clkwire_*) carry every sink of their clock in series,
+# and the rx and scan_clk wires set the shift insertion, so they are
+# held to 0.08 ns.
+set ::wire_slew    0.08
+set ::wire_limits  {sg13g2_buf_2 0.019 sg13g2_buf_4 0.033 sg13g2_buf_8 0.073 sg13g2_buf_16 0.144}
+
+# The platform's clock wire capacitance (pF/um)
+set ::clock_wire_capacitance 1.44812e-4
+
+# A pad that drives registers itself is sized to their pins and a star
+# of wire from their centre: a buf_2 in that place on a long net gave
+# 329 ps of clock slew at the typical corner (run 6).
+proc group_pad_cell {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set load 0.0
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set load [expr {$load + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+    }
+    set x0 [expr {$sum_x / [llength $iterms]}]
+    set y0 [expr {$sum_y / [llength $iterms]}]
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        set load [expr {$load + (abs($x - $x0) + abs($y - $y0)) * $::clock_wire_capacitance}]
+    }
+    dict for {cell limit} $::leaf_limits {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+    return $cell
+}
 
 proc pad_count {pad} {
     return [expr {int(floor($pad / $::pad_delay + 0.5))}]
@@ -416,22 +478,30 @@ proc register_groups {mux_name} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set registers {}
-        set mixed 0
+        set gates {}
+        set buffers 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![is_tree_cell $inst]} {
+            if {[is_clock_gate $inst]} {
+                set gated [gated_net $iterm]
+                if {$gated ne "NULL"} {
+                    lappend gates "[$inst getName]/CLK"
+                    lappend nets $gated
+                }
+            } elseif {![is_tree_cell $inst]} {
                 lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set output [output_iterm $inst]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    set mixed 1
+                    set buffers 1
                     lappend nets [$output getNet]
                 }
             }
         }
-        if {[llength $registers]} {
-            lappend groups [list $net $mixed $registers]
+        set mixed [expr {$buffers && ([llength $registers] || [llength $gates])}]
+        if {[llength $registers] || $mixed} {
+            lappend groups [list $net $mixed $registers $gates]
         }
     }
     return $groups
@@ -444,9 +514,14 @@ proc trim_early_registers {mux_names width} {
         set padded 0
         set added 0
         foreach mux_name $mux_names {
-            set groups [register_groups $mux_name]
             set lows {}
             set latest -1e9
+            set groups {}
+            foreach group [register_groups $mux_name] {
+                if {[llength [lindex $group 2]]} {
+                    lappend groups $group
+                }
+            }
             foreach group $groups {
                 lassign [arrival_window [lindex $group 2]] low high
                 lappend lows $low
@@ -457,10 +532,13 @@ proc trim_early_registers {mux_names width} {
                 set count [pad_count [expr {$latest - $width - $low}]]
                 if {$count < 1} continue
                 set iterms [lmap register $registers {find_iterm $register}]
+                set driver [driver_of [lindex $iterms 0]]
                 if {$mixed} {
-                    insert_pads $iterms $count $::pad_cell $::group_pad_cell
+                    insert_pads $iterms $count $::pad_cell [group_pad_cell $iterms]
+                } elseif {[is_clock_gate $driver]} {
+                    insert_pads [list [$driver findITerm CLK]] $count $::pad_cell
                 } else {
-                    insert_pads [list [[driver_of [lindex $iterms 0]] findITerm A]] $count $::pad_cell
+                    insert_pads [list [$driver findITerm A]] $count $::pad_cell
                 }
                 incr padded
                 incr added $count
@@ -496,9 +574,10 @@ proc separate_mixed_nets {mux_names} {
     set groups [mixed_tree_nets $mux_names]
     set sinks 0
     foreach group $groups {
-        lassign $group net mixed registers
-        insert_pads [lmap register $registers {find_iterm $register}] 1 $::group_pad_cell
-        incr sinks [llength $registers]
+        lassign $group net mixed registers gates
+        set iterms [lmap pin [concat $registers $gates] {find_iterm $pin}]
+        insert_pads $iterms 1 [group_pad_cell $iterms]
+        incr sinks [expr {[llength $registers] + [llength $gates]}]
     }
     puts "clock_tree: [llength $groups] mixed tree nets, $sinks sinks moved behind a pad"
 }
@@ -543,4 +622,319 @@ proc balance_shift {mux_names tolerance} {
         if {![dict size $added]} break
     }
     puts [format "clock_tree: pad buffer delay %.3f ns" $::pad_delay]
+}
+
+# ---------------------------------------------------------------
+# Functional gates
+# ---------------------------------------------------------------
+# The tree builder hangs each gate's clock pin on a leaf net, so its
+# flops come one gate and one subtree (0.5 to 1.0 ns) after the flops
+# beside them. Each gate moves up its branch to the deepest tree net
+# that clocks its latest flop no later than the domain's latest
+# ungated sink and has room under the fanout limit. A gate tapped too
+# early is padded later with its own flops.
+proc gated_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                lappend nets [[output_iterm $inst] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc tap_gates_early {mux_names max_fanout} {
+    set block [ord::get_db_block]
+    foreach mux_name $mux_names {
+        set root_net [[[$block findInst $mux_name] findITerm X] getNet]
+        set ungated {}
+        set gates {}
+        set nets [list $root_net]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_tree_cell $inst]} {
+                    lappend nets [[output_iterm $inst] getNet]
+                } elseif {[is_clock_gate $inst]} {
+                    lappend gates $inst
+                } else {
+                    lappend ungated "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        if {![llength $gates] || ![llength $ungated]} continue
+        lassign [arrival_window $ungated] low target
+
+        set moved 0
+        foreach gate $gates {
+            set clock [$gate findITerm CLK]
+            lassign [arrival_window [gated_sinks $gate]] gated_low gated_high
+            set latest_pin [expr {$target - ($gated_high - [arrival [$gate getName]/CLK])}]
+            if {$gated_high <= $target} continue
+            set best NULL
+            set net [$clock getNet]
+            while {$net ne $root_net} {
+                set driver [driver_inst $net]
+                if {$driver eq "NULL" || ![is_tree_cell $driver]} break
+                set net [[$driver findITerm A] getNet]
+                set driver [driver_inst $net]
+                if {$driver eq "NULL" || ![is_tree_cell $driver]} break
+                if {[net_load_count $net] < $max_fanout && [arrival "[$driver getName]/X"] <= $latest_pin} {
+                    set best $net
+                    break
+                }
+            }
+            if {$best eq "NULL"} continue
+            $clock disconnect
+            $clock connect $best
+            incr moved
+        }
+        puts "clock_tree: $mux_name, $moved of [llength $gates] gates moved up their branch"
+    }
+}
+
+# ---------------------------------------------------------------
+# Wide tree nets
+# ---------------------------------------------------------------
+# With 600 um between buffers the tree builder leaves no buffer on the
+# short H-tree branches between some levels, and one buffer then drives
+# 16 or 32 buffers of a lower level, over the Liberty fanout limit. Such
+# a buffer is cloned at its input until each copy drives at most
+# max_fanout loads, each copy taking the loads nearest in x, so that no
+# level is added.
+proc split_wide_nets {start_nets max_fanout} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [dict keys [buffer_heights $start_nets]] {
+        set net [[output_iterm $inst] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [concat [iterm_location $iterm] [list $iterm]]
+            }
+        }
+        set count [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+        if {$count < 2} continue
+        set input [[$inst findITerm A] getNet]
+        set parent [driver_inst $input]
+        # Below a gate, whose single drive would take the copies' wires,
+        # the groups get buffers of their own instead, one level down.
+        set first 1
+        if {$parent eq "NULL" || ![is_tree_cell $parent]} {
+            set first 0
+            set input $net
+        } elseif {[net_load_count $input] + $count - 1 > $max_fanout} {
+            error "clock_tree: [$inst getName] drives [llength $loads] loads and its input net has no room for copies"
+        }
+        set loads [lsort -real -index 0 $loads]
+        set size [expr {int(ceil([llength $loads] / double($count)))}]
+        for {set k $first} {$k < $count} {incr k} {
+            set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 0]}]
+                set sum_y [expr {$sum_y + [lindex $load 1]}]
+            }
+            set name [$inst getName]_split$k
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            lassign [clamp_to_core [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
+            $copy setLocation [dbu $x] [dbu $y]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $output
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        incr split
+    }
+    puts "clock_tree: $split tree nets over a fanout of $max_fanout split"
+}
+
+# Tree nets over the fanout limit, below start_nets
+proc wide_tree_nets {start_nets max_fanout} {
+    set wide {}
+    foreach inst [dict keys [buffer_heights $start_nets]] {
+        set net [[output_iterm $inst] getNet]
+        if {[net_load_count $net] > $max_fanout} {
+            lappend wide [$net getName]
+        }
+    }
+    return $wide
+}
+
+# ---------------------------------------------------------------
+# Buffer sizes
+# ---------------------------------------------------------------
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Buffers on the clock nets from start_nets, by height above the
+# sinks: a buffer that drives no buffer has height 1.
+proc buffer_heights {start_nets} {
+    set heights [dict create]
+    set order {}
+    set nets $start_nets
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [output_iterm $inst]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend order $inst
+            lappend nets [$output getNet]
+        }
+    }
+    foreach inst [lreverse $order] {
+        set height 1
+        foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [dict exists $heights $load]} {
+                set height [expr {max($height, [dict get $heights $load] + 1)}]
+            }
+        }
+        dict set heights $inst $height
+    }
+    return $heights
+}
+
+# Input capacitance of a Liberty pin, the larger of the two corners
+proc pin_capacitance {master pin} {
+    global pin_capacitances
+    if {![info exists pin_capacitances($master/$pin)]} {
+        set lib_pins [get_lib_pins $master/$pin]
+        if {![llength $lib_pins]} {
+            error "clock_tree: no Liberty pin $master/$pin"
+        }
+        set pin_capacitances($master/$pin) [tcl::mathfunc::max {*}[lmap lib_pin $lib_pins {
+            get_property $lib_pin capacitance}]]
+    }
+    return $pin_capacitances($master/$pin)
+}
+
+# Each buffer takes the smallest cell whose load limit holds the wire
+# and input pins of its net: leaf_limits on a net that drives sinks,
+# inner_limits on one that drives buffers only. Both map cell to pF
+# and follow from Liberty for leaf_slew and inner_slew (ns, slow corner).
+# Levels are sized from the sinks up, so that each net carries the input
+# pins of its final loads. The wire capacitance is read once, since a
+# swap drops the placement parasitics of the nets on the cell's pins.
+proc size_tree_buffers {start_nets leaf_slew leaf_limits inner_slew inner_limits} {
+    set db [ord::get_db]
+    set scene [sta::cmd_scene]
+    set heights [buffer_heights $start_nets]
+    set order [lsort -integer -index 1 [lmap {inst height} $heights {list $inst $height}]]
+    set wires [dict create]
+    foreach entry $order {
+        set net [[output_iterm [lindex $entry 0]] getNet]
+        dict set wires [lindex $entry 0] [[sta::find_net [$net getName]] wire_capacitance $scene max]
+    }
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set net [[output_iterm $inst] getNet]
+        set load [dict get $wires $inst]
+        set limits $inner_limits
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set load [expr {$load + [pin_capacitance [$master getName] [[$iterm getMTerm] getName]] * 1e-12}]
+            if {![dict exists $heights [$iterm getInst]]} {
+                set limits $leaf_limits
+            }
+        }
+        if {[string match clkwire_* [lindex [split [$inst getName] /] end]]} {
+            set limits $::wire_limits
+        }
+        set cell [lindex [dict keys $limits] end]
+        dict for {candidate limit} $limits {
+            if {$load <= $limit * 1e-12} {
+                set cell $candidate
+                break
+            }
+        }
+        $inst swapMaster [$db findMaster $cell]
+    }
+    grow_tree_buffers $start_nets $leaf_slew $inner_slew [dict keys $inner_limits]
+
+    set counts [dict create]
+    foreach inst [dict keys $heights] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    puts "clock_tree: tree buffers sized: $counts"
+}
+
+# Long nets: the wire's resistance adds slew that the load limits do
+# not hold, and pins joined after sizing add load. A buffer whose loads
+# see more than its target grows one size per round.
+proc grow_tree_buffers {start_nets leaf_slew inner_slew cells} {
+    set db [ord::get_db]
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set grown {}
+        foreach inst [dict keys [buffer_heights $start_nets]] {
+            set target $inner_slew
+            foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set target $leaf_slew
+                }
+            }
+            if {[string match clkwire_* [lindex [split [$inst getName] /] end]]} {
+                set target $::wire_slew
+            }
+            set index [lsearch $cells [[$inst getMaster] getName]]
+            if {$index >= 0 && $index < [llength $cells] - 1 && [worst_load_slew $inst] > $target} {
+                lappend grown $inst [lindex $cells [expr {$index + 1}]]
+            }
+        }
+        foreach {inst cell} $grown {
+            $inst swapMaster [$db findMaster $cell]
+        }
+        puts "clock_tree: growth round $round, [expr {[llength $grown] / 2}] buffers grown"
+        if {![llength $grown]} break
+    }
+    estimate_parasitics -placement
+}
+
+# Slowest slew at a sink pin that a buffer below start_nets drives
+proc worst_sink_slew {start_nets} {
+    set worst 0.0
+    set where ""
+    foreach inst [dict keys [buffer_heights $start_nets]] {
+        foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [sta::find_pin $name] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set where $name
+            }
+        }
+    }
+    return [list $worst $where]
 }

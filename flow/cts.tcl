@@ -46,17 +46,41 @@ foreach mux $root_muxes {
 # ---------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------
+# Each functional gate's clock net gets a tree of its own, and the
+# gate's clock pin is a sink of its domain's tree.
+set gated_nets {}
+set clock_nets {}
+foreach name {dsp_clk rx_clk apb_clk scan_clk} {
+    lappend clock_nets [$block findNet $name]
+}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && ![string match u_clkctl_* [$inst getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated_nets [$net getName]
+            lappend clock_nets $net
+        }
+    }
+}
+puts "cts: [llength $gated_nets] gated clock nets"
+
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters
-# hold at most 8 sinks. The non-default rule is left off, since
-# repair_timing on a tree that carries it can stop with ODB-0445.
-clock_tree_synthesis -clk_nets $root_nets \
+# hold at most 8 sinks. A leaf drives about 30 fF, which a buf_4 drives
+# within the slew target; buf_16 is kept for the roots and long spans.
+# The non-default rule is left off, since repair_timing on a tree that
+# carries it can stop with ODB-0445.
+# The names go in as one string, since a Tcl list would escape the
+# backslashes of their brackets and the tree builder would find no net.
+clock_tree_synthesis -clk_nets [join [concat $root_nets $gated_nets] " "] \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
     -sink_clustering_levels 2 \
-    -distance_between_buffers 300 \
+    -distance_between_buffers 600 \
+    -dont_use_dummy_load \
     -apply_ndr none
 
 # The tree's root buffer stands in the middle of its sinks, up to 830 um
@@ -76,11 +100,25 @@ foreach mux $root_muxes net $root_nets {
 attach_macro_clocks $macro_clock_pins 8
 separate_mixed_nets $root_muxes
 
+foreach mux $root_muxes {
+    lappend clock_nets [[[$block findInst $mux] findITerm X] getNet]
+}
+split_wide_nets $clock_nets 8
+
+# ---------------------------------------------------------------
+# Buffer sizes
+# ---------------------------------------------------------------
+# The tree builder gives a level one cell whatever its load. Every
+# buffer below the ports, wire repeaters and pads included, takes the
+# smallest cell that drives its load within the slew targets.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+size_tree_buffers $clock_nets $::leaf_slew $::leaf_limits $::inner_slew $::inner_limits
+
 # ---------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------
-set ::clock_tree_built 1
-read_constraints
 
 # The registers' window is kept within 0.35 ns, so that the three trees
 # still fit the 0.6 ns skew limit together in shift once routed (run 6:
@@ -88,6 +126,9 @@ read_constraints
 # muxes the trees are the same in every mode, so shift serves for all.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
+estimate_parasitics -placement
+tap_gates_early $root_muxes 8
+separate_mixed_nets $root_muxes
 trim_early_registers $root_muxes 0.35
 estimate_parasitics -placement
 # A register that writes two SRAMs (the combiner's accumulator address)
@@ -96,6 +137,19 @@ estimate_parasitics -placement
 align_macro_clocks $root_muxes 8 200.0
 separate_mixed_nets $root_muxes
 balance_shift $root_muxes 0.05
+
+# SRAM clock pins and pads joined leaf nets after the sizes were set.
+grow_tree_buffers $clock_nets $::leaf_slew $::inner_slew [dict keys $::inner_limits]
+
+estimate_parasitics -placement
+lassign [worst_sink_slew $clock_nets] slew pin
+puts [format "cts: worst clock pin slew %.3f ns at the slow corner, %s" $slew $pin]
+
+set wide [wide_tree_nets $clock_nets 8]
+puts "cts: [llength $wide] tree nets over a fanout of 8"
+if {[llength $wide]} {
+    error "cts: tree nets over the fanout limit: [lrange $wide 0 9]"
+}
 
 set mixed [llength [mixed_tree_nets $root_muxes]]
 puts "cts: $mixed mixed tree nets"

@@ -71,15 +71,23 @@ flow-picture: $(FLOW_OUT)/placed.png
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-check-floorplan: $(FLOW_OUT)/placed.odb
+# FLOORPLAN_DB may name a later database of the build folder, such as
+# $(FLOW_OUT)/final.odb.
+FLOORPLAN_DB ?= $(FLOW_OUT)/placed.odb
+export FLOORPLAN_DB
+
+check-floorplan: $(FLOORPLAN_DB)
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# Each committed case (a rotated macro, a port without its buffer) must
-# be refused.
-FLOORPLAN_BAD_CASES = rotated_macro missing_port_buffer
+# Each committed case must be refused by the item named after it: a
+# rotated macro, a port without its buffer, synchronizer stages 300 um
+# apart and a buffer between two stages.
+FLOORPLAN_BAD_CASES = rotated_macro:macros missing_port_buffer:port_buffers \
+                      sync_apart:synchronizers sync_buffered:synchronizers
 
-check-floorplan-bad: $(FLOW_OUT)/placed.odb
-	@for case in $(FLOORPLAN_BAD_CASES); do \
+check-floorplan-bad: $(FLOORPLAN_DB)
+	@for entry in $(FLOORPLAN_BAD_CASES); do \
+	    case=$${entry%%:*}; item=$${entry#*:}; \
 	    log=$(FLOW_OUT)/logs/check_floorplan_$$case.log; \
 	    if FLOORPLAN_CASE=tests/cases/floorplan/$$case.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	        > $$log 2>&1; then \
@@ -87,6 +95,7 @@ check-floorplan-bad: $(FLOW_OUT)/placed.odb
 	    fi; \
 	    grep "^FAIL" $$log; \
 	    grep -q "FLOORPLAN FAIL" $$log || { echo "check-floorplan-bad: $$case gave no verdict"; exit 1; }; \
+	    grep -q "^FAIL $$item " $$log || { echo "check-floorplan-bad: $$case not refused by $$item"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: refused as expected"
 
@@ -172,6 +181,44 @@ clock-report-bad: $(CLOCK_DB)
 	fi
 	@grep "CLOCK FAIL" $(FLOW_OUT)/logs/clock_report_missing.log
 	@echo "clock-report-bad: refused as expected"
+
+# Twelve pads behind one functional gate must fail that gate's domain,
+# on a database with gates.
+clock-report-gated-bad: $(CLOCK_DB)
+	@if CLOCK_CASE=tests/cases/clock/late_gate.tcl $(OPENROAD_RUN) scripts/clock_report.tcl \
+	    > $(FLOW_OUT)/logs/clock_report_late_gate.log 2>&1; then \
+	    echo "clock-report-gated-bad: a late gated branch was accepted"; exit 1; \
+	fi
+	@grep -E "^func +[a-z]+ +[a-z_]+ +[0-9]+ +[1-9][0-9]* .* FAIL" $(FLOW_OUT)/logs/clock_report_late_gate.log \
+	    || { echo "clock-report-gated-bad: no gated domain failed, see $(FLOW_OUT)/logs/clock_report_late_gate.log"; exit 1; }
+	@echo "clock-report-gated-bad: refused as expected"
+
+# ---------------------------------------------------------------
+# Clock tree power
+# ---------------------------------------------------------------
+# TREE_DB names a tree-stage database, TREE_DUTY a TSV of gate
+# instance and enable duty (every gate enabled without it).
+TREE_DB ?= $(FLOW_OUT)/cts.odb
+export TREE_DB TREE_DUTY
+
+.PHONY: tree-power tree-power-bad clock-report-gated-bad
+tree-power:
+	$(OPENROAD_RUN) scripts/tree_power.tcl
+
+# A delay cell in front of a register's clock pin and a database that
+# does not exist must be refused.
+tree-power-bad:
+	@if TREE_CASE=tests/cases/clock/unknown_cell.tcl $(OPENROAD_RUN) scripts/tree_power.tcl \
+	    > $(FLOW_OUT)/logs/tree_power_unknown.log 2>&1; then \
+	    echo "tree-power-bad: an unclassified clock cell was accepted"; exit 1; \
+	fi
+	@grep "TREE POWER FAIL: .* of no known part" $(FLOW_OUT)/logs/tree_power_unknown.log
+	@if TREE_DB=$(FLOW_OUT)/missing.odb $(OPENROAD_RUN) scripts/tree_power.tcl \
+	    > $(FLOW_OUT)/logs/tree_power_missing.log 2>&1; then \
+	    echo "tree-power-bad: a missing database was accepted"; exit 1; \
+	fi
+	@grep "TREE POWER FAIL: no database" $(FLOW_OUT)/logs/tree_power_missing.log
+	@echo "tree-power-bad: refused as expected"
 
 # ---------------------------------------------------------------
 # Supply feed points

@@ -84,9 +84,12 @@ if {[info exists ::env(CLOCK_MODE)]} {
         # A net that drives sinks and tree buffers together is mixed.
         set sinks {}
         set mixed 0
-        set nets [list [[$root findITerm X] getNet]]
+        set gated 0
+        set gates 0
+        set behind_gate [dict create]
+        set nets [list [list [[$root findITerm X] getNet] 0]]
         while {[llength $nets]} {
-            set net [lindex $nets 0]
+            lassign [lindex $nets 0] net below_gate
             set nets [lrange $nets 1 end]
             set net_sinks 0
             set net_buffers 0
@@ -100,13 +103,29 @@ if {[info exists ::env(CLOCK_MODE)]} {
                 if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend nets [$output getNet]
+                            lappend nets [list [$output getNet] $below_gate]
                             incr net_buffers
                         }
                     }
                     continue
                 }
+
+                # A functional gate is a sink of its net, and its flops are
+                # sinks of the domain, measured through the gate.
+                if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set output [[$inst findITerm GCLK] getNet]
+                    if {$output ne "NULL"} {
+                        lappend nets [list $output 1]
+                    }
+                    incr gates
+                    incr net_sinks
+                    continue
+                }
                 lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {$below_gate} {
+                    dict set behind_gate "[$inst getName]/[[$iterm getMTerm] getName]" 1
+                }
+                incr gated $below_gate
                 incr net_sinks
             }
             if {$net_sinks && $net_buffers} {
@@ -122,10 +141,16 @@ if {[info exists ::env(CLOCK_MODE)]} {
         set high -1e9
         set low_pin ""
         set high_pin ""
+        set gated_low 1e9
+        set gated_high -1e9
         foreach name $sinks {
             set arrival [get_property [get_pins $name] arrival_max_rise]
             if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
                 error "clock_report: no $clock arrival at $name in $mode"
+            }
+            if {[dict exists $behind_gate $name]} {
+                set gated_low [expr {min($gated_low, $arrival)}]
+                set gated_high [expr {max($gated_high, $arrival)}]
             }
             if {$arrival < $low} {
                 set low $arrival
@@ -137,8 +162,13 @@ if {[info exists ::env(CLOCK_MODE)]} {
             }
         }
         set root_arrival [get_property [get_pins [dict get $roots $domain]/X] arrival_max_rise]
-        puts [format "SINKS %s %s %s %d %.3f %.3f %.3f %s %s %d" $mode $domain $clock [llength $sinks] \
-                  $root_arrival $low $high $low_pin $high_pin $mixed]
+        if {!$gated} {
+            set gated_low 0.0
+            set gated_high 0.0
+        }
+        puts [format "SINKS %s %s %s %d %.3f %.3f %.3f %s %s %d %d %d %.3f %.3f" $mode $domain $clock \
+                  [llength $sinks] $root_arrival $low $high $low_pin $high_pin $mixed $gates $gated \
+                  $gated_low $gated_high]
     }
     exit 0
 }
@@ -194,7 +224,8 @@ if {[llength $parasitics] != [llength [dict keys $mode_clocks]] || [llength [lso
 set failures 0
 puts "Clock trees of $database, late arrival at the slow corner (ns)"
 puts "Parasitics: [lindex $parasitics 0]"
-puts [format "%-8s %-7s %-9s %6s %7s %9s %9s %7s %5s  %s" Mode Domain Clock Sinks Root Earliest Insertion Skew Mixed Verdict]
+puts [format "%-8s %-7s %-9s %6s %6s %5s %7s %9s %9s %7s %5s  %s" Mode Domain Clock Sinks Gated Gates Root \
+          Earliest Insertion Skew Mixed Verdict]
 proc judge {skew insertion {mixed 0}} {
     global skew_limit insertion_limit failures
     set verdict ok
@@ -205,10 +236,10 @@ proc judge {skew insertion {mixed 0}} {
     return $verdict
 }
 foreach row $rows {
-    lassign $row mode domain clock count root low high low_pin high_pin mixed
+    lassign $row mode domain clock count root low high low_pin high_pin mixed gates gated
     set skew [expr {$high - $low}]
-    puts [format "%-8s %-7s %-9s %6d %7.3f %9.3f %9.3f %7.3f %5d  %s" $mode $domain $clock $count \
-              $root $low $high $skew $mixed [judge $skew $high $mixed]]
+    puts [format "%-8s %-7s %-9s %6d %6d %5d %7.3f %9.3f %9.3f %7.3f %5d  %s" $mode $domain $clock $count \
+              $gated $gates $root $low $high $skew $mixed [judge $skew $high $mixed]]
 }
 
 # In shift, scan_clk reaches the scan flops through all three trees.
@@ -223,13 +254,24 @@ foreach row $rows {
     incr count $sinks
 }
 set skew [expr {$high - $low}]
-puts [format "%-8s %-7s %-9s %6d %7s %9.3f %9.3f %7.3f %5s  %s" shift all scan_clk $count - $low $high $skew \
-          - [judge $skew $high]]
+puts [format "%-8s %-7s %-9s %6d %6s %5s %7s %9.3f %9.3f %7.3f %5s  %s" shift all scan_clk $count - - - \
+          $low $high $skew - [judge $skew $high]]
 puts "Limits: skew $skew_limit ns, insertion $insertion_limit ns, no mixed tree net"
 
 foreach row $rows {
     lassign $row mode domain clock count root low high low_pin high_pin
     puts [format "  %-8s %-4s earliest %s, latest %s" $mode $domain $low_pin $high_pin]
+}
+
+# Gated sinks alone, clocked through their gates
+puts [format "%-8s %-7s %6s %5s %9s %9s" Mode Domain Gated Gates Earliest Latest]
+foreach row $rows {
+    lassign $row mode domain clock count root low high low_pin high_pin mixed gates gated gated_low gated_high
+    if {$gated} {
+        puts [format "%-8s %-7s %6d %5d %9.3f %9.3f" $mode $domain $gated $gates $gated_low $gated_high]
+    } else {
+        puts [format "%-8s %-7s %6d %5d %9s %9s" $mode $domain 0 $gates - -]
+    }
 }
 
 if {$failures} {
