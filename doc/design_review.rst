@@ -217,9 +217,10 @@ The findings are given in the table below.
      - The procedures and the clock report pass from a gate's clock pin to its gated
        net and count its flops as sinks of the domain; a gate's pin is never padded
        as a register. The report gives the gated sinks and the gates of each domain.
-     - clock report on the tree stage (runs/power.rst, section 3); a bad case with a
-       late gated bank is not yet written
-     - open: procedures changed, trial tree over the insertion limit (DR-21)
+     - clock report on the tree stage (runs/power.rst, section 3) and its bad case
+       with a late gated branch (tests/cases/clock/late_gate.tcl)
+     - passed at the tree stage: the report counts 5,530 gated dsp sinks behind 140
+       gates; the bad case ``make clock-report-gated-bad`` is written
    * - DR-20
      - With ``clock_tree_synthesis -clk_nets`` naming only the three root nets, no
        gated net got a tree, so each gate drove its whole bank. In the test layout the
@@ -237,8 +238,9 @@ The findings are given in the table below.
        trim then added 5,814 pads, and the dsp insertion was 3.209 ns against the
        2.7 ns limit.
      - high
-     - Open. Moving a gate up its branch is limited by the fanout limit of 8 on the
-       tree's upper nets; the tree must be built with room for the gates above the
-       leaf level, or the gates must stand in place of leaf cluster buffers.
+     - Late gates move up their branch where the fanout limit of 8 leaves room, and
+       every tree buffer, repeater and pad is then sized to its load, which shortens
+       the gated branches and leaves 478 pads in place of 2,505.
      - clock report on the tree stage
-     - open (runs/power.rst, section 3)
+     - passed at the tree stage with the sizing pass of commit 7725255 (dsp
+       insertion 2.636 ns, runs/power.rst section 3.2); not yet routed

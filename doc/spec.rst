@@ -809,38 +809,39 @@ flops and the synchronizer first stages are not scanned.
 Each domain's tree starts at its root mux. The port's wire to the controller is
 repeated every 800 um by sg13g2_buf_16, and the tree below the mux is built by the
 tree builder from the placed sinks, with the SRAM clock pins joined to the leaf nets
-of the registers that write them. The loads of the tree's levels are given in the
-table below for the dsp domain of release 1.1 (8,062 sinks), at the slow corner
-(1.08 V, 125 C) with an input slew of 0.1 ns.
+of the registers that write them. After the tree builder has placed the buffers,
+every tree buffer, wire repeater and pad takes the smallest cell that drives its
+load within the slew target of its place, at the slow corner (1.08 V, 125 C) with
+0.15 ns of input slew. The targets and the largest load of each cell are given in
+the table below.
 
-=====================  ==========  =======================================  =============
-Level                  Fanout      Load                                     Cell
-=====================  ==========  =======================================  =============
-Leaf cluster buffer    8 sinks     8 x 2.75 fF clock pins + about 10 fF     sg13g2_buf_4
-                                   of wire in a 60 um cluster, 30 to 36 fF
-Second cluster level   8 leaves    8 x 3.46 fF inputs + wire                sg13g2_buf_8
-                                                                            or buf_16
-Upper levels, root     2 to 8      long wires between regions               sg13g2_buf_16
-=====================  ==========  =======================================  =============
+=======================  ============  ======  ======  ======  =======
+Place                    Slew target   buf_2   buf_4   buf_8   buf_16
+=======================  ============  ======  ======  ======  =======
+Net that drives sinks    0.15 ns       43 fF   82 fF   170 fF  338 fF
+Net inside the tree      0.12 ns       33 fF   61 fF   129 fF  255 fF
+Wire repeater            0.08 ns       19 fF   33 fF   73 fF   144 fF
+=======================  ============  ======  ======  ======  =======
 
-Liberty's fanout limit of 8 sets the cluster size. At a 30 fF load a buf_4 takes
-0.194 ns and a buf_16 0.138 ns, but the buf_16 presents 15.9 fF to the level above
-against 3.5 fF, and its internal energy per edge is about four times larger. The
-leaf level holds about 1,000 of the tree's 1,600 buffers, so the leaves are buf_4
-and the upper levels keep buf_16 for their long wires. The tree builder adds no
-dummy load, and early register groups are delayed by buf_2 pads only where the
-balance needs them.
+Liberty's fanout limit of 8 sets the cluster size. A leaf cluster of 8 flops
+(2.75 fF each) with about 10 fF of wire loads its buffer with 30 to 36 fF, which a
+buf_2 drives within its target, where release 1.1 used a buf_16 whose input alone
+is 15.9 fF. The wire repeaters carry every sink of their clock in series and set
+the shift arrival, so they get the tightest target. The tree builder adds no dummy
+load, and early register groups are delayed by buf_1 pads only where the balance
+needs them.
 
 The insertion budget of 2.7 ns runs from the clock port through the controller and
 any functional gate to every flop and SRAM clock pin. The port, its repeated wire,
-the capture gate and the mux take about 0.6 ns, which leaves 2.1 ns for the tree.
-A functional gate takes 0.24 ns at a 20 fF load and 0.29 ns at 30 fF
-(sg13g2_slgcp_1, CLK to GCLK), and the flops behind it need one or two cluster
-levels of their own. A gate must therefore stand at least one cluster level above
-the leaves, in place of a cluster buffer, so that its flops arrive with the flops
-around them. The skew limit is 0.6 ns in each domain, and in shift the three trees
-are balanced to a common arrival within 0.6 ns by pads ahead of each mux's scan_clk
-input.
+the capture gate and the mux take about 0.6 ns, which leaves 2.1 ns for the tree. A
+functional gate takes 0.24 ns at a 20 fF load and 0.29 ns at 30 fF (sg13g2_slgcp_1,
+CLK to GCLK), and the flops behind it need one or two cluster levels of their own.
+The tree builder hangs most gates on leaf nets, so the tree stage moves a late gate
+up its branch to the deepest tree net that still has room under the fanout limit and
+clocks its flops no later than the domain's latest free flop, before the sizes are
+set and the early groups padded. The skew limit is 0.6 ns in each domain, and in
+shift the three trees are balanced to a common arrival within 0.6 ns by pads ahead
+of each mux's scan_clk input.
 
 11.5 Functional clock gates
 ---------------------------

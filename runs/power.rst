@@ -1385,6 +1385,25 @@ The gates must stand a cluster level above the leaves, in place of a cluster
 buffer, which the tree builder does not do (DR-21). After the tree stage's repair
 the worst setup slack was +0.053 ns and the worst hold slack -0.005 ns.
 
+With the sizing pass of commit 7725255, which gives every tree buffer, repeater and
+pad the smallest cell that meets its slew target once the tree is built, the same
+placement needed 478 pads, and the clock report on the tree stage passed (``CLOCK
+PASS``), with the figures below. After the stage's repair the worst setup slack was
++0.119 ns and the worst hold slack +0.042 ns. This tree has not been routed.
+
+========  ======  =====  =====  =========  =========  =====  =======
+Domain    Sinks   Gated  Gates  Earliest   Insertion  Skew   Verdict
+========  ======  =====  =====  =========  =========  =====  =======
+dsp       8,054   5,530  140    2.232      2.636      0.404  ok
+rx        1,429   1,227  27     2.053      2.463      0.410  ok
+apb       343     253    6      1.300      1.674      0.374  ok
+shift     9,826                 2.206      2.647      0.441  ok
+========  ======  =====  =====  =========  =========  =====  =======
+
+The dsp insertion leaves 0.064 ns to the limit at placement parasitics; run 16's
+routed insertion was 0.31 ns below its tree-stage figure, which this tree has yet
+to show.
+
 4 Workload power of the gated design
 ====================================
 
