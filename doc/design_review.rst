@@ -220,7 +220,8 @@ The findings are given in the table below.
      - clock report on the tree stage (runs/power.rst, section 3) and its bad case
        with a late gated branch (tests/cases/clock/late_gate.tcl)
      - passed at the tree stage: the report counts 5,530 gated dsp sinks behind 140
-       gates; the bad case ``make clock-report-gated-bad`` is written
+       gates and measures them through the gates; its bad case was refused on a
+       database that already failed, so it is not yet seen to fail on its own
    * - DR-20
      - With ``clock_tree_synthesis -clk_nets`` naming only the three root nets, no
        gated net got a tree, so each gate drove its whole bank. In the test layout the
@@ -240,7 +241,8 @@ The findings are given in the table below.
      - high
      - Late gates move up their branch where the fanout limit of 8 leaves room, and
        every tree buffer, repeater and pad is then sized to its load, which shortens
-       the gated branches and leaves 478 pads in place of 2,505.
+       the gated branches. Only 3 of 140 dsp gates find room, which is not enough.
      - clock report on the tree stage
-     - passed at the tree stage with the sizing pass of commit 7725255 (dsp
-       insertion 2.636 ns, runs/power.rst section 3.2); not yet routed
+     - open: at the tree stage of commit 7725255 func insertion is within 2.7 ns
+       (dsp 2.691 ns) and shift insertion 0.08 to 0.12 ns over it (runs/power.rst
+       section 3.2)

@@ -829,7 +829,8 @@ buf_2 drives within its target, where release 1.1 used a buf_16 whose input alon
 is 15.9 fF. The wire repeaters carry every sink of their clock in series and set
 the shift arrival, so they get the tightest target. The tree builder adds no dummy
 load, and early register groups are delayed by buf_1 pads only where the balance
-needs them.
+needs them. Buffers of the tree builder stand up to 600 um apart, and
+the nets that this leaves over the fanout limit are split after the tree.
 
 The insertion budget of 2.7 ns runs from the clock port through the controller and
 any functional gate to every flop and SRAM clock pin. The port, its repeated wire,

@@ -65,10 +65,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $gated_nets] gated clock nets"
 
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters
-# hold at most 8 sinks. A leaf drives about 30 fF, which a buf_4 drives
-# within the slew target; buf_16 is kept for the roots and long spans.
-# The non-default rule is left off, since repair_timing on a tree that
-# carries it can stop with ODB-0445.
+# hold at most 8 sinks. The builder balances with buf_4 leaves and
+# buf_16 above them, and each buffer is sized to its load afterwards.
+# Buffers stand up to 600 um apart, which takes a level off the 300 um
+# tree; the nets that this leaves over the fanout limit are split after
+# the tree. Dummy loads are left out, since trim_early_registers pads
+# the early clusters instead. The non-default rule is left off, since
+# repair_timing on a tree that carries it can stop with ODB-0445.
 # The names go in as one string, since a Tcl list would escape the
 # backslashes of their brackets and the tree builder would find no net.
 clock_tree_synthesis -clk_nets [join [concat $root_nets $gated_nets] " "] \

@@ -1385,24 +1385,42 @@ The gates must stand a cluster level above the leaves, in place of a cluster
 buffer, which the tree builder does not do (DR-21). After the tree stage's repair
 the worst setup slack was +0.053 ns and the worst hold slack -0.005 ns.
 
-With the sizing pass of commit 7725255, which gives every tree buffer, repeater and
-pad the smallest cell that meets its slew target once the tree is built, the same
-placement needed 478 pads, and the clock report on the tree stage passed (``CLOCK
-PASS``), with the figures below. After the stage's repair the worst setup slack was
-+0.119 ns and the worst hold slack +0.042 ns. This tree has not been routed.
+A later version of the tree stage, with the sizing pass but before wide nets were
+split, needed 478 pads and passed the clock report on the same placement (dsp
+insertion 2.636 ns). That tree left 18 nets below gates driving 16 to 32 buffers,
+over Liberty's fanout limit of 8, so the figure is not a result. The tree stage of
+commit 7725255 splits those nets and then fails the clock report, with the figures
+below (stage run directly through flow/stage.sh on the gated placement, report by
+``make clock-report``).
 
-========  ======  =====  =====  =========  =========  =====  =======
-Domain    Sinks   Gated  Gates  Earliest   Insertion  Skew   Verdict
-========  ======  =====  =====  =========  =========  =====  =======
-dsp       8,054   5,530  140    2.232      2.636      0.404  ok
-rx        1,429   1,227  27     2.053      2.463      0.410  ok
-apb       343     253    6      1.300      1.674      0.374  ok
-shift     9,826                 2.206      2.647      0.441  ok
-========  ======  =====  =====  =========  =========  =====  =======
+========  ======  =====  =====  ==================  ==================  =====
+Domain    Sinks   Gated  Gates  Insertion, func     Insertion, shift    Skew
+========  ======  =====  =====  ==================  ==================  =====
+dsp       8,054   5,530  140    2.691               2.777               0.429
+rx        1,429   1,227  27     2.609               2.793               0.416
+apb       343     253    6      1.965               2.822               0.403
+========  ======  =====  =====  ==================  ==================  =====
 
-The dsp insertion leaves 0.064 ns to the limit at placement parasitics; run 16's
-routed insertion was 0.31 ns below its tree-stage figure, which this tree has yet
-to show.
+The scan_clk span across the trees is 0.475 ns. Func insertion is within 2.7 ns,
+and shift insertion is 0.08 to 0.12 ns over it. The stage added 905 pads and 1,472
+hold buffers and ended at setup +0.116 ns and hold +0.033 ns after its repair.
+``tap_gates_early`` moved only 3 of the 140 dsp gates, 5 of 27 rx and 4 of 6 apb,
+and the split nets make the gated branches later still. Two other trials failed: split
+copies kept beside the root (2.754 ns in func), and a second tree builder call
+for the gated nets at 300 um spacing, which stopped with CTS-0065. With the
+workload's enable duties (``TREE_DUTY``), ``make tree-power`` gave 8.69 mW for
+this tree (0.75 mW in the gates, 0.29 mW in pads) and 11.01 mW for the register
+clock pins. Several gate clock pins sit at the far end of long buf_16 leaf nets,
+with up to 0.271 ns of slew at the slow corner.
+
+On release 1.1's netlist the tree stage of commit 7725255 passes the clock report.
+Its figures are dsp, rx and apb insertion 2.536, 2.296 and 1.337 ns in func and
+2.502, 2.494 and 2.367 ns in shift, and a span of 0.429 ns. Tree power falls from
+50.3 to 16.5 mW at the typical corner with every clock net at its clock's rate.
+The worst clock-pin slew at the typical corner is 162.2 ps, in both that tree and
+release 1.1's. It is at ``u_clkctl_rx/u_se_sync/stage0``, on the rx_clk port wire
+ahead of the controller, outside the sized tree. Run 16 measured 65 ps there after
+routing. The limit is 150 ps, and this pin is open.
 
 4 Workload power of the gated design
 ====================================

@@ -36,10 +36,10 @@ Release 1.1 takes 97.63 mW on the workload. The work since then (runs/power.rst)
 adds 173 functional clock gates (specification, section 11.5), a clock tree sized
 to its loads (section 11.4), synchronizer stages kept next to each other, and a
 workload power goal of 50 mW in signoff/rlm.toml. The RTL passes the testbench
-with the same figures. On the gated placement the tree stage of commit 7725255
-meets every clock limit at placement parasitics (dsp insertion 2.636 ns against
-2.7 ns, skew 0.404 ns, span across the trees 0.441 ns). A routed trial of the gated
-design with an earlier tree, which missed the insertion limit (3.031 ns, DR-21),
+with the same figures. The sized tree meets every clock limit at the tree stage on
+release 1.1's netlist and cuts the tree's power from 50.3 to 16.5 mW. On the gated
+placement, func insertion is within 2.7 ns (dsp 2.691 ns), but shift insertion is
+2.777 to 2.822 ns (DR-21). A routed trial of the gated design with an earlier tree
 took 34.67 mW on the workload before its timing ECO, against the 50 mW goal
 (runs/power.rst, section 4). No `make signoff` of these commits has been run, and
 signoff/pending says what is open.
