@@ -9,7 +9,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/rlm.toml
 RTL      := $(shell sed -e 's/\#.*//' rtl/rlm.f)
 
-.PHONY: help lint model-test bench-bad cases cases-check units loop-bound bench mutants \
+.PHONY: help lint lint-bad model-test bench-bad cases cases-check units loop-bound bench mutants \
         coverage early ci ci-rtl ci-flow signoff
 
 help:
@@ -28,14 +28,25 @@ help:
 # ---------------------------------------------------------------
 # RTL and model
 # ---------------------------------------------------------------
+# Lint reads the RTL, port lists of the two kit cells that it
+# instantiates (the cell models are built on primitives, which the
+# lint tool does not read) and the kit's models of its SRAM macros.
+# scripts/lint/waivers.vlt gives each waiver and its reason.
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	    -I$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
-	    --top-module rlm $(RTL) \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_c2_bm_bist.v) \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	    -I$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog --top-module rlm \
+	    scripts/lint/waivers.vlt scripts/lint/kit_cells.sv scripts/lint/kit_models.sv $(RTL)
+
+# The waivers name the kit's files and single RTL signals, so a project
+# file with an unread input must still fail lint.
+lint-bad:
+	@if verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    --top-module unused_signal scripts/lint/waivers.vlt tests/cases/lint/unused_signal.sv \
+	    > build/lint_bad.log 2>&1; then \
+	    echo "lint-bad: the unread input was accepted"; exit 1; \
+	fi
+	@grep -q "UNUSEDSIGNAL.*spare" build/lint_bad.log || { echo "lint-bad: refused for another reason"; cat build/lint_bad.log; exit 1; }
+	@echo "lint-bad: refused as expected"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -148,7 +159,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad \
-        signoff-summary-bad enable-duty-bad power-parts-bad
+        signoff-summary-bad enable-duty-bad power-parts-bad lint lint-bad
 
 ci-flow: sim-own early flow-ci sim-own-bad
 

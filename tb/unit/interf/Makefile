@@ -39,4 +39,5 @@ $(BUILD)/Vinterf_tb: $(BENCH)/interf_tb.sv $(RTL)
 	  || (tail -40 $(BUILD)/build.log; false)
 
 lint:
-	verilator --lint-only -Wall $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_interf.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rlm_interf $(ROOT)/scripts/lint/waivers.vlt \
+	    $(ROOT)/scripts/lint/kit_cells.sv $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_clkgate.sv $(ROOT)/rtl/rlm_interf.sv

@@ -63,12 +63,14 @@ $(VECTORS)/params.hex: $(BENCH)/gen_vectors.py $(ROOT)/model/rlm_model.py
 # ---------------------------------------------------------------
 # Lint and generic synthesis per LANES value
 # ---------------------------------------------------------------
-UNIT := $(addprefix $(ROOT)/rtl/,rlm_pkg.sv rlm_interp_lane.sv rlm_interp_queue.sv \
-          rlm_interp_fill.sv rlm_interp.sv)
+# The gates' kit cell is read as its port list (scripts/lint/kit_cells.sv).
+UNIT := $(ROOT)/scripts/lint/kit_cells.sv $(addprefix $(ROOT)/rtl/,rlm_pkg.sv rlm_clkgate.sv \
+          rlm_interp_lane.sv rlm_interp_queue.sv rlm_interp_fill.sv rlm_interp.sv)
 
 lint:
 	@for l in $(LANE_VALUES); do \
-	  verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM -GLANES=$$l --top-module rlm_interp $(UNIT) \
+	  verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM -GLANES=$$l --top-module rlm_interp \
+	    $(ROOT)/scripts/lint/waivers.vlt $(UNIT) \
 	    || exit 1; \
 	  yosys -q -p "read_slang -G LANES=$$l $(UNIT) --top rlm_interp; hierarchy -top rlm_interp; \
 	    proc; check -assert" || exit 1; \

@@ -40,4 +40,5 @@ $(BUILD)/Vmapper_tb: $(BENCH)/mapper_tb.sv $(RTL)
 	  || (tail -40 $(BUILD)/build.log; false)
 
 lint:
-	verilator --lint-only -Wall $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_mapper.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rlm_mapper $(ROOT)/scripts/lint/waivers.vlt \
+	    $(ROOT)/scripts/lint/kit_cells.sv $(ROOT)/rtl/rlm_pkg.sv $(ROOT)/rtl/rlm_clkgate.sv $(ROOT)/rtl/rlm_mapper.sv
