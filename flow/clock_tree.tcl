@@ -41,7 +41,7 @@ proc driver_of {iterm} {
 # The first repeater stands at the driver, the others evenly along an
 # L path that runs vertically first, about spacing um apart. They are
 # inserted from the load end back to the driver.
-proc buffer_clock_wire {net_name load_pins spacing cell prefix} {
+proc buffer_clock_wire {net_name load_pins spacing cell prefix {tail 0}} {
     set block [ord::get_db_block]
     lassign [net_driver_location [$block findNet $net_name]] x0 y0
     set loads {}
@@ -64,7 +64,15 @@ proc buffer_clock_wire {net_name load_pins spacing cell prefix} {
     set length [expr {abs($dx) + abs($dy)}]
     set count [expr {max(1, round($length / $spacing))}]
 
-    for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+    # The last repeater stands length / count before the loads. Where
+    # that exceeds tail, one more stands at the loads: on the rx_clk port
+    # wire 640 um of wire after the last repeater gave 162 ps of slew at
+    # the typical corner at the controller's flops.
+    set last [expr {$count - 1}]
+    if {$tail > 0 && $length / $count > $tail} {
+        set last $count
+    }
+    for {set k $last} {$k >= 0} {incr k -1} {
         set distance [expr {$k * $length / $count}]
         if {$distance <= abs($dy)} {
             set x $x0
@@ -79,7 +87,7 @@ proc buffer_clock_wire {net_name load_pins spacing cell prefix} {
         set load_pins [list [$buffer getName]/A]
         set loads [list [$buffer findITerm A]]
     }
-    puts [format "clock_tree: %-9s %d repeaters over %.0f um" $net_name $count $length]
+    puts [format "clock_tree: %-9s %d repeaters over %.0f um" $net_name [expr {$last + 1}] $length]
 }
 
 # ---------------------------------------------------------------
@@ -388,7 +396,11 @@ proc insert_pads {iterms count cell {first_cell ""}} {
     lassign [clamp_to_core [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]] x y
     for {set k 0} {$k < $count} {incr k} {
         set net [[lindex $iterms 0] getNet]
+        # A database saved by an earlier session already holds pads.
         set name clkpad_[incr ::pad_index]
+        while {[$block findInst $name] ne "NULL"} {
+            set name clkpad_[incr ::pad_index]
+        }
         set master [[ord::get_db] findMaster [expr {$k == 0 && $first_cell ne "" ? $first_cell : $cell}]]
         set buffer [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block ${name}_net]
@@ -587,7 +599,13 @@ proc separate_mixed_nets {mux_names} {
 # ---------------------------------------------------------------
 # In shift, scan_clk reaches every root. Pads in front of each mux's
 # scan_clk input bring the middle of every tree's arrival window to
-# that of the latest tree.
+# that of the latest tree, as measured in the first round, as long as
+# no tree's latest sink passes the latest sink of the first round. Both
+# stay fixed: taken anew each round, a pad that overshot by less than
+# the tolerance raised the target, and the trees were padded in turn
+# past it (commit 7725255: three rounds of one pad each, 0.10 ns on
+# every tree). A tree whose window is wider than the others' then ends
+# a little early rather than over the insertion limit.
 proc balance_shift {mux_names tolerance} {
     set sinks [dict create]
     foreach mux_name $mux_names {
@@ -595,6 +613,7 @@ proc balance_shift {mux_names tolerance} {
     }
     set added [dict create]
     set before [dict create]
+    set highs [dict create]
     for {set round 1} {$round <= 5} {incr round} {
         detailed_placement
         estimate_parasitics -placement
@@ -603,17 +622,22 @@ proc balance_shift {mux_names tolerance} {
             lassign [arrival_window [dict get $sinks $mux_name]] low high
             set middle [expr {($low + $high) / 2}]
             dict set middles $mux_name $middle
+            dict set highs $mux_name $high
             puts [format "clock_tree: shift round %d %-26s %.3f to %.3f" $round $mux_name $low $high]
             if {[dict exists $added $mux_name]} {
                 set ::pad_delay [expr {($middle - [dict get $before $mux_name]) / [dict get $added $mux_name]}]
             }
         }
-        set target [tcl::mathfunc::max {*}[dict values $middles]]
+        if {$round == 1} {
+            set target [tcl::mathfunc::max {*}[dict values $middles]]
+            set ceiling [tcl::mathfunc::max {*}[dict values $highs]]
+        }
         set added [dict create]
         set before [dict create]
         foreach mux_name $mux_names {
             set pad [expr {$target - [dict get $middles $mux_name]}]
-            set count [pad_count $pad]
+            set room [expr {$ceiling - [dict get $highs $mux_name]}]
+            set count [expr {min([pad_count $pad], int(floor($room / $::pad_delay + 0.2)))}]
             if {$pad < $tolerance || $count < 1} continue
             insert_pads [list [find_iterm $mux_name/A1]] $count $::pad_cell
             dict set added $mux_name $count
@@ -627,12 +651,22 @@ proc balance_shift {mux_names tolerance} {
 # ---------------------------------------------------------------
 # Functional gates
 # ---------------------------------------------------------------
-# The tree builder hangs each gate's clock pin on a leaf net, so its
-# flops come one gate and one subtree (0.5 to 1.0 ns) after the flops
-# beside them. Each gate moves up its branch to the deepest tree net
-# that clocks its latest flop no later than the domain's latest
-# ungated sink and has room under the fanout limit. A gate tapped too
-# early is padded later with its own flops.
+# The tree builder hangs each gate's clock pin on a tree net as if it
+# were a register, so its flops come one gate and one subtree (0.5 to
+# 1.1 ns) after the flops beside them. A gate whose latest flop is
+# later than the domain's latest ungated sink moves up its branch to
+# the deepest ancestor net that has room under the fanout limit and
+# clocks it early enough; a gate tapped too early is padded later with
+# its own flops. A gate that lands on a net that also drives buffers
+# goes behind a pad (separate_mixed_nets), whose delay tap_pad_delay
+# allows for. Every move of a round is chosen on the timing measured
+# before the round. A moved gate loads its new net and so delays the
+# branches below it: on the gated placement of commit 7725255 a first
+# round took the latest dsp sink from 2.690 to 2.648 ns and the latest
+# rx sink from 2.713 to 2.569 ns, but two more rounds, which moved
+# gates to the nets near the root, took them to 2.805 and 2.656 ns.
+set ::tap_pad_delay 0.15
+
 proc gated_sinks {gate} {
     set sinks {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -652,56 +686,246 @@ proc gated_sinks {gate} {
     return $sinks
 }
 
-proc tap_gates_early {mux_names max_fanout} {
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Tree buffers that a move left without a load, and their nets
+proc remove_idle_buffers {mux_names} {
     set block [ord::get_db_block]
-    foreach mux_name $mux_names {
-        set root_net [[[$block findInst $mux_name] findITerm X] getNet]
-        set ungated {}
-        set gates {}
-        set nets [list $root_net]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[is_tree_cell $inst]} {
-                    lappend nets [[output_iterm $inst] getNet]
-                } elseif {[is_clock_gate $inst]} {
-                    lappend gates $inst
-                } else {
-                    lappend ungated "[$inst getName]/[[$iterm getMTerm] getName]"
-                }
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [dict keys [buffer_heights [lmap mux $mux_names {
+            [[$block findInst $mux] findITerm X] getNet}]]] {
+            set net [[output_iterm $inst] getNet]
+            if {[net_load_count $net] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                set found 1
+                break
             }
         }
-        if {![llength $gates] || ![llength $ungated]} continue
-        lassign [arrival_window $ungated] low target
+    }
+    return $removed
+}
 
-        set moved 0
-        foreach gate $gates {
-            set clock [$gate findITerm CLK]
-            lassign [arrival_window [gated_sinks $gate]] gated_low gated_high
-            set latest_pin [expr {$target - ($gated_high - [arrival [$gate getName]/CLK])}]
-            if {$gated_high <= $target} continue
-            set best NULL
-            set net [$clock getNet]
-            while {$net ne $root_net} {
-                set driver [driver_inst $net]
-                if {$driver eq "NULL" || ![is_tree_cell $driver]} break
-                set net [[$driver findITerm A] getNet]
-                set driver [driver_inst $net]
-                if {$driver eq "NULL" || ![is_tree_cell $driver]} break
-                if {[net_load_count $net] < $max_fanout && [arrival "[$driver getName]/X"] <= $latest_pin} {
-                    set best $net
+proc tap_gates_early {mux_names max_fanout rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set moved_total 0
+        foreach mux_name $mux_names {
+            set ungated {}
+            set gates {}
+            set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[is_tree_cell $inst]} {
+                        lappend nets [[output_iterm $inst] getNet]
+                    } elseif {[is_clock_gate $inst]} {
+                        lappend gates $inst
+                    } else {
+                        lappend ungated "[$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+            if {![llength $gates] || ![llength $ungated]} continue
+            lassign [arrival_window $ungated] low target
+
+            set moves {}
+            set added [dict create]
+            set late 0
+            set worst $target
+            foreach gate $gates {
+                set clock [$gate findITerm CLK]
+                lassign [arrival_window [gated_sinks $gate]] gated_low gated_high
+                if {$gated_high <= $target} continue
+                incr late
+                set worst [expr {max($worst, $gated_high)}]
+                set latest_pin [expr {$target - ($gated_high - [arrival [$gate getName]/CLK])}]
+                set best NULL
+                set net [$clock getNet]
+                while {1} {
+                    set driver [driver_inst $net]
+                    if {$driver eq "NULL" || ![is_tree_cell $driver]} break
+                    set net [[$driver findITerm A] getNet]
+                    set parent [driver_inst $net]
+                    if {$parent eq "NULL" || ![is_tree_cell $parent]} break
+                    set loads [net_load_count $net]
+                    if {[dict exists $added $net]} {
+                        incr loads [dict get $added $net]
+                    }
+                    set pin_arrival [arrival "[$parent getName]/X"]
+                    if {[drives_buffers $net]} {
+                        set pin_arrival [expr {$pin_arrival + $::tap_pad_delay}]
+                    }
+                    if {$loads < $max_fanout && $pin_arrival <= $latest_pin} {
+                        set best $net
+                        break
+                    }
+                }
+                if {$best eq "NULL"} continue
+                lappend moves $clock $best
+                dict incr added $best
+            }
+            foreach {clock net} $moves {
+                $clock disconnect
+                $clock connect $net
+            }
+            set moved [expr {[llength $moves] / 2}]
+            incr moved_total $moved
+            puts [format "clock_tree: gate round %d %-26s latest ungated %.3f ns, latest gated %.3f ns, %d late gates, %d moved up their branch" \
+                      $round $mux_name $target $worst $late $moved]
+        }
+        set removed [remove_idle_buffers $mux_names]
+        separate_mixed_nets $mux_names
+        puts "clock_tree: gate round $round, $moved_total gates moved, $removed idle buffers removed"
+        if {!$moved_total} break
+    }
+}
+
+# ---------------------------------------------------------------
+# Gate drivers
+# ---------------------------------------------------------------
+# The tree builder puts the first buffer below a gate at the middle of
+# the gated flops, away from the gate, so the gate (a drive-1 cell)
+# drives that wire itself. Routed, run 17's earliest dsp sink came
+# 0.39 ns earlier than at the tree stage but its latest, a gated one,
+# only 0.11 ns, so the skew grew from 0.48 to 0.76 ns, and one gate on
+# its latest path took 0.45 ns. Each buffer that a gate drives is placed
+# beside the gate, so that the gate sees a short wire and the buffer
+# drives the long one.
+proc place_gate_drivers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst] || [string match u_clkctl_* [$inst getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+            [$iterm getInst] setLocation $x $y
+            [$iterm getInst] setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    detailed_placement
+    puts "clock_tree: $moved gate drivers placed beside their gates"
+}
+
+# ---------------------------------------------------------------
+# Latest sinks
+# ---------------------------------------------------------------
+# The sizes above are the smallest that meet the slew targets, so the
+# latest sinks of a domain, which set its insertion, can be brought in
+# by larger buffers on their paths alone. Each round takes the sinks
+# within window ns of the domain's latest, gated ones through their
+# gate, and moves the buffer nearest to each of them that is not yet
+# the largest cell one size up. Pads and wire repeaters keep their
+# size. The rounds end when the latest sink no longer comes in by
+# 5 ps, and a round that made it later is undone.
+set ::tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Sink pins below a root mux, through gates, each with the tree cells
+# from its net's driver up to the mux
+proc sink_paths {mux_name} {
+    set block [ord::get_db_block]
+    set paths [dict create]
+    set nets [list [list [[[$block findInst $mux_name] findITerm X] getNet] {}]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net above
+        set nets [lrange $nets 1 end]
+        set driver [driver_inst $net]
+        set chain $above
+        if {$driver ne "NULL" && ([is_tree_cell $driver] || [is_clock_gate $driver])} {
+            set chain [linsert $above 0 $driver]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                set output [output_iterm $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] $chain]
+                }
+            } elseif {[is_clock_gate $inst]} {
+                set gated [gated_net $iterm]
+                if {$gated ne "NULL"} {
+                    lappend nets [list $gated $chain]
+                }
+            } else {
+                dict set paths "[$inst getName]/[[$iterm getMTerm] getName]" $chain
+            }
+        }
+    }
+    return $paths
+}
+
+proc pull_in_latest {mux_names window} {
+    set db [ord::get_db]
+    estimate_parasitics -placement
+    foreach mux_name $mux_names {
+        set paths [sink_paths $mux_name]
+        set latest -1e9
+        dict for {pin chain} $paths {
+            set latest [expr {max($latest, [arrival $pin])}]
+        }
+        set start $latest
+        set grown 0
+        for {set round 1} {$round <= 12} {incr round} {
+            set swaps {}
+            set chosen [dict create]
+            dict for {pin chain} $paths {
+                if {[arrival $pin] < $latest - $window} continue
+                foreach inst $chain {
+                    set master [[$inst getMaster] getName]
+                    set name [lindex [split [$inst getName] /] end]
+                    if {[string match clkpad_* $name] || [string match clkwire_* $name]} continue
+                    set index [lsearch $::tree_cells $master]
+                    if {$index < 0 || $index == [llength $::tree_cells] - 1} continue
+                    if {![dict exists $chosen $inst]} {
+                        dict set chosen $inst 1
+                        lappend swaps $inst $master [lindex $::tree_cells [expr {$index + 1}]]
+                    }
                     break
                 }
             }
-            if {$best eq "NULL"} continue
-            $clock disconnect
-            $clock connect $best
-            incr moved
+            if {![llength $swaps]} break
+            foreach {inst from to} $swaps {
+                $inst swapMaster [$db findMaster $to]
+            }
+            estimate_parasitics -placement
+            set now -1e9
+            dict for {pin chain} $paths {
+                set now [expr {max($now, [arrival $pin])}]
+            }
+            if {$now > $latest} {
+                foreach {inst from to} $swaps {
+                    $inst swapMaster [$db findMaster $from]
+                }
+                estimate_parasitics -placement
+                break
+            }
+            incr grown [expr {[llength $swaps] / 3}]
+            set gain [expr {$latest - $now}]
+            set latest $now
+            if {$gain < 0.005} break
         }
-        puts "clock_tree: $mux_name, $moved of [llength $gates] gates moved up their branch"
+        puts [format "clock_tree: %-26s latest sink from %.3f to %.3f ns, %d buffers one size up" \
+                  $mux_name $start $latest $grown]
     }
 }
 

@@ -32,7 +32,7 @@ foreach port {dsp_clk rx_clk apb_clk} {
     foreach iterm [[$block findNet $port] getITerms] {
         lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    buffer_clock_wire $port $loads $repeater_spacing sg13g2_buf_16 clkwire_$port
+    buffer_clock_wire $port $loads $repeater_spacing sg13g2_buf_16 clkwire_$port 500.0
 }
 foreach mux $root_muxes name {dsp rx apb} {
     buffer_clock_wire scan_clk [list $mux/A1] $repeater_spacing sg13g2_buf_16 clkwire_scan_$name
@@ -114,6 +114,7 @@ split_wide_nets $clock_nets 8
 # The tree builder gives a level one cell whatever its load. Every
 # buffer below the ports, wire repeaters and pads included, takes the
 # smallest cell that drives its load within the slew targets.
+place_gate_drivers
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -130,8 +131,9 @@ size_tree_buffers $clock_nets $::leaf_slew $::leaf_limits $::inner_slew $::inner
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
 estimate_parasitics -placement
-tap_gates_early $root_muxes 8
+tap_gates_early $root_muxes 8 1
 separate_mixed_nets $root_muxes
+pull_in_latest $root_muxes 0.03
 trim_early_registers $root_muxes 0.35
 estimate_parasitics -placement
 # A register that writes two SRAMs (the combiner's accumulator address)
