@@ -117,6 +117,11 @@ proc is_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
+# Antenna diodes that routing adds to clock nets are no sinks.
+proc is_antenna {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
 proc is_clock_gate {inst} {
     return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
 }
@@ -343,6 +348,7 @@ proc tree_sinks {mux_name} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
+            if {[is_antenna $inst]} continue
             if {[is_tree_cell $inst]} {
                 set output [output_iterm $inst]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -495,6 +501,7 @@ proc register_groups {mux_name} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[is_antenna $inst]} continue
             if {[is_clock_gate $inst]} {
                 set gated [gated_net $iterm]
                 if {$gated ne "NULL"} {
@@ -676,6 +683,7 @@ proc gated_sinks {gate} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[is_antenna $inst]} continue
             if {[is_tree_cell $inst]} {
                 lappend nets [[output_iterm $inst] getNet]
             } else {
@@ -732,6 +740,7 @@ proc tap_gates_early {mux_names max_fanout rounds} {
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
+                    if {[is_antenna $inst]} continue
                     if {[is_tree_cell $inst]} {
                         lappend nets [[output_iterm $inst] getNet]
                     } elseif {[is_clock_gate $inst]} {
@@ -856,6 +865,7 @@ proc sink_paths {mux_name} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[is_antenna $inst]} continue
             if {[is_tree_cell $inst]} {
                 set output [output_iterm $inst]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {

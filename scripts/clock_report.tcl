@@ -99,6 +99,8 @@ if {[info exists ::env(CLOCK_MODE)]} {
                 set inst [$iterm getInst]
                 if {$inst eq $root} continue
                 set master [[$inst getMaster] getName]
+                # An antenna diode on a clock net has no clock pin.
+                if {[string match sg13g2_antenna* $master]} continue
                 # The tree builder's dummy loads drive nothing and do not count.
                 if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
                     foreach output [$inst getITerms] {
