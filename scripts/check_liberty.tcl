@@ -51,6 +51,10 @@ set tree_clocks [dict get {
 # are word aligned (interface, section 2), so they have no arc.
 set unread {apb_paddr[0] apb_paddr[1]}
 
+# Record bit 60 is zero (specification, section 8.4). Synthesis ties the
+# port low once its flop is clock-gated, so it has no arc either.
+set constant {ind_data[60]}
+
 foreach file [list $view $netlist $def] {
     if {![file exists $file] || [file size $file] == 0} {
         stop "$file is missing or empty"
@@ -136,7 +140,7 @@ if {!$count} {
 }
 foreach {pattern clock} $timed_ports {
     dict for {name entry} $pins {
-        if {![string match $pattern $name] || $name in $unread} continue
+        if {![string match $pattern $name] || $name in $unread || $name in $constant} continue
         set arcs [dict get $entry arcs]
         if {[dict get $entry direction] eq "INPUT"} {
             set wanted [list [list $clock setup_rising] [list $clock hold_rising]]

@@ -130,6 +130,11 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte address bits [1:0] are ignored (interface, register map)"
 
+[[allow]]
+what   = "constant_output"
+names  = ["ind_data[60]"]
+reason = "record bit 60 is zero by the record format (specification, section 8.4); once the output queue is clock-gated its flop loads a constant on every edge, and synthesis ties the port low"
+
 # ---------------------------------------------------------------
 # Registers that synthesis merges
 # ---------------------------------------------------------------
@@ -525,7 +530,6 @@ sources.VDD = [
     ["TopMetal1", 1711.080, 1050.000],
     ["TopMetal1", 1711.080, 1250.000],
     ["TopMetal1", 1711.080, 1450.000],
-    ["TopMetal1", 1761.480, 50.000],
     ["TopMetal1", 1761.480, 250.000],
     ["TopMetal1", 1761.480, 450.000],
     ["TopMetal1", 1761.480, 650.000],
@@ -553,14 +557,7 @@ sources.VDD = [
     ["TopMetal1", 1912.680, 850.000],
     ["TopMetal1", 1912.680, 1050.000],
     ["TopMetal1", 1912.680, 1250.000],
-    ["TopMetal1", 1912.680, 1450.000],
-    ["TopMetal1", 1963.080, 250.000],
-    ["TopMetal1", 1963.080, 450.000],
-    ["TopMetal1", 1963.080, 650.000],
-    ["TopMetal1", 1963.080, 850.000],
-    ["TopMetal1", 1963.080, 1050.000],
-    ["TopMetal1", 1963.080, 1250.000],
-    ["TopMetal1", 1963.080, 1450.000]
+    ["TopMetal1", 1912.680, 1450.000]
 ]
 sources.VSS = [
     ["TopMetal1", 22.680, 150.000],
@@ -835,7 +832,6 @@ sources.VSS = [
     ["TopMetal1", 1685.880, 1150.000],
     ["TopMetal1", 1685.880, 1350.000],
     ["TopMetal1", 1685.880, 1550.000],
-    ["TopMetal1", 1736.280, 150.000],
     ["TopMetal1", 1736.280, 350.000],
     ["TopMetal1", 1736.280, 550.000],
     ["TopMetal1", 1736.280, 750.000],
@@ -863,12 +859,5 @@ sources.VSS = [
     ["TopMetal1", 1887.480, 950.000],
     ["TopMetal1", 1887.480, 1150.000],
     ["TopMetal1", 1887.480, 1350.000],
-    ["TopMetal1", 1887.480, 1550.000],
-    ["TopMetal1", 1937.880, 350.000],
-    ["TopMetal1", 1937.880, 550.000],
-    ["TopMetal1", 1937.880, 750.000],
-    ["TopMetal1", 1937.880, 950.000],
-    ["TopMetal1", 1937.880, 1150.000],
-    ["TopMetal1", 1937.880, 1350.000],
-    ["TopMetal1", 1937.880, 1550.000]
+    ["TopMetal1", 1887.480, 1550.000]
 ]
