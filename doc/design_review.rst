@@ -239,10 +239,14 @@ The findings are given in the table below.
        trim then added 5,814 pads, and the dsp insertion was 3.209 ns against the
        2.7 ns limit.
      - high
-     - Late gates move up their branch where the fanout limit of 8 leaves room, and
-       every tree buffer, repeater and pad is then sized to its load, which shortens
-       the gated branches. Only 3 of 140 dsp gates find room, which is not enough.
-     - clock report on the tree stage
-     - open: at the tree stage of commit 7725255 func insertion is within 2.7 ns
-       (dsp 2.691 ns) and shift insertion 0.08 to 0.12 ns over it (runs/power.rst
-       section 3.2)
+     - Every buffer that a gate drives is placed beside the gate, and every tree
+       buffer is sized to its load. Late gates move up their branch in one round,
+       the buffers nearest the latest sinks grow while that helps, and the shift
+       balance keeps its first target and never passes the latest tree
+       (specification, section 11.4).
+     - clock report on the tree stage, and on the routed layout in make signoff
+     - open: at the tree stage of commit bc66fc0 the clock report passes (func dsp
+       2.689 ns, shift 2.663 ns). Routed in run 18, every insertion is within 2.7 ns
+       (2.646 ns at most), but the dsp skew is 0.639 ns and the scan_clk span
+       0.669 ns, and 9 clock pins are over 150 ps, because the tree builder leaves
+       gates up to 831 um from their buffer (runs/run18.rst, section 3)

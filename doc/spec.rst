@@ -837,12 +837,21 @@ any functional gate to every flop and SRAM clock pin. The port, its repeated wir
 the capture gate and the mux take about 0.6 ns, which leaves 2.1 ns for the tree. A
 functional gate takes 0.24 ns at a 20 fF load and 0.29 ns at 30 fF (sg13g2_slgcp_1,
 CLK to GCLK), and the flops behind it need one or two cluster levels of their own.
-The tree builder hangs most gates on leaf nets, so the tree stage moves a late gate
-up its branch to the deepest tree net that still has room under the fanout limit and
-clocks its flops no later than the domain's latest free flop, before the sizes are
-set and the early groups padded. The skew limit is 0.6 ns in each domain, and in
-shift the three trees are balanced to a common arrival within 0.6 ns by pads ahead
-of each mux's scan_clk input.
+The tree builder clusters the gates' clock pins apart from the flops, mostly four to
+a net and often several hundred um from their buffer, and puts the first buffer below a gate at
+the middle of its flops. The tree stage therefore places every buffer that a gate
+drives beside the gate, so that the gate drives a short wire, before the sizes are
+set. It then moves each gate whose latest flop is later than the domain's latest
+free sink up its branch, in one round, to the deepest tree net that has room under
+the fanout limit and clocks the flops in time, allowing 0.15 ns for the pad that a
+gate on a net that also drives buffers is given. The buffer nearest each of the
+domain's latest sinks grows one size while that brings them in. Early groups are
+then padded to a window of 0.35 ns. The skew limit is 0.6 ns in each domain. In
+shift the three trees are balanced by pads ahead of each mux's scan_clk input,
+which bring the middle of each tree's window to that of the latest tree without
+taking any tree past the latest sink of the three, so that the span stays within
+0.6 ns and no tree's insertion grows. A port wire whose last segment would be
+longer than 500 um gets one more repeater at its loads.
 
 11.5 Functional clock gates
 ---------------------------

@@ -1422,6 +1422,91 @@ release 1.1's. It is at ``u_clkctl_rx/u_se_sync/stage0``, on the rx_clk port wir
 ahead of the controller, outside the sized tree. Run 16 measured 65 ps there after
 routing. The limit is 150 ps, and this pin is open.
 
+3.3 Gates placed in the tree
+----------------------------
+
+The trials below ran the tree stage on the gated placement of section 3.2 (synth
+to placed of commit 7725255, unchanged since), each from the placed database or
+from the database saved after the sizing pass, at 8 threads, with the clock report
+(``make clock-report``) on the result. They were scratch runs outside the build
+folder, and only the last is the tree stage that commit bc66fc0 holds.
+
+The first reading was why the late gates stayed late. The tree builder clusters the
+gates' clock pins mostly four to a net, apart from the flops, with no bound on the
+net's size: 154 of the 173 gates stood more than 100 um from the buffer that drives
+them, and the eight with the slowest clock slew 385 to 834 um. It also put the first buffer below each gate at the middle of the
+gated flops, so the drive-1 gate drove that wire itself. The routed trial of
+section 4 shows what this costs after routing. From the tree stage to the routed
+database its earliest dsp sink came 0.39 ns earlier (2.549 to 2.156 ns) but its
+latest, behind a gate, only 0.11 ns (3.031 to 2.920 ns), so the dsp skew grew from
+0.482 to 0.764 ns, over the 0.6 ns limit. On one of its latest paths the gate alone
+took 0.45 ns. On release 1.1's rebuilt layout, which has no gate, the same two
+reports give 2.712 and 2.392 ns for the latest dsp sink in shift, so a tree that
+passes at the tree stage gains about 0.3 ns of margin once routed, but only where
+no weak cell drives a long wire.
+
+The trials, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Trial
+     - Change
+     - Result (tree stage)
+   * - A
+     - Late gates move up their branch in three rounds, allowing 0.15 ns for the pad of a mixed net
+     - Latest dsp sink 2.690, 2.648, then 2.805 ns; rx 2.713, 2.569, then 2.647 ns; stopped
+   * - B
+     - One round of A, then the buffer nearest each latest sink one size up, and the shift balance with a fixed target
+     - Clock report FAIL: shift apb 2.712 ns
+   * - C
+     - B, with each buffer that a gate drives placed beside the gate, and no tree passing the first round's latest sink in the shift balance
+     - Clock report PASS
+   * - D
+     - C, and a buffer beside every gate more than 100 um from its driver (154 gates)
+     - Latest dsp sink 2.800, rx 2.836 ns; stopped
+
+In trial A the second and third rounds moved gates to nets near the root, whose
+extra wire made every branch below them later. A single round is kept. In B and C
+the buffers nearest the latest sinks grew on 6 and 14 dsp paths and on 0 and 13 rx
+paths, which brought the latest sink in by 25 ps at most, so larger buffers alone
+do not close the gap. The balance of commit 7725255
+took the largest middle of the three trees anew each round, so a pad that
+overshot by less than the 0.05 ns tolerance raised the target, and each tree was
+padded in turn past it. With the first round's target kept, B's shift arrivals were
+within 2.7 ns except apb's, whose window is the widest of the three and was centred
+on the others'. Trial C also holds each tree's latest sink to the first round's
+latest, and passes. Trial D fed every far gate, which added a buffer to 154 gated
+branches, and was dropped.
+
+Trial C gave the figures below.
+
+========  ======  =====  =====  ==================  ==================  =====
+Domain    Sinks   Gated  Gates  Insertion, func     Insertion, shift    Skew
+========  ======  =====  =====  ==================  ==================  =====
+dsp       8,054   5,530  140    2.689               2.663               0.437
+rx        1,429   1,227  27     2.388               2.574               0.355
+apb       343     253    6      1.950               2.573               0.402
+========  ======  =====  =====  ==================  ==================  =====
+
+The scan_clk span across the trees is 0.492 ns. The stage added 911 pads to early
+groups, against 905 in commit 7725255, and ended at setup +0.034 ns and hold
++0.044 ns after its repair. With the workload's gate duties ``make tree-power``
+gave 8.64 mW for the tree and 11.01 mW for the register clock pins, against 8.69
+and 11.01 mW in section 3.2. ``make clock-report-gated-bad`` on this database
+refused the late gated branch of its bad case (dsp insertion 3.455 ns), so the bad
+case is now seen to fail on a database that passes. Commit bc66fc0 adds one change
+that trial C did not run: a last repeater at the loads of a port wire whose last
+segment would be longer than 500 um, which gives the rx_clk wire a third repeater.
+
+Eight gates' clock pins remain over 150 ps at the typical corner on placement
+parasitics, up to 262 ps at ``u_combiner/u_gate_sp_wdata`` (780 um from its leaf
+buffer), and the rx controller's flops are at 161 ps. The rx controller pin read
+162 ps at release 1.1's tree stage and 65 ps in run 16's routed layout, so these
+figures are read again on the routed layout of the whole run. A buffer beside only
+the gates over the slew target was not tried.
+
 4 Workload power of the gated design
 ====================================
 
@@ -1466,5 +1551,15 @@ the trim put ahead of early groups because the gated branches arrive late
 leave the insertion within its limit.
 
 The figure is not a sign-off figure. The layout is not through the timing ECO,
-and its tree misses the 2.7 ns insertion limit. No whole ``make signoff`` of the
-gated design has been run.
+and its tree misses the 2.7 ns insertion limit.
+
+5 Whole sign-off of the gated design
+====================================
+
+Run 18, a clean ``make signoff`` of commit bc66fc0 with the tree stage of section
+3.3, gave ``power_mw=29.317`` on the workload, against the 50 mW goal. The clock
+tree takes 8.26 mW of it, the registers 13.68 mW and the SRAM macros 3.47 mW. The
+run failed its sign-off on other items (clock-pin slew and skew behind far gates,
+the rtl check's reading of the gate cells, and two configuration items), so the
+figure is not yet a signed-off one. The parts, the misses and the before-and-after
+table are in runs/run18.rst.

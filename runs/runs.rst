@@ -196,6 +196,16 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router markers
      - --
      - power.rst
+   * - 18, make signoff from a clean checkout at commit bc66fc0 (clock-gated RTL)
+     - GDS and whole sign-off: SIGNOFF FAIL (25 passed; rtl, structure, ir, clocks
+       failed), 14 of 19 own scripts; power_mw=29.317
+     - +0.145 at sign-off
+     - 0.00
+     - +0.011
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,333,023
+     - run18.rst
 
 RTL freeze
 ==========

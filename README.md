@@ -17,9 +17,10 @@ shift, capture).
 <img src="runs/routed.png" width="420" alt="Routed rlm, run 16: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
 
 **Release 1.1 (commit fb36b52, run 16) is the signed-off release. The commits after
-c669d89 change the RTL and the flow for lower power, and their layout is not closed
-nor signed off.** To rebuild release 1.1, check out fb36b52 and run `make signoff`
-with an empty build folder (1 h 31 min on the machine of run 16).
+c669d89 add functional clock gating for lower power; their first whole sign-off
+(run 18) failed, and they are not signed off.** To rebuild release 1.1, check out
+fb36b52 and run `make signoff` with an empty build folder (1 h 31 min on the machine
+of run 16).
 
 Release 1.1 was built by `make signoff` from a clean checkout of commit 79493d7
 (run 16, runs/run16.rst), whose sign-off run ended in `SIGNOFF PASS rlm: 29 passed;
@@ -34,15 +35,23 @@ faults` (runs/release.rst).
 
 Release 1.1 takes 97.63 mW on the workload. The work since then (runs/power.rst)
 adds 173 functional clock gates (specification, section 11.5), a clock tree sized
-to its loads (section 11.4), synchronizer stages kept next to each other, and a
-workload power goal of 50 mW in signoff/rlm.toml. The RTL passes the testbench
-with the same figures. The sized tree meets every clock limit at the tree stage on
-release 1.1's netlist and cuts the tree's power from 50.3 to 16.5 mW. On the gated
-placement, func insertion is within 2.7 ns (dsp 2.691 ns), but shift insertion is
-2.777 to 2.822 ns (DR-21). A routed trial of the gated design with an earlier tree
-took 34.67 mW on the workload before its timing ECO, against the 50 mW goal
-(runs/power.rst, section 4). No `make signoff` of these commits has been run, and
-signoff/pending says what is open.
+to its loads and built around the gates (section 11.4), and synchronizer stages kept
+next to each other, with a workload power goal of 50 mW in signoff/rlm.toml. Run 18,
+a clean `make signoff` of commit bc66fc0 (runs/run18.rst), took 29.32 mW on the
+workload, with setup +0.145 ns and hold +0.011 ns, and every insertion delay within
+2.7 ns. It failed on four sign-off checks and five own scripts:
+
+| Item | Run 18 | State |
+|---|---|---|
+| Sign-off `clocks` | 9 register clock pins over 150 ps at the typical corner (194.35 ps) | open (DR-21) |
+| Own clock report | dsp skew 0.639 ns, scan_clk span 0.669 ns, limit 0.6 ns | open (DR-21) |
+| Sign-off `rtl` | 7 outputs and 1,701 gated registers reported different | open as a `tool:` row; `make rtl-equiv` proved all 14 modules |
+| Sign-off `structure` | `ind_data[60]` tied low (record bit 60 is zero) | listed under `[[allow]]` after the run |
+| Sign-off `ir`, own power-sources | feed points of release 1.1's die | table written again from run 18's grid |
+| Own handoff, handoff-bad, handoff-compare | timing view check refused the tied output | check corrected; passed on run 18's database |
+
+The corrections after the run were checked one at a time on run 18's database,
+not by a whole `make signoff`. signoff/pending holds a row for each open item.
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
