@@ -52,10 +52,10 @@ The misses are given in the table below, each with the change that answers it.
      - Answer
    * - structure
      - ``ind_data[60]`` is a constant output. Record bit 60 is zero (specification, section 8.4), and once the output queue is gated synthesis ties the port low.
-     - ``[[allow]]`` entry with its reason in signoff/rlm.toml, and the same exception in scripts/check_liberty.tcl
+     - ``[[allow]]`` entry with its reason in signoff/rlm.toml, and the same exception in scripts/check_liberty.tcl. The structure check alone then passed on run 18's database.
    * - ir
      - The feed points in signoff/rlm.toml are those of release 1.1's die. The gated design's die is 1,933.92 by 1,553.58 um, and two points lie on no strap.
-     - Table written again by ``make power-sources`` from run 18's grid
+     - Table written again by ``make power-sources`` from run 18's grid. The ir check alone then passed on run 18's database (0.442 mV of drop).
    * - handoff, handoff-bad, handoff-compare
      - The timing view has no arc at the tied ``ind_data[60]``, and check_liberty refused it, which stopped the other two.
      - scripts/check_liberty.tcl (above). The three targets passed on run 18's database with it.
@@ -162,5 +162,6 @@ mutants 100 %, coverage 94.0 % of lines and 93.4 % of branches.
 =========
 
 The three answered misses (structure, ir, handoff) were checked one by one on run
-18's database, but no whole ``make signoff`` has run with them. The release
+18's database (``signoff run ... --only structure,ir`` and the three handoff
+targets), but no whole ``make signoff`` has run with them. The release
 sign-off was not repeated.

@@ -46,12 +46,12 @@ workload, with setup +0.145 ns and hold +0.011 ns, and every insertion delay wit
 | Sign-off `clocks` | 9 register clock pins over 150 ps at the typical corner (194.35 ps) | open (DR-21) |
 | Own clock report | dsp skew 0.639 ns, scan_clk span 0.669 ns, limit 0.6 ns | open (DR-21) |
 | Sign-off `rtl` | 7 outputs and 1,701 gated registers reported different | open as a `tool:` row; `make rtl-equiv` proved all 14 modules |
-| Sign-off `structure` | `ind_data[60]` tied low (record bit 60 is zero) | listed under `[[allow]]` after the run |
-| Sign-off `ir`, own power-sources | feed points of release 1.1's die | table written again from run 18's grid |
+| Sign-off `structure` | `ind_data[60]` tied low (record bit 60 is zero) | listed under `[[allow]]`; the check alone then passed on run 18's database |
+| Sign-off `ir`, own power-sources | feed points of release 1.1's die | table written again from run 18's grid; the check alone then passed (drop 0.442 mV) |
 | Own handoff, handoff-bad, handoff-compare | timing view check refused the tied output | check corrected; passed on run 18's database |
 
 The corrections after the run were checked one at a time on run 18's database,
-not by a whole `make signoff`. signoff/pending holds a row for each open item.
+not by a whole `make signoff`. signoff/pending holds a row for each item still open.
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
