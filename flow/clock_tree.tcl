@@ -526,10 +526,15 @@ proc register_groups {mux_name} {
     return $groups
 }
 
-proc trim_early_registers {mux_names width} {
-    for {set round 1} {$round <= 4} {incr round} {
-        detailed_placement
-        estimate_parasitics -placement
+# On a routed database (the timing ECO) estimate is 0: the groups are
+# then timed on the parasitics loaded, in one round, and the pads are
+# legalized with the ECO's other cells.
+proc trim_early_registers {mux_names width {rounds 4} {estimate 1}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$estimate} {
+            detailed_placement
+            estimate_parasitics -placement
+        }
         set padded 0
         set added 0
         foreach mux_name $mux_names {

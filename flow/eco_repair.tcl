@@ -200,7 +200,7 @@ proc repair_design_without_diodes {} {
 # the extraction of the first round's routed result. In run 9 a single
 # round left -0.138 ns behind a fanout buffer that drove 195 fF once
 # routed, and one SRAM enable pin at 0.623 ns of slew.
-proc repair_round {round tag before saved_guides} {
+proc repair_round {round tag before saved_guides {extra_nets {}}} {
     global flow_out
     set block [ord::get_db_block]
     remove_fillers
@@ -256,6 +256,13 @@ proc repair_round {round tag before saved_guides} {
                 dict set nets [$net getName] 1
             }
         }
+    }
+    # Nets that lost pins to an added cell keep no cell of their own that
+    # changed, but their old wires still reach the pins that moved: left
+    # in place, they short to the new nets (Metal4 and Metal5 in a trial
+    # of the clock copies).
+    foreach name $extra_nets {
+        dict set nets $name 1
     }
     puts "eco_timing: round $round, $changed cells added or changed, [dict size $nets] nets to route again"
     if {[dict size $nets]} {

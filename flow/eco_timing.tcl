@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/clock_tree.tcl
 source flow/eco_common.tcl
 source flow/eco_repair.tcl
+source flow/eco_clock.tcl
 set_thread_count 12
 open_stage eco
 set ::clock_tree_built 1
@@ -34,6 +35,25 @@ report_slacks "extracted, before repair"
 
 set before [cell_states]
 remove_fillers
+
+# ---------------------------------------------------------------
+# Clock sinks on extracted wires (flow/eco_clock.tcl)
+# ---------------------------------------------------------------
+# Below the muxes the trees are the same in every mode; shift mode
+# times them from the one scan_clk.
+set extracted_nets [net_names]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_se]
+report_domain_windows $root_muxes extracted
+set clock_changed [copy_for_far_sinks $root_muxes $::eco_sink_slew 8]
+if {[llength $clock_changed]} {
+    load_parasitics_without before clock $clock_changed
+    report_domain_windows $root_muxes "with copies"
+}
+trim_early_registers $root_muxes $::eco_clock_window 3 0
+report_domain_windows $root_muxes "with pads"
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_se]
 
 # ---------------------------------------------------------------
 # Shift balance on extracted wires
@@ -161,7 +181,10 @@ unset_case_analysis [get_ports scan_se]
 # ---------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------
-repair_round 1 before $before $saved_guides
+# The nets that the clock edits and the shift balance changed fall back
+# to placement estimates for the first round.
+load_parasitics_without before clock_edits [concat $clock_changed [old_nets_of_new_cells $before $extracted_nets]]
+repair_round 1 clock_edits $before $saved_guides $clock_changed
 puts "eco_timing: round 1, [llength [slew_violations]] pins over their slew limit"
 
 # Each later round runs in a session of its own on the saved database.

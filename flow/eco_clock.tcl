@@ -1,0 +1,222 @@
+# ------------------------------------------------------------------
+# eco_clock.tcl
+# Clock tree edits of the timing ECO on extracted wires
+# ------------------------------------------------------------------
+# The tree stage balances the trees on placement estimates. Routed and
+# extracted, branches with long wires came out late and branches with
+# short wires early: in run 18 the dsp sinks spread 0.437 ns at the
+# tree stage and 0.639 ns routed, against the limit of 0.6 ns, and the
+# 776 um wire from clkbuf_leaf_1 to the gate u_gate_sp_wdata gave
+# 0.372 ns of slew at the gate at the slow corner. Leaf nets of gated
+# banks whose registers stand beside two SRAMs 400 um apart gave 9
+# register clock pins over the 150 ps typical limit. The ECO mends both
+# on the extraction, before its repair rounds:
+#   - a tree buffer whose far sinks see too much slew gets a copy of
+#     itself, on the same input net, beside those sinks;
+#   - register groups clocked early get pads (trim_early_registers),
+#     so that every domain's sinks fit a window narrower than the limit.
+
+# Slew target at the slow corner for sink clock pins: run 18's extraction
+# gave 1.29 times the typical slew there (0.251 against 0.194 ns at
+# u_combiner/sp_wdata[24]), so 0.17 ns stands for about 0.13 ns at the
+# typical corner, against the limit of 0.15 ns.
+set ::eco_sink_slew 0.17
+
+# Window of each domain's sinks after the pads, against the skew limit
+# of 0.6 ns: pads come in steps of about 0.12 ns, rounded to the nearest
+# step, so a group can stay up to 0.06 ns outside it.
+set ::eco_clock_window 0.45
+
+# Every net of the tree below a root mux, through tree buffers and the
+# functional gates
+proc clock_tree_nets {mux_name} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                set output [output_iterm $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[is_clock_gate $inst]} {
+                set gated [gated_net $iterm]
+                if {$gated ne "NULL"} {
+                    lappend nets $gated
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_slew {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] slew_max]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# The sinks of a net in two groups, the one near its driver and the
+# one far from it: two-means on the pins' places, started from the
+# driver and from the farthest sink.
+proc far_sinks {driver_at iterms} {
+    set places [lmap iterm $iterms {iterm_location $iterm}]
+    set far_at $driver_at
+    foreach place $places {
+        if {[manhattan $place $driver_at] > [manhattan $far_at $driver_at]} {
+            set far_at $place
+        }
+    }
+    set near_at $driver_at
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set near {}
+        set far {}
+        foreach iterm $iterms place $places {
+            if {[manhattan $place $far_at] < [manhattan $place $near_at]} {
+                lappend far $iterm $place
+            } else {
+                lappend near $iterm $place
+            }
+        }
+        if {![llength $far] || ![llength $near]} break
+        set near_at [centre [dict values $near]]
+        set far_at [centre [dict values $far]]
+    }
+    return [dict keys $far]
+}
+
+# A tree buffer whose sinks (registers, SRAM and gate clock pins) see
+# more than slew_limit ns at the slow corner gets a copy of its own
+# cell beside its far sinks, fed from its own input net, so that those
+# sinks keep the same number of stages. A copy needs room on the input
+# net within max_fanout. Returns the names of the extracted nets that
+# changed.
+set ::clock_copy_index 0
+
+proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
+    set block [ord::get_db_block]
+    set changed {}
+    set copies 0
+    set left {}
+    foreach mux_name $mux_names {
+        foreach net [clock_tree_nets $mux_name] {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![is_tree_cell $driver]} continue
+            set sinks {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_antenna $inst] || [is_tree_cell $inst]} continue
+                lappend sinks $iterm
+                set worst [expr {max($worst, [pin_slew $iterm])}]
+            }
+            if {$worst <= $slew_limit} continue
+            set input [[$driver findITerm A] getNet]
+            set far [far_sinks [iterm_location [output_iterm $driver]] $sinks]
+            if {![llength $far] || [llength $far] == [llength $sinks]} {
+                lappend left [format "%s (%.3f ns, one group)" [$net getName] $worst]
+                continue
+            }
+            if {[net_load_count $input] >= $max_fanout} {
+                lappend left [format "%s (%.3f ns, input net full)" [$net getName] $worst]
+                continue
+            }
+            set name clkcopy_[incr ::clock_copy_index]
+            while {[$block findInst $name] ne "NULL"} {
+                set name clkcopy_[incr ::clock_copy_index]
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            lassign [clamp_to_core {*}[centre [lmap iterm $far {iterm_location $iterm}]]] x y
+            $copy setLocation [dbu $x] [dbu $y]
+            $copy setPlacementStatus PLACED
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $output
+            lappend changed [$net getName] [$input getName]
+            incr copies
+            puts [format "eco_clock: %s copies %s (%s) for %d of %d sinks, %.3f ns of slew, at (%.1f, %.1f)" \
+                      $name [$driver getName] [[$driver getMaster] getName] [llength $far] \
+                      [llength $sinks] $worst $x $y]
+        }
+    }
+    puts "eco_clock: $copies buffer copies, [llength $left] nets over the slew target left as they are"
+    foreach entry $left {
+        puts "eco_clock: left $entry"
+    }
+    return [lsort -unique $changed]
+}
+
+proc net_names {} {
+    set names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        dict set names [$net getName] 1
+    }
+    return $names
+}
+
+# Names of the extracted nets (those in old_nets) on cells that the ECO
+# added since the states in before were taken
+proc old_nets_of_new_cells {before old_nets} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $old_nets [$net getName]]} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return $names
+}
+
+# Parasitics again, with the named nets left to placement estimates
+# until they are routed and extracted
+proc load_parasitics_without {tag new_tag names} {
+    global flow_out
+    set file [open $flow_out/reports/${new_tag}_nets.txt w]
+    puts $file [join [lsort -unique $names] \n]
+    close $file
+    foreach corner {slow fast} {
+        exec python3 flow/spef_drop.py $flow_out/reports/${tag}_$corner.spef \
+            $flow_out/reports/${new_tag}_$corner.spef $flow_out/reports/${new_tag}_nets.txt
+    }
+    load_parasitics $new_tag
+}
+
+# Each domain's sink window, earliest and latest late arrival
+proc report_domain_windows {mux_names title} {
+    foreach mux_name $mux_names {
+        lassign [arrival_window [tree_sinks $mux_name]] low high
+        puts [format "eco_clock: %s %-26s %.3f to %.3f, skew %.3f" $title $mux_name $low $high \
+                  [expr {$high - $low}]]
+    }
+}
