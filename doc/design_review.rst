@@ -242,8 +242,10 @@ The findings are given in the table below.
      - Every buffer that a gate drives is placed beside the gate, and every tree
        buffer is sized to its load. Late gates move up their branch in one round,
        the buffers nearest the latest sinks grow while that helps, and the shift
-       balance keeps its first target and never passes the latest tree
-       (specification, section 11.4).
+       balance keeps its first target and never passes the latest tree. On the
+       extraction of the routed layout, the timing ECO gives each tree buffer whose
+       far sinks see too much slew a copy of itself beside them, and pads the early
+       register groups to a window of 0.45 ns (specification, section 11.4).
      - clock report on the tree stage, and on the routed layout in make signoff
      - open: at the tree stage of commit bc66fc0 the clock report passes (func dsp
        2.689 ns, shift 2.663 ns). Routed in run 18, every insertion is within 2.7 ns

@@ -853,6 +853,26 @@ taking any tree past the latest sink of the three, so that the span stays within
 0.6 ns and no tree's insertion grows. A port wire whose last segment would be
 longer than 500 um gets one more repeater at its loads.
 
+Placement estimates do not hold for the trees once routed. Branches with long wires
+come out later than estimated and those with short wires earlier: in run 18 the dsp
+sinks spread 0.437 ns at the tree stage and 0.639 ns routed. Some gates also stand
+far from their buffer, and some gated banks sit on both sides of an SRAM stack, so
+their wires give slow edges. The timing ECO therefore mends the trees on the
+extraction of the routed layout, before its repair rounds, and times them in shift
+mode (flow/eco_clock.tcl):
+
+- A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner gets
+  a copy of itself beside its far sinks. The copy is fed from the buffer's own
+  input net, so those sinks keep their number of stages, and it is made only where
+  that net has room under the fanout limit. The extraction gives 1.29 times the
+  typical slew at the slow corner, so 0.17 ns stands for about 0.13 ns at the
+  typical corner, against the limit of 0.15 ns.
+- Register groups that are clocked more than 0.45 ns ahead of their domain's
+  latest sink get buf_1 pads, in up to three rounds, as at the tree stage. No pad
+  goes on the latest branch, so no insertion grows.
+- Every net that these edits change gets a new global route under a new name, and
+  is routed again with the repair round's cells.
+
 11.5 Functional clock gates
 ---------------------------
 

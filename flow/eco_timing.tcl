@@ -182,8 +182,17 @@ unset_case_analysis [get_ports scan_se]
 # Repair rounds
 # ---------------------------------------------------------------
 # The nets that the clock edits and the shift balance changed fall back
-# to placement estimates for the first round.
-load_parasitics_without before clock_edits [concat $clock_changed [old_nets_of_new_cells $before $extracted_nets]]
+# to placement estimates for the first round. They also get new global
+# routes under new names: the global router had routed them before the
+# edits, and in its incremental mode it kept their old pins, so that a
+# copy's input pin on the far side of an SRAM got no guide and the
+# detailed router left 54 shorts with the SRAMs' Metal4 supply pins
+# (trial on run 18's database).
+set edited_nets [concat $clock_changed [old_nets_of_new_cells $before $extracted_nets]]
+load_parasitics_without before clock_edits $edited_nets
+foreach name $edited_nets {
+    dict unset saved_guides $name
+}
 repair_round 1 clock_edits $before $saved_guides $clock_changed
 puts "eco_timing: round 1, [llength [slew_violations]] pins over their slew limit"
 
