@@ -64,6 +64,14 @@ proc pin_slew {iterm} {
     return [get_property [get_pins [pin_name $iterm]] slew_max]
 }
 
+# Drive strength of a buffer or inverter, from its cell name
+proc buffer_drive {inst} {
+    if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> drive]} {
+        error "eco_clock: no drive strength in [[$inst getMaster] getName]"
+    }
+    return $drive
+}
+
 proc manhattan {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -135,6 +143,11 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
             }
             if {$worst <= $slew_limit} continue
             set input [[$driver findITerm A] getNet]
+            set feeder [driver_inst $input]
+            if {$feeder eq "NULL" || ![is_tree_cell $feeder]} {
+                lappend left [format "%s (%.3f ns, input net not driven by a tree buffer)" [$net getName] $worst]
+                continue
+            }
             set far [far_sinks [iterm_location [output_iterm $driver]] $sinks]
             if {![llength $far] || [llength $far] == [llength $sinks]} {
                 lappend left [format "%s (%.3f ns, one group)" [$net getName] $worst]
@@ -165,6 +178,14 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
             puts [format "eco_clock: %s copies %s (%s) for %d of %d sinks, %.3f ns of slew, at (%.1f, %.1f)" \
                       $name [$driver getName] [[$driver getMaster] getName] [llength $far] \
                       [llength $sinks] $worst $x $y]
+            # The input net now runs to the far sinks too. Its driver may be
+            # a buf_1 pad, which gave 1.46 ns of slew on the wire across an
+            # SRAM stack to a copy (trial on run 18's database): it takes at
+            # least the cell of the buffer that was copied.
+            if {[buffer_drive $feeder] < [buffer_drive $driver]} {
+                puts "eco_clock: [$feeder getName] grows from [[$feeder getMaster] getName] to [[$driver getMaster] getName]"
+                $feeder swapMaster [$driver getMaster]
+            }
         }
     }
     puts "eco_clock: $copies buffer copies, [llength $left] nets over the slew target left as they are"
