@@ -529,14 +529,17 @@ proc register_groups {mux_name} {
 # On a routed database (the timing ECO) estimate is 0: the groups are
 # then timed on the parasitics loaded, in one round, and the pads are
 # legalized with the ECO's other cells.
-proc trim_early_registers {mux_names width {rounds 4} {estimate 1}} {
+proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         if {$estimate} {
             detailed_placement
             estimate_parasitics -placement
         }
-        set padded 0
-        set added 0
+        # Each tree's groups with their earliest arrival, and each tree's
+        # latest; with common set, every tree is held to the latest of all
+        # (the scan_clk span in shift mode).
+        set trees {}
+        set latest_all -1e9
         foreach mux_name $mux_names {
             set lows {}
             set latest -1e9
@@ -550,6 +553,16 @@ proc trim_early_registers {mux_names width {rounds 4} {estimate 1}} {
                 lassign [arrival_window [lindex $group 2]] low high
                 lappend lows $low
                 set latest [expr {max($latest, $high)}]
+            }
+            lappend trees [list $groups $lows $latest]
+            set latest_all [expr {max($latest_all, $latest)}]
+        }
+        set padded 0
+        set added 0
+        foreach tree $trees {
+            lassign $tree groups lows latest
+            if {$common} {
+                set latest $latest_all
             }
             foreach group $groups low $lows {
                 lassign $group net mixed registers
