@@ -10,11 +10,17 @@
 # 0.372 ns of slew at the gate at the slow corner. Leaf nets of gated
 # banks whose registers stand beside two SRAMs 400 um apart gave 9
 # register clock pins over the 150 ps typical limit. The ECO mends both
-# on the extraction, before its repair rounds:
-#   - a tree buffer whose far sinks see too much slew gets a copy of
-#     itself, on the same input net, beside those sinks;
-#   - register groups clocked early get pads (trim_early_registers),
-#     so that every domain's sinks fit a window narrower than the limit.
+# on extractions of the routed layout:
+#   - before its first round, a tree buffer whose far sinks see too much
+#     slew gets a copy of itself, on the same input net, beside those
+#     sinks (copy_for_far_sinks);
+#   - before its second round, on the extraction of the first, register
+#     groups clocked early get pads (trim_early_registers), so that every
+#     domain's sinks, and in shift mode those of all three trees, fit a
+#     window narrower than the limit (pad_early_groups). Pads decided on
+#     placement estimates of the copies' nets came out up to 0.25 ns
+#     longer than planned once routed (trial on run 18's database), so
+#     the pads wait for the copies to be routed and extracted.
 
 # Slew target at the slow corner for sink clock pins: run 18's extraction
 # gave 1.29 times the typical slew there (0.251 against 0.194 ns at
@@ -64,13 +70,40 @@ proc pin_slew {iterm} {
     return [get_property [get_pins [pin_name $iterm]] slew_max]
 }
 
-# Drive strength of a buffer or inverter, from its cell name
-proc buffer_drive {inst} {
-    if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> drive]} {
-        error "eco_clock: no drive strength in [[$inst getMaster] getName]"
+# Cell for a tree buffer from its load: its loads' pins and a star of
+# wire from its output to each of them, against the inner limits
+# (clock_tree.tcl)
+proc feeder_cell {inst} {
+    set output [output_iterm $inst]
+    set at [iterm_location $output]
+    set load 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+        set load [expr {$load + [pin_capacitance [[[$iterm getInst] getMaster] getName] \
+                                     [[$iterm getMTerm] getName]] \
+                            + [manhattan $at [iterm_location $iterm]] * $::clock_wire_capacitance}]
+    }
+    set current [[$inst getMaster] getName]
+    set chosen sg13g2_buf_16
+    dict for {cell limit} $::inner_limits {
+        if {$load <= $limit} {
+            set chosen $cell
+            break
+        }
+    }
+    if {[buffer_drive_of $chosen] < [buffer_drive_of $current]} {
+        return $current
+    }
+    return $chosen
+}
+
+proc buffer_drive_of {cell} {
+    if {![regexp {_(\d+)$} $cell -> drive]} {
+        error "eco_clock: no drive strength in $cell"
     }
     return $drive
 }
+
 
 proc manhattan {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -180,11 +213,15 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
                       [llength $sinks] $worst $x $y]
             # The input net now runs to the far sinks too. Its driver may be
             # a buf_1 pad, which gave 1.46 ns of slew on the wire across an
-            # SRAM stack to a copy (trial on run 18's database): it takes at
-            # least the cell of the buffer that was copied.
-            if {[buffer_drive $feeder] < [buffer_drive $driver]} {
-                puts "eco_clock: [$feeder getName] grows from [[$feeder getMaster] getName] to [[$driver getMaster] getName]"
-                $feeder swapMaster [$driver getMaster]
+            # SRAM stack to a copy, or the buf_4 at the apb root, which then
+            # made the whole apb tree 0.15 ns later (trials on run 18's
+            # database). It takes the smallest cell that drives its new load
+            # within the inner slew target, and never a smaller one than it
+            # has.
+            set cell [feeder_cell $feeder]
+            if {$cell ne [[$feeder getMaster] getName]} {
+                puts "eco_clock: [$feeder getName] grows from [[$feeder getMaster] getName] to $cell"
+                $feeder swapMaster [[ord::get_db] findMaster $cell]
             }
         }
     }
@@ -240,4 +277,35 @@ proc report_domain_windows {mux_names title} {
         puts [format "eco_clock: %s %-26s %.3f to %.3f, skew %.3f" $title $mux_name $low $high \
                   [expr {$high - $low}]]
     }
+}
+
+# Pads for the early register groups on the extraction named by tag, in
+# shift mode: each domain to its own latest sink, then all three trees
+# to the latest of all (the scan_clk span). The nets that the pads change
+# fall back to placement estimates, and lose their guides so that they
+# are routed anew. Returns the tag of the parasitics so loaded.
+proc pad_early_groups {tag before saved_guides_name} {
+    upvar $saved_guides_name saved_guides
+    set root_muxes {u_clkctl_dsp/u_mux/u_cell u_clkctl_rx/u_mux/u_cell u_clkmux_apb/u_cell}
+    set extracted_nets [net_names]
+    remove_fillers
+    load_parasitics $tag
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_se]
+    report_domain_windows $root_muxes "extracted"
+    trim_early_registers $root_muxes $::eco_clock_window 3 0
+    report_domain_windows $root_muxes "with pads"
+    trim_early_registers $root_muxes $::eco_clock_window 3 0 1
+    report_domain_windows $root_muxes "with span pads"
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_se]
+    set edited [old_nets_of_new_cells $before $extracted_nets]
+    if {![llength $edited]} {
+        return $tag
+    }
+    load_parasitics_without $tag clock_pads $edited
+    foreach name $edited {
+        dict unset saved_guides $name
+    }
+    return clock_pads
 }

@@ -15,5 +15,12 @@ set_repair_rules
 set_routing
 
 set round $::env(ECO_ROUND)
-repair_round $round after_[expr {$round - 1}] [cell_states] [save_guides]
+set tag after_[expr {$round - 1}]
+set before [cell_states]
+set saved_guides [save_guides]
+if {$round == 2} {
+    source flow/eco_clock.tcl
+    set tag [pad_early_groups $tag $before saved_guides]
+}
+repair_round $round $tag $before $saved_guides
 puts "eco_timing: round $round, [llength [slew_violations]] pins over their slew limit"

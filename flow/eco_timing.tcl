@@ -48,10 +48,8 @@ report_domain_windows $root_muxes extracted
 set clock_changed [copy_for_far_sinks $root_muxes $::eco_sink_slew 8]
 if {[llength $clock_changed]} {
     load_parasitics_without before clock $clock_changed
-    report_domain_windows $root_muxes "with copies"
+    report_domain_windows $root_muxes "with copies, estimated"
 }
-trim_early_registers $root_muxes $::eco_clock_window 3 0
-report_domain_windows $root_muxes "with pads"
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_se]
 
@@ -175,15 +173,6 @@ foreach mux_name $root_muxes {
     lassign [arrival_window [tree_sinks $mux_name]] low high
     puts [format "eco_timing: shift %-26s %.3f to %.3f after the pads" $mux_name $low $high]
 }
-
-# The pads ahead of the muxes move whole trees and leave the span at the
-# earliest tree's early groups: in a trial on run 18's database the dsp
-# tree's window began at 2.048 ns and the apb tree's ended at 2.638 ns
-# (0.590 ns against 0.6). Groups more than the window ahead of the
-# latest sink of all three trees get pads of their own, which narrows
-# each tree's window in every mode.
-trim_early_registers $root_muxes $::eco_clock_window 3 0 1
-report_domain_windows $root_muxes "shift, with span pads"
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_se]
 
