@@ -251,4 +251,7 @@ The findings are given in the table below.
        2.689 ns, shift 2.663 ns). Routed in run 18, every insertion is within 2.7 ns
        (2.646 ns at most), but the dsp skew is 0.639 ns and the scan_clk span
        0.669 ns, and 9 clock pins are over 150 ps, because the tree builder leaves
-       gates up to 831 um from their buffer (runs/run18.rst, section 3)
+       gates up to 831 um from their buffer (runs/run18.rst, section 3). With the
+       ECO's clock edits on run 18's database the clock report passes (dsp skew
+       0.491 ns, span 0.499 ns, run 19, trial 19e), but no whole make signoff has
+       run with them

@@ -857,21 +857,29 @@ Placement estimates do not hold for the trees once routed. Branches with long wi
 come out later than estimated and those with short wires earlier: in run 18 the dsp
 sinks spread 0.437 ns at the tree stage and 0.639 ns routed. Some gates also stand
 far from their buffer, and some gated banks sit on both sides of an SRAM stack, so
-their wires give slow edges. The timing ECO therefore mends the trees on the
-extraction of the routed layout, before its repair rounds, and times them in shift
-mode (flow/eco_clock.tcl):
+their wires give slow edges. The timing ECO therefore mends the trees on
+extractions of the routed layout, and times them in shift mode
+(flow/eco_clock.tcl):
 
-- A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner gets
-  a copy of itself beside its far sinks. The copy is fed from the buffer's own
-  input net, so those sinks keep their number of stages, and it is made only where
-  that net has room under the fanout limit. The extraction gives 1.29 times the
+- Before the first repair round, a tree buffer whose sinks see more than 0.17 ns
+  of slew at the slow corner gets a copy of itself beside its far sinks. The copy
+  is fed from the buffer's own input net, so those sinks keep their number of
+  stages, and it is made only where a tree buffer drives that net and the net has
+  room under the fanout limit. That buffer then takes the smallest cell that drives
+  its new load, a star of wire to each of its loads, within the inner slew target.
+  The extraction gives 1.29 times the
   typical slew at the slow corner, so 0.17 ns stands for about 0.13 ns at the
   typical corner, against the limit of 0.15 ns.
-- Register groups that are clocked more than 0.45 ns ahead of their domain's
-  latest sink get buf_1 pads, in up to three rounds, as at the tree stage. No pad
-  goes on the latest branch, so no insertion grows.
+- Before the second round, on the extraction of the first, register groups that
+  are clocked more than 0.45 ns ahead of their domain's latest sink get buf_1
+  pads, in up to three passes, as at the tree stage, and then those more than
+  0.45 ns ahead of the latest sink of all three trees, for the scan_clk span. No
+  pad goes on the latest branch, so no insertion grows. Pads wait for the copies
+  to be routed, since pads decided on placement estimates of the copies' nets
+  came out up to 0.25 ns longer than planned.
 - Every net that these edits change gets a new global route under a new name, and
-  is routed again with the repair round's cells.
+  is routed again with the repair round's cells. Repair rounds go on, four at
+  most, while a pin is over its slew limit or a slack is negative.
 
 11.5 Functional clock gates
 ---------------------------

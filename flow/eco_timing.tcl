@@ -198,7 +198,9 @@ puts "eco_timing: round 1, [llength [slew_violations]] pins over their slew limi
 # In the session of round 1, the global router of round 2 stopped with a
 # segmentation fault in the pin access (run 14), and the same round ran
 # clean from the saved database. Rounds go on while a pin stays over its
-# slew limit on the extraction, four at most.
+# slew limit or a slack is negative on the extraction, four at most: the
+# second round, whose pads move the clocks, left -0.01 ns of hold with no
+# pin over its slew limit (trial 19e on run 18's database).
 for {set round 2} {$round <= 4} {incr round} {
     set ::env(ECO_ROUND) $round
     set log $flow_out/logs/eco_timing_round_$round.log
@@ -211,6 +213,11 @@ for {set round 2} {$round <= 4} {incr round} {
     if {![regexp "eco_timing: round $round, (\\d+) pins over their slew limit" $text -> over]} {
         error "eco_timing: round $round gave no count of slew violations, see $log"
     }
-    puts "eco_timing: round $round, $over pins over their slew limit"
-    if {!$over} break
+    set after [string range $text [string first "eco_timing: extracted, after round $round" $text] end]
+    if {![regexp {worst slack max (\S+)} $after -> setup] || ![regexp {worst slack min (\S+)} $after -> hold]
+        || ![string is double -strict $setup] || ![string is double -strict $hold]} {
+        error "eco_timing: round $round gave no extracted slacks, see $log"
+    }
+    puts "eco_timing: round $round, $over pins over their slew limit, worst setup $setup ns, worst hold $hold ns"
+    if {!$over && $setup >= 0 && $hold >= 0} break
 }

@@ -206,6 +206,15 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router markers
      - 1,333,023
      - run18.rst
+   * - 19, trials of the timing ECO's clock edits on run 18's routed database
+     - timing ECO (extracted after its repair rounds)
+     - see run19.rst
+     - --
+     - see run19.rst
+     - --
+     - see run19.rst
+     - --
+     - run19.rst
 
 RTL freeze
 ==========

@@ -18,7 +18,7 @@ shift, capture).
 
 **Release 1.1 (commit fb36b52, run 16) is the signed-off release. The commits after
 c669d89 add functional clock gating for lower power; their first whole sign-off
-(run 18) failed, and they are not signed off.** To rebuild release 1.1, check out
+(run 18) failed, no whole sign-off has run since, and they are not signed off.** To rebuild release 1.1, check out
 fb36b52 and run `make signoff` with an empty build folder (1 h 31 min on the machine
 of run 16).
 
@@ -52,6 +52,18 @@ workload, with setup +0.145 ns and hold +0.011 ns, and every insertion delay wit
 
 The corrections after the run were checked one at a time on run 18's database,
 not by a whole `make signoff`. signoff/pending holds a row for each item still open.
+
+Since run 18 the timing ECO mends the clock trees on the extraction of the routed
+layout (specification, section 11.4; flow/eco_clock.tcl): a tree buffer whose far
+sinks see too much slew gets a copy of itself beside them, and after the first
+repair round the early register groups get pads. On run 18's database (run 19,
+trial 19e, runs/run19.rst) the own clock report then passed, with dsp skew
+0.491 ns, scan_clk span 0.499 ns and every insertion within 2.642 ns, and the worst
+register clock-pin slew came to 0.181 ns at the slow corner (about 0.140 ns typical).
+That trial's second round left -0.01 ns of hold; the ECO now goes on to further
+rounds while a slack is negative. None of this has been through a whole
+`make signoff` or the sign-off command. The sign-off `rtl` check, tried again with
+signoff 1.6d, gave the same result as in run 18 (runs/run19.rst, section 5).
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
