@@ -253,5 +253,6 @@ The findings are given in the table below.
        0.669 ns, and 9 clock pins are over 150 ps, because the tree builder leaves
        gates up to 831 um from their buffer (runs/run18.rst, section 3). With the
        ECO's clock edits on run 18's database the clock report passes (dsp skew
-       0.491 ns, span 0.499 ns, run 19, trial 19e), but no whole make signoff has
-       run with them
+       0.491 ns, span 0.499 ns, run 19, trials 19e and 19f) and so does the
+       sign-off clocks check (131.52 ps typical, trial 19f), but no whole make
+       signoff has run with them

@@ -18,6 +18,12 @@ the input that a clean build of these commits reaches. That build and three othe
 (commits 6b336a3, 7e755f2 and e3abd76) were stopped before their timing ECO, as
 each trial below found a fault in the ECO that they carried.
 
+The layout of trial 19f after the final stage (flow/gds_picture.py on its GDS:
+Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow) is shown below.
+
+.. image:: run19.png
+   :width: 600
+
 Windows are the earliest and latest late arrival at the register and SRAM clock
 pins of each tree in shift mode (both scan inputs held at 1), at the slow corner,
 from the ECO's own extraction (flow/extract.tcl), which is also the one that the
@@ -101,13 +107,16 @@ The trials and their results are given in the table below.
      - 19e, and the rounds go on while a slack is negative (working tree after
        commit 12f9699): the third round was run alone on trial 19e's database
        (``ECO_ROUND=3 openroad ... flow/eco_round.tcl``).
-     - See section 3.
+     - Routed clean (0 router violations). Extracted after the third round: setup
+       +0.13 ns, hold +0.02 ns, no pin over its slew limit. The clock report gave the
+       same figures as on trial 19e (section 3).
 
-3 Clock report on trial 19e
-===========================
+3 Clock report on trials 19e and 19f
+====================================
 
 ``scripts/clock_report.tcl`` on trial 19e's database after its second round, with
-``CLOCK_DB`` naming it, gave ``CLOCK PASS``, as shown below.
+``CLOCK_DB`` naming it, gave ``CLOCK PASS``, as shown below, and gave the same
+figures and ``CLOCK PASS`` on trial 19f's database after the third round.
 
 ========  ======  ========  ==========  =====
 Mode      Domain  Earliest  Insertion   Skew
@@ -126,24 +135,33 @@ the copy ``clkcopy_3``, and the earliest ``u_interf/average[49]``. Against run 1
 (dsp skew 0.639 ns, span 0.669 ns) both now meet 0.6 ns.
 
 The worst register clock-pin slew on the ECO's extraction after the second round is
-0.181 ns at the slow corner (``u_regs/u_dsp_agent/btbl_addr[7]``), about 0.140 ns
-at the typical corner by the ratio of 1.29 that run 18's extraction gave between the
-two corners (flow/eco_clock.tcl). The sign-off clocks check, which judges it at the typical
-corner against 150 ps, was not run on this database. The gate clock pin of
-``u_gate_sp_wdata`` is at 0.209 ns, against 0.415 ns before the copies.
+0.181 ns at the slow corner (``u_regs/u_dsp_agent/btbl_addr[7]``). The gate clock
+pin of ``u_gate_sp_wdata`` is at 0.209 ns, against 0.415 ns before the copies.
 
-4 Not run
+4 Sign-off clocks check on trial 19f
+====================================
+
+Trial 19f's database was taken through the final stage and GDS (flow/final.tcl and
+flow/gds.sh, from a clone of commit 1bd4558 with its own build folder), and
+``signoff run signoff/rlm.toml --only clocks`` ran on it (765 s). All 24 items of
+the clocks check passed: the worst clock-pin slew at the typical corner is
+131.52 ps at ``u_combiner/sp_wdata[27]``, with none of 9,820 pins over 150 ps
+(run 18: 194.35 ps, 9 pins over), and every port skew is within its limit (dsp
+0.093 ns, rx 0.167 ns, apb 0.224 ns at the slow corner). The only failed item was
+the pending row ``rlm:clocks``, under which nothing failed, so the row was removed.
+
+5 Not run
 =========
 
 - No whole ``make signoff`` has run with these ECO changes. The four clean builds
   named above were stopped before their timing ECO.
-- The sign-off (``signoff run``) was not run on any trial database, so the clocks
-  check's slew at the typical corner, the power of the 651 pads and the 5 copies,
-  and every other sign-off figure after these changes are not known.
-- The trials ran on run 18's ``eco.odb`` only; the final stage, GDS and hand-off
-  views were not made from them.
+- Of the sign-off, only the clocks check ran on a trial database. Power (with the
+  651 pads and 5 copies that the ECO added), timing, DRC, LVS, antennas and every
+  other check after these changes were not run.
+- The hand-off views were not made from the trials.
 
-5 Sign-off rtl check with signoff 1.6d
+
+6 Sign-off rtl check with signoff 1.6d
 ======================================
 
 ``signoff run signoff/rlm.toml --only rtl`` with signoff 1.6d on run 18's database

@@ -43,8 +43,8 @@ workload, with setup +0.145 ns and hold +0.011 ns, and every insertion delay wit
 
 | Item | Run 18 | State |
 |---|---|---|
-| Sign-off `clocks` | 9 register clock pins over 150 ps at the typical corner (194.35 ps) | open (DR-21) |
-| Own clock report | dsp skew 0.639 ns, scan_clk span 0.669 ns, limit 0.6 ns | open (DR-21) |
+| Sign-off `clocks` | 9 register clock pins over 150 ps at the typical corner (194.35 ps) | passed on run 19, trial 19f (131.52 ps); no whole run yet (DR-21) |
+| Own clock report | dsp skew 0.639 ns, scan_clk span 0.669 ns, limit 0.6 ns | passed on run 19, trials 19e and 19f (0.491 and 0.499 ns); no whole run yet (DR-21) |
 | Sign-off `rtl` | 7 outputs and 1,701 gated registers reported different | open as a `tool:` row; `make rtl-equiv` proved all 14 modules |
 | Sign-off `structure` | `ind_data[60]` tied low (record bit 60 is zero) | listed under `[[allow]]`; the check alone then passed on run 18's database |
 | Sign-off `ir`, own power-sources | feed points of release 1.1's die | table written again from run 18's grid; the check alone then passed (drop 0.442 mV) |
@@ -59,11 +59,15 @@ sinks see too much slew gets a copy of itself beside them, and after the first
 repair round the early register groups get pads. On run 18's database (run 19,
 trial 19e, runs/run19.rst) the own clock report then passed, with dsp skew
 0.491 ns, scan_clk span 0.499 ns and every insertion within 2.642 ns, and the worst
-register clock-pin slew came to 0.181 ns at the slow corner (about 0.140 ns typical).
-That trial's second round left -0.01 ns of hold; the ECO now goes on to further
-rounds while a slack is negative. None of this has been through a whole
-`make signoff` or the sign-off command. The sign-off `rtl` check, tried again with
-signoff 1.6d, gave the same result as in run 18 (runs/run19.rst, section 5).
+register clock-pin slew came to 0.181 ns at the slow corner. That trial's second
+round left -0.01 ns of hold; the ECO now goes on to further rounds while a slack is
+negative, and its third round (trial 19f) ended at setup +0.13 ns and hold
++0.02 ns on the ECO's extraction. The sign-off clocks check on trial 19f's database
+passed all 24 items, with the worst clock-pin slew at 131.52 ps typical and no pin
+over 150 ps, so its pending row was removed. No whole `make signoff` has run with
+these changes, and no other sign-off check has run on them. The sign-off `rtl`
+check, tried again with signoff 1.6d, gave the same result as in run 18
+(runs/run19.rst, section 6).
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
