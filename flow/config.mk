@@ -18,7 +18,10 @@ SRAM_MACROS   = RM_IHPSG13_2P_256x32_c2_bm_bist \
 export DESIGN_NAME     = rlm
 export DESIGN_NICKNAME = rlm
 export PLATFORM        = ihp-sg13g2
-export VERILOG_FILES   = $(addprefix $(RLM_ROOT)/,$(shell sed -e 's/\#.*//' $(RLM_FILELIST)))
+# The clock gate wrapper is read in its cell view (flow/rlm_clkgate_cell.sv):
+# the RTL's wrapper gives the kit cell's function, the netlist the cell.
+RLM_RTL_FILES          = $(shell sed -e 's/\#.*//' $(RLM_FILELIST))
+export VERILOG_FILES   = $(addprefix $(RLM_ROOT)/,$(patsubst rtl/rlm_clkgate.sv,flow/rlm_clkgate_cell.sv,$(RLM_RTL_FILES)))
 export SDC_FILE        = $(RLM_ROOT)/constraints/rlm_func.sdc
 
 # The platform carries only some of the kit macros, so every view

@@ -25,7 +25,7 @@ flow-force:
 # Synthesis
 # ---------------------------------------------------------------
 $(FLOW_OUT)/synth.v: flow-force
-	@$(STAGE) synth "flow/synth.sh flow/config.mk flow/synth_register_names.tcl scripts/unit_cells.sh $(RLM_FILELIST) $(RLM_SOURCES)" \
+	@$(STAGE) synth "flow/synth.sh flow/config.mk flow/synth_register_names.tcl scripts/unit_cells.sh flow/rlm_clkgate_cell.sv $(RLM_FILELIST) $(RLM_SOURCES)" \
 	    flow/synth.sh
 
 flow-synth: $(FLOW_OUT)/synth.v

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // rlm_clkgate.sv
-// Latch-based clock gate around the kit cell
+// Latch-based clock gate: the function of the kit cell sg13g2_slgcp_1
 // ------------------------------------------------------------------
 
 module rlm_clkgate (
@@ -10,11 +10,14 @@ module rlm_clkgate (
   output logic gclk
 );
 
-  sg13g2_slgcp_1 u_cell (
-    .CLK  (clk),
-    .GATE (enable),
-    .SCE  (test_enable),
-    .GCLK (gclk)
-  );
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gclk = clk & enable_latched;
 
 endmodule
