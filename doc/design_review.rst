@@ -17,8 +17,8 @@ DR-01 to DR-11 come from the first review and DR-12 to DR-17 from the second. DR
 comes from the report of the sign-off rtl check on run 12 (runs/rtl_check.rst).
 DR-19 and DR-20 come from a review of the clocking change (specification, sections
 11.4 and 11.5) that saw the requirements, the specification and the plan of the
-change, and DR-21 from the tree stage of its first trial (runs/power.rst,
-section 3). The
+change, DR-21 from the tree stage of its first trial (runs/power.rst,
+section 3), and DR-22 from the report of the sign-off rtl check on run 18. The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -256,3 +256,15 @@ The findings are given in the table below.
        0.491 ns, span 0.499 ns, run 19, trials 19e and 19f) and so does the
        sign-off clocks check (131.52 ps typical, trial 19f), but no whole make
        signoff has run with them
+   * - DR-22
+     - The sign-off rtl check reads a kit cell that the RTL instantiates as a black
+       box. With each gate written as an sg13g2_slgcp_1 instance, the RTL model had
+       no clock behind the 173 gates, and on run 18 the check reported 7 outputs and
+       1,701 registers of gated banks as different.
+     - high
+     - The wrapper ``rlm_clkgate`` describes the cell's function (latch open while
+       the clock is low, then AND), and synthesis reads the wrapper's cell view, so
+       the netlist keeps the kit cell (specification, section 11.5).
+     - sign-off rtl check; make rtl-equiv
+     - passed on run 18's database: rtl check 7 of 7 items, with the RTL of commit
+       15d8046 (runs/run20.rst, section 2)

@@ -894,6 +894,15 @@ synchronizers and every synchronizer stage stay on the domain's root tree. The d
 of each bank and the workload that gave it are recorded in the power record
 (runs/power.rst, section 2).
 
+The wrapper ``rlm_clkgate`` (rtl/rlm_clkgate.sv) describes the cell's function: a
+latch that is open while the clock is low and takes the enable or the test enable,
+and an AND of the clock with the latch's output. Synthesis reads the wrapper's cell
+view (flow/rlm_clkgate_cell.sv, named in flow/config.mk) in its place, so every gate
+of the netlist, the capture gates of section 11.3 among them, is one
+sg13g2_slgcp_1. The sign-off rtl check compares that cell in the final netlist with
+the wrapper's latch and AND; a kit cell that the RTL instantiated would be read there
+as a black box with no clock behind it.
+
 The gates of each unit are given in the table below, counted on the placed
 netlist. The other 647 flops of the block are in the SRAM wrappers' memory test
 engines, the clock controllers, the reset synchronizers and the MBIST, none of

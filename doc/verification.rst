@@ -564,15 +564,32 @@ interference estimator's unit testbench fills it and catches the mutant, but the
 sign-off counts ``rlm_tb`` alone, and no test of ``rlm_tb`` fills it yet, so the
 mutant stands as a listed miss.
 
+With the clock gate wrapper written as its latch and AND (commit 15d8046), the mutant
+check of ``make ci-signoff``'s sign-off configuration, run on 2026-12-23 on that RTL,
+caught 26 of 30 and 20 of 20 with ``rlm_tb`` alone, the bar of 26. The four survivors
+were ``u_interf.queue[105]`` and the two ``rlm_sram_sp`` mutants as above, and a new
+one inside the wrapper: the clock of ``u_ingest.u_gold.gen_ready[0].u_gate_x2_ready``
+stuck at 1 in ``clk & enable_latched``, so that the gated clock is the latched enable
+and the bank ``x2_ready[0]`` loads at the falling edge in its enable's cycle, half a
+cycle early. Its enable is a one-cycle pulse at the end of a cell's preparation, and
+its data, ``x2_work``, changes only at the following rising edge, so the bank takes the
+same value. The mutant shows only where the Gold generator's ``load`` reads
+``x2_ready[0]`` at the rising edge right after that pulse. No test makes that case yet,
+and no proof was run that the sequencer never makes it, so the mutant stands as a
+listed miss.
+
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were
 bound into the testbench: the element source lost one rx_clk cycle at about
 212.95 us, and the framing run then failed. The committed testbench, without those
 modules, passes all 12 runs with the figures of release 1.1. A behavioral latch and
 AND in place of the cell for Verilator alone removed the divergence, but the
-sign-off's design check refuses such a tool switch, so the wrapper keeps the kit
-cell and the fragility is open. The netlist simulations are not affected, since the
-cells' clock-to-output delays order the gated and ungated flops.
+sign-off's design check refuses such a tool switch. Since commit 15d8046 the wrapper
+itself is that latch and AND for every tool that reads the RTL, and synthesis reads
+a cell view of the wrapper (specification, section 11.5). The experiment with the
+trace-only modules has not been repeated on that RTL, so the fragility stays listed
+as open. The netlist simulations are not affected, since the cells' clock-to-output
+delays order the gated and ungated flops.
 
 9 RTL against the synthesized netlist
 =====================================
@@ -591,8 +608,9 @@ state. A register left unproven is kept uncut in a next round, up to four rounds
 each fail the module.
 
 The RTL side goes through the same state machine, memory, arithmetic and Booth passes
-as synthesis, so a fault of those passes is not found. The SRAM macros and the kit's
-clock gate and clock multiplexer are black boxes on both sides. The RTL side also runs
+as synthesis, so a fault of those passes is not found. The SRAM macros and the wrappers of the
+clock gate and clock multiplexer are black boxes on both sides (the RTL's gate is
+its latch and AND, the netlist's the kit cell). The RTL side also runs
 the ``SYNTH_CANONICALIZE_TCL`` script of ``flow/config.mk``, as synthesis does. A netlist
 made without that script, such as run 12's, is checked with ``RTL_EQUIV_HOOK=`` left
 empty.
