@@ -9,7 +9,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/rlm.toml
 RTL      := $(shell sed -e 's/\#.*//' rtl/rlm.f)
 
-.PHONY: help lint lint-bad model-test bench-bad cases cases-check units loop-bound bench mutants \
+.PHONY: help lint lint-bad model-test bench-bad cases cases-check units gold-bad loop-bound bench mutants \
         coverage early ci ci-rtl ci-flow signoff
 
 help:
@@ -61,6 +61,10 @@ units:
 	@for d in tb/unit/*/; do \
 	    echo "== $$d"; $(MAKE) -C $$d || exit 1; \
 	done
+
+# The Gold generator's bench must refuse the gate mutant of its x2_ready[0] bank
+gold-bad:
+	$(MAKE) -C tb/unit/gold bad
 
 # The unit benches and the loop bound share the combiner's build, so
 # under make -j they run one after the other.
@@ -159,7 +163,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad \
-        signoff-summary-bad enable-duty-bad power-parts-bad lint lint-bad
+        signoff-summary-bad enable-duty-bad power-parts-bad lint lint-bad gold-bad
 
 ci-flow: sim-own early flow-ci sim-own-bad
 

@@ -574,9 +574,16 @@ and the bank ``x2_ready[0]`` loads at the falling edge in its enable's cycle, ha
 cycle early. Its enable is a one-cycle pulse at the end of a cell's preparation, and
 its data, ``x2_work``, changes only at the following rising edge, so the bank takes the
 same value. The mutant shows only where the Gold generator's ``load`` reads
-``x2_ready[0]`` at the rising edge right after that pulse. No test makes that case yet,
-and no proof was run that the sequencer never makes it, so the mutant stands as a
-listed miss.
+``x2_ready[0]`` at the rising edge that ends that pulse's cycle. The element ingest
+never loads there: its ``load`` needs ``prepared``, which is low from the cycle after
+``prepare`` until the third cell is done, and in the three cases of its unit testbench
+every load fell in the cycle of ``prepare``. The Gold generator's unit testbench
+(tb/unit/gold) drives the module outside that use, with a load in the last cycle of
+cell 0's preparation, and checks ``seq_bits`` against the sequence that it computes
+from the specification, section 3.3. It passes on seeds 1 to 3, and ``make gold-bad``
+runs it with the mutant applied to that one gate (tests/cases/gold/gate_clock_stuck.sed),
+which fails every seed on those loads alone. The sign-off counts ``rlm_tb`` alone, so
+the mutant stands there as a listed miss.
 
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were
