@@ -247,15 +247,17 @@ The findings are given in the table below.
        far sinks see too much slew a copy of itself beside them, and pads the early
        register groups to a window of 0.45 ns (specification, section 11.4).
      - clock report on the tree stage, and on the routed layout in make signoff
-     - open: at the tree stage of commit bc66fc0 the clock report passes (func dsp
-       2.689 ns, shift 2.663 ns). Routed in run 18, every insertion is within 2.7 ns
+     - passed in run 20. At the tree stage of commit bc66fc0 the clock report
+       passes (func dsp 2.689 ns, shift 2.663 ns). Routed in run 18, every insertion is within 2.7 ns
        (2.646 ns at most), but the dsp skew is 0.639 ns and the scan_clk span
        0.669 ns, and 9 clock pins are over 150 ps, because the tree builder leaves
        gates up to 831 um from their buffer (runs/run18.rst, section 3). With the
        ECO's clock edits on run 18's database the clock report passes (dsp skew
        0.491 ns, span 0.499 ns, run 19, trials 19e and 19f) and so does the
-       sign-off clocks check (131.52 ps typical, trial 19f), but no whole make
-       signoff has run with them
+       sign-off clocks check (131.52 ps typical, trial 19f). Passed in run 20, a
+       clean make signoff of commit 15d8046: clock report dsp skew 0.491 ns, span
+       0.499 ns, insertion within 2.642 ns, and the sign-off clocks check 24 of 24
+       items, worst clock-pin slew 131.52 ps typical (runs/run20.rst, section 3)
    * - DR-22
      - The sign-off rtl check reads a kit cell that the RTL instantiates as a black
        box. With each gate written as an sg13g2_slgcp_1 instance, the RTL model had
@@ -266,5 +268,6 @@ The findings are given in the table below.
        the clock is low, then AND), and synthesis reads the wrapper's cell view, so
        the netlist keeps the kit cell (specification, section 11.5).
      - sign-off rtl check; make rtl-equiv
-     - passed on run 18's database: rtl check 7 of 7 items, with the RTL of commit
-       15d8046 (runs/run20.rst, section 2)
+     - passed: rtl check 7 of 7 items on run 18's database with the RTL of commit
+       15d8046, and in run 20; make rtl-equiv proved all 14 kept modules
+       (runs/run20.rst, section 2)

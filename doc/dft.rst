@@ -14,8 +14,10 @@ Hengelo-RLM test notes
 that tests all eight SRAMs at once. Scan capture runs at speed. A clock controller in
 each fast domain gives two pulses of dsp_clk or rx_clk after the tester drops
 ``scan_se``, and reports the end of the window on ``test_occ_done``. The apb domain
-has no controller. Its root takes scan_clk throughout test mode. The modes are given
-in the table below (specification, section 11.3).
+has no controller. Its root takes scan_clk throughout test mode. The functional
+clock gates below the roots (specification, section 11.5) are open in shift and
+follow their enables in capture (section 3.3.1). The modes are given in the table
+below (specification, section 11.3).
 
 =========  =========  =======  ===============================================
 Mode       test_mode  scan_se  Roots
@@ -125,7 +127,7 @@ domain's flops directly, without the synchronizers.
 
 With ``scan_se`` high, the tester pulses scan_clk at 25 MHz at most (40 ns period)
 and drives ``scan_si[7:0]`` and reads ``scan_so[7:0]`` within the scan budgets of
-*Hengelo-RLM integration notes*, section 6. A full load or unload takes 1,619
+*Hengelo-RLM integration notes*, section 6. A full load or unload takes 1,605
 cycles, the length of the longest chain (section 4). ``test_occ_sel`` is set for the
 next capture while shifting, and scan_clk ends low.
 
@@ -145,31 +147,34 @@ and high for rx_clk:
 5. Shift out the result while shifting in the next pattern.
 
 A new window starts only after ``test_occ_done`` has fallen, three fast edges after
-``scan_se`` rose, which a full shift of 1,619 cycles leaves far behind. Each pattern
+``scan_se`` rose, which a full shift of 1,605 cycles leaves far behind. Each pattern
 captures in one fast domain.
 
 3.3.1 Functional clock gates in capture
 ---------------------------------------
 
-Functional clock gates (specification, section 11.5) have ``scan_se`` on their test
-pin. In shift every gate is open, so every gated flop shifts on scan_clk. In capture
-``scan_se`` is low, and each gate follows its functional enable. A pulse reaches a
-gated bank only if the bank's enable is asserted before it: for the first pulse the
-enable comes from the loaded state, for the second from the state that the first
-pulse launched, so the enable paths and the gates' latches are tested at the
-domain's period. Holding the gates
-open in capture would leave those paths untested and would let a flop whose bank
-is idle capture in every pattern. The root is low for at least three fast periods
-before the first pulse, so each gate's latch has settled its enable by then.
+The functional clock gates (specification, section 11.5) are sg13g2_slgcp_1 cells
+with ``scan_se`` on their test pin. In run 20 there are 173 of them, 140 on dsp_clk,
+27 on rx_clk and 6 on apb_clk, and they clock 7,010 of the scan flops. In shift
+every gate is open, so every gated flop shifts on scan_clk. In capture ``scan_se`` is
+low, and each gate follows its functional enable. A pulse reaches a gated bank only
+if the bank's enable is asserted before it. For the first pulse the enable comes
+from the loaded state, and for the second from the state that the first pulse
+launched, so the enable paths and the gates' latches are tested at the domain's
+period. Holding the gates open in capture would leave those paths untested and would
+let a flop whose bank is idle capture in every pattern. The root is low for at least
+three fast periods before the first pulse, so each gate's latch has settled its
+enable by then.
 
 3.4 Capture in the apb domain
 -----------------------------
 
 The apb root is scan_clk in shift and capture alike. With ``scan_se`` low, each
 scan_clk pulse clocks the apb domain alone, while the fast roots stand still outside
-a window. The gate-level bench makes APB accesses this way, with ``scan_se`` low, and
-captures a register agent's request over capture windows of the fast domains
-(*Hengelo-RLM verification plan*, section 5).
+a window. The gates on apb_clk follow their enables as in section 3.3.1, at the
+scan_clk period. The gate-level bench makes APB accesses this way, with ``scan_se``
+low, and captures a register agent's request over capture windows of the fast
+domains (*Hengelo-RLM verification plan*, section 5).
 
 3.5 Return to func mode
 -----------------------
@@ -183,26 +188,28 @@ integration notes, section 5, as the gate-level bench does.
 
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
-``scan_so[i]``. The chains are given in the table below, from the stitch report and
-the scan shift simulation of run 16.
+``scan_so[i]``. The chains are given in the table below, from the stitch log and the
+scan shift simulation of run 20.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,606   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                16
-1      dsp     1,606   ``u_interp/u_fill/prod_high[9]``            ``u_combiner/acc0_wdata[24]``               16
-2      dsp     1,606   ``u_acc0_ram/rdata[7]``                     ``u_acc0_ram/state[2]``                     16
-3      dsp     1,606   ``u_acc0_ram/rdata[28]``                    ``u_interf/count[0]``                       16
-4      dsp     1,606   ``u_acc0_ram/rdata[47]``                    ``u_ivar_ram/state[2]``                     16
-5      rx      706     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/next_sc[1]``                     16
-6      rx      707     ``u_xbuf/ram_a_wdata[14]``                  ``u_xbuf/write_gray[8]``                    16
-7      apb     333     ``u_regs/cfg[68]``                          ``u_regs/cfg[100]``                         16
+0      dsp     1,604   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                20
+1      dsp     1,604   ``u_interp/u_fill/operand[6]``              ``u_combiner/acc0_wdata[27]``               20
+2      dsp     1,605   ``u_acc0_ram/rdata[12]``                    ``u_acc0_ram/state[2]``                     20
+3      dsp     1,604   ``u_acc0_ram/rdata[28]``                    ``u_interf/count[2]``                       20
+4      dsp     1,605   ``u_acc0_ram/rdata[46]``                    ``u_ivar_ram/state[1]``                     20
+5      rx      706     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[2]``       20
+6      rx      707     ``u_xbuf/ram_a_addr[4]``                    ``u_ingest/u_writer/header_sent[0]``        20
+7      apb     333     ``u_regs/cfg[80]``                          ``u_regs/cfg[5]``                           20
 =====  ======  ======  ==========================================  ==========================================  =====
 
-The chains hold 9,776 scan flops, every scan flop of the netlist, and no chain is
-inverted. The 52 other registers of the 9,828 that the sign-off counts are not scan
-flops. The specification leaves the controllers' flops and the synchronizer first
-stages unscanned, and no chain ends on a synchronizer first stage.
+The chains hold 9,768 scan flops, every scan flop of the netlist, and no chain is
+inverted. The gated flops among them shift through their open gates (section
+3.3.1). The 52 other registers of the 9,820 that the sign-off counts are not scan
+flops. They are the 12 flops of the two clock controllers and 40 synchronizer first
+stages outside the controllers, which the specification leaves unscanned, and no
+chain ends on a synchronizer first stage.
 
 5 Memory BIST
 =============
@@ -276,38 +283,39 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 16, built by ``make signoff`` from a clean
+case on the final netlist of run 20, built by ``make signoff`` from a clean
 checkout. The netlist simulations use the kit's cell models without delays, so
 they show the logic of the hand-over and the order of events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     16
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     20
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   16
-                                              in each domain, 18 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,776 of 9,776 scan        16
-                                              flops, 100 to 1,373 bits through each chain
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   20
+                                              in each domain, 19 glitches
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,768 of 9,768 scan        20
+                                              flops, 100 to 1,372 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  16
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  20
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         16
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         20
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
 The controller and scan simulations, the DR-07 case and the gate simulations of run
-16 belong to the record of that run (``runs/run16.rst``); runs 9 and 12 gave the
-same results, with 9,843 scan flops. The DR-07 case runs on the controller alone, synthesized from the altered
-RTL.
+20 belong to the record of that run (``runs/run20.rst``). Release 1.1 (run 16)
+passed the same simulations with 9,776 scan flops, and its DR-07 case was refused
+with 18 glitches. The DR-07 case runs on the controller alone, synthesized from the
+altered RTL.
 
 The items of the table below are not covered by these results.
 
@@ -315,7 +323,8 @@ The items of the table below are not covered by these results.
 Item                                           State
 =============================================  ==============================================
 Distribution of ``scan_se`` to the scan        not timed in the sign-off's modes, where
-flops and the root muxes                       ``scan_se`` is a constant
+flops, the functional clock gates and the      ``scan_se`` is a constant
+root muxes
 Port A read data in the memory test            the kit's Liberty gives A_DOUT arcs only from
                                                A_CLK, so the read on A_BIST_CLK (dsp_clk) is
                                                not timed

@@ -19,12 +19,17 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 16 is the routed layout of release 1.1 (``runs/run16.rst``), built by
-``make signoff`` from a clean checkout. Its synthesis keeps the RTL's register names
-and gives fewer cells than run 12's, and the outline follows the cell area at the
-floorplan's starting utilization, so the outline, the pin centres, the abstract's
-rectangles and the straps below were read again on run 16's DEF and LEF and differ
-from run 12's by a few micrometres.
+``runs/``. Run 20 is the routed layout of commit 15d8046 (``runs/run20.rst``), built
+by ``make signoff`` from a clean checkout. Since release 1.1 (run 16,
+``runs/run16.rst``), banks that are idle most of the time are clocked through 173
+functional clock gates (specification, section 11.5), the clock trees are sized to
+their loads (specification, section 11.4), the stages of each synchronizer are
+placed together, and a timing ECO mends the trees after routing with copies of tree
+buffers and pads. Synthesis gives 68,796 cells against run 16's 83,707, and the
+outline follows the synthesized cell area at the floorplan's starting utilization.
+The outline is therefore 61.44 um narrower and 49.14 um lower than run 16's, and
+the pin centres, the abstract's rectangles and the straps below were read again on
+run 20's DEF and LEF.
 
 2 Outline and pins
 ==================
@@ -38,12 +43,12 @@ corner of the macro.
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  1995.36 x 1602.72 um                             16
-Core                        1975.20 x 1580.04 um at (10.08, 11.34)           16
-Keep-out                    x 1785.28 to 1995.36, y 0 to 211.34              16
-Signal pin layers           Metal2 (north, south), Metal3 (west)             16
-Supply pins                 VDD and VSS, TopMetal1                           16
-Layers free over the block  TopMetal2                                        16
+Macro size                  1933.92 x 1553.58 um                             20
+Core                        1913.76 x 1530.90 um at (10.08, 11.34)           20
+Keep-out                    x 1723.84 to 1933.92, y 0 to 211.34              20
+Signal pin layers           Metal2 (north, south), Metal3 (west)             20
+Supply pins                 VDD and VSS, TopMetal1                           20
+Layers free over the block  TopMetal2                                        20
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -56,26 +61,26 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in runs 9, 12 and 16. The pins are given in the
-table below by interface, with the range of their centres along the edge. A bus is
-laid out with its highest bit first, at the low end of the range.
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 20. The pins are
+given in the table below by interface, with the range of their centres along the
+edge. A bus is laid out with its highest bit first, at the low end of the range.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 442.08 to 647.52  16
+Element input          elem_valid, elem_ready,                   west   y 425.28 to 630.72  20
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    16
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 1002.54 to        16
-                       apb_paddr[11:0], apb_pwdata[31:0],               1386.84
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    20
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 971.88 to         20
+                       apb_paddr[11:0], apb_pwdata[31:0],               1356.18
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1391.46 to        16
-                       rst_dsp_n                                        1410.78
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1415.40 to        16
-                                                                        1727.46
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 877.80 to 983.64  16
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1360.80 to        20
+                       rst_dsp_n                                        1380.12
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1384.74 to        20
+                                                                        1696.80
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 847.14 to 952.98  20
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -89,13 +94,13 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
 per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
 TopMetal1 are the same two rectangles, which cover the whole outline but the
-keep-out, as the table below gives for run 16.
+keep-out, as the table below gives for run 20.
 
 =================================  ===================================================
 Rectangle (um)                     Covers
 =================================  ===================================================
-(0, 0) to (1785.28, 211.34)        the south strip west of the keep-out
-(0, 211.34) to (1995.36, 1602.72)  the rest of the outline above the keep-out
+(0, 0) to (1723.84, 211.34)        the south strip west of the keep-out
+(0, 211.34) to (1933.92, 1553.58)  the rest of the outline above the keep-out
 =================================  ===================================================
 
 The keep-out holds no obstruction and no pin on any layer. Because the OVERLAP
@@ -104,7 +109,7 @@ and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 16), and its
+metal layer over it (``check-floorplan`` on the placed database of run 20), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -114,15 +119,15 @@ pins from there.
 
 VDD and VSS are vertical TopMetal1 straps, 5.0 um wide, each net at a pitch of
 50.4 um and the two nets in turn, 25.2 um apart. The straps run the full height of
-the block, but for the nine with centres from x = 1786.68 um east, which start at
+the block, but for the eight with centres from x = 1736.28 um east, which start at
 y = 212.98 um, above the keep-out. The straps are given in the table below.
 
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    39      47.88 to 1963.08        0 to 1602.72, the 4 east       16
+VDD    38      47.88 to 1912.68        0 to 1553.58, the 4 east       20
                                        straps from 212.98
-VSS    39      22.68 to 1937.88        0 to 1602.72, the 4 east       16
+VSS    38      22.68 to 1887.48        0 to 1553.58, the 4 east       20
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -138,58 +143,63 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  308                  308                  16
-Static drop, workload          0.055 % (0.654 mV)   0.053 % (0.633 mV)   16
+Feed points (strap crossings)  300                  300                  20
+Static drop, workload          0.030 % (0.355 mV)   0.037 % (0.440 mV)   20
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 16, where the block drew 97.63 mW. The
-block takes 0.06 % of the 3 % budget, so the rest is left to the chip's grid down to
-the crossings.
+the typical corner, in the sign-off of run 20, where the block drew 29.47 mW,
+against 97.63 mW in release 1.1 (run 16). The block takes 0.04 % of the 3 % budget,
+so the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
 ========
 
 The four clocks are asynchronous to one another and enter on their own ports. Each
 fast clock passes a clock controller (``u_clkctl_dsp``, ``u_clkctl_rx``) and the apb
-clock a root mux (``u_clkmux_apb``) before its tree. The trees after routing are
-given in the table below, from the clock report on the final database of run 16
-(extracted, slow corner). Insertion is the latest arrival at a flop or SRAM clock pin
-from the port, and skew the spread between earliest and latest.
+clock a root mux (``u_clkmux_apb``) before its tree. Below the roots, banks that are
+idle most of the time are clocked through functional clock gates (specification,
+section 11.5). The timing ECO mends the trees on extractions of the routed layout,
+with copies of tree buffers beside their far sinks and pads on early register groups
+(specification, section 11.4). The trees after the ECO are given in the table below,
+from the clock report on the final database of run 20 (extracted, slow corner).
+Insertion is the latest arrival at a flop or SRAM clock pin from the port, through
+any functional gate, and skew the spread between earliest and latest. Gated sinks
+are those behind a functional gate.
 
-=========  =====  =====  ===========  ===========  =========  ==========  =====
-Clock      Mode   Sinks  Root (ns)    Earliest     Insertion  Skew (ns)   Run
-                                      (ns)         (ns)
-=========  =====  =====  ===========  ===========  =========  ==========  =====
-dsp_clk    func   8062   0.573        1.946        2.327      0.381       16
-rx_clk     func   1429   0.768        1.773        2.103      0.330       16
-apb_clk    func   343    0.471        1.129        1.194      0.065       16
-scan_clk   shift  9834   --           2.011        2.518      0.507       16
-=========  =====  =====  ===========  ===========  =========  ==========  =====
+=========  =====  =====  ======  =====  =========  =========  =========  =========  =====
+Clock      Mode   Sinks  Gated   Gates  Root (ns)  Earliest   Insertion  Skew (ns)  Run
+                         sinks                     (ns)       (ns)
+=========  =====  =====  ======  =====  =========  =========  =========  =========  =====
+dsp_clk    func   8054   5530    140    0.563      2.151      2.642      0.491      20
+rx_clk     func   1429   1227    27     0.848      1.869      2.217      0.348      20
+apb_clk    func   343    253     6      0.429      1.556      2.010      0.454      20
+scan_clk   shift  9826   7010    173    --         2.133      2.632      0.499      20
+=========  =====  =====  ======  =====  =========  =========  =========  =========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.507 ns of skew between them, within the limit. Within
-each tree the skew in shift is that of func. The clock pin of each SRAM
+reaches the three trees with 0.499 ns of skew between them, within the limit. Within
+each tree the skew in shift is that of func to within 0.001 ns. The clock pin of each SRAM
 is on the leaf net of the earliest register that writes it, within 200 um of the
 pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 16.
+are given in the table below, from the sign-off's ``clocks`` check of run 20.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.017            1.309          0.906           0.038 (122 registers)  16
-rx_clk     func   1.821            1.178          0.816           0.084 (102 registers)  16
-apb_clk    func   1.134            0.745          0.520           0.037 (318 registers)  16
-scan_clk   shift  2.089            1.351          0.934           0.333 (16 registers)   16
+dsp_clk    func   2.232            1.418          0.950           0.093 (58 registers)   20
+rx_clk     func   2.062            1.311          0.883           0.167 (102 registers)  20
+apb_clk    func   1.747            1.088          0.710           0.224 (202 registers)  20
+scan_clk   shift  2.238            1.419          0.950           0.320 (16 registers)   20
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.31 ns at the
-slow corner in the func views of run 16) is that of the controllers' own flops, which
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.43 ns at the
+slow corner in the func views of run 20) is that of the controllers' own flops, which
 the fast clocks reach ahead of the capture gate.
 
 5 Resets
@@ -226,7 +236,7 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 16 in the sign-off's gate simulation, from
+rst_apb) pass on the final netlist of run 20 in the sign-off's gate simulation, from
 four initial states each.
 
 6 Port timing
@@ -339,7 +349,9 @@ fails when it does not parse, holds no single cell rlm, lacks a port of the netl
 or has one of another direction, or lacks an arc that the mode times. These are the
 setup and hold of every input and the clock-to-output arc of every output of the
 mode's timed interfaces (section 6), and the insertion delay of each clock of the
-mode. The byte address bits ``apb_paddr[1:0]`` reach no register and have no arc.
+mode. The byte address bits ``apb_paddr[1:0]`` reach no register, and
+``ind_data[60]``, which carries the record's zero bit 60 (specification, section
+8.4), is tied low by synthesis, so none of the three has an arc.
 
 ``make handoff-bad`` shows that both checks refuse a bad input. An abstract with a
 Metal4 obstruction in the keep-out, one with dsp_clk on Metal3, a view without
@@ -355,39 +367,40 @@ corner and the committed SDC, in a session that must first give the sign-off's w
 setup and hold slack. Each view is timed on an instance of rlm with the same drivers
 and loads. The figures are taken between the ports with the external delays at zero,
 and the flat timing is taken with the SDC's 5 % derates and again without them. The
-table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 16 are
+table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 20 are
 summarized in the table below, as the view less the flat figure.
 
 ==================================================  ================  =================  =====
 Arcs                                                Against flat      Against flat       Run
                                                     timing (ns)       without OCV (ns)
 ==================================================  ================  =================  =====
-Setup and hold of elem_data[0], apb_pwdata[0],      -0.210 to -0.029  -0.074 to +0.071   16
+Setup and hold of elem_data[0], apb_pwdata[0],      -0.198 to -0.029  -0.076 to +0.072   20
 ind_ready, scan_si[0] (24 arcs)
-Clock-to-output of ind_data[0], apb_prdata[0],      -0.249 to -0.046  -0.066 to +0.000   16
+Clock-to-output of ind_data[0], apb_prdata[0],      -0.220 to -0.051  -0.066 to -0.001   20
 scan_so[0] (8 arcs)
-Clock-to-output of elem_ready (4 arcs)              -0.260 to -0.100  -0.013 to -0.000   16
+Clock-to-output of elem_ready (4 arcs)              -0.235 to -0.089  -0.014 to -0.000   20
 ==================================================  ================  =================  =====
 
 The views carry no on-chip variation, because write_timing_model leaves the SDC's
-derates out. Against the sign-off's timing the views of run 16 are therefore
-optimistic by up to 0.260 ns (clock-to-output of elem_ready at the slow corner; run
-12: 0.258 ns).
-A chip that times rlm with these views must derate the block's arcs itself or keep
-that margin. Without the derates the views of run 16 agree with the flat timing within
-0.074 ns. In run 6 elem_ready was driven by a logic gate of ingest without an output
-buffer, and its view gave its clock-to-output up to 0.146 ns late; in runs 12 and 16 every
-signal port meets a buffer at its pin (a buf_16 repeater on the clock ports), and
-elem_ready's view agrees with the flat timing within 0.013 ns.
+derates out. Against the sign-off's timing the views of run 20 are therefore
+optimistic by up to 0.235 ns (clock-to-output of elem_ready at the slow corner),
+against 0.260 ns in release 1.1 (run 16). A chip that times rlm with these views
+must derate the block's arcs itself or keep that margin. Without the derates the
+views of run 20 agree with the flat timing within 0.076 ns (hold of scan_si[0] at the
+slow corner). In run 20 every signal port that switches meets a buffer at its pin
+(``check-floorplan`` on the placed database), each clock port meets a buf_16
+repeater, and elem_ready's view agrees with the flat timing within 0.014 ns. In run
+6, where elem_ready was driven by a logic gate of ingest without an output buffer,
+its view gave the clock-to-output up to 0.146 ns late.
 
 8 Open items
 ============
 
-The items of the table below concern integration and are open at run 16.
+The items of the table below concern integration and are open at run 20.
 
 =====================================================  ==========================================
 Item                                                   State
 =====================================================  ==========================================
-Timing views without on-chip variation                 optimistic by up to 0.260 ns against the
-                                                       sign-off (run 16)
+Timing views without on-chip variation                 optimistic by up to 0.235 ns against the
+                                                       sign-off (run 20)
 =====================================================  ==========================================

@@ -1563,3 +1563,9 @@ run failed its sign-off on other items (clock-pin slew and skew behind far gates
 the rtl check's reading of the gate cells, and two configuration items), so the
 figure is not yet a signed-off one. The parts, the misses and the before-and-after
 table are in runs/run18.rst.
+
+Run 20, a clean ``make signoff`` of commit 15d8046, passed the whole sign-off and
+the release sign-off with ``power_mw=29.475`` (runs/run20.rst). The timing ECO's
+651 pads and 5 buffer copies, which mend the trees' skew and clock-pin slew after
+routing, add 0.15 mW over run 18. The registers (13.68 mW) and the dsp tree's leaf
+buffers (5.08 mW) are the largest parts left.

@@ -1,7 +1,39 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Releases 1.1 and 1.0 of the rlm hard macro
+.. Releases 1.2, 1.1 and 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.2
+=====================
+
+Release 1.2 of ``rlm`` is commit 15d8046: the RTL, flow, constraints and scripts of
+that commit. Its layout and views are those of run 20 (``runs/run20.rst``),
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of commit
+15d8046 with an empty build folder. The commits after it add the Gold generator's
+unit testbench (tb/unit/gold, with ``make gold-bad`` in CI) and change records and
+documents only.
+
+**The block is signed off.** The sign-off run of run 20 ended in ``SIGNOFF PASS rlm:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 19 own
+scripts of ``make signoff`` passed. The release sign-off,
+``signoff run signoff/rlm.toml --release -j 6`` on run 20's database in the clone of
+that run, ended::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=68796
+    die_area_um2=3.0045e+06 core_area_um2=2.9298e+06 cell_area_um2=1.3383e+06
+    wire_length_um=3.8628e+06 power_mw=29.475 period_ns=8.695 setup_slack_ns=0.12645
+    hold_slack_ns=0.021069 timed_endpoints=66857 exceptions=34 excepted_endpoints=9820
+    max_delays_ns=89.971
+
+It takes 29.475 mW on the workload (goal 50 mW; release 1.1 97.633 mW), with setup
++0.126 ns and hold +0.021 ns. signoff/pending holds no row. Not run: the kit's extra
+DRC rules and the density rules (no fill in the block), and ``make rtl-equiv-bad`` on
+the new synthesized netlist.
+
+To rebuild release 1.1, check out fb36b52 and run ``make signoff`` with an empty
+build folder.
 
 =====================
 rlm release 1.1

@@ -215,6 +215,26 @@ propagated clocks. Each run has a short record in this folder.
      - see run19.rst
      - --
      - run19.rst
+   * - 20, make signoff from a clean checkout at commit 15d8046 (release 1.2)
+     - GDS and whole sign-off: SIGNOFF PASS (29 passed), 19 of 19 own scripts;
+       release sign-off SIGNOFF PASS (30 passed); power_mw=29.475
+     - +0.126 at sign-off
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,338,258
+     - run20.rst
+   * - 20 beside, make signoff from a clean checkout at commit 90b405a
+     - GDS and whole sign-off: SIGNOFF OPEN (28 passed; rtl open), 19 of 19 own
+       scripts; layout the same as run 20's
+     - +0.126 at sign-off
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (main rules), 0 router markers
+     - 1,338,258
+     - run20.rst, section 5
 
 RTL freeze
 ==========
@@ -228,3 +248,5 @@ RTL is unchanged in function, and the RTL is frozen there; run 9 is built from i
 later RTL change needs a reason from a report, a review finding or a failing test.
 The functional clock gates after release 1.1 are such a change, with the power
 record (power.rst) as the reason.
+Commit 15d8046 writes the clock gate wrapper as the kit cell's function, with the
+report of the sign-off rtl check on run 18 as the reason (review finding DR-22).

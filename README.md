@@ -14,60 +14,32 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/routed.png" width="420" alt="Routed rlm, run 16: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow, TopMetal1 supply pins grey">
+<img src="runs/run20.png" width="420" alt="Routed rlm, run 20: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.1 (commit fb36b52, run 16) is the signed-off release. The commits after
-c669d89 add functional clock gating for lower power; their first whole sign-off
-(run 18) failed, no whole sign-off has run since, and they are not signed off.** To rebuild release 1.1, check out
+**Release 1.2 (commit 15d8046, run 20) is the signed-off release.** It was built by
+`make signoff` from a clean checkout of commit 15d8046 with an empty build folder
+(run 20, runs/run20.rst, 3 h 23 min beside another build), whose sign-off run ended
+in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, with all 19 own scripts passing. The release sign-off, `signoff run
+signoff/rlm.toml --release` on run 20's database, ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(runs/release.rst). The commits after 15d8046 add the Gold generator's unit
+testbench and change documents and records only.
+
+Release 1.2 takes 29.47 mW on the workload, against 97.63 mW for release 1.1 and
+the goal of 50 mW in signoff/rlm.toml. It adds 173 functional clock gates
+(specification, section 11.5), a clock tree sized to its loads and built around the
+gates (section 11.4), synchronizer stages placed next to each other, and a timing
+ECO that mends the trees on the extraction of the routed layout (copies of tree
+buffers beside far sinks, pads on early register groups). The power record is
+runs/power.rst, and the before-and-after table is in runs/run20.rst, section 4.
+The clock gate wrapper rlm_clkgate describes the kit cell's function, and synthesis
+reads its cell view, so that the sign-off `rtl` check compares the gates
+(review finding DR-22).
+
+Release 1.1 (commit fb36b52, run 16, runs/release.rst) stays buildable: check out
 fb36b52 and run `make signoff` with an empty build folder (1 h 31 min on the machine
-of run 16).
-
-Release 1.1 was built by `make signoff` from a clean checkout of commit 79493d7
-(run 16, runs/run16.rst), whose sign-off run ended in `SIGNOFF PASS rlm: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record`, with all 19 own scripts
-passing. Commit fb36b52 corrects only the summary of `make signoff`
-(scripts/signoff_summary.sh). A clean `make signoff` of commit c669d89 on another
-machine of the same kind gave `SIGNOFF PASS rlm: 30 passed` with `record` among them,
-19 of 19 own scripts and `signoff: PASS`, with run 16's figures to the last digit.
-The release sign-off, `signoff run signoff/rlm.toml --release` on run 16's database,
-ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` (runs/release.rst).
-
-Release 1.1 takes 97.63 mW on the workload. The work since then (runs/power.rst)
-adds 173 functional clock gates (specification, section 11.5), a clock tree sized
-to its loads and built around the gates (section 11.4), and synchronizer stages kept
-next to each other, with a workload power goal of 50 mW in signoff/rlm.toml. Run 18,
-a clean `make signoff` of commit bc66fc0 (runs/run18.rst), took 29.32 mW on the
-workload, with setup +0.145 ns and hold +0.011 ns, and every insertion delay within
-2.7 ns. It failed on four sign-off checks and five own scripts:
-
-| Item | Run 18 | State |
-|---|---|---|
-| Sign-off `clocks` | 9 register clock pins over 150 ps at the typical corner (194.35 ps) | passed on run 19, trial 19f (131.52 ps); no whole run yet (DR-21) |
-| Own clock report | dsp skew 0.639 ns, scan_clk span 0.669 ns, limit 0.6 ns | passed on run 19, trials 19e and 19f (0.491 and 0.499 ns); no whole run yet (DR-21) |
-| Sign-off `rtl` | 7 outputs and 1,701 gated registers reported different | open as a `tool:` row; `make rtl-equiv` proved all 14 modules |
-| Sign-off `structure` | `ind_data[60]` tied low (record bit 60 is zero) | listed under `[[allow]]`; the check alone then passed on run 18's database |
-| Sign-off `ir`, own power-sources | feed points of release 1.1's die | table written again from run 18's grid; the check alone then passed (drop 0.442 mV) |
-| Own handoff, handoff-bad, handoff-compare | timing view check refused the tied output | check corrected; passed on run 18's database |
-
-The corrections after the run were checked one at a time on run 18's database,
-not by a whole `make signoff`. signoff/pending holds a row for each item still open.
-
-Since run 18 the timing ECO mends the clock trees on the extraction of the routed
-layout (specification, section 11.4; flow/eco_clock.tcl): a tree buffer whose far
-sinks see too much slew gets a copy of itself beside them, and after the first
-repair round the early register groups get pads. On run 18's database (run 19,
-trial 19e, runs/run19.rst) the own clock report then passed, with dsp skew
-0.491 ns, scan_clk span 0.499 ns and every insertion within 2.642 ns, and the worst
-register clock-pin slew came to 0.181 ns at the slow corner. That trial's second
-round left -0.01 ns of hold; the ECO now goes on to further rounds while a slack is
-negative, and its third round (trial 19f) ended at setup +0.13 ns and hold
-+0.02 ns on the ECO's extraction. The sign-off clocks check on trial 19f's database
-passed all 24 items, with the worst clock-pin slew at 131.52 ps typical and no pin
-over 150 ps, so its pending row was removed. No whole `make signoff` has run with
-these changes, and no other sign-off check has run on them. The sign-off `rtl`
-check, tried again with signoff 1.6d, gave the same result as in run 18
-(runs/run19.rst, section 6).
+of run 16). Runs 18 and 19 (runs/run18.rst, runs/run19.rst) record the first whole
+run of the clock-gated design and the trials of the ECO's clock edits.
 
 Release 1.0 (commit dbe488b, run 12, runs/run12.rst) was not signed off: one SRAM
 address pin was 0.033 ns over its slew limit and the sign-off `rtl` check did not
@@ -80,42 +52,40 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 16, `make signoff` at commit 79493d7 (RTL of commit 6f16884),
-recorded in runs/run16.rst; the sign-off's figures are in runs/signoff.csv.
-Commits after 79493d7 change only the summary of `make signoff`, documents and
-records.
+Figures come from run 20, `make signoff` from a clean checkout of commit 15d8046,
+recorded in runs/run20.rst; the sign-off's figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.359 ns | run 16, commit 79493d7 |
-| Hold, every mode and corner | no negative slack | +0.022 ns (fast corner) | run 16, commit 79493d7 |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.381, rx 0.330, apb 0.065 ns | run 16, commit 79493d7 |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.327, rx 2.103, apb 1.194 ns; shift 2.518 ns | run 16, commit 79493d7 |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.507 ns | run 16, commit 79493d7 |
-| Clock-pin slew, typical corner | 150 ps | 65.357 ps, no pin over | run 16, commit 79493d7 |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst SRAM input u_acc0_ram A_DIN[6] 0.4889 ns against 0.5952 ns (slow) | run 16, commit 79493d7 |
-| Port buffers | a buffer at each port that switches | 221 ports, each at its pin | run 16, commit 79493d7 |
-| Global route overflow | none | none | run 16, commit 79493d7 |
-| Router markers, antennas | none | none, none | run 16, commit 79493d7 |
-| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 16, commit 79493d7 |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0545 %, VSS 0.0528 % | run 16, commit 79493d7 |
-| Power, workload | figure | 97.63 mW | run 16, commit 79493d7 |
-| Die area | at most 3,220,000 um2 | 3,197,963 um2 | run 16, commit 79493d7 |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.93 %, 1.250 (core) | run 16, commit 79493d7 |
-| Element input stall, workload | 0 cycles | 0 | run 16, commit 79493d7 |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 16, commit 79493d7 |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 16, commit 79493d7 |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 16, commit 79493d7 |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 16, commit 79493d7 |
-| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.8 % | run 16, commit 79493d7 |
-| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 2,213 of 30,706 compare points rest on 20,000 random cycles, not on a proof | run 16, commit 79493d7 |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved, 0 points unproven, u_combiner in 186 s (2,141 points) | run 16's synthesized netlist, commit fb36b52 |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 16, commit 79493d7 |
-| Equivalence, crossings, structure | pass | pass | run 16, commit 79493d7 |
-| Size | 62,000 cells, 1.5 times at most | 83,707 synthesized cells (size check passes) | run 16, commit 79493d7 |
-| Own scripts of make signoff, each with its bad input | pass | 19 of 19 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 16, commit 79493d7 |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.126 ns (u_combiner/angle_request to u_cordic/x[0][12]) | run 20, commit 15d8046 |
+| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner) | run 20, commit 15d8046 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.491, rx 0.348, apb 0.454 ns | run 20, commit 15d8046 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.642, rx 2.217, apb 2.010 ns; shift 2.632 ns | run 20, commit 15d8046 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.499 ns | run 20, commit 15d8046 |
+| Clock-pin slew, typical corner | 150 ps | 131.52 ps (u_combiner/sp_wdata[27]), no pin over | run 20, commit 15d8046 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst SRAM input u_acc0_ram A_DIN[26] 0.5772 ns against 0.5952 ns (slow) | run 20, commit 15d8046 |
+| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 20, commit 15d8046 |
+| Synchronizer stages | next to each other | largest distance 19.1 um (u_xbuf/u_read_gray_sync[7]), limit 20 um | run 20, commit 15d8046 |
+| Router markers, opens, shorts, antennas | none | none | run 20, commit 15d8046 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 20, commit 15d8046 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0296 %, VSS 0.0367 % | run 20, commit 15d8046 |
+| Power, workload | 50 mW (goal) | 29.47 mW (release 1.1: 97.63 mW) | run 20, commit 15d8046 |
+| Die area | at most 3,220,000 um2 | 3,004,499 um2 (1933.92 x 1553.58 um) | run 20, commit 15d8046 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.87 %, 1.250 (core) | run 20, commit 15d8046 |
+| Element input stall, workload | 0 cycles | 0 | run 20, commit 15d8046 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 20, commit 15d8046 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 20, commit 15d8046 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 20, commit 15d8046 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 20, commit 15d8046 |
+| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.4 % | run 20, commit 15d8046 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 519 of 30,845 compare points rest on 20,000 random cycles, not on a proof | run 20, commit 15d8046 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | synthesized netlist of commit 15d8046's sources |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 20, commit 15d8046 |
+| Equivalence, crossings, structure | pass | pass | run 20, commit 15d8046 |
+| Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells (size check passes) | run 20, commit 15d8046 |
+| Own scripts of make signoff, each with its bad input | pass | 19 of 19 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 20, commit 15d8046 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-17
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-22
 (doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
@@ -136,6 +106,20 @@ Open at release 1.0 and closed in release 1.1 (runs/run16.rst, section 4):
   (runs/rtl_check.rst, section 1). Synthesis now keeps the names and encodings, the
   merged bits stand in `[[retimed]]`, and the check passed on run 16.
 
+Open at run 18 and closed in release 1.2 (runs/run18.rst, runs/run19.rst,
+runs/run20.rst):
+- Sign-off `clocks` and the own clock report: 9 clock pins over 150 ps (194.35 ps),
+  dsp skew 0.639 ns and scan_clk span 0.669 ns on run 18. The timing ECO now copies a
+  tree buffer beside far sinks and pads the early register groups on the routed
+  extraction (DR-21): 131.52 ps, 0.491 ns and 0.499 ns on run 20.
+- Sign-off `rtl`: 7 outputs and 1,701 gated registers reported different on run 18,
+  because the check reads a kit cell in the RTL as a black box. The wrapper now gives
+  the cell's function and synthesis reads its cell view (DR-22); 7 of 7 items on
+  run 20.
+- Sign-off `structure` (`ind_data[60]` tied low, now under `[[allow]]`), `ir` (feed
+  points written again from the new grid) and the hand-off view checks (the tied
+  output): each passed on run 20.
+
 signoff/pending holds no row. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
 goes in at chip level.
@@ -145,6 +129,10 @@ goes in at chip level.
 Release 1.1's RTL is that of commit 6f16884. The functional clock gates change the
 RTL after it, with the power record (runs/power.rst) as the reason; the function at
 the ports is unchanged cycle for cycle, as the locked testbench checks.
+Commit 15d8046 writes the gate wrapper rlm_clkgate as the kit cell's function (a
+latch and an AND), with the sign-off `rtl` check's report on run 18 as the reason
+(review finding DR-22); synthesis reads the wrapper's cell view, so the netlist is
+unchanged but for source attributes.
 
 The RTL was first frozen at 8961d39, after the CORDIC change that the global route
 of run 4 called for; the sign-off `rtl` check then failed on that RTL, because synthesis turned the CORDIC's unpacked angle array into a
@@ -174,7 +162,8 @@ module on any unproven point, tool error or time-out (1,800 s a module). On run 
 synthesized netlist it proved all 14 kept modules, u_combiner in 186 s (on run
 12's, 229 s), and `make rtl-equiv-bad` shows it refusing two altered netlists
 (u_interf count[0] and u_combiner theta[5]); the bad cases were not run again on
-run 16's netlist. It is not part of `make signoff`.
+run 16's netlist. On the synthesized netlist of commit 15d8046's sources it again
+proved all 14 kept modules. It is not part of `make signoff`.
 
 ## Test command
 
@@ -203,7 +192,9 @@ shift on the routed netlist, supply feed points, the ECO stage's extraction chec
 the bench's mutant cases), then writes and checks the hand-off views and compares
 their arcs with the sign-off timing, and prints a summary (scripts/signoff_summary.sh,
 checked on bad cases by `make signoff-summary-bad`, part of CI). It was run as a whole
-from a clean checkout at commit 79493d7 as run 16 in 1 h 31 min on this machine (1 h
+from a clean checkout at commit 15d8046 as run 20 in 3 h 23 min, beside a second
+build for most of that time (2 h 13 min of flow, 1 h 7 min of it in the timing ECO's
+three rounds). Run 16 of commit 79493d7 took 1 h 31 min on this machine (1 h
 2 min of flow, then the sign-off beside the own scripts); run 15 of commit e3cf54c,
 with the same flow figures, took 3 h 9 min on a slower machine of the same kind, and
 run 12 of commit dbe488b took 5 h 39 min.
@@ -219,6 +210,11 @@ tree (568 placement buffers, 205 port buffers, 731 hold buffers, +0.169 ns setup
 after the tree), and the detailed router's first pass already differed there (21,724
 against 21,834 markers). Figures from detailed routing on therefore repeat only
 within the router's variation between machines.
+
+Run 20 and the build of commit 90b405a beside it (runs/run20.rst, section 5), whose
+synthesized netlists differ only in source attributes, gave
+the same `final.odb` and `final.v` (SHA-1), and a clean build of commit df6dd09
+gave run 18's `cts.odb` and `route_global.odb` exactly.
 
 Runs 15 and 16, clean runs of the same flow (commits e3cf54c and 79493d7, which
 differ only in a record) on two machines of the same kind, gave the same figures in
