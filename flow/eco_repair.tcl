@@ -32,12 +32,39 @@ proc load_parasitics {tag} {
     }
 }
 
+# The loop of eco_timing.tcl reads the unrounded slacks of the last line.
+# At the two digits of report_worst_slack, -0.004 ns of hold was printed
+# as -0.00 and passed as zero.
 proc report_slacks {title} {
     puts "eco_timing: $title"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts "eco_timing: unrounded slack setup [worst_slack -max] ns, hold [worst_slack -min] ns"
+}
+
+# Slew count and unrounded slacks {over setup hold} from the log of a
+# later round
+proc round_figures {log round} {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp "eco_timing: round $round, (\\d+) pins over their slew limit" $text -> over]} {
+        error "eco_timing: round $round gave no count of slew violations, see $log"
+    }
+    set start [string first "eco_timing: extracted, after round $round" $text]
+    if {$start < 0
+        || ![regexp {eco_timing: unrounded slack setup (\S+) ns, hold (\S+) ns} [string range $text $start end] -> setup hold]
+        || ![string is double -strict $setup] || ![string is double -strict $hold]
+        || abs($setup) > 1e6 || abs($hold) > 1e6} {
+        error "eco_timing: round $round gave no extracted slacks, see $log"
+    }
+    return [list $over $setup $hold]
+}
+
+proc round_ends {over setup hold} {
+    return [expr {$over == 0 && $setup >= 0 && $hold >= 0}]
 }
 
 proc cell_states {} {
@@ -66,11 +93,20 @@ proc slew_violations {} {
     with_output_to_variable report {
         report_check_types -max_slew -violators
     }
+    # The report can leave the slack column of a violation blank (seen
+    # in its fanout lines), so the slack is optional, and every line
+    # marked as violated must name its pin.
     set pins {}
+    set marked 0
     foreach line [split $report \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        incr marked
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(?:-[0-9.]+\s+)?\(VIOLATED\)} $line -> pin]} {
             lappend pins $pin
         }
+    }
+    if {[llength $pins] != $marked || (!$marked && [sta::max_slew_violation_count] > 0)} {
+        error "eco_timing: [llength $pins] pins read from $marked slew violation lines, [sta::max_slew_violation_count] violations counted by the timer"
     }
     return [lsort -unique $pins]
 }

@@ -207,17 +207,7 @@ for {set round 2} {$round <= 4} {incr round} {
     if {[catch {exec openroad -no_init -threads 12 -exit flow/eco_round.tcl > $log 2>@1}]} {
         error "eco_timing: round $round failed, see $log"
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {![regexp "eco_timing: round $round, (\\d+) pins over their slew limit" $text -> over]} {
-        error "eco_timing: round $round gave no count of slew violations, see $log"
-    }
-    set after [string range $text [string first "eco_timing: extracted, after round $round" $text] end]
-    if {![regexp {worst slack max (\S+)} $after -> setup] || ![regexp {worst slack min (\S+)} $after -> hold]
-        || ![string is double -strict $setup] || ![string is double -strict $hold]} {
-        error "eco_timing: round $round gave no extracted slacks, see $log"
-    }
+    lassign [round_figures $log $round] over setup hold
     puts "eco_timing: round $round, $over pins over their slew limit, worst setup $setup ns, worst hold $hold ns"
-    if {!$over && $setup >= 0 && $hold >= 0} break
+    if {[round_ends $over $setup $hold]} break
 }

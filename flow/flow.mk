@@ -100,7 +100,7 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 	@echo "check-floorplan-bad: refused as expected"
 
 # A constraint that names nothing leaves an STA warning in a stage log.
-flow-ci: flow-report flow-picture check-floorplan check-floorplan-bad
+flow-ci: flow-report flow-picture check-floorplan check-floorplan-bad eco-loop-bad
 	@if grep -H "WARNING STA-[0-9]*\].* not found" $(FLOW_OUT)/logs/*.log; then \
 	    echo "flow-ci: the constraints name objects that do not exist"; exit 1; \
 	fi
@@ -148,6 +148,34 @@ extract-bad: $(FLOW_OUT)/final.odb
 	fi
 	@grep "loaded nets have no parasitics" $(FLOW_OUT)/logs/extract_bad.log
 	@echo "extract-bad: refused as expected"
+
+# ---------------------------------------------------------------
+# Round verdict of the timing ECO
+# ---------------------------------------------------------------
+# The loop must go on after a round with -0.004 ns of hold, printed as
+# -0.00 at two digits, end after the same round with +0.004 ns, and stop
+# the stage on a log without unrounded slacks.
+ECO_ROUND_CASES = negative_hold:continues positive_hold:ends rounded_slack:FAIL
+
+.PHONY: eco-loop-bad
+eco-loop-bad:
+	@mkdir -p $(FLOW_OUT)/logs
+	@for entry in $(ECO_ROUND_CASES); do \
+	    case=$${entry%%:*}; verdict=$${entry#*:}; \
+	    log=$(FLOW_OUT)/logs/eco_loop_$$case.log; \
+	    ECO_ROUND=3 ECO_ROUND_LOG=tests/cases/eco/$$case.log \
+	        $(OPENROAD_RUN) tests/cases/eco/round_verdict.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^ROUND" $$log; \
+	    if [ $$verdict = FAIL ]; then \
+	        [ $$status -ne 0 ] && grep -q "^ROUND FAIL .*gave no extracted slacks" $$log \
+	            || { echo "eco-loop-bad: $$case was judged, see $$log"; exit 1; }; \
+	    else \
+	        [ $$status -eq 0 ] && grep -q "^ROUND 3 $$verdict:" $$log \
+	            || { echo "eco-loop-bad: $$case did not give '$$verdict', see $$log"; exit 1; }; \
+	    fi; \
+	done
+	@echo "eco-loop-bad: refused as expected"
 
 # ---------------------------------------------------------------
 # Clock trees

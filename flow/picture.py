@@ -81,6 +81,20 @@ for instance in macros:
     else:
         fill(x0, y0, x1, y0 + edge, (250, 200, 40))
 
+# Spare groups, one marker at each group's centre
+groups = {}
+for instance in block.getInsts():
+    name = instance.getName()
+    if name.startswith("spare_") and instance.isPlaced():
+        group = name.split("_")[1]
+        x0, y0, x1, y1 = box_um(instance.getBBox())
+        groups.setdefault(group, []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+for points in groups.values():
+    middle_x = sum(point[0] for point in points) / len(points)
+    middle_y = sum(point[1] for point in points) / len(points)
+    size = 4.0 / scale
+    fill(middle_x - size, middle_y - size, middle_x + size, middle_y + size, (220, 30, 30))
+
 # Ports
 for port in block.getBTerms():
     for pin in port.getBPins():
