@@ -558,11 +558,30 @@ The figures of each mutant run are recorded in ``runs/bench.rst``.
 
 On the clock-gated RTL (commit 1697b70) the check caught 27 of 30 and 20 of 20 with
 ``rlm_tb`` alone. The survivors were the two ``rlm_sram_sp`` mutants of the table
-above and a new one, the interference estimator's fourth queue entry
-(``u_interf.queue[105]``) stuck at 0. The workload never fills that entry. The
-interference estimator's unit testbench fills it and catches the mutant, but the
-sign-off counts ``rlm_tb`` alone, and no test of ``rlm_tb`` fills it yet, so the
-mutant stands as a listed miss.
+above and a new one, bit 0 of the interference estimator's fourth queue entry
+(``u_interf.queue[105]``, the subframe parity of the word held there) stuck at 0.
+The estimator's unit testbench drives neighbor words back to back, fills that entry
+and catches the mutant. No stream at the block's ports fills it, because the
+combiner paces the neighbor words as follows:
+
+* With two neighbors every third word of a reference symbol is an own word, since
+  the two ports of each cell lie three subcarriers apart (specification, section
+  3.2). The combiner never takes two own words one or three cycles apart, so it
+  passes at most two neighbor words in four cycles, and with one neighbor one word in
+  two cycles.
+* The estimator takes two cycles for a word, one for pilot 0 and four for pilot 31,
+  which it visits twice, so until the last pilots of a symbol it keeps up with the
+  combiner.
+* The four words of pilot 31 arrive within six cycles, and the first of them leaves
+  the queue as the third arrives, so the queue holds at most three words. The next
+  header waits until the estimator is idle.
+
+A probe of the RTL, a copy of ``rlm_tb`` that reads the estimator's queue count,
+found three words at most in the twelve runs and never loaded the fourth entry. It
+found no more with ``ind_ready`` held low in the workload and dr02_dr04 runs until
+the combiner held off a symbol-0 header behind the whole symbol, so that the
+combiner then read the crossing buffer at its full rate. The sign-off counts
+``rlm_tb`` alone, so the mutant stays a listed miss, and no run was added for it.
 
 With the clock gate wrapper written as its latch and AND (commit 15d8046), the mutant
 check of ``make ci-signoff``'s sign-off configuration, run on 2026-12-23 on that RTL,
@@ -584,6 +603,12 @@ from the specification, section 3.3. It passes on seeds 1 to 3, and ``make gold-
 runs it with the mutant applied to that one gate (tests/cases/gold/gate_clock_stuck.sed),
 which fails every seed on those loads alone. The sign-off counts ``rlm_tb`` alone, so
 the mutant stands there as a listed miss.
+
+The mutant check of ``signoff run signoff/rlm.toml -j 4 --only
+lock,design,bench,mutants,coverage --out build/signoff/bench``, run on 2026-12-23 at
+commit 07d54a9 (the RTL of commit 15d8046), again caught 26 of 30 and 20 of 20 with
+``rlm_tb`` alone. Its four survivors are those listed above: the gate wrapper's
+clock stuck at 1, ``u_interf.queue[105]`` and the two ``rlm_sram_sp`` mutants.
 
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were

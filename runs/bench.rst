@@ -182,3 +182,47 @@ a CORDIC operation in flight once (mbist run), on a PRB magnitude that is not us
 again. Only a flush in the six cycles after a symbol's angle request could reach an
 output (FREQ), and placing one needs a case with a reference symbol out of sequence
 right after symbol 11, which the case generator does not yet write.
+
+Interference estimator queue
+============================
+
+The survivor ``u_interf.queue[105]`` stuck at 0 is bit 0 of the estimator's fourth
+queue entry. A run of ``rlm_tb`` that fills that entry was searched for on
+2026-12-23 at commit 07d54a9, whose RTL is that of commit 15d8046. The probe was a
+copy of the testbench that also reads the estimator's queue count and counts the
+loads of the fourth entry, and it is not committed. No run loaded that entry. The
+largest count over a symbol was three in workload, framing and dr02_dr04, and two in
+config and backpressure.
+
+Further probe runs held ``ind_ready`` low once a record had been taken, so that
+the combiner held off a symbol-0 header while the whole symbol arrived in the
+crossing buffer, and read the buffer at its full rate after the hold. In dr02_dr04
+the hold started at the seventh record and lasted 16,500 dsp_clk cycles. The header
+of symbol 0 of subframe 7, whose two neighbors have equal shift, reached the
+estimator at element 30,986, 842 elements after the symbol began. In the workload the
+hold started at the third record and lasted 16,000, 16,500 and 17,000 cycles. Every
+record matched the model, the count again reached three, and the fourth entry was
+never loaded. Holds of 15,400 to 16,800 cycles in dr02_dr04 gave the same. The
+combiner passes at most two neighbor words in four cycles, and the verification
+plan, section 8, derives the bound of three from that. No run was added to
+``rlm_tb`` for the mutant.
+
+The sign-off run ``signoff run signoff/rlm.toml -j 4 --only
+lock,design,bench,mutants,coverage --out build/signoff/bench`` on the same commit
+gave the results in the table below. ``make -C tb all`` took 46.2 s for the twelve
+runs on the same machine beside other jobs.
+
+======================  =====================================================
+Item                    Result
+======================  =====================================================
+lock, design            2 of 2, 14 of 14 items passed
+bench                   18 of 18 items passed in 133 s, 25.9 s of simulation
+                        for the twelve runs
+Workload figures        ``elem_stall_cycles`` 0, ``interp_cycles`` 4,608
+Coverage, main bench    94.1 % of lines, 93.4 % of branches
+All-module draw         26 of 30 caught (bar 26), main bench alone
+Control draw            20 of 20 caught, one set aside, main bench alone
+Survivors               gate wrapper clock of ``u_gate_x2_ready`` stuck at 1,
+                        BLER RAM enable not gated in a test, checkerboard
+                        background stuck, ``u_interf.queue[105]`` stuck at 0
+======================  =====================================================
