@@ -270,3 +270,13 @@ power-sources-bad: $(FLOW_OUT)/final.odb
 	    echo "power-sources-bad: the table without a feed point was accepted"; exit 1; \
 	fi
 	@echo "power-sources-bad: refused as expected"
+
+# ---------------------------------------------------------------
+# Reach of the spare kinds
+# ---------------------------------------------------------------
+# The table of the specification, section 14.2, at the allowance that
+# sets the distance limit and at two others
+.PHONY: spare-reach
+spare-reach:
+	SPARE_REACH_ALLOWANCE="0.6 0.8 1.0" SPARE_REACH_DIR=$(FLOW_OUT)/spare_reach \
+	    sta -no_init -no_splash -threads 2 -exit scripts/spare_reach.tcl

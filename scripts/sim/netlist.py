@@ -11,6 +11,7 @@ import sys
 
 CHAINS = 8
 SCAN_CELL = re.compile(r"sg13g2_sdf")
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv")
 CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)")
@@ -62,6 +63,24 @@ class Netlist:
             for index, bit in enumerate(data["bits"]):
                 label = port if len(data["bits"]) == 1 else f"{port}[{index}]"
                 self.port_bits.setdefault(bit, []).append((label, data["direction"]))
+
+    def held_spare(self, name):
+        """A spare whose every input is on a tie cell and whose outputs are open."""
+        if not name.startswith("spare_"):
+            return False
+        cell = self.cells[name]
+        for pin, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, str):
+                    continue
+                if cell["port_directions"][pin] == "output":
+                    if self.loads.get(bit) or bit in self.port_bits:
+                        return False
+                    continue
+                drivers = self.drivers.get(bit, [])
+                if len(drivers) != 1 or not TIE_CELL.match(self.cells[drivers[0][0]]["type"]):
+                    return False
+        return True
 
     def pin_bit(self, cell, pin):
         bits = self.cells[cell]["connections"].get(pin)
@@ -237,7 +256,11 @@ def chains(json_path, svh_path, report_path):
         fail(f"top module {netlist.top} is not rlm")
     roots = {cell: domain for domain, cell in netlist.root_cells().items()}
     memo = {}
-    scan_flops = [name for name, cell in netlist.cells.items() if SCAN_CELL.match(cell["type"])]
+    # Spare flops held by their ties stand off the chains; one that a
+    # change has taken is a scan flop like any other.
+    scan_cells = [name for name, cell in netlist.cells.items() if SCAN_CELL.match(cell["type"])]
+    held = [name for name in scan_cells if netlist.held_spare(name)]
+    scan_flops = [name for name in scan_cells if name not in held]
 
     lengths = []
     inversions = []
@@ -270,7 +293,8 @@ def chains(json_path, svh_path, report_path):
                      f"inverted {int(chain['inverted'])}  first {first}  last {last}")
 
     unchained = [name for name in scan_flops if name not in traced]
-    lines.append(f"scan flops {len(scan_flops)}, on chains {len(traced)}, off chains {len(unchained)}")
+    lines.append(f"scan flops {len(scan_flops)}, on chains {len(traced)}, off chains {len(unchained)}, "
+                 f"held spares {len(held)}")
     for name in unchained[:20]:
         lines.append(f"  off chain: {name}")
     if unchained:

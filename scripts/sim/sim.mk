@@ -95,7 +95,9 @@ sim-scan: $(SCAN_NETLIST) scripts/sim/scan_tb.sv $(OWNSIM_TOOLS)
 	$(OWNSIM_RUN) scan $(SCAN_NETLIST) $(OWNSIM)/scan/sim
 
 # Chain 5 of the small netlist is cut, and the other seven must still shift.
-sim-scan-bad: tests/cases/ownsim/scan_cut.v scripts/sim/scan_tb.sv $(OWNSIM_TOOLS)
+# Its two held spares stand apart, and a spare taken onto a clock but left
+# off the chains must be found.
+sim-scan-bad: tests/cases/ownsim/scan_cut.v tests/cases/ownsim/spare_taken.sed scripts/sim/scan_tb.sv $(OWNSIM_TOOLS)
 	@mkdir -p $(OWNSIM)/scan_bad
 	@if $(OWNSIM_RUN) scan $< $(OWNSIM)/scan_bad/sim > $(OWNSIM)/scan_bad/run.log 2>&1; then \
 	    echo "sim-scan-bad: the cut chain passed"; exit 1; \
@@ -104,4 +106,13 @@ sim-scan-bad: tests/cases/ownsim/scan_cut.v scripts/sim/scan_tb.sv $(OWNSIM_TOOL
 	    || { echo "sim-scan-bad: chain 5 not found cut, see $(OWNSIM)/scan_bad/run.log"; exit 1; }
 	@test $$(grep -cE "^check  chain [0-7] .* pass$$" $(OWNSIM)/scan_bad/run.log) -eq 7 \
 	    || { echo "sim-scan-bad: the seven whole chains did not all shift, see $(OWNSIM)/scan_bad/run.log"; exit 1; }
+	@grep -qE "^scan flops 19, .*, held spares 2$$" $(OWNSIM)/scan_bad/run.log \
+	    || { echo "sim-scan-bad: the two held spares were not set apart, see $(OWNSIM)/scan_bad/run.log"; exit 1; }
+	@sed -f tests/cases/ownsim/spare_taken.sed $< > $(OWNSIM)/scan_bad/spare_taken.v
+	@! cmp -s $< $(OWNSIM)/scan_bad/spare_taken.v || { echo "spare_taken.sed changed nothing"; exit 1; }
+	@if $(OWNSIM_RUN) scan $(OWNSIM)/scan_bad/spare_taken.v $(OWNSIM)/scan_bad/spare_sim > $(OWNSIM)/scan_bad/spare.log 2>&1; then \
+	    echo "sim-scan-bad: the taken spare passed"; exit 1; \
+	fi
+	@grep -E "^  off chain: spare_r00c00_sdfrbpq_1$$" $(OWNSIM)/scan_bad/spare.log \
+	    || { echo "sim-scan-bad: the taken spare was not found off the chains, see $(OWNSIM)/scan_bad/spare.log"; exit 1; }
 	@echo "sim-scan-bad: refused as expected"

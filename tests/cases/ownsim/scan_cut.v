@@ -4,7 +4,8 @@
 // ------------------------------------------------------------------
 // Eight chains on the three roots, one through a buffer and one ending
 // in an inverter. The scan input of u_chain5/flop1 is tied low instead
-// of taking u_chain5/flop0, so chain 5 has no path to scan_so[5].
+// of taking u_chain5/flop0, so chain 5 has no path to scan_so[5]. Two
+// spare flops are held by their own tie cell and stand off the chains.
 
 module rlm (elem_valid, elem_ready, elem_data, elem_symbol, elem_subcarrier, ind_valid, ind_ready,
             ind_data, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata,
@@ -57,6 +58,8 @@ module rlm (elem_valid, elem_ready, elem_data, elem_symbol, elem_subcarrier, ind
   wire chain5_q0, chain5_q1;
   wire chain6_q0, chain6_q1;
   wire chain7_q0, chain7_q1;
+  wire spare_tie;
+  wire spare_q0, spare_q1;
 
   // Roots
   sg13g2_tielo   \u_tie/u_cell (.L_LO(tie_low));
@@ -91,6 +94,11 @@ module rlm (elem_valid, elem_ready, elem_data, elem_symbol, elem_subcarrier, ind
   // Chain 6 on apb_clk
   sg13g2_sdfrbpq_1 \u_chain6/flop0 (.CLK(clk_apb_root), .RESET_B(rst_apb_n), .D(tie_low), .SCE(scan_se), .SCD(scan_si[6]), .Q(chain6_q0));
   sg13g2_sdfrbpq_1 \u_chain6/flop1 (.CLK(clk_apb_root), .RESET_B(rst_apb_n), .D(tie_low), .SCE(scan_se), .SCD(chain6_q0), .Q(chain6_q1));
+
+  // Spares
+  sg13g2_tielo     \spare_r00c00_tielo_0 (.L_LO(spare_tie));
+  sg13g2_sdfrbpq_1 \spare_r00c00_sdfrbpq_0 (.CLK(spare_tie), .RESET_B(spare_tie), .D(spare_tie), .SCE(spare_tie), .SCD(spare_tie), .Q(spare_q0));
+  sg13g2_sdfrbpq_1 \spare_r00c00_sdfrbpq_1 (.CLK(spare_tie), .RESET_B(spare_tie), .D(spare_tie), .SCE(spare_tie), .SCD(spare_tie), .Q(spare_q1));
 
   // Ports
   assign scan_so[0] = chain0_q2;
