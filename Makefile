@@ -220,6 +220,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) -j2 signoff-run signoff-own
 	$(call signoff_check,handoff-compare,$(MAKE) handoff-compare SIGNOFF_DIR=$(SIGNOFF_OUT))
+	$(call signoff_check,handoff-compare-bad,$(MAKE) handoff-compare-bad SIGNOFF_DIR=$(SIGNOFF_OUT))
 
 	@scripts/signoff_summary.sh $(SIGNOFF_RESULTS)
 

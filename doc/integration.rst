@@ -291,23 +291,25 @@ modes. Its use in the capture handshake is described in the test notes.
 
 ``make handoff`` writes the views of the table below from the final database into
 ``FLOW_OUT/handoff``. Each view is checked before it is published, and a step stops
-when its input is missing or empty. ``make handoff`` ends by listing the 14 views and
+when its input is missing or empty. ``make handoff`` ends by listing the 20 views and
 fails if one is missing or empty.
 
-=============================  ====================================  ===============================
-View                           Contents                              Check before publishing
-=============================  ====================================  ===============================
-rlm.gds                        layout, one top cell rlm              exactly one top cell, rlm
-rlm.lef                        abstract, pins and obstructions       ``scripts/check_lef.tcl``
-rlm.v                          gate netlist without supply pins,     no supply pin, every macro of
-                               SRAMs under their kit names           the DEF named
-rlm_slow.spef, rlm_fast.spef   parasitics of the routed nets         database routed, nets in the
-                                                                     SPEF
-rlm_func.sdc, rlm_shift.sdc,   constraints of each mode as plain     written, not empty
-rlm_capture.sdc                SDC, at the slow corner
-rlm_MODE_CORNER.lib (6)        timing view of cell rlm per mode and  ``scripts/check_liberty.tcl``
-                               corner
-=============================  ====================================  ===============================
+===================================  ==================================  ===============================
+View                                 Contents                            Check before publishing
+===================================  ==================================  ===============================
+rlm.gds                              layout, one top cell rlm            exactly one top cell, rlm
+rlm.lef                              abstract, pins and obstructions     ``scripts/check_lef.tcl``
+rlm.v                                gate netlist without supply pins,   no supply pin, every macro of
+                                     SRAMs under their kit names         the DEF named
+rlm_slow.spef, rlm_fast.spef         parasitics of the routed nets       database routed, nets in the
+                                                                         SPEF
+rlm_func.sdc, rlm_shift.sdc,         constraints of each mode as plain   written, not empty
+rlm_capture.sdc                      SDC, at the slow corner
+rlm_MODE_CORNER_late.lib (6)         timing view of cell rlm for max     ``scripts/check_liberty.tcl``
+                                     (late) analysis
+rlm_MODE_CORNER_early.lib (6)        timing view of cell rlm for min     ``scripts/check_liberty.tcl``
+                                     (early) analysis
+===================================  ==================================  ===============================
 
 The views are written at two corners, given in the table below. The platform's
 extraction rules hold one nominal RC model, so the SPEF of each corner scales the
@@ -323,10 +325,17 @@ fast    sg13g2_stdcell_fast_1p32V     RM_IHPSG13_*_fast_1p32V_m55C     0.88 x no
         _m40C
 ======  ============================  ===============================  =================
 
-Each timing view is written in a session of its own with only its corner loaded, and
-without the ports' driving cell, which write_timing_model would otherwise count into
-every arc from the clock port. The SDC files keep the driving cell. The views list
-VDD and VSS as plain input pins of zero capacitance, without pg_pin groups.
+The flow's SPEF and the sign-off's SPEF of run 20 hold the same 87,004 nets. The
+sign-off writes nominal values under a scaled capacitance unit, while the flow scales
+the values, and the total capacitances of the 85,323 nets matched by name agree
+within 1e-5 of their value at both corners, which is the rounding of the files.
+
+The late and early views of a mode and corner hold the same pins, capacitances,
+transition tables and arcs. They differ only in the delay tables of the
+clock-to-output and combinational arcs, which give the latest delay in the late view
+and the earliest in the early view. The setup, hold and clock tree path arcs are the
+same in both. The views list VDD and VSS as plain input pins of zero capacitance,
+without pg_pin groups.
 
 7.2 Checks of the abstract and the timing views
 -----------------------------------------------
@@ -351,56 +360,147 @@ setup and hold of every input and the clock-to-output arc of every output of the
 mode's timed interfaces (section 6), and the insertion delay of each clock of the
 mode. The byte address bits ``apb_paddr[1:0]`` reach no register, and
 ``ind_data[60]``, which carries the record's zero bit 60 (specification, section
-8.4), is tied low by synthesis, so none of the three has an arc.
+8.4), is tied low by synthesis, so none of the three has an arc. The raw view of
+section 7.3 and both published views of each mode and corner are checked.
 
 ``make handoff-bad`` shows that both checks refuse a bad input. An abstract with a
-Metal4 obstruction in the keep-out, one with dsp_clk on Metal3, a view without
-elem_valid and a view without the arcs of elem_data[0] are each refused (cases in
-``tests/cases/handoff/``), and the comparison of section 7.3 refuses the last of them.
+Metal4 obstruction in the keep-out, one with dsp_clk on Metal3, a late view without
+elem_valid and a late view without the arcs of elem_data[0] are each refused (cases
+in ``tests/cases/handoff/``), and the figures step of section 7.5 refuses the last of
+them because it lacks arcs of the raw view.
 
-7.3 Views against the sign-off timing
+7.3 Derates in the timing views
+-------------------------------
+
+The timing views carry the block's on-chip variation. Each is made in three steps for
+its mode and corner:
+
+1. write_timing_model writes a raw view from the flow's SPEF and the committed SDC
+   without the ports' driving cell. It gives the pins, capacitances, templates,
+   transition tables and the list of arcs, but no derate. In the same session the
+   SDC's driving cells are applied again, and the flat figure of every arc is taken
+   with the SDC's 5 % derates (``set_timing_derate -early 0.95``, ``-late 1.05``).
+2. The raw view is timed on an instance of rlm under a wrapper with the SDC's drivers
+   (sg13g2_buf_2) and loads, and the same figures are taken.
+3. Each value of the published views is the raw value plus the flat figure less the
+   raw view's figure, point by point, so that the view timed under the SDC's drivers
+   gives the derated flat figure (``scripts/derate_views.py``).
+
+The figures are those of the table below, in the flat timing with the SDC's drivers,
+loads and derates and without its clock uncertainty. Clock-to-output and
+combinational figures are taken at every load of the arc's table, at the middle of
+each interval and at 20 fF. Where the linear interpolation between two points is
+optimistic at a load in between, both points are moved by that amount towards
+pessimism, and each value is rounded towards pessimism with a guard of 0.0001 ns.
+
+=====================  ======================================================  ===========
+Arc                    Flat figure (rise and fall of the data or the output)   Views
+=====================  ======================================================  ===========
+Setup                  largest of late data delay from the port, plus the      late, early
+                       setup time, less the early clock delay to the register
+Hold                   largest of late clock delay to the register, plus the   late, early
+                       hold time, less the early data delay from the port
+Clock-to-output        latest arrival at the port from the clock port          late
+                       earliest arrival at the port from the clock port        early
+Combinational          latest and earliest delay from port to port             late, early
+(test_occ_sel to
+test_occ_done)
+Clock tree path        latest (max) and earliest (min) clock arrival at the    late, early
+                       registers, from the latency report
+=====================  ======================================================  ===========
+
+Each arc therefore carries the block's 5 % early and late derate on its own cells
+and wires, both in the data path and in the block's clock tree. The arcs also carry
+the SDC's port environment (a buf_2 on every input, the clock ports too, and 20 fF
+on every output), because the figures are taken under it. They carry no clock
+uncertainty (the SDC's setup uncertainty of 3 % of the period and hold uncertainty
+of 0.050 ns), which the chip sets on its own clocks. A path from a chip register to
+an rlm register has no common clock path inside the views, so the chip's CRPR
+credit ends at the clock pin of rlm.
+
+7.4 Use on the chip
+-------------------
+
+The chip reads the late view for max analysis and the early view for min analysis of
+the same mode and corner, for example in OpenSTA::
+
+    read_liberty -max rlm_func_slow_late.lib
+    read_liberty -min rlm_func_slow_early.lib
+    set_timing_derate -early 1.0 [get_cells u_rlm]
+    set_timing_derate -late 1.0 [get_cells u_rlm]
+
+Other tools read the pair with their own min and max library commands. The block's
+derate is already in the arcs of rlm, so the chip applies its own derate to its own
+cells and nets up to the pins of rlm and sets a derate of 1.0 on the rlm instance.
+Nothing is then counted twice and nothing is left out. A chip that derates rlm
+again with 5 % scales each clock-to-output arc a second time, which adds 5 % of the
+arc. At the slow corner that is up to 0.25 ns on the late side (elem_ready in shift,
+4.947 ns) and up to 0.18 ns on the early side (apb_pslverr in shift, 3.547 ns). A derate on the chip applies to setup and hold
+arcs only through ``-cell_check``, which the chip must not set on rlm for the same
+reason.
+
+7.5 Views against the sign-off timing
 -------------------------------------
 
-``make handoff-compare`` compares a few port arcs of each view with the flat timing
-of the same database, as the sign-off times it, with the sign-off's SPEF of the
-corner and the committed SDC, in a session that must first give the sign-off's worst
-setup and hold slack. Each view is timed on an instance of rlm with the same drivers
-and loads. The figures are taken between the ports with the external delays at zero,
-and the flat timing is taken with the SDC's 5 % derates and again without them. The
-table goes to ``FLOW_OUT/handoff_compare/arcs.txt``. Its results for run 20 are
-summarized in the table below, as the view less the flat figure.
+``make handoff-compare`` times every arc of every published view against the flat
+timing of the same database as the sign-off times it. The flat side reads the
+sign-off's SPEF of the corner and the committed SDC, and takes no figure unless the
+session gives the sign-off's worst setup and hold slack. It takes every arc of the
+raw view (all bits, all kinds of arc, rise and fall, late and early) at the SDC's
+buf_2 drivers and 20 fF loads, with the SDC's derates and again without them. The
+view side reads the late and early views of the mode and corner with ``read_liberty
+-max`` and ``-min`` on an instance of rlm under a wrapper, and fails when a view lacks
+an arc of the raw view or holds one more. The comparison fails when a figure or a
+line is missing or unparsed, and when an arc of a view is more optimistic than the
+flat timing with derates by more than the tolerance of 0.002 ns (``COMPARE_TOLERANCE``
+in ``flow/handoff.mk``). The table goes to ``FLOW_OUT/handoff_compare/arcs.txt``.
 
-==================================================  ================  =================  =====
-Arcs                                                Against flat      Against flat       Run
-                                                    timing (ns)       without OCV (ns)
-==================================================  ================  =================  =====
-Setup and hold of elem_data[0], apb_pwdata[0],      -0.198 to -0.029  -0.076 to +0.072   20
-ind_ready, scan_si[0] (24 arcs)
-Clock-to-output of ind_data[0], apb_prdata[0],      -0.220 to -0.051  -0.066 to -0.001   20
-scan_so[0] (8 arcs)
-Clock-to-output of elem_ready (4 arcs)              -0.235 to -0.089  -0.014 to -0.000   20
-==================================================  ================  =================  =====
+The result on run 20's database, ``make handoff handoff-compare``, is given in the
+table below. The margin is the view less the flat figure, signed so that a negative
+margin is optimistic.
 
-The views carry no on-chip variation, because write_timing_model leaves the SDC's
-derates out. Against the sign-off's timing the views of run 20 are therefore
-optimistic by up to 0.235 ns (clock-to-output of elem_ready at the slow corner),
-against 0.260 ns in release 1.1 (run 16). A chip that times rlm with these views
-must derate the block's arcs itself or keep that margin. Without the derates the
-views of run 20 agree with the flat timing within 0.076 ns (hold of scan_si[0] at the
-slow corner). In run 20 every signal port that switches meets a buffer at its pin
-(``check-floorplan`` on the placed database), each clock port meets a buf_16
-repeater, and elem_ready's view agrees with the flat timing within 0.014 ns. In run
-6, where elem_ready was driven by a logic gate of ingest without an output buffer,
-its view gave the clock-to-output up to 0.146 ns late.
+=====================================================  ===============================================
+Item                                                   Result
+=====================================================  ===============================================
+Figures compared                                       4,684 in 12 views (every arc table, rise and
+                                                       fall, late and early)
+Largest optimism against the flat timing               0.000 ns (setup of apb_paddr[10], func, slow)
+Largest pessimism against the flat timing              +0.023 ns (late clock-to-output of scan_so[2]
+                                                       from dsp_clk, func, slow)
+Margins against the flat timing without derates        +0.004 to +0.405 ns
+Arcs optimistic by more than 0.002 ns                  none
+=====================================================  ===============================================
+
+The pessimism against the flat timing comes from the interpolation guard of section
+7.3, which moves the table points of the clock-to-output arcs by up to 0.023 ns. The
+margins against the flat timing without derates are what the derate explains. The
+largest, +0.405 ns, is the setup of apb_paddr[3] against scan_clk at the slow corner
+in shift, whose data path is the longest of the ports.
+
+``make handoff-compare-bad`` runs the same comparison on the raw views, which come
+from the generator of release 1.2 and carry no derate, and must see it fail with
+elem_ready's late clock-to-output at the slow corner among the optimistic arcs. On
+run 20's database it failed with 2,335 optimistic arcs. elem_ready's late clock-to-output was optimistic by
+0.235 ns, and the largest optimism was 1.567 ns, on the early clock-to-output of
+elem_ready, since a raw view gives the latest delay for min analysis as well. ``make signoff`` runs both targets after
+the sign-off.
+
+The whole ``make -j3 handoff handoff-compare`` took 840 s for the views and the comparison, with the SPEF and SDC steps of 93 s from the run before on run 20's database at
+two threads for each of three sessions, and ``make -j3 handoff-compare-bad`` 10 s
+after it.
 
 8 Open items
 ============
 
-The items of the table below concern integration and are open at run 20.
+The item of the table below concerned integration at run 20 and is closed.
 
 =====================================================  ==========================================
 Item                                                   State
 =====================================================  ==========================================
-Timing views without on-chip variation                 optimistic by up to 0.235 ns against the
-                                                       sign-off (run 20)
+Timing views without on-chip variation                 closed: the late and early views are
+                                                       optimistic against the sign-off by at
+                                                       most 0.000 ns, tolerance 0.002 ns (run 20's
+                                                       database, ``make handoff
+                                                       handoff-compare``), against 0.235 ns for
+                                                       release 1.2's views
 =====================================================  ==========================================

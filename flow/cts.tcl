@@ -86,6 +86,15 @@ clock_tree_synthesis -clk_nets [join [concat $root_nets $gated_nets] " "] \
     -dont_use_dummy_load \
     -apply_ndr none
 
+# The spare flops and clock gates become dont-touch only now, since the
+# tree builder stops on a dont-touch flop (ODB-0370). Their clock pins
+# are tied, so no tree reaches them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The tree's root buffer stands in the middle of its sinks, up to 830 um
 # from the mux, which drove that wire alone (0.47 ns of slew at the dsp
 # root). The tree builder skips a root net that a buffer drives, so

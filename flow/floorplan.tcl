@@ -31,13 +31,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# The spare groups count as cells. Their number follows from the core
+# through the group grid, so the core is sized again until the grid
+# stops changing. Every grid point is counted, although the placed
+# design drops those that macros cover, so the area is an upper bound.
+source flow/spares.tcl
+set group_area [spare_group_area]
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_area}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $core_aspect_ratio / $site_width) * $site_width}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
+set spare_area 0.0
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set used [expr {$cell_area + $spare_area + $macro_area}]
+    set core_area [expr {$used / $core_utilization + $keepout_area}]
+    set core_height [expr {ceil(sqrt($core_area / $core_aspect_ratio) / $row_height) * $row_height}]
+    set core_width  [expr {ceil($core_height * $core_aspect_ratio / $site_width) * $site_width}]
+    lassign [spare_grid $core_width $core_height] columns rows
+    set next [expr {$columns * $rows * $group_area}]
+    if {$next == $spare_area} break
+    set spare_area $next
+}
+set utilization [expr {$used / ($core_width * $core_height - $keepout_area)}]
 
 puts [format "floorplan: cell area      %10.1f um2" $cell_area]
+puts [format "floorplan: spare area     %10.1f um2, %d x %d groups of %.1f um2" \
+    $spare_area $columns $rows $group_area]
 puts [format "floorplan: macro area     %10.1f um2" $macro_area]
 puts [format "floorplan: core           %8.2f x %8.2f um" $core_width $core_height]
 puts [format "floorplan: core area      %10.1f um2, %.0f um2 less the keep-out" \
@@ -89,8 +105,8 @@ foreach row [$block getRows] {
 }
 
 set figures [open $flow_out/reports/floorplan.txt w]
-puts $figures [format "cell_area %.1f macro_area %.1f core_width %.2f core_height %.2f utilization %.4f" \
-    $cell_area $macro_area $core_width $core_height $utilization]
+puts $figures [format "cell_area %.1f spare_area %.1f macro_area %.1f core_width %.2f core_height %.2f utilization %.4f" \
+    $cell_area $spare_area $macro_area $core_width $core_height $utilization]
 close $figures
 
 save_stage floorplan

@@ -34,6 +34,8 @@ flow-synth: $(FLOW_OUT)/synth.v
 # OpenROAD stages, each from the previous database
 # ---------------------------------------------------------------
 # Scripts that a stage sources besides common.tcl
+STAGE_SOURCES_floorplan  = flow/spares.tcl
+STAGE_SOURCES_placed     = flow/spares.tcl
 STAGE_SOURCES_cts        = flow/clock_tree.tcl
 STAGE_SOURCES_eco        = flow/eco_common.tcl
 STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_round.tcl \
@@ -81,9 +83,11 @@ check-floorplan: $(FLOORPLAN_DB)
 
 # Each committed case must be refused by the item named after it: a
 # rotated macro, a port without its buffer, synchronizer stages 300 um
-# apart and a buffer between two stages.
+# apart, a buffer between two stages, a spare group removed, a spare
+# flop on a scan chain and a spare inside a macro halo.
 FLOORPLAN_BAD_CASES = rotated_macro:macros missing_port_buffer:port_buffers \
-                      sync_apart:synchronizers sync_buffered:synchronizers
+                      sync_apart:synchronizers sync_buffered:synchronizers \
+                      spare_group_removed:spares spare_on_chain:spares spare_in_halo:spares
 
 check-floorplan-bad: $(FLOORPLAN_DB)
 	@for entry in $(FLOORPLAN_BAD_CASES); do \

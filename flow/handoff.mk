@@ -8,14 +8,21 @@
 # stages, so it is redone only when the content of an input changed.
 
 HANDOFF          = $(FLOW_OUT)/handoff
+HANDOFF_RAW      = $(FLOW_OUT)/handoff_raw
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow fast
 HANDOFF_DB       = $(FLOW_OUT)/final.odb
 HANDOFF_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-HANDOFF_RUN      = $(OPENROAD_RUN) flow/handoff.tcl
 HANDOFF_PORTS    = scripts/netlist_ports.tcl $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def
 
-.PHONY: handoff handoff-compare handoff-bad
+# Threads of each session; make -j3 handoff handoff-compare runs three
+# sessions side by side.
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD = $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_RUN      = $(HANDOFF_OPENROAD) flow/handoff.tcl
+FIGURES_SCRIPTS  = scripts/compare_views.tcl scripts/view_figures.tcl scripts/netlist_ports.tcl
+
+.PHONY: handoff handoff-compare handoff-compare-bad handoff-bad
 
 # ---------------------------------------------------------------
 # Layout and netlist
@@ -50,22 +57,44 @@ $(HANDOFF)/rlm_$(1).sdc: $(HANDOFF)/rlm_slow.spef flow-force
 	    env HANDOFF_STEP=sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=slow $(HANDOFF_RUN)
 endef
 
-# view MODE, CORNER
+# raw view MODE, CORNER, with its flat figures at every table point
 define handoff_view
-$(HANDOFF)/rlm_$(1)_$(2).lib: $(HANDOFF)/rlm_$(2).spef flow-force
+$(HANDOFF_RAW)/rlm_$(1)_$(2).lib: $(HANDOFF)/rlm_$(2).spef flow-force
 	@$(STAGE) handoff_view_$(1)_$(2) \
-	    "flow/handoff.tcl flow/common.tcl constraints/rlm_$(1).sdc constraints/rlm_common.sdc $(HANDOFF_DB) $(HANDOFF)/rlm_$(2).spef scripts/check_liberty.tcl $(HANDOFF_PORTS)" \
+	    "flow/handoff.tcl scripts/view_figures.tcl flow/common.tcl constraints/rlm_$(1).sdc constraints/rlm_common.sdc $(HANDOFF_DB) $(HANDOFF)/rlm_$(2).spef scripts/check_liberty.tcl $(HANDOFF_PORTS)" \
 	    env HANDOFF_STEP=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(HANDOFF_RUN)
 endef
+
+# figures of the raw view MODE, CORNER at every table point
+define handoff_figures
+$(HANDOFF_RAW)/view_$(1)_$(2).tsv: $(HANDOFF_RAW)/rlm_$(1)_$(2).lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v flow-force
+	@$(STAGE) handoff_figures_$(1)_$(2) "$(FIGURES_SCRIPTS) $(HANDOFF_RAW)/rlm_$(1)_$(2).lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v" \
+	    env COMPARE_SIDE=view COMPARE_MODE=$(1) COMPARE_CORNER=$(2) COMPARE_LOADS=table COMPARE_OUT=$$@ \
+	    $(HANDOFF_OPENROAD) scripts/compare_views.tcl
+endef
+
+# late and early views MODE, CORNER
+define handoff_derive
+$(HANDOFF)/rlm_$(1)_$(2)_late.lib: $(HANDOFF_RAW)/view_$(1)_$(2).tsv flow-force
+	@$(STAGE) handoff_derive_$(1)_$(2) \
+	    "flow/handoff.sh scripts/derate_views.py scripts/check_liberty.tcl $(HANDOFF_PORTS) $(HANDOFF_RAW)/rlm_$(1)_$(2).lib $(HANDOFF_RAW)/flat_$(1)_$(2).tsv $(HANDOFF_RAW)/view_$(1)_$(2).tsv" \
+	    env PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) flow/handoff.sh derive $(1) $(2)
+$(HANDOFF)/rlm_$(1)_$(2)_early.lib: $(HANDOFF)/rlm_$(1)_$(2)_late.lib
+endef
+
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF)/rlm_$(mode)_$(corner)_late.lib $(HANDOFF)/rlm_$(mode)_$(corner)_early.lib))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_figures,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_derive,$(mode),$(corner)))))
 
 handoff: $(HANDOFF)/rlm.gds $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v \
          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rlm_$(corner).spef) \
          $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rlm_$(mode).sdc) \
-         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rlm_$(mode)_$(corner).lib))
+         $(HANDOFF_VIEWS)
 	@flow/handoff.sh list
 
 # ---------------------------------------------------------------
@@ -73,34 +102,60 @@ handoff: $(HANDOFF)/rlm.gds $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v \
 # ---------------------------------------------------------------
 # The flat side reads the sign-off's SPEF and timing report of the same
 # database, so it follows make signoff (or SIGNOFF_DIR names an earlier
-# run's folder). The table goes to FLOW_OUT/handoff_compare/arcs.txt.
-SIGNOFF_DIR     ?= build/signoff/full
-COMPARE         = $(FLOW_OUT)/handoff_compare
-COMPARE_SCRIPTS = scripts/compare_views.tcl scripts/netlist_ports.tcl
-
-# compare SIDE, MODE, CORNER, INPUTS; the inputs of the view side are
-# hand-off files, which are brought up to date first
-define handoff_compare
-$(COMPARE)/$(1)_$(2)_$(3).tsv: $(if $(filter view,$(1)),$(4)) flow-force
-	@mkdir -p $(COMPARE)
-	@$(STAGE) compare_$(1)_$(2)_$(3) "$(COMPARE_SCRIPTS) $(4)" \
-	    env SIGNOFF_DIR=$(SIGNOFF_DIR) COMPARE_DB=$(HANDOFF_DB) COMPARE_SIDE=$(1) COMPARE_MODE=$(2) \
-	    COMPARE_CORNER=$(3) COMPARE_OUT=$$@ $(OPENROAD_RUN) scripts/compare_views.tcl
-endef
+# run's folder). Every arc of the raw view is measured, on the late and
+# early views read for max and min analysis together. The table goes
+# to FLOW_OUT/handoff_compare/arcs.txt.
+SIGNOFF_DIR       ?= build/signoff/full
+COMPARE            = $(FLOW_OUT)/handoff_compare
+COMPARE_TOLERANCE  = 0.002
 
 signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,view,$(mode),$(corner),\
-    $(HANDOFF)/rlm_$(mode)_$(corner).lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare,flat,$(mode),$(corner),\
-    flow/common.tcl constraints/rlm_$(mode).sdc constraints/rlm_common.sdc $(HANDOFF_DB) \
-    $(SIGNOFF_DIR)/parasitics/$(call signoff_corner,$(corner)).spef \
-    $(SIGNOFF_DIR)/timing/$(mode)/$(call signoff_corner,$(corner))/sta.tsv))))
+# flat figures MODE, CORNER
+define compare_flat
+$(COMPARE)/flat_$(1)_$(2).tsv: $(HANDOFF_RAW)/rlm_$(1)_$(2).lib flow-force
+	@mkdir -p $(COMPARE)
+	@$(STAGE) compare_flat_$(1)_$(2) \
+	    "$(FIGURES_SCRIPTS) $(HANDOFF_RAW)/rlm_$(1)_$(2).lib flow/common.tcl constraints/rlm_$(1).sdc constraints/rlm_common.sdc $(HANDOFF_DB) $(SIGNOFF_DIR)/parasitics/$(call signoff_corner,$(2)).spef $(SIGNOFF_DIR)/timing/$(1)/$(call signoff_corner,$(2))/sta.tsv" \
+	    env SIGNOFF_DIR=$(SIGNOFF_DIR) COMPARE_DB=$(HANDOFF_DB) COMPARE_SIDE=flat COMPARE_MODE=$(1) COMPARE_CORNER=$(2) \
+	    COMPARE_OUT=$$@ $(HANDOFF_OPENROAD) scripts/compare_views.tcl
+endef
 
-handoff-compare: $(foreach side,view flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-                     $(COMPARE)/$(side)_$(mode)_$(corner).tsv)))
-	$(PYTHON) scripts/compare_views.py $(COMPARE) $(COMPARE)/arcs.txt \
+# view figures NAME, MODE, CORNER, VIEWS (late and early, or the raw view alone)
+define compare_view
+$(COMPARE)/$(1)view_$(2)_$(3).tsv: $(4) $(HANDOFF_RAW)/rlm_$(2)_$(3).lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v flow-force
+	@mkdir -p $(COMPARE)/$(1)
+	@$(STAGE) compare_$(if $(1),raw,view)_$(2)_$(3) "$(FIGURES_SCRIPTS) $(4) $(HANDOFF_RAW)/rlm_$(2)_$(3).lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v" \
+	    env COMPARE_SIDE=view COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_VIEW=$(word 1,$(4)) \
+	    $(if $(word 2,$(4)),COMPARE_VIEW_EARLY=$(word 2,$(4))) COMPARE_OUT=$$@ $(HANDOFF_OPENROAD) scripts/compare_views.tcl
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call compare_flat,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call compare_view,,$(mode),$(corner),\
+    $(HANDOFF)/rlm_$(mode)_$(corner)_late.lib $(HANDOFF)/rlm_$(mode)_$(corner)_early.lib))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call compare_view,raw/,$(mode),$(corner),\
+    $(HANDOFF_RAW)/rlm_$(mode)_$(corner).lib))))
+
+COMPARE_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(COMPARE)/flat_$(mode)_$(corner).tsv))
+
+handoff-compare: $(COMPARE_FLAT) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(COMPARE)/view_$(mode)_$(corner).tsv))
+	$(PYTHON) scripts/compare_views.py $(COMPARE) $(COMPARE) $(COMPARE)/arcs.txt --tolerance $(COMPARE_TOLERANCE) \
 	    --database $(HANDOFF_DB) --signoff $(SIGNOFF_DIR)
+
+# The raw views, which carry no derate as release 1.2's views did, must
+# fail the same comparison, with elem_ready's clock-to-output late at
+# the slow corner among the optimistic arcs.
+handoff-compare-bad: $(COMPARE_FLAT) \
+                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(COMPARE)/raw/view_$(mode)_$(corner).tsv))
+	@if $(PYTHON) scripts/compare_views.py $(COMPARE) $(COMPARE)/raw $(COMPARE)/raw/arcs.txt \
+	    --tolerance $(COMPARE_TOLERANCE) --database $(HANDOFF_DB) --signoff $(SIGNOFF_DIR) > $(COMPARE)/raw/compare.log 2>&1; then \
+	    echo "handoff-compare-bad: the raw views passed, see $(COMPARE)/raw/compare.log"; exit 1; \
+	fi
+	@grep -E "^OPTIMISTIC func slow elem_ready from rx_clk rising_edge cell_(rise|fall) late by " $(COMPARE)/raw/compare.log \
+	    || { echo "handoff-compare-bad: elem_ready is not optimistic, see $(COMPARE)/raw/compare.log"; exit 1; }
+	@grep -E "^(Largest optimism|COMPARE FAIL)" $(COMPARE)/raw/compare.log
+	@echo "handoff-compare-bad: refused as expected"
 
 # ---------------------------------------------------------------
 # Refusals
@@ -117,13 +172,13 @@ define handoff_bad_case
 	@! cmp -s $(2) $(3) || { echo "handoff-bad: $(1).sed changed nothing"; exit 1; }
 endef
 
-handoff-bad: $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v $(HANDOFF)/rlm_func_slow.lib
+handoff-bad: $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v $(HANDOFF)/rlm_func_slow_late.lib
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	$(call handoff_bad_case,keepout_obstruction,$(HANDOFF)/rlm.lef,$(HANDOFF_BAD)/keepout_obstruction.lef)
 	$(call handoff_bad_case,pin_layer,$(HANDOFF)/rlm.lef,$(HANDOFF_BAD)/pin_layer.lef)
-	$(call handoff_bad_case,missing_port,$(HANDOFF)/rlm_func_slow.lib,$(HANDOFF_BAD)/missing_port.lib)
-	$(call handoff_bad_case,dropped_arc,$(HANDOFF)/rlm_func_slow.lib,$(HANDOFF_BAD)/dropped_arc.lib)
+	$(call handoff_bad_case,missing_port,$(HANDOFF)/rlm_func_slow_late.lib,$(HANDOFF_BAD)/missing_port.lib)
+	$(call handoff_bad_case,dropped_arc,$(HANDOFF)/rlm_func_slow_late.lib,$(HANDOFF_BAD)/dropped_arc.lib)
 
 	@for case in keepout_obstruction pin_layer; do \
 	    if LEF_FILE=$(HANDOFF_BAD)/$$case.lef $(OPENROAD) -no_init -exit scripts/check_lef.tcl \
@@ -152,6 +207,6 @@ handoff-bad: $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v $(HANDOFF)/rlm_func_slow.lib
 	    > $(HANDOFF_BAD)/compare.log 2>&1; then \
 	    echo "handoff-bad: the comparison took the view without arcs"; exit 1; \
 	fi
-	@grep -E "^COMPARE FAIL: no path for view setup of elem_data\[0\]" $(HANDOFF_BAD)/compare.log \
+	@grep -E "^FIGURES FAIL: .*no setup_rising rise_constraint arc of elem_data\[0\] from rx_clk" $(HANDOFF_BAD)/compare.log \
 	    || { echo "handoff-bad: no comparison failure, see $(HANDOFF_BAD)/compare.log"; exit 1; }
 	@echo "handoff-bad: refused as expected"

@@ -3,7 +3,8 @@
 # handoff.sh
 # Checks and copies the layout and netlist of rlm
 # ------------------------------------------------------------------
-# handoff.sh gds|lef|netlist|list, from the repository root
+# handoff.sh gds|lef|netlist|list, or handoff.sh derive MODE CORNER,
+# from the repository root
 
 set -e
 out=${FLOW_OUT:-build/flow/rlm}
@@ -76,26 +77,59 @@ netlist)
     publish $netlist $handoff/rlm.v
     ;;
 
+derive)
+    # Late and early views from the raw view and its figures
+    mode=$2
+    corner=$3
+    raw=$out/handoff_raw
+    [ -n "$mode" ] && [ -n "$corner" ] || fail "usage: handoff.sh derive MODE CORNER"
+    ${PYTHON:-python3} scripts/derate_views.py $raw/rlm_${mode}_$corner.lib \
+        $raw/flat_${mode}_$corner.tsv $raw/view_${mode}_$corner.tsv \
+        $raw/rlm_${mode}_${corner}_late.lib $raw/rlm_${mode}_${corner}_early.lib \
+        || fail "no late and early views of $mode at $corner"
+    for analysis in late early; do
+        view=rlm_${mode}_${corner}_$analysis.lib
+        log=$out/logs/check_liberty_${mode}_${corner}_$analysis.log
+        LIBERTY_VIEW=$raw/$view LIBERTY_MODE=$mode ${OPENROAD:-openroad} -no_init -exit scripts/check_liberty.tcl \
+            > $log 2>&1 || { grep -E "FAIL" $log >&2; fail "$view is refused, see $log"; }
+        grep -qx "LIBERTY PASS" $log || fail "no verdict in $log"
+    done
+    for analysis in late early; do
+        publish $raw/rlm_${mode}_${corner}_$analysis.lib $handoff/rlm_${mode}_${corner}_$analysis.lib
+    done
+
+    # A view of the earlier single-view plan would be taken for these
+    if [ -e $handoff/rlm_${mode}_$corner.lib ]; then
+        rm $handoff/rlm_${mode}_$corner.lib
+        echo "handoff: removed $handoff/rlm_${mode}_$corner.lib, which carries no derate"
+    fi
+    ;;
+
 list)
     # Every view of the hand-off, each present and not empty
     missing=0
+    count=0
     views="rlm.gds rlm.lef rlm.v rlm_slow.spef rlm_fast.spef"
     for mode in func shift capture; do
-        views="$views rlm_$mode.sdc rlm_${mode}_slow.lib rlm_${mode}_fast.lib"
+        views="$views rlm_$mode.sdc"
+        for corner in slow fast; do
+            views="$views rlm_${mode}_${corner}_late.lib rlm_${mode}_${corner}_early.lib"
+        done
     done
     for view in $views; do
+        count=$((count + 1))
         if [ -s $handoff/$view ]; then
-            printf "  %-24s %12d bytes\n" $view $(wc -c < $handoff/$view)
+            printf "  %-28s %12d bytes\n" $view $(wc -c < $handoff/$view)
         else
             echo "  $view missing or empty" >&2
             missing=$((missing + 1))
         fi
     done
-    [ $missing -eq 0 ] || fail "$missing of 14 views missing or empty in $handoff"
-    echo "handoff: 14 views in $handoff"
+    [ $missing -eq 0 ] || fail "$missing of $count views missing or empty in $handoff"
+    echo "handoff: $count views in $handoff"
     ;;
 
 *)
-    fail "usage: handoff.sh gds|lef|netlist|list"
+    fail "usage: handoff.sh gds|lef|netlist|list, or handoff.sh derive MODE CORNER"
     ;;
 esac

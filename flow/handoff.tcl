@@ -6,9 +6,8 @@
 # HANDOFF_STEP (spef, sdc or view), HANDOFF_CORNER and, for sdc and
 # view, HANDOFF_MODE. HANDOFF_DB replaces FLOW_OUT/final.odb, and
 # HANDOFF_PARASITICS=placement estimates the wires of a database that
-# is not yet routed in place of reading the corner's SPEF.
-
-set_thread_count 4
+# is not yet routed in place of reading the corner's SPEF. The view
+# step writes the raw view and its flat figures to FLOW_OUT/handoff_raw.
 
 set flow_out   [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/rlm"}]
 set database   [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$flow_out/final.odb"}]
@@ -130,20 +129,22 @@ if {$parasitics eq "spef"} {
 # ---------------------------------------------------------------
 # Constraints of the mode
 # ---------------------------------------------------------------
-# The view is written without the ports' driving cell, since
+# The raw view is written without the ports' driving cell, since
 # write_timing_model counts the clock port's driver into every arc.
-# The committed SDC is read with set_driving_cell made to do nothing,
-# so that constraints/ stays as the sign-off reads it.
+# The committed SDC is read with set_driving_cell held back, so that
+# constraints/ stays as the sign-off reads it, and the held commands
+# are applied once the raw view is written.
 set ::clock_tree_built 1
-set dropped_drivers 0
+set held_drivers {}
 if {$step eq "view"} {
+    rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {
-        incr ::dropped_drivers
+        lappend ::held_drivers $args
     }
 }
 read_sdc constraints/rlm_$mode.sdc
 if {$step eq "view"} {
-    puts "handoff: $dropped_drivers set_driving_cell commands left out of the view"
+    puts "handoff: [llength $held_drivers] set_driving_cell commands held back from the raw view"
 }
 
 # Estimated wires need the clocks, since clock nets take their own RC.
@@ -168,9 +169,14 @@ if {$step eq "sdc"} {
 }
 
 # ---------------------------------------------------------------
-# Timing view of the mode and corner
+# Raw view of the mode and corner
 # ---------------------------------------------------------------
-set view $handoff/rlm_${mode}_$corner.lib
+# write_timing_model leaves the SDC's derates out, so this view only
+# gives the structure and the starting values of the published late
+# and early views (scripts/derate_views.py).
+set raw_dir $flow_out/handoff_raw
+file mkdir $raw_dir
+set view $raw_dir/rlm_${mode}_$corner.lib
 write_timing_model -library_name rlm_${mode}_$corner -cell_name rlm $view.tmp
 set file [open $view.tmp]
 set text [read $file]
@@ -191,4 +197,20 @@ puts $result
 if {![regexp -line {^LIBERTY PASS$} $result]} {
     error "handoff: no verdict from the check of $view.tmp"
 }
+
+# ---------------------------------------------------------------
+# Flat figures of every arc of the raw view
+# ---------------------------------------------------------------
+# With the SDC's drivers and derates, at every point of each table
+rename set_driving_cell ""
+rename sdc_set_driving_cell set_driving_cell
+foreach arguments $held_drivers {
+    set_driving_cell {*}$arguments
+}
+report_worst_slack -max
+report_worst_slack -min
+
+source scripts/view_figures.tcl
+set figures $raw_dir/flat_${mode}_$corner.tsv
+write_figures $figures $mode $corner [list flat [take_figures [view_arcs $view.tmp] flat table]]
 publish $view

@@ -81,17 +81,27 @@ repair_design -slew_margin 20 -cap_margin 20
 # launch and capture edge.
 repair_timing -setup -setup_margin 0
 
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Placed after repair, so that no repair sizes or buffers them, and
+# fixed once legalized.
+source flow/spares.tcl
+place_spares
+
 detailed_placement
+fix_spares
 
 # ---------------------------------------------------------------
 # Synchronizer stages, legalized
 # ---------------------------------------------------------------
 # Each second stage is fixed where it was legalized. Its first stage is
-# fixed in the first free place of three: beside it in its row, or at
-# the same x one row above or below. Free means inside a row and clear
-# of blockages and fixed cells; the legalizer then moves the cells that
-# the stage overlaps. A stage with no free place is left to the
-# legalizer at the first.
+# fixed in the first free place of six: beside it in its row, or at the
+# same x one row above or below, on the side of its D pin and then on
+# the other side. Free means inside a row and clear of blockages and
+# fixed cells, the spare groups among them; the legalizer then moves
+# the cells that the stage overlaps. A stage with no free place is left
+# to the legalizer at the first.
 set obstacles {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {PLACED NONE UNPLACED}} {
@@ -155,8 +165,15 @@ foreach pair $sync_pairs {
     set width [$box getDX]
     set height [$box getDY]
     set flip [expr {[$second getOrient] in {MY R180}}]
+    set other [$second getBBox]
+    if {$x < [$other xMin]} {
+        set x_other [expr {[$other xMax] + [dbu $site_width]}]
+    } else {
+        set x_other [expr {[$other xMin] - $width - [dbu $site_width]}]
+    }
     set choice 0
-    foreach y [list $y0 [expr {$y0 + $row_step}] [expr {$y0 - $row_step}]] {
+    foreach {x y} [list $x $y0 $x [expr {$y0 + $row_step}] $x [expr {$y0 - $row_step}] \
+                       $x_other $y0 $x_other [expr {$y0 + $row_step}] $x_other [expr {$y0 - $row_step}]] {
         if {[free_place $x $y $width $height]} {
             set orient [row_orient $y]
             if {$flip} {
@@ -166,7 +183,7 @@ foreach pair $sync_pairs {
             $first setLocation $x $y
             $first setPlacementStatus FIRM
             lappend obstacles [$first getBBox]
-            lset held $choice [expr {[lindex $held $choice] + 1}]
+            lset held [expr {$choice % 3}] [expr {[lindex $held [expr {$choice % 3}]] + 1}]
             break
         }
         incr choice
@@ -192,7 +209,8 @@ puts [format "placed: synchronizer stages %.2f um apart at most (%s)" $largest $
 optimize_mirroring
 check_placement -verbose
 
-# Supply pins of the cells that placement, stitching and repair added
+# Supply pins of the cells that placement, stitching, repair and the
+# spares added
 global_connect
 
 save_stage placed

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # settings.tcl
-# Floorplan, grid and scan targets of the rlm flow
+# Floorplan, grid, scan and spare targets of the rlm flow
 # ------------------------------------------------------------------
 # Read by every stage and by scripts/check_floorplan.tcl, which holds
 # the placed design to these values.
@@ -81,3 +81,31 @@ set chip_strap_offset 50.0
 # Scan
 # ---------------------------------------------------------------
 set scan_chain_count 8
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Every point of the rows must lie within spare_reach (Manhattan) of a
+# group holding each kind. The pitch leaves room for the points that
+# macros and the keep-out move.
+set spare_pitch       160.0
+set spare_reach       175.0
+set spare_tie_cell    sg13g2_tielo
+set spare_tie_fanout  8
+set spare_mix {
+    sg13g2_sdfrbpq_1      2
+    sg13g2_slgcp_1        1
+    sg13g2_mux2_1         2
+    sg13g2_nand2_1        2
+    sg13g2_nor2_1         2
+    sg13g2_and2_1         1
+    sg13g2_or2_1          1
+    sg13g2_xor2_1         2
+    sg13g2_xnor2_1        1
+    sg13g2_a21oi_1        1
+    sg13g2_o21ai_1        1
+    sg13g2_inv_1          2
+    sg13g2_buf_2          1
+    sg13g2_dlygate4sd3_1  1
+    sg13g2_antennanp      1
+}

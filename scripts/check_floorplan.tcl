@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # check_floorplan.tcl
-# Floorplan, scan and synchronizer targets held against rlm
+# Floorplan, scan, synchronizer and spare targets held against rlm
 # ------------------------------------------------------------------
 # openroad -exit scripts/check_floorplan.tcl, from the repository root.
 # FLOORPLAN_DB may name a later database of the same build folder
@@ -53,6 +53,7 @@ set targets {
     scan_chain_count 8
     max_route_layer  Metal5
     supply_pin_layer TopMetal1
+    spare_reach      175.0
 }
 set problems {}
 dict for {name value} $targets {
@@ -374,6 +375,7 @@ proc loads {net} {
 
 set problems {}
 set chained 0
+set chained_flops [dict create]
 for {set i 0} {$i < $scan_chain_count} {incr i} {
     set net [[$block findBTerm "scan_si\[$i\]"] getNet]
     set scan_out "scan_so\[$i\]"
@@ -395,6 +397,7 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
         }
         if {$next eq ""} break
         set name [$next getName]
+        dict set chained_flops $name $i
         if {[dict exists $excluded $name]} {
             lappend problems "chain $i passes $name"
         }
@@ -418,9 +421,10 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     }
     puts [format "     chain %d: %5d flops in %s, last %s" $i $length $domains $last]
 }
+# Spare flops stay off the chains; the spares item checks them.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -530,6 +534,210 @@ if {$largest >= 0} {
               $pairs $largest $largest_name $sync_reach]
 }
 verdict synchronizers $problems
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Groups are named spare_<group>_<kind>_<index>. Each spare is fixed,
+# clear of the macro halos and the keep-out, has every input on a net
+# of its own group's tie cells, drives nothing and is on no chain. The
+# rows are sampled every 10 um, and each sample must lie within
+# spare_reach of the centre of a group that holds each kind.
+set sample_step 10.0
+set problems {}
+set wanted [dict create]
+set inputs 0
+foreach {name count} $spare_mix {
+    dict incr wanted [regsub {_\d+$} [string range $name 7 end] {}] $count
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            incr inputs $count
+        }
+    }
+}
+dict set wanted [string range $spare_tie_cell 7 end] [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+
+set halo [dbu $macro_halo]
+set halo_boxes {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend halo_boxes [list [$macro getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc is_spare_tie {inst} {
+    return [expr {[string match spare_* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]}]
+}
+
+set groups [dict create]
+set kind_counts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_(r\d+c\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind index]} {
+        lappend problems "$name is not named spare_<group>_<kind>_<index>"
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend groups $group [list $kind [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                           [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    dict incr kind_counts $kind
+
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "$name is [$inst getPlacementStatus]"
+    }
+    foreach entry $halo_boxes {
+        lassign $entry macro x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend problems "$name inside the halo of $macro"
+        }
+    }
+    if {[overlaps $box]} {
+        lappend problems "$name inside the keep-out"
+    }
+    if {[dict exists $chained_flops $name]} {
+        lappend problems "$name on chain [dict get $chained_flops $name]"
+    }
+
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            if {$net eq "NULL"} {
+                lappend problems "$name/$pin open"
+                continue
+            }
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![is_spare_tie $driver] ||
+                ![string match "spare_${group}_*" [$driver getName]]} {
+                lappend problems "$name/$pin on [$net getName], not a tie net of its group"
+            }
+            continue
+        }
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+                if {[is_spare_tie $inst] && ![string match "spare_${group}_*" [[$load getInst] getName]]} {
+                    lappend problems "$name drives [[$load getInst] getName]"
+                }
+            }
+        }
+        if {[is_spare_tie $inst]} {
+            if {$loads > $spare_tie_fanout} {
+                lappend problems "$name drives $loads pins"
+            }
+        } elseif {$loads} {
+            lappend problems "$name/$pin drives $loads pins"
+        }
+    }
+}
+
+set summary {}
+dict for {kind count} $wanted {
+    set found [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+    lappend summary "$kind $found"
+}
+puts "     [dict size $groups] spare groups; cells by kind: [join $summary {, }]"
+if {![dict size $groups]} {
+    lappend problems "no spare group"
+}
+dict for {kind count} $kind_counts {
+    if {![dict exists $wanted $kind]} {
+        lappend problems "$count spares of kind $kind, which the mix does not hold"
+    }
+}
+
+# Centres of the groups that hold each kind, in bins of spare_reach
+set holders [dict create]
+dict for {group cells} $groups {
+    set x 0.0
+    set y 0.0
+    set kinds {}
+    foreach cell $cells {
+        lassign $cell kind cell_x cell_y
+        set x [expr {$x + $cell_x}]
+        set y [expr {$y + $cell_y}]
+        lappend kinds $kind
+    }
+    set centre [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+    foreach kind [lsort -unique $kinds] {
+        dict lappend holders $kind $centre
+    }
+}
+set bin [dbu $spare_reach]
+set step [dbu $sample_step]
+set largest_all 0.0
+set largest_kind {}
+foreach kind [dict keys $wanted] {
+    if {![dict exists $holders $kind]} {
+        lappend problems "no group holds $kind"
+        continue
+    }
+    set centres [dict get $holders $kind]
+
+    # Kinds held by the same groups share one search.
+    set key [lsort $centres]
+    if {[info exists searched($key)]} {
+        lassign $searched($key) largest where
+    } else {
+        array unset bins
+        foreach centre $centres {
+            lassign $centre x y
+            lappend bins([expr {int($x) / $bin}],[expr {int($y) / $bin}]) $centre
+        }
+        set largest 0
+        set where {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+                set nearest -1
+                set bx [expr {$x / $bin}]
+                set by [expr {$y / $bin}]
+                foreach dx {-1 0 1} {
+                    foreach dy {-1 0 1} {
+                        if {![info exists bins([expr {$bx + $dx}],[expr {$by + $dy}])]} continue
+                        foreach centre $bins([expr {$bx + $dx}],[expr {$by + $dy}]) {
+                            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                            if {$nearest < 0 || $distance < $nearest} {
+                                set nearest $distance
+                            }
+                        }
+                    }
+                }
+                # Farther than the neighbouring bins: searched in full
+                if {$nearest < 0 || $nearest > $bin} {
+                    foreach centre $centres {
+                        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                        if {$nearest < 0 || $distance < $nearest} {
+                            set nearest $distance
+                        }
+                    }
+                }
+                if {$nearest > $largest} {
+                    set largest $nearest
+                    set where [format "%.0f %.0f" [um $x] [um $y]]
+                }
+            }
+        }
+        set searched($key) [list $largest $where]
+    }
+    set largest [um $largest]
+    if {$largest > $spare_reach} {
+        lappend problems [format "%s %.1f um from the nearest group at (%s)" $kind $largest $where]
+    }
+    if {$largest > $largest_all} {
+        set largest_all $largest
+        set largest_kind "$kind at ($where)"
+    }
+}
+puts [format "     largest distance to a group holding a kind %.1f um (%s), limit %.1f um" \
+          $largest_all $largest_kind $spare_reach]
+verdict spares $problems
 
 if {$failures} {
     puts "FLOORPLAN FAIL: $failures checks failed"

@@ -1,50 +1,57 @@
 # ------------------------------------------------------------------
 # compare_views.tcl
-# Port arcs of a timing view and the flat design
+# Port arc figures of the flat design or a timing view
 # ------------------------------------------------------------------
 # openroad -no_init -exit scripts/compare_views.tcl, from the
 # repository root, with COMPARE_SIDE (flat or view), COMPARE_MODE,
-# COMPARE_CORNER (slow or fast) and COMPARE_OUT, the figures file.
-# SIGNOFF_DIR names the sign-off's folder, COMPARE_DB replaces
-# FLOW_OUT/final.odb and COMPARE_VIEW FLOW_OUT/handoff/rlm_MODE_CORNER.lib.
+# COMPARE_CORNER and COMPARE_OUT, the figures file. COMPARE_ARCS is the
+# view whose arcs are measured, FLOW_OUT/handoff_raw/rlm_MODE_CORNER.lib
+# by default. The flat side reads COMPARE_SPEF, by default the
+# sign-off's SPEF under SIGNOFF_DIR, and COMPARE_SIGNOFF=none skips the
+# sign-off's slack. The view side times COMPARE_VIEW, or COMPARE_VIEW
+# for max and COMPARE_VIEW_EARLY for min analysis. COMPARE_LOADS is sdc
+# (20 fF) or table (every point of the arcs' tables).
 
 source scripts/netlist_ports.tcl
+source scripts/view_figures.tcl
 
-set flow_out    [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/rlm"}]
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/full"}]
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set flow_out    [setting FLOW_OUT build/flow/rlm]
+set signoff_dir [setting SIGNOFF_DIR build/signoff/full]
 set side   $::env(COMPARE_SIDE)
 set mode   $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set output $::env(COMPARE_OUT)
+set loads  [setting COMPARE_LOADS sdc]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set_thread_count 4
-
-proc stop {message} {
-    puts "COMPARE FAIL: $message"
-    exit 1
-}
 
 if {$side ni {flat view}} {
-    stop "unknown side $side"
+    figures_stop "unknown side $side"
 }
 if {$mode ni {func shift capture}} {
-    stop "unknown mode $mode"
+    figures_stop "unknown mode $mode"
 }
 if {$corner ni {slow fast}} {
-    stop "unknown corner $corner"
+    figures_stop "unknown corner $corner"
+}
+if {$loads ni {sdc table}} {
+    figures_stop "unknown loads $loads"
 }
 file delete $output
 
-# Ports compared in each mode, with their clock, from the interfaces
-# that the mode times
-set compared [dict get {
-    func    {elem_data[0] rx_clk apb_pwdata[0] apb_clk ind_ready dsp_clk
-             ind_data[0] dsp_clk apb_prdata[0] apb_clk elem_ready rx_clk}
-    shift   {scan_si[0] scan_clk scan_so[0] scan_clk}
-    capture {elem_data[0] rx_clk ind_ready dsp_clk ind_data[0] dsp_clk elem_ready rx_clk}
-} $mode]
-set periods {dsp_clk 8.695 rx_clk 16.276 apb_clk 25.0 scan_clk 40.0}
+set arc_view [setting COMPARE_ARCS $flow_out/handoff_raw/rlm_${mode}_$corner.lib]
+if {![file exists $arc_view] || [file size $arc_view] == 0} {
+    figures_stop "$arc_view is missing or empty"
+}
+set arcs [view_arcs $arc_view]
+if {![llength $arcs]} {
+    figures_stop "$arc_view holds no arc"
+}
+puts "compare: [llength $arcs] arc tables in $arc_view"
 
 lassign [dict get {
     slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
@@ -53,98 +60,20 @@ lassign [dict get {
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 
 # ---------------------------------------------------------------
-# Figures
+# Flat timing
 # ---------------------------------------------------------------
-# Taken between the block's ports with the external delays at zero and
-# the port drivers counted, as the view's constraints are defined:
-# data port to register less clock port to register, plus the
-# library's setup or hold time, without uncertainty. Clock-to-output
-# is at the SDC's 20 fF.
-proc ns {seconds} {
-    return [format %.4f [expr {$seconds * 1e9}]]
-}
-
-# Worst setup and hold constraint of an input against its clock; the
-# start arrival removes the external delay, whatever its reference.
-proc input_figures {port clock} {
-    set figures {}
-    foreach path_delay {max min} arc {setup hold} {
-        set worst ""
-        foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $path_delay \
-                              -group_path_count 50 -endpoint_path_count 1] {
-            if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne $clock} continue
-            set start [[[$path_end path] start_path] arrival]
-            set delay [expr {[$path_end data_arrival_time] - $start}]
-            if {$arc eq "setup"} {
-                set value [expr {$delay + [$path_end margin] - [$path_end target_clk_delay]}]
-            } else {
-                set value [expr {[$path_end target_clk_delay] + [$path_end margin] - $delay}]
-            }
-            if {$worst eq "" || $value > $worst} {
-                set worst $value
-            }
-        }
-        lappend figures $arc [expr {$worst eq "" ? "none" : [ns $worst]}]
-    }
-    return $figures
-}
-
-proc output_figures {port clock} {
-    set worst ""
-    foreach path_end [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 10] {
-        if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne $clock} continue
-        set value [$path_end data_arrival_time]
-        if {$worst eq "" || $value > $worst} {
-            set worst $value
-        }
-    }
-    return [list clock_to_output [expr {$worst eq "" ? "none" : [ns $worst]}]]
-}
-
-proc take_figures {label} {
-    global compared
-    set rows {}
-    foreach {port clock} $compared {
-        if {[get_property [get_ports $port] direction] eq "input"} {
-            set figures [input_figures $port $clock]
-        } else {
-            set figures [output_figures $port $clock]
-        }
-        foreach {arc value} $figures {
-            lappend rows [list $label $port $clock $arc $value]
-        }
-    }
-    return $rows
-}
-
-# ---------------------------------------------------------------
-# Flat timing of the sign-off
-# ---------------------------------------------------------------
-# The sign-off's SPEF and the committed SDC, read as the sign-off reads
-# them. No figure is taken unless the session gives the sign-off's worst
-# setup and hold slack, and the figures are taken again without the
-# SDC's derates, which write_timing_model leaves out of the views.
+# The SPEF and the committed SDC, read as the sign-off reads them. No
+# figure is taken unless the session gives the sign-off's worst setup
+# and hold slack. The figures are taken again without the SDC's
+# derates, which write_timing_model leaves out of the views.
 if {$side eq "flat"} {
-    set database [expr {[info exists ::env(COMPARE_DB)] ? $::env(COMPARE_DB) : "$flow_out/final.odb"}]
-    set spef $signoff_dir/parasitics/$signoff_corner.spef
-    set report $signoff_dir/timing/$mode/$signoff_corner/sta.tsv
-    foreach file [list $database $spef $report] {
+    set database [setting COMPARE_DB $flow_out/final.odb]
+    set spef [setting COMPARE_SPEF $signoff_dir/parasitics/$signoff_corner.spef]
+    set report [setting COMPARE_SIGNOFF $signoff_dir/timing/$mode/$signoff_corner/sta.tsv]
+    foreach file [concat $database $spef [expr {$report eq "none" ? {} : $report}]] {
         if {![file exists $file] || [file size $file] == 0} {
-            stop "$file is missing or empty"
+            figures_stop "$file is missing or empty"
         }
-    }
-
-    set sign_off {}
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-        set fields [split $line "\t"]
-        if {[lindex $fields 0] eq "worst"} {
-            dict set sign_off [lindex $fields 1] [lindex $fields 2]
-        }
-    }
-    close $source
-    if {![dict exists $sign_off max] || ![dict exists $sign_off min]} {
-        stop "$report gives no worst setup and hold slack"
     }
 
     set file [open flow/common.tcl]
@@ -158,40 +87,102 @@ if {$side eq "flat"} {
     set ::clock_tree_built 1
     read_sdc constraints/rlm_$mode.sdc
 
-    set problems {}
-    foreach path_delay {max min} {
-        set slack [format %.6f [expr {[sta::worst_slack_cmd $path_delay] * 1e9}]]
-        puts "compare: worst $path_delay slack $slack ns, sign-off [dict get $sign_off $path_delay] ns"
-        if {abs($slack - [dict get $sign_off $path_delay]) > 0.0005} {
-            lappend problems "worst $path_delay slack $slack ns, the sign-off gives [dict get $sign_off $path_delay] ns"
+    if {$report ne "none"} {
+        set sign_off {}
+        set source [open $report]
+        while {[gets $source line] >= 0} {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] eq "worst"} {
+                dict set sign_off [lindex $fields 1] [lindex $fields 2]
+            }
+        }
+        close $source
+        if {![dict exists $sign_off max] || ![dict exists $sign_off min]} {
+            figures_stop "$report gives no worst setup and hold slack"
+        }
+        set problems {}
+        foreach path_delay {max min} {
+            set slack [format %.6f [expr {[sta::worst_slack_cmd $path_delay] * 1e9}]]
+            puts "compare: worst $path_delay slack $slack ns, sign-off [dict get $sign_off $path_delay] ns"
+            if {abs($slack - [dict get $sign_off $path_delay]) > 0.0005} {
+                lappend problems "worst $path_delay slack $slack ns, the sign-off gives [dict get $sign_off $path_delay] ns"
+            }
+        }
+        if {[llength $problems]} {
+            figures_stop "the session does not reproduce the sign-off timing: [join $problems {; }]"
         }
     }
-    if {[llength $problems]} {
-        stop "the session does not reproduce the sign-off timing: [join $problems {; }]"
-    }
 
-    set rows [take_figures flat]
+    set groups [list flat [take_figures $arcs flat $loads]]
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    set rows [concat $rows [take_figures flat_no_ocv]]
+    lappend groups flat_no_ocv [take_figures $arcs flat $loads]
 }
 
 # ---------------------------------------------------------------
 # View on a wrapper instance
 # ---------------------------------------------------------------
 # rlm stands under a wrapper with the same ports, driven by
-# sg13g2_buf_2 and loaded with 20 fF as the SDC does.
+# sg13g2_buf_2 and loaded with 20 fF as the SDC does. The view must
+# hold exactly the arcs that are measured.
 if {$side eq "view"} {
-    set view [expr {[info exists ::env(COMPARE_VIEW)] ? $::env(COMPARE_VIEW) : "$flow_out/handoff/rlm_${mode}_$corner.lib"}]
+    set view [setting COMPARE_VIEW $arc_view]
+    set early_view [setting COMPARE_VIEW_EARLY ""]
     set abstract $flow_out/handoff/rlm.lef
     set netlist $flow_out/handoff/rlm.v
-    foreach file [list $view $abstract $netlist] {
+    foreach file [concat $view $early_view $abstract $netlist] {
         if {![file exists $file] || [file size $file] == 0} {
-            stop "$file is missing or empty"
+            figures_stop "$file is missing or empty"
         }
     }
-    if {[catch {read_liberty $view} message]} {
-        stop "$view does not read: $message"
+
+    set wanted [lsort -unique [lmap arc $arcs {lrange $arc 0 4}]]
+    foreach file [concat $view $early_view] {
+        set held [lsort -unique [lmap arc [view_arcs $file] {lrange $arc 0 4}]]
+        set problems {}
+        foreach arc $wanted {
+            if {$arc ni $held} {
+                lassign $arc pin related type table
+                lappend problems "no $type $table arc of $pin[expr {$related eq {} ? {} : " from $related"}] in $file"
+            }
+        }
+        foreach arc $held {
+            if {$arc ni $wanted} {
+                lassign $arc pin related type table
+                lappend problems "$file has a $type $table arc of $pin that $arc_view lacks"
+            }
+        }
+        if {[llength $problems]} {
+            figures_stop "[join [lrange $problems 0 4] {; }][expr {[llength $problems] > 5 ? " and [expr {[llength $problems] - 5}] more" : ""}]"
+        }
+    }
+
+    # Tree arcs are not timed through, so their values are added to the
+    # clock's arrival at the pin.
+    set tree_values {}
+    foreach {file analyses} [expr {$early_view eq "" ? [list $view {late early}] : [list $view late $early_view early]}] {
+        foreach arc [view_arcs $file] {
+            lassign $arc pin related type table points values
+            foreach analysis $analyses {
+                dict set tree_values [list $pin $type $table $analysis] [lindex $values 0]
+            }
+        }
+    }
+
+    if {$early_view eq ""} {
+        set reading [list $view]
+    } else {
+        set reading [list -max $view -min $early_view]
+    }
+    if {[catch {
+        if {$early_view eq ""} {
+            read_liberty $view
+        } else {
+            read_liberty -max $view
+            read_liberty -min $early_view
+        }
+    } message]} {
+        figures_stop "$reading does not read: $message"
     }
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
@@ -212,38 +203,26 @@ if {$side eq "view"} {
     link_design rlm_wrapper
 
     # Environment of the SDC, with the external delays at zero
-    dict for {clock period} $periods {
+    dict for {clock period} {dsp_clk 8.695 rx_clk 16.276 apb_clk 25.0 scan_clk 40.0} {
         create_clock -name $clock -period $period [get_ports $clock]
     }
     set_propagated_clock [all_clocks]
+
+    # An input with arcs to two clocks gets an input delay of each, and
+    # the crossings between them would give the figures of the other
+    # clock's edges.
+    set_clock_groups -asynchronous -group dsp_clk -group rx_clk -group apb_clk -group scan_clk
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
     set_load 0.020 [all_outputs]
-    foreach {port clock} $compared {
-        if {[get_property [get_ports $port] direction] eq "input"} {
-            set_input_delay 0 -clock $clock [get_ports $port]
-        } else {
-            set_output_delay 0 -clock $clock [get_ports $port]
+    set delayed {}
+    foreach arc $arcs {
+        lassign $arc pin related type
+        if {$type in {setup_rising hold_rising} && [list $pin $related] ni $delayed} {
+            set_input_delay 0 -clock $related -add_delay [get_ports $pin]
+            lappend delayed [list $pin $related]
         }
     }
-    set rows [take_figures view]
+    set groups [list view [take_figures $arcs view $loads $tree_values]]
 }
 
-# ---------------------------------------------------------------
-# Figures file
-# ---------------------------------------------------------------
-set missing {}
-set file [open $output.tmp w]
-foreach row $rows {
-    lassign $row label port clock arc value
-    puts $file [join [list $mode $corner $label $port $clock $arc $value] "\t"]
-    if {$value eq "none"} {
-        lappend missing "$label $arc of $port"
-    }
-}
-close $file
-if {[llength $missing]} {
-    file delete $output.tmp
-    stop "no path for [join $missing {, }]"
-}
-file rename -force $output.tmp $output
-puts "compare: [llength $rows] figures in $output"
+write_figures $output $mode $corner $groups

@@ -16,6 +16,7 @@ import re
 import sys
 
 PARTS = [
+    ("Spare cells", lambda name, cell: name.startswith("spare_")),
     ("Clock wire repeaters", lambda name, cell: name.startswith("clkwire_")),
     ("Tree leaf buffers, dsp", lambda name, cell: name.startswith("clkbuf_leaf") and "clk_dsp_root" in name),
     ("Tree upper buffers, dsp", lambda name, cell: name.startswith("clkbuf_") and "clk_dsp_root" in name),
