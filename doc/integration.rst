@@ -422,22 +422,39 @@ credit ends at the clock pin of rlm.
 -------------------
 
 The chip reads the late view for max analysis and the early view for min analysis of
-the same mode and corner, for example in OpenSTA::
+the same mode and corner, and sets a derate of 1.0 on the rlm instance for cell
+delays and for cell checks, one command for each, for example in OpenSTA::
 
     read_liberty -max rlm_func_slow_late.lib
     read_liberty -min rlm_func_slow_early.lib
-    set_timing_derate -early 1.0 [get_cells u_rlm]
-    set_timing_derate -late 1.0 [get_cells u_rlm]
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_rlm]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_rlm]
+    set_timing_derate -early -cell_check 1.0 [get_cells u_rlm]
+    set_timing_derate -late -cell_check 1.0 [get_cells u_rlm]
 
 Other tools read the pair with their own min and max library commands. The block's
 derate is already in the arcs of rlm, so the chip applies its own derate to its own
-cells and nets up to the pins of rlm and sets a derate of 1.0 on the rlm instance.
-Nothing is then counted twice and nothing is left out. A chip that derates rlm
-again with 5 % scales each clock-to-output arc a second time, which adds 5 % of the
-arc. At the slow corner that is up to 0.25 ns on the late side (elem_ready in shift,
-4.947 ns) and up to 0.18 ns on the early side (apb_pslverr in shift, 3.547 ns). A derate on the chip applies to setup and hold
-arcs only through ``-cell_check``, which the chip must not set on rlm for the same
-reason.
+cells and nets, its wires to the pins of rlm and its clock tree up to rlm's clock
+pins among them, and to none of rlm's arcs. Nothing is then counted twice and nothing
+is left out. A flow that reads one library per corner must read the pair as two
+corners, the late view timed for setup only and the early view for hold only. The
+late view alone is optimistic for hold by the spread between the latest and the
+earliest clock-to-output, more than 1.5 ns on elem_ready at the slow corner in run
+20's comparison of section 7.5.
+
+A chip that derates rlm's delay arcs again with 5 % scales each clock-to-output arc a
+second time, which adds 5 % of the arc. At the slow corner that is up to 0.25 ns on
+the late side (elem_ready in shift, 4.947 ns) and up to 0.18 ns on the early side
+(apb_pslverr in shift, 3.547 ns). This is pessimistic and only gives margin away. A
+check derate (``-cell_check``) on rlm moves its setup and hold arcs the other way:
+``-late 1.05`` makes a negative setup requirement more negative and ``-early 0.95``
+makes a positive hold requirement smaller, so it is optimistic, and the override of
+the last two commands is required.
+
+The clock tree path arcs give the earliest and the latest clock arrival at rlm's
+registers, with the derates, for reporting and for tools that need an insertion
+range. The chip balances its tree to the mean arrival at the interface registers of
+section 4, from which the port budgets of section 6 count, and not to either arc.
 
 7.5 Views against the sign-off timing
 -------------------------------------
@@ -489,7 +506,45 @@ The whole ``make -j3 handoff handoff-compare`` took 840 s for the views and the 
 two threads for each of three sessions, and ``make -j3 handoff-compare-bad`` 10 s
 after it.
 
-8 Open items
+8 Spare cells
+=============
+
+The block holds spare groups for metal-only changes after the base layers are frozen
+(specification, section 14.2). The groups and their cells are given in the table
+below, from run RUN.
+
+================================  ==============================================  =====
+Item                              Value                                           Run
+================================  ==============================================  =====
+Groups                            GROUPS, on a COLSxROWS grid of PITCH um         RUN
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    RUN
+                                  2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
+                                  1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
+                                  1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
+                                  6 tielo
+Spare cells                       CELLS (LOGIC without the tie cells)            RUN
+Largest distance to a group       DIST um, limit 175 um                           RUN
+holding each kind
+================================  ==============================================  =====
+
+Each cell is named ``spare_<group>_<kind>_<index>``, where the group is the row and
+column of its grid tile (``spare_r03c05_nand2_0``), and each tie net
+``spare_<group>_tie_<index>``. A ``[frozen]`` table of a later change names them all
+as ``spare_*``. The groups are placed at the centres of the grid's tiles, or at the
+nearest rows where a tile's centre falls on a macro, its halo, a channel or the
+keep-out, and they are held in place from the placement on.
+
+Every input of a spare is tied low by a tie cell of its group and every output is
+open. To take a spare, a change disconnects its inputs from the tie net in metal and
+routes the new nets to its pins on the unchanged base layers. A tie cell whose last
+load has been taken stays in place. A spare register also needs a clock from a leaf
+net of its domain's tree that has room for one more load, its reset net and a link
+of a scan chain of its domain. A spare clock gate takes its clock from the domain's
+tree in the same way, and its test pin from ``scan_se``. The change's own sign-off
+then judges the skew, insertion and slack of the changed paths, and its hand-off
+views are written again.
+
+9 Open items
 ============
 
 The item of the table below concerned integration at run 20 and is closed.

@@ -284,3 +284,9 @@ power-sources-bad: $(FLOW_OUT)/final.odb
 spare-reach:
 	SPARE_REACH_ALLOWANCE="0.6 0.8 1.0" SPARE_REACH_DIR=$(FLOW_OUT)/spare_reach \
 	    sta -no_init -no_splash -threads 2 -exit scripts/spare_reach.tcl
+
+# Cell density of each unit's region against its spare groups
+DENSITY_DB ?= $(FLOW_OUT)/placed.odb
+.PHONY: spare-density
+spare-density: $(DENSITY_DB)
+	DENSITY_DB=$(DENSITY_DB) $(OPENROAD) -no_init -exit scripts/spare_density.tcl
