@@ -18,7 +18,10 @@ comes from the report of the sign-off rtl check on run 12 (runs/rtl_check.rst).
 DR-19 and DR-20 come from a review of the clocking change (specification, sections
 11.4 and 11.5) that saw the requirements, the specification and the plan of the
 change, DR-21 from the tree stage of its first trial (runs/power.rst,
-section 3), and DR-22 from the report of the sign-off rtl check on run 18. The
+section 3), and DR-22 from the report of the sign-off rtl check on run 18. DR-23 to
+DR-42 come from a review of the spare-cell plan (specification, section 14.2) and the
+plan of the timing views (integration notes, section 7) that saw the requirements,
+the specification and both plans, and worked the cases of each through them. The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -271,3 +274,201 @@ The findings are given in the table below.
      - passed: rtl check 7 of 7 items on run 18's database with the RTL of commit
        15d8046, and in run 20; make rtl-equiv proved all 14 kept modules
        (runs/run20.rst, section 2)
+   * - DR-23
+     - A spare flop that a change takes into a gated bank has no clock to take. A full leaf
+       net of the tree takes a ninth load against the fanout limit of 8, and on a
+       leaf with room the wire to a group 175 um away raises the leaf buffer's load
+       by about 30 fF, which delays its sinks by about 0.07 ns against run 20's
+       0.058 ns of insertion margin.
+     - medium
+     - The specification, section 14.2, says that a taken register needs a leaf net with
+       room under the fanout limit and the leaf buffer's load, and that the change's
+       clock report and sign-off clock items must hold the skew and insertion
+       limits. No leaf net with room is reserved near each group.
+     - a trial change that takes a spare flop into a gated bank
+     - open: no reserved leaf capacity and no trial change; the rule stands in section 14.2
+   * - DR-24
+     - Spare scan flops off the chains: the scan trace of the own scan check failed on any
+       scan flop off a chain, and a spare that a change takes keeps its name and
+       could then stay off every chain unseen.
+     - medium
+     - The scan trace and the floorplan check set apart only a spare whose every input is
+       on a tie cell (a held spare), and fail on any other scan flop off the chains.
+       Section 14.2 says that a taken register is stitched into the nearest link of
+       its domain.
+     - make sim-scan-bad (a spare taken onto dsp_clk must be found off the chains); check-
+       floorplan-bad case spare_on_chain
+     - passed: make sim-scan-bad finds the taken spare off the chains, and the scan trace
+       of the placement of commit a8a1c09 traced 9,768 flops on 8 chains with 226
+       held spares (trial of the placement, the same as run 21's)
+   * - DR-25
+     - The distance limit rested on a drive of 4.3 kohm and 0.173 fF/um, which fit only
+       inv_1 and and2_1 and leave out the slow extraction's factor of 1.12. At 200
+       um an o21ai_1 cost 0.80 ns against the 0.6 ns allowed.
+     - medium
+     - scripts/spare_reach.tcl (make spare-reach) times each kind's added delay against
+       distance at the slow corner with the 5 % derate, with each leg as a pi
+       section of the slow extraction's wire. The allowance is 1.0 ns and the limit
+       175 um, set by o21ai_1 (section 14.2).
+     - make spare-reach; the floorplan check's spares item against 175 um
+     - closed: make spare-reach gives 175 um at 1.0 ns (o21ai_1), and run 21's placement
+       has every row point within 167.4 um of each kind
+   * - DR-26
+     - Nothing was promised on paths with less than the allowance, such as run 20's worst
+       path at +0.126 ns, where only an inverter within about 20 um would fit.
+     - medium
+     - Section 14.2 says that a change on such a path adds no spare in series and otherwise
+       waits for a revision of the base layers.
+     - none generated: the list of endpoints below the allowance is not written from each
+       release's timing
+     - open: stated as a rule, no generated list
+   * - DR-27
+     - The grid's origin was open, and with a grid started at the core's corner the north-
+       east corner lay 212.8 um from its nearest group; no check measured the
+       distance.
+     - medium
+     - The groups stand at the tile centres, and the floorplan check measures the largest
+       distance from row points every 10 um to the nearest group holding each kind,
+       failing above 175 um.
+     - check-floorplan spares item; check-floorplan-bad case spare_group_removed
+     - passed: 167.4 um against 175 um on run 21's placement; the case spare_group_removed
+       is refused at 317.8 um (trial placement)
+   * - DR-28
+     - Grid points that fall on a macro move to the nearest rows, which are mostly in front
+       of an SRAM pin edge, where the read registers must stand.
+     - medium
+     - Not changed. Section 14.2 states where the moved groups stand. A rule that keeps
+       them 40 um from a pin edge was not written.
+     - the setup slack of the SRAM read paths in the first whole run with the groups
+     - open: the moved groups stand at the pin edges, and the read paths' slack was not
+       compared with run 20's
+   * - DR-29
+     - One group does not hold most of the listed changes: a field of several bits, a
+       comparison over a word or a new gated bank needs several groups, and no delay
+       cell was there for a hold repair at run 20's +0.021 ns.
+     - medium
+     - Section 14.2 says that a group holds a change of one or two bits and that wider
+       changes take neighboring groups. Each group now holds a sg13g2_dlygate4sd3_1.
+       No buf_4 for a new leaf was added.
+     - check-floorplan spares item (every kind within 175 um)
+     - partly closed: the delay gate is in every group; the second and third nearest group
+       of each kind are not measured
+   * - DR-30
+     - A new flag on the record's free bit 60 meets a tie cell and no port buffer, while
+       the port needs a buffer at its pin.
+     - medium
+     - Not changed: ind_data[60] keeps its tie cell and no buffer.
+     - none
+     - open
+   * - DR-31
+     - The sign-off of a design with the groups was not shown: tied spare flops are
+       unclocked register pins, and the final netlist gains registers that neither
+       the synthesized netlist nor the RTL holds.
+     - medium
+     - Before the whole run, the sign-off's structure, equiv, rtl and early checks were run
+       on a placement with the groups.
+     - signoff --only structure,equiv; --only rtl; --early on the trial placement; the
+       whole sign-off of the first run with the groups
+     - passed on the placement with the groups: structure 7 of 7, equiv 6 of 6, rtl 7 of 7
+       (503 of 30,848 points on random cycles), early 4 passed; the whole sign-off
+       of run 21 is given in its record
+   * - DR-32
+     - No group held an antenna diode, and a metal change cannot add one for a long new
+       net.
+     - medium
+     - Each group holds a sg13g2_antennanp, tied like the other inputs.
+     - check-floorplan spares item (kind antennanp within 175 um)
+     - closed: 113 diodes, one a group, within 167.4 um of every row point on run 21's
+       placement
+   * - DR-33
+     - The stage, the holding and the area of the groups were open, and the floorplan took
+       its area from the netlist before any group existed.
+     - medium
+     - Section 14.2 names the stage (after stitching, before detailed placement), the
+       holding (fixed once legalized, dont-touch, flops and gate after the tree),
+       and the floorplan counts the groups of every grid point of the core it is
+       about to make.
+     - floorplan log; check-floorplan outline and spares items; the tree stage's gated net
+       count
+     - closed: run 21's floorplan reserves 46,593.8 um2 for the 12 x 10 grid, 113 groups
+       are placed, and the trial's tree stage found 173 gated nets as in run 20
+   * - DR-34
+     - The instruction to the chip did not hold: one set_timing_derate command with both
+       -early and -late is refused by OpenSTA, and an override without -cell_check
+       leaves a chip's check derate on rlm's setup and hold arcs, which makes them
+       optimistic.
+     - high
+     - The integration notes, section 7.4, give one command for each of -cell_delay and
+       -cell_check, early and late, on the instance, and say that a check derate on
+       rlm is optimistic.
+     - none run: handoff-compare does not time the views under chip derates
+     - open: instruction corrected, no check of it
+   * - DR-35
+     - Which file holds which check was not given, and a chip flow that reads one file per
+       corner times hold with the late view's clock-to-output.
+     - high
+     - Both files hold the same setup, hold and clock tree path arcs and differ only in
+       delay arcs (section 7.1). Section 7.4 says that a one-file flow reads the
+       pair as two corners, the late view for setup only and the early view for hold
+       only.
+     - make handoff-compare (late view read with -max, early with -min)
+     - passed on run 20's database: no arc of the late or early views optimistic by more
+       than 0.002 ns
+   * - DR-36
+     - The comparison times each arc only at the SDC's drivers and 20 fF, where the moved
+       values fit by construction, and the derate's share grows with input slew.
+     - medium
+     - The figures are taken at every load of each table, at the middle of each interval
+       and at 20 fF, and an interpolation guard moves points towards pessimism. The
+       input slew dependence is not covered: the constraint arcs are scalar.
+     - make handoff-compare at 20 fF
+     - open for input slews away from the SDC's driver
+   * - DR-37
+     - A load swept in one session could be timed wrongly until the SPEF is read again.
+     - medium
+     - The 20 fF figure of each sweep is compared with the flat figure of a session of its
+       own in make handoff-compare.
+     - make handoff-compare
+     - passed on run 20's database: no arc optimistic by more than 0.002 ns at 20 fF
+   * - DR-38
+     - Clock uncertainty, CRPR and pessimism were left to the reader, and a view that took
+       in the uncertainty would pass the comparison, which fails on optimism only.
+     - medium
+     - Section 7.3 defines each figure (no uncertainty, no CRPR credit across rlm's clock
+       pin). The comparison reports the largest pessimism but does not fail on it.
+     - make handoff-compare (reported pessimism)
+     - open: no bound on pessimism
+   * - DR-39
+     - The clock insertion that the chip balances to was not given; the derated clock tree
+       path arcs are none of the mean arrivals from which the port budgets count.
+     - medium
+     - Section 7.4 says that the chip balances to the mean arrival at the interface
+       registers of section 4, and that the clock tree path arcs are for reporting.
+     - none
+     - closed in the document
+   * - DR-40
+     - One corner per session was stated for write_timing_model only.
+     - low
+     - Each step of make handoff and make handoff-compare reads one corner in a session of
+       its own (flow/handoff.mk).
+     - none: no bad case with both corners loaded
+     - open: no bad case
+   * - DR-41
+     - The hand-off lists and checks counted one view per mode and corner, and nothing held
+       the two files of a pair to the same pins and arcs.
+     - low
+     - make handoff lists 20 views, and the comparison fails when a view lacks an arc of
+       the raw view or holds one more, for both views of a pair. The flow's SPEF was
+       compared once with the sign-off's on run 20's database (85,323 nets within
+       1e-5).
+     - make handoff; make handoff-compare
+     - passed on run 20's database: 20 views listed, every arc of the raw view in both
+       views of each pair
+   * - DR-42
+     - The spare plan's wording argued the pitch from density, did not say where changes
+       are expected or why cells that serve no function yet are there, and left out
+       that a spare register's reset is held asserted.
+     - low
+     - Section 14.2 reworded.
+     - none (wording)
+     - closed

@@ -204,8 +204,12 @@ Chain  Domain  Length  First flop                                  Last flop    
 7      apb     333     ``u_regs/cfg[80]``                          ``u_regs/cfg[5]``                           20
 =====  ======  ======  ==========================================  ==========================================  =====
 
-The chains hold 9,768 scan flops, every scan flop of the netlist, and no chain is
-inverted. The gated flops among them shift through their open gates (section
+The chains hold 9,768 scan flops, every scan flop of the netlist but the spares, and
+no chain is inverted. The spare groups (specification, section 14.2) hold 226 spare
+scan flops whose every input is on a tie cell. They are on no chain, and the scan
+trace and the floorplan check count them apart as held spares. A spare that a change
+takes must be stitched into a chain of its domain, and the scan trace fails while it
+is off the chains (``make sim-scan-bad``). The gated flops among them shift through their open gates (section
 3.3.1). The 52 other registers of the 9,820 that the sign-off counts are not scan
 flops. They are the 12 flops of the two clock controllers and 40 synchronizer first
 stages outside the controllers, which the specification leaves unscanned, and no

@@ -981,6 +981,9 @@ driven low until the chains are stitched.
 14 Floorplan
 ============
 
+14.1 Outline and rows
+---------------------
+
 The core is a rectangle of aspect 1.25:1, wider than tall, sized for 54 %
 utilization, counted as standard-cell and macro area over the core less the
 keep-out. A 200 x 200 um keep-out at the south-east corner, for the chip's fuse
@@ -1013,6 +1016,149 @@ resets on the north edge, and scan, test and BIST on the south edge.
 
 The outline, the derived sizes and the grid pitches are given in section 15 from the
 first synthesis.
+
+14.2 Spare cells
+----------------
+
+Groups of spare cells are spread over the standard-cell area, so that a functional
+change after the base layers are frozen can be made in metal alone. They serve no
+function until such a change takes them, and they are the block's only cells of that
+kind. The late changes most likely in this design are a new flag of the record or of a register, a counter
+bit, a comparison against a register value, an enable or a select in front of an
+existing register, a register with reset, and a gate for a new register bank. A group
+holds the cells of one such change of one or two bits, as given in the table below.
+A wider change (a field of several bits, a comparison over a word, a new gated bank)
+takes the cells of several neighboring groups. Most of these changes fall in band B
+(mapper, register file and output registers), but a change of the estimators can
+fall anywhere in band A, so the groups cover the whole core alike.
+
+=====================  =====  =====================================================
+Cell                   Count  Use
+=====================  =====  =====================================================
+sg13g2_sdfrbpq_1       2      register with reset (flag or counter bit); a scan
+                              flop, so that a change stitches it into a chain
+sg13g2_slgcp_1         1      clock gate for a new register bank (section 11.5)
+sg13g2_mux2_1          2      select, or the hold path of an enabled register
+sg13g2_nand2_1         2      decode, flags and enables
+sg13g2_nor2_1          2      decode, flags and enables
+sg13g2_and2_1          1      enable term
+sg13g2_or2_1           1      set term
+sg13g2_xor2_1          2      comparator bit, counter increment
+sg13g2_xnor2_1         1      comparator bit
+sg13g2_a21oi_1         1      set and clear terms, carry
+sg13g2_o21ai_1         1      set and clear terms, carry
+sg13g2_inv_1           2      polarity
+sg13g2_buf_2           1      repeater on a long new net
+sg13g2_dlygate4sd3_1   1      hold repair of a new link
+sg13g2_antennanp       1      diode for a long new net
+sg13g2_tielo           6      ties, at most 8 inputs each (the Liberty fanout limit)
+=====================  =====  =====================================================
+
+Every input of a spare is tied low by a tie cell of its own group, and every output
+is left open. A spare register therefore has its clock low and its reset held
+asserted, holds 0 and is on no clock tree. A change that takes it must release its
+reset. The groups are made in the placement stage, after the scan
+chains are stitched, and are placed at their grid points, legalized with the other
+cells and then held in place. The spares are on no scan chain, and they are kept out
+of the clock trees, the repairs, the timing ECO and the fill. Each is named
+``spare_<group>_<kind>_<index>`` and each tie net ``spare_<group>_tie_<index>``,
+where the group is named by the row and column of its grid tile
+(``spare_r03c05_nand2_0``), so that a later change can name them all by the pattern
+``spare_*``.
+
+A change that takes a spare register must also give it a clock, a reset and a scan
+connection. Its clock comes from a leaf net of the domain's tree that has room under
+the fanout limit of 8 and the leaf buffer's load, and the clock report and the
+sign-off's clock items of that change must show the skew and insertion limits held.
+The register is stitched into the nearest link of a chain of its domain, which
+lengthens that chain by one, and the own scan check fails while a taken spare is off
+the chains. A spare that still has all its inputs on its ties is counted apart by
+the scan and floorplan checks.
+
+A spare gate that a change inserts into a dsp_clk path adds its own delay and a
+detour, out from the existing driver to the group and back to the existing load, each
+leg as long as the distance to the group. The added delay of each kind against that
+distance is given in the table below at the slow corner, with the 5 % late derate,
+a drive-1 driver with 0.15 ns of input slew, a 2.7 fF load and each leg as one pi
+section of the platform's signal wire with the slow corner's capacitance factor of
+1.12 (``make spare-reach``, ``scripts/spare_reach.tcl``). The flop is charged its
+wire into D and its setup, and the clock gate its GATE leg.
+
+=====================  ======  ======  ======  ======  ======  ======  ======  ======
+Added delay (ns)       0 um    25 um   50 um   75 um   100 um  125 um  150 um  175 um
+=====================  ======  ======  ======  ======  ======  ======  ======  ======
+sg13g2_sdfrbpq_1       0.377   0.401   0.426   0.479   0.536   0.585   0.635   0.685
+sg13g2_slgcp_1         0.154   0.210   0.267   0.324   0.383   0.434   0.486   0.538
+sg13g2_mux2_1          0.274   0.342   0.416   0.498   0.574   0.647   0.719   0.788
+sg13g2_nand2_1         0.086   0.163   0.243   0.331   0.426   0.508   0.593   0.677
+sg13g2_nor2_1          0.104   0.207   0.313   0.421   0.532   0.636   0.742   0.846
+sg13g2_and2_1          0.142   0.209   0.291   0.374   0.454   0.524   0.596   0.665
+sg13g2_or2_1           0.175   0.257   0.340   0.422   0.503   0.574   0.645   0.714
+sg13g2_xor2_1          0.203   0.282   0.376   0.484   0.589   0.693   0.795   0.895
+sg13g2_xnor2_1         0.184   0.280   0.377   0.475   0.580   0.683   0.789   0.892
+sg13g2_a21oi_1         0.126   0.232   0.339   0.447   0.558   0.658   0.760   0.862
+sg13g2_o21ai_1         0.149   0.261   0.376   0.492   0.609   0.718   0.831   0.944
+sg13g2_inv_1           0.057   0.138   0.225   0.317   0.413   0.497   0.581   0.665
+sg13g2_buf_2           0.123   0.196   0.268   0.341   0.410   0.472   0.536   0.598
+=====================  ======  ======  ======  ======  ======  ======  ======  ======
+
+A change is allowed 1.0 ns of a path, about 11 % of the dsp_clk period. In run 20,
+102 of the 20,636 setup endpoints of func at the slow corner had less slack than
+that, and 69 had less than 0.8 ns. Within 1.0 ns the o21ai_1, the slowest kind, reaches
+175 um, and every other kind reaches at least 200 um, so the distance limit is
+175 um, Manhattan, from any point of the standard-cell rows to the nearest group that
+holds each kind. The delay gate is used for hold and is not put in series on a setup
+path, so it does not set the limit. A change on a path with less than its allowance,
+such as u_combiner/angle_request to u_cordic/x[0][12] at +0.126 ns in run 20, adds no
+spare in series there, and otherwise waits for a revision of the base layers. The
+sign-off of each change judges its slack, as for any layout.
+
+The groups stand at the centres of the tiles of a grid over the core. The core is
+divided into round(width / 160 um) columns and round(height / 160 um) rows, so that
+on an unobstructed grid the farthest point of a tile is one pitch from its group,
+about 160 um. A grid point that falls on a macro, its halo, a channel without rows or
+the keep-out moves to the nearest place where the whole group fits in three rows.
+Points are taken in order of the distance they moved, and one that lands within half
+a pitch of a point already taken is dropped. The floorplan check measures the
+largest distance from points every 10 um along every row to the nearest group holding
+each kind, and fails above 175 um. The moved groups stand in the rows along the macro
+edges, most of them in front of an SRAM pin edge, where they take sites from the read
+registers.
+
+The floorplan counts the spares of every grid point of the core that it is about to
+make into the standard-cell area that sizes the core at 54 % (section 15.2), and sizes
+the core again until the grid stops changing. The cell density of each unit's region
+decides whether the distance limit's grid also gives each group a fair share of the
+cells. It is given in the table below for the placement of run 21
+(``make spare-density``), where the SRAM wrappers' regions are tiles of rows along
+the macros. A unit's region is the set of tiles where it holds
+most of the cells.
+
+==============  =====  ===========  ======  =========  ======  ==========
+Unit            Tiles  Rows (mm2)   Cells   Cells per  Groups  Cells per
+                                            mm2                group
+==============  =====  ===========  ======  =========  ======  ==========
+u_combiner      39     0.887        33,109  37,337     39      849
+u_interp        27     0.543        18,979  34,937     27      703
+u_interf        13     0.310        9,268   29,879     13      713
+u_ingest        10     0.251        7,631   30,424     12      636
+u_mapper        8      0.201        6,908   34,427     8       864
+u_regs          4      0.075        2,308   30,874     4       577
+u_xbuf          3      0.051        1,508   29,346     4       377
+SRAM wrappers   8      0.031        669     --         5       --
+==============  =====  ===========  ======  =========  ======  ==========
+
+The densest regions hold fewer than 900 cells a group, below the usual one group per
+1,000 cells, so the pitch of the distance limit serves every unit and no region needs
+a finer grid. The 113th group stands in a tile without other cells. The number of groups
+therefore follows from the distance limit and the macros. It is more than the usual 1
+to 2 % of the cells, because a coarser grid leaves rows beyond 175 um at the macros and
+the core's corners. In run 21 the floorplan reserved 46,594 um\ :sup:`2` for the 12 x 10
+grid, and 113 groups were placed (7 grid points dropped), 3,051 cells of which 2,373
+are logic and 678 tie cells, 43,878 um\ :sup:`2` in all, about 2.8 % of the placed
+cells. The core grew from 1913.76 x 1530.90 um to 1942.08 x 1553.58 um and the die
+from 3,004,499 to 3,093,000 um\ :sup:`2` (2.95 %), within the 3,220,000
+um\ :sup:`2` goal.
 
 15 Sizes and margins
 ====================

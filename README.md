@@ -161,9 +161,10 @@ rest with ABC's sweeps, exhaustive simulation of small cones and `&cec`, and fai
 module on any unproven point, tool error or time-out (1,800 s a module). On run 16's
 synthesized netlist it proved all 14 kept modules, u_combiner in 186 s (on run
 12's, 229 s), and `make rtl-equiv-bad` shows it refusing two altered netlists
-(u_interf count[0] and u_combiner theta[5]); the bad cases were not run again on
-run 16's netlist. On the synthesized netlist of commit 15d8046's sources it again
-proved all 14 kept modules. It is not part of `make signoff`.
+(u_interf count[0] and u_combiner theta[5]). On the synthesized netlist of commit
+15d8046's sources, which later releases share, it proved all 14 kept modules in
+390 s, and `make rtl-equiv-bad` refused both altered netlists again (843 and 28
+unproven points, 802 s). It is not part of `make signoff`.
 
 ## Test command
 
@@ -174,15 +175,17 @@ committed cases regenerate, runs every unit bench and the loop bound (with its b
 input), runs `signoff run signoff/rlm.toml --only
 lock,design,bench,mutants,coverage` (the goals are judged by the whole sign-off,
 since the die-area goal needs the routed layout), takes the flow from synthesis through
-detailed placement with the floorplan checks, runs `signoff run --early` on the
-placed database, and runs the project's own netlist simulations (controllers,
-four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
+detailed placement with the spare groups and the floorplan checks, checks the
+timing ECO's round verdict on three logs (`make eco-loop-bad`), runs `signoff run
+--early` on the placed database, and runs the project's own netlist simulations
+(controllers, four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
 the bench on RTL copies that carry two once-surviving mutants and requires the named
 runs to fail. Other targets: `make help`. The flow half, which sets the time,
 starts at once, and the RTL half runs beside it at lower priority. A dry run of
 `.ci/run` on a clean clone of commit 459d0cb with an empty HOME took 1,354 s beside
-other load, against 2,225 s before (runs/ci_time.rst), so CI is still a little over
-its 20-minute aim.
+other load, against 2,225 s before (runs/ci_time.rst). On a clean clone of commit
+0228035, with the spare groups in the placement, it took 995 s with an empty HOME
+beside a whole `make signoff` (run 21).
 
 `make signoff` rebuilds the flow to GDS, the timing ECO stage included, runs the
 whole `signoff run` and, beside it, every own script on the final results, each with its
@@ -261,9 +264,11 @@ is checked before it is published: the GDS has one top cell, the LEF
 (scripts/check_lef.tcl) has every port on its edge and layer, obstructions on Metal1
 to TopMetal1 over the outline and nothing in the keep-out or on TopMetal2, and each
 Liberty view (scripts/check_liberty.tcl) reads back with cell rlm, every port and
-the arcs of its mode. `make handoff-bad` shows four bad inputs refused, and `make
-handoff-compare` times a few arcs of each view against the sign-off timing of the
-same database (doc/integration.rst, section 7).
+the arcs of its mode. `make handoff-bad` shows four bad inputs refused. `make
+handoff-compare` times every arc of the twelve timing views against the sign-off's
+flat timing of the same database, with its 5 % derates, and fails on an arc more
+optimistic than that by over 0.002 ns; `make handoff-compare-bad` sees views made as
+release 1.2's were refused (doc/integration.rst, section 7).
 
 | File | Contents | Made by |
 |---|---|---|
@@ -272,7 +277,7 @@ same database (doc/integration.rst, section 7).
 | rlm.v | gate netlist without supply pins, the eight SRAMs under their kit names | final.v of flow/final.tcl (write_verilog), copied once checked against final.def |
 | rlm_slow.spef, rlm_fast.spef | parasitics of the routed nets | extract_parasitics with the platform's rules, write_spef |
 | rlm_func.sdc, rlm_shift.sdc, rlm_capture.sdc | constraints of each mode as plain SDC | constraints/rlm_MODE.sdc read on the final database at the slow corner, write_sdc |
-| rlm_MODE_CORNER.lib | timing view of cell rlm for each mode and corner, six files | write_timing_model, in a session of its own with only that corner's Liberty and SPEF |
+| rlm_MODE_CORNER_late.lib, rlm_MODE_CORNER_early.lib | timing views of cell rlm for max and min analysis of each mode and corner, twelve files | write_timing_model in a session of its own with only that corner's Liberty and SPEF, each arc then moved to the flat timing with the SDC's derates (scripts/derate_views.py) |
 
 The platform's extraction rules hold one nominal RC model, so the slow SPEF scales
 its capacitance by 1.12 and the fast one by 0.88, as the sign-off extraction does;
@@ -281,4 +286,6 @@ out rather than copied, because the committed files source the sign-off command'
 helpers and work out each budget in Tcl. The timing views leave out the ports'
 driving cell, which write_timing_model would otherwise count into every arc from the
 clock port. flow/handoff.tcl reads the mode's SDC for them with set_driving_cell
-turned off, and the SDC files keep it.
+turned off, and the SDC files keep it. The chip reads the late view for max and the
+early view for min analysis and sets a derate of 1.0 on the rlm instance for cell
+delays and cell checks (doc/integration.rst, section 7.4).
