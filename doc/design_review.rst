@@ -21,7 +21,7 @@ change, DR-21 from the tree stage of its first trial (runs/power.rst,
 section 3), and DR-22 from the report of the sign-off rtl check on run 18. DR-23 to
 DR-42 come from a review of the spare-cell plan (specification, section 14.2) and the
 plan of the timing views (integration notes, section 7) that saw the requirements,
-the specification and both plans, and worked the cases of each through them. The
+the specification and both plans, and worked the cases of each through them, and DR-43 from the timing ECO of run 21. The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -472,3 +472,12 @@ The findings are given in the table below.
      - Section 14.2 reworded.
      - none (wording)
      - closed
+   * - DR-43
+     - In run 21 the second stage of u_regs/u_rx_ack_sync kept a hold miss on the
+       dont-touch net from its first stage, which was fixed one row above it, 19.14 um
+       away (15.4 um in run 20). Repair took the miss only to -0.013 ns.
+     - high
+     - Not fixed. Keeping both stages on one leaf net of the tree, or letting the ECO pad
+       the first stage's clock, are the candidates.
+     - run 21's timing ECO log (runs/run21.rst, section 3)
+     - open: -0.013 ns on the ECO's extraction in run 21; signoff/pending row rlm:slack

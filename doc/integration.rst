@@ -511,19 +511,19 @@ after it.
 
 The block holds spare groups for metal-only changes after the base layers are frozen
 (specification, section 14.2). The groups and their cells are given in the table
-below, from run RUN.
+below, from run 21's placement.
 
 ================================  ==============================================  =====
 Item                              Value                                           Run
 ================================  ==============================================  =====
-Groups                            GROUPS, on a COLSxROWS grid of PITCH um         RUN
-Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    RUN
+Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      21
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    21
                                   2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
                                   1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
                                   1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
                                   6 tielo
-Spare cells                       CELLS (LOGIC without the tie cells)            RUN
-Largest distance to a group       DIST um, limit 175 um                           RUN
+Spare cells                       3,051 (2,373 without the tie cells)             21
+Largest distance to a group       167.4 um, limit 175 um                          21
 holding each kind
 ================================  ==============================================  =====
 

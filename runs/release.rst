@@ -28,9 +28,14 @@ that run, ended::
     max_delays_ns=89.971
 
 It takes 29.475 mW on the workload (goal 50 mW; release 1.1 97.633 mW), with setup
-+0.126 ns and hold +0.021 ns. signoff/pending holds no row. Not run: the kit's extra
-DRC rules and the density rules (no fill in the block), and ``make rtl-equiv-bad`` on
-the new synthesized netlist.
++0.126 ns and hold +0.021 ns. signoff/pending held no row. Not run: the kit's extra DRC rules and the density rules
+(no fill in the block). ``make rtl-equiv-bad`` was run on its synthesized netlist
+later and refused both altered netlists (README, Tools).
+
+Release 1.2 stays the signed-off release while release 1.3's candidate, commit
+a8a1c09 with spare groups and derated views, is not signed off: run 21 ended its
+timing ECO with -0.013 ns of hold at u_regs/u_rx_ack_sync/q (``runs/run21.rst``,
+signoff/pending).
 
 To rebuild release 1.1, check out fb36b52 and run ``make signoff`` with an empty
 build folder.

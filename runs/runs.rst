@@ -235,6 +235,16 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router markers
      - 1,338,258
      - run20.rst, section 5
+   * - 21, make signoff from a clean checkout at commit a8a1c09
+     - GDS reached; the timing ECO ended with hold -0.013 ns at u_regs/u_rx_ack_sync/q;
+       sign-off not ended when recorded
+     - +0.275 on the ECO's extraction
+     - 0.00
+     - -0.013 on the ECO's extraction
+     - 0
+     - 0 router violations
+     - not read
+     - run21.rst
 
 RTL freeze
 ==========

@@ -21,9 +21,26 @@ shift, capture).
 (run 20, runs/run20.rst, 3 h 23 min beside another build), whose sign-off run ended
 in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record`, with all 19 own scripts passing. The release sign-off, `signoff run
-signoff/rlm.toml --release` on run 20's database, ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-(runs/release.rst). The commits after 15d8046 add the Gold generator's unit
-testbench and change documents and records only.
+signoff/rlm.toml --release` on run 20's database, ended in `SIGNOFF PASS rlm: 30
+passed; not applicable: frozen, rebuilt, levels, faults` (runs/release.rst). To
+rebuild it, check out 15d8046 and run `make signoff` with an empty build folder. A
+clean `make signoff SIGNOFF_FLAGS="-j 8"` of commit 07d54a9 on another machine of the
+same kind took 1 h 41 min and gave `SIGNOFF PASS rlm: 30 passed` and 19 of 19 own
+scripts with run 20's figures to the last digit (setup +0.126446 ns, hold
++0.021069 ns, power_mw 29.475), a reproduction of release 1.2.
+
+**Release 1.3 is not signed off.** Its candidate, commit a8a1c09, adds spare cell
+groups for metal-only changes (specification, section 14.2) and hand-off timing
+views that carry the block's on-chip variation (doc/integration.rst, section 7).
+Run 21, a clean `make signoff` of a8a1c09 (runs/run21.rst), placed 113 groups with
+every row point within 167.4 um of each kind (limit 175 um) and grew the die from
+3,004,499 to 3,093,000 um2, but its timing ECO ended with -0.013 ns of hold at the
+synchronizer stage u_regs/u_rx_ack_sync/q, on the dont-touch net from its first stage
+(signoff/pending, row rlm:slack), and the own clock report failed with the apb tree's
+insertion in shift at 2.732 ns against 2.7 ns (row own:clock-report). Its
+sign-off had not ended when this was written. On run 20's database the new views are nowhere more
+optimistic than the sign-off's timing (0.002 ns tolerance, 4,684 figures), where
+release 1.2's views were optimistic by 0.235 ns.
 
 Release 1.2 takes 29.47 mW on the workload, against 97.63 mW for release 1.1 and
 the goal of 50 mW in signoff/rlm.toml. It adds 173 functional clock gates
@@ -120,7 +137,9 @@ runs/run20.rst):
   points written again from the new grid) and the hand-off view checks (the tied
   output): each passed on run 20.
 
-signoff/pending holds no row. The kit's extra DRC rules and the density rules are
+signoff/pending holds two rows for the misses of run 21 (release 1.3's candidate),
+the hold at u_regs/u_rx_ack_sync and the own clock report; release 1.2's run 20 has
+none. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
 goes in at chip level.
 
