@@ -873,13 +873,36 @@ extractions of the routed layout, and times them in shift mode
 - Before the second round, on the extraction of the first, register groups that
   are clocked more than 0.45 ns ahead of their domain's latest sink get buf_1
   pads, in up to three passes, as at the tree stage, and then those more than
-  0.45 ns ahead of the latest sink of all three trees, for the scan_clk span. No
-  pad goes on the latest branch, so no insertion grows. Pads wait for the copies
-  to be routed, since pads decided on placement estimates of the copies' nets
-  came out up to 0.25 ns longer than planned.
+  0.45 ns ahead of the latest sink of all three trees, for the scan_clk span. A
+  pad moves every sink behind it, all of a gate's bank or of a buffer's subtree,
+  so the pads of a group are counted to keep the latest of those sinks no later
+  than the latest sink of the tree (of all trees, for the span): no pad takes a
+  sink past the insertion that the tree already has. In run 21 the pads were
+  counted from the group's own registers alone, and the apb tree's latest sink in
+  shift came out 0.1 ns later than in run 20, at 2.732 ns against the 2.7 ns
+  limit. Pads wait for the copies to be routed, since pads decided on placement
+  estimates of the copies' nets came out up to 0.25 ns longer than planned.
+- The pads that the shift balance puts ahead of a mux's scan_clk input go in one
+  at a time, each timed on the extraction, and one that takes the tree's latest
+  register past the latest of all trees is taken out again.
 - Every net that these edits change gets a new global route under a new name, and
   is routed again with the repair round's cells. Repair rounds go on, four at
-  most, while a pin is over its slew limit or a slack is negative.
+  most, while a pin is over its slew limit or a slack is negative, and a fourth
+  round that leaves either stops the stage with an error (run 21's ended with
+  -0.013 ns of hold and no error).
+
+The two stages of each synchronizer hang on one clock net. The net between them is
+dont-touch, so that no repair separates them, and the path between them therefore
+holds only with the first stage's clock-to-output against the skew between their
+clock pins. In run 21 the stages of u_regs/u_rx_ack_sync, 19.14 um apart, were on
+different leaf nets, and the path kept -0.013 ns of hold through every ECO round.
+After the tree is balanced (flow/cts.tcl), the first stage joins the second stage's
+net, or the second the first's, whichever has room under the fanout limit of 8; with
+neither, the first stage trades nets with the register of the second stage's net that
+stands nearest to it. Nets are joined only where both come through tree buffers alone
+from the same gate, mux or port, with the same number of inversions, so that no
+register changes its clock or enable. The ECO's buffer copies keep the two stages of a
+pair together, and the ECO joins any pair that it finds apart before its first round.
 
 11.5 Functional clock gates
 ---------------------------

@@ -339,9 +339,13 @@ proc align_macro_clocks {mux_names max_fanout reach} {
 # alone reaches the trees and their select pins carry no data.
 
 proc tree_sinks {mux_name} {
-    set block [ord::get_db_block]
+    return [net_sinks [[[[ord::get_db_block] findInst $mux_name] findITerm X] getNet]]
+}
+
+# Sink pins below a clock net, through tree buffers and gates
+proc net_sinks {start} {
     set sinks {}
-    set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+    set nets [list $start]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -529,11 +533,17 @@ proc register_groups {mux_name} {
 # On a routed database (the timing ECO) estimate is 0: the groups are
 # then timed on the parasitics loaded, in one round, and the pads are
 # legalized with the ECO's other cells.
-proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0}} {
+# On a routed database a round's new pad nets have no parasitics until
+# refresh (a command) gives them placement estimates: timed without
+# wires, round 1's pads read short, and further rounds padded the same
+# groups again. refresh runs before every round after the first.
+proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0} {refresh {}}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         if {$estimate} {
             detailed_placement
             estimate_parasitics -placement
+        } elseif {$round > 1 && [llength $refresh]} {
+            {*}$refresh
         }
         # Each tree's groups with their earliest arrival, and each tree's
         # latest; with common set, every tree is held to the latest of all
@@ -559,6 +569,7 @@ proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0}} {
         }
         set padded 0
         set added 0
+        set capped 0
         foreach tree $trees {
             lassign $tree groups lows latest
             if {$common} {
@@ -570,6 +581,25 @@ proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0}} {
                 if {$count < 1} continue
                 set iterms [lmap register $registers {find_iterm $register}]
                 set driver [driver_of [lindex $iterms 0]]
+                # A pad moves every sink behind it, which for a gate or a
+                # buffer can be more than the group: no pad may take any of
+                # them past the latest sink (run 21: the apb tree's latest
+                # sink in shift went from 2.632 to 2.732 ns, over the
+                # insertion limit, once routed).
+                if {$mixed} {
+                    set moved $registers
+                } elseif {[is_clock_gate $driver]} {
+                    set moved [gated_sinks $driver]
+                } else {
+                    set moved [net_sinks [[output_iterm $driver] getNet]]
+                }
+                set moved_latest [lindex [arrival_window $moved] 1]
+                set room [expr {int(floor(($latest - $moved_latest) / $::pad_delay + 1e-6))}]
+                if {$room < $count} {
+                    incr capped
+                    set count $room
+                }
+                if {$count < 1} continue
                 if {$mixed} {
                     insert_pads $iterms $count $::pad_cell [group_pad_cell $iterms]
                 } elseif {[is_clock_gate $driver]} {
@@ -581,7 +611,7 @@ proc trim_early_registers {mux_names width {rounds 4} {estimate 1} {common 0}} {
                 incr added $count
             }
         }
-        puts "clock_tree: round $round, $added pads for $padded early register groups"
+        puts "clock_tree: round $round, $added pads for $padded early register groups, $capped groups held to the latest sink"
         if {!$padded} break
     }
 }
@@ -1189,4 +1219,156 @@ proc worst_sink_slew {start_nets} {
         }
     }
     return [list $worst $where]
+}
+
+# ---------------------------------------------------------------
+# Synchronizer stages on one clock net
+# ---------------------------------------------------------------
+# The net between a synchronizer's two stages is dont-touch, so no
+# repair can pad it, and the path holds only with the first stage's
+# clock-to-output against the skew between the two clock pins. In
+# run 21 the stages of u_regs/u_rx_ack_sync, 19.14 um apart, hung on
+# different leaf nets, and the path missed hold by 0.013 ns after every
+# ECO round. Each pair is put on one net: the first stage joins the
+# second stage's net, or the second the first's, whichever has room
+# under the fanout limit; with neither, the first stage trades nets with
+# the register of the second's net that stands nearest to it. Nets are
+# joined only where both come from the same gate, mux or port through
+# tree cells alone, with the same number of inversions, so that no
+# register changes clock or enable.
+
+# Pairs {first second} of synchronizer stages: each first stage drives
+# its second stage alone (diodes aside).
+proc sync_stage_pairs {} {
+    set pairs {}
+    foreach first [sync_first_stages] {
+        if {![[$first getMaster] isSequential]} continue
+        set net [[$first findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            error "clock_tree: synchronizer stage [$first getName] drives no net"
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_antenna [$iterm getInst]]} {
+                lappend loads $iterm
+            }
+        }
+        set second [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![[$second getMaster] isSequential]} {
+            error "clock_tree: [$first getName] drives [llength $loads] pins, not a second stage alone"
+        }
+        lappend pairs [list $first $second]
+    }
+    return $pairs
+}
+
+# The first cell up from a clock net that is no tree buffer or inverter
+# (a gate, a mux, a flop) or the port, and the inversions on the way
+proc clock_source {net} {
+    set inversions 0
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [list port:[$net getName] [expr {$inversions % 2}]]
+        }
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            return [list undriven:[$net getName] [expr {$inversions % 2}]]
+        }
+        if {![is_tree_cell $driver]} {
+            return [list [$driver getName] [expr {$inversions % 2}]]
+        }
+        if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list input:[$driver getName] [expr {$inversions % 2}]]
+        }
+    }
+}
+
+proc move_clock_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Returns {joined left changed}: the pairs put on one net here, the
+# pairs left apart with their reasons, and the names of the nets whose
+# pins changed.
+proc join_sync_clocks {max_fanout} {
+    set pairs [sync_stage_pairs]
+    set stages [dict create]
+    foreach pair $pairs {
+        foreach inst $pair {
+            dict set stages [$inst getName] 1
+        }
+    }
+    set joined 0
+    set together 0
+    set left {}
+    set changed {}
+    foreach pair $pairs {
+        lassign $pair first second
+        set pin_a [$first findITerm CLK]
+        set pin_b [$second findITerm CLK]
+        if {$pin_a eq "NULL" || $pin_b eq "NULL" || [$pin_a getNet] eq "NULL" || [$pin_b getNet] eq "NULL"} {
+            lappend left "[$first getName] (no clock net)"
+            continue
+        }
+        set net_a [$pin_a getNet]
+        set net_b [$pin_b getNet]
+        if {[$net_a getName] eq [$net_b getName]} {
+            incr together
+            continue
+        }
+        if {[clock_source $net_a] ne [clock_source $net_b]} {
+            lappend left "[$first getName] ([lindex [clock_source $net_a] 0] against [lindex [clock_source $net_b] 0])"
+            continue
+        }
+        if {[llength [$net_a getBTerms]] || [llength [$net_b getBTerms]]} {
+            lappend left "[$first getName] (on a port's net)"
+            continue
+        }
+        if {[net_load_count $net_b] < $max_fanout} {
+            move_clock_pin $pin_a $net_b
+            set how "first stage to [$net_b getName]"
+        } elseif {[net_load_count $net_a] < $max_fanout} {
+            move_clock_pin $pin_b $net_a
+            set how "second stage to [$net_a getName]"
+        } else {
+            lassign [iterm_location $pin_a] x0 y0
+            set best NULL
+            set best_distance 1e9
+            foreach iterm [$net_b getITerms] {
+                if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $stages [$inst getName]] || [is_antenna $inst] || [is_tree_cell $inst]
+                    || [is_clock_gate $inst] || ![[$inst getMaster] isSequential]
+                    || [[$inst getMaster] getType] eq "BLOCK"} continue
+                lassign [iterm_location $iterm] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$distance < $best_distance} {
+                    set best $iterm
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                lappend left "[$first getName] (both nets full, no register to trade)"
+                continue
+            }
+            set traded [[$best getInst] getName]
+            move_clock_pin $best $net_a
+            move_clock_pin $pin_a $net_b
+            set how [format "first stage to %s, %s to %s (%.1f um away)" [$net_b getName] $traded \
+                         [$net_a getName] $best_distance]
+        }
+        puts "clock_tree: synchronizer [$first getName], $how"
+        lappend changed [$net_a getName] [$net_b getName]
+        incr joined
+    }
+    puts "clock_tree: [llength $pairs] synchronizer bits, $together on one clock net already, $joined joined, [llength $left] left apart"
+    foreach entry $left {
+        puts "clock_tree: synchronizer left apart: $entry"
+    }
+    return [list $joined $left [lsort -unique $changed]]
 }

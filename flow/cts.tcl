@@ -152,6 +152,12 @@ align_macro_clocks $root_muxes 8 200.0
 separate_mixed_nets $root_muxes
 balance_shift $root_muxes 0.05
 
+# Each synchronizer's two stages on one clock net (clock_tree.tcl)
+lassign [join_sync_clocks 8] joined left
+if {[llength $left]} {
+    puts "cts: [llength $left] synchronizer bits keep their stages on different clock nets"
+}
+
 # SRAM clock pins and pads joined leaf nets after the sizes were set.
 grow_tree_buffers $clock_nets $::leaf_slew $::inner_slew [dict keys $::inner_limits]
 

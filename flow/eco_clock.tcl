@@ -158,6 +158,13 @@ set ::clock_copy_index 0
 
 proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
     set block [ord::get_db_block]
+    set partners [dict create]
+    foreach pair [sync_stage_pairs] {
+        set first "[[lindex $pair 0] getName]/CLK"
+        set second "[[lindex $pair 1] getName]/CLK"
+        dict set partners $first $second
+        dict set partners $second $first
+    }
     set changed {}
     set copies 0
     set left {}
@@ -182,6 +189,16 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
                 continue
             }
             set far [far_sinks [iterm_location [output_iterm $driver]] $sinks]
+            # Synchronizer stages stay on one net (join_sync_clocks).
+            set far_names [lmap iterm $far {pin_name $iterm}]
+            foreach iterm $sinks {
+                set name [pin_name $iterm]
+                if {[dict exists $partners $name] && [dict get $partners $name] in $far_names
+                    && $name ni $far_names} {
+                    lappend far $iterm
+                    lappend far_names $name
+                }
+            }
             if {![llength $far] || [llength $far] == [llength $sinks]} {
                 lappend left [format "%s (%.3f ns, one group)" [$net getName] $worst]
                 continue
@@ -293,19 +310,33 @@ proc pad_early_groups {tag before saved_guides_name} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_se]
     report_domain_windows $root_muxes "extracted"
-    trim_early_registers $root_muxes $::eco_clock_window 3 0
+    set refresh [list refresh_pad_parasitics $tag $before $extracted_nets]
+    trim_early_registers $root_muxes $::eco_clock_window 3 0 0 $refresh
+    {*}$refresh
     report_domain_windows $root_muxes "with pads"
-    trim_early_registers $root_muxes $::eco_clock_window 3 0 1
+    trim_early_registers $root_muxes $::eco_clock_window 3 0 1 $refresh
+    set edited [{*}$refresh]
     report_domain_windows $root_muxes "with span pads"
     unset_case_analysis [get_ports test_mode]
     unset_case_analysis [get_ports scan_se]
-    set edited [old_nets_of_new_cells $before $extracted_nets]
     if {![llength $edited]} {
         return $tag
     }
-    load_parasitics_without $tag clock_pads $edited
     foreach name $edited {
         dict unset saved_guides $name
     }
     return clock_pads
+}
+
+# Parasitics with every extracted net that a pad changed left to
+# placement estimates, as are the pads' own new nets. Returns the names
+# of those extracted nets.
+proc refresh_pad_parasitics {tag before extracted_nets} {
+    set edited [old_nets_of_new_cells $before $extracted_nets]
+    if {[llength $edited]} {
+        load_parasitics_without $tag clock_pads $edited
+    } else {
+        load_parasitics $tag
+    }
+    return $edited
 }

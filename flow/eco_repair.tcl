@@ -67,6 +67,21 @@ proc round_ends {over setup hold} {
     return [expr {$over == 0 && $setup >= 0 && $hold >= 0}]
 }
 
+# Verdict of a round: "ends" on a clean round, "continues" while rounds
+# are left, and "fails" when the last round leaves a pin over its slew
+# limit or a negative slack. Run 21's loop ended after its fourth round
+# with -0.013 ns of hold and no error, and the stage saved that layout
+# as if repaired.
+proc round_verdict {round last over setup hold} {
+    if {[round_ends $over $setup $hold]} {
+        return ends
+    }
+    if {$round >= $last} {
+        return fails
+    }
+    return continues
+}
+
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

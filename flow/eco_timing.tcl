@@ -46,6 +46,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_se]
 report_domain_windows $root_muxes extracted
 set clock_changed [copy_for_far_sinks $root_muxes $::eco_sink_slew 8]
+# The tree stage put each synchronizer's stages on one clock net, and
+# the copies keep them together; a pair found apart here is joined, and
+# its nets are routed again.
+lassign [join_sync_clocks 8] joined left sync_changed
+set clock_changed [lsort -unique [concat $clock_changed $sync_changed]]
 if {[llength $clock_changed]} {
     load_parasitics_without before clock $clock_changed
     report_domain_windows $root_muxes "with copies, estimated"
@@ -76,6 +81,21 @@ proc mux_pads {mux_name} {
         set net [[$driver findITerm A] getNet]
     }
     return $pads
+}
+
+# Takes out the pad that drives a pin and joins the pin to the pad's
+# input net.
+proc remove_pad_ahead {iterm} {
+    set net [$iterm getNet]
+    set pad [driver_inst $net]
+    if {$pad eq "NULL" || ![string match clkpad_* [$pad getName]] || [net_load_count $net] != 1} {
+        error "eco_timing: no pad of its own ahead of [[$iterm getInst] getName]"
+    }
+    set input [[$pad findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $iterm connect $input
 }
 
 proc shift_latest {windows offsets} {
@@ -133,10 +153,22 @@ foreach mux_name $root_muxes {
     set want [expr {$target - [dict get $middles $mux_name]}]
     set count [expr {int(floor(min($want, $room) / $::pad_delay))}]
     if {$count < 1} continue
+    # Pads go in one at a time, each timed, and one that takes the tree's
+    # latest register past the latest of all trees is taken out again,
+    # since a pad's delay on routed wires is not the estimate.
     set start [arrival $mux_name/A1]
-    insert_pads [list [find_iterm $mux_name/A1]] $count $::pad_cell
+    set placed 0
+    for {set k 0} {$k < $count} {incr k} {
+        insert_pads [list [find_iterm $mux_name/A1]] 1 $::pad_cell
+        if {[arrival $mux_name/A1] - $start > $room + 0.001} {
+            remove_pad_ahead [find_iterm $mux_name/A1]
+            break
+        }
+        incr placed
+    }
     dict set offsets $mux_name [expr {[arrival $mux_name/A1] - $start}]
-    puts [format "eco_timing: %d pads ahead of %s, %.3f ns later" $count $mux_name [dict get $offsets $mux_name]]
+    puts [format "eco_timing: %d of %d pads ahead of %s, %.3f ns later, room %.3f ns" \
+              $placed $count $mux_name [dict get $offsets $mux_name] $room]
 }
 set span [shift_span $windows $offsets]
 puts [format "eco_timing: shift span across the trees %.3f ns with the new pads" $span]
@@ -201,7 +233,10 @@ puts "eco_timing: round 1, [llength [slew_violations]] pins over their slew limi
 # slew limit or a slack is negative on the extraction, four at most: the
 # second round, whose pads move the clocks, left -0.01 ns of hold with no
 # pin over its slew limit (trial 19e on run 18's database).
-for {set round 2} {$round <= 4} {incr round} {
+# A last round that leaves a miss stops the stage, so that make signoff
+# does not go on to a layout that the ECO could not repair.
+set last_round 4
+for {set round 2} {$round <= $last_round} {incr round} {
     set ::env(ECO_ROUND) $round
     set log $flow_out/logs/eco_timing_round_$round.log
     if {[catch {exec openroad -no_init -threads 12 -exit flow/eco_round.tcl > $log 2>@1}]} {
@@ -209,5 +244,9 @@ for {set round 2} {$round <= 4} {incr round} {
     }
     lassign [round_figures $log $round] over setup hold
     puts "eco_timing: round $round, $over pins over their slew limit, worst setup $setup ns, worst hold $hold ns"
-    if {[round_ends $over $setup $hold]} break
+    set verdict [round_verdict $round $last_round $over $setup $hold]
+    if {$verdict eq "fails"} {
+        error "eco_timing: the last round, $round, left $over pins over their slew limit, setup $setup ns and hold $hold ns, see $log"
+    }
+    if {$verdict eq "ends"} break
 }

@@ -156,26 +156,31 @@ extract-bad: $(FLOW_OUT)/final.odb
 # ---------------------------------------------------------------
 # Round verdict of the timing ECO
 # ---------------------------------------------------------------
-# The loop must go on after a round with -0.004 ns of hold, printed as
-# -0.00 at two digits, end after the same round with +0.004 ns, and stop
-# the stage on a log without unrounded slacks.
-ECO_ROUND_CASES = negative_hold:continues positive_hold:ends rounded_slack:FAIL
+# The loop must go on after round 3 with -0.004 ns of hold, printed as
+# -0.00 at two digits, end after the same round with +0.004 ns, stop
+# the stage when its last round (4) leaves -0.004 ns, and stop it on a
+# log without unrounded slacks. Each case is log:round:verdict.
+ECO_ROUND_CASES = negative_hold:3:continues positive_hold:3:ends negative_hold_last:4:fails \
+                  rounded_slack:3:FAIL
 
 .PHONY: eco-loop-bad
 eco-loop-bad:
 	@mkdir -p $(FLOW_OUT)/logs
 	@for entry in $(ECO_ROUND_CASES); do \
-	    case=$${entry%%:*}; verdict=$${entry#*:}; \
+	    case=$${entry%%:*}; rest=$${entry#*:}; round=$${rest%%:*}; verdict=$${rest#*:}; \
 	    log=$(FLOW_OUT)/logs/eco_loop_$$case.log; \
-	    ECO_ROUND=3 ECO_ROUND_LOG=tests/cases/eco/$$case.log \
+	    ECO_ROUND=$$round ECO_ROUND_LAST=4 ECO_ROUND_LOG=tests/cases/eco/$$case.log \
 	        $(OPENROAD_RUN) tests/cases/eco/round_verdict.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep "^ROUND" $$log; \
 	    if [ $$verdict = FAIL ]; then \
 	        [ $$status -ne 0 ] && grep -q "^ROUND FAIL .*gave no extracted slacks" $$log \
 	            || { echo "eco-loop-bad: $$case was judged, see $$log"; exit 1; }; \
+	    elif [ $$verdict = fails ]; then \
+	        [ $$status -ne 0 ] && grep -q "^ROUND $$round fails:" $$log \
+	            || { echo "eco-loop-bad: $$case did not stop the loop, see $$log"; exit 1; }; \
 	    else \
-	        [ $$status -eq 0 ] && grep -q "^ROUND 3 $$verdict:" $$log \
+	        [ $$status -eq 0 ] && grep -q "^ROUND $$round $$verdict:" $$log \
 	            || { echo "eco-loop-bad: $$case did not give '$$verdict', see $$log"; exit 1; }; \
 	    fi; \
 	done
