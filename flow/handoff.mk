@@ -157,6 +157,33 @@ handoff-compare-bad: $(COMPARE_FLAT) \
 	@grep -E "^(Largest optimism|COMPARE FAIL)" $(COMPARE)/raw/compare.log
 	@echo "handoff-compare-bad: refused as expected"
 
+# The comparison's verdict on figure files of its own
+# (tests/cases/compare/cases.py): the pass case must pass, a view 0.010
+# ns optimistic and a view 0.100 ns more pessimistic than the derates
+# explain must each fail on that arc alone. Needs no layout, so CI runs it.
+COMPARE_CASES = build/compare_cases
+
+.PHONY: compare-views-bad
+compare-views-bad:
+	@rm -rf $(COMPARE_CASES)
+	@$(PYTHON) tests/cases/compare/cases.py $(COMPARE_CASES)
+	@for case in pass optimistic pessimistic; do \
+	    $(PYTHON) scripts/compare_views.py $(COMPARE_CASES)/$$case $(COMPARE_CASES)/$$case $(COMPARE_CASES)/$$case/arcs.txt \
+	        --tolerance $(COMPARE_TOLERANCE) --database case --signoff case > $(COMPARE_CASES)/$$case.log 2>&1; \
+	    echo "$$case $$?" >> $(COMPARE_CASES)/results; \
+	done
+	@grep -qx "pass 0" $(COMPARE_CASES)/results && grep -q "^COMPARE PASS" $(COMPARE_CASES)/pass.log \
+	    || { echo "compare-views-bad: the pass case failed, see $(COMPARE_CASES)/pass.log"; exit 1; }
+	@grep -qx "optimistic 1" $(COMPARE_CASES)/results \
+	    && grep -qE "^OPTIMISTIC func slow elem_ready from rx_clk rising_edge cell_rise late by 0.009 ns" $(COMPARE_CASES)/optimistic.log \
+	    && [ $$(grep -c "^OPTIMISTIC\|^PESSIMISTIC" $(COMPARE_CASES)/optimistic.log) -eq 1 ] \
+	    || { echo "compare-views-bad: the optimistic case was not refused on its arc, see $(COMPARE_CASES)/optimistic.log"; exit 1; }
+	@grep -qx "pessimistic 1" $(COMPARE_CASES)/results \
+	    && grep -qE "^PESSIMISTIC shift fast elem_ready from rx_clk rising_edge cell_rise late by 0.053 ns" $(COMPARE_CASES)/pessimistic.log \
+	    && [ $$(grep -c "^OPTIMISTIC\|^PESSIMISTIC" $(COMPARE_CASES)/pessimistic.log) -eq 1 ] \
+	    || { echo "compare-views-bad: the pessimistic case was not refused on its arc, see $(COMPARE_CASES)/pessimistic.log"; exit 1; }
+	@echo "compare-views-bad: pass case passed, optimistic and pessimistic cases refused"
+
 # ---------------------------------------------------------------
 # Refusals
 # ---------------------------------------------------------------

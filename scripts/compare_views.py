@@ -8,8 +8,11 @@
 Reads flat_MODE_CORNER.tsv from FLAT_DIR and view_MODE_CORNER.tsv from
 VIEW_DIR, as scripts/compare_views.tcl writes them, for every mode and
 corner, and writes the table. Fails when a file, a figure or a line is
-wrong, or when a view figure is optimistic against the flat timing by
-more than the tolerance."""
+wrong, when a view figure is optimistic against the flat timing by
+more than the tolerance, or when it is more pessimistic than the 5 %
+derates explain: its margin over the flat timing may not pass the
+derates' own share of that figure (flat less flat without OCV) by more
+than the tolerance."""
 
 import argparse
 import sys
@@ -69,10 +72,14 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("table", type=Path)
     parser.add_argument("--tolerance", type=float, required=True, help="ns of optimism allowed")
+    parser.add_argument("--pessimism-tolerance", type=float,
+                        help="ns of pessimism allowed beyond the derates' share (default: the tolerance)")
     parser.add_argument("--database", required=True)
     parser.add_argument("--signoff", required=True)
     args = parser.parse_args()
 
+    if args.pessimism_tolerance is None:
+        args.pessimism_tolerance = args.tolerance
     problems = []
     figures = {}
     for mode in MODES:
@@ -103,7 +110,7 @@ def main():
         "Timing views of rlm against the flat sign-off timing",
         f"Database   {args.database}",
         f"Sign-off   {args.signoff} (SPEF of each corner, committed SDC)",
-        f"Tolerance  {args.tolerance:.3f} ns of optimism",
+        f"Tolerance  {args.tolerance:.3f} ns of optimism, {args.pessimism_tolerance:.3f} ns of pessimism beyond the derates",
         "Figures in ns, between the block's ports with buf_2 drivers and 20 fF loads. Setup and hold",
         "without uncertainty, clock-to-output and insertion from the clock port. Late figures are timed",
         "on the late view, early figures on the early view. No OCV: the flat timing without the SDC's",
@@ -114,6 +121,8 @@ def main():
     ]
     worst = {}
     optimistic = {}
+    unexplained = {}
+    largest_excess = (None, None)
     for key in keys:
         mode, corner, pin, related, kind, table, analysis, load = key
         view = figures[(key, "view")]
@@ -132,6 +141,14 @@ def main():
             arc = key[:5] + (analysis,)
             if arc not in optimistic or against < optimistic[arc][0]:
                 optimistic[arc] = (against, key)
+        # Pessimism beyond the derates' share of this figure
+        excess = against - abs(flat - bare)
+        if largest_excess[0] is None or excess > largest_excess[0]:
+            largest_excess = (excess, key)
+        if excess > args.pessimism_tolerance:
+            arc = key[:5] + (analysis,)
+            if arc not in unexplained or excess > unexplained[arc][0]:
+                unexplained[arc] = (excess, key)
         lines.append(f"{mode:<8} {corner:<6} {pin:<20} {related:<13} {kind:<20} {table:<16} {analysis:<8}"
                      f"{view:9.3f} {flat:9.3f} {against:+8.3f} {bare:9.3f} {against_bare:+8.3f}")
 
@@ -140,21 +157,34 @@ def main():
     lines += [
         "",
         f"Figures compared     {len(keys)} ({arcs} arc tables)",
-        f"Largest optimism     {-min(low[0], 0.0):.3f} ns, {describe(low[1])} (smallest margin {low[0]:+.3f} ns)",
+        f"Largest optimism     {max(-low[0], 0.0):.3f} ns, {describe(low[1])} (smallest margin {low[0]:+.3f} ns)",
         f"Largest pessimism    {high[0]:+.3f} ns, {describe(high[1])}",
         f"Without OCV          margins {low_bare[0]:+.3f} ns ({describe(low_bare[1])}) to "
         f"{high_bare[0]:+.3f} ns ({describe(high_bare[1])})",
         f"Optimistic arcs      {len(optimistic)} beyond {args.tolerance:.3f} ns",
+        f"Beyond the derates   {largest_excess[0]:+.3f} ns at most, {describe(largest_excess[1])}",
+        f"Over-pessimistic     {len(unexplained)} arcs more pessimistic than the derates explain, "
+        f"beyond {args.pessimism_tolerance:.3f} ns",
     ]
     args.table.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[-6:]))
+    print("\n".join(lines[-8:]))
 
+    failed = False
     if optimistic:
         for arc, (value, key) in sorted(optimistic.items(), key=lambda item: item[1][0]):
             print(f"OPTIMISTIC {describe(key)} by {-value:.3f} ns at load {key[7]}")
         print(f"COMPARE FAIL: {len(optimistic)} arcs optimistic by more than {args.tolerance:.3f} ns, table in {args.table}")
+        failed = True
+    if unexplained:
+        for arc, (value, key) in sorted(unexplained.items(), key=lambda item: -item[1][0]):
+            print(f"PESSIMISTIC {describe(key)} by {value:.3f} ns beyond the derates at load {key[7]}")
+        print(f"COMPARE FAIL: {len(unexplained)} arcs more pessimistic than the derates explain by more than "
+              f"{args.pessimism_tolerance:.3f} ns, table in {args.table}")
+        failed = True
+    if failed:
         return 1
-    print(f"COMPARE PASS: {len(keys)} figures of {arcs} arc tables within {args.tolerance:.3f} ns, table in {args.table}")
+    print(f"COMPARE PASS: {len(keys)} figures of {arcs} arc tables within {args.tolerance:.3f} ns, none more "
+          f"pessimistic than the derates explain, table in {args.table}")
     return 0
 
 
