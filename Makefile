@@ -163,7 +163,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-rtl: ci-signoff model-test cases-check units loop-bound loop-bound-bad bench-bad \
-        signoff-summary-bad enable-duty-bad power-parts-bad lint lint-bad gold-bad compare-views-bad
+        signoff-summary-bad enable-duty-bad power-parts-bad lint lint-bad gold-bad compare-views-bad spare-allowance-bad
 
 ci-flow: sim-own early flow-ci sim-own-bad
 

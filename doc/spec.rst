@@ -869,7 +869,13 @@ extractions of the routed layout, and times them in shift mode
   its new load, a star of wire to each of its loads, within the inner slew target.
   The extraction gives 1.29 times the
   typical slew at the slow corner, so 0.17 ns stands for about 0.13 ns at the
-  typical corner, against the limit of 0.15 ns.
+  typical corner, against the limit of 0.15 ns. Where the sinks stand in one group,
+  or the input net has no room for a copy, the buffer itself moves to the centre of
+  its sinks, so that the long wire lies ahead of it and drives one pin, and its
+  feeder is sized as for a copy. In run 22 the tree builder had put the leaf buffers
+  of two gated banks (u_combiner/power_clk, u_regs/request_clk) in a column up to
+  325 um from their registers, and 8 register clock pins saw 0.179 to 0.207 ns at the
+  typical corner.
 - Before the second round, on the extraction of the first, register groups that
   are clocked more than 0.45 ns ahead of their domain's latest sink get buf_1
   pads, in up to three passes, as at the tree stage, and then those more than
@@ -882,14 +888,25 @@ extractions of the routed layout, and times them in shift mode
   shift came out 0.1 ns later than in run 20, at 2.732 ns against the 2.7 ns
   limit. Pads wait for the copies to be routed, since pads decided on placement
   estimates of the copies' nets came out up to 0.25 ns longer than planned.
+- Pads ahead of the latest tree's mux only add to the insertion. Before the shift
+  balance of the first round and before the pads of the second, while the latest
+  tree's latest register is 0.02 ns or more later than the other trees', that tree
+  gives back the pad next to its mux, each removal timed. In run 22 the apb tree's
+  scan_clk input kept the four buf_1 pads (0.485 ns) of the tree stage, and its
+  latest register in shift came out 0.19 ns later than the dsp tree's, which had no
+  pad; the clock report gave 2.670 ns against the 2.7 ns limit, and a reroute of the
+  apb root net in a trial of the same database took the ECO's figure 0.06 ns later.
 - The pads that the shift balance puts ahead of a mux's scan_clk input go in one
   at a time, each timed on the extraction, and one that takes the tree's latest
   register past the latest of all trees is taken out again.
 - Every net that these edits change gets a new global route under a new name, and
   is routed again with the repair round's cells. Repair rounds go on, four at
-  most, while a pin is over its slew limit or a slack is negative, and a fourth
-  round that leaves either stops the stage with an error (run 21's ended with
-  -0.013 ns of hold and no error).
+  most, while a pin is over its slew limit, the setup slack is negative or the hold
+  slack is below 0.01 ns, and a fourth round that leaves a pin over its limit or a
+  negative slack stops the stage with an error (run 21's ended with -0.013 ns of
+  hold and no error). Run 22's loop ended after round 2 on +0.0017 ns of hold, at a
+  scan input whose clock the round's own pads had moved after its repair; the
+  0.01 ns target gives such a path another round.
 
 The two stages of each synchronizer hang on one clock net. The net between them is
 dont-touch, so that no repair separates them, and the path between them therefore

@@ -167,6 +167,7 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
     }
     set changed {}
     set copies 0
+    set moves 0
     set left {}
     foreach mux_name $mux_names {
         foreach net [clock_tree_nets $mux_name] {
@@ -199,12 +200,21 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
                     lappend far_names $name
                 }
             }
+            # Sinks in one group, or a split with no room for a copy on the
+            # input net: the buffer itself moves to the centre of its sinks.
+            set reason ""
             if {![llength $far] || [llength $far] == [llength $sinks]} {
-                lappend left [format "%s (%.3f ns, one group)" [$net getName] $worst]
-                continue
+                set reason "one group"
+            } elseif {[net_load_count $input] >= $max_fanout} {
+                set reason "input net full"
             }
-            if {[net_load_count $input] >= $max_fanout} {
-                lappend left [format "%s (%.3f ns, input net full)" [$net getName] $worst]
+            if {$reason ne ""} {
+                if {[move_to_sinks $driver $sinks $feeder]} {
+                    lappend changed [$net getName] [$input getName]
+                    incr moves
+                } else {
+                    lappend left [format "%s (%.3f ns, %s, beside its sinks already)" [$net getName] $worst $reason]
+                }
                 continue
             }
             set name clkcopy_[incr ::clock_copy_index]
@@ -242,11 +252,95 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
             }
         }
     }
-    puts "eco_clock: $copies buffer copies, [llength $left] nets over the slew target left as they are"
+    puts "eco_clock: $copies buffer copies, $moves buffers moved to their sinks, [llength $left] nets over the slew target left as they are"
     foreach entry $left {
         puts "eco_clock: left $entry"
     }
     return [lsort -unique $changed]
+}
+
+# A tree buffer whose sinks stand in one group away from it, or whose
+# input net has no room for a copy, moves to the centre of its sinks, so
+# that the long wire lies ahead of it, where it drives one pin. In run 22
+# the tree builder had put the leaf buffers of u_combiner/power_clk and
+# u_regs/request_clk in a column at x 1114 to 1129 um, up to 325 um from
+# their registers, and 8 register clock pins saw 0.179 to 0.207 ns of
+# slew at the typical corner, against 0.15 ns. The feeder then takes the
+# smallest cell that drives the longer wire within the inner slew
+# target. Returns 1 when the buffer moved, 0 when it stands within
+# 20 um of the centre already.
+proc move_to_sinks {driver sinks feeder} {
+    set output [output_iterm $driver]
+    lassign [clamp_to_core {*}[centre [lmap iterm $sinks {iterm_location $iterm}]]] x y
+    if {[manhattan [iterm_location $output] [list $x $y]] < 20.0} {
+        return 0
+    }
+    set from [iterm_location $output]
+    $driver setLocation [dbu $x] [dbu $y]
+    $driver setPlacementStatus PLACED
+    puts [format "eco_clock: %s (%s) moves from (%.1f, %.1f) to its %d sinks at (%.1f, %.1f)" \
+              [$driver getName] [[$driver getMaster] getName] {*}$from [llength $sinks] $x $y]
+    set cell [feeder_cell $feeder]
+    if {$cell ne [[$feeder getMaster] getName]} {
+        puts "eco_clock: [$feeder getName] grows from [[$feeder getMaster] getName] to $cell"
+        $feeder swapMaster [[ord::get_db] findMaster $cell]
+    }
+    return 1
+}
+
+# Pads ahead of a mux's scan_clk input, from the mux back
+proc mux_pads {mux_name} {
+    set pads {}
+    set net [[find_iterm $mux_name/A1] getNet]
+    while {1} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![string match clkpad_* [$driver getName]]} break
+        lappend pads $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $pads
+}
+
+# Takes out the pad that drives a pin and joins the pin to the pad's
+# input net, whose name it returns.
+proc remove_pad_ahead {iterm} {
+    set net [$iterm getNet]
+    set pad [driver_inst $net]
+    if {$pad eq "NULL" || ![string match clkpad_* [$pad getName]] || [net_load_count $net] != 1} {
+        error "eco_timing: no pad of its own ahead of [[$iterm getInst] getName]"
+    }
+    set input [[$pad findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    return [$input getName]
+}
+
+# Pads ahead of the latest tree's mux only add to the insertion. The
+# tree stage sets them on placement estimates, and routed, a tree can
+# come out latest with its pads: in run 22 the apb tree's scan_clk input
+# had four buf_1 pads (0.485 ns) and its latest register in shift was
+# 0.19 ns later than the dsp tree's, which has no pad, and a reroute of
+# the apb root net in a trial took it 0.06 ns later still, past the
+# 2.7 ns insertion limit in the clock report's terms. While the latest
+# tree is later than the others by 0.02 ns or more, it gives back the pad
+# next to its mux, each removal timed. Shift-mode case analysis is set
+# by the caller. Returns the names of the nets that now reach the muxes.
+proc give_back_pads {mux_names} {
+    set returned {}
+    while {1} {
+        set order [lsort -real -decreasing -index 1 [lmap mux_name $mux_names {
+            list $mux_name [lindex [arrival_window [tree_sinks $mux_name]] 1]}]]
+        lassign [lindex $order 0] mux_name high
+        set other [lindex $order 1 1]
+        if {$high - $other < 0.02 || ![llength [mux_pads $mux_name]]} break
+        set pad_name [[driver_inst [[find_iterm $mux_name/A1] getNet]] getName]
+        lappend returned [remove_pad_ahead [find_iterm $mux_name/A1]]
+        puts [format "eco_clock: %s gives back %s, its latest register was %.3f ns, the others' %.3f ns" \
+                  $mux_name $pad_name $high $other]
+    }
+    return $returned
 }
 
 proc net_names {} {
@@ -310,6 +404,10 @@ proc pad_early_groups {tag before saved_guides_name} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_se]
     report_domain_windows $root_muxes "extracted"
+    set ::returned_nets [give_back_pads $root_muxes]
+    if {[llength $::returned_nets]} {
+        report_domain_windows $root_muxes "with pads given back"
+    }
     set refresh [list refresh_pad_parasitics $tag $before $extracted_nets]
     trim_early_registers $root_muxes $::eco_clock_window 3 0 0 $refresh
     {*}$refresh
@@ -332,7 +430,7 @@ proc pad_early_groups {tag before saved_guides_name} {
 # placement estimates, as are the pads' own new nets. Returns the names
 # of those extracted nets.
 proc refresh_pad_parasitics {tag before extracted_nets} {
-    set edited [old_nets_of_new_cells $before $extracted_nets]
+    set edited [lsort -unique [concat [old_nets_of_new_cells $before $extracted_nets] $::returned_nets]]
     if {[llength $edited]} {
         load_parasitics_without $tag clock_pads $edited
     } else {

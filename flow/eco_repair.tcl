@@ -67,17 +67,26 @@ proc round_ends {over setup hold} {
     return [expr {$over == 0 && $setup >= 0 && $hold >= 0}]
 }
 
-# Verdict of a round: "ends" on a clean round, "continues" while rounds
-# are left, and "fails" when the last round leaves a pin over its slew
-# limit or a negative slack. Run 21's loop ended after its fourth round
-# with -0.013 ns of hold and no error, and the stage saved that layout
-# as if repaired.
+# Hold that a round must leave for the loop to end before its last
+# round. Run 22's loop ended after round 2 on +0.0017 ns of hold at
+# u_regs/request_wdata[15]/SCD, which the round's own pads had moved
+# after its repair; another round lifts such a path to the repair's
+# 0.02 ns margin.
+set ::eco_hold_target 0.01
+
+# Verdict of a round: "ends" on a round with no pin over its slew limit,
+# no negative setup slack and at least the hold target (at the last
+# round, any hold that is not negative), "continues" while rounds are
+# left, and "fails" when the last round leaves a pin over its slew limit
+# or a negative slack. Run 21's loop ended after its fourth round with
+# -0.013 ns of hold and no error, and the stage saved that layout as if
+# repaired.
 proc round_verdict {round last over setup hold} {
-    if {[round_ends $over $setup $hold]} {
+    if {[round_ends $over $setup [expr {$hold - $::eco_hold_target}]]} {
         return ends
     }
     if {$round >= $last} {
-        return fails
+        return [expr {[round_ends $over $setup $hold] ? "ends" : "fails"}]
     }
     return continues
 }

@@ -71,33 +71,6 @@ unset_case_analysis [get_ports scan_se]
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-proc mux_pads {mux_name} {
-    set pads {}
-    set net [[find_iterm $mux_name/A1] getNet]
-    while {1} {
-        set driver [driver_inst $net]
-        if {$driver eq "NULL" || ![string match clkpad_* [$driver getName]]} break
-        lappend pads $driver
-        set net [[$driver findITerm A] getNet]
-    }
-    return $pads
-}
-
-# Takes out the pad that drives a pin and joins the pin to the pad's
-# input net.
-proc remove_pad_ahead {iterm} {
-    set net [$iterm getNet]
-    set pad [driver_inst $net]
-    if {$pad eq "NULL" || ![string match clkpad_* [$pad getName]] || [net_load_count $net] != 1} {
-        error "eco_timing: no pad of its own ahead of [[$iterm getInst] getName]"
-    }
-    set input [[$pad findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
-    $iterm connect $input
-}
-
 proc shift_latest {windows offsets} {
     set high -1e9
     dict for {mux_name window} $windows {
@@ -130,6 +103,19 @@ foreach mux_name $root_muxes {
 }
 set span [shift_span $windows $offsets]
 puts [format "eco_timing: shift span across the trees %.3f ns" $span]
+
+# The latest tree gives back pads ahead of its mux (give_back_pads,
+# flow/eco_clock.tcl), and the windows are timed again.
+set returned_nets [give_back_pads $root_muxes]
+if {[llength $returned_nets]} {
+    foreach mux_name $root_muxes {
+        lassign [arrival_window [tree_sinks $mux_name]] low high
+        dict set windows $mux_name [list $low $high]
+    }
+    set clock_changed [lsort -unique [concat $clock_changed $returned_nets]]
+    set span [shift_span $windows $offsets]
+    puts [format "eco_timing: shift span across the trees %.3f ns after %d pads given back" $span [llength $returned_nets]]
+}
 
 # A tree that is early by more than a swap can make up gets new pads
 # first, as far as its latest register stays ahead of the latest of all

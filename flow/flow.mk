@@ -157,11 +157,12 @@ extract-bad: $(FLOW_OUT)/final.odb
 # Round verdict of the timing ECO
 # ---------------------------------------------------------------
 # The loop must go on after round 3 with -0.004 ns of hold, printed as
-# -0.00 at two digits, end after the same round with +0.004 ns, stop
-# the stage when its last round (4) leaves -0.004 ns, and stop it on a
-# log without unrounded slacks. Each case is log:round:verdict.
-ECO_ROUND_CASES = negative_hold:3:continues positive_hold:3:ends negative_hold_last:4:fails \
-                  rounded_slack:3:FAIL
+# -0.00 at two digits, and with +0.004 ns, below the 0.01 ns hold
+# target, end after round 3 with +0.012 ns and after its last round (4)
+# with +0.004 ns, stop the stage when round 4 leaves -0.004 ns, and stop
+# it on a log without unrounded slacks. Each case is log:round:verdict.
+ECO_ROUND_CASES = negative_hold:3:continues positive_hold:3:continues margin_hold:3:ends \
+                  positive_hold_last:4:ends negative_hold_last:4:fails rounded_slack:3:FAIL
 
 .PHONY: eco-loop-bad
 eco-loop-bad:
@@ -289,6 +290,29 @@ power-sources-bad: $(FLOW_OUT)/final.odb
 spare-reach:
 	SPARE_REACH_ALLOWANCE="0.6 0.8 1.0" SPARE_REACH_DIR=$(FLOW_OUT)/spare_reach \
 	    sta -no_init -no_splash -threads 2 -exit scripts/spare_reach.tcl
+
+# Setup endpoints of func at the slow corner below the 1.0 ns that a
+# spare change may take (specification, section 14.2), from a sign-off
+# run's timing table
+ALLOWANCE_TABLE ?= $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+.PHONY: spare-allowance spare-allowance-bad
+spare-allowance:
+	@mkdir -p $(FLOW_OUT)/reports
+	$(PYTHON) scripts/spare_allowance.py $(ALLOWANCE_TABLE) $(FLOW_OUT)/reports/spare_allowance.txt
+
+# A table with two endpoints below the allowance must list them, and a
+# table with an unread slack or without setup slacks must be refused.
+spare-allowance-bad:
+	@mkdir -p build/allowance_cases
+	@$(PYTHON) scripts/spare_allowance.py tests/cases/allowance/two_below.tsv build/allowance_cases/two_below.txt \
+	    | grep -qx "ALLOWANCE LIST: 2 endpoints, in build/allowance_cases/two_below.txt" \
+	    || { echo "spare-allowance-bad: two_below.tsv did not give 2 endpoints"; exit 1; }
+	@for case in unread_slack no_setup; do \
+	    if $(PYTHON) scripts/spare_allowance.py tests/cases/allowance/$$case.tsv build/allowance_cases/$$case.txt \
+	        > build/allowance_cases/$$case.log; then \
+	        echo "spare-allowance-bad: $$case.tsv was accepted"; exit 1; fi; \
+	done
+	@echo "spare-allowance-bad: two endpoints listed, unread_slack and no_setup refused"
 
 # Cell density of each unit's region against its spare groups
 DENSITY_DB ?= $(FLOW_OUT)/placed.odb

@@ -146,8 +146,28 @@ handoff-compare: $(COMPARE_FLAT) \
 # The raw views, which carry no derate as release 1.2's views did, must
 # fail the same comparison, with elem_ready's clock-to-output late at
 # the slow corner among the optimistic arcs.
+#
+# Second case: the raw func view of the fast corner written from a
+# session that holds both corners, with the true views of the other
+# modes and corners beside it. The comparison must find its early
+# clock-to-output of elem_ready optimistic by more than 0.2 ns, where
+# the derate alone, in the first case, gives a few hundredths.
+BOTH_CORNERS = $(COMPARE)/both_corners
+
+$(BOTH_CORNERS)/rlm_func_fast.lib: $(HANDOFF)/rlm_slow.spef $(HANDOFF)/rlm_fast.spef flow-force
+	@mkdir -p $(BOTH_CORNERS)
+	@$(STAGE) handoff_both_corners "flow/handoff.tcl flow/common.tcl constraints/rlm_func.sdc constraints/rlm_common.sdc $(HANDOFF_DB) $(HANDOFF)/rlm_slow.spef $(HANDOFF)/rlm_fast.spef" \
+	    env HANDOFF_STEP=view HANDOFF_MODE=func HANDOFF_CORNER=fast HANDOFF_BOTH_CORNERS=$@ $(HANDOFF_RUN)
+
+$(BOTH_CORNERS)/view_func_fast.tsv: $(BOTH_CORNERS)/rlm_func_fast.lib $(HANDOFF_RAW)/rlm_func_fast.lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v flow-force
+	@$(STAGE) compare_both_corners "$(FIGURES_SCRIPTS) $(BOTH_CORNERS)/rlm_func_fast.lib $(HANDOFF_RAW)/rlm_func_fast.lib $(HANDOFF)/rlm.lef $(HANDOFF)/rlm.v" \
+	    env COMPARE_SIDE=view COMPARE_MODE=func COMPARE_CORNER=fast COMPARE_VIEW=$(BOTH_CORNERS)/rlm_func_fast.lib \
+	    COMPARE_OUT=$@ $(HANDOFF_OPENROAD) scripts/compare_views.tcl
+
 handoff-compare-bad: $(COMPARE_FLAT) \
-                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(COMPARE)/raw/view_$(mode)_$(corner).tsv))
+                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(COMPARE)/raw/view_$(mode)_$(corner).tsv \
+                         $(COMPARE)/view_$(mode)_$(corner).tsv)) \
+                     $(BOTH_CORNERS)/view_func_fast.tsv
 	@if $(PYTHON) scripts/compare_views.py $(COMPARE) $(COMPARE)/raw $(COMPARE)/raw/arcs.txt \
 	    --tolerance $(COMPARE_TOLERANCE) --database $(HANDOFF_DB) --signoff $(SIGNOFF_DIR) > $(COMPARE)/raw/compare.log 2>&1; then \
 	    echo "handoff-compare-bad: the raw views passed, see $(COMPARE)/raw/compare.log"; exit 1; \
@@ -155,7 +175,17 @@ handoff-compare-bad: $(COMPARE_FLAT) \
 	@grep -E "^OPTIMISTIC func slow elem_ready from rx_clk rising_edge cell_(rise|fall) late by " $(COMPARE)/raw/compare.log \
 	    || { echo "handoff-compare-bad: elem_ready is not optimistic, see $(COMPARE)/raw/compare.log"; exit 1; }
 	@grep -E "^(Largest optimism|COMPARE FAIL)" $(COMPARE)/raw/compare.log
-	@echo "handoff-compare-bad: refused as expected"
+	@for view in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),view_$(mode)_$(corner).tsv)); do \
+	    [ $$view = view_func_fast.tsv ] || cp $(COMPARE)/$$view $(BOTH_CORNERS)/$$view; \
+	done
+	@if $(PYTHON) scripts/compare_views.py $(COMPARE) $(BOTH_CORNERS) $(BOTH_CORNERS)/arcs.txt \
+	    --tolerance $(COMPARE_TOLERANCE) --database $(HANDOFF_DB) --signoff $(SIGNOFF_DIR) > $(BOTH_CORNERS)/compare.log 2>&1; then \
+	    echo "handoff-compare-bad: the view written with both corners loaded passed, see $(BOTH_CORNERS)/compare.log"; exit 1; \
+	fi
+	@awk '/^OPTIMISTIC func fast elem_ready from rx_clk rising_edge cell_(rise|fall) early by / && $$(NF-4) > 0.2 {found = 1; print} \
+	    END {exit !found}' $(BOTH_CORNERS)/compare.log \
+	    || { echo "handoff-compare-bad: elem_ready's early clock-to-output of the view with both corners is not 0.2 ns optimistic, see $(BOTH_CORNERS)/compare.log"; exit 1; }
+	@echo "handoff-compare-bad: refused as expected, release 1.2's views and a view written with both corners loaded"
 
 # The comparison's verdict on figure files of its own
 # (tests/cases/compare/cases.py): the pass case must pass, a view 0.010

@@ -94,6 +94,36 @@ if {![file exists constraints/rlm_$mode.sdc]} {
     error "handoff: no constraints for mode $mode"
 }
 
+# Bad case of make handoff-compare-bad only: HANDOFF_BOTH_CORNERS names
+# a file, and the raw view of the corner is written there from a
+# session that holds both corners, as a flow that loads every corner
+# writes it. Nothing is published.
+if {[info exists ::env(HANDOFF_BOTH_CORNERS)]} {
+    set file [open flow/common.tcl]
+    regexp {set sram_macros \{([^\}]*)\}} [read $file] -> sram_macros
+    close $file
+    define_corners slow fast
+    foreach {name cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+        read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cells.lib
+        foreach macro $sram_macros {
+            read_liberty -corner $name $sram_dir/lib/${macro}_$srams.lib
+        }
+    }
+    read_db $database
+    foreach name {slow fast} {
+        read_spef -corner $name $handoff/rlm_$name.spef
+    }
+    set ::clock_tree_built 1
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc constraints/rlm_$mode.sdc
+    set view $::env(HANDOFF_BOTH_CORNERS)
+    file mkdir [file dirname $view]
+    write_timing_model -library_name rlm_${mode}_$corner -cell_name rlm $view.tmp
+    publish $view
+    exit 0
+}
+
 set corner_files [dict get {
     slow {slow_1p08V_125C slow_1p08V_125C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}

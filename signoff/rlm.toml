@@ -832,6 +832,7 @@ sources.VSS = [
     ["TopMetal1", 1685.880, 1150.000],
     ["TopMetal1", 1685.880, 1350.000],
     ["TopMetal1", 1685.880, 1550.000],
+    ["TopMetal1", 1736.280, 150.000],
     ["TopMetal1", 1736.280, 350.000],
     ["TopMetal1", 1736.280, 550.000],
     ["TopMetal1", 1736.280, 750.000],
@@ -859,5 +860,12 @@ sources.VSS = [
     ["TopMetal1", 1887.480, 950.000],
     ["TopMetal1", 1887.480, 1150.000],
     ["TopMetal1", 1887.480, 1350.000],
-    ["TopMetal1", 1887.480, 1550.000]
+    ["TopMetal1", 1887.480, 1550.000],
+    ["TopMetal1", 1937.880, 350.000],
+    ["TopMetal1", 1937.880, 550.000],
+    ["TopMetal1", 1937.880, 750.000],
+    ["TopMetal1", 1937.880, 950.000],
+    ["TopMetal1", 1937.880, 1150.000],
+    ["TopMetal1", 1937.880, 1350.000],
+    ["TopMetal1", 1937.880, 1550.000]
 ]
