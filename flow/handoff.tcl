@@ -119,7 +119,9 @@ if {[info exists ::env(HANDOFF_BOTH_CORNERS)]} {
     read_sdc constraints/rlm_$mode.sdc
     set view $::env(HANDOFF_BOTH_CORNERS)
     file mkdir [file dirname $view]
-    write_timing_model -library_name rlm_${mode}_$corner -cell_name rlm $view.tmp
+    # With both corners loaded, write_timing_model takes the corner as
+    # its -scene and refuses to run without it (STA-0103).
+    write_timing_model -scene $corner -library_name rlm_${mode}_$corner -cell_name rlm $view.tmp
     publish $view
     exit 0
 }
