@@ -21,7 +21,9 @@ change, DR-21 from the tree stage of its first trial (runs/power.rst,
 section 3), and DR-22 from the report of the sign-off rtl check on run 18. DR-23 to
 DR-42 come from a review of the spare-cell plan (specification, section 14.2) and the
 plan of the timing views (integration notes, section 7) that saw the requirements,
-the specification and both plans, and worked the cases of each through them, and DR-43 from the timing ECO of run 21. The
+the specification and both plans, and worked the cases of each through them, DR-43 from
+the timing ECO of run 21, and DR-44 to DR-47 from the sign-off and own scripts of
+run 22 (runs/run22.rst). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -318,10 +320,13 @@ The findings are given in the table below.
        path at +0.126 ns, where only an inverter within about 20 um would fit.
      - medium
      - Section 14.2 says that a change on such a path adds no spare in series and otherwise
-       waits for a revision of the base layers.
-     - none generated: the list of endpoints below the allowance is not written from each
-       release's timing
-     - open: stated as a rule, no generated list
+       waits for a revision of the base layers. ``make spare-allowance`` writes the list
+       of setup endpoints below the 1.0 ns allowance from a sign-off run's timing table,
+       and ``make spare-allowance-bad`` (in CI) sees it refuse a table without setup
+       slacks or with an unread one.
+     - make spare-allowance on the release's sign-off
+     - closed: run 23 lists 92 of 20,735 setup endpoints below 1.0 ns (runs/run23.rst,
+       section 4); make spare-allowance-bad passes in CI
    * - DR-27
      - The grid's origin was open, and with a grid started at the core's corner the north-
        east corner lay 212.8 um from its nearest group; no check measured the
@@ -371,7 +376,7 @@ The findings are given in the table below.
        whole sign-off of the first run with the groups
      - passed on the placement with the groups: structure 7 of 7, equiv 6 of 6, rtl 7 of 7
        (503 of 30,848 points on random cycles), early 4 passed; the whole sign-off
-       of run 21 is given in its record
+       of run 23 passed (structure 7 of 7, equiv 6 of 6, rtl 7 of 7, lvs 14 of 14)
    * - DR-32
      - No group held an antenna diode, and a metal change cannot add one for a long new
        net.
@@ -412,8 +417,8 @@ The findings are given in the table below.
        pair as two corners, the late view for setup only and the early view for hold
        only.
      - make handoff-compare (late view read with -max, early with -min)
-     - passed on run 20's database: no arc of the late or early views optimistic by more
-       than 0.002 ns
+     - passed on run 20's database and on run 23: no arc of the late or early views
+       optimistic by more than 0.002 ns
    * - DR-36
      - The comparison times each arc only at the SDC's drivers and 20 fF, where the moved
        values fit by construction, and the derate's share grows with input slew.
@@ -435,9 +440,13 @@ The findings are given in the table below.
        in the uncertainty would pass the comparison, which fails on optimism only.
      - medium
      - Section 7.3 defines each figure (no uncertainty, no CRPR credit across rlm's clock
-       pin). The comparison reports the largest pessimism but does not fail on it.
-     - make handoff-compare (reported pessimism)
-     - open: no bound on pessimism
+       pin). The comparison fails on an arc whose pessimism over the flat timing passes
+       the derates' own share of it (flat less flat without OCV) by more than 0.002 ns,
+       as it fails on optimism, and ``make compare-views-bad`` (in CI) sees it refuse a
+       0.053 ns excess and a 0.009 ns optimism on figure files of its own.
+     - make handoff-compare; make compare-views-bad
+     - closed: on run 23 no arc passes the derates' share (largest excess -0.004 ns),
+       largest pessimism +0.022 ns; make compare-views-bad passes in CI
    * - DR-39
      - The clock insertion that the chip balances to was not given; the derated clock tree
        path arcs are none of the mean arrivals from which the port budgets count.
@@ -450,9 +459,12 @@ The findings are given in the table below.
      - One corner per session was stated for write_timing_model only.
      - low
      - Each step of make handoff and make handoff-compare reads one corner in a session of
-       its own (flow/handoff.mk).
-     - none: no bad case with both corners loaded
-     - open: no bad case
+       its own (flow/handoff.mk). ``make handoff-compare-bad`` also writes the fast func
+       view from a session that holds both corners (write_timing_model -scene fast) and
+       must find its early clock-to-output of elem_ready optimistic by more than 0.2 ns.
+     - make handoff-compare-bad
+     - closed: on run 23 the view written with both corners gave elem_ready's early
+       clock-to-output 4.020 ns optimistic, and make handoff-compare-bad passed
    * - DR-41
      - The hand-off lists and checks counted one view per mode and corner, and nothing held
        the two files of a pair to the same pins and arcs.
@@ -475,9 +487,60 @@ The findings are given in the table below.
    * - DR-43
      - In run 21 the second stage of u_regs/u_rx_ack_sync kept a hold miss on the
        dont-touch net from its first stage, which was fixed one row above it, 19.14 um
-       away (15.4 um in run 20). Repair took the miss only to -0.013 ns.
+       away (15.4 um in run 20). Repair took the miss only to -0.013 ns. The two stages
+       hung on different leaf nets of the tree.
      - high
-     - Not fixed. Keeping both stages on one leaf net of the tree, or letting the ECO pad
-       the first stage's clock, are the candidates.
-     - run 21's timing ECO log (runs/run21.rst, section 3)
-     - open: -0.013 ns on the ECO's extraction in run 21; signoff/pending row rlm:slack
+     - The tree stage puts both stages of each synchronizer on one clock net (join or
+       trade under the fanout limit, only between nets of the same gate, mux or port),
+       the ECO's buffer copies keep them together, and the ECO's loop stops the stage
+       when its last round leaves a miss (specification, section 11.4).
+     - the tree stage's and the ECO's synchronizer lines; hold in the sign-off's slack
+       check; make eco-loop-bad
+     - closed: on run 23 all 42 synchronizer bits have both stages on one clock net, and
+       the sign-off's hold is +0.021 ns (u_acc0_ram bist_addr[5], fast corner); make
+       eco-loop-bad passes in CI
+   * - DR-44
+     - In run 22, 8 register clock pins of two gated banks saw 179.4 to 207.3 ps of
+       slew at the typical corner against 150 ps (u_combiner/power_sum[10], [13] to
+       [15] and u_regs/request_wdata[1], [10], [22], [23]). The tree builder had put
+       their leaf buffers in a column up to 325 um from them, and the ECO left the nets
+       as they were, since their sinks formed one group or the input net had no room
+       for a copy.
+     - high
+     - Such a buffer now moves to the centre of its sinks, and its feeder is sized for
+       the longer wire (specification, section 11.4).
+     - the sign-off's clocks check
+     - closed: run 23 moved 4 such buffers, and the worst clock-pin slew is 102.8 ps at
+       the typical corner, no pin over
+   * - DR-45
+     - Run 22's clock report gave the apb tree's insertion in shift as 2.670 ns against
+       2.7 ns, with four buf_1 pads (0.485 ns) of the tree stage on its scan_clk input
+       while it was the latest tree; a trial of the same ECO with other reroutes gave
+       0.06 ns more on the ECO's extraction.
+     - medium
+     - The latest tree gives back the pads ahead of its mux while it is 0.02 ns later
+       than the other trees, in the first and second ECO rounds (specification,
+       section 11.4).
+     - make clock-report on the final database
+     - closed: run 23's apb tree gave back one pad, and the clock report's insertion is
+       2.599 ns at most (shift), apb 2.597 ns
+   * - DR-46
+     - The supply feed points in signoff/rlm.toml were those of release 1.2's die, and
+       the die with the spare groups is wider and taller; run 22's power-sources check
+       failed, and the sign-off's ir check ran on the old list.
+     - medium
+     - signoff/rlm.toml takes the feed points that scripts/power_sources.tcl gives for
+       the new grid.
+     - make power-sources in make signoff
+     - closed: run 23's power-sources passed (300 VDD and 308 VSS feed points), and its
+       ir check used them
+   * - DR-47
+     - Run 22's ECO ended after round 2 on +0.0017 ns of hold at
+       u_regs/request_wdata[15]/SCD, where the round's own clock pads had moved the
+       capture clock after the round's hold repair.
+     - medium
+     - The loop ends before its last round only with 0.01 ns of hold or more.
+     - make eco-loop-bad (cases positive_hold, margin_hold, positive_hold_last); hold in
+       the sign-off's slack check
+     - closed: run 23's ECO ran a third round after +0.0064 ns and ended at +0.0206 ns;
+       the sign-off's hold is +0.021 ns

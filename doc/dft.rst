@@ -154,7 +154,7 @@ captures in one fast domain.
 ---------------------------------------
 
 The functional clock gates (specification, section 11.5) are sg13g2_slgcp_1 cells
-with ``scan_se`` on their test pin. In run 20 there are 173 of them, 140 on dsp_clk,
+with ``scan_se`` on their test pin. In run 23 there are 173 of them, 140 on dsp_clk,
 27 on rx_clk and 6 on apb_clk, and they clock 7,010 of the scan flops. In shift
 every gate is open, so every gated flop shifts on scan_clk. In capture ``scan_se`` is
 low, and each gate follows its functional enable. A pulse reaches a gated bank only
@@ -189,19 +189,19 @@ integration notes, section 5, as the gate-level bench does.
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
 ``scan_so[i]``. The chains are given in the table below, from the stitch log and the
-scan shift simulation of run 20.
+scan shift simulation of run 23.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,604   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                20
-1      dsp     1,604   ``u_interp/u_fill/operand[6]``              ``u_combiner/acc0_wdata[27]``               20
-2      dsp     1,605   ``u_acc0_ram/rdata[12]``                    ``u_acc0_ram/state[2]``                     20
-3      dsp     1,604   ``u_acc0_ram/rdata[28]``                    ``u_interf/count[2]``                       20
-4      dsp     1,605   ``u_acc0_ram/rdata[46]``                    ``u_ivar_ram/state[1]``                     20
-5      rx      706     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[2]``       20
-6      rx      707     ``u_xbuf/ram_a_addr[4]``                    ``u_ingest/u_writer/header_sent[0]``        20
-7      apb     333     ``u_regs/cfg[80]``                          ``u_regs/cfg[5]``                           20
+0      dsp     1,604   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                23
+1      dsp     1,604   ``u_interp/u_fill/sum_im[3]``               ``u_combiner/acc0_wdata[28]``               23
+2      dsp     1,605   ``u_acc0_ram/rdata[9]``                     ``u_acc0_ram/check_sample``                 23
+3      dsp     1,604   ``u_acc0_ram/rdata[25]``                    ``u_combiner/rotator_sin[7]``               23
+4      dsp     1,605   ``u_acc0_ram/rdata[46]``                    ``u_interf/update_ready``                   23
+5      rx      706     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[1]``       23
+6      rx      707     ``u_xbuf/ram_a_addr[4]``                    ``u_ingest/u_writer/header_sent[0]``        23
+7      apb     333     ``u_regs/cfg[86]``                          ``u_regs/cfg[87]``                          23
 =====  ======  ======  ==========================================  ==========================================  =====
 
 The chains hold 9,768 scan flops, every scan flop of the netlist but the spares, and
@@ -287,39 +287,38 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 20, built by ``make signoff`` from a clean
+case on the final netlist of run 23, built by ``make signoff`` from a clean
 checkout. The netlist simulations use the kit's cell models without delays, so
 they show the logic of the hand-over and the order of events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     20
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     23
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   20
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   23
                                               in each domain, 19 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,768 of 9,768 scan        20
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,768 of 9,768 scan        23
                                               flops, 100 to 1,372 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  20
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  23
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         20
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         23
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
-The controller and scan simulations, the DR-07 case and the gate simulations of run
-20 belong to the record of that run (``runs/run20.rst``). Release 1.1 (run 16)
-passed the same simulations with 9,776 scan flops, and its DR-07 case was refused
-with 18 glitches. The DR-07 case runs on the controller alone, synthesized from the
-altered RTL.
+Release 1.2 (run 20, ``runs/run20.rst``) passed the same simulations with the same
+figures. Release 1.1 (run 16) passed them with 9,776 scan flops, and its DR-07 case
+was refused with 18 glitches. The DR-07 case runs on the controller alone,
+synthesized from the altered RTL.
 
 The items of the table below are not covered by these results.
 

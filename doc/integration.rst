@@ -19,17 +19,19 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 20 is the routed layout of commit 15d8046 (``runs/run20.rst``), built
-by ``make signoff`` from a clean checkout. Since release 1.1 (run 16,
-``runs/run16.rst``), banks that are idle most of the time are clocked through 173
-functional clock gates (specification, section 11.5), the clock trees are sized to
-their loads (specification, section 11.4), the stages of each synchronizer are
-placed together, and a timing ECO mends the trees after routing with copies of tree
-buffers and pads. Synthesis gives 68,796 cells against run 16's 83,707, and the
-outline follows the synthesized cell area at the floorplan's starting utilization.
-The outline is therefore 61.44 um narrower and 49.14 um lower than run 16's, and
-the pin centres, the abstract's rectangles and the straps below were read again on
-run 20's DEF and LEF.
+``runs/``. Run 23, release 1.3, is the routed layout of commit
+6b027c9 (``runs/run23.rst``), built by ``make signoff`` from a clean checkout. Since
+release 1.1 (run 16, ``runs/run16.rst``), banks that are idle most of the time are
+clocked through 173 functional clock gates (specification, section 11.5), the clock
+trees are sized to their loads (specification, section 11.4), the stages of each
+synchronizer are placed together, and a timing ECO mends the trees after routing
+with copies of tree buffers and pads. Since release 1.2 (run 20, ``runs/run20.rst``)
+the core also holds the spare groups of section 8. Synthesis gives 68,796 cells
+against run 16's 83,707, and the outline follows the synthesized cell area and the
+area reserved for the spare groups at the floorplan's starting utilization. The
+outline is therefore 33.12 um narrower and 26.46 um lower than run 16's and 28.32 um
+wider and 22.68 um higher than run 20's, and the pin centres, the abstract's
+rectangles and the straps below were read again on run 23's DEF and LEF.
 
 2 Outline and pins
 ==================
@@ -43,12 +45,12 @@ corner of the macro.
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  1933.92 x 1553.58 um                             20
-Core                        1913.76 x 1530.90 um at (10.08, 11.34)           20
-Keep-out                    x 1723.84 to 1933.92, y 0 to 211.34              20
-Signal pin layers           Metal2 (north, south), Metal3 (west)             20
-Supply pins                 VDD and VSS, TopMetal1                           20
-Layers free over the block  TopMetal2                                        20
+Macro size                  1962.24 x 1576.26 um                             23
+Core                        1942.08 x 1553.58 um at (10.08, 11.34)           23
+Keep-out                    x 1752.16 to 1962.24, y 0 to 211.34              23
+Signal pin layers           Metal2 (north, south), Metal3 (west)             23
+Supply pins                 VDD and VSS, TopMetal1                           23
+Layers free over the block  TopMetal2                                        23
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -61,26 +63,26 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 20. The pins are
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 23. The pins are
 given in the table below by interface, with the range of their centres along the
 edge. A bus is laid out with its highest bit first, at the low end of the range.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 425.28 to 630.72  20
+Element input          elem_valid, elem_ready,                   west   y 432.48 to 638.40  23
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    20
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 971.88 to         20
-                       apb_paddr[11:0], apb_pwdata[31:0],               1356.18
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    23
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 985.74 to         23
+                       apb_paddr[11:0], apb_pwdata[31:0],               1370.04
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1360.80 to        20
-                       rst_dsp_n                                        1380.12
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1384.74 to        20
-                                                                        1696.80
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 847.14 to 952.98  20
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1374.66 to        23
+                       rst_dsp_n                                        1393.98
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1398.60 to        23
+                                                                        1710.66
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 861.42 to 967.26  23
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -94,13 +96,13 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
 per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
 TopMetal1 are the same two rectangles, which cover the whole outline but the
-keep-out, as the table below gives for run 20.
+keep-out, as the table below gives for run 23.
 
 =================================  ===================================================
 Rectangle (um)                     Covers
 =================================  ===================================================
-(0, 0) to (1723.84, 211.34)        the south strip west of the keep-out
-(0, 211.34) to (1933.92, 1553.58)  the rest of the outline above the keep-out
+(0, 0) to (1752.16, 211.34)        the south strip west of the keep-out
+(0, 211.34) to (1962.24, 1576.26)  the rest of the outline above the keep-out
 =================================  ===================================================
 
 The keep-out holds no obstruction and no pin on any layer. Because the OVERLAP
@@ -109,7 +111,7 @@ and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 20), and its
+metal layer over it (``check-floorplan`` on the placed database of run 23), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -119,15 +121,15 @@ pins from there.
 
 VDD and VSS are vertical TopMetal1 straps, 5.0 um wide, each net at a pitch of
 50.4 um and the two nets in turn, 25.2 um apart. The straps run the full height of
-the block, but for the eight with centres from x = 1736.28 um east, which start at
+the block, but for the eight with centres from x = 1761.48 um east, which start at
 y = 212.98 um, above the keep-out. The straps are given in the table below.
 
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    38      47.88 to 1912.68        0 to 1553.58, the 4 east       20
+VDD    38      47.88 to 1912.68        0 to 1576.26, the 4 east       23
                                        straps from 212.98
-VSS    38      22.68 to 1887.48        0 to 1553.58, the 4 east       20
+VSS    39      22.68 to 1937.88        0 to 1576.26, the 4 east       23
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -143,14 +145,14 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  300                  300                  20
-Static drop, workload          0.030 % (0.355 mV)   0.037 % (0.440 mV)   20
+Feed points (strap crossings)  300                  308                  23
+Static drop, workload          0.029 % (0.342 mV)   0.031 % (0.370 mV)   23
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 20, where the block drew 29.47 mW,
-against 97.63 mW in release 1.1 (run 16). The block takes 0.04 % of the 3 % budget,
+the typical corner, in the sign-off of run 23, where the block drew 29.60 mW,
+against 97.63 mW in release 1.1 (run 16). The block takes 0.03 % of the 3 % budget,
 so the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
@@ -163,7 +165,7 @@ idle most of the time are clocked through functional clock gates (specification,
 section 11.5). The timing ECO mends the trees on extractions of the routed layout,
 with copies of tree buffers beside their far sinks and pads on early register groups
 (specification, section 11.4). The trees after the ECO are given in the table below,
-from the clock report on the final database of run 20 (extracted, slow corner).
+from the clock report on the final database of run 23 (extracted, slow corner).
 Insertion is the latest arrival at a flop or SRAM clock pin from the port, through
 any functional gate, and skew the spread between earliest and latest. Gated sinks
 are those behind a functional gate.
@@ -172,35 +174,35 @@ are those behind a functional gate.
 Clock      Mode   Sinks  Gated   Gates  Root (ns)  Earliest   Insertion  Skew (ns)  Run
                          sinks                     (ns)       (ns)
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
-dsp_clk    func   8054   5530    140    0.563      2.151      2.642      0.491      20
-rx_clk     func   1429   1227    27     0.848      1.869      2.217      0.348      20
-apb_clk    func   343    253     6      0.429      1.556      2.010      0.454      20
-scan_clk   shift  9826   7010    173    --         2.133      2.632      0.499      20
+dsp_clk    func   8054   5530    140    0.576      2.144      2.523      0.379      23
+rx_clk     func   1429   1227    27     0.888      1.867      2.334      0.467      23
+apb_clk    func   343    253     6      0.447      1.685      2.153      0.468      23
+scan_clk   shift  9826   7010    173    --         2.114      2.599      0.485      23
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.499 ns of skew between them, within the limit. Within
+reaches the three trees with 0.485 ns of skew between them, within the limit. Within
 each tree the skew in shift is that of func to within 0.001 ns. The clock pin of each SRAM
 is on the leaf net of the earliest register that writes it, within 200 um of the
 pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 20.
+are given in the table below, from the sign-off's ``clocks`` check of run 23.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.232            1.418          0.950           0.093 (58 registers)   20
-rx_clk     func   2.062            1.311          0.883           0.167 (102 registers)  20
-apb_clk    func   1.747            1.088          0.710           0.224 (202 registers)  20
-scan_clk   shift  2.238            1.419          0.950           0.320 (16 registers)   20
+dsp_clk    func   2.253            1.439          0.969           0.086 (58 registers)   23
+rx_clk     func   2.058            1.305          0.876           0.208 (102 registers)  23
+apb_clk    func   1.908            1.197          0.786           0.247 (202 registers)  23
+scan_clk   shift  2.243            1.430          0.962           0.305 (16 registers)   23
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.11 and 0.43 ns at the
-slow corner in the func views of run 20) is that of the controllers' own flops, which
-the fast clocks reach ahead of the capture gate.
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.145 and 0.455 ns at
+the slow corner in the func views of run 23) is that of the controllers' own flops,
+which the fast clocks reach ahead of the capture gate.
 
 5 Resets
 ========
@@ -236,7 +238,7 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 20 in the sign-off's gate simulation, from
+rst_apb) pass on the final netlist of run 23 in the sign-off's gate simulation, from
 four initial states each.
 
 6 Port timing
@@ -325,9 +327,9 @@ fast    sg13g2_stdcell_fast_1p32V     RM_IHPSG13_*_fast_1p32V_m55C     0.88 x no
         _m40C
 ======  ============================  ===============================  =================
 
-The flow's SPEF and the sign-off's SPEF of run 20 hold the same 87,004 nets. The
+The flow's SPEF and the sign-off's SPEF of run 23 hold the same 86,969 nets. The
 sign-off writes nominal values under a scaled capacitance unit, while the flow scales
-the values, and the total capacitances of the 85,323 nets matched by name agree
+the values, and the total capacitances of the 85,292 nets matched by name agree
 within 1e-5 of their value at both corners, which is the rounding of the files.
 
 The late and early views of a mode and corner hold the same pins, capacitances,
@@ -439,17 +441,17 @@ pins among them, and to none of rlm's arcs. Nothing is then counted twice and no
 is left out. A flow that reads one library per corner must read the pair as two
 corners, the late view timed for setup only and the early view for hold only. The
 late view alone is optimistic for hold by the spread between the latest and the
-earliest clock-to-output, more than 1.5 ns on elem_ready at the slow corner in run
-20's comparison of section 7.5.
+earliest clock-to-output, more than 2.2 ns on elem_ready at the slow corner in run
+23's comparison of section 7.5.
 
 A chip that derates rlm's delay arcs again with 5 % scales each clock-to-output arc a
-second time, which adds 5 % of the arc. At the slow corner that is up to 0.25 ns on
-the late side (elem_ready in shift, 4.947 ns) and up to 0.18 ns on the early side
-(apb_pslverr in shift, 3.547 ns). This is pessimistic and only gives margin away. A
-check derate (``-cell_check``) on rlm moves its setup and hold arcs the other way:
-``-late 1.05`` makes a negative setup requirement more negative and ``-early 0.95``
-makes a positive hold requirement smaller, so it is optimistic, and the override of
-the last two commands is required.
+second time, which adds 5 % of the arc. At the slow corner that is up to 0.29 ns on
+the late side (elem_ready in shift, 5.813 ns in run 23) and up to 0.17 ns on the
+early side (scan_so[7] in shift, 3.319 ns in run 23). This is pessimistic and only
+gives margin away. A check derate (``-cell_check``) on rlm moves its setup and hold
+arcs the other way: ``-late 1.05`` makes a negative setup requirement more negative
+and ``-early 0.95`` makes a positive hold requirement smaller, so it is optimistic,
+and the override of the last two commands is required.
 
 The clock tree path arcs give the earliest and the latest clock arrival at rlm's
 registers, with the derates, for reporting and for tools that need an insertion
@@ -470,60 +472,78 @@ view side reads the late and early views of the mode and corner with ``read_libe
 an arc of the raw view or holds one more. The comparison fails when a figure or a
 line is missing or unparsed, and when an arc of a view is more optimistic than the
 flat timing with derates by more than the tolerance of 0.002 ns (``COMPARE_TOLERANCE``
-in ``flow/handoff.mk``). The table goes to ``FLOW_OUT/handoff_compare/arcs.txt``.
+in ``flow/handoff.mk``). It also fails when an arc is more pessimistic than the 5 %
+derates explain, that is, when its margin over the flat timing passes the derates'
+own share of the figure (the flat timing less the flat timing without derates) by
+more than the same tolerance. The table goes to
+``FLOW_OUT/handoff_compare/arcs.txt``.
 
-The result on run 20's database, ``make handoff handoff-compare``, is given in the
-table below. The margin is the view less the flat figure, signed so that a negative
-margin is optimistic.
+The result on run 23's database, from ``make handoff handoff-compare`` inside ``make
+signoff``, is given in the table below. The margin is the view less the flat figure,
+signed so that a negative margin is optimistic.
 
 =====================================================  ===============================================
 Item                                                   Result
 =====================================================  ===============================================
 Figures compared                                       4,684 in 12 views (every arc table, rise and
                                                        fall, late and early)
-Largest optimism against the flat timing               0.000 ns (setup of apb_paddr[10], func, slow)
-Largest pessimism against the flat timing              +0.023 ns (late clock-to-output of scan_so[2]
-                                                       from dsp_clk, func, slow)
-Margins against the flat timing without derates        +0.004 to +0.405 ns
+Largest optimism against the flat timing               0.000 ns (setup of apb_paddr[2], func, slow)
+Largest pessimism against the flat timing              +0.022 ns (late clock-to-output of
+                                                       apb_prdata[22] from scan_clk, shift, slow)
+Margins against the flat timing without derates        +0.005 to +0.404 ns
 Arcs optimistic by more than 0.002 ns                  none
 =====================================================  ===============================================
 
 The pessimism against the flat timing comes from the interpolation guard of section
-7.3, which moves the table points of the clock-to-output arcs by up to 0.023 ns. The
+7.3, which moves the table points of the clock-to-output arcs towards pessimism. The
 margins against the flat timing without derates are what the derate explains. The
-largest, +0.405 ns, is the setup of apb_paddr[3] against scan_clk at the slow corner
-in shift, whose data path is the longest of the ports.
+largest, +0.404 ns, is the setup of apb_paddr[3] against scan_clk at the slow corner
+in shift, whose data path is the longest of the ports. No arc of run 23 was more
+pessimistic than the derates explain, and the largest margin beyond the derates'
+share was -0.004 ns, on the early minimum clock tree path of dsp_clk at the fast
+corner in func.
 
 ``make handoff-compare-bad`` runs the same comparison on the raw views, which come
 from the generator of release 1.2 and carry no derate, and must see it fail with
 elem_ready's late clock-to-output at the slow corner among the optimistic arcs. On
-run 20's database it failed with 2,335 optimistic arcs. elem_ready's late clock-to-output was optimistic by
-0.235 ns, and the largest optimism was 1.567 ns, on the early clock-to-output of
-elem_ready, since a raw view gives the latest delay for min analysis as well. ``make signoff`` runs both targets after
-the sign-off.
+run 23's database it failed with 2,335 optimistic arcs. elem_ready's late
+clock-to-output was optimistic by 0.276 ns, and the largest optimism was 2.389 ns, on
+the early clock-to-output of elem_ready, since a raw view gives the latest delay for
+min analysis as well. Six arcs of the raw views, the early minimum clock tree path of
+dsp_clk in each mode at both corners, were also more pessimistic than the derates
+explain, by up to 0.026 ns.
 
-The whole ``make -j3 handoff handoff-compare`` took 840 s for the views and the comparison, with the SPEF and SDC steps of 93 s from the run before on run 20's database at
-two threads for each of three sessions, and ``make -j3 handoff-compare-bad`` 10 s
-after it.
+The second case of ``make handoff-compare-bad`` writes the raw func view of the fast
+corner from a session that holds both corners, where write_timing_model takes the
+corner as its scene (``write_timing_model -scene fast``), and compares it together
+with the published views of the other modes and corners. Such a view carries delays
+near the slow corner's, so its early clock-to-output of elem_ready must come out
+optimistic by more than 0.2 ns. On run 23's database it was optimistic by 4.020 ns.
+``make signoff`` runs both targets after the sign-off.
+
+In run 23, inside ``make signoff`` and at two threads for each session, ``make
+handoff`` took 657 s and ``make handoff-compare`` 382 s after it. ``make
+handoff-compare-bad`` took 71 s, of which 56 s wrote the view with both corners
+loaded.
 
 8 Spare cells
 =============
 
 The block holds spare groups for metal-only changes after the base layers are frozen
 (specification, section 14.2). The groups and their cells are given in the table
-below, from run 21's placement.
+below, from run 23's placement.
 
 ================================  ==============================================  =====
 Item                              Value                                           Run
 ================================  ==============================================  =====
-Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      21
-Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    21
+Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      23
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    23
                                   2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
                                   1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
                                   1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
                                   6 tielo
-Spare cells                       3,051 (2,373 without the tie cells)             21
-Largest distance to a group       167.4 um, limit 175 um                          21
+Spare cells                       3,051 (2,373 without the tie cells)             23
+Largest distance to a group       167.4 um, limit 175 um                          23
 holding each kind
 ================================  ==============================================  =====
 
@@ -554,8 +574,8 @@ Item                                                   State
 =====================================================  ==========================================
 Timing views without on-chip variation                 closed: the late and early views are
                                                        optimistic against the sign-off by at
-                                                       most 0.000 ns, tolerance 0.002 ns (run 20's
+                                                       most 0.000 ns, tolerance 0.002 ns (run 23's
                                                        database, ``make handoff
-                                                       handoff-compare``), against 0.235 ns for
-                                                       release 1.2's views
+                                                       handoff-compare``), against 0.276 ns for
+                                                       views made as release 1.2's were
 =====================================================  ==========================================

@@ -1151,7 +1151,10 @@ holds each kind. The delay gate is used for hold and is not put in series on a s
 path, so it does not set the limit. A change on a path with less than its allowance,
 such as u_combiner/angle_request to u_cordic/x[0][12] at +0.126 ns in run 20, adds no
 spare in series there, and otherwise waits for a revision of the base layers. The
-sign-off of each change judges its slack, as for any layout.
+sign-off of each change judges its slack, as for any layout. ``make spare-allowance``
+lists the endpoints below the allowance from a sign-off run's timing table; for
+release 1.3 (run 23) it lists 92 of the 20,735 setup endpoints of func at the slow
+corner, registers and output ports, 60 of them in u_interp.
 
 The groups stand at the centres of the tiles of a grid over the core. The core is
 divided into round(width / 160 um) columns and round(height / 160 um) rows, so that

@@ -1,7 +1,43 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Releases 1.2, 1.1 and 1.0 of the rlm hard macro
+.. Releases 1.3 to 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.3
+=====================
+
+Release 1.3 of ``rlm`` is commit 6b027c9: the RTL of release 1.2 with the spare cell
+groups (specification, section 14.2), the hand-off views that carry the block's
+on-chip variation (integration notes, section 7), and the flow, constraints and
+scripts of that commit. Its layout and views are those of run 23
+(``runs/run23.rst``), ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean
+checkout of commit 6b027c9 with an empty build folder. The commits after it change
+records and documents only.
+
+**The block is signed off.** The sign-off run of run 23 ended in ``SIGNOFF PASS rlm:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 20 own
+scripts of ``make signoff`` passed. The release sign-off,
+``signoff run signoff/rlm.toml --release -j 6`` on run 23's database in the clone of
+that run, ended::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=68796
+    die_area_um2=3.093e+06 core_area_um2=3.0172e+06 cell_area_um2=1.3734e+06
+    wire_length_um=3.8824e+06 power_mw=29.6 period_ns=8.695 setup_slack_ns=0.13764
+    hold_slack_ns=0.020576 timed_endpoints=66872 exceptions=34 excepted_endpoints=9850
+    max_delays_ns=89.971
+
+It takes 29.600 mW on the workload (release 1.2: 29.475 mW), with setup +0.138 ns and
+hold +0.021 ns, on a die of 3,093,000 um2 (release 1.2: 3,004,499 um2). It holds 113
+spare groups of 27 cells (3,051 cells, 0.5 uW of leakage), every row point within
+167.4 um of each kind against 175 um. Its 12 timing views are nowhere more optimistic
+than the sign-off's timing by more than 0.002 ns (4,684 figures, largest pessimism
++0.022 ns). signoff/pending held no row. Not run: the kit's extra DRC rules and the
+density rules (no fill in the block).
+
+Release 1.2 (commit 15d8046) stays buildable: check out 15d8046 and run ``make
+signoff`` with an empty build folder.
 
 =====================
 rlm release 1.2
@@ -32,10 +68,10 @@ It takes 29.475 mW on the workload (goal 50 mW; release 1.1 97.633 mW), with set
 (no fill in the block). ``make rtl-equiv-bad`` was run on its synthesized netlist
 later and refused both altered netlists (README, Tools).
 
-Release 1.2 stays the signed-off release while release 1.3's candidate, commit
-a8a1c09 with spare groups and derated views, is not signed off: run 21 ended its
-timing ECO with -0.013 ns of hold at u_regs/u_rx_ack_sync/q (``runs/run21.rst``,
-signoff/pending).
+Release 1.2 was the signed-off release until release 1.3. Release 1.3's first
+candidate, commit a8a1c09, was not signed off: run 21 ended its timing ECO with
+-0.013 ns of hold at u_regs/u_rx_ack_sync/q (``runs/run21.rst``), and run 22 of
+commit dbf1678 failed the sign-off's clocks check (``runs/run22.rst``).
 
 To rebuild release 1.1, check out fb36b52 and run ``make signoff`` with an empty
 build folder.

@@ -245,6 +245,25 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router violations
      - not read
      - run21.rst
+   * - 22, make signoff from a clean checkout at commit dbf1678
+     - sign-off FAIL (a stale pending row, 8 clock pins over 150 ps typical); 19 of 20
+       own scripts (power-sources failed)
+     - +0.204
+     - 0.00
+     - +0.002
+     - 0
+     - 0 (main rules), 0 router violations
+     - 1,380,310
+     - run22.rst
+   * - 23, make signoff from a clean checkout at commit 6b027c9 (release 1.3)
+     - SIGNOFF PASS, 29 passed; 20 of 20 own scripts
+     - +0.138
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (main rules), 0 router violations
+     - 1,373,450
+     - run23.rst
 
 RTL freeze
 ==========

@@ -14,33 +14,39 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/run20.png" width="420" alt="Routed rlm, run 20: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
+<img src="runs/run23.png" width="420" alt="Routed rlm, run 23: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.2 (commit 15d8046, run 20) is the signed-off release.** It was built by
-`make signoff` from a clean checkout of commit 15d8046 with an empty build folder
-(run 20, runs/run20.rst, 3 h 23 min beside another build), whose sign-off run ended
-in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, with all 19 own scripts passing. The release sign-off, `signoff run
-signoff/rlm.toml --release` on run 20's database, ended in `SIGNOFF PASS rlm: 30
-passed; not applicable: frozen, rebuilt, levels, faults` (runs/release.rst). To
-rebuild it, check out 15d8046 and run `make signoff` with an empty build folder. A
-clean `make signoff SIGNOFF_FLAGS="-j 8"` of commit 07d54a9 on another machine of the
-same kind took 1 h 41 min and gave `SIGNOFF PASS rlm: 30 passed` and 19 of 19 own
-scripts with run 20's figures to the last digit (setup +0.126446 ns, hold
-+0.021069 ns, power_mw 29.475), a reproduction of release 1.2.
+**Release 1.3 (commit 6b027c9, run 23) is the signed-off release.** It was built by
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit 6b027c9
+with an empty build folder (run 23, runs/run23.rst, 1 h 46 min), whose sign-off run
+ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with all 20 own scripts passing. The release sign-off, `signoff run
+signoff/rlm.toml --release` on run 23's database,
+ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, the record check among them (runs/release.rst).
+To rebuild it, check out 6b027c9 and run `make signoff` with an empty build folder.
 
-**Release 1.3 is not signed off.** Its candidate, commit a8a1c09, adds spare cell
-groups for metal-only changes (specification, section 14.2) and hand-off timing
-views that carry the block's on-chip variation (doc/integration.rst, section 7).
-Run 21, a clean `make signoff` of a8a1c09 (runs/run21.rst), placed 113 groups with
-every row point within 167.4 um of each kind (limit 175 um) and grew the die from
-3,004,499 to 3,093,000 um2, but its timing ECO ended with -0.013 ns of hold at the
-synchronizer stage u_regs/u_rx_ack_sync/q, on the dont-touch net from its first stage
-(signoff/pending, row rlm:slack), and the own clock report failed with the apb tree's
-insertion in shift at 2.732 ns against 2.7 ns (row own:clock-report). Its
-sign-off had not ended when this was written. On run 20's database the new views are nowhere more
-optimistic than the sign-off's timing (0.002 ns tolerance, 4,684 figures), where
-release 1.2's views were optimistic by 0.235 ns.
+Release 1.3 adds 113 spare cell groups for metal-only changes (specification,
+section 14.2): 3,051 cells, every point of the rows within 167.4 um of each kind
+against the plan's 175 um. Its hand-off timing views carry the block's on-chip
+variation (doc/integration.rst, section 7), a late and an early view for each mode
+and corner, and none of their 4,684 figures is more optimistic than the sign-off's
+timing by more than 0.002 ns, where release 1.2's views were optimistic by up to
+0.235 ns. The largest pessimism is +0.022 ns, within what the 5 % derates explain.
+The die grew from 3,004,499 to 3,093,000 um2 (+2.95 %), and the block takes
+29.60 mW on the workload, with setup +0.138 ns and hold +0.021 ns.
+
+Release 1.2 (commit 15d8046, run 20, runs/release.rst) stays buildable: check out
+15d8046 and run `make signoff` with an empty build folder. A clean `make signoff
+SIGNOFF_FLAGS="-j 8"` of commit 07d54a9 on another machine of the same kind took
+1 h 41 min and gave `SIGNOFF PASS rlm: 30 passed` and 19 of 19 own scripts with run
+20's figures to the last digit (setup +0.126446 ns, hold +0.021069 ns, power_mw
+29.475), a reproduction of release 1.2. Runs 21 and 22 (runs/run21.rst,
+runs/run22.rst) were release 1.3's first two whole runs, and their misses (a
+synchronizer's hold, the apb tree's insertion in shift, 8 register clock pins over
+the slew limit, the supply feed points) are mended in run 23. Runs of the flow do not
+repeat exactly: runs 22 and 23 part in the tree stage's last legalization, on the
+same placement and code (runs/run23.rst, section 2).
 
 Release 1.2 takes 29.47 mW on the workload, against 97.63 mW for release 1.1 and
 the goal of 50 mW in signoff/rlm.toml. It adds 173 functional clock gates
@@ -69,46 +75,48 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 20, `make signoff` from a clean checkout of commit 15d8046,
-recorded in runs/run20.rst; the sign-off's figures are in runs/signoff.csv.
+Figures come from run 23, `make signoff` from a clean checkout of commit 6b027c9,
+recorded in runs/run23.rst; the sign-off's figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.126 ns (u_combiner/angle_request to u_cordic/x[0][12]) | run 20, commit 15d8046 |
-| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner) | run 20, commit 15d8046 |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.491, rx 0.348, apb 0.454 ns | run 20, commit 15d8046 |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.642, rx 2.217, apb 2.010 ns; shift 2.632 ns | run 20, commit 15d8046 |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.499 ns | run 20, commit 15d8046 |
-| Clock-pin slew, typical corner | 150 ps | 131.52 ps (u_combiner/sp_wdata[27]), no pin over | run 20, commit 15d8046 |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst SRAM input u_acc0_ram A_DIN[26] 0.5772 ns against 0.5952 ns (slow) | run 20, commit 15d8046 |
-| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 20, commit 15d8046 |
-| Synchronizer stages | next to each other | largest distance 19.1 um (u_xbuf/u_read_gray_sync[7]), limit 20 um | run 20, commit 15d8046 |
-| Router markers, opens, shorts, antennas | none | none | run 20, commit 15d8046 |
-| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 20, commit 15d8046 |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0296 %, VSS 0.0367 % | run 20, commit 15d8046 |
-| Power, workload | 50 mW (goal) | 29.47 mW (release 1.1: 97.63 mW) | run 20, commit 15d8046 |
-| Die area | at most 3,220,000 um2 | 3,004,499 um2 (1933.92 x 1553.58 um) | run 20, commit 15d8046 |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.87 %, 1.250 (core) | run 20, commit 15d8046 |
-| Element input stall, workload | 0 cycles | 0 | run 20, commit 15d8046 |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 20, commit 15d8046 |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 20, commit 15d8046 |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 20, commit 15d8046 |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 20, commit 15d8046 |
-| Coverage, lines and branches, main bench alone | 90 % | 94.0 %, 93.4 % | run 20, commit 15d8046 |
-| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 519 of 30,845 compare points rest on 20,000 random cycles, not on a proof | run 20, commit 15d8046 |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | synthesized netlist of commit 15d8046's sources |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 20, commit 15d8046 |
-| Equivalence, crossings, structure | pass | pass | run 20, commit 15d8046 |
-| Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells (size check passes) | run 20, commit 15d8046 |
-| Own scripts of make signoff, each with its bad input | pass | 19 of 19 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 20, commit 15d8046 |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.138 ns (u_interp lane 0, pilot_im[5] to prod_ii[31]) | run 23, commit 6b027c9 |
+| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner, u_acc0_ram bist_addr[5] to its SRAM) | run 23, commit 6b027c9 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.379, rx 0.467, apb 0.468 ns | run 23, commit 6b027c9 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.523, rx 2.334, apb 2.153 ns; shift 2.599 ns | run 23, commit 6b027c9 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.485 ns | run 23, commit 6b027c9 |
+| Clock-pin slew, typical corner | 150 ps | 102.8 ps (u_interp/window[74]), no pin over | run 23, commit 6b027c9 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_est0_ram A_BIST_DIN[30] 0.481 ns against 0.595 ns (slow) | run 23, commit 6b027c9 |
+| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 23, commit 6b027c9 |
+| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_regs/u_rx_ack_sync), limit 20 um; 42 of 42 bits on one net | run 23, commit 6b027c9 |
+| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 167.4 um at most | run 23, commit 6b027c9 |
+| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.022 ns pessimism, 4,684 figures | run 23, commit 6b027c9 |
+| Router markers, opens, shorts, antennas | none | none | run 23, commit 6b027c9 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 23, commit 6b027c9 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0285 %, VSS 0.0308 % | run 23, commit 6b027c9 |
+| Power, workload | 50 mW (goal) | 29.60 mW (release 1.2: 29.47 mW) | run 23, commit 6b027c9 |
+| Die area | at most 3,220,000 um2 | 3,093,000 um2 (1962.24 x 1576.26 um) | run 23, commit 6b027c9 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.85 %, 1.250 (core), spare groups counted | run 23, commit 6b027c9 |
+| Element input stall, workload | 0 cycles | 0 | run 23, commit 6b027c9 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 23, commit 6b027c9 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 23, commit 6b027c9 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 23, commit 6b027c9 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 23, commit 6b027c9 |
+| Coverage, lines and branches, main bench alone | 90 % | 94.1 %, 93.4 % | run 23, commit 6b027c9 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 520 of 30,845 compare points rest on 20,000 random cycles, not on a proof | run 23, commit 6b027c9 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | synthesized netlist of release 1.2's sources, which release 1.3 keeps |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 23, commit 6b027c9 |
+| Equivalence, crossings, structure | pass | pass | run 23, commit 6b027c9 |
+| Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells, 64,389 in the size check | run 23, commit 6b027c9 |
+| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 23, commit 6b027c9 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-22
-(doc/design_review.rst), the reference model and its twelve cases, the complete RTL,
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-47
+(doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
-plan, the antenna and timing ECO stages, the hand-off views with their checks, the
-integration and test notes (doc/integration.rst, doc/dft.rst), and `make signoff`
-from a clean checkout.
+plan, the spare groups, the antenna and timing ECO stages, the derated hand-off views
+with their checks, the integration and test notes (doc/integration.rst, doc/dft.rst),
+and `make signoff` from a clean checkout.
 
 Open at release 1.0 and closed in release 1.1 (runs/run16.rst, section 4):
 - u_acc0_ram A_ADDR[5] was at 0.6286 ns of slew against 0.5952 ns at the slow corner
@@ -137,9 +145,19 @@ runs/run20.rst):
   points written again from the new grid) and the hand-off view checks (the tied
   output): each passed on run 20.
 
-signoff/pending holds two rows for the misses of run 21 (release 1.3's candidate),
-the hold at u_regs/u_rx_ack_sync and the own clock report; release 1.2's run 20 has
-none. The kit's extra DRC rules and the density rules are
+Open at run 21 and closed in release 1.3 (runs/run21.rst, runs/run22.rst,
+runs/run23.rst):
+- Hold at u_regs/u_rx_ack_sync, -0.013 ns on run 21's ECO extraction: the two stages
+  hung on different leaf nets (DR-43). The tree stage now puts both stages of each
+  synchronizer on one clock net; on run 23 the worst hold is +0.021 ns elsewhere.
+- The apb tree's insertion in shift, 2.732 ns against 2.7 ns on run 21: pads no longer
+  take a sink past its tree's latest, and the latest tree gives back the pads ahead of
+  its mux (DR-45); 2.599 ns at most on run 23.
+- Sign-off `clocks` on run 22, 8 register clock pins at up to 207.3 ps: tree buffers
+  far from their sinks now move to them (DR-44); 102.8 ps on run 23.
+- The own `power-sources` on run 22: the feed points follow the larger die (DR-46).
+
+signoff/pending is empty. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
 goes in at chip level.
 
@@ -195,7 +213,9 @@ input), runs `signoff run signoff/rlm.toml --only
 lock,design,bench,mutants,coverage` (the goals are judged by the whole sign-off,
 since the die-area goal needs the routed layout), takes the flow from synthesis through
 detailed placement with the spare groups and the floorplan checks, checks the
-timing ECO's round verdict on three logs (`make eco-loop-bad`), runs `signoff run
+timing ECO's round verdict on six logs (`make eco-loop-bad`), the view comparison
+on figure files of its own (`make compare-views-bad`) and the list of endpoints
+below the spare allowance on three tables (`make spare-allowance-bad`), runs `signoff run
 --early` on the placed database, and runs the project's own netlist simulations
 (controllers, four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
 the bench on RTL copies that carry two once-surviving mutants and requires the named
@@ -204,7 +224,8 @@ starts at once, and the RTL half runs beside it at lower priority. A dry run of
 `.ci/run` on a clean clone of commit 459d0cb with an empty HOME took 1,354 s beside
 other load, against 2,225 s before (runs/ci_time.rst). On a clean clone of commit
 0228035, with the spare groups in the placement, it took 995 s with an empty HOME
-beside a whole `make signoff` (run 21).
+beside a whole `make signoff` (run 21), and on one of commit 6b027c9, 414 s beside
+run 23's flow.
 
 `make signoff` rebuilds the flow to GDS, the timing ECO stage included, runs the
 whole `signoff run` and, beside it, every own script on the final results, each with its
@@ -214,7 +235,9 @@ shift on the routed netlist, supply feed points, the ECO stage's extraction chec
 the bench's mutant cases), then writes and checks the hand-off views and compares
 their arcs with the sign-off timing, and prints a summary (scripts/signoff_summary.sh,
 checked on bad cases by `make signoff-summary-bad`, part of CI). It was run as a whole
-from a clean checkout at commit 15d8046 as run 20 in 3 h 23 min, beside a second
+from a clean checkout at commit 6b027c9 as run 23 in 1 h 46 min (1 h 12 min of flow,
+43 min of it in the timing ECO's three rounds), and at commit 15d8046 as run 20 in
+3 h 23 min, beside a second
 build for most of that time (2 h 13 min of flow, 1 h 7 min of it in the timing ECO's
 three rounds). Run 16 of commit 79493d7 took 1 h 31 min on this machine (1 h
 2 min of flow, then the sign-off beside the own scripts); run 15 of commit e3cf54c,
@@ -232,6 +255,13 @@ tree (568 placement buffers, 205 port buffers, 731 hold buffers, +0.169 ns setup
 after the tree), and the detailed router's first pass already differed there (21,724
 against 21,834 markers). Figures from detailed routing on therefore repeat only
 within the router's variation between machines.
+
+Runs 22 and 23 broke this: on the same placed database and the same tree-stage
+code, their tree stages ended with wire lengths 2.8 um apart after the last
+legalization, and the ECO began from setup +0.09496 and +0.11184 ns. A trial build
+in the work folder gave run 22's figures to the last digit. The cause was not found
+(runs/run23.rst, section 2), so a rebuild of release 1.3 can differ from run 23 from
+the tree stage on, within what the ECO's repair on its own extraction holds.
 
 Run 20 and the build of commit 90b405a beside it (runs/run20.rst, section 5), whose
 synthesized netlists differ only in source attributes, gave
@@ -286,8 +316,10 @@ Liberty view (scripts/check_liberty.tcl) reads back with cell rlm, every port an
 the arcs of its mode. `make handoff-bad` shows four bad inputs refused. `make
 handoff-compare` times every arc of the twelve timing views against the sign-off's
 flat timing of the same database, with its 5 % derates, and fails on an arc more
-optimistic than that by over 0.002 ns; `make handoff-compare-bad` sees views made as
-release 1.2's were refused (doc/integration.rst, section 7).
+optimistic than that by over 0.002 ns, or more pessimistic than the derates explain
+by over 0.002 ns; `make handoff-compare-bad` sees views made as release 1.2's were
+refused, and a fast view written from a session that holds both corners, whose
+clock-to-output is the slow corner's (doc/integration.rst, section 7).
 
 | File | Contents | Made by |
 |---|---|---|
