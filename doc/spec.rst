@@ -105,7 +105,8 @@ An element is handled by the first rule that applies:
    as in rule 2 with ``next_sc`` starting at 0.
 
 A symbol that needed padding (in rule 2 or 3) adds one to SHORT_COUNT, once per
-symbol. The first symbol after a flush, resumed in the middle, counts as short, and a
+symbol, when the element that needs the padding is framed, so a flush before the
+padding is written does not lose the count. The first symbol after a flush, resumed in the middle, counts as short, and a
 run of stray elements ends at a flush. A padded element is handled exactly as a received element with I and Q
 zero. Padding writes reference elements to the crossing buffer, so ingest may hold
 ``elem_ready`` low while it pads; no other stall occurs at one element per cycle.
@@ -570,7 +571,10 @@ in 4,608/LANES consecutive cycles at LANES = 1 and 2. At LANES = 3 and 4 the edg
 classes occur an odd number of times, so the lanes cannot all be busy: the schedule
 then takes 1,692 and 1,368 cycles. The pilot window register is refilled from the
 bank ahead of need, one word a cycle, so the issue never stalls. INTERP_CYCLES holds
-the cycles from the first to the last MAC issue of the last window, inclusive.
+the cycles from the first to the last MAC issue of the last window, inclusive. An APB
+access to the coefficient table is served once the current window's reads have
+ended, alongside the next window's setup, which leaves the RAM free. Windows that
+queue therefore never delay it, and it never delays a window.
 
 Estimates reach each estimate RAM through a small write queue. The interpolator owns
 the estimate RAMs and arbitrates them: the combiner's single-pilot accesses always
@@ -716,9 +720,11 @@ acknowledges. An apply is raised:
 
 Values held in the rx and dsp domains (counters, INTERP_CYCLES, FREQ) and the two
 tables are reached through a four-phase request to that domain, with ``apb_pready``
-low until the other side acknowledges. The request's address and data are held
-stable while it is in flight, so the other side samples them only after its
-synchronized request rises.
+low until the other side acknowledges. The request's address, table address and
+data are captured at the start of an access and held until the next one, through a
+reset of either domain, so the other side samples them only after its synchronized
+request rises. The applied copy is likewise held through an apb reset until the
+default apply replaces it.
 
 11 Clocks, resets and modes
 ===========================
@@ -989,7 +995,8 @@ enables from ports (the APB signals in the register file, ``elem_valid`` and
 12 Memory BIST
 ==============
 
-A rising edge on ``bist_start``, synchronized into dsp_clk, starts a test. The MBIST
+A rising edge on ``bist_start``, synchronized into dsp_clk, starts a test. A level
+held high through a dsp reset or from power-up is not a rising edge. The MBIST
 holds both sides of the buffer flushed, which keeps ``elem_ready`` low and the dsp
 units idle and unsynchronized, waits 16 cycles so that the rx side has seen the
 flush, and starts the engines of all eight wrappers at once. Each engine drives the

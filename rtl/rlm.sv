@@ -566,7 +566,10 @@ module rlm
   logic [7:0] bist_unit_done;
   logic [7:0] bist_unit_fail;
 
-  rlm_sync u_bist_start_sync (
+  // Reset high, so that a level held through a reset is no edge
+  rlm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_bist_start_sync (
     .clk  (clk_dsp_root),
     .rst_n(dsp_rst_n),
     .d    (bist_start),

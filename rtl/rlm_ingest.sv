@@ -256,7 +256,10 @@ module rlm_ingest
   assign emit_allowed = written && space && sequences_ok;
   assign emit         = (in_symbol || tail_pad) && emit_allowed;
   assign pop          = head_valid && (stray || (in_symbol && (!written || (emit_allowed && !gap))));
-  assign pad          = (tail_pad && (!written || emit_allowed)) || (in_symbol && gap && (!written || emit_allowed));
+
+  // A symbol is short as soon as the element that needs the padding is
+  // framed, since a flush can come while a written symbol waits to pad.
+  assign pad          = tail_pad || (in_symbol && gap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -252,8 +252,7 @@ module rlm_interp
   // ---------------------------------------------------------------
   // Window handover
   // ---------------------------------------------------------------
-  // A window handed over while another is estimated or while a table
-  // access runs waits here.
+  // A window handed over while another is estimated waits here
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -929,7 +928,9 @@ module rlm_interp
   // ---------------------------------------------------------------
   // Coefficient table access between windows
   // ---------------------------------------------------------------
-  assign table_accept = (tstate == T_IDLE) && ctbl_req && (wstate == W_IDLE) && !pending;
+  // A waiting access goes with the next window's start, whose setup
+  // leaves the RAM free, so windows that queue cannot hold it off.
+  assign table_accept = (tstate == T_IDLE) && ctbl_req && (wstate == W_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

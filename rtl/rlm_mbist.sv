@@ -29,10 +29,11 @@ module rlm_mbist #(
   logic       start;
   logic [3:0] wait_count;
 
-  // Rising edge of the synchronized start
+  // Rising edge of the synchronized start. The previous value resets
+  // high, so that a start held high through a reset does not start a test.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_previous <= 1'b0;
+      start_previous <= 1'b1;
     end else begin
       start_previous <= bist_start;
     end

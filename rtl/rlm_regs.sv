@@ -126,6 +126,8 @@ module rlm_regs
   logic [2:0]  request_select;
   logic        request_write;
   logic [31:0] request_wdata;
+  logic        request_table;
+  logic [7:0]  request_index;
   logic [15:0] rx_value;
   logic [31:0] dsp_value;
   logic        dsp_error;
@@ -329,12 +331,14 @@ module rlm_regs
     end
   end
 
-  // Request fields, held until the next request
+  // Request fields, held until the next request. The agents may still
+  // take them after an apb reset has cleared the request, so they have
+  // no reset and are not captured while the domain is in reset.
   logic request_clk;
 
   rlm_clkgate u_gate_request (
     .clk         (apb_clk),
-    .enable      (state == IDLE && transfer_start && remote),
+    .enable      (apb_rst_n && state == IDLE && transfer_start && remote),
     .test_enable (scan_se),
     .gclk        (request_clk)
   );
@@ -343,6 +347,8 @@ module rlm_regs
     request_select <= (word == ADDR_TBL_DATA) ? 3'd4 : {1'b0, word[1:0]};
     request_write  <= apb_pwrite;
     request_wdata  <= apb_pwdata;
+    request_table  <= table_select;
+    request_index  <= table_index;
   end
 
   // ---------------------------------------------------------------
@@ -488,29 +494,27 @@ module rlm_regs
     end
   end
 
-  // Applied values, stable while the request is high
+  // Applied values, stable while the request is high. Ingest may still
+  // take them after an apb reset has cleared the request, so they have no
+  // reset: the default apply copies the staged defaults.
   logic cfg_clk;
 
   rlm_clkgate u_gate_cfg (
     .clk         (apb_clk),
-    .enable      ((apply_start && (apply_copy || apply_write)) || !apb_rst_n),
+    .enable      (apply_start && (apply_copy || apply_write)),
     .test_enable (scan_se),
     .gclk        (cfg_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      cfg <= CFG_DEFAULT;
-    end else begin
-      cfg <= staged;
-    end
+  always_ff @(posedge cfg_clk) begin
+    cfg <= staged;
   end
 
   // A write of APPLY in the cycle of a start joins that start
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apply_queued <= 1'b1;
-      apply_copy   <= 1'b0;
+      apply_copy   <= 1'b1;
     end else if (apply_start) begin
       apply_queued <= rx_leaves_reset;
       apply_copy   <= 1'b0;
@@ -547,8 +551,8 @@ module rlm_regs
     .request      (dsp_request),
     .select       (request_select),
     .write        (request_write),
-    .table_select (table_select),
-    .index        (table_index),
+    .table_select (request_table),
+    .index        (request_index),
     .wdata        (request_wdata),
     .ack          (dsp_ack),
     .error        (dsp_error),

@@ -190,8 +190,8 @@ reason = "Gray-coded pointers of the crossing buffer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.request_wdata", "u_regs.request_write", "u_regs.table_select",
-          "u_regs.table_index", "u_regs.request_select"]
+from   = ["u_regs.request_wdata", "u_regs.request_write", "u_regs.request_table",
+          "u_regs.request_index", "u_regs.request_select"]
 reason = "request words held by the APB side until the agent's acknowledge returns; the agents sample them after the synchronized request"
 
 [[crossing]]

@@ -77,7 +77,9 @@ module rlm_mbist_tb;
     .rst_sync_n  (rx_rst_sync_n)
   );
 
-  rlm_sync u_bist_start_sync (
+  rlm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_bist_start_sync (
     .clk   (dsp_clk),
     .rst_n (dsp_rst_async_n),
     .d     (bist_start_pin),
