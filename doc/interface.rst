@@ -83,7 +83,9 @@ Offset   Name            Access  Reset          Fields
 0x040    INTERP_CYCLES   RO (d)  0              [15:0] MAC issue cycles of the last window
 0x044    FREQ            RO (d)  0              [23:0] NCO frequency word, signed
 0x048    RESYNC_COUNT    RO (d)  0              [15:0] flushes and headers out of sequence
-0x04C    RECORD_COUNT    RO (d)  0              [15:0] records issued
+0x04C    RECORD_COUNT    RO (d)  0              [15:0] records issued, counted when the
+                                                mapper makes a record, so it can lead the
+                                                records taken at the port by up to two
 0x050    SHORT_COUNT     RO (r)  0              [15:0] short symbols
 0x054    STRAY_COUNT     RO (r)  0              [15:0] runs of stray elements
 0x058    GEN             RO (r)  0              [3:0] generation of ingest's configuration
@@ -102,13 +104,23 @@ domain.
 CELL, NEIGHBOR, WINDOW, EESM and THRESH are *staged*: a write changes only the value
 read back. Writing 1 to CTRL.APPLY copies them into the applied configuration, which
 ingest takes at its next take point and holds for a whole window (specification,
-section 3.4). A write of APPLY while an apply is in flight is queued and copies the
-staged values when it starts; more writes while one is queued change nothing. The
-register file also applies the configuration after an apb reset (the defaults) and
-when the rx domain leaves reset (the applied values). GEN counts the applies that
-ingest has taken since the rx reset, modulo 16. CTRL.APPLY reads 1 after an apb reset
-until the default apply has been taken. Whether an apply written close to a
-take point is taken there or at the next one is free.
+section 3.4). An apply is in flight from its start until the four-phase handshake
+with ingest has ended, after the take. A write of APPLY while an apply is in flight
+is queued and copies the staged values when it starts. More writes while one is
+queued change nothing. GEN counts the applies that ingest has taken since the rx
+reset, modulo 16. An apply is taken at the first take point more than 8 rx_clk
+cycles after the APPLY write ends, or, when it was queued, more than 24 rx_clk cycles
+after the take of the apply before it. At a take point closer than that, whether it
+is taken there or at the next one is free.
+
+The register file also applies the configuration after an apb reset (the defaults)
+and when the rx domain leaves reset (the applied values). CTRL.APPLY reads 1 after an
+apb reset until the default apply has been taken. An apply not yet taken when the rx
+domain enters reset is taken after the reset, ahead of the register file's own
+apply. An APPLY that meets the register file's own apply after a reset (queued when
+the rx domain leaves reset, or written in the first apb_clk cycles after a reset
+ends) is either joined with it or taken as a separate apply. The staged values are
+applied either way, and only GEN differs.
 
 The configuration fields are given in the table below.
 
@@ -142,14 +154,16 @@ as zero.
 
 A TBL_DATA access holds ``apb_pready`` low until the dsp domain has done it. It waits
 while the interpolator reads the coefficient table for a window, or the mapper reads
-the BLER table for a record, so it can take up to about 2,400 dsp_clk cycles. It
-ends with PSLVERR, without effect and reading zero, while the dsp domain is in reset
-or the memory test runs, and when the dsp domain enters reset during the access (the
-write may then have taken place). The other (d) and (r) registers are read the same
-way and end with PSLVERR while their domain is in reset; a write to them ends without
-error and has no effect. The register file sees another domain's reset through a
-two-flop synchronizer, so an access in the first two apb_clk cycles after that domain
-leaves reset can still end with PSLVERR.
+the BLER table for a record, so it can take up to one window's interpolation
+(specification, section 7.3) and about 100 dsp_clk cycles more, about 4,710 at
+LANES = 1. It ends with PSLVERR, without effect and reading zero, while the dsp
+domain is in reset or the memory test runs. The other (d) and (r) registers are read
+the same way and end with PSLVERR while their domain is in reset. A write to them
+ends without error and has no effect. An access during which its domain enters reset
+ends with PSLVERR, or normally with the answer from before the reset when that answer
+came first, and a TBL_DATA write may have taken place in either case. The register
+file sees another domain's reset through a two-flop synchronizer, so an access in the
+first two apb_clk cycles after that domain leaves reset can still end with PSLVERR.
 
 3 Record
 ========
@@ -191,13 +205,18 @@ Record due while ``ind_ready`` is low       the record waits; one more waits in 
 Configuration write during a window         staged only; takes effect at a window start after
                                             APPLY
 APPLY while an apply is in flight           queued once
-APPLY close to a take point                 taken there or at the next take point (order free)
+Take point at most 8 rx_clk cycles after    taken there or at the next take point
+the APPLY write ends, or at most 24 after
+the previous take for a queued apply
 Table access while the interpolator or      waits, ``apb_pready`` low
 mapper reads that table
-Table access during the memory test or a    PSLVERR, no effect
-dsp reset
+Table access during the memory test or      PSLVERR, no effect
+while the dsp domain is in reset
 (d) or (r) register read while its domain   PSLVERR, reads zero
 is in reset
+(d) or (r) access during which its domain   PSLVERR, or normal end with the answer from
+enters reset                                before the reset when that came first (a
+                                            TBL_DATA write may have taken place)
 ``bist_start`` while a test runs            ignored
 Element or APB access in the first cycle    taken normally once ``elem_ready`` or
 after a reset ends                          ``apb_pready`` is high
