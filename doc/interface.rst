@@ -183,7 +183,8 @@ Bits     Field          Meaning
 47:32    bler           BLER, fraction of 65,536
 31:16    sinr           effective SINR, 1/16 of a factor of two, signed
 15:12    gen            generation of the subframe's configuration
-11:0     sequence       records issued since the dsp reset, modulo 4,096
+11:0     sequence       records issued since the dsp reset before this one,
+                        modulo 4,096 (0 for the first)
 =======  =============  ========================================================
 
 When valid is low, the window, bler and sinr fields are zero.

@@ -669,7 +669,8 @@ Bits     Field          Meaning
 47:32    bler           (zero when not valid)
 31:16    sinr           ``l_eff`` sign-extended (zero when not valid)
 15:12    gen            generation of the subframe's window
-11:0     sequence       records issued since the dsp reset, modulo 4096
+11:0     sequence       records issued since the dsp reset before this one,
+                        modulo 4,096 (0 for the first)
 =======  =============  ========================================================
 
 The record waits in the output register until ``ind_ready`` is high, and one more
@@ -766,13 +767,16 @@ What a reset of one domain alone does is given in the table below.
 =========  ===================================================================================
 Reset      Effect
 =========  ===================================================================================
-rx         Ingest returns to its initial state, both sides of the buffer are flushed, the dsp
-           units become unsynchronized (section 5.2), and ``elem_ready`` is low. When it ends
-           the register file applies the configuration again, and ingest starts a window at
-           the next symbol 0.
+rx         Ingest returns to its initial state, and its configuration to the defaults. Both
+           sides of the buffer are flushed, the dsp units become unsynchronized (section 5.2),
+           and ``elem_ready`` is low. When it ends, the register file applies the configuration
+           again and ingest starts a window at the next symbol 0. With the apb domain out of
+           reset, that apply reaches ingest before ``elem_ready`` rises, so the first window
+           after the reset has the applied values.
 dsp        The dsp units and the buffer's read side return to their initial state, the write
            side is flushed, ``ind_valid`` is low, and APB accesses that need the dsp domain end
-           with PSLVERR. The tables keep their contents.
+           with PSLVERR. The tables keep their contents unless the reset stops a memory test
+           (section 12).
 apb        The register file returns to its defaults, and the default configuration is
            applied, to be taken at ingest's next take point. Ingest and the dsp units run on.
 =========  ===================================================================================
@@ -1009,9 +1013,10 @@ data and its inverse, so that a fault of port A's decoder or drivers is found. B
 BIST clock pins of the two-port macro are on dsp_clk.
 
 When every engine is done, ``bist_done`` rises and ``bist_fail`` gives the OR of
-their results. Both hold until the next start. The coefficient and BLER tables must
-be reloaded after a test. A start while a test runs is ignored. APB table accesses
-during a test end with PSLVERR.
+their results. Both hold until the next start or a dsp reset, which clears them. The
+coefficient and BLER tables must be reloaded after a test, and after a dsp reset
+that stops one. An rx or apb reset does not stop a test. A start while a test runs is
+ignored. APB table accesses during a test end with PSLVERR.
 
 13 Scan
 =======
