@@ -228,20 +228,23 @@ given in the table below (specification, section 12, and ``rtl/rlm_mbist.sv``).
 Step  Action
 ====  ===========================================================================
 1     A rising edge on ``bist_start``, synchronized into dsp_clk by two flops,
-      starts the test. ``bist_done`` and ``bist_fail`` fall. A start while a test
-      runs is ignored.
+      starts the test. A level held high through a dsp reset or from power-up
+      is not an edge. ``bist_done`` and ``bist_fail`` fall. A start while a
+      test runs is ignored.
 2     The MBIST holds both sides of the crossing buffer flushed, so
       ``elem_ready`` is low and the dsp units are idle and unsynchronized. It
       waits 16 dsp_clk cycles, so that the rx side has seen the flush.
 3     The engines of all eight SRAM wrappers start at once and run on dsp_clk.
 4     When every engine is done, the MBIST waits 4 cycles, releases the flush,
       raises ``bist_done`` and sets ``bist_fail`` to the OR of the engines'
-      results. Both hold until the next start.
+      results. Both hold until the next start or a dsp reset, which clears
+      them.
 ====  ===========================================================================
 
 APB accesses to the tables end with PSLVERR while the test runs, and STATUS shows it
 running, done and failed (bits 2 to 4). The coefficient and BLER tables must be
-loaded again after a test.
+loaded again after a test. A dsp reset stops a running test, and the tables must then
+be loaded again too. An rx or apb reset does not stop a test.
 
 5.2 Engines
 -----------

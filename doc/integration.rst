@@ -224,14 +224,16 @@ the table below (specification, section 11.2).
 =========  ====================================================================
 Reset      Effect
 =========  ====================================================================
-rx         Ingest returns to its initial state, both sides of the crossing
-           buffer are flushed, the dsp units become unsynchronized, and
-           ``elem_ready`` is low. At the release the register file applies the
-           configuration again, and ingest starts a window at the next symbol 0.
+rx         Ingest returns to its initial state and its configuration to the
+           defaults. Both sides of the crossing buffer are flushed, the dsp
+           units become unsynchronized, and ``elem_ready`` is low. At the
+           release the register file applies the configuration again, and
+           ingest starts a window at the next symbol 0. With the apb domain out
+           of reset, that apply reaches ingest before ``elem_ready`` rises.
 dsp        The dsp units and the read side of the buffer return to their initial
            state, the write side is flushed, ``ind_valid`` is low, and APB
            accesses that need the dsp domain end with PSLVERR. The tables keep
-           their contents.
+           their contents unless the reset stops a memory test.
 apb        The register file returns to its defaults and applies them, to be
            taken at ingest's next take point. Ingest and the dsp units run on.
 =========  ====================================================================

@@ -1014,9 +1014,10 @@ BIST clock pins of the two-port macro are on dsp_clk.
 
 When every engine is done, ``bist_done`` rises and ``bist_fail`` gives the OR of
 their results. Both hold until the next start or a dsp reset, which clears them. The
-coefficient and BLER tables must be reloaded after a test, and after a dsp reset
-that stops one. An rx or apb reset does not stop a test. A start while a test runs is
-ignored. APB table accesses during a test end with PSLVERR.
+coefficient and BLER tables must be reloaded after a test. A dsp reset stops a
+running test, and the tables must then be reloaded too. An rx or apb reset does not
+stop a test. A start while a test runs is ignored. APB table accesses during a test
+end with PSLVERR.
 
 13 Scan
 =======
