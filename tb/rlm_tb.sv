@@ -237,6 +237,11 @@ module rlm_tb;
     CMD_WAIT_RECORDS,
     CMD_SEGMENT,
     CMD_RESYNC,
+    CMD_BIST_START,
+    CMD_DSP_PULSE,
+    CMD_SHORT_COUNT,
+    CMD_TABLE_READ,
+    CMD_TABLE_WRITE_RESET,
     CMD_END
   } command_kind_t;
 
@@ -337,6 +342,11 @@ module rlm_tb;
       "wait_records": begin command.kind = CMD_WAIT_RECORDS; count = 1;  end
       "segment":      begin command.kind = CMD_SEGMENT;      count = 0;  end
       "resync":       begin command.kind = CMD_RESYNC;       count = 0;  end
+      "bist_start":   begin command.kind = CMD_BIST_START;   count = 1;  end
+      "dsp_pulse":    begin command.kind = CMD_DSP_PULSE;    count = 1;  end
+      "short_count":  begin command.kind = CMD_SHORT_COUNT;  count = 1;  end
+      "table_read":   begin command.kind = CMD_TABLE_READ;   count = 3;  end
+      "table_write_reset": begin command.kind = CMD_TABLE_WRITE_RESET; count = 4; end
       "end":          begin command.kind = CMD_END;          count = 0;  end
       default: begin
         fail($sformatf("commands.txt line %0d: unknown command '%s'", line_number, words[0]));
@@ -430,7 +440,9 @@ module rlm_tb;
     uses_tables   = 1'b0;
     foreach (commands[i]) begin
       if (commands[i].kind == CMD_ELEMENTS) uses_elements = 1'b1;
-      if (commands[i].kind == CMD_TABLES || commands[i].kind == CMD_TABLES_CHECK) uses_tables = 1'b1;
+      if (commands[i].kind inside {CMD_TABLES, CMD_TABLES_CHECK, CMD_TABLE_READ, CMD_TABLE_WRITE_RESET}) begin
+        uses_tables = 1'b1;
+      end
     end
 
     if (uses_elements) begin
@@ -464,8 +476,10 @@ module rlm_tb;
   real watchdog_ns = 0.0;
 
   task automatic check_case();
-    real limit;
+    real  limit;
+    logic level;
     limit = 300_000.0;
+    level = 1'b0;
     foreach (commands[i]) begin
       command_t command;
       bit       good;
@@ -499,12 +513,36 @@ module rlm_tb;
           limit += dsp_period * command.arg[1];
         end
         CMD_MBIST: begin
+          good = !level;
           limit += 2_000_000.0;
         end
         CMD_MBIST_RESET: begin
-          good = command.arg[0] >= BIST_PULSE && fits(command.arg[0], 20)
+          good = !level && command.arg[0] >= BIST_PULSE && fits(command.arg[0], 20)
               && command.arg[1] >= 1 && fits(command.arg[1], 20);
           limit += 100_000.0 + dsp_period * (command.arg[0] + command.arg[1]);
+        end
+        CMD_BIST_START: begin
+          good  = fits(command.arg[0], 1) && command.arg[0] != level;
+          level = command.arg[0][0];
+          limit += level && i > 0 ? 2_000_000.0 : 100_000.0;
+        end
+        CMD_DSP_PULSE: begin
+          good = command.arg[0] >= 1 && fits(command.arg[0], 20);
+          limit += 100_000.0 + dsp_period * command.arg[0];
+        end
+        CMD_SHORT_COUNT: begin
+          good = fits(command.arg[0], 16);
+          limit += 100_000.0;
+        end
+        CMD_TABLE_READ: begin
+          good = fits(command.arg[0], 1) && fits(command.arg[1], 8) && command.arg[2] >= 1 && fits(command.arg[2], 20);
+          limit += 100_000.0 + dsp_period * command.arg[2];
+        end
+        CMD_TABLE_WRITE_RESET: begin
+          good = command.arg[0] >= 1 && command.arg[2] >= command.arg[1] && fits(command.arg[2], 10)
+              && command.arg[0] + command.arg[2] - command.arg[1] <= 255
+              && command.arg[3] >= 1 && fits(command.arg[3], 10);
+          limit += 2_000_000.0 + 100_000.0 * (command.arg[2] - command.arg[1] + 1);
         end
         CMD_APB_READ: begin
           good = fits(command.arg[0], 12) && fits(command.arg[1], 32) && fits(command.arg[2], 32);
@@ -532,14 +570,19 @@ module rlm_tb;
   // ---------------------------------------------------------------
   // APB3 master
   // ---------------------------------------------------------------
-  task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] write_data,
-                            output logic [31:0] read_data, output bit error);
+  // With limit_ns, an access that has not ended that long after its
+  // setup phase began fails with the text late.
+  task automatic apb_transfer(input logic [11:0] address, input bit write, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error,
+                              input real limit_ns, input string late, output real waited_ns);
     int    waited;
     bit    done;
+    real   start;
     string kind;
     kind = "read";
     if (write) kind = "write";
     align_apb();
+    start = $realtime;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -552,12 +595,14 @@ module rlm_tb;
     done   = 1'b0;
     while (!done) begin
       @(negedge apb_clk);
+      waited_ns = $realtime - start;
       if (apb_pready) begin
         done      = 1'b1;
         read_data = apb_prdata;
         error     = apb_pslverr;
       end else begin
         waited++;
+        if (limit_ns > 0.0 && waited_ns > limit_ns) fail(late);
         if (waited > APB_WAIT_LIMIT) begin
           fail($sformatf("APB %s of 0x%03h not ended after %0d wait states", kind, address, APB_WAIT_LIMIT));
         end
@@ -566,6 +611,16 @@ module rlm_tb;
     end
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
+  endtask
+
+  // A table read in the background holds the bus until it ends
+  bit table_read_busy = 1'b0;
+
+  task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    real waited_ns;
+    while (table_read_busy) @(posedge apb_clk);
+    apb_transfer(address, write, write_data, read_data, error, 0.0, "", waited_ns);
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -627,7 +682,10 @@ module rlm_tb;
     elem_data       <= element_list[index][31:0];
   endtask
 
+  real last_take = 0.0;
+
   task automatic take_next(input int command);
+    last_take = rx_rise;
     commands[command].arg[0] = commands[command].arg[0] + 1;
     commands[command].arg[1] = commands[command].arg[1] - 1;
   endtask
@@ -648,7 +706,10 @@ module rlm_tb;
   endtask
 
   // Keeps the stream of a later elements command going across a reset
-  // or memory test, until one element is taken after it ends.
+  // or memory test, until one element is taken after it ends. With
+  // bist_start held high, an element held back by a test that no edge
+  // started waits for its bist_done, which the memory test monitor
+  // reports.
   task automatic run_across(input int command, input string what);
     bit taken;
     bit after;
@@ -664,7 +725,9 @@ module rlm_tb;
       taken = elem_ready;
       after = released;
       if (after && !taken) waited++;
-      if (waited > RESUME_LIMIT) fail($sformatf("element after %s not taken within %0d rx_clk cycles", what, RESUME_LIMIT));
+      if (waited > RESUME_LIMIT && !(bist_start && !bist_expected && waited <= RESUME_LIMIT + BIST_DONE_LIMIT)) begin
+        fail($sformatf("element after %s not taken within %0d rx_clk cycles", what, RESUME_LIMIT));
+      end
       rx_step();
       if (taken) begin
         take_next(command);
@@ -916,6 +979,40 @@ module rlm_tb;
   end
 
   // ---------------------------------------------------------------
+  // Memory test starts
+  // ---------------------------------------------------------------
+  // Only a rising edge of bist_start starts a test. Each rise that the
+  // testbench makes allows one bist_done rise, until a dsp reset.
+  bit   bist_expected  = 1'b0;
+  logic bist_done_seen = 1'b0;
+
+  always @(negedge dsp_clk) begin
+    if (!rst_dsp_n) begin
+      bist_expected = 1'b0;
+    end else if (bist_done && !bist_done_seen) begin
+      if (checks_armed && !bist_expected) begin
+        fail($sformatf("memory test ran with bist_start %s and no rising edge since the last test or dsp reset: bist_done rose",
+                       bist_start ? "held high" : "low"));
+      end
+      bist_expected = 1'b0;
+    end
+    bist_done_seen = bist_done;
+  end
+
+  // STATUS shows a running test a few apb_clk cycles after it starts
+  localparam int BIST_QUIET_READS = 32;
+
+  task automatic check_no_bist(input string what);
+    logic [31:0] data;
+    repeat (BIST_QUIET_READS) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[2]) begin
+        fail($sformatf("memory test running after %s with bist_start held high and no rising edge (STATUS 0x%08h)", what, data));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // Output edges
   // ---------------------------------------------------------------
   // Registered outputs change just after a rising edge of their clock,
@@ -969,6 +1066,7 @@ module rlm_tb;
     apb_step();
     rst_apb_n = 1'b1;
     check_first_access("the initial reset");
+    if (bist_start) check_no_bist("the initial reset, high from time zero");
   endtask
 
   // With bist_lead, a memory test is started first and rst_dsp_n falls
@@ -994,8 +1092,9 @@ module rlm_tb;
           DSP: begin
             dsp_step();
             if (bist_lead > 0) begin
-              bist_start <= 1'b1;
-              mbist_from  = $realtime + flush_allowance;
+              bist_start    <= 1'b1;
+              bist_expected = 1'b1;
+              mbist_from    = $realtime + flush_allowance;
               mbist_edges = 0;
               mbist_watch = 1'b1;
               for (int cycle = 1; cycle <= bist_lead; cycle++) begin
@@ -1021,6 +1120,7 @@ module rlm_tb;
         endcase
         released = 1'b1;
         check_first_access(what);
+        if (domain == DSP && bist_start) check_no_bist(what);
       end
       run_across(command, what);
     join
@@ -1028,19 +1128,21 @@ module rlm_tb;
     open_segment(TAIL_ALLOWANCE);
   endtask
 
-  task automatic do_mbist(input int command);
+  // With hold, bist_start stays high after the test
+  task automatic do_mbist(input int command, input bit hold);
     int waited;
     released = 1'b0;
     if (command < 0) fail("no elements command follows the memory test");
     fork
       begin
         dsp_step();
-        bist_start  <= 1'b1;
-        mbist_from  = $realtime + flush_allowance;
-        mbist_edges = 0;
-        mbist_watch = 1'b1;
+        bist_start    <= 1'b1;
+        bist_expected = 1'b1;
+        mbist_from    = $realtime + flush_allowance;
+        mbist_edges   = 0;
+        mbist_watch   = 1'b1;
         repeat (BIST_PULSE) dsp_step();
-        bist_start <= 1'b0;
+        if (!hold) bist_start <= 1'b0;
 
         // bist_done holds from an earlier test until the start is seen
         waited = 0;
@@ -1124,17 +1226,23 @@ module rlm_tb;
     apb_write(ADDR_CTRL, 32'h0000_0001);
   endtask
 
-  task automatic check_tables();
+  task automatic check_tables(input string what = "");
     logic [31:0] data;
+    string       prefix;
+    prefix = what == "" ? "" : {what, ": "};
     apb_write(ADDR_TBL_ADDR, 32'h000);
     foreach (coef_list[i]) begin
       apb_read(ADDR_TBL_DATA, data);
-      if (data != coef_list[i]) fail($sformatf("coefficient word %0d reads 0x%08h, not 0x%08h", i, data, coef_list[i]));
+      if (data != coef_list[i]) begin
+        fail($sformatf("%scoefficient word %0d reads 0x%08h, not 0x%08h", prefix, i, data, coef_list[i]));
+      end
     end
     apb_write(ADDR_TBL_ADDR, 32'h100);
     foreach (bler_list[i]) begin
       apb_read(ADDR_TBL_DATA, data);
-      if (data != {16'h0000, bler_list[i]}) fail($sformatf("BLER word %0d reads 0x%08h, not 0x%04h", i, data, bler_list[i]));
+      if (data != {16'h0000, bler_list[i]}) begin
+        fail($sformatf("%sBLER word %0d reads 0x%08h, not 0x%04h", prefix, i, data, bler_list[i]));
+      end
     end
   endtask
 
@@ -1172,10 +1280,159 @@ module rlm_tb;
     check_tables();
   endtask
 
+  // ---------------------------------------------------------------
+  // Level on bist_start
+  // ---------------------------------------------------------------
+  // bist_start low is held long enough for the synchronizer to see it,
+  // so that the next rise is an edge. A rise starts a test, which runs
+  // as for mbist and leaves bist_start high.
+  task automatic do_bist_start(input int command, input logic level);
+    if (level) begin
+      do_mbist(next_elements(command), 1'b1);
+    end else begin
+      dsp_step();
+      bist_start <= 1'b0;
+      repeat (BIST_PULSE) dsp_step();
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Short dsp reset
+  // ---------------------------------------------------------------
+  // A pulse shorter than the allowance of the port monitors leaves
+  // elem_ready unchecked. The next element waits until the flush has
+  // reached the write side, so that it is never taken ahead of it.
+  int pulse_after_take = 0;
+
+  task automatic do_dsp_pulse(input int cycles);
+    real from;
+    dsp_step();
+    rst_dsp_n        = 1'b0;
+    from             = $realtime;
+    pulse_after_take = int'($floor((from - last_take) / RX_PERIOD));
+    dsp_flush_from = from + flush_allowance;
+    repeat (cycles) dsp_step();
+    rst_dsp_n = 1'b1;
+    while ($realtime < from + flush_allowance) rx_step();
+    open_segment(TAIL_ALLOWANCE);
+  endtask
+
+  // ---------------------------------------------------------------
+  // SHORT_COUNT
+  // ---------------------------------------------------------------
+  int short_previous = -1;
+
+  task automatic do_short_count(input int expected_count);
+    logic [31:0] data;
+    int          rise;
+    int          expected_rise;
+    apb_read(ADDR_SHORT_COUNT, data);
+    if (data[15:0] != expected_count[15:0]) begin
+      if (short_previous < 0) begin
+        fail($sformatf("SHORT_COUNT %0d, expected %0d", data[15:0], expected_count));
+      end
+      rise          = (int'(data[15:0]) - short_previous) & 16'hFFFF;
+      expected_rise = (expected_count - short_previous) & 16'hFFFF;
+      fail($sformatf("SHORT_COUNT rose by %0d since the last short_count, not by %0d (%0d, expected %0d), last dsp reset %0d rx_clk cycles after the element before it",
+                     rise, expected_rise, data[15:0], expected_count, pulse_after_take));
+    end
+    short_previous = expected_count;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Table read during a stream
+  // ---------------------------------------------------------------
+  // The read runs in the background while the following commands drive
+  // elements. Commands that use the bus wait until it has ended.
+  task automatic do_table_read(input int table_select, input int index, input int limit_cycles);
+    table_read_busy = 1'b1;
+    fork
+      begin
+        logic [31:0] data;
+        logic [31:0] word;
+        bit          error;
+        real         waited_ns;
+        string       name;
+        name = $sformatf("%s word %0d", table_select ? "BLER" : "coefficient", index);
+        word = table_select ? {16'h0000, bler_list[index]} : coef_list[index];
+        apb_transfer(ADDR_TBL_ADDR, 1'b1, {table_select[0], index[7:0]}, data, error, 0.0, "", waited_ns);
+        if (error) fail("TBL_ADDR write ahead of the table read ended with PSLVERR");
+        apb_transfer(ADDR_TBL_DATA, 1'b0, 32'h0, data, error, limit_cycles * dsp_period,
+                     $sformatf("TBL_DATA read of %s waited more than %0d dsp_clk cycles, longer than one window's read of the table",
+                               name, limit_cycles), waited_ns);
+        if (error) fail($sformatf("TBL_DATA read of %s during the stream ended with PSLVERR", name));
+        if (data != word) fail($sformatf("TBL_DATA read of %s during the stream returned 0x%08h, not 0x%08h", name, data, word));
+        $display("NOTE TBL_DATA read of %s ended %0d dsp_clk cycles after its setup phase", name,
+                 int'(waited_ns / dsp_period));
+        table_read_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------
+  // apb reset in a table write
+  // ---------------------------------------------------------------
+  // rst_apb_n falls delay_ns after the setup phase of a TBL_DATA write
+  // begins, and the master drops apb_psel at the next apb_clk edge. The
+  // word written is the one that the BLER word holds already, so the
+  // table reads the same whether the write takes place or not.
+  task automatic write_under_apb_reset(input int index, input int delay_ns, input int length_ns);
+    bit cut;
+    bit done;
+    align_apb();
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b1;
+    apb_paddr   <= ADDR_TBL_DATA;
+    apb_pwdata  <= {16'h0000, bler_list[index]};
+    cut = 1'b0;
+    fork
+      begin
+        #(1.0 * delay_ns);
+        rst_apb_n = 1'b0;
+        cut       = 1'b1;
+        #(1.0 * length_ns);
+        rst_apb_n = 1'b1;
+      end
+      begin
+        apb_step();
+        apb_penable <= 1'b1;
+        done = 1'b0;
+        while (!done) begin
+          @(negedge apb_clk);
+          done = apb_pready;
+          apb_step();
+          if (cut) done = 1'b1;
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+  endtask
+
+  task automatic do_table_write_reset(input int first_index, input int first_ns, input int last_ns, input int length_ns);
+    logic [31:0] data;
+    int          index;
+    string       what;
+    for (int delay_ns = first_ns; delay_ns <= last_ns; delay_ns++) begin
+      index = first_index + delay_ns - first_ns;
+      what  = $sformatf("apb reset %0d ns into a TBL_DATA write of BLER word %0d", delay_ns, index);
+      apb_write(ADDR_TBL_ADDR, 32'h100 | index);
+      write_under_apb_reset(index, delay_ns, length_ns);
+      check_first_access(what);
+      apb_write(ADDR_TBL_ADDR, 32'h000);
+      apb_read(ADDR_TBL_DATA, data);
+      if (data != coef_list[0]) fail($sformatf("%s: coefficient word 0 reads 0x%08h, not 0x%08h", what, data, coef_list[0]));
+    end
+    check_tables($sformatf("after apb resets in TBL_DATA writes of BLER words %0d to %0d",
+                           first_index, first_index + last_ns - first_ns));
+  endtask
+
   task automatic do_end();
     logic [31:0] data;
     int          cycles;
 
+    while (table_read_busy) @(posedge apb_clk);
     wait_records(0, 1'b1);
 
     // A record that the model does not expect fails here
@@ -1631,6 +1888,12 @@ module rlm_tb;
 
     check_case();
     if ($test$plusargs("test_modes")) watchdog_ns += 2.0 * TEST_MODES_NS;
+
+    // A leading bist_start 1 holds the port high from time zero
+    if (commands[0].kind == CMD_BIST_START) begin
+      if ($test$plusargs("test_modes")) fail("bist_start high from time zero with +test_modes, which pulses it");
+      bist_start = 1'b1;
+    end
     foreach (segment_size[i]) begin
       segment_pos.push_back(0);
       segment_received.push_back(0);
@@ -1670,13 +1933,21 @@ module rlm_tb;
         CMD_GAP:          repeat (commands[i].arg[0]) rx_step();
         CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i), 0);
         CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
-        CMD_MBIST:        do_mbist(next_elements(i));
+        CMD_MBIST:        do_mbist(next_elements(i), 1'b0);
         CMD_MBIST_RESET:  do_reset(DSP, int'(commands[i].arg[1]), next_elements(i), int'(commands[i].arg[0]));
         CMD_APB_READ:     apb_expect(commands[i].arg[0][11:0], commands[i].arg[1][31:0], commands[i].arg[2][31:0]);
         CMD_APB_ERR:      apb_expect_error(commands[i].arg[0][11:0], commands[i].arg[1][0], commands[i].arg[2][31:0]);
         CMD_WAIT_RECORDS: wait_records(commands[i].arg[0], 1'b0);
         CMD_SEGMENT:      open_segment(0);
         CMD_RESYNC:       open_segment(TAIL_ALLOWANCE);
+        CMD_BIST_START:   if (i > 0) do_bist_start(i, commands[i].arg[0][0]);
+        CMD_DSP_PULSE:    do_dsp_pulse(int'(commands[i].arg[0]));
+        CMD_SHORT_COUNT:  do_short_count(int'(commands[i].arg[0]));
+        CMD_TABLE_READ:   do_table_read(int'(commands[i].arg[0]), int'(commands[i].arg[1]), int'(commands[i].arg[2]));
+        CMD_TABLE_WRITE_RESET: begin
+          do_table_write_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), int'(commands[i].arg[2]),
+                               int'(commands[i].arg[3]));
+        end
         CMD_END:          do_end();
         default:          fail("unknown command");
       endcase
