@@ -706,10 +706,10 @@ module rlm_tb;
   endtask
 
   // Keeps the stream of a later elements command going across a reset
-  // or memory test, until one element is taken after it ends. With
-  // bist_start held high, an element held back by a test that no edge
-  // started waits for its bist_done, which the memory test monitor
-  // reports.
+  // or memory test, until one element is taken after it ends. STATUS
+  // cannot be read while the apb domain is in reset, so there an element
+  // held back with bist_start high waits for a bist_done, which the
+  // memory test monitor reports.
   task automatic run_across(input int command, input string what);
     bit taken;
     bit after;
@@ -725,7 +725,7 @@ module rlm_tb;
       taken = elem_ready;
       after = released;
       if (after && !taken) waited++;
-      if (waited > RESUME_LIMIT && !(bist_start && !bist_expected && waited <= RESUME_LIMIT + BIST_DONE_LIMIT)) begin
+      if (waited > RESUME_LIMIT && !(bist_start && !bist_expected && !rst_apb_n && waited <= RESUME_LIMIT + BIST_DONE_LIMIT)) begin
         fail($sformatf("element after %s not taken within %0d rx_clk cycles", what, RESUME_LIMIT));
       end
       rx_step();
