@@ -33,6 +33,21 @@ SEQ_OFFSET = 91
 TAKE_GUARD = 400
 RESYNC_EVENTS = ((0, 5), (5, 5), (0, 6), (0, 6), (0, 7), (0, 7))
 FREQ_READ_ELEMENTS = 96
+
+# A table access waits for one window's read of the coefficient table at most, 4,608 + 20
+# dsp_clk cycles at LANES = 1. The limit is the subframe of 5,031 cycles that a window has
+# at R = 1, which leaves room for the request's crossings and is well below two reads.
+TABLE_READ_LIMIT = SUBFRAME_DSP_CYCLES
+STARVE_SUBFRAMES = 6
+STARVE_READ_AFTER = 2
+
+# apb reset positions in a TBL_DATA write, ns after its setup phase begins
+CUT_FIRST_NS = 27
+CUT_LAST_NS = 49
+CUT_LENGTHS_NS = ((1, 50), (128, 75))
+
+# Delays of the second flush after element 71 of a resumed symbol 0, rx_clk cycles
+FLUSH_DELAYS = range(41)
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
 
 
@@ -239,7 +254,7 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
     titles = {
         "rx": "Reset of the rx domain alone in reference symbol 4, R = 2, then R = 4",
         "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
-               "then R = 3",
+               "then R = 3; dsp reset with bist_start held high after a test",
         "apb": "Reset of the apb domain alone in reference symbol 4, R = 2",
     }
     case = Case(name, seed, titles[domain], first_subframe)
@@ -268,8 +283,28 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
         case.subframes(air, 6)
     case.command("wait_records ?")
     case.command("apb_read 0x058 ? 0xF")
+    if domain == "dsp":
+        held_bist_start(case, air)
     case.end()
     return case
+
+
+def held_bist_start(case, air):
+    # A test started by a rising edge leaves bist_start high. The dsp reset that
+    # follows must start none and keep the tables, and a new edge must start one.
+    case.begin(air)
+    case.emit(50)
+    case.command("bist_start 1")
+    case.command("tables")
+    case.emit()
+    case.until(air, 7, 100)
+    case.command("reset dsp 30")
+    case.emit()
+    case.command("bist_start 0")
+    case.until(air, 11, 50)
+    case.command("mbist")
+    case.emit()
+    case.symbols(air, 2)
 
 
 def resync_events(case, air, events):
@@ -297,8 +332,8 @@ def resync_events(case, air, events):
 
 
 def case_framing():
-    case = Case("framing", 105, "Short symbols, stray elements and headers out of sequence, R = 1",
-                first_subframe=2)
+    case = Case("framing", 105, "Short symbols, stray elements and headers out of sequence, R = 1; "
+                "SHORT_COUNT over two close flushes", first_subframe=2)
     air = scene(case.source, [(7, 0.0), (20, -6.0)], -20.0)
     case.cfg(configure(7, 20))
     case.command("tables")
@@ -355,8 +390,28 @@ def case_framing():
     case.subframes(three, 2)
     case.command("wait_records ?")
     case.command("apb_read 0x048 ? 0xFFFF")
+    flush_pairs(case, three)
     case.end()
     return case
+
+
+def flush_pairs(case, air):
+    # A symbol 0 resumed at subcarrier 70 after a short dsp reset is short, and so is the
+    # same symbol resumed at 72 after a second one, whenever that comes. A full symbol 13
+    # ahead of each pair keeps the stream going without padding of its own.
+    case.command("short_count ?")
+    for delay in FLUSH_DELAYS:
+        while case.time % model.SYMBOLS != 13:
+            case.time += 1
+        case.symbols(air, 1)
+        case.command("dsp_pulse %d" % (3 + delay % 9))
+        case.begin(air, lambda elements: elements[70:76])
+        case.emit(2)
+        if delay:
+            case.command("gap %d" % delay)
+        case.command("dsp_pulse %d" % (11 - delay % 9))
+        case.emit()
+        case.command("short_count ?")
 
 
 def case_config():
@@ -399,8 +454,8 @@ def case_config():
 
 
 def case_backpressure():
-    case = Case("backpressure", 107, "ind_ready held low until the input stops, then released",
-                first_subframe=9)
+    case = Case("backpressure", 107, "ind_ready held low until the input stops, then released; "
+                "coefficient read while windows queue", first_subframe=9)
     air = scene(case.source, [(150, 0.0), (152, -6.0)], -20.0)
     case.cfg(configure(150, 152, reps=0))
     case.command("tables")
@@ -416,13 +471,21 @@ def case_backpressure():
     case.command("ind_ready 2")
     case.subframes(air, 1)
     case.command("ind_ready 1")
+
+    # Reference symbols alone bring a window every 1,440 cycles, faster than the
+    # interpolator estimates one, so the input is held back and a window always waits.
+    case.cfg(configure(150, reps=0))
+    case.subframes(air, 1)
+    case.reference_symbols(air, 4 * STARVE_READ_AFTER)
+    case.command("table_read 0 0 %d" % TABLE_READ_LIMIT)
+    case.reference_symbols(air, 4 * (STARVE_SUBFRAMES - STARVE_READ_AFTER))
     case.end()
     return case
 
 
 def case_tables():
-    case = Case("tables", 108, "Identity, reset values, PSLVERR and table load with other tables",
-                first_subframe=1)
+    case = Case("tables", 108, "Identity, reset values, PSLVERR and table load with other tables; "
+                "apb resets in table writes", first_subframe=1)
     case.coef = coefficients.coefficient_table(delay_spread_us=1.0, snr_db=15.0)
     case.bler = coefficients.bler_table(((-7.0, 0.10), (-3.0, 0.02)))
     for address in (0x000, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x044, 0x04C, 0x050, 0x054,
@@ -442,6 +505,8 @@ def case_tables():
     case.subframes(air, 4)
     case.command("wait_records ?")
     case.command("apb_read 0x004 ? 0x1")
+    for index, length in CUT_LENGTHS_NS:
+        case.command("table_write_reset %d %d %d %d" % (index, CUT_FIRST_NS, CUT_LAST_NS, length))
     case.end()
     return case
 
@@ -496,9 +561,11 @@ def case_dr02_dr04():
 
 
 def case_mbist():
-    case = Case("mbist", 111, "Memory test ended by a dsp reset in its wait, tables kept; memory "
-                "test started in mid-traffic, tables reloaded", first_subframe=7)
+    case = Case("mbist", 111, "bist_start high from power-up; memory test ended by a dsp reset in "
+                "its wait, tables kept; memory test started in mid-traffic, tables reloaded",
+                first_subframe=7)
     air = scene(case.source, [(333, 0.0), (340, -5.0)], -19.0)
+    case.command("bist_start 1")
     case.cfg(configure(333, 340, reps=1))
     case.command("tables")
     case.symbols(air, 3)
@@ -508,6 +575,7 @@ def case_mbist():
     # cycles after bist_start reaches the MBIST at the end of its 16-cycle wait,
     # before any engine has driven a macro, so the tables are kept.
     case.until(air, 4, 100)
+    case.command("bist_start 0")
     case.command("mbist_reset 17 30")
     case.emit()
     case.to_subframe_start(air)

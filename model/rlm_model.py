@@ -868,6 +868,9 @@ class Chain:
         self.resync_positions = []
         self.tables_loaded = False
         self.ready_held = False
+        self.bist_level = 0
+        self.commands_done = 0
+        self.apb_cut = False
 
     def _positions(self, commands):
         positions = [None] * len(commands)
@@ -889,6 +892,7 @@ class Chain:
                 continue
             position = positions[number]
             filled.append(self._command(fields, position, line))
+            self.commands_done += 1
         self._collect()
         return filled
 
@@ -926,6 +930,9 @@ class Chain:
                 raise ModelError("bad hold length: " + line)
             self.ready_held = fields[1] == "0" and len(fields) == 2
         elif name == "elements":
+            if self.apb_cut:
+                raise ModelError("elements after table_write_reset, whose default applies are "
+                                 "not modeled")
             first, count = int(fields[1]), int(fields[2])
             self.stream_started = True
             for index in range(first, first + count):
@@ -947,6 +954,8 @@ class Chain:
                 raise ModelError("unknown domain " + domain)
             self._new_segment()
         elif name == "mbist":
+            if self.bist_level:
+                raise ModelError("mbist with bist_start high: " + line)
             self.ingest.flush()
             self.dsp.flush()
             self.dsp.coef = None
@@ -955,11 +964,42 @@ class Chain:
         elif name == "mbist_reset":
             # The dsp reset ends the memory test before its engines start, so the
             # tables are kept.
-            if len(fields) != 3:
+            if len(fields) != 3 or self.bist_level:
                 raise ModelError("bad command: " + line)
             self.ingest.flush()
             self.dsp.reset()
             self._new_segment()
+        elif name == "bist_start":
+            # Only a rising edge starts a test. A first command holds the port high from
+            # power-up, which is no edge.
+            level = int(fields[1])
+            if level == self.bist_level:
+                raise ModelError("bist_start already at %d: %s" % (level, line))
+            self.bist_level = level
+            if level and self.commands_done > 0:
+                self.ingest.flush()
+                self.dsp.flush()
+                self.dsp.coef = None
+                self.dsp.bler = None
+                self._new_segment()
+        elif name == "dsp_pulse":
+            self.ingest.flush()
+            self.dsp.reset()
+            self._new_segment()
+        elif name == "short_count":
+            if fields[1] == "?":
+                line = "short_count %d" % self.ingest.short_count
+        elif name in ("table_read", "table_write_reset"):
+            if self.dsp.coef is None:
+                raise ModelError("%s without loaded tables" % name)
+            if name == "table_write_reset":
+                # Each apb reset applies the defaults, which ingest takes at a take point
+                # that no element reaches after this command.
+                self.apb_cut = True
+                self.applies.staged = DEFAULT_CONFIG
+                self.applies.applied = DEFAULT_CONFIG
+                self.applies.in_flight = (DEFAULT_CONFIG, position)
+                self.applies.queued = False
         elif name == "segment":
             self._new_segment()
         elif name == "resync":

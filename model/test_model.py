@@ -331,6 +331,47 @@ def test_resync_check_fails():
     raise AssertionError("a header out of sequence without a resync command was accepted")
 
 
+def test_flush_pairs():
+    # Each pair of flushes adds two short symbols, however close they come
+    case = gen_cases.Case("flushes", 3, "two flushes in a resumed symbol 0")
+    air = gen_cases.scene(case.source, [(123, 0.0)], -15.0)
+    case.cfg(gen_cases.configure(123))
+    case.symbols(air, 3)
+    gen_cases.flush_pairs(case, air)
+    case.end()
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    commands = chain.run(case.commands)
+    gen_cases.check_timing(case, chain)
+    counts = [int(line.split()[1]) for line in commands if line.startswith("short_count")]
+    assert counts == [2 * step for step in range(len(gen_cases.FLUSH_DELAYS) + 1)]
+
+
+def test_bist_start_levels():
+    # A level from power-up starts nothing, a later rise flushes and loses the tables
+    elements = [(0x0B, subcarrier, 0) for subcarrier in range(192)]
+    chain = model.Chain(elements, coefficients.coefficient_table(), coefficients.bler_table())
+    chain.run(["bist_start 1", "tables", "elements 0 96", "bist_start 0", "bist_start 1",
+               "elements 96 96", "end"])
+    assert len(chain.segments) == 2 and chain.dsp.coef is None and chain.dsp.resync_count == 1
+    for commands in (["bist_start 0"], ["bist_start 1", "mbist"], ["elements 0 1", "bist_start 1",
+                                                                   "bist_start 1"]):
+        try:
+            model.Chain(elements, None, None).run(commands)
+        except model.ModelError:
+            continue
+        raise AssertionError("bist_start sequence accepted: %s" % commands)
+
+
+def test_table_write_reset_ends_stream():
+    elements = [(0x0B, subcarrier, 0) for subcarrier in range(192)]
+    chain = model.Chain(elements, coefficients.coefficient_table(), coefficients.bler_table())
+    try:
+        chain.run(["tables", "table_write_reset 1 27 49 50", "elements 0 10", "end"])
+    except model.ModelError:
+        return
+    raise AssertionError("elements after table_write_reset accepted")
+
+
 def test_committed_cases():
     # the committed records must follow from the committed inputs
     for name in gen_cases.CASE_NAMES:
