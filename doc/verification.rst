@@ -154,6 +154,21 @@ Command                           Action
 ``segment``                       opens a segment
 ``resync``                        opens a segment at the header out of sequence that
                                   the next ``elements`` command makes ingest write
+``bist_start LEVEL``              drives ``bist_start`` low, held for four dsp_clk
+                                  cycles, or high; as the first command, 1 holds it
+                                  high from time zero, and a later rise runs the
+                                  memory test as ``mbist`` does and leaves it high
+                                  (section 3.7)
+``dsp_pulse CYCLES``              resets the dsp domain for CYCLES dsp_clk cycles
+                                  with no element presented, waits for the flush to
+                                  reach the write side, then opens a segment (section
+                                  3.10)
+``short_count EXP``               reads SHORT_COUNT and checks that it equals EXP
+``table_read TABLE INDEX LIMIT``  reads a table word in the background while the
+                                  following commands drive elements (section 3.8)
+``table_write_reset INDEX FIRST   cuts TBL_DATA writes by apb resets from FIRST to
+LAST LENGTH``                     LAST ns into the access, then reads the tables back
+                                  (section 3.9)
 ``end``                           waits for the rest of the current segment, checks,
                                   prints the figures and the verdict
 ================================  ====================================================
@@ -328,21 +343,108 @@ instead of hanging it. The limits are given in the table below.
 Wait                                   Limit
 =====================================  ================================================
 APB access                             4,096 wait states
-Element after a reset or memory test   256 rx_clk cycles after the release
+Element after a reset or memory test   256 rx_clk cycles after the release, and
+                                       150,000 more in the initial reset with
+                                       ``bist_start`` high (section 3.7)
 Element after an ``ind_ready`` hold    2,048 rx_clk cycles after the stop ends
 ``wait_records`` and ``end``           500 us
 STATUS after a reset                   1,000 reads
+``table_read``                         LIMIT dsp_clk cycles from its setup phase
 Whole run                              300 us, plus 100 us for each ``cfg``,
-                                       ``apb_read``, ``apb_err``, ``reset`` and
-                                       ``mbist_reset``, the length of each reset and the
-                                       DELAY of each ``mbist_reset``, 2 ms for each
-                                       ``tables``,
-                                       ``tables_check`` and ``mbist``, four rx_clk
+                                       ``apb_read``, ``apb_err``, ``reset``,
+                                       ``mbist_reset``, ``bist_start`` without a rise,
+                                       ``dsp_pulse``, ``short_count``, ``table_read``
+                                       and reset position of ``table_write_reset``, the
+                                       length of each reset, the DELAY of each
+                                       ``mbist_reset`` and the LIMIT of each
+                                       ``table_read``, 2 ms for each ``tables``,
+                                       ``tables_check``, ``mbist``, rise of
+                                       ``bist_start`` and ``table_write_reset``, four rx_clk
                                        cycles for each element, the ``gap`` cycles and
                                        ``ind_ready`` holds, 500 us for each
                                        ``wait_records`` and 650 us for ``end``, and
                                        400 us for ``+test_modes``
 =====================================  ================================================
+
+3.7 Level on bist_start
+-----------------------
+
+Only a rising edge of ``bist_start`` starts a memory test (*Hengelo-RLM interface*,
+section 1, and specification, section 12). The testbench makes every edge itself, and
+a monitor allows one rise of ``bist_done`` for each edge until a dsp reset. A
+``bist_done`` rise without one fails the run. After every dsp reset with
+``bist_start`` high, 32 STATUS reads (about 1.6 us) must show STATUS[2] low, and a test
+started at the release shows there within a few apb_clk cycles. The tables must then
+read back unchanged (section 3.3), since a dsp reset keeps them (specification,
+section 11.2), and the held element must be taken within the usual 256 rx_clk cycles.
+
+STATUS cannot be read in the initial reset, because the apb domain leaves it only
+after the first element has been taken (section 1.2). With ``bist_start`` high from
+time zero, an element held back there therefore waits for ``bist_done``, which the
+monitor reports.
+
+The mbist run holds ``bist_start`` high from time zero and drops it only before its
+``mbist_reset``, whose edge must still start a test. The rst_dsp run ends with a test
+started by a rising edge and left high, a table load, a dsp reset of 30 cycles in
+symbol 7 with ``bist_start`` still high, and an ``mbist`` after ``bist_start`` has
+been dropped, which must start a test again.
+
+3.8 Table access during a stream
+--------------------------------
+
+A TBL_DATA access waits while the interpolator reads the coefficient table for a
+window (*Hengelo-RLM interface*, sections 2.2 and 4), and no longer than that one
+read. At LANES = 1 the read takes the 4,608 MAC cycles of a window and 20 more
+(specification, sections 7.3 and 15.3). The limit of ``table_read`` is 5,031
+dsp_clk cycles, the subframe that the specification, section 15.3, gives a window at
+R = 1. It leaves about 400 cycles for the request's two crossings and the access, and
+it is well below the 9,256 cycles of two reads, so an access that waits across a
+window boundary fails. The interface's figure of about 2,400 cycles is not used,
+because at LANES = 1 a single read takes longer.
+
+The backpressure run ends with six subframes of reference symbols alone at R = 1
+without neighbors (specification, section 3.1: a missing symbol is absent from the
+stream). A window then arrives every 1,440 dsp_clk cycles, faster than the
+interpolator estimates one, so the input is held back and a window always waits.
+After two subframes, a read of coefficient word 0 starts in the background. Its word
+is checked against coef.hex, and the records of the stream against the model.
+
+3.9 apb reset in a table write
+------------------------------
+
+A reset of the apb domain leaves both tables as they were (specification, sections
+4.1 and 11.2), and the request to the dsp domain carries its address and data
+unchanged while it is in flight (specification, section 10). The tables run ends with
+two ``table_write_reset`` sweeps, over BLER words 1 to 23 with resets of 50 ns and
+words 128 to 150 with resets of 75 ns. Each TBL_DATA write is cut by ``rst_apb_n``
+falling 27 to 49 ns, in steps of 1 ns, after ``apb_psel`` rises. That falls after
+the first apb_clk edge of the access, which raises the request, and up to the
+second. The master drops ``apb_psel`` at the next apb_clk edge. Each write carries
+the value that its word holds already, so the table reads the same whether the cut
+write takes place or not.
+
+After each reset an ID read starts in the first apb_clk cycle, then coefficient word 0
+is read. After each sweep both tables are read back in full.
+
+3.10 Short dsp resets and SHORT_COUNT
+-------------------------------------
+
+The first symbol after a flush, resumed in the middle, counts as short
+(specification, section 3.1), ingest keeps its counters through a flush (section
+3.6), and the stream content never depends on timing (section 3.3). The framing run
+ends with 41 steps, each made of a full symbol 13, a ``dsp_pulse`` of 3 to 11 cycles,
+elements 70 and 71 of symbol 0 of the next subframe, a gap of 0 to 40 rx_clk cycles, a
+second ``dsp_pulse`` of 11 to 3 cycles, elements 72 to 75 of the same symbol and a
+``short_count``. Symbol 0 is written after the flush, so ingest prepares its
+sequences and pads subcarriers 0 to 69 before it takes element 71. Both resumed
+symbols are short, so SHORT_COUNT must rise by 2 in every step. A failing step
+reports the rise and the rx_clk cycles from element 71 to the second reset.
+
+``dsp_pulse`` waits four dsp_clk and four rx_clk cycles from the assertion before
+the next element is presented, so that the element is never taken ahead of the
+flush (specification, section 4.3). The pulses are shorter than that allowance, so
+the port monitors leave ``elem_ready`` unchecked in them. The steps complete no
+subframe and expect no record.
 
 4 Runs
 ======
@@ -361,9 +463,9 @@ rst_rx          rx reset alone in reference symbol 4 at R = 2, then a       DR-0
                 change to R = 4                                             DR-06,
                                                                             DR-14
 rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-05,
-                read back after the reset, then a change to R = 3           DR-06,
-                                                                            DR-14,
-                                                                            DR-15
+                read back after the reset, then a change to R = 3; then a   DR-06,
+                memory test left with ``bist_start`` high over a dsp        DR-14,
+                reset, and a new edge (section 3.7)                         DR-15
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
                 configuration applied again, R = 2
 framing         short symbols, a gap inside a symbol, stray elements,
@@ -374,16 +476,20 @@ framing         short symbols, a gap inside a symbol, stray elements,
                 sequence (``resync``), each two subframes on from a symbol
                 11 and placed in one of the six cycles in which the loop's
                 angle is in the CORDIC, FREQ read as zero after each, and
-                RESYNC_COUNT read at the end
+                RESYNC_COUNT read; then 41 pairs of short dsp resets
+                around a resumed symbol 0, SHORT_COUNT after each
+                (section 3.10)
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
 backpressure    ``ind_ready`` held low for eight subframes
                 (``+ind_hold=40248``), so that the input stops about four
                 subframes in and stays stopped for the rest of the hold,
-                then released, then random
+                then released, then random; then a coefficient read
+                during a stream of reference symbols alone (section 3.8)
 tables          the test-mode sequence of section 5 (``+test_modes``),      DR-07
                 then identity, reset values, PSLVERR on unmapped
-                addresses, staged registers, table load
+                addresses, staged registers, table load; then apb resets
+                in TBL_DATA writes (section 3.9)
 dr01            residual offset of 200 Hz at R = 1, then R = 4, FREQ read   DR-01,
                 after the stream stops                                      DR-13
 dr02_dr04       a weak own cell (-27 dB) with little noise (-36 dB) and no  DR-02,
@@ -392,13 +498,34 @@ dr02_dr04       a weak own cell (-27 dB) with little noise (-36 dB) and no  DR-0
                 magnitude; then no neighbor, a neighbor on own pilots
                 (PCI 0 and 3), neighbors on own data, two neighbors of
                 equal shift (PCI 1 and 4)
-mbist           memory test ended by a dsp reset 17 dsp_clk cycles after    DR-09
+mbist           ``bist_start`` high from time zero (section 3.7); memory    DR-09
+                test ended by a dsp reset 17 dsp_clk cycles after
                 ``bist_start`` rises (``mbist_reset``), at the end of the
                 MBIST's 16-cycle wait, tables read back unchanged; then a
                 memory test started in mid-traffic, tables reloaded,
                 records after
 low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
+
+The sign-off takes at most twelve runs of the testbench, so the checks of sections 3.7
+to 3.10 are appended to the runs of their topic and follow every earlier check of the
+run. The hold of ``bist_start`` from time zero is the exception: it opens the mbist
+run, and a test that it starts ends that run before its other checks. The
+requirements that these checks cover are given in the table below.
+
+========================================  ==========================  ============  =======
+Requirement                               Source                      Run           Check
+========================================  ==========================  ============  =======
+Only a rising edge of ``bist_start``      interface 1, specification  mbist,        3.7
+starts a memory test                      12                          rst_dsp
+A dsp reset keeps the tables              specification 11.2          rst_dsp       3.3
+A TBL_DATA access waits for one window's  interface 2.2 and 4         backpressure  3.8
+read of the coefficient table
+An apb reset keeps the tables, and a      specification 4.1, 10 and   tables        3.9
+request's address and data stay stable    11.2
+The first symbol after every flush,       specification 3.1, 3.3      framing       3.10
+resumed in the middle, is short           and 3.6
+========================================  ==========================  ============  =======
 
 The findings of the design review that this testbench does not cover are the glitch
 freedom of DR-07 (the controller netlist simulation), DR-10 and DR-11 (synthesis and
@@ -494,8 +621,10 @@ count is left to the goal.
 runs of the ``bench`` entry of ``design.json``, one for each line of plusargs, as the
 sign-off command does. It prints the time of each run. ``make -C tb run TEST=NAME``
 builds if needed and makes the run of case NAME with its plusargs. Each run writes its
-log to ``build/tb/run.NAME.log``. The twelve runs together must take less than 40 s,
-because the gate-level and mutant checks repeat them many times. The sign-off command
+log to ``build/tb/run.NAME.log``, whose last line but one gives the simulated time. The
+twelve runs together must take less than 40 s, because the gate-level and mutant checks
+repeat them many times. They simulate 11.9 ms in all, 1.4 ms of it for the checks of
+sections 3.7 to 3.10, and take about 30 s. The sign-off command
 builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with
 ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 

@@ -1462,7 +1462,8 @@ module rlm_tb;
       $display("FIGURE interp_cycles %0d", cycles);
     end
 
-    $display("run %s: %0d records received, %0d stall cycles", test_name, records_total, stall_cycles);
+    $display("run %s: %0d records received, %0d stall cycles, %0.0f us simulated", test_name, records_total, stall_cycles,
+             $realtime / 1000.0);
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

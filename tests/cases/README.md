@@ -50,6 +50,11 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `wait_records N` | Wait until N records of the current segment have been received. |
 | `segment` | Start a new record segment. |
 | `resync` | Start a new record segment at a header out of sequence, which the next `elements` command makes ingest write. Up to three records at the end of the previous segment may be missing, since the dsp units drop the subframes that they have not finished. |
+| `bist_start LEVEL` | Drive bist_start low (0) or high (1). As the first command, 1 holds it high from time zero, before the initial reset. A later rise starts a memory test, checked as for `mbist`, and bist_start stays high. After every dsp reset with bist_start high, STATUS must show no memory test. |
+| `dsp_pulse CYCLES` | Assert the dsp reset for CYCLES dsp_clk cycles with no element presented, wait until the flush has reached the write side, and start a new record segment. The tables are not read back. |
+| `short_count EXP` | Read SHORT_COUNT and check that it equals EXP. The failure gives its rise since the previous `short_count`. |
+| `table_read TABLE INDEX LIMIT` | Write TBL_ADDR and read TBL_DATA in the background while the following commands drive elements. The word must equal the one of coef.hex (TABLE 0) or bler.hex (TABLE 1), and the read must end within LIMIT dsp_clk cycles of its setup phase. Later APB accesses wait for it. |
+| `table_write_reset INDEX FIRST LAST LENGTH` | For each delay D from FIRST to LAST ns, write BLER word INDEX + D - FIRST with its own value and assert the apb reset D ns after the setup phase begins, for LENGTH ns. Coefficient word 0 is read after each, and both tables after the last. No `elements` command may follow. |
 | `end` | Wait for every expected record, check them and print the figures. |
 
 The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records
