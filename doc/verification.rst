@@ -399,8 +399,7 @@ read. At LANES = 1 the read takes the 4,608 MAC cycles of a window and 20 more
 dsp_clk cycles, the subframe that the specification, section 15.3, gives a window at
 R = 1. It leaves about 400 cycles for the request's two crossings and the access, and
 it is well below the 9,256 cycles of two reads, so an access that waits across a
-window boundary fails. The interface's figure of about 2,400 cycles is not used,
-because at LANES = 1 a single read takes longer.
+window boundary fails.
 
 The backpressure run ends with six subframes of reference symbols alone at R = 1
 without neighbors (specification, section 3.1: a missing symbol is absent from the
