@@ -22,8 +22,9 @@ section 3), and DR-22 from the report of the sign-off rtl check on run 18. DR-23
 DR-42 come from a review of the spare-cell plan (specification, section 14.2) and the
 plan of the timing views (integration notes, section 7) that saw the requirements,
 the specification and both plans, and worked the cases of each through them, DR-43 from
-the timing ECO of run 21, and DR-44 to DR-47 from the sign-off and own scripts of
-run 22 (runs/run22.rst). The
+the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
+run 22 (runs/run22.rst), and DR-48 to DR-50 from a reading of the register file and
+the interpolator RTL for release 1.4. The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -544,3 +545,33 @@ The findings are given in the table below.
        the sign-off's slack check
      - closed: run 23's ECO ran a third round after +0.0064 ns and ended at +0.0206 ns;
        the sign-off's hold is +0.021 ns
+   * - DR-48
+     - The dsp agent's ``error`` bit is cleared at once by a dsp reset, while the apb
+       side can still take the agent's acknowledge through its synchronizer for two
+       apb_clk cycles. An access answered with PSLVERR just before a dsp reset can then
+       end without PSLVERR and read zero.
+     - low
+     - None in this release. ``error`` without a reset, as ``value`` already is, passed
+       every bench run and the regs unit bench in simulation, but is not laid out.
+     - none
+     - open: no run reaches the window
+   * - DR-49
+     - An apb reset clears the apb side's request while the dsp agent still waits on a
+       table for it (up to one window's read of the coefficient table). A TBL_DATA
+       access started after the reset, within that wait, takes the aborted access's
+       answer: it reads that word, and its own access is not made.
+     - medium
+     - None in this release. The apb side would have to wait, after its reset, until
+       the agent is free, or tag each request.
+     - none
+     - open: no run reaches the window
+   * - DR-50
+     - A coefficient table access also waits while the interpolator drains a window
+       into the lanes' credits and while its issue stalls behind ``ind_ready`` low, so
+       the wait of the interface document, section 2.2, holds only while ``ind_ready``
+       is high.
+     - low
+     - None in this release. The access could also be taken in the drain, where the RAM
+       is free.
+     - none
+     - open
