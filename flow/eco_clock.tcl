@@ -326,7 +326,9 @@ proc remove_pad_ahead {iterm} {
 # 2.7 ns insertion limit in the clock report's terms. While the latest
 # tree is later than the others by 0.02 ns or more, it gives back the pad
 # next to its mux, each removal timed. Shift-mode case analysis is set
-# by the caller. Returns the names of the nets that now reach the muxes.
+# by the caller. Returns the names of the nets that now reach the muxes:
+# a second pad given back destroys the net that the first one returned
+# (run 24, four pads on the apb tree).
 proc give_back_pads {mux_names} {
     set returned {}
     while {1} {
@@ -335,7 +337,10 @@ proc give_back_pads {mux_names} {
         lassign [lindex $order 0] mux_name high
         set other [lindex $order 1 1]
         if {$high - $other < 0.02 || ![llength [mux_pads $mux_name]]} break
-        set pad_name [[driver_inst [[find_iterm $mux_name/A1] getNet]] getName]
+        set pad_net [[find_iterm $mux_name/A1] getNet]
+        set pad_name [[driver_inst $pad_net] getName]
+        set gone [$pad_net getName]
+        set returned [lsearch -all -inline -exact -not $returned $gone]
         lappend returned [remove_pad_ahead [find_iterm $mux_name/A1]]
         puts [format "eco_clock: %s gives back %s, its latest register was %.3f ns, the others' %.3f ns" \
                   $mux_name $pad_name $high $other]
