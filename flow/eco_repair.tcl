@@ -355,9 +355,16 @@ proc repair_round {round tag before saved_guides {extra_nets {}}} {
         file delete $flow_out/eco_timing.odb
         error "eco_timing: no count of partly annotated drivers"
     }
+    # A failed round keeps its database and the driver list for diagnosis
     if {$partial > 0} {
-        file delete $flow_out/eco_timing.odb
-        error "eco_timing: $partial drivers partly annotated"
+        with_output_to_variable listing {
+            report_parasitic_annotation -report_unannotated
+        }
+        set file [open $flow_out/reports/eco_timing_annotation_$round.txt w]
+        puts $file $listing
+        close $file
+        file rename -force $flow_out/eco_timing.odb $flow_out/eco_timing_failed.odb
+        error "eco_timing: $partial drivers partly annotated, see $flow_out/reports/eco_timing_annotation_$round.txt"
     }
     report_slacks "extracted, after round $round"
     return $changed

@@ -114,7 +114,7 @@ if {[llength $returned_nets]} {
     }
     set clock_changed [lsort -unique [concat $clock_changed $returned_nets]]
     set span [shift_span $windows $offsets]
-    puts [format "eco_timing: shift span across the trees %.3f ns after %d pads given back" $span [llength $returned_nets]]
+    puts [format "eco_timing: shift span across the trees %.3f ns after the pads given back" $span]
 }
 
 # A tree that is early by more than a swap can make up gets new pads
