@@ -24,7 +24,7 @@ plan of the timing views (integration notes, section 7) that saw the requirement
 the specification and both plans, and worked the cases of each through them, DR-43 from
 the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
 run 22 (runs/run22.rst), and DR-48 to DR-50 from a reading of the register file and
-the interpolator RTL for release 1.4. The
+the interpolator RTL after the four defects of release 1.3 were mended. The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -551,10 +551,11 @@ The findings are given in the table below.
        apb_clk cycles. An access answered with PSLVERR just before a dsp reset can then
        end without PSLVERR and read zero.
      - low
-     - None in this release. ``error`` without a reset, as ``value`` already is, passed
-       every bench run and the regs unit bench in simulation, but is not laid out.
-     - none
-     - open: no run reaches the window
+     - ``error`` has no reset, as ``value`` already has none.
+     - regs unit bench, a table access answered with an error and a dsp reset just
+       after the apb side has taken the acknowledge
+     - closed in the RTL on main, not yet laid out: the case fails on the RTL of
+       commit 1b55eee and passes with the change
    * - DR-49
      - An apb reset clears the apb side's request while the dsp agent still waits on a
        table for it (up to one window's read of the coefficient table). A TBL_DATA

@@ -113,16 +113,21 @@ module rlm_regs_dsp_agent (
   // ---------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      ack   <= 1'b0;
-      error <= 1'b0;
-    end else if (start && !(table_access && !bist_busy)) begin
-      ack   <= 1'b1;
-      error <= table_access;
-    end else if (table_done) begin
-      ack   <= 1'b1;
-      error <= bist_seen || bist_busy;
+      ack <= 1'b0;
+    end else if ((start && !(table_access && !bist_busy)) || table_done) begin
+      ack <= 1'b1;
     end else if (!request_seen) begin
       ack <= 1'b0;
+    end
+  end
+
+  // Like value, error has no reset: the apb side may still take it after
+  // a dsp reset has cleared the acknowledge.
+  always_ff @(posedge clk) begin
+    if (start && !(table_access && !bist_busy)) begin
+      error <= table_access;
+    end else if (table_done) begin
+      error <= bist_seen || bist_busy;
     end
   end
 

@@ -419,6 +419,38 @@ module tb_regs;
     // First access after the reset ends
     wait (dut.dsp_in_reset == 1'b0);
     read_check(12'h104, 32'h0000_BE12, 1'b0);
+
+    // An error answered just before a dsp reset still ends in PSLVERR. The
+    // reset falls once the apb side has taken the acknowledge into its
+    // synchronizer, and clears the agent before the apb side reads error.
+    table_wait = 400;
+    fork
+      read_check(12'h104, 32'h0, 1'b1);
+      begin
+        #200000;
+        @(negedge dsp_clk);
+        bist_busy = 1'b1;
+        @(posedge dut.u_dsp_agent.ack);
+        @(posedge apb_clk);
+        #1000;
+        dsp_rst_n = 1'b0;
+        repeat (2) @(posedge dsp_clk);
+        #100;
+        dsp_rst_sync_n = 1'b0;
+      end
+    join
+    @(negedge dsp_clk);
+    bist_busy = 1'b0;
+    repeat (10) @(posedge dsp_clk);
+    #100;
+    dsp_rst_n = 1'b1;
+    repeat (2) @(posedge dsp_clk);
+    #100;
+    dsp_rst_sync_n = 1'b1;
+    table_wait = 5;
+    wait (dut.dsp_in_reset == 1'b0);
+    repeat (3) @(negedge apb_clk);
+    read_check(12'h104, 32'h0000_BE13, 1'b0);
     $display("dsp reset checked");
 
     // rx reset: errors while in reset, applied values again after it
