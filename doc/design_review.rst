@@ -23,8 +23,9 @@ DR-42 come from a review of the spare-cell plan (specification, section 14.2) an
 plan of the timing views (integration notes, section 7) that saw the requirements,
 the specification and both plans, and worked the cases of each through them, DR-43 from
 the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
-run 22 (runs/run22.rst), and DR-48 to DR-50 from a reading of the register file and
-the interpolator RTL after the four defects of release 1.3 were mended. The
+run 22 (runs/run22.rst), DR-48 to DR-50 from a reading of the register file and
+the interpolator RTL after the four defects of release 1.3 were mended, and DR-51
+from run 24 (runs/run24.rst). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -574,5 +575,14 @@ The findings are given in the table below.
      - low
      - None in this release. The access could also be taken in the drain, where the RAM
        is free.
+     - none
+     - open
+   * - DR-51
+     - Run 24's detailed routing left spare_r06c06_xor2_1/A off the wires of its tie net
+       (spare_r06c06_tie_2), with 0 router violations reported. The timing ECO's
+       extraction check after its first round stopped the flow on it.
+     - medium
+     - An open check on the extraction after detailed routing, and a reroute of each
+       net with an open, ahead of the timing ECO. Not written yet.
      - none
      - open

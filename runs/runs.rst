@@ -264,6 +264,17 @@ propagated clocks. Each run has a short record in this folder.
      - 0 (main rules), 0 router violations
      - 1,373,450
      - run23.rst
+   * - 24, make signoff from a clean checkout at commit 1b55eee, the ECO stage again
+       at 711674a and ced4f08 in the same clone
+     - timing ECO, round 1 (no GDS); stopped first on a destroyed net name, then on
+       one partly annotated driver in round 1's extraction
+     - +0.365 on the ECO's extraction before repair
+     - 0.00
+     - -0.039 on the ECO's extraction before repair
+     - 0
+     - 0 router violations
+     - not read
+     - run24.rst
 
 RTL freeze
 ==========

@@ -26,6 +26,16 @@ ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
 faults`, the record check among them (runs/release.rst).
 To rebuild it, check out 6b027c9 and run `make signoff` with an empty build folder.
 
+**The RTL on main is ahead of release 1.3 and is not signed off.** From commit
+1b55eee it mends four defects of release 1.3 (RTL freeze, below), each with a bench
+check that fails on release 1.3's RTL (verification plan, sections 3.7 to 3.10), and
+the interface document and specification state the new behaviour. Its first layout,
+run 24 (runs/run24.rst), stopped in the timing ECO and wrote no GDS, so the targets
+table below is still release 1.3's. Commit 4a0689a also mends review item DR-48 (an
+error answer lost to a dsp reset) in the RTL, after run 24's synthesis. DR-49 and
+DR-50 (doc/design_review.rst) are open in both, and DR-51, the open that stopped run
+24, is open in the flow.
+
 Release 1.3 adds 113 spare cell groups for metal-only changes (specification,
 section 14.2): 3,051 cells, every point of the rows within 167.4 um of each kind
 against the plan's 175 um. Its hand-off timing views carry the block's on-chip
@@ -75,8 +85,9 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 23, `make signoff` from a clean checkout of commit 6b027c9,
-recorded in runs/run23.rst; the sign-off's figures are in runs/signoff.csv.
+Figures come from run 23, `make signoff` from a clean checkout of commit 6b027c9
+(release 1.3), recorded in runs/run23.rst; the sign-off's figures are in
+runs/signoff.csv. The RTL on main has not been laid out to the end (run 24).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -110,7 +121,7 @@ recorded in runs/run23.rst; the sign-off's figures are in runs/signoff.csv.
 | Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells, 64,389 in the size check | run 23, commit 6b027c9 |
 | Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 23, commit 6b027c9 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-47
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-51
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
@@ -183,6 +194,15 @@ which synthesis merges; that is finding DR-18 of the review table, left in the f
 RTL. A later RTL change needs a reason from a report, a review finding or a failing
 test.
 
+Release 1.4 changes the RTL for four defects of release 1.3, each the reason of its
+own: a bench check that fails on release 1.3's RTL and passes on release 1.4's
+(verification plan, sections 3.7 to 3.10). A start held high through a dsp reset or
+from power-up no longer starts the memory test, a coefficient table access no longer
+waits while windows queue, a TBL_DATA write cut by an apb reset no longer lands in
+coefficient word 0, and a symbol is counted short even when a flush comes before its
+padding. The dsp agent's error bit keeps its value through a dsp reset (DR-48), with a
+unit bench case that fails without the change.
+
 ## Tools
 
 The installed sign-off command `signoff` is the project's sign-off and is required.
@@ -201,7 +221,8 @@ synthesized netlist it proved all 14 kept modules, u_combiner in 186 s (on run
 (u_interf count[0] and u_combiner theta[5]). On the synthesized netlist of commit
 15d8046's sources, which later releases share, it proved all 14 kept modules in
 390 s, and `make rtl-equiv-bad` refused both altered netlists again (843 and 28
-unproven points, 802 s). It is not part of `make signoff`.
+unproven points, 802 s). On run 24's synthesized netlist of commit 1b55eee's RTL it
+proved all 14 again (u_combiner in 297 s). It is not part of `make signoff`.
 
 ## Test command
 
