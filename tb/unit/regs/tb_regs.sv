@@ -211,18 +211,26 @@ module tb_regs;
   endtask
 
   // dsp reset as from rlm_reset_sync: the synchronous copy lags
-  task automatic dsp_reset(input int cycles);
-    @(negedge dsp_clk);
+  task automatic dsp_reset_assert();
     dsp_rst_n = 1'b0;
     repeat (2) @(posedge dsp_clk);
     #100;
     dsp_rst_sync_n = 1'b0;
-    repeat (cycles) @(posedge dsp_clk);
-    #100;
+  endtask
+
+  task automatic dsp_reset_release();
     dsp_rst_n = 1'b1;
     repeat (2) @(posedge dsp_clk);
     #100;
     dsp_rst_sync_n = 1'b1;
+  endtask
+
+  task automatic dsp_reset(input int cycles);
+    @(negedge dsp_clk);
+    dsp_reset_assert();
+    repeat (cycles) @(posedge dsp_clk);
+    #100;
+    dsp_reset_release();
   endtask
 
   // ---------------------------------------------------------------
@@ -401,20 +409,14 @@ module tb_regs;
     join
     read_check(12'h100, 32'h0000_0112, 1'b0);
     @(negedge dsp_clk);
-    dsp_rst_n = 1'b0;
-    repeat (2) @(posedge dsp_clk);
-    #100;
-    dsp_rst_sync_n = 1'b0;
+    dsp_reset_assert();
     #100000;
     read_check(12'h008, 32'h0000_000A, 1'b0);
     read_check(12'h048, 32'h0, 1'b1);
     write_error(12'h104, 32'h1);
     read_check(12'h050, 32'h0000A5A5, 1'b0);
     @(negedge dsp_clk);
-    dsp_rst_n = 1'b1;
-    repeat (2) @(posedge dsp_clk);
-    #100;
-    dsp_rst_sync_n = 1'b1;
+    dsp_reset_release();
     table_wait = 5;
     // First access after the reset ends
     wait (dut.dsp_in_reset == 1'b0);
@@ -433,20 +435,14 @@ module tb_regs;
         @(posedge dut.u_dsp_agent.ack);
         @(posedge apb_clk);
         #1000;
-        dsp_rst_n = 1'b0;
-        repeat (2) @(posedge dsp_clk);
-        #100;
-        dsp_rst_sync_n = 1'b0;
+        dsp_reset_assert();
       end
     join
     @(negedge dsp_clk);
     bist_busy = 1'b0;
     repeat (10) @(posedge dsp_clk);
     #100;
-    dsp_rst_n = 1'b1;
-    repeat (2) @(posedge dsp_clk);
-    #100;
-    dsp_rst_sync_n = 1'b1;
+    dsp_reset_release();
     table_wait = 5;
     wait (dut.dsp_in_reset == 1'b0);
     repeat (3) @(negedge apb_clk);
