@@ -582,7 +582,8 @@ The findings are given in the table below.
        (spare_r06c06_tie_2), with 0 router violations reported. The timing ECO's
        extraction check after its first round stopped the flow on it.
      - medium
-     - An open check on the extraction after detailed routing, and a reroute of each
-       net with an open, ahead of the timing ECO. Not written yet.
-     - none
-     - open
+     - The eco stage extracts its saved database and routes each net with a partly
+       annotated driver again on its guides. A net that keeps an open stops the stage.
+     - trial of that section on run 24's eco.odb: 1 net found, 0 left after routing it
+       again
+     - open: not yet run in a whole flow

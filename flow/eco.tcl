@@ -59,3 +59,25 @@ check_placement -verbose
 global_connect
 
 save_stage eco
+
+# ---------------------------------------------------------------
+# Opens
+# ---------------------------------------------------------------
+# Each net with an open is routed again on its guides, once. One that
+# keeps an open stops the stage.
+set opens [open_nets $flow_out/eco.odb eco_opens]
+puts "eco: [llength $opens] nets with an open: [lrange $opens 0 9]"
+if {[llength $opens]} {
+    remove_fillers
+    reroute_in_place $opens eco_opens_drc
+    antenna_rounds eco
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    save_stage eco
+    set left [open_nets $flow_out/eco.odb eco_opens_after]
+    if {[llength $left]} {
+        file rename -force $flow_out/eco.odb $flow_out/eco_failed.odb
+        error "eco: [llength $left] nets keep an open after routing again: [lrange $left 0 9]"
+    }
+}

@@ -135,6 +135,46 @@ proc reroute_nets {names report_name saved_guides} {
     puts "eco: [router_markers $flow_out/reports/$report_name.rpt] router violations after $report_name"
 }
 
+# Nets with an open, from an extraction of the saved database: a driver
+# that the SPEF leaves partly annotated has a load that its wires do not
+# reach. The detailed router reports no marker for it (run 24: a spare
+# group's tie net, found only by the timing ECO's check after a round).
+proc open_nets {database tag} {
+    global flow_out
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $flow_out/reports/$tag
+    exec openroad -no_init -threads 8 -exit flow/extract.tcl > $flow_out/logs/extract_$tag.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_out/reports/${tag}_$corner.spef
+    }
+    with_output_to_variable listing {
+        report_parasitic_annotation -report_unannotated
+    }
+    set file [open $flow_out/reports/${tag}_annotation.txt w]
+    puts $file $listing
+    close $file
+
+    set start [string first "partially unannotated drivers" $listing]
+    if {$start < 0 || ![regexp {Found (\d+) partially unannotated drivers} $listing -> count]} {
+        error "$tag: no count of partly annotated drivers in $flow_out/reports/${tag}_annotation.txt"
+    }
+    set block [ord::get_db_block]
+    set names {}
+    foreach line [lrange [split [string range $listing $start end] \n] 1 end] {
+        if {![regexp {^ (\S+)$} $line -> pin_name]} continue
+        set pin [get_pins $pin_name]
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {[$block findNet $net_name] eq "NULL"} {
+            error "$tag: net $net_name of partly annotated driver $pin_name not in the database"
+        }
+        lappend names $net_name
+    }
+    if {[llength $names] != $count} {
+        error "$tag: $count partly annotated drivers counted, [llength $names] read"
+    }
+    return [lsort -unique $names]
+}
+
 # Nets named by the router's markers keep their guides, since no pin of
 # theirs moved.
 proc reroute_in_place {names report_name} {

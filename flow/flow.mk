@@ -37,7 +37,7 @@ flow-synth: $(FLOW_OUT)/synth.v
 STAGE_SOURCES_floorplan  = flow/spares.tcl
 STAGE_SOURCES_placed     = flow/spares.tcl
 STAGE_SOURCES_cts        = flow/clock_tree.tcl
-STAGE_SOURCES_eco        = flow/eco_common.tcl
+STAGE_SOURCES_eco        = flow/eco_common.tcl flow/extract.tcl
 STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_round.tcl \
                            flow/extract.tcl flow/spef_drop.py
 

@@ -100,8 +100,17 @@ violations, and the timing ECO's own check was the first to see it. The ECO's
 extraction before repair is not checked for such drivers, which is why the first
 attempt went on to round 1.
 
-The layout needs a check of opens after detailed routing, and a reroute of each net
-that has one, before the timing ECO. Neither is written yet, and run 24 ends here.
+The ``eco`` stage now ends with such a check (flow/eco.tcl, Opens): it extracts its
+saved database, routes each net with a partly annotated driver again on its guides,
+and stops when one keeps an open after that. A trial of that section alone on run
+24's ``eco.odb``, in a scratch folder, found the one net and cleared it::
+
+    eco: 1 nets with an open: spare_r06c06_tie_2
+    eco: 0 router violations after eco_opens_drc
+    Found 0 partially unannotated drivers.
+
+The trial took 18 minutes, two extractions and one detailed routing pass of 2 min
+36 s among them. The whole flow has not been run with it, and run 24 ends here.
 
 4 Equivalence
 =============

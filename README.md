@@ -33,8 +33,9 @@ the interface document and specification state the new behaviour. Its first layo
 run 24 (runs/run24.rst), stopped in the timing ECO and wrote no GDS, so the targets
 table below is still release 1.3's. Commit 4a0689a also mends review item DR-48 (an
 error answer lost to a dsp reset) in the RTL, after run 24's synthesis. DR-49 and
-DR-50 (doc/design_review.rst) are open in both, and DR-51, the open that stopped run
-24, is open in the flow.
+DR-50 (doc/design_review.rst) are open in both. DR-51, the open left by detailed
+routing that stopped run 24, has a check and reroute in the eco stage, tried on run
+24's database but not yet run in a whole flow.
 
 Release 1.3 adds 113 spare cell groups for metal-only changes (specification,
 section 14.2): 3,051 cells, every point of the rows within 167.4 um of each kind
