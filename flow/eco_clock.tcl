@@ -329,7 +329,16 @@ proc remove_pad_ahead {iterm} {
 # by the caller. Returns the names of the nets that now reach the muxes:
 # a second pad given back destroys the net that the first one returned
 # (run 24, four pads on the apb tree).
+# New pads are named past every pad of the database, since a name given
+# back here and taken again by a new pad in the same session still has
+# the old net's saved guides: run 25's round 2 gave back clkpad_494, and
+# the early-group pad that took its name was left without a global route.
 proc give_back_pads {mux_names} {
+    foreach pad [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkpad_(\d+)$} [$pad getName] -> index]} {
+            set ::pad_index [expr {max($::pad_index, $index)}]
+        }
+    }
     set returned {}
     while {1} {
         set order [lsort -real -decreasing -index 1 [lmap mux_name $mux_names {

@@ -260,6 +260,55 @@ proc repair_design_without_diodes {} {
 # the extraction of the first round's routed result. In run 9 a single
 # round left -0.138 ns behind a fanout buffer that drove 195 fF once
 # routed, and one SRAM enable pin at 0.623 ns of slew.
+# Nets with a pin that none of their saved guides reaches. The global
+# router's incremental mode keeps such a net's old pins when a pin is
+# only taken off and put back, and the detailed router then leaves its
+# guides for the pin: run 25's round 1 put a hold buffer on
+# coef_rdata[9] 200 um off its guides, and the net shorted to the grid
+# on Metal4 and Metal5 in 18 places.
+proc nets_off_guides {names saved_guides} {
+    set block [ord::get_db_block]
+    set off {}
+    foreach name $names {
+        if {![dict exists $saved_guides $name]} continue
+        set boxes [lmap entry [dict get $saved_guides $name] {lrange $entry 2 5}]
+        foreach iterm [[$block findNet $name] getITerms] {
+            set pin [$iterm getBBox]
+            set reached 0
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$pin xMin] <= $x1 && $x0 <= [$pin xMax] && [$pin yMin] <= $y1 && $y0 <= [$pin yMax]} {
+                    set reached 1
+                    break
+                }
+            }
+            if {!$reached} {
+                lappend off $name
+                break
+            }
+        }
+    }
+    return $off
+}
+
+# Signal nets named as sources by a router report's markers
+proc marker_nets {report_file} {
+    set block [ord::get_db_block]
+    set names {}
+    set report [open $report_file]
+    while {[gets $report line] >= 0} {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            set net [$block findNet [string map {net: {}} $source]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    close $report
+    return [lsort -unique $names]
+}
+
 proc repair_round {round tag before saved_guides {extra_nets {}}} {
     global flow_out
     set block [ord::get_db_block]
@@ -325,10 +374,49 @@ proc repair_round {round tag before saved_guides {extra_nets {}}} {
         dict set nets $name 1
     }
     puts "eco_timing: round $round, $changed cells added or changed, [dict size $nets] nets to route again"
+    set off_guides [nets_off_guides [dict keys $nets] $saved_guides]
+    puts "eco_timing: round $round, [llength $off_guides] of them with a pin off their guides"
+    foreach name $off_guides {
+        dict unset saved_guides $name
+    }
+    set antenna_report $flow_out/reports/eco_timing_antenna_drc.rpt
+    set report $flow_out/reports/eco_timing_drc_$round.rpt
+    file delete $antenna_report $report $flow_out/reports/eco_timing_markers_$round.rpt
     if {[dict size $nets]} {
         reroute_nets [dict keys $nets] eco_timing_drc_$round $saved_guides
     }
     antenna_rounds eco_timing
+
+    # Nets named by markers get a new global route, once. A round that
+    # still leaves a marker stops the stage: run 25's round 1 ended with
+    # 37 and the loop went on.
+    if {[file exists $antenna_report]} {
+        set report $antenna_report
+    }
+    if {[dict size $nets] && ![file exists $report]} {
+        error "eco_timing: round $round wrote no router report $report"
+    }
+    set marker_names {}
+    if {[file exists $report]} {
+        set marker_names [marker_nets $report]
+    }
+    if {[llength $marker_names]} {
+        puts "eco_timing: round $round, [llength $marker_names] nets named by the router's markers: [lrange $marker_names 0 9]"
+        foreach name $marker_names {
+            dict unset saved_guides $name
+        }
+        reroute_nets $marker_names eco_timing_markers_$round $saved_guides
+        file delete $antenna_report
+        antenna_rounds eco_timing
+        set report $flow_out/reports/eco_timing_markers_$round.rpt
+        if {[file exists $antenna_report]} {
+            set report $antenna_report
+        }
+        set markers [router_markers $report]
+        if {$markers} {
+            error "eco_timing: round $round left $markers router violations, see $report"
+        }
+    }
 
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement
