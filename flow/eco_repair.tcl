@@ -309,6 +309,21 @@ proc marker_nets {report_file} {
     return [lsort -unique $names]
 }
 
+# Nets routed anew keep their names. reroute_nets makes each one again
+# as NAME_eco, and a port's net under another name than the port is
+# written to the netlist unconnected: run 25's round 3 routed the port
+# nets apb_pwdata[25], [27] and [28] anew, and the final netlist left
+# them unread and their hold buffers undriven.
+proc restore_net_names {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set copy [$block findNet ${name}_eco]
+        if {$copy ne "NULL" && [$block findNet $name] eq "NULL"} {
+            $copy rename $name
+        }
+    }
+}
+
 proc repair_round {round tag before saved_guides {extra_nets {}}} {
     global flow_out
     set block [ord::get_db_block]
@@ -384,6 +399,7 @@ proc repair_round {round tag before saved_guides {extra_nets {}}} {
     file delete $antenna_report $report $flow_out/reports/eco_timing_markers_$round.rpt
     if {[dict size $nets]} {
         reroute_nets [dict keys $nets] eco_timing_drc_$round $saved_guides
+        restore_net_names $off_guides
     }
     antenna_rounds eco_timing
 
@@ -406,6 +422,7 @@ proc repair_round {round tag before saved_guides {extra_nets {}}} {
             dict unset saved_guides $name
         }
         reroute_nets $marker_names eco_timing_markers_$round $saved_guides
+        restore_net_names $marker_names
         file delete $antenna_report
         antenna_rounds eco_timing
         set report $flow_out/reports/eco_timing_markers_$round.rpt
