@@ -24,8 +24,8 @@ plan of the timing views (integration notes, section 7) that saw the requirement
 the specification and both plans, and worked the cases of each through them, DR-43 from
 the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
 run 22 (runs/run22.rst), DR-48 to DR-50 from a reading of the register file and
-the interpolator RTL after the four defects of release 1.3 were mended, and DR-51
-from run 24 (runs/run24.rst). The
+the interpolator RTL after the four defects of release 1.3 were mended, DR-51
+from run 24 (runs/run24.rst), and DR-52 to DR-55 from run 25 (runs/run25.rst). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -555,8 +555,8 @@ The findings are given in the table below.
      - ``error`` has no reset, as ``value`` already has none.
      - regs unit bench, a table access answered with an error and a dsp reset just
        after the apb side has taken the acknowledge
-     - closed in the RTL on main, not yet laid out: the case fails on the RTL of
-       commit 1b55eee and passes with the change
+     - closed in the RTL on main: the case fails on the RTL of commit 1b55eee and
+       passes with the change. Laid out in run 25, which did not pass sign-off
    * - DR-49
      - An apb reset clears the apb side's request while the dsp agent still waits on a
        table for it (up to one window's read of the coefficient table). A TBL_DATA
@@ -585,5 +585,51 @@ The findings are given in the table below.
      - The eco stage extracts its saved database and routes each net with a partly
        annotated driver again on its guides. A net that keeps an open stops the stage.
      - trial of that section on run 24's eco.odb: 1 net found, 0 left after routing it
-       again
-     - open: not yet run in a whole flow
+       again; the eco stage of run 25
+     - closed: run 25's eco stage ran the check and found no net with an open
+   * - DR-52
+     - A repair round of the timing ECO kept the old guides of a net whose pins had
+       moved, and the global router's incremental mode routed it on its old pins. Run
+       25's round 1 put a hold buffer on coef_rdata[9] 200 um off its guides, the net
+       shorted to the grid in 18 places, and the loop went on without counting the
+       markers. Its round 2 gave a new pad the name of one given back in the same
+       session, and the pad's net got no global route.
+     - high
+     - A net with a pin off its saved guides is routed anew under a new name. Nets
+       named by a round's markers are routed anew once, and a marker left after that
+       stops the stage. New pads are numbered past every pad of the database.
+     - run 25's timing ECO, second attempt: 143, 18 and 2 nets off their guides in
+       rounds 1 to 3, 0 router violations after each round
+     - open: run 25's ECO ended with 0 router violations, but the nets routed anew
+       kept the copies' names, and three port nets so renamed were written to the
+       final netlist unconnected. Names are given back after routing since commit
+       0593256, tried on run 25's final.odb, not yet run in a whole flow
+   * - DR-53
+     - The eco stage (flow/eco.tcl) reads the router's markers as Tcl lists, which
+       drops the backslashes of a bus bit's net name, so that such a net named by a
+       marker of detailed routing is not found and not routed again.
+     - low
+     - None in this release. The timing ECO's marker list splits the sources as text.
+     - none
+     - open: run 25's detailed routing left no marker, so the stage had none to read
+   * - DR-54
+     - The tree builder put a leaf group of the dsp register tree, beside
+       clkbuf_2_1_0_clk_dsp_root_regs near (600, 900), into a branch whose buffers
+       stand near (400 to 500, 1260), a detour of about 750 um. Its registers
+       (u_acc1_ram, u_coef_ram) arrive at 2.831 ns, and the ECO's pads bring the early
+       groups up toward them.
+     - high
+     - None yet. The ECO's clock edits mend leaf slews and far sinks but no detour
+       inside the tree.
+     - own clock report, insertion limit 2.7 ns
+     - open: 2.831 ns on run 25
+   * - DR-55
+     - Five clock pins on the leaf net of u_regs/request_clk that also clocks the new
+       request words (request_table, request_index) read 340.2 ps of slew at the
+       typical corner. The sinks span about 200 um, and the leaf buffer that the
+       ECO's round 1 moved to them stands 67 um from that place in the final
+       database.
+     - medium
+     - None yet.
+     - sign-off clocks, slew at the typical corner
+     - open: 340.2 ps on run 25

@@ -275,6 +275,17 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router violations
      - not read
      - run24.rst
+   * - 25, make signoff from a clean checkout at commit 1f04554, resumed at the timing
+       ECO at fbeeaa8 in the same clone
+     - SIGNOFF FAIL: structure, equiv, gatesim, clocks; power and ir not run (three
+       port nets unconnected in the netlist); own clock report 2.831 ns against 2.7 ns
+     - +0.458 on the ECO's extraction
+     - 0.00
+     - +0.020 on the ECO's extraction
+     - 0
+     - 0 router violations
+     - 1,400,971
+     - run25.rst
 
 RTL freeze
 ==========

@@ -29,13 +29,16 @@ To rebuild it, check out 6b027c9 and run `make signoff` with an empty build fold
 **The RTL on main is ahead of release 1.3 and is not signed off.** From commit
 1b55eee it mends four defects of release 1.3 (RTL freeze, below), each with a bench
 check that fails on release 1.3's RTL (verification plan, sections 3.7 to 3.10), and
-the interface document and specification state the new behaviour. Its first layout,
-run 24 (runs/run24.rst), stopped in the timing ECO and wrote no GDS, so the targets
-table below is still release 1.3's. Commit 4a0689a also mends review item DR-48 (an
-error answer lost to a dsp reset) in the RTL, after run 24's synthesis. DR-49 and
-DR-50 (doc/design_review.rst) are open in both. DR-51, the open left by detailed
-routing that stopped run 24, has a check and reroute in the eco stage, tried on run
-24's database but not yet run in a whole flow.
+the interface document and specification state the new behaviour. Commit 4a0689a
+also mends review item DR-48 (an error answer lost to a dsp reset). Neither of its
+two layouts passed sign-off, so the targets table below is still release 1.3's.
+Run 24 (runs/run24.rst) stopped in the timing ECO. Run 25 (runs/run25.rst), a clean
+`make signoff` of commit 1f04554 resumed at the timing ECO with commit fbeeaa8,
+reached the GDS and failed sign-off: three port nets that the ECO routed anew under
+a copy's name were written to the netlist unconnected (DR-52, mended in commit
+0593256 and not yet run), the dsp tree's insertion is 2.831 ns against 2.7 ns
+because of a detour in the tree (DR-54), and five clock pins read 340.2 ps of slew
+(DR-55). DR-49, DR-50 and DR-53 (doc/design_review.rst) are open as well.
 
 Release 1.3 adds 113 spare cell groups for metal-only changes (specification,
 section 14.2): 3,051 cells, every point of the rows within 167.4 um of each kind
@@ -88,7 +91,7 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 Figures come from run 23, `make signoff` from a clean checkout of commit 6b027c9
 (release 1.3), recorded in runs/run23.rst; the sign-off's figures are in
-runs/signoff.csv. The RTL on main has not been laid out to the end (run 24).
+runs/signoff.csv. The RTL on main has not passed sign-off (runs 24 and 25).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -122,7 +125,7 @@ runs/signoff.csv. The RTL on main has not been laid out to the end (run 24).
 | Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells, 64,389 in the size check | run 23, commit 6b027c9 |
 | Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 23, commit 6b027c9 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-51
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-55
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
@@ -223,7 +226,8 @@ synthesized netlist it proved all 14 kept modules, u_combiner in 186 s (on run
 15d8046's sources, which later releases share, it proved all 14 kept modules in
 390 s, and `make rtl-equiv-bad` refused both altered netlists again (843 and 28
 unproven points, 802 s). On run 24's synthesized netlist of commit 1b55eee's RTL it
-proved all 14 again (u_combiner in 297 s). It is not part of `make signoff`.
+proved all 14 again (u_combiner in 297 s), and on run 25's of commit 1f04554's RTL
+as well (u_combiner in 278 s). It is not part of `make signoff`.
 
 ## Test command
 
