@@ -1372,3 +1372,365 @@ proc join_sync_clocks {max_fanout} {
     }
     return [list $joined $left [lsort -unique $changed]]
 }
+
+# ---------------------------------------------------------------
+# Tree nets across the SRAM rows
+# ---------------------------------------------------------------
+# The tree builder times wires as straight Manhattan runs, but the
+# SRAM rows (their halos are hard placement blockages) leave channels
+# of about 20 um between macros, and routed clock wires go round a row's
+# end instead. In run 25 clkbuf_leaf2_12_clk_dsp_root_regs at (672, 888)
+# hung on clkbuf_5_9__f at (506, 1251), across the acc1 and coef row,
+# and its routed input wire ran out to x = 1146 um and back; its
+# registers were the dsp tree's latest (0.3 ns past the next). The leaf
+# net of u_regs/request_clk with registers above and below u_coef_ram
+# read 340 ps of clock slew at the typical corner once routed.
+#
+# Two points are walled when a row of blockages cuts the box between
+# them from side to side: at some height inside the box and inside a
+# blockage, the blockages, widened by wall_gap/2 on every side so that
+# narrow channels count as closed, cover the box's whole width, or at
+# some such abscissa its whole height, and one of them reaches into the
+# box itself, not its widening alone (registers along an SRAM's edge). A blockage that holds one of the points itself (an
+# SRAM's own clock pin) is left out for that pair; a point within the
+# widening, such as a buffer at a row's end, is walled by it.
+set ::wall_gap 24.0
+
+proc wall_boxes {} {
+    set half [expr {$::wall_gap / 2}]
+    set boxes {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [expr {[um [$box xMin]] - $half}] [expr {[um [$box yMin]] - $half}] \
+                           [expr {[um [$box xMax]] + $half}] [expr {[um [$box yMax]] + $half}] \
+                           [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    return $boxes
+}
+
+proc point_in_box {point box} {
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# Whether intervals (pairs) cover low to high
+proc intervals_cover {intervals low high} {
+    set reach $low
+    foreach interval [lsort -real -index 0 $intervals] {
+        lassign $interval from to
+        if {$from > $reach} {
+            return 0
+        }
+        set reach [expr {max($reach, $to)}]
+        if {$reach >= $high} {
+            return 1
+        }
+    }
+    return [expr {$reach >= $high}]
+}
+
+proc walled {a b boxes} {
+    lassign $a ax ay
+    lassign $b bx by
+    set x0 [expr {min($ax, $bx)}]
+    set x1 [expr {max($ax, $bx)}]
+    set y0 [expr {min($ay, $by)}]
+    set y1 [expr {max($ay, $by)}]
+    set used {}
+    foreach box $boxes {
+        set halo [lrange $box 4 7]
+        if {[point_in_box $a $halo] || [point_in_box $b $halo]} continue
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 < $x0 || $bx0 > $x1 || $by1 < $y0 || $by0 > $y1} continue
+        lappend used $box
+    }
+    # Rows across the box: sample heights inside each blockage's own
+    # overlap with the box, widened blockages for the cover
+    foreach box $used {
+        lassign $box - - - - bx0 by0 bx1 by1
+        set low [expr {max($by0, $y0)}]
+        set high [expr {min($by1, $y1)}]
+        if {$high > $low} {
+            set y [expr {($low + $high) / 2}]
+            set spans {}
+            set raw 0
+            foreach other $used {
+                lassign $other ox0 oy0 ox1 oy1 rx0 - rx1 -
+                if {$y >= $oy0 && $y <= $oy1} {
+                    lappend spans [list $ox0 $ox1]
+                    set raw [expr {$raw || ($rx1 > $x0 && $rx0 < $x1)}]
+                }
+            }
+            if {$raw && [intervals_cover $spans $x0 $x1]} {
+                return 1
+            }
+        }
+        set low [expr {max($bx0, $x0)}]
+        set high [expr {min($bx1, $x1)}]
+        if {$high > $low} {
+            set x [expr {($low + $high) / 2}]
+            set spans {}
+            set raw 0
+            foreach other $used {
+                lassign $other ox0 oy0 ox1 oy1 - ry0 - ry1
+                if {$x >= $ox0 && $x <= $ox1} {
+                    lappend spans [list $oy0 $oy1]
+                    set raw [expr {$raw || ($ry1 > $y0 && $ry0 < $y1)}]
+                }
+            }
+            if {$raw && [intervals_cover $spans $y0 $y1]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A point moved out of the widened blockages that hold it, to the
+# nearest edge, and into the core
+proc out_of_walls {point boxes} {
+    lassign $point x y
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inside 0
+        foreach box $boxes {
+            if {![point_in_box [list $x $y] $box]} continue
+            set inside 1
+            lassign $box x0 y0 x1 y1
+            set moves [list [list [expr {$x0 - 1.0}] $y [expr {$x - $x0}]] \
+                           [list [expr {$x1 + 1.0}] $y [expr {$x1 - $x}]] \
+                           [list $x [expr {$y0 - 1.0}] [expr {$y - $y0}]] \
+                           [list $x [expr {$y1 + 1.0}] [expr {$y1 - $y}]]]
+            lassign [lindex [lsort -real -index 2 $moves] 0] x y
+        }
+        if {!$inside} break
+    }
+    return [clamp_to_core $x $y]
+}
+
+# Every clock net below the root muxes with a tree buffer as driver,
+# as net to {head depth}: the head is the root mux or the functional
+# gate above the net, the depth the number of tree cells from the head
+# down to the net's driver.
+proc tree_net_levels {mux_names} {
+    set block [ord::get_db_block]
+    set levels [dict create]
+    foreach mux_name $mux_names {
+        set nets [list [list [[[$block findInst $mux_name] findITerm X] getNet] $mux_name 0]]
+        while {[llength $nets]} {
+            lassign [lindex $nets 0] net head depth
+            set nets [lrange $nets 1 end]
+            if {$depth > 0} {
+                dict set levels [$net getName] [list $head $depth]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_antenna $inst]} continue
+                if {[is_tree_cell $inst]} {
+                    set output [output_iterm $inst]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] $head [expr {$depth + 1}]]
+                    }
+                } elseif {[is_clock_gate $inst]} {
+                    set gated [gated_net $iterm]
+                    if {$gated ne "NULL"} {
+                        lappend nets [list $gated [$inst getName] 0]
+                    }
+                }
+            }
+        }
+    }
+    return $levels
+}
+
+# Loads of a net in groups that no wall parts: two loads share a group
+# when they are not walled. Returns a list of groups of {iterm place}.
+proc unwalled_groups {loads boxes} {
+    set groups {}
+    foreach load $loads {
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                if {![walled [lindex $member 1] [lindex $load 1] $boxes]} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                set joined [concat $joined $group]
+            } else {
+                lappend rest $group
+            }
+        }
+        lappend joined $load
+        set groups [concat $rest [list $joined]]
+    }
+    return $groups
+}
+
+# On each tree net whose loads a wall parts, the driver keeps the
+# largest group (the nearest one of equal size), and each load of the
+# other groups moves to the nearest net of the same head and depth that
+# has room under max_fanout and whose driver the load sees without a
+# wall, so that it keeps its number of stages. A tree buffer that is
+# walled off from all the loads it keeps moves to their centre, out of
+# the blockages, so that the one wire into it crosses the row instead of
+# one wire to each load; buffers that a gate drives are left to
+# place_gate_drivers. SRAM clock pins, which lie inside their halos,
+# stay where they are. Returns the number of loads moved.
+proc unwall_tree_nets {mux_names max_fanout} {
+    set block [ord::get_db_block]
+    set boxes [wall_boxes]
+    set levels [tree_net_levels $mux_names]
+    set by_level [dict create]
+    dict for {name level} $levels {
+        set driver [driver_inst [$block findNet $name]]
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} continue
+        dict lappend by_level $level $name
+    }
+    set moved 0
+    set kept 0
+    set buffers 0
+    dict for {name level} $levels {
+        set net [$block findNet $name]
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} continue
+        set from [iterm_location [output_iterm $driver]]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_antenna $inst] || [[$inst getMaster] isBlock]} continue
+            lappend loads [list $iterm [iterm_location $iterm]]
+        }
+        if {![llength $loads]} continue
+        set groups [unwalled_groups $loads $boxes]
+        if {[llength $groups] > 1} {
+            set ranked {}
+            foreach group $groups {
+                set places [lmap member $group {lindex $member 1}]
+                set far [expr {[llength $group] * -1e6 + [manhattan_distance $from [centre_of $places]]}]
+                lappend ranked [list $far $group]
+            }
+            set ranked [lsort -real -index 0 $ranked]
+            foreach entry [lrange $ranked 1 end] {
+                foreach member [lindex $entry 1] {
+                    lassign $member iterm place
+                    set best ""
+                    set best_distance 1e12
+                    foreach other [dict get $by_level $level] {
+                        if {$other eq $name} continue
+                        set other_net [$block findNet $other]
+                        if {[net_load_count $other_net] >= $max_fanout} continue
+                        set at [iterm_location [output_iterm [driver_inst $other_net]]]
+                        set distance [manhattan_distance $at $place]
+                        if {$distance >= $best_distance || [walled $at $place $boxes]} continue
+                        set best $other_net
+                        set best_distance $distance
+                    }
+                    if {$best eq ""} {
+                        incr kept
+                        continue
+                    }
+                    puts [format "clock_tree: %s/%s moves from %s to %s, across a wall from its other loads" \
+                              [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName]]
+                    $iterm disconnect
+                    $iterm connect $best
+                    incr moved
+                }
+            }
+        }
+        # The driver against the loads it keeps
+        set places {}
+        set all_walled 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_antenna $inst] || [[$inst getMaster] isBlock]} continue
+            set place [iterm_location $iterm]
+            lappend places $place
+            if {![walled $from $place $boxes]} {
+                set all_walled 0
+            }
+        }
+        if {![llength $places] || !$all_walled} continue
+        set input [[$driver findITerm A] getNet]
+        set feeder [driver_inst $input]
+        if {$feeder ne "NULL" && [is_clock_gate $feeder]} continue
+        lassign [out_of_walls [centre_of $places] $boxes] x y
+        puts [format "clock_tree: %s moves from (%.1f, %.1f) to (%.1f, %.1f), across a wall from its %d loads" \
+                  [$driver getName] {*}$from $x $y [llength $places]]
+        $driver setLocation [dbu $x] [dbu $y]
+        $driver setPlacementStatus PLACED
+        incr buffers
+        # The long wire into the moved buffer gets a driver of its own, a
+        # copy of the feeder beside it on the feeder's input net, so that
+        # the feeder's other loads keep their wire: in a trial on run 25's
+        # placement, clkbuf_2_1_0_clk_dsp_root_regs moved across the acc1
+        # and coef row on clkbuf_0_clk_dsp_root_regs's net, whose load grew
+        # from 0.173 to 0.358 pF on global-route estimates, and the
+        # sibling branch through clkbuf_2_2_0 came 0.22 ns later.
+        if {$feeder eq "NULL" || ![string match clkbuf_* [$feeder getName]]
+            || [net_load_count $input] < 2 || [manhattan_distance $from [list $x $y]] < 200.0} continue
+        set feed [[$feeder findITerm A] getNet]
+        if {[net_load_count $feed] >= $max_fanout} continue
+        set copy_name [$feeder getName]_wall
+        set k 0
+        while {[$block findInst $copy_name] ne "NULL"} {
+            set copy_name [$feeder getName]_wall[incr k]
+        }
+        set copy [odb::dbInst_create $block [$feeder getMaster] $copy_name]
+        set output [odb::dbNet_create $block ${copy_name}_net]
+        $output setSigType CLOCK
+        lassign [$feeder getLocation] fx fy
+        $copy setLocation $fx $fy
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $output
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $output
+        puts "clock_tree: $copy_name drives [$driver getName] alone, beside [$feeder getName]"
+    }
+    puts "clock_tree: $moved loads moved off tree nets across a wall, $kept left with no net on their side, $buffers buffers moved to their loads"
+    return $moved
+}
+
+proc manhattan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre_of {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Tree nets whose driver is walled off from a load, for the reports
+proc walled_tree_edges {mux_names} {
+    set block [ord::get_db_block]
+    set boxes [wall_boxes]
+    set edges {}
+    dict for {name level} [tree_net_levels $mux_names] {
+        set net [$block findNet $name]
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} continue
+        set from [iterm_location [output_iterm $driver]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_antenna $inst] || [[$inst getMaster] isBlock]} continue
+            if {[walled $from [iterm_location $iterm] $boxes]} {
+                lappend edges "[$driver getName] -> [$inst getName]"
+            }
+        }
+    }
+    return $edges
+}

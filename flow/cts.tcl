@@ -117,6 +117,17 @@ foreach mux $root_muxes {
 }
 split_wide_nets $clock_nets 8
 
+# Tree nets across the SRAM rows (clock_tree.tcl): loads parted from
+# their driver by a row move to a net of the same level on their side.
+set walled [walled_tree_edges $root_muxes]
+puts "cts: [llength $walled] tree wires across an SRAM row before"
+unwall_tree_nets $root_muxes 8
+set walled [walled_tree_edges $root_muxes]
+puts "cts: [llength $walled] tree wires across an SRAM row after"
+foreach edge $walled {
+    puts "cts: across a row: $edge"
+}
+
 # ---------------------------------------------------------------
 # Buffer sizes
 # ---------------------------------------------------------------

@@ -224,7 +224,7 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
             set copy [odb::dbInst_create $block [$driver getMaster] $name]
             set output [odb::dbNet_create $block ${name}_net]
             $output setSigType CLOCK
-            lassign [clamp_to_core {*}[centre [lmap iterm $far {iterm_location $iterm}]]] x y
+            lassign [out_of_walls [centre [lmap iterm $far {iterm_location $iterm}]] [wall_boxes]] x y
             $copy setLocation [dbu $x] [dbu $y]
             $copy setPlacementStatus PLACED
             foreach iterm $far {
@@ -267,11 +267,14 @@ proc copy_for_far_sinks {mux_names slew_limit max_fanout} {
 # their registers, and 8 register clock pins saw 0.179 to 0.207 ns of
 # slew at the typical corner, against 0.15 ns. The feeder then takes the
 # smallest cell that drives the longer wire within the inner slew
-# target. Returns 1 when the buffer moved, 0 when it stands within
-# 20 um of the centre already.
+# target. A centre inside an SRAM's halo is moved out to the halo's
+# nearest edge (out_of_walls, clock_tree.tcl): in run 25 the centre of
+# the registers of clkbuf_3_3__f_u_regs/request_clk lay in u_coef_ram's
+# halo, and legalization put the buffer back 67 um away. Returns 1 when
+# the buffer moved, 0 when it stands within 20 um of the centre already.
 proc move_to_sinks {driver sinks feeder} {
     set output [output_iterm $driver]
-    lassign [clamp_to_core {*}[centre [lmap iterm $sinks {iterm_location $iterm}]]] x y
+    lassign [out_of_walls [centre [lmap iterm $sinks {iterm_location $iterm}]] [wall_boxes]] x y
     if {[manhattan [iterm_location $output] [list $x $y]] < 20.0} {
         return 0
     }
