@@ -555,8 +555,8 @@ The findings are given in the table below.
      - ``error`` has no reset, as ``value`` already has none.
      - regs unit bench, a table access answered with an error and a dsp reset just
        after the apb side has taken the acknowledge
-     - closed in the RTL on main: the case fails on the RTL of commit 1b55eee and
-       passes with the change. Laid out in run 25, which did not pass sign-off
+     - closed: the case fails on the RTL of commit 1b55eee and passes with the
+       change; laid out in run 26 (release 1.4), which passed sign-off
    * - DR-49
      - An apb reset clears the apb side's request while the dsp agent still waits on a
        table for it (up to one window's read of the coefficient table). A TBL_DATA
@@ -597,13 +597,15 @@ The findings are given in the table below.
      - high
      - A net with a pin off its saved guides is routed anew under a new name. Nets
        named by a round's markers are routed anew once, and a marker left after that
-       stops the stage. New pads are numbered past every pad of the database.
+       stops the stage. New pads are numbered past every pad of the database. After
+       routing, each net routed anew takes its own name back (commit 0593256).
      - run 25's timing ECO, second attempt: 143, 18 and 2 nets off their guides in
-       rounds 1 to 3, 0 router violations after each round
-     - open: run 25's ECO ended with 0 router violations, but the nets routed anew
-       kept the copies' names, and three port nets so renamed were written to the
-       final netlist unconnected. Names are given back after routing since commit
-       0593256, tried on run 25's final.odb, not yet run in a whole flow
+       rounds 1 to 3, 0 router violations after each round; run 26's ECO and the
+       sign-off's structure, equiv and gatesim checks on its final netlist
+     - closed: run 26's ECO routed 42 and 3 nets anew in its two rounds with 0 router
+       violations, the nets took their names back, and the sign-off's structure,
+       equiv and gatesim checks passed on its final netlist (runs/run26.rst). Run 25
+       had written three port nets so renamed unconnected
    * - DR-53
      - The eco stage (flow/eco.tcl) reads the router's markers as Tcl lists, which
        drops the backslashes of a bus bit's net name, so that such a net named by a
@@ -619,10 +621,17 @@ The findings are given in the table below.
        (u_acc1_ram, u_coef_ram) arrive at 2.831 ns, and the ECO's pads bring the early
        groups up toward them.
      - high
-     - None yet. The ECO's clock edits mend leaf slews and far sinks but no detour
-       inside the tree.
-     - own clock report, insertion limit 2.7 ns
-     - open: 2.831 ns on run 25
+     - The routed wire ran round the end of the acc1 and coef row of SRAM halos,
+       whose channels are about 20 um wide. The tree stage now mends tree nets that
+       such a row parts (specification, section 11.4; flow/clock_tree.tcl,
+       unwall_tree_nets): a load across a row from its driver's other loads moves to
+       a net of the same level on its side, and a buffer across a row from all its
+       loads moves to them, with a copy of its feeder driving it alone.
+     - own clock report, insertion limit 2.7 ns; the tree stage's count of tree wires
+       across a row (trial on run 25's placement: 29 before, 15 after)
+     - closed: run 26's tree stage left 15 of 29 walled wires, none to a leaf group
+       like run 25's; its dsp insertion is 2.592 ns and the latest in shift 2.585 ns
+       (run 25: 2.831 and 2.825 ns), CLOCK PASS (runs/run26.rst, section 4)
    * - DR-55
      - Five clock pins on the leaf net of u_regs/request_clk that also clocks the new
        request words (request_table, request_index) read 340.2 ps of slew at the
@@ -630,6 +639,11 @@ The findings are given in the table below.
        ECO's round 1 moved to them stands 67 um from that place in the final
        database.
      - medium
-     - None yet.
+     - The leaf's registers stood above and below u_coef_ram. The same tree-stage
+       step moves request_table and request_index[0] to a leaf net above the SRAM.
+       The ECO no longer moves or copies a buffer into an SRAM's halo: round 1 had
+       moved this one there, and legalization put it back 67 um away.
      - sign-off clocks, slew at the typical corner
-     - open: 340.2 ps on run 25
+     - closed: on run 26 the worst clock-pin slew at the typical corner is 104.16 ps,
+       0 of 9,829 pins over 150 ps (run 25: 340.2 ps). The leaf that kept the three
+       registers below the SRAM still routed 523 um for a half perimeter of 157 um

@@ -19,8 +19,13 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 23, release 1.3, is the routed layout of commit
-6b027c9 (``runs/run23.rst``), built by ``make signoff`` from a clean checkout. Since
+``runs/``. Run 26, release 1.4, is the routed layout of commit 3a107b3
+(``runs/run26.rst``), built by ``make signoff`` from a clean checkout; run 23,
+release 1.3, is that of commit 6b027c9 (``runs/run23.rst``). Release 1.4 changes the
+RTL for four defects and review item DR-48 and the tree and ECO stages of the flow,
+but no script of the floorplan, pin, grid or spare stages, and its die is run 23's
+(3,093,000 um2). Figures marked 23 were read on run 23 and not read again on run 26.
+Since
 release 1.1 (run 16, ``runs/run16.rst``), banks that are idle most of the time are
 clocked through 173 functional clock gates (specification, section 11.5), the clock
 trees are sized to their loads (specification, section 11.4), the stages of each
@@ -145,14 +150,15 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  300                  308                  23
-Static drop, workload          0.029 % (0.342 mV)   0.031 % (0.370 mV)   23
+Feed points (strap crossings)  300                  308                  26
+Static drop, workload          0.032 % (0.387 mV)   0.026 % (0.312 mV)   26
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 23, where the block drew 29.60 mW,
-against 97.63 mW in release 1.1 (run 16). The block takes 0.03 % of the 3 % budget,
+the typical corner, in the sign-off of run 26, where the block drew 29.19 mW
+(run 23: 29.60 mW), against 97.63 mW in release 1.1 (run 16). The block takes 0.03 %
+of the 3 % budget,
 so the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
@@ -165,7 +171,7 @@ idle most of the time are clocked through functional clock gates (specification,
 section 11.5). The timing ECO mends the trees on extractions of the routed layout,
 with copies of tree buffers beside their far sinks and pads on early register groups
 (specification, section 11.4). The trees after the ECO are given in the table below,
-from the clock report on the final database of run 23 (extracted, slow corner).
+from the clock report on the final database of run 26 (extracted, slow corner).
 Insertion is the latest arrival at a flop or SRAM clock pin from the port, through
 any functional gate, and skew the spread between earliest and latest. Gated sinks
 are those behind a functional gate.
@@ -174,34 +180,35 @@ are those behind a functional gate.
 Clock      Mode   Sinks  Gated   Gates  Root (ns)  Earliest   Insertion  Skew (ns)  Run
                          sinks                     (ns)       (ns)
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
-dsp_clk    func   8054   5530    140    0.576      2.144      2.523      0.379      23
-rx_clk     func   1429   1227    27     0.888      1.867      2.334      0.467      23
-apb_clk    func   343    253     6      0.447      1.685      2.153      0.468      23
-scan_clk   shift  9826   7010    173    --         2.114      2.599      0.485      23
+dsp_clk    func   8054   5530    140    0.563      2.113      2.592      0.479      26
+rx_clk     func   1429   1227    27     0.858      2.026      2.336      0.310      26
+apb_clk    func   352    262     6      0.455      1.488      1.870      0.382      26
+scan_clk   shift  9835   7019    173    --         2.092      2.585      0.493      26
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.485 ns of skew between them, within the limit. Within
+reaches the three trees with 0.493 ns of skew between them, within the limit. Within
 each tree the skew in shift is that of func to within 0.001 ns. The clock pin of each SRAM
 is on the leaf net of the earliest register that writes it, within 200 um of the
 pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 23.
+are given in the table below, from the sign-off's ``clocks`` check of run 26.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.253            1.439          0.969           0.086 (58 registers)   23
-rx_clk     func   2.058            1.305          0.876           0.208 (102 registers)  23
-apb_clk    func   1.908            1.197          0.786           0.247 (202 registers)  23
-scan_clk   shift  2.243            1.430          0.962           0.305 (16 registers)   23
+dsp_clk    func   2.244            1.437          0.971           0.061 (58 registers)   26
+rx_clk     func   2.078            1.318          0.885           0.070 (102 registers)  26
+apb_clk    func   1.672            1.044          0.682           0.210 (202 registers)  26
+scan_clk   shift  2.221            1.419          0.957           0.306 (16 registers)   26
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.145 and 0.455 ns at
-the slow corner in the func views of run 23) is that of the controllers' own flops,
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.142 and 0.429 ns at
+the slow corner in the func views of run 26; run 23: 0.145 and 0.455 ns) is that of
+the controllers' own flops,
 which the fast clocks reach ahead of the capture gate.
 
 5 Resets
@@ -240,8 +247,8 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 23 in the sign-off's gate simulation, from
-four initial states each.
+rst_apb) pass on the final netlist of run 26 in the sign-off's gate simulation, from
+four initial states each, as they did on run 23's.
 
 6 Port timing
 =============
@@ -480,7 +487,7 @@ own share of the figure (the flat timing less the flat timing without derates) b
 more than the same tolerance. The table goes to
 ``FLOW_OUT/handoff_compare/arcs.txt``.
 
-The result on run 23's database, from ``make handoff handoff-compare`` inside ``make
+The result on run 26's database, from ``make handoff handoff-compare`` inside ``make
 signoff``, is given in the table below. The margin is the view less the flat figure,
 signed so that a negative margin is optimistic.
 
@@ -489,18 +496,19 @@ Item                                                   Result
 =====================================================  ===============================================
 Figures compared                                       4,684 in 12 views (every arc table, rise and
                                                        fall, late and early)
-Largest optimism against the flat timing               0.000 ns (setup of apb_paddr[2], func, slow)
-Largest pessimism against the flat timing              +0.022 ns (late clock-to-output of
-                                                       apb_prdata[22] from scan_clk, shift, slow)
-Margins against the flat timing without derates        +0.005 to +0.404 ns
+Largest optimism against the flat timing               0.000 ns (hold of apb_pwdata[21], func, slow)
+Largest pessimism against the flat timing              +0.023 ns (late clock-to-output of
+                                                       apb_prdata[10] from scan_clk, capture,
+                                                       slow)
+Margins against the flat timing without derates        +0.004 to +0.369 ns
 Arcs optimistic by more than 0.002 ns                  none
 =====================================================  ===============================================
 
 The pessimism against the flat timing comes from the interpolation guard of section
 7.3, which moves the table points of the clock-to-output arcs towards pessimism. The
 margins against the flat timing without derates are what the derate explains. The
-largest, +0.404 ns, is the setup of apb_paddr[3] against scan_clk at the slow corner
-in shift, whose data path is the longest of the ports. No arc of run 23 was more
+largest, +0.369 ns, is the setup of apb_paddr[2] against scan_clk at the slow corner
+in shift, whose data path is the longest of the ports. No arc of run 26 was more
 pessimistic than the derates explain, and the largest margin beyond the derates'
 share was -0.004 ns, on the early minimum clock tree path of dsp_clk at the fast
 corner in func.
@@ -508,8 +516,9 @@ corner in func.
 ``make handoff-compare-bad`` runs the same comparison on the raw views, which come
 from the generator of release 1.2 and carry no derate, and must see it fail with
 elem_ready's late clock-to-output at the slow corner among the optimistic arcs. On
-run 23's database it failed with 2,335 optimistic arcs. elem_ready's late
-clock-to-output was optimistic by 0.276 ns, and the largest optimism was 2.389 ns, on
+run 26's database it failed with 2,332 optimistic arcs (run 23: 2,335). elem_ready's
+late clock-to-output was optimistic by 0.269 ns, and the largest optimism was
+2.121 ns, on
 the early clock-to-output of elem_ready, since a raw view gives the latest delay for
 min analysis as well. Six arcs of the raw views, the early minimum clock tree path of
 dsp_clk in each mode at both corners, were also more pessimistic than the derates
@@ -520,32 +529,35 @@ corner from a session that holds both corners, where write_timing_model takes th
 corner as its scene (``write_timing_model -scene fast``), and compares it together
 with the published views of the other modes and corners. Such a view carries delays
 near the slow corner's, so its early clock-to-output of elem_ready must come out
-optimistic by more than 0.2 ns. On run 23's database it was optimistic by 4.020 ns.
+optimistic by more than 0.2 ns. On run 26's database it was optimistic by 3.790 ns
+(run 23: 4.020 ns).
 ``make signoff`` runs both targets after the sign-off.
 
 In run 23, inside ``make signoff`` and at two threads for each session, ``make
 handoff`` took 657 s and ``make handoff-compare`` 382 s after it. ``make
 handoff-compare-bad`` took 71 s, of which 56 s wrote the view with both corners
-loaded.
+loaded. In run 26, by the times of their logs, ``make handoff`` took about 1,460 s
+beside the sign-off run, ``make handoff-compare`` 773 s and ``make
+handoff-compare-bad`` 46 s.
 
 8 Spare cells
 =============
 
 The block holds spare groups for metal-only changes after the base layers are frozen
 (specification, section 14.2). The groups and their cells are given in the table
-below, from run 23's placement.
+below, from run 26's placement and floorplan check.
 
 ================================  ==============================================  =====
 Item                              Value                                           Run
 ================================  ==============================================  =====
-Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      23
-Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    23
+Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      26
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    26
                                   2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
                                   1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
                                   1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
                                   6 tielo
-Spare cells                       3,051 (2,373 without the tie cells)             23
-Largest distance to a group       167.4 um, limit 175 um                          23
+Spare cells                       3,051 (2,373 without the tie cells)             26
+Largest distance to a group       167.7 um, limit 175 um (run 23: 167.4 um)       26
 holding each kind
 ================================  ==============================================  =====
 
@@ -576,7 +588,7 @@ Item                                                   State
 =====================================================  ==========================================
 Timing views without on-chip variation                 closed: the late and early views are
                                                        optimistic against the sign-off by at
-                                                       most 0.000 ns, tolerance 0.002 ns (run 23's
+                                                       most 0.000 ns, tolerance 0.002 ns (run 26's
                                                        database, ``make handoff
                                                        handoff-compare``), against 0.276 ns for
                                                        views made as release 1.2's were

@@ -842,6 +842,21 @@ load, and early register groups are delayed by buf_1 pads only where the balance
 needs them. Buffers of the tree builder stand up to 600 um apart, and
 the nets that this leaves over the fanout limit are split after the tree.
 
+The SRAM halos stand in rows with channels of about 20 um between them, and routed
+clock wires do not take those channels but run round the row's end: in run 25 the
+input wire of a dsp leaf buffer at (672, 888) ran out to x = 1146 um, and that leaf's
+registers were the dsp tree's latest. The tree builder times Manhattan wires and
+does not see this. After the split, the tree stage therefore takes each tree net
+whose loads a row parts, a row being the halos widened by 12 um on every side, so
+that channels narrower than 24 um count as closed (flow/clock_tree.tcl,
+unwall_tree_nets). A load across a row from its driver's other loads moves to the
+nearest net below the same gate or mux, at the same number of buffers from it, that
+has room under the fanout limit and whose driver it reaches without crossing a row.
+A buffer across a row from all its loads moves to them, out of the halos, and when
+it moves more than 200 um a copy of its feeder, beside the feeder, drives it alone,
+so that the feeder's other loads keep their wire. SRAM clock pins lie inside their
+halos and are left where they are.
+
 The insertion budget of 2.7 ns runs from the clock port through the controller and
 any functional gate to every flop and SRAM clock pin. The port, its repeated wire,
 the capture gate and the mux take about 0.6 ns, which leaves 2.1 ns for the tree. A
@@ -882,7 +897,9 @@ extractions of the routed layout, and times them in shift mode
   typical corner, against the limit of 0.15 ns. Where the sinks stand in one group,
   or the input net has no room for a copy, the buffer itself moves to the centre of
   its sinks, so that the long wire lies ahead of it and drives one pin, and its
-  feeder is sized as for a copy. In run 22 the tree builder had put the leaf buffers
+  feeder is sized as for a copy. A centre, for a move or a copy, that lies in an
+  SRAM's halo widened by 12 um is moved to the nearest edge of it: in run 25 a
+  buffer moved into u_coef_ram's halo was put back 67 um away by legalization. In run 22 the tree builder had put the leaf buffers
   of two gated banks (u_combiner/power_clk, u_regs/request_clk) in a column up to
   325 um from their registers, and 8 register clock pins saw 0.179 to 0.207 ns at the
   typical corner.
@@ -910,7 +927,8 @@ extractions of the routed layout, and times them in shift mode
   at a time, each timed on the extraction, and one that takes the tree's latest
   register past the latest of all trees is taken out again.
 - Every net that these edits change gets a new global route under a new name, and
-  is routed again with the repair round's cells. Repair rounds go on, four at
+  is routed again with the repair round's cells; after routing each such net takes
+  its own name back, so that a port's net keeps the port's name (run 25). Repair rounds go on, four at
   most, while a pin is over its slew limit, the setup slack is negative or the hold
   slack is below 0.01 ns, and a fourth round that leaves a pin over its limit or a
   negative slack stops the stage with an error (run 21's ended with -0.013 ns of

@@ -737,6 +737,8 @@ lock,design,bench,mutants,coverage --out build/signoff/bench``, run on 2026-12-2
 commit 07d54a9 (the RTL of commit 15d8046), again caught 26 of 30 and 20 of 20 with
 ``rlm_tb`` alone. Its four survivors are those listed above: the gate wrapper's
 clock stuck at 1, ``u_interf.queue[105]`` and the two ``rlm_sram_sp`` mutants.
+The sign-off of run 26 (release 1.4's RTL, commit 3a107b3) caught 26 of 30 and 20 of
+20 with ``rlm_tb`` alone, with the same four survivors (runs/run26.rst).
 
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were

@@ -286,6 +286,15 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router violations
      - 1,400,971
      - run25.rst
+   * - 26, make signoff from a clean checkout at commit 3a107b3 (release 1.4)
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - +0.534
+     - 0.00
+     - +0.030
+     - 0
+     - 0 router violations
+     - 1,376,397
+     - run26.rst
 
 RTL freeze
 ==========

@@ -14,31 +14,32 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/run23.png" width="420" alt="Routed rlm, run 23: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
+<img src="runs/run26.png" width="420" alt="Routed rlm, run 26: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.3 (commit 6b027c9, run 23) is the signed-off release.** It was built by
-`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit 6b027c9
-with an empty build folder (run 23, runs/run23.rst, 1 h 46 min), whose sign-off run
+**Release 1.4 (commit 3a107b3, run 26) is the signed-off release.** It was built by
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit 3a107b3
+with an empty build folder (run 26, runs/run26.rst, 2 h 57 min), whose sign-off run
 ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record`, with all 20 own scripts passing. The release sign-off, `signoff run
-signoff/rlm.toml --release` on run 23's database,
-ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, the record check among them (runs/release.rst).
-To rebuild it, check out 6b027c9 and run `make signoff` with an empty build folder.
+signoff/rlm.toml --release` on run 26's database, RELEASE_RESULT
+(runs/release.rst). To rebuild it, check out 3a107b3 and run `make signoff` with an
+empty build folder.
 
-**The RTL on main is ahead of release 1.3 and is not signed off.** From commit
-1b55eee it mends four defects of release 1.3 (RTL freeze, below), each with a bench
-check that fails on release 1.3's RTL (verification plan, sections 3.7 to 3.10), and
-the interface document and specification state the new behaviour. Commit 4a0689a
-also mends review item DR-48 (an error answer lost to a dsp reset). Neither of its
-two layouts passed sign-off, so the targets table below is still release 1.3's.
-Run 24 (runs/run24.rst) stopped in the timing ECO. Run 25 (runs/run25.rst), a clean
-`make signoff` of commit 1f04554 resumed at the timing ECO with commit fbeeaa8,
-reached the GDS and failed sign-off: three port nets that the ECO routed anew under
-a copy's name were written to the netlist unconnected (DR-52, mended in commit
-0593256 and not yet run), the dsp tree's insertion is 2.831 ns against 2.7 ns
-because of a detour in the tree (DR-54), and five clock pins read 340.2 ps of slew
-(DR-55). DR-49, DR-50 and DR-53 (doc/design_review.rst) are open as well.
+Release 1.4 mends four defects of release 1.3's RTL (RTL freeze, below), each with a
+bench check that fails on release 1.3's RTL (verification plan, sections 3.7 to
+3.10), and review item DR-48 (an error answer lost to a dsp reset); the interface
+document and specification state the new behaviour. Its first two layouts failed:
+run 24 (runs/run24.rst) stopped in the timing ECO, and run 25 (runs/run25.rst)
+failed sign-off on three port nets that the ECO had routed anew under a copy's name
+and written unconnected (DR-52), on the dsp tree's insertion of 2.831 ns against
+2.7 ns (DR-54) and on five clock pins at 340.2 ps (DR-55). Release 1.4's flow gives
+such nets their names back after routing, and its tree stage mends tree nets that
+a row of SRAM halos parts (specification, section 11.4): run 26's dsp insertion is
+2.592 ns and its worst clock-pin slew 104.16 ps. DR-49, DR-50 and DR-53
+(doc/design_review.rst) stay open.
+
+Release 1.3 (commit 6b027c9, run 23, runs/release.rst) stays buildable: check out
+6b027c9 and run `make signoff` with an empty build folder.
 
 Release 1.3 adds 113 spare cell groups for metal-only changes (specification,
 section 14.2): 3,051 cells, every point of the rows within 167.4 um of each kind
@@ -89,41 +90,41 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 23, `make signoff` from a clean checkout of commit 6b027c9
-(release 1.3), recorded in runs/run23.rst; the sign-off's figures are in
-runs/signoff.csv. The RTL on main has not passed sign-off (runs 24 and 25).
+Figures come from run 26, `make signoff` from a clean checkout of commit 3a107b3
+(release 1.4), recorded in runs/run26.rst; the sign-off's figures are in
+runs/signoff.csv. Release 1.3's are in runs/run23.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.138 ns (u_interp lane 0, pilot_im[5] to prod_ii[31]) | run 23, commit 6b027c9 |
-| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner, u_acc0_ram bist_addr[5] to its SRAM) | run 23, commit 6b027c9 |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.379, rx 0.467, apb 0.468 ns | run 23, commit 6b027c9 |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.523, rx 2.334, apb 2.153 ns; shift 2.599 ns | run 23, commit 6b027c9 |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.485 ns | run 23, commit 6b027c9 |
-| Clock-pin slew, typical corner | 150 ps | 102.8 ps (u_interp/window[74]), no pin over | run 23, commit 6b027c9 |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_est0_ram A_BIST_DIN[30] 0.481 ns against 0.595 ns (slow) | run 23, commit 6b027c9 |
-| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 23, commit 6b027c9 |
-| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_regs/u_rx_ack_sync), limit 20 um; 42 of 42 bits on one net | run 23, commit 6b027c9 |
-| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 167.4 um at most | run 23, commit 6b027c9 |
-| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.022 ns pessimism, 4,684 figures | run 23, commit 6b027c9 |
-| Router markers, opens, shorts, antennas | none | none | run 23, commit 6b027c9 |
-| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 23, commit 6b027c9 |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0285 %, VSS 0.0308 % | run 23, commit 6b027c9 |
-| Power, workload | 50 mW (goal) | 29.60 mW (release 1.2: 29.47 mW) | run 23, commit 6b027c9 |
-| Die area | at most 3,220,000 um2 | 3,093,000 um2 (1962.24 x 1576.26 um) | run 23, commit 6b027c9 |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.85 %, 1.250 (core), spare groups counted | run 23, commit 6b027c9 |
-| Element input stall, workload | 0 cycles | 0 | run 23, commit 6b027c9 |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 23, commit 6b027c9 |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 23, commit 6b027c9 |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 23, commit 6b027c9 |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 23, commit 6b027c9 |
-| Coverage, lines and branches, main bench alone | 90 % | 94.1 %, 93.4 % | run 23, commit 6b027c9 |
-| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 520 of 30,845 compare points rest on 20,000 random cycles, not on a proof | run 23, commit 6b027c9 |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | synthesized netlist of release 1.2's sources, which release 1.3 keeps |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 23, commit 6b027c9 |
-| Equivalence, crossings, structure | pass | pass | run 23, commit 6b027c9 |
-| Size | 62,000 cells, 1.5 times at most | 68,796 synthesized cells, 64,389 in the size check | run 23, commit 6b027c9 |
-| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 23, commit 6b027c9 |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.534 ns (u_combiner/angle_request to u_combiner/u_cordic/y[0][2]) | run 26, commit 3a107b3 |
+| Hold, every mode and corner | no negative slack | +0.030 ns (fast corner, u_xbuf/ram_a_wdata[16] to u_xbuf_ram A_DIN[16]) | run 26, commit 3a107b3 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.479, rx 0.310, apb 0.382 ns | run 26, commit 3a107b3 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.592, rx 2.336, apb 1.870 ns; shift 2.585 ns | run 26, commit 3a107b3 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.493 ns | run 26, commit 3a107b3 |
+| Clock-pin slew, typical corner | 150 ps | 104.16 ps (u_interp/gen_queue[0].u_queue/entry[26]), no pin over | run 26, commit 3a107b3 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_acc0_ram A_DIN[5] 0.5635 ns against 0.5952 ns (slow) | run 26, commit 3a107b3 |
+| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 26, commit 3a107b3 |
+| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_xbuf/u_rd_follow_sync), limit 20 um; 42 of 42 bits on one net | run 26, commit 3a107b3 |
+| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 167.7 um at most | run 26, commit 3a107b3 |
+| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.023 ns pessimism, 4,684 figures | run 26, commit 3a107b3 |
+| Router markers, opens, shorts, antennas | none | none | run 26, commit 3a107b3 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 26, commit 3a107b3 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0323 %, VSS 0.026 % | run 26, commit 3a107b3 |
+| Power, workload | 50 mW (goal) | 29.19 mW (release 1.3: 29.60 mW) | run 26, commit 3a107b3 |
+| Die area | at most 3,220,000 um2 | 3,093,000 um2 (1962.24 x 1576.26 um) | run 26, commit 3a107b3 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.87 %, 1.250 (core), spare groups counted | run 26, commit 3a107b3 |
+| Element input stall, workload | 0 cycles | 0 | run 26, commit 3a107b3 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 26, commit 3a107b3 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 26, commit 3a107b3 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 26, commit 3a107b3 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 26, commit 3a107b3 |
+| Coverage, lines and branches, main bench alone | 90 % | 94.3 %, 93.6 % | run 26, commit 3a107b3 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 525 of 30,872 compare points rest on 20,000 random cycles, not on a proof | run 26, commit 3a107b3 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | run 25's synthesized netlist of commit 1f04554, whose RTL release 1.4 keeps; run 26's differs from it only in source attributes |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 26, commit 3a107b3 |
+| Equivalence, crossings, structure | pass | pass | run 26, commit 3a107b3 |
+| Size | 62,000 cells, 1.5 times at most | 68,738 synthesized cells, 64,292 in the size check | run 26, commit 3a107b3 |
+| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 26, commit 3a107b3 |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-55
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
@@ -171,6 +172,18 @@ runs/run23.rst):
 - Sign-off `clocks` on run 22, 8 register clock pins at up to 207.3 ps: tree buffers
   far from their sinks now move to them (DR-44); 102.8 ps on run 23.
 - The own `power-sources` on run 22: the feed points follow the larger die (DR-46).
+
+Open at run 25 and closed in release 1.4 (runs/run25.rst, runs/run26.rst):
+- Sign-off `structure`, `equiv`, `gatesim`, `rtl`, `power` and `ir` on run 25: three
+  port nets that the timing ECO had routed anew under a copy's name were written to
+  the final netlist unconnected (DR-52). The nets now take their names back after
+  routing; every one of these checks passed on run 26.
+- The own clock report on run 25: dsp insertion 2.831 ns against 2.7 ns, from a leaf
+  group hung across the acc1 and coef row of SRAMs, whose routed wire ran round the
+  row's end (DR-54). The tree stage now mends tree nets that a row parts; 2.592 ns
+  on run 26.
+- Sign-off `clocks` on run 25: five request_clk register clock pins at 340.2 ps, a
+  leaf with registers above and below u_coef_ram (DR-55); 104.16 ps on run 26.
 
 signoff/pending is empty. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
@@ -261,10 +274,11 @@ shift on the routed netlist, supply feed points, the ECO stage's extraction chec
 the bench's mutant cases), then writes and checks the hand-off views and compares
 their arcs with the sign-off timing, and prints a summary (scripts/signoff_summary.sh,
 checked on bad cases by `make signoff-summary-bad`, part of CI). It was run as a whole
-from a clean checkout at commit 6b027c9 as run 23 in 1 h 46 min (1 h 12 min of flow,
-43 min of it in the timing ECO's three rounds), and at commit 15d8046 as run 20 in
-3 h 23 min, beside a second
-build for most of that time (2 h 13 min of flow, 1 h 7 min of it in the timing ECO's
+from a clean checkout at commit 3a107b3 as run 26 in 2 h 57 min (1 h 45 min of flow,
+44 min of it in the timing ECO's two rounds), at commit 6b027c9 as run 23 in
+1 h 46 min (1 h 12 min of flow, 43 min of it in the timing ECO's three rounds), and
+at commit 15d8046 as run 20 in 3 h 23 min, beside a second build for most of that
+time (2 h 13 min of flow, 1 h 7 min of it in the timing ECO's
 three rounds). Run 16 of commit 79493d7 took 1 h 31 min on this machine (1 h
 2 min of flow, then the sign-off beside the own scripts); run 15 of commit e3cf54c,
 with the same flow figures, took 3 h 9 min on a slower machine of the same kind, and
@@ -288,6 +302,10 @@ legalization, and the ECO began from setup +0.09496 and +0.11184 ns. A trial bui
 in the work folder gave run 22's figures to the last digit. The cause was not found
 (runs/run23.rst, section 2), so a rebuild of release 1.3 can differ from run 23 from
 the tree stage on, within what the ECO's repair on its own extraction holds.
+
+Run 26 and a trial of its tree stage in the work folder, both on run 25's placed
+database (the same file as run 26's own, SHA-1), gave the same `cts.odb` to the
+last byte.
 
 Run 20 and the build of commit 90b405a beside it (runs/run20.rst, section 5), whose
 synthesized netlists differ only in source attributes, gave
