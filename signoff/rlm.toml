@@ -141,11 +141,15 @@ reason = "record bit 60 is zero by the record format (specification, section 8.4
 # Each names the RTL registers that the netlist lacks, so that their
 # readers are compared over random cycles.
 [[retimed]]
-registers = ["hdr_half", "sf_half", "ctbl_we", "ctbl_addr", "btbl_wdata",
+registers = ["hdr_half", "sf_half", "ctbl_we", "ctbl_addr",
+             "ctbl_wdata[0]", "ctbl_wdata[1]", "ctbl_wdata[2]", "ctbl_wdata[3]", "ctbl_wdata[4]",
+             "ctbl_wdata[5]", "ctbl_wdata[6]", "ctbl_wdata[7]", "ctbl_wdata[8]", "ctbl_wdata[9]",
+             "ctbl_wdata[10]", "ctbl_wdata[11]", "ctbl_wdata[12]", "ctbl_wdata[13]", "ctbl_wdata[14]",
+             "btbl_wdata[15]",
              "noise_rd_prb[1]", "noise_rd_prb[2]", "noise_rd_prb[3]",
              "u_combiner.rotator_valid", "u_combiner.rotator_second", "u_combiner.rotator_imag",
              "u_interf.second_cycle", "u_interf.stage1[9]", "u_interf.stage2[9]", "u_interf.stage3[9]"]
-reason = "each equals another register in every cycle, and synthesis keeps only that one (current_subframe[0], sf_subframe[0] and own_history in u_combiner, btbl_we, btbl_addr and ctbl_wdata in the dsp agent, avg_rd_group in u_mapper, issue_history in u_interf)"
+reason = "each equals another register in every cycle, and synthesis keeps only that one (current_subframe[0], sf_subframe[0] and own_history in u_combiner, btbl_we, btbl_addr, btbl_wdata[0] to [14] and ctbl_wdata[15] in the dsp agent, avg_rd_group in u_mapper, issue_history in u_interf)"
 
 [[retimed]]
 registers = ["sp_wdata[13]", "sp_wdata[14]", "sp_wdata[30]", "sp_wdata[31]",
