@@ -25,7 +25,8 @@ the specification and both plans, and worked the cases of each through them, DR-
 the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
 run 22 (runs/run22.rst), DR-48 to DR-50 from a reading of the register file and
 the interpolator RTL after the four defects of release 1.3 were mended, DR-51
-from run 24 (runs/run24.rst), and DR-52 to DR-55 from run 25 (runs/run25.rst). The
+from run 24 (runs/run24.rst), DR-52 to DR-55 from run 25 (runs/run25.rst), and DR-56 from the release sign-off
+of run 26 (runs/run26.rst, section 6). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -647,3 +648,15 @@ The findings are given in the table below.
      - closed: on run 26 the worst clock-pin slew at the typical corner is 104.16 ps,
        0 of 9,829 pins over 150 ps (run 25: 340.2 ps). The leaf that kept the three
        registers below the SRAM still routed 523 um for a half perimeter of 157 um
+   * - DR-56
+     - The sign-off's ``[[retimed]]`` list named btbl_wdata as a register that the
+       netlist lacks, as release 1.3's netlist did. Synthesis of the mended RTL keeps
+       btbl_wdata[0] to [14] and ctbl_wdata[15] of the equal pairs instead, and the
+       release sign-off on run 26 found ctbl_wdata[0] to [14] without a partner and
+       failed rtl, although the sign-off of make signoff had passed it.
+     - medium
+     - The list names ctbl_wdata[0] to [14] and btbl_wdata[15] (commit aad0dfb).
+       The list has to be read again on every new netlist.
+     - release sign-off, rtl check
+     - closed: the release sign-off with the new list passed rtl 7 of 7 and ended in
+       SIGNOFF PASS rlm: 30 passed

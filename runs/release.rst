@@ -1,7 +1,55 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Releases 1.3 to 1.0 of the rlm hard macro
+.. Releases 1.4 to 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.4
+=====================
+
+Release 1.4 of ``rlm`` is commit aad0dfb: release 1.3 with the RTL mended for four
+defects and review item DR-48 (README, RTL freeze), the timing ECO that gives nets
+routed anew their names back (DR-52), and the tree stage that mends tree nets across
+the rows of SRAM halos (DR-54, DR-55; specification, section 11.4). Its layout and
+views are those of run 26 (``runs/run26.rst``), ``make signoff SIGNOFF_FLAGS="--record
+-j 8"`` from a clean checkout of commit 3a107b3 with an empty build folder. Commit
+aad0dfb changes only records, documents and the sign-off configuration's
+``[[retimed]]`` list after 3a107b3, and no input of a flow stage, so a build of it
+gives run 26's stages. The commits after it change records and documents only.
+
+**The block is signed off.** The sign-off run of run 26 ended in ``SIGNOFF PASS rlm:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 20 own
+scripts of ``make signoff`` passed. The release sign-off,
+``signoff run signoff/rlm.toml --release -j 6`` on run 26's database in the clone of
+that run, ended::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=68738
+    die_area_um2=3.093e+06 core_area_um2=3.0172e+06 cell_area_um2=1.3764e+06
+    wire_length_um=3.866e+06 power_mw=29.186 period_ns=8.695 setup_slack_ns=0.53396
+    hold_slack_ns=0.029561 timed_endpoints=66560 exceptions=34 excepted_endpoints=9352
+    max_delays_ns=89.971
+
+A first release sign-off, with the configuration of commit 3a107b3, failed rtl
+alone (4 of 6 items): it found no partner for ctbl_wdata[0] to [14], and 1,676
+registers behind them differed, where the sign-off of ``make signoff`` had passed
+rtl on the same database and configuration. Synthesis of the mended RTL keeps
+btbl_wdata[0] to [14] and ctbl_wdata[15] of the dsp agent's equal pairs, while the
+``[[retimed]]`` list still named btbl_wdata, as for release 1.3's netlist. Commit
+aad0dfb names the registers that the netlist lacks (DR-56), and the release sign-off
+above ran with it, in the clone of run 26. Why the two sign-off runs judged the
+stale list apart was not traced.
+
+It takes 29.186 mW on the workload (release 1.3: 29.600 mW), with setup +0.534 ns and
+hold +0.030 ns, on release 1.3's die of 3,093,000 um2. The clock report gives a dsp
+insertion of 2.592 ns and 2.585 ns for the latest tree in shift, against 2.7 ns, and
+the worst clock-pin slew at the typical corner is 104.16 ps. Its 12 timing views are
+nowhere more optimistic than the sign-off's timing by more than 0.002 ns (4,684
+figures, largest pessimism +0.023 ns). signoff/pending held no row. Not run: the
+kit's extra DRC rules and the density rules (no fill in the block).
+
+Release 1.3 (commit 6b027c9) stays buildable: check out 6b027c9 and run ``make
+signoff`` with an empty build folder.
 
 =====================
 rlm release 1.3

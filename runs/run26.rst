@@ -204,7 +204,32 @@ Clock-pin slew, typical (ps)            102.8         340.2         104.2
 Power, workload (mW)                    29.60         --            29.19
 ======================================  ============  ============  ============
 
-6 Not run
+6 Release sign-off
+==================
+
+``signoff run signoff/rlm.toml --release -j 6`` ran in the clone of run 26 after
+``make signoff``. The first attempt, from 07:25 UTC with commit 3a107b3's
+configuration, ended in ``SIGNOFF FAIL rlm (not signed off): 29 passed; failed:
+rtl``: 71 RTL registers had no partner, ctbl_wdata[0] to [14] among them, and
+1,676 registers' next states behind them differed. The sign-off of ``make
+signoff`` had passed rtl (7 of 7) on the same database with the same configuration.
+The netlist keeps btbl_wdata[0] to [14] and ctbl_wdata[15] of the dsp agent's equal
+pairs, and the ``[[retimed]]`` list named btbl_wdata, as release 1.3's netlist
+had needed. Commit aad0dfb names ctbl_wdata[0] to [14] and btbl_wdata[15] instead
+(DR-56). The second attempt, from 08:30 UTC with that configuration, ended in::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=68738
+    die_area_um2=3.093e+06 core_area_um2=3.0172e+06 cell_area_um2=1.3764e+06
+    wire_length_um=3.866e+06 power_mw=29.186 period_ns=8.695 setup_slack_ns=0.53396
+    hold_slack_ns=0.029561 timed_endpoints=66560 exceptions=34 excepted_endpoints=9352
+    max_delays_ns=89.971
+
+Its rtl check passed 7 of 7 items, with 525 of 30,872 compare points on 20,000
+random cycles, as in ``make signoff``'s run. Why the two runs judged the stale list
+apart was not traced.
+
+7 Not run
 =========
 
 - The kit's extra DRC rules and the density rules (no fill in the block).

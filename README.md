@@ -16,14 +16,18 @@ shift, capture).
 
 <img src="runs/run26.png" width="420" alt="Routed rlm, run 26: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.4 (commit 3a107b3, run 26) is the signed-off release.** It was built by
+**Release 1.4 (commit aad0dfb, run 26) is the signed-off release.** It was built by
 `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit 3a107b3
 with an empty build folder (run 26, runs/run26.rst, 2 h 57 min), whose sign-off run
 ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels,
 faults, record`, with all 20 own scripts passing. The release sign-off, `signoff run
-signoff/rlm.toml --release` on run 26's database, RELEASE_RESULT
-(runs/release.rst). To rebuild it, check out 3a107b3 and run `make signoff` with an
-empty build folder.
+signoff/rlm.toml --release` on run 26's database with commit aad0dfb's configuration,
+ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, the record check among them (runs/release.rst). Commit aad0dfb differs from
+3a107b3 in records, documents and the sign-off's `[[retimed]]` list alone (DR-56: a
+first release sign-off with 3a107b3's list failed rtl), and in no input of a flow
+stage. To rebuild it, check out aad0dfb and run `make signoff` with an empty build
+folder.
 
 Release 1.4 mends four defects of release 1.3's RTL (RTL freeze, below), each with a
 bench check that fails on release 1.3's RTL (verification plan, sections 3.7 to
@@ -126,7 +130,7 @@ runs/signoff.csv. Release 1.3's are in runs/run23.rst.
 | Size | 62,000 cells, 1.5 times at most | 68,738 synthesized cells, 64,292 in the size check | run 26, commit 3a107b3 |
 | Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 26, commit 3a107b3 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-55
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-56
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
