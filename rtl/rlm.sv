@@ -136,6 +136,7 @@ module rlm
   cfg_t        cfg;
   logic        cfg_req;
   logic        cfg_ack;
+  logic        cfg_busy;
   logic        xbuf_wr_valid;
   logic        xbuf_wr_ready;
   logic [31:0] xbuf_wr_data;
@@ -162,6 +163,7 @@ module rlm
     .cfg_req        (cfg_req),
     .cfg            (cfg),
     .cfg_ack        (cfg_ack),
+    .cfg_busy       (cfg_busy),
     .wr_valid       (xbuf_wr_valid),
     .wr_ready       (xbuf_wr_ready),
     .wr_data        (xbuf_wr_data),
@@ -533,6 +535,7 @@ module rlm
     .cfg           (cfg),
     .cfg_req       (cfg_req),
     .cfg_ack       (cfg_ack),
+    .cfg_busy      (cfg_busy),
     .short_count   (short_count),
     .stray_count   (stray_count),
     .gen           (ingest_gen),

@@ -20,6 +20,7 @@ module rlm_ingest
   input  logic        cfg_req,
   input  cfg_t        cfg,
   output logic        cfg_ack,
+  output logic        cfg_busy,
 
   output logic        wr_valid,
   input  logic        wr_ready,
@@ -155,6 +156,15 @@ module rlm_ingest
       cfg_ack <= 1'b1;
     end else if (!cfg_req_seen) begin
       cfg_ack <= 1'b0;
+    end
+  end
+
+  // Seen low by the register file before it changes cfg for a new apply
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_busy <= 1'b0;
+    end else begin
+      cfg_busy <= cfg_req_seen || cfg_ack;
     end
   end
 

@@ -30,6 +30,7 @@ module rlm_regs
   output cfg_t        cfg,
   output logic        cfg_req,
   input  logic        cfg_ack,
+  input  logic        cfg_busy,
 
   input  logic [15:0] short_count,
   input  logic [15:0] stray_count,
@@ -100,10 +101,15 @@ module rlm_regs
   logic [2:0]  bist_seen;
   logic        bist_done_view;
   logic        cfg_ack_seen;
+  logic        cfg_busy_seen;
   logic        rx_ack;
   logic        rx_ack_seen;
+  logic        rx_busy;
+  logic        rx_busy_seen;
   logic        dsp_ack;
   logic        dsp_ack_seen;
+  logic        dsp_busy;
+  logic        dsp_busy_seen;
 
   // Transfer
   state_t      state;
@@ -114,9 +120,10 @@ module rlm_regs
   logic        remote;
   logic        remote_dsp;
   logic        remote_blocked;
-  logic        remote_ack;
+  logic        remote_busy;
   logic [31:0] local_value;
   logic        request_ack;
+  logic        request_busy;
   logic        request_in_reset;
 
   // Held request toward an agent
@@ -186,6 +193,35 @@ module rlm_regs
     .rst_n(apb_rst_n),
     .d    (dsp_ack),
     .q    (dsp_ack_seen)
+  );
+
+  // An agent counts as busy until it is seen free after an apb reset,
+  // because the request that the reset cut may still be running there.
+  rlm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_rx_busy_sync (
+    .clk  (apb_clk),
+    .rst_n(apb_rst_n),
+    .d    (rx_busy),
+    .q    (rx_busy_seen)
+  );
+
+  rlm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_dsp_busy_sync (
+    .clk  (apb_clk),
+    .rst_n(apb_rst_n),
+    .d    (dsp_busy),
+    .q    (dsp_busy_seen)
+  );
+
+  rlm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_cfg_busy_sync (
+    .clk  (apb_clk),
+    .rst_n(apb_rst_n),
+    .d    (cfg_busy),
+    .q    (cfg_busy_seen)
   );
 
   rlm_sync #(
@@ -259,8 +295,9 @@ module rlm_regs
   // ---------------------------------------------------------------
   // Transfer
   // ---------------------------------------------------------------
-  assign remote_ack       = remote_dsp ? dsp_ack_seen : rx_ack_seen;
+  assign remote_busy      = remote_dsp ? dsp_busy_seen : rx_busy_seen;
   assign request_ack      = request_dsp ? dsp_ack_seen : rx_ack_seen;
+  assign request_busy     = request_dsp ? dsp_busy_seen : rx_busy_seen;
   assign request_in_reset = request_dsp ? dsp_in_reset : rx_in_reset;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
@@ -276,10 +313,10 @@ module rlm_regs
       case (state)
         IDLE: begin
           if (transfer_start && remote && !remote_blocked) begin
-            state       <= remote_ack ? WAIT_FREE : REQUEST;
+            state       <= remote_busy ? WAIT_FREE : REQUEST;
             request_dsp <= remote_dsp;
-            rx_request  <= !remote_dsp && !remote_ack;
-            dsp_request <= remote_dsp && !remote_ack;
+            rx_request  <= !remote_dsp && !remote_busy;
+            dsp_request <= remote_dsp && !remote_busy;
           end else if (transfer_start) begin
             state       <= RESPOND;
             apb_pready  <= 1'b1;
@@ -288,14 +325,14 @@ module rlm_regs
           end
         end
 
-        // The previous request's acknowledge is still falling
+        // The agent still ends the previous request
         WAIT_FREE: begin
           if (request_in_reset) begin
             state       <= RESPOND;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= 32'd0;
-          end else if (!request_ack) begin
+          end else if (!request_busy) begin
             state       <= REQUEST;
             rx_request  <= !request_dsp;
             dsp_request <= request_dsp;
@@ -465,7 +502,7 @@ module rlm_regs
   // ---------------------------------------------------------------
   // An apb reset queues the defaults. The end of an rx reset queues the
   // applied values again.
-  assign apply_start = (apply_state == APPLY_IDLE) && apply_queued;
+  assign apply_start = (apply_state == APPLY_IDLE) && apply_queued && !cfg_busy_seen;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -474,7 +511,7 @@ module rlm_regs
     end else begin
       case (apply_state)
         APPLY_IDLE: begin
-          if (apply_queued) begin
+          if (apply_start) begin
             apply_state <= APPLY_REQUEST;
             cfg_req     <= 1'b1;
           end
@@ -538,6 +575,7 @@ module rlm_regs
     .request    (rx_request),
     .select     (request_select[1:0]),
     .ack        (rx_ack),
+    .busy       (rx_busy),
     .value      (rx_value),
     .short_count(short_count),
     .stray_count(stray_count),
@@ -555,6 +593,7 @@ module rlm_regs
     .index        (request_index),
     .wdata        (request_wdata),
     .ack          (dsp_ack),
+    .busy         (dsp_busy),
     .error        (dsp_error),
     .value        (dsp_value),
     .interp_cycles(interp_cycles),

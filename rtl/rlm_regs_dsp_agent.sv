@@ -16,6 +16,7 @@ module rlm_regs_dsp_agent (
   input  logic [7:0]  index,
   input  logic [31:0] wdata,
   output logic        ack,
+  output logic        busy,
   output logic        error,
   output logic [31:0] value,
 
@@ -118,6 +119,16 @@ module rlm_regs_dsp_agent (
       ack <= 1'b1;
     end else if (!request_seen) begin
       ack <= 1'b0;
+    end
+  end
+
+  // The apb side starts a request only once this has been seen low, since
+  // a request that its reset cut can still hold a table for a window.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= request_seen || ack || ctbl_req || btbl_req;
     end
   end
 

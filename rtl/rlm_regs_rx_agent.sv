@@ -12,6 +12,7 @@ module rlm_regs_rx_agent (
   input  logic        request,
   input  logic [1:0]  select,
   output logic        ack,
+  output logic        busy,
   output logic [15:0] value,
 
   input  logic [15:0] short_count,
@@ -35,6 +36,14 @@ module rlm_regs_rx_agent (
       ack <= 1'b1;
     end else if (!request_seen) begin
       ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= request_seen || ack;
     end
   end
 

@@ -181,11 +181,11 @@ reason = "tester input, two flops into dsp_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingest.cfg_ack", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.hold",
+from   = ["u_ingest.cfg_ack", "u_ingest.cfg_busy", "u_mbist.bist_done", "u_mbist.bist_fail", "u_mbist.hold",
           "u_regs.cfg_req", "u_regs.dsp_request", "u_regs.rx_request",
-          "u_regs.u_dsp_agent.ack", "u_regs.u_rx_agent.ack",
+          "u_regs.u_dsp_agent.ack", "u_regs.u_dsp_agent.busy", "u_regs.u_rx_agent.ack", "u_regs.u_rx_agent.busy",
           "u_xbuf.rd_follow", "u_xbuf.rd_request", "u_xbuf.wr_follow", "u_xbuf.wr_request"]
-reason = "toggle and level handshakes of the register agents, the configuration transfer, the MBIST status and the buffer flushes"
+reason = "level handshakes of the register agents and the configuration transfer with their busy levels, the MBIST status and the buffer flushes"
 
 [[crossing]]
 scheme = "synchroniser"

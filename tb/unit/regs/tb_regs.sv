@@ -27,6 +27,7 @@ module tb_regs;
   cfg_t        cfg;
   logic        cfg_req;
   logic        cfg_ack;
+  logic        cfg_busy;
   logic [15:0] short_count = 16'd0;
   logic [15:0] stray_count = 16'd0;
   logic [3:0]  gen = 4'd0;
@@ -74,9 +75,11 @@ module tb_regs;
       req_stage0 <= 1'b0;
       req_seen   <= 1'b0;
       cfg_ack    <= 1'b0;
+      cfg_busy   <= 1'b0;
     end else begin
       req_stage0 <= cfg_req;
       req_seen   <= req_stage0;
+      cfg_busy   <= req_seen || cfg_ack;
       if (req_seen && !cfg_ack && $urandom_range(0, take_odds) == 0) begin
         cfg_ack <= 1'b1;
         takes.push_back(cfg);
