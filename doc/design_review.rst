@@ -566,8 +566,9 @@ The findings are given in the table below.
      - medium
      - None in this release. The apb side would have to wait, after its reset, until
        the agent is free, or tag each request.
-     - none
-     - open: no run reaches the window
+     - backpressure run, apb resets in a coefficient read's wait (verification plan,
+       section 3.11)
+     - open: the backpressure run fails at its first try on the RTL of release 1.4
    * - DR-50
      - A coefficient table access also waits while the interpolator drains a window
        into the lanes' credits and while its issue stalls behind ``ind_ready`` low, so

@@ -169,6 +169,11 @@ Command                           Action
 ``table_write_reset INDEX FIRST   cuts TBL_DATA writes by apb resets from FIRST to
 LAST LENGTH``                     LAST ns into the access, then reads the tables back
                                   (section 3.9)
+``table_wait_reset`` and six      reads coefficient word INDEX and cuts its wait by
+values                            an apb reset of LENGTH ns from DELAY ns into it,
+                                  then writes TBL_ADDR = ADDR unless it is 0 and
+                                  makes a table access, a write when WRITE is 1,
+                                  within LIMIT dsp_clk cycles (section 3.11)
 ``end``                           waits for the rest of the current segment, checks,
                                   prints the figures and the verdict
 ================================  ====================================================
@@ -255,8 +260,10 @@ Every registered output changes just after a rising edge of its clock, while the
 clock is still high. A further monitor, armed with the others, fails the run when one
 of them changes while its clock is low: ``elem_ready`` on rx_clk, ``ind_valid``,
 ``ind_data``, ``bist_done`` and ``bist_fail`` on dsp_clk, and ``apb_pready``,
-``apb_prdata`` and ``apb_pslverr`` on apb_clk. The other checks sample at the falling
-edge, so a root clock inverted inside a clock controller would pass them.
+``apb_prdata`` and ``apb_pslverr`` on apb_clk. The apb outputs are not checked while
+``rst_apb_n`` is low, because the reset clears them at once in either phase of
+apb_clk. The other checks sample at the falling edge, so a root clock inverted inside
+a clock controller would pass them.
 
 3.3 Reset of one domain
 -----------------------
@@ -350,6 +357,8 @@ Element after an ``ind_ready`` hold    2,048 rx_clk cycles after the stop ends
 ``wait_records`` and ``end``           500 us
 STATUS after a reset                   1,000 reads
 ``table_read``                         LIMIT dsp_clk cycles from its setup phase
+Access after the reset of              LIMIT dsp_clk cycles from its setup phase
+``table_wait_reset``
 Whole run                              300 us, plus 100 us for each ``cfg``,
                                        ``apb_read``, ``apb_err``, ``reset``,
                                        ``mbist_reset``, ``bist_start`` without a rise,
@@ -357,11 +366,12 @@ Whole run                              300 us, plus 100 us for each ``cfg``,
                                        and reset position of ``table_write_reset``, the
                                        length of each reset, the DELAY of each
                                        ``mbist_reset`` and the LIMIT of each
-                                       ``table_read``, 2 ms for each ``tables``,
-                                       ``tables_check``, ``mbist``, rise of
-                                       ``bist_start`` and ``table_write_reset``, four rx_clk
-                                       cycles for each element, the ``gap`` cycles and
-                                       ``ind_ready`` holds, 500 us for each
+                                       ``table_read`` and ``table_wait_reset``, 200 us
+                                       for each ``table_wait_reset``, 2 ms for each
+                                       ``tables``, ``tables_check``, ``mbist``, rise of
+                                       ``bist_start`` and ``table_write_reset``, four
+                                       rx_clk cycles for each element, the ``gap``
+                                       cycles and ``ind_ready`` holds, 500 us for each
                                        ``wait_records`` and 650 us for ``end``, and
                                        400 us for ``+test_modes``
 =====================================  ================================================
@@ -401,12 +411,13 @@ R = 1. It leaves about 400 cycles for the request's two crossings and the access
 it is well below the 9,256 cycles of two reads, so an access that waits across a
 window boundary fails.
 
-The backpressure run ends with six subframes of reference symbols alone at R = 1
-without neighbors (specification, section 3.1: a missing symbol is absent from the
-stream). A window then arrives every 1,440 dsp_clk cycles, faster than the
-interpolator estimates one, so the input is held back and a window always waits.
-After two subframes, a read of coefficient word 0 starts in the background. Its word
-is checked against coef.hex, and the records of the stream against the model.
+After its ``ind_ready`` holds, the backpressure run streams six subframes of
+reference symbols alone at R = 1 without neighbors (specification, section 3.1: a
+missing symbol is absent from the stream). A window then arrives every 1,440 dsp_clk
+cycles, faster than the interpolator estimates one, so the input is held back and a
+window always waits. After two subframes, a read of coefficient word 0 starts in the
+background. Its word is checked against coef.hex, and the records of the stream
+against the model.
 
 3.9 apb reset in a table write
 ------------------------------
@@ -445,6 +456,69 @@ flush (specification, section 4.3). The pulses are shorter than that allowance, 
 the port monitors leave ``elem_ready`` unchecked in them. The steps complete no
 subframe and expect no record.
 
+3.11 apb reset in a table read's wait
+-------------------------------------
+
+A TBL_DATA read returns the word at INDEX of the selected table and a write writes it
+(*Hengelo-RLM interface*, section 2.2), and an APB access in the first cycle after a
+reset is taken normally once ``apb_pready`` is high (section 4). An apb reset returns
+the register file to its defaults while ingest and the dsp units run on
+(specification, section 11.2), so a coefficient read that the reset cuts can still be
+waiting for the interpolator in the dsp domain when the next access starts. That
+access may wait until the cut read has ended, but it must make its own access
+(DR-49).
+
+The backpressure run ends with nine ``table_wait_reset`` tries in a stream of
+reference symbols alone at R = 1. A gap of 8,063 rx_clk cycles, three reads of the
+table, first lets the interpolator finish the windows that the stream before has
+queued. Each try is placed 160 elements (2.6 us) into symbol 0 of a subframe, so the
+interpolator has just started to read the coefficient table for the window before it
+and no other window waits. TBL_ADDR is written with 73 and a TBL_DATA read starts,
+which waits for that window's read. ``rst_apb_n`` falls 1,010 to 2,978 ns after the
+setup phase of the read begins, in steps of 246 ns that move the fall through the
+phases of apb_clk, and stays low for 50 to 75 ns. The master drops ``apb_psel`` at the
+next apb_clk edge. A read that has ended before the reset fails the try, since it
+leaves nothing to cut.
+
+In the first apb_clk cycle after the release, one of the accesses of the table below
+starts, in turn, three tries each. TBL_ADDR reads 0 after the reset, so the first
+kind reads coefficient word 0.
+
+====================================  ====================  ==============================
+Access after the reset                Word                  Checks
+====================================  ====================  ==============================
+TBL_DATA read                         coefficient word 0    word of coef.hex, then
+                                                            TBL_ADDR reads 0x001
+TBL_ADDR = 0x00C, TBL_DATA read       coefficient word 12   word of coef.hex, then
+                                                            TBL_ADDR reads 0x00D
+TBL_ADDR = 0x1FF, TBL_DATA write of   BLER word 255         TBL_ADDR reads 0x100, then the
+0x0001                                (0 in bler.hex)       word reads 0x0001
+====================================  ====================  ==============================
+
+Each access must end without PSLVERR within 10,062 dsp_clk cycles of its setup phase,
+twice the LIMIT of ``table_read`` (section 3.8), since it can wait for the rest of the
+cut read and then for a window's read of its own. The BLER word is then written back
+with its value from bler.hex. The records of the run use BLER words 151 to 166, so the
+write changes none of them.
+
+Each reset also applies the default configuration (*Hengelo-RLM interface*, section
+2.1). The run applies the defaults itself one subframe before the first try, and the
+stream of the tries comes from PCI 0 with sequence offset 0, beside a neighbor of
+PCI 2 at -6 dB that the defaults do not monitor, so an apply after a reset changes
+only GEN. The stream pauses during a try, so the apply is written ahead of the next
+element, 416 elements before the take point, and the model gives the generation of
+every record. The records are checked as in the rest of the run, and no segment is
+opened.
+
+On the RTL of release 1.4 the run fails at the first try, where coefficient word 0
+reads 0x0FADFE25, the cut read's word 73. A copy of the testbench that reports each
+try and goes on was run on 42 tries, with the reset placed at random in the same
+ranges. On that RTL all 42 failed, 14 of each access: each read returned word 73 and
+each written word read back as 0, while every access ended without PSLVERR and with
+INDEX stepped. On an RTL in which the register file waits after an apb reset until the dsp
+agent is seen free, all 42 passed, and each access after a reset ended 4,078 to 4,294
+dsp_clk cycles after its setup phase.
+
 4 Runs
 ======
 
@@ -480,11 +554,13 @@ framing         short symbols, a gap inside a symbol, stray elements,
                 (section 3.10)
 config          changes of R and of the neighbor set at several offsets     DR-05,
                 from a subframe boundary                                    DR-08
-backpressure    ``ind_ready`` held low for eight subframes
+backpressure    ``ind_ready`` held low for eight subframes                  DR-49
                 (``+ind_hold=40248``), so that the input stops about four
                 subframes in and stays stopped for the rest of the hold,
                 then released, then random; then a coefficient read
-                during a stream of reference symbols alone (section 3.8)
+                during a stream of reference symbols alone (section 3.8);
+                then nine apb resets in a coefficient read's wait, each
+                followed by a table access (section 3.11)
 tables          the test-mode sequence of section 5 (``+test_modes``),      DR-07
                 then identity, reset values, PSLVERR on unmapped
                 addresses, staged registers, table load; then apb resets
@@ -507,7 +583,7 @@ low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
 
 The sign-off takes at most twelve runs of the testbench, so the checks of sections 3.7
-to 3.10 are appended to the runs of their topic and follow every earlier check of the
+to 3.11 are appended to the runs of their topic and follow every earlier check of the
 run. The hold of ``bist_start`` from time zero is the exception: it opens the mbist
 run, and a test that it starts ends that run before its other checks. The
 requirements that these checks cover are given in the table below.
@@ -524,6 +600,9 @@ An apb reset keeps the tables, and a      specification 4.1, 10 and   tables    
 request's address and data stay stable    11.2
 The first symbol after every flush,       specification 3.1, 3.3      framing       3.10
 resumed in the middle, is short           and 3.6
+A table access after an apb reset makes   interface 2.2 and 4,        backpressure  3.11
+its own access while the one that the     specification 11.2
+reset cut still waits
 ========================================  ==========================  ============  =======
 
 The findings of the design review that this testbench does not cover are the glitch
@@ -622,8 +701,11 @@ sign-off command does. It prints the time of each run. ``make -C tb run TEST=NAM
 builds if needed and makes the run of case NAME with its plusargs. Each run writes its
 log to ``build/tb/run.NAME.log``, whose last line but one gives the simulated time. The
 twelve runs together must take less than 40 s, because the gate-level and mutant checks
-repeat them many times. They simulate 11.9 ms in all, 1.4 ms of it for the checks of
-sections 3.7 to 3.10, and take about 30 s. The sign-off command
+repeat them many times. Without the tries of section 3.11 they simulate 11.9 ms in all
+on the RTL of release 1.4, 1.4 ms of it for the checks of sections 3.7 to 3.10, and
+take about 30 s. The tries add 0.54 ms to the backpressure run, and in runs on a
+shared machine with the RTL of the DR-49 change its time rose from about 4 s to
+about 6 s. The sign-off command
 builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with
 ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 

@@ -41,6 +41,26 @@ TABLE_READ_LIMIT = SUBFRAME_DSP_CYCLES
 STARVE_SUBFRAMES = 6
 STARVE_READ_AFTER = 2
 
+# apb resets in a coefficient read's wait, and the accesses after them: the TBL_ADDR
+# written first (0 for none) and whether TBL_DATA is written
+WAIT_INDEX = 73
+WAIT_ACCESSES = ((0x000, 0), (0x00C, 0), (0x1FF, 1))
+WAIT_TRIES = 9
+WAIT_DELAY_FIRST_NS = 1010
+WAIT_DELAY_STEP_NS = 246
+WAIT_LENGTH_FIRST_NS = 50
+WAIT_LENGTH_LAST_NS = 75
+
+# Elements of symbol 0 ahead of each try (2.6 us), so that the interpolator has started
+# the window before it, with the take point 416 elements on
+WAIT_ELEMENT = 160
+
+# The gap drains the windows queued by the stream before it, three reads of the table
+WAIT_DRAIN_CYCLES = int(3 * TABLE_READ_LIMIT * DSP_PERIOD_NS / RX_PERIOD_NS)
+
+# The access after the reset can wait for the cut read's window and then for its own
+WAIT_LIMIT = 2 * TABLE_READ_LIMIT
+
 # apb reset positions in a TBL_DATA write, ns after its setup phase begins
 CUT_FIRST_NS = 27
 CUT_LAST_NS = 49
@@ -97,10 +117,11 @@ class Cell:
 
 
 class Air:
-    def __init__(self, cells, noise_db, offset_hz=0.0):
+    def __init__(self, cells, noise_db, offset_hz=0.0, seq_offset=SEQ_OFFSET):
         self.cells = [(cell, 10 ** (gain_db / 20)) for cell, gain_db in cells]
         self.noise = 10 ** (noise_db / 20)
         self.offset_hz = offset_hz
+        self.seq_offset = seq_offset
 
 
 def synthesize(air, subframe, symbol, time, source):
@@ -114,7 +135,7 @@ def synthesize(air, subframe, symbol, time, source):
         if not cell.loaded:
             values[:] = 0
         if symbol in model.REF_SYMBOLS:
-            signs = model.pilot_signs(cell.pci, subframe, symbol, SEQ_OFFSET)
+            signs = model.pilot_signs(cell.pci, subframe, symbol, air.seq_offset)
             reference = np.array([complex(a, b) for a, b in signs]) / math.sqrt(2)
             for port in (0, 1):
                 offset = model.pilot_offset(cell.pci, port, symbol)
@@ -219,8 +240,8 @@ class Case:
         self.command("end")
 
 
-def scene(source, cells, noise_db, offset_hz=0.0):
-    return Air([(Cell(pci, source), gain) for pci, gain in cells], noise_db, offset_hz)
+def scene(source, cells, noise_db, offset_hz=0.0, seq_offset=SEQ_OFFSET):
+    return Air([(Cell(pci, source), gain) for pci, gain in cells], noise_db, offset_hz, seq_offset)
 
 
 def configure(own, n1=None, n2=None, reps=0, **extra):
@@ -455,7 +476,8 @@ def case_config():
 
 def case_backpressure():
     case = Case("backpressure", 107, "ind_ready held low until the input stops, then released; "
-                "coefficient read while windows queue", first_subframe=9)
+                "coefficient read while windows queue; apb resets in a coefficient read's wait",
+                first_subframe=9)
     air = scene(case.source, [(150, 0.0), (152, -6.0)], -20.0)
     case.cfg(configure(150, 152, reps=0))
     case.command("tables")
@@ -479,8 +501,35 @@ def case_backpressure():
     case.reference_symbols(air, 4 * STARVE_READ_AFTER)
     case.command("table_read 0 0 %d" % TABLE_READ_LIMIT)
     case.reference_symbols(air, 4 * (STARVE_SUBFRAMES - STARVE_READ_AFTER))
+    wait_resets(case, air)
     case.end()
     return case
+
+
+def wait_resets(case, air):
+    # An apb reset applies the defaults, so the tries run on a cell that the defaults
+    # monitor and only GEN changes at each take. One subframe of reference symbols
+    # between tries completes one window, which the interpolator starts at once.
+    default = scene(case.source, [(0, 0.0), (2, -6.0)], -20.0, seq_offset=0)
+
+    # Drain, then the defaults applied over one more subframe of the first cell
+    case.command("gap %d" % WAIT_DRAIN_CYCLES)
+    case.cfg(Config())
+    case.reference_symbols(air, 4)
+
+    for number in range(WAIT_TRIES):
+        address, write = WAIT_ACCESSES[number % len(WAIT_ACCESSES)]
+        delay = WAIT_DELAY_FIRST_NS + number * WAIT_DELAY_STEP_NS
+        length = WAIT_LENGTH_FIRST_NS + round(number * (WAIT_LENGTH_LAST_NS - WAIT_LENGTH_FIRST_NS)
+                                              / (WAIT_TRIES - 1))
+        while case.time % model.SYMBOLS:
+            case.time += 1
+        case.begin(default)
+        case.emit(WAIT_ELEMENT)
+        case.command("table_wait_reset %d %d %d 0x%03X %d %d"
+                     % (WAIT_INDEX, delay, length, address, write, WAIT_LIMIT))
+        case.emit()
+        case.reference_symbols(default, 3)
 
 
 def case_tables():
@@ -744,6 +793,7 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `short_count EXP` | Read SHORT_COUNT and check that it equals EXP. The failure gives its rise since the previous `short_count`. |
 | `table_read TABLE INDEX LIMIT` | Write TBL_ADDR and read TBL_DATA in the background while the following commands drive elements. The word must equal the one of coef.hex (TABLE 0) or bler.hex (TABLE 1), and the read must end within LIMIT dsp_clk cycles of its setup phase. Later APB accesses wait for it. |
 | `table_write_reset INDEX FIRST LAST LENGTH` | For each delay D from FIRST to LAST ns, write BLER word INDEX + D - FIRST with its own value and assert the apb reset D ns after the setup phase begins, for LENGTH ns. Coefficient word 0 is read after each, and both tables after the last. No `elements` command may follow. |
+| `table_wait_reset INDEX DELAY LENGTH ADDR WRITE LIMIT` | Write TBL_ADDR = INDEX, start a TBL_DATA read of coefficient word INDEX, and DELAY ns after its setup phase begins assert the apb reset for LENGTH ns. The read must still wait then. In the first apb_clk cycle after the release, write TBL_ADDR = ADDR (unless ADDR is 0, its reset value) and then read TBL_DATA (WRITE = 0) or write it with bit 0 of the word inverted (WRITE = 1, BLER words only). The access must end within LIMIT dsp_clk cycles of its setup phase, without PSLVERR, with the word of coef.hex or bler.hex, and INDEX must step. A written word is read back and then restored. The stream pauses during the command. |
 | `end` | Wait for every expected record, check them and print the figures. |
 
 The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records

@@ -989,6 +989,15 @@ class Chain:
         elif name == "short_count":
             if fields[1] == "?":
                 line = "short_count %d" % self.ingest.short_count
+        elif name == "table_wait_reset":
+            # The stream pauses in the command, so the apb reset's default apply is
+            # written ahead of the next element. No record is lost.
+            if self.dsp.coef is None:
+                raise ModelError("%s without loaded tables" % name)
+            if len(fields) != 7 or (int(fields[5]) and not int(fields[4], 0) & 0x100):
+                raise ModelError("bad command: " + line)
+            self.apply_positions.append((position, self.ingest.window_open))
+            self.applies.reset(position + APPLY_LATENCY)
         elif name in ("table_read", "table_write_reset"):
             if self.dsp.coef is None:
                 raise ModelError("%s without loaded tables" % name)

@@ -372,6 +372,20 @@ def test_table_write_reset_ends_stream():
     raise AssertionError("elements after table_write_reset accepted")
 
 
+def test_table_wait_reset_refusals():
+    # a write to the coefficient table, and a reset with an apply in flight
+    elements = [(0x0B, subcarrier, 0) for subcarrier in range(192)]
+    for commands in (["tables", "table_wait_reset 73 1000 50 0x00C 1 10062", "end"],
+                     ["tables", "elements 0 10", "cfg 1 0 0 0 0 0 0 18 3940 266 1311 6554",
+                      "table_wait_reset 73 1000 50 0x000 0 10062", "elements 10 10", "end"]):
+        chain = model.Chain(elements, coefficients.coefficient_table(), coefficients.bler_table())
+        try:
+            chain.run(commands)
+        except model.ModelError:
+            continue
+        raise AssertionError("table_wait_reset sequence accepted: %s" % commands)
+
+
 def test_committed_cases():
     # the committed records must follow from the committed inputs
     for name in gen_cases.CASE_NAMES:

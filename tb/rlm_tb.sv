@@ -242,6 +242,7 @@ module rlm_tb;
     CMD_SHORT_COUNT,
     CMD_TABLE_READ,
     CMD_TABLE_WRITE_RESET,
+    CMD_TABLE_WAIT_RESET,
     CMD_END
   } command_kind_t;
 
@@ -347,6 +348,7 @@ module rlm_tb;
       "short_count":  begin command.kind = CMD_SHORT_COUNT;  count = 1;  end
       "table_read":   begin command.kind = CMD_TABLE_READ;   count = 3;  end
       "table_write_reset": begin command.kind = CMD_TABLE_WRITE_RESET; count = 4; end
+      "table_wait_reset":  begin command.kind = CMD_TABLE_WAIT_RESET;  count = 6; end
       "end":          begin command.kind = CMD_END;          count = 0;  end
       default: begin
         fail($sformatf("commands.txt line %0d: unknown command '%s'", line_number, words[0]));
@@ -440,7 +442,8 @@ module rlm_tb;
     uses_tables   = 1'b0;
     foreach (commands[i]) begin
       if (commands[i].kind == CMD_ELEMENTS) uses_elements = 1'b1;
-      if (commands[i].kind inside {CMD_TABLES, CMD_TABLES_CHECK, CMD_TABLE_READ, CMD_TABLE_WRITE_RESET}) begin
+      if (commands[i].kind inside {CMD_TABLES, CMD_TABLES_CHECK, CMD_TABLE_READ, CMD_TABLE_WRITE_RESET,
+                                   CMD_TABLE_WAIT_RESET}) begin
         uses_tables = 1'b1;
       end
     end
@@ -543,6 +546,12 @@ module rlm_tb;
               && command.arg[0] + command.arg[2] - command.arg[1] <= 255
               && command.arg[3] >= 1 && fits(command.arg[3], 10);
           limit += 2_000_000.0 + 100_000.0 * (command.arg[2] - command.arg[1] + 1);
+        end
+        CMD_TABLE_WAIT_RESET: begin
+          good = fits(command.arg[0], 8) && command.arg[1] >= 1 && fits(command.arg[1], 20)
+              && command.arg[2] >= 1 && fits(command.arg[2], 10) && fits(command.arg[3], 9) && fits(command.arg[4], 1)
+              && (command.arg[4] == 0 || command.arg[3][8]) && command.arg[5] >= 1 && fits(command.arg[5], 20);
+          limit += 200_000.0 + dsp_period * command.arg[5];
         end
         CMD_APB_READ: begin
           good = fits(command.arg[0], 12) && fits(command.arg[1], 32) && fits(command.arg[2], 32);
@@ -1026,8 +1035,9 @@ module rlm_tb;
     if (checks_armed && !dsp_clk) fail("ind_valid, ind_data, bist_done or bist_fail changed while dsp_clk was low");
   end
 
+  // An apb reset clears them at once, in either phase of apb_clk.
   always @(apb_pready or apb_prdata or apb_pslverr) begin
-    if (checks_armed && !apb_clk) fail("apb_pready, apb_prdata or apb_pslverr changed while apb_clk was low");
+    if (checks_armed && !apb_clk && rst_apb_n) fail("apb_pready, apb_prdata or apb_pslverr changed while apb_clk was low");
   end
 
   // ---------------------------------------------------------------
@@ -1426,6 +1436,106 @@ module rlm_tb;
     end
     check_tables($sformatf("after apb resets in TBL_DATA writes of BLER words %0d to %0d",
                            first_index, first_index + last_ns - first_ns));
+  endtask
+
+  // ---------------------------------------------------------------
+  // apb reset in a table read's wait
+  // ---------------------------------------------------------------
+  // rst_apb_n falls delay_ns after the setup phase of a TBL_DATA read
+  // begins, and the master drops apb_psel at the next apb_clk edge. A
+  // read that ends first leaves nothing to cut, which fails the try.
+  task automatic read_under_apb_reset(input int index, input int delay_ns, input int length_ns, input string what);
+    bit cut;
+    bit done;
+    align_apb();
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= ADDR_TBL_DATA;
+    apb_pwdata  <= 32'h0;
+    cut = 1'b0;
+    fork
+      begin
+        #(1.0 * delay_ns);
+        rst_apb_n = 1'b0;
+        cut       = 1'b1;
+        #(1.0 * length_ns);
+        rst_apb_n = 1'b1;
+      end
+      begin
+        apb_step();
+        apb_penable <= 1'b1;
+        done = 1'b0;
+        while (!done) begin
+          @(negedge apb_clk);
+          if (apb_pready && !cut) begin
+            fail($sformatf("%s: TBL_DATA read of coefficient word %0d ended before the apb reset %0d ns into it",
+                           what, index, delay_ns));
+          end
+          apb_step();
+          done = cut;
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+  endtask
+
+  int wait_try = 0;
+
+  // The stream pauses in the command, so that the default apply of the
+  // reset is written ahead of the next element.
+  task automatic do_table_wait_reset(input int index, input int delay_ns, input int length_ns,
+                                     input logic [8:0] address, input bit write, input int limit_cycles);
+    logic [31:0] data;
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [8:0]  stepped;
+    bit          error;
+    real         waited_ns;
+    string       what;
+    string       name;
+    string       access;
+
+    wait_try++;
+    access = "read";
+    if (write) access = "write";
+    if (address == 9'h000) what = $sformatf("table_wait_reset try %0d, read at INDEX 0", wait_try);
+    else what = $sformatf("table_wait_reset try %0d, %s after TBL_ADDR = 0x%03h", wait_try, access, address);
+    if (address[8]) name = $sformatf("BLER word %0d", address[7:0]);
+    else name = $sformatf("coefficient word %0d", address[7:0]);
+    word  = address[8] ? {16'h0000, bler_list[address[7:0]]} : coef_list[address[7:0]];
+    value = write ? word ^ 32'h1 : word;
+    while (table_read_busy) @(posedge apb_clk);
+
+    apb_write(ADDR_TBL_ADDR, index);
+    read_under_apb_reset(index, delay_ns, length_ns, what);
+
+    // Own access after the release
+    if (address != 9'h000) begin
+      apb_transfer(ADDR_TBL_ADDR, 1'b1, {23'h0, address}, data, error, 0.0, "", waited_ns);
+      if (error) fail($sformatf("%s: TBL_ADDR write ended with PSLVERR", what));
+    end
+    apb_transfer(ADDR_TBL_DATA, write, value, data, error, limit_cycles * dsp_period,
+                 $sformatf("%s: TBL_DATA %s of %s waited more than %0d dsp_clk cycles", what, access, name, limit_cycles),
+                 waited_ns);
+    if (error) fail($sformatf("%s: TBL_DATA %s of %s ended with PSLVERR", what, access, name));
+    if (!write && data != word) fail($sformatf("%s: %s reads 0x%08h, not 0x%08h", what, name, data, word));
+
+    stepped = {address[8], address[7:0] + 8'd1};
+    apb_read(ADDR_TBL_ADDR, data);
+    if (data != {23'h0, stepped}) fail($sformatf("%s: TBL_ADDR reads 0x%03h after the access, not 0x%03h", what, data, stepped));
+
+    // Read back and restore
+    if (write) begin
+      apb_write(ADDR_TBL_ADDR, {23'h0, address});
+      apb_read(ADDR_TBL_DATA, data);
+      if (data != value) fail($sformatf("%s: %s reads 0x%08h after the write, not 0x%08h", what, name, data, value));
+      apb_write(ADDR_TBL_ADDR, {23'h0, address});
+      apb_write(ADDR_TBL_DATA, word);
+    end
+    $display("NOTE %s: the TBL_DATA %s ended %0d dsp_clk cycles after its setup phase", what, access,
+             int'(waited_ns / dsp_period));
   endtask
 
   task automatic do_end();
@@ -1948,6 +2058,10 @@ module rlm_tb;
         CMD_TABLE_WRITE_RESET: begin
           do_table_write_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), int'(commands[i].arg[2]),
                                int'(commands[i].arg[3]));
+        end
+        CMD_TABLE_WAIT_RESET: begin
+          do_table_wait_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), int'(commands[i].arg[2]),
+                              commands[i].arg[3][8:0], commands[i].arg[4][0], int'(commands[i].arg[5]));
         end
         CMD_END:          do_end();
         default:          fail("unknown command");
