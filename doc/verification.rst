@@ -517,7 +517,9 @@ ranges. On that RTL all 42 failed, 14 of each access: each read returned word 73
 each written word read back as 0, while every access ended without PSLVERR and with
 INDEX stepped. On an RTL in which the register file waits after an apb reset until the dsp
 agent is seen free, all 42 passed, and each access after a reset ended 4,078 to 4,294
-dsp_clk cycles after its setup phase.
+dsp_clk cycles after its setup phase. The bad case ``regs_wait_ack.sed`` of
+``make bench-bad`` makes the register file see the agent free by its acknowledge
+alone, and the run must then fail at the first try.
 
 4 Runs
 ======
@@ -757,8 +759,9 @@ CORDIC stage 4 not cleared by a flush      framing run: FREQ must read zero afte
                                            of the six stages is caught.
 =========================================  ==============================================
 
-The changes of the first and the last row are applied by the sed scripts in
-``tests/cases/bench/``, as bad inputs of the two checks. The six headers of the
+The changes of the first and the last row are applied by the sed scripts
+``mbist_wait_12.sed`` and ``cordic_stage_clear.sed`` in ``tests/cases/bench/``, as bad
+inputs of the two checks. The six headers of the
 framing run reach the CORDIC in its six stage cycles only with the cycle timing of
 the frozen RTL and of the case as generated. The gaps that place them were found with
 a probe of the RTL, and a change that moves the combiner's timing needs them found
