@@ -120,7 +120,9 @@ domain enters reset is taken after the reset, ahead of the register file's own
 apply. An APPLY that meets the register file's own apply after a reset (queued when
 the rx domain leaves reset, or written in the first apb_clk cycles after a reset
 ends) is either joined with it or taken as a separate apply. The staged values are
-applied either way, and only GEN differs.
+applied either way, and only GEN differs. An apply in flight when an apb reset comes
+is either taken before the default apply or not at all, and the default apply starts
+only once ingest has ended the handshake of the cut one.
 
 The configuration fields are given in the table below.
 
@@ -164,6 +166,11 @@ ends with PSLVERR, or normally with the answer from before the reset when that a
 came first, and a TBL_DATA write may have taken place in either case. The register
 file sees another domain's reset through a two-flop synchronizer, so an access in the
 first two apb_clk cycles after that domain leaves reset can still end with PSLVERR.
+
+An apb reset does not stop a (d) or (r) access or a TBL_DATA access that it cuts. The
+first such access after the reset waits, with ``apb_pready`` low, until the cut one
+has ended in its domain, which for a table access can take up to the wait given
+above, and then makes its own access.
 
 3 Record
 ========
@@ -218,6 +225,9 @@ is in reset
 (d) or (r) access during which its domain   PSLVERR, or normal end with the answer from
 enters reset                                before the reset when that came first (a
                                             TBL_DATA write may have taken place)
+(d), (r) or TBL_DATA access after an apb    waits, ``apb_pready`` low, until the access that
+reset, while the access that the reset      the reset cut has ended in its domain; then made
+cut still runs in its domain                normally
 ``bist_start`` while a test runs            ignored
 Element or APB access in the first cycle    taken normally once ``elem_ready`` or
 after a reset ends                          ``apb_pready`` is high

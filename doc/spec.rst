@@ -727,6 +727,16 @@ reset of either domain, so the other side samples them only after its synchroniz
 request rises. The applied copy is likewise held through an apb reset until the
 default apply replaces it.
 
+An apb reset clears the register file's side of a request at once, while the other
+side may still be working on it: a TBL_DATA access can hold a table request for up
+to one window's read, and an acknowledge falls only once the cleared request has
+been seen. The rx and dsp agents and ingest therefore each drive a *busy* level,
+high while their request is seen, their acknowledge is high or a table request is
+held. The register file synchronizes each busy level into apb_clk with a reset value
+of 1, and raises a request, or starts an apply and changes the applied copy, only
+once that side reads free. An access after an apb reset thus waits until the access
+that the reset cut has ended, and then makes its own.
+
 11 Clocks, resets and modes
 ===========================
 
@@ -778,7 +788,8 @@ dsp        The dsp units and the buffer's read side return to their initial stat
            with PSLVERR. The tables keep their contents unless the reset stops a memory test
            (section 12).
 apb        The register file returns to its defaults, and the default configuration is
-           applied, to be taken at ingest's next take point. Ingest and the dsp units run on.
+           applied, to be taken at ingest's next take point. Ingest and the dsp units run on,
+           and end any request that the reset cut before they take the next (section 10).
 =========  ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``elem_ready`` is
@@ -869,7 +880,10 @@ drives beside the gate, so that the gate drives a short wire, before the sizes a
 set. It then moves each gate whose latest flop is later than the domain's latest
 free sink up its branch, in one round, to the deepest tree net that has room under
 the fanout limit and clocks the flops in time, allowing 0.15 ns for the pad that a
-gate on a net that also drives buffers is given. The buffer nearest each of the
+gate on a net that also drives buffers is given, or else to the nearest such net of
+its tree. The new net's buffer must stand within 300 um of the gate and on its side
+of the SRAM rows, because the estimate leaves out the wire to it, and a move that
+leaves the gate's flops later than before is undone. The buffer nearest each of the
 domain's latest sinks grows one size while that brings them in. Early groups are
 then padded to a window of 0.35 ns. The skew limit is 0.6 ns in each domain. In
 shift the three trees are balanced by pads ahead of each mux's scan_clk input,

@@ -711,15 +711,23 @@ proc balance_shift {mux_names tolerance} {
 # 1.1 ns) after the flops beside them. A gate whose latest flop is
 # later than the domain's latest ungated sink moves up its branch to
 # the deepest ancestor net that has room under the fanout limit and
-# clocks it early enough; a gate tapped too early is padded later with
-# its own flops. A gate that lands on a net that also drives buffers
-# goes behind a pad (separate_mixed_nets), whose delay tap_pad_delay
-# allows for. Every move of a round is chosen on the timing measured
-# before the round. A moved gate loads its new net and so delays the
-# branches below it: on the gated placement of commit 7725255 a first
-# round took the latest dsp sink from 2.690 to 2.648 ns and the latest
-# rx sink from 2.713 to 2.569 ns, but two more rounds, which moved
-# gates to the nets near the root, took them to 2.805 and 2.656 ns.
+# clocks it early enough, or else to the nearest such net of its tree;
+# a gate tapped too early is padded later with its own flops. A gate
+# that lands on a net that also drives buffers goes behind a pad
+# (separate_mixed_nets), whose delay tap_pad_delay allows for. Every
+# move of a round is chosen on the timing measured before the round. A
+# moved gate loads its new net and so delays the branches below it: on
+# the gated placement of commit 7725255 a first round took the latest
+# dsp sink from 2.690 to 2.648 ns and the latest rx sink from 2.713 to
+# 2.569 ns, but two more rounds, which moved gates to the nets near the
+# root, took them to 2.805 and 2.656 ns.
+#
+# A move that leaves the gate's flops later than before is undone, and
+# the gate tries its next net. The estimate leaves out the wire to the
+# new net: on run 27's placement u_combiner/u_gate_correlation moved
+# 800 um up its branch to clkbuf_3_0_0_clk_dsp_root (1.44 ns at its
+# output), its pad came out at 2.25 ns, and its flops at 3.15 ns, the
+# domain's latest sink, against 2.86 ns before the move.
 set ::tap_pad_delay 0.15
 
 proc gated_sinks {gate} {
@@ -775,16 +783,28 @@ proc remove_idle_buffers {mux_names} {
 
 proc tap_gates_early {mux_names max_fanout rounds} {
     set block [ord::get_db_block]
+    set boxes [wall_boxes]
+    set refused [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set moved_total 0
+        set undone_total 0
+
+        # Late gates of each domain, with the targets measured before the round
+        set late_gates {}
+        set drivers [dict create]
         foreach mux_name $mux_names {
             set ungated {}
             set gates {}
             set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+            set near {}
             while {[llength $nets]} {
                 set net [lindex $nets 0]
                 set nets [lrange $nets 1 end]
+                set driver [driver_inst $net]
+                if {$driver ne "NULL" && [is_tree_cell $driver]} {
+                    lappend near [list $net [net_driver_location $net]]
+                }
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
@@ -799,58 +819,131 @@ proc tap_gates_early {mux_names max_fanout rounds} {
                 }
             }
             if {![llength $gates] || ![llength $ungated]} continue
+            dict set drivers $mux_name $near
             lassign [arrival_window $ungated] low target
-
-            set moves {}
-            set added [dict create]
             set late 0
             set worst $target
             foreach gate $gates {
-                set clock [$gate findITerm CLK]
                 lassign [arrival_window [gated_sinks $gate]] gated_low gated_high
                 if {$gated_high <= $target} continue
                 incr late
                 set worst [expr {max($worst, $gated_high)}]
                 set latest_pin [expr {$target - ($gated_high - [arrival [$gate getName]/CLK])}]
-                set best NULL
-                set net [$clock getNet]
-                while {1} {
-                    set driver [driver_inst $net]
-                    if {$driver eq "NULL" || ![is_tree_cell $driver]} break
-                    set net [[$driver findITerm A] getNet]
-                    set parent [driver_inst $net]
-                    if {$parent eq "NULL" || ![is_tree_cell $parent]} break
-                    set loads [net_load_count $net]
-                    if {[dict exists $added $net]} {
-                        incr loads [dict get $added $net]
-                    }
-                    set pin_arrival [arrival "[$parent getName]/X"]
-                    if {[drives_buffers $net]} {
-                        set pin_arrival [expr {$pin_arrival + $::tap_pad_delay}]
-                    }
-                    if {$loads < $max_fanout && $pin_arrival <= $latest_pin} {
-                        set best $net
-                        break
-                    }
-                }
+                lappend late_gates [list $mux_name $gate $gated_high $latest_pin]
+            }
+            puts [format "clock_tree: gate round %d %-26s latest ungated %.3f ns, latest gated %.3f ns, %d late gates" \
+                      $round $mux_name $target $worst $late]
+        }
+
+        # A second pass tries the next net for each move that the first undid
+        for {set pass 1} {$pass <= 2 && [llength $late_gates]} {incr pass} {
+            set moves {}
+            set added [dict create]
+            foreach entry $late_gates {
+                lassign $entry mux_name gate gated_high latest_pin
+                set clock [$gate findITerm CLK]
+                set best [tap_target $gate $latest_pin $max_fanout $added $refused $boxes [dict get $drivers $mux_name]]
                 if {$best eq "NULL"} continue
-                lappend moves $clock $best
+                lappend moves [list $entry [$clock getNet] $best]
                 dict incr added $best
             }
-            foreach {clock net} $moves {
+            foreach move $moves {
+                lassign $move entry from to
+                set clock [[lindex $entry 1] findITerm CLK]
                 $clock disconnect
-                $clock connect $net
+                $clock connect $to
             }
-            set moved [expr {[llength $moves] / 2}]
-            incr moved_total $moved
-            puts [format "clock_tree: gate round %d %-26s latest ungated %.3f ns, latest gated %.3f ns, %d late gates, %d moved up their branch" \
-                      $round $mux_name $target $worst $late $moved]
+
+            # A move that left its gate's flops later goes back, with the pad
+            # that separate_mixed_nets will put in front of it counted
+            estimate_parasitics -placement
+            set retry {}
+            foreach move $moves {
+                lassign $move entry from to
+                lassign $entry mux_name gate before
+                lassign [arrival_window [gated_sinks $gate]] - after
+                if {[drives_buffers $to]} {
+                    set after [expr {$after + $::tap_pad_delay}]
+                }
+                if {$after <= $before} {
+                    incr moved_total
+                    continue
+                }
+                set clock [$gate findITerm CLK]
+                $clock disconnect
+                $clock connect $from
+                dict set refused "[$gate getName] [$to getName]" 1
+                lappend retry $entry
+                incr undone_total
+                puts [format "clock_tree: %s back to %s, %.3f ns on %s against %.3f" \
+                          [$gate getName] [$from getName] $after [$to getName] $before]
+            }
+            set late_gates $retry
         }
         set removed [remove_idle_buffers $mux_names]
         separate_mixed_nets $mux_names
-        puts "clock_tree: gate round $round, $moved_total gates moved, $removed idle buffers removed"
+        puts "clock_tree: gate round $round, $moved_total gates moved, $undone_total moves undone, $removed idle buffers removed"
         if {!$moved_total} break
     }
+}
+
+# Net for a late gate: the deepest ancestor net that fits, else the
+# nearest net of its tree that fits. A net fits with room under the
+# fanout limit, a driver within tap_reach um and on the gate's side of
+# the SRAM rows, and an arrival early enough, counting the pad in front
+# of a gate on a net that drives buffers. Nets that a move to them made
+# later are refused.
+set ::tap_reach 300.0
+
+proc tap_fits {gate net place latest_pin max_fanout added refused boxes} {
+    if {[dict exists $refused "[$gate getName] [$net getName]"]} {
+        return 0
+    }
+    set point [net_driver_location $net]
+    if {[manhattan_distance $place $point] > $::tap_reach || [walled $place $point $boxes]} {
+        return 0
+    }
+    set loads [net_load_count $net]
+    if {[dict exists $added $net]} {
+        incr loads [dict get $added $net]
+    }
+    if {$loads >= $max_fanout} {
+        return 0
+    }
+    set pin_arrival [arrival "[[driver_inst $net] getName]/X"]
+    if {[drives_buffers $net]} {
+        set pin_arrival [expr {$pin_arrival + $::tap_pad_delay}]
+    }
+    return [expr {$pin_arrival <= $latest_pin}]
+}
+
+proc tap_target {gate latest_pin max_fanout added refused boxes near} {
+    set clock [$gate findITerm CLK]
+    set place [iterm_location $clock]
+    set net [$clock getNet]
+    while {1} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![is_tree_cell $driver]} break
+        set net [[$driver findITerm A] getNet]
+        set parent [driver_inst $net]
+        if {$parent eq "NULL" || ![is_tree_cell $parent]} break
+        if {[tap_fits $gate $net $place $latest_pin $max_fanout $added $refused $boxes]} {
+            return $net
+        }
+    }
+
+    set best NULL
+    set nearest $::tap_reach
+    foreach entry $near {
+        lassign $entry net point
+        set distance [manhattan_distance $place $point]
+        if {$distance > $nearest || $net eq [$clock getNet]} continue
+        if {[tap_fits $gate $net $place $latest_pin $max_fanout $added $refused $boxes]} {
+            set best $net
+            set nearest $distance
+        }
+    }
+    return $best
 }
 
 # ---------------------------------------------------------------
