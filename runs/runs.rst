@@ -295,6 +295,16 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router violations
      - 1,376,397
      - run26.rst
+   * - 27, make signoff from a clean checkout at commit af865db (DR-49 RTL)
+     - detailed routing, stopped by hand: tree stage's latest dsp sink 3.150 ns
+       against 2.7 ns
+     - -0.15 after the global route's repair
+     - -
+     - -0.01 after the global route's repair
+     - 0
+     - -
+     - not read
+     - run27.rst
 
 RTL freeze
 ==========
