@@ -135,6 +135,11 @@ Command                           Action
 ``reset DOMAIN CYCLES``           resets rx, dsp or apb alone for CYCLES cycles of its
                                   clock in mid-traffic (section 3.3), then opens a
                                   segment
+``apply_reset WIDTH DELAY``       presents the first element of the next
+                                  ``elements`` command, a take point, and resets the
+                                  apb domain for WIDTH ns from DELAY ns after the
+                                  element is taken, while the stream goes on
+                                  (section 3.12)
 ``ind_ready PATTERN [CYCLES]``    0 holds ``ind_ready`` low, 1 high, 2 random; with
                                   CYCLES the pattern holds for CYCLES dsp_clk cycles
                                   in the background and ``ind_ready`` then returns
@@ -445,6 +450,67 @@ flush (specification, section 4.3). The pulses are shorter than that allowance, 
 the port monitors leave ``elem_ready`` unchecked in them. The steps complete no
 subframe and expect no record.
 
+3.12 apb reset after a take
+---------------------------
+
+After an apb reset the register file applies the defaults, and CTRL.APPLY reads 1
+until ingest has taken that apply. An apply in flight when the reset comes is taken
+before the default apply or not at all (*Hengelo-RLM interface*, section 2.1). Ingest
+runs on through the reset (specification, section 11.2), so it may still read the
+applied values of an apply that it has just taken, or still acknowledge it, when the
+register file leaves the reset. The applied values must therefore hold through the
+reset, and the default apply may start only once ingest reads free (specification,
+section 10).
+
+The rst_apb run ends with four tries at R = 1, where every symbol 11 is a take point
+(specification, section 3.4). Each try applies the run's cells with a loop gain, EESM
+and thresholds other than the defaults, so that a window of either configuration can
+be told apart. The ``apply_reset`` command then presents the first element of the
+next symbol 11 and pulls ``rst_apb_n`` low for WIDTH ns, DELAY ns after the rx_clk
+edge that takes that element. The testbench reaches no signal inside the block
+(section 1), so the take is found from the stream. The element is held back, for 19
+rx_clk cycles at most, until its edge puts an apb_clk edge 1 to 3 ns after the fall.
+With a delay under 13 ns the register file thus sees a clock edge in its reset before
+the next rx_clk edge. The following are checked after each reset:
+
+* An ID read starts in the first apb_clk cycle after the release, as after ``reset``
+  (section 3.3), and the next 16 reads of CTRL (about 0.8 us) must show APPLY = 1,
+  since the next take point is a subframe away.
+* 64 elements into the next symbol 11, CTRL.APPLY must read 0, and GEN must have
+  risen by 2 since the try began, once for each take.
+* The records of the window after the cut apply's take must carry its values and
+  generation, and those of the next window the defaults. The dsp units run on, so the
+  records stay in one segment.
+
+The tries are given in the table below, with the state of the handshake at the fall
+as a copy of ``rlm_tb`` that reads it inside the block found it. The watchdog allows
+100 us for each ``apply_reset``, and the tries add 0.44 ms of simulated time to the
+run.
+
+===  ==========  ==========  ====================================================
+Try  Width (ns)  Delay (ns)  Handshake at the fall
+===  ==========  ==========  ====================================================
+1    2           1           request high, acknowledge not yet raised
+2    20          9           request high, acknowledge not yet raised
+3    5           50          request and acknowledge high
+4    10          110         request released, acknowledge still high
+===  ==========  ==========  ====================================================
+
+The RTL of commit 9532c2a starts the default apply while the apb domain is still in
+reset. The first apb_clk edge of the reset then copies the defaults into the applied
+values, and in tries 1 and 2 ingest takes them for the cut apply. The run fails on the
+first record of the window after try 1, which carries the defaults with the cut
+apply's generation::
+
+    BENCH FAIL segment 1 record 6: received 80050adfffe15009 (valid 1 in 0 out 0
+    subframe 0 window 5 bler 2783 sinr -31 gen 5 sequence 9), expected
+    c005005e000c5000 (valid 1 in 1 out 0 subframe 0 window 5 bler 94 sinr 12 gen 5
+    sequence 0)
+
+``make bench-bad`` makes the same change in the current RTL, an apply start that
+ignores ingest's busy level (``tests/cases/bench/apply_busy_ignored.sed``), and
+requires this failure.
+
 4 Runs
 ======
 
@@ -466,7 +532,8 @@ rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-0
                 memory test left with ``bist_start`` high over a dsp        DR-14,
                 reset, and a new edge (section 3.7)                         DR-15
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
-                configuration applied again, R = 2
+                configuration applied again, R = 2; then four apb resets
+                just after takes of an apply at R = 1 (section 3.12)
 framing         short symbols, a gap inside a symbol, stray elements,
                 SHORT_COUNT, STRAY_COUNT and GEN read with an ID read
                 before each, so that every rx register read follows an
@@ -524,6 +591,9 @@ An apb reset keeps the tables, and a      specification 4.1, 10 and   tables    
 request's address and data stay stable    11.2
 The first symbol after every flush,       specification 3.1, 3.3      framing       3.10
 resumed in the middle, is short           and 3.6
+The defaults are applied after an apb     interface 2.1,              rst_apb       3.12
+reset, and the applied values hold until  specification 10 and 11.2
+ingest reads free
 ========================================  ==========================  ============  =======
 
 The findings of the design review that this testbench does not cover are the glitch
@@ -752,6 +822,24 @@ a cell view of the wrapper (specification, section 11.5). The experiment with th
 trace-only modules has not been repeated on that RTL, so the fragility stays listed
 as open. The netlist simulations are not affected, since the cells' clock-to-output
 delays order the gated and ungated flops.
+
+On the RTL that waits for ingest to read free after an apb reset (commit af865db), the
+mutant ``u_ingest.cfg_busy`` stuck at 0 (``rlm_ingest``) passes all twelve runs, the
+tries of section 3.12 among them. It is not visible at the ports in func mode. An apb
+reset clears the request at once, and ingest sees it fall two rx_clk edges later and
+drops its acknowledge at the third, within 48.8 ns. The register file leaves the
+reset at the second apb_clk edge after ``rst_apb_n`` rises, and the reset value 1 of
+its busy synchronizer holds the default apply for two more edges whether the level
+is driven or stuck. The earliest acknowledge that the default apply can act on is
+therefore sampled at the fourth edge, over 75 ns after the fall, and since three
+rx_clk cycles are shorter than three apb_clk cycles, ingest is free by then. A copy of
+``rlm_tb`` that reads ingest's request and acknowledge found both low at the register
+file's first edge out of reset after each of 152 apb resets (widths of 2 to 20 ns,
+delays of 1 to 149 ns after the take), by 3.7 ns at least. What section 3.12 catches
+is an apply started while the apb domain is in reset, which the synchronizer's reset
+value prevents, and ``tests/cases/bench/apply_busy_ignored.sed`` is the bad input of
+that check. The sign-off counts ``rlm_tb`` alone, so the mutant stands as a listed
+miss.
 
 9 RTL against the synthesized netlist
 =====================================

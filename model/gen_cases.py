@@ -48,6 +48,13 @@ CUT_LENGTHS_NS = ((1, 50), (128, 75))
 
 # Delays of the second flush after element 71 of a resumed symbol 0, rx_clk cycles
 FLUSH_DELAYS = range(41)
+
+# apb resets after a take, (width, delay) in ns from the rx_clk edge that takes the
+# first element of symbol 11, and the elements of the next symbol 11, which takes the
+# default apply, ahead of the CTRL and GEN reads
+TAKE_RESETS_NS = ((2, 1), (20, 9), (5, 50), (10, 110))
+TAKE_READ_ELEMENTS = 64
+
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
 
 
@@ -255,7 +262,8 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
         "rx": "Reset of the rx domain alone in reference symbol 4, R = 2, then R = 4",
         "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
                "then R = 3; dsp reset with bist_start held high after a test",
-        "apb": "Reset of the apb domain alone in reference symbol 4, R = 2",
+        "apb": "Reset of the apb domain alone in reference symbol 4, R = 2; apb resets "
+               "just after four takes of an apply, R = 1",
     }
     case = Case(name, seed, titles[domain], first_subframe)
     air = scene(case.source, [(own, 0.0), (neighbor, -6.0)], -18.0, 40.0)
@@ -285,8 +293,28 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
     case.command("apb_read 0x058 ? 0xF")
     if domain == "dsp":
         held_bist_start(case, air)
+    if domain == "apb":
+        take_resets(case, air, configure(own, neighbor, loop_gain=30, eesm_scale=3000,
+                                         eesm_beta=350, qin=1000, qout=7000), TAKE_RESETS_NS)
     case.end()
     return case
+
+
+def take_resets(case, air, config, tries):
+    # At R = 1 every symbol 11 is a take point. Each apb reset cuts the handshake of an
+    # apply of config just after its take, and the default apply that follows is taken at
+    # the next symbol 11, so the windows alternate between config and the defaults.
+    for width, delay in tries:
+        case.cfg(config)
+        case.emit()
+        case.until(air, 11, 0)
+        case.command("apply_reset %d %d" % (width, delay))
+        case.emit()
+        case.until(air, 11, TAKE_READ_ELEMENTS)
+        case.command("apb_read 0x004 ? 0x1")
+        case.command("apb_read 0x058 ? 0xF")
+    case.to_subframe_start(air)
+    case.subframes(air, 1)
 
 
 def held_bist_start(case, air):
@@ -731,6 +759,7 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `elements FIRST COUNT` | Drive elements FIRST to FIRST + COUNT - 1 of elements.hex, each held until elem_ready takes it. |
 | `gap CYCLES` | Hold elem_valid low for CYCLES rx_clk cycles. |
 | `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
+| `apply_reset WIDTH DELAY` | Present the first element of the next `elements` command, which must be the first of a symbol 11 and take an apply of other values than the defaults. rst_apb_n falls DELAY ns after the rx_clk edge that takes the element, for WIDTH ns, while the stream goes on, and the element is held back until an apb_clk edge then follows the fall by 1 to 3 ns. An ID read follows as for `reset`, and CTRL.APPLY must then read 1 sixteen times. The record segment goes on. |
 | `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
 | `mbist` | Pulse bist_start, check that elem_ready stays low until bist_done and that bist_fail is low, then start a new record segment. The tables must be loaded again. |
 | `mbist_reset DELAY CYCLES` | Pulse bist_start as `mbist` does, and DELAY dsp_clk cycles after it rises assert the dsp reset for CYCLES dsp_clk cycles. The rest is as for `reset dsp`, and both tables must read back unchanged. |

@@ -871,6 +871,7 @@ class Chain:
         self.bist_level = 0
         self.commands_done = 0
         self.apb_cut = False
+        self.cut_at = None
 
     def _positions(self, commands):
         positions = [None] * len(commands)
@@ -937,6 +938,8 @@ class Chain:
             self.stream_started = True
             for index in range(first, first + count):
                 self.ingest.push(index, *self.elements[index])
+                if index == self.cut_at:
+                    self._cut(index)
             self._collect()
         elif name == "reset":
             domain = fields[1]
@@ -1000,6 +1003,12 @@ class Chain:
                 self.applies.applied = DEFAULT_CONFIG
                 self.applies.in_flight = (DEFAULT_CONFIG, position)
                 self.applies.queued = False
+        elif name == "apply_reset":
+            # The apb reset comes once ingest has taken an apply at the first element of the
+            # next elements command. The dsp units run on, and the records stay in one segment.
+            if len(fields) != 3 or self.cut_at is not None:
+                raise ModelError("bad command: " + line)
+            self.cut_at = position
         elif name == "segment":
             self._new_segment()
         elif name == "resync":
@@ -1020,11 +1029,23 @@ class Chain:
         elif name == "end":
             if self.ready_held:
                 raise ModelError("end while ind_ready is held low")
+            if self.cut_at is not None:
+                raise ModelError("apply_reset without elements after it")
         elif name in ("gap", "apb_err"):
             pass
         else:
             raise ModelError("unknown command " + name)
         return line
+
+    def _cut(self, index):
+        # Only an apply of other values than the defaults shows whether it was taken
+        taken = self.ingest.takes[-1] if self.ingest.takes else None
+        if taken is None or taken[0] != index or taken[4] == DEFAULT_CONFIG:
+            raise ModelError("apply_reset: no take of other values than the defaults at "
+                             "element %d" % index)
+        self.cut_at = None
+        self.apply_positions.append((index + 1, self.ingest.window_open))
+        self.applies.reset(index + 1 + APPLY_LATENCY)
 
     def read_register(self, address):
         staged = self.applies.staged.registers()

@@ -372,6 +372,40 @@ def test_table_write_reset_ends_stream():
     raise AssertionError("elements after table_write_reset accepted")
 
 
+def test_apply_reset_needs_take():
+    # The element after apply_reset must take an apply of other values than the defaults
+    case = gen_cases.Case("cut", 5, "apb reset after a take")
+    air = gen_cases.scene(case.source, [(123, 0.0)], -15.0)
+    case.cfg(gen_cases.configure(123))
+    case.command("tables")
+    case.symbols(air, 3)
+    gen_cases.take_resets(case, air, gen_cases.configure(123, loop_gain=40), ((2, 1),))
+    case.end()
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    commands = chain.run(case.commands)
+    reads = [int(line.split()[2], 0) for line in commands if line.startswith("apb_read 0x058")]
+    assert reads == [4] and [take[3] for take in chain.ingest.takes] == [1, 2, 3, 4]
+    for defaults in (True, False):
+        moved = gen_cases.Case("cut", 5, "apb reset after no take")
+        air = gen_cases.scene(moved.source, [(123, 0.0)], -15.0)
+        moved.cfg(gen_cases.configure(123))
+        moved.command("tables")
+        moved.symbols(air, 3)
+        if defaults:
+            moved.cfg(model.DEFAULT_CONFIG)
+            moved.until(air, 11, 0)
+        else:
+            moved.until(air, 10, 0)
+        moved.command("apply_reset 2 1")
+        moved.end()
+        try:
+            model.Chain(moved.elements, moved.coef, moved.bler).run(moved.commands)
+        except model.ModelError as error:
+            assert "apply_reset" in str(error), str(error)
+            continue
+        raise AssertionError("apply_reset accepted without a take of other values")
+
+
 def test_committed_cases():
     # the committed records must follow from the committed inputs
     for name in gen_cases.CASE_NAMES:

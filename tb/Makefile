@@ -97,7 +97,7 @@ clean:
 # ---------------------------------------------------------------
 # Each sed script of tests/cases/bench/ breaks one RTL file, and the
 # named run of the bench built on that copy must fail with the text.
-BAD_CASES := mbist_wait_12 cordic_stage_clear
+BAD_CASES := mbist_wait_12 cordic_stage_clear apply_busy_ignored
 
 BAD_FILE_mbist_wait_12      := rlm_mbist.sv
 BAD_RUN_mbist_wait_12       := mbist
@@ -105,6 +105,9 @@ BAD_TEXT_mbist_wait_12      := BENCH FAIL coefficient word 0 reads
 BAD_FILE_cordic_stage_clear := rlm_cordic.sv
 BAD_RUN_cordic_stage_clear  := framing
 BAD_TEXT_cordic_stage_clear := BENCH FAIL APB read of 0x044
+BAD_FILE_apply_busy_ignored := rlm_regs.sv
+BAD_RUN_apply_busy_ignored  := rst_apb
+BAD_TEXT_apply_busy_ignored := BENCH FAIL segment 1 record 6: received
 
 .PHONY: bad $(addprefix bad-,$(BAD_CASES))
 

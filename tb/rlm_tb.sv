@@ -229,6 +229,7 @@ module rlm_tb;
     CMD_ELEMENTS,
     CMD_GAP,
     CMD_RESET,
+    CMD_APPLY_RESET,
     CMD_IND_READY,
     CMD_MBIST,
     CMD_MBIST_RESET,
@@ -334,6 +335,7 @@ module rlm_tb;
       "elements":     begin command.kind = CMD_ELEMENTS;     count = 2;  end
       "gap":          begin command.kind = CMD_GAP;          count = 1;  end
       "reset":        begin command.kind = CMD_RESET;        count = 2;  end
+      "apply_reset":  begin command.kind = CMD_APPLY_RESET;  count = 2;  end
       "ind_ready":    begin command.kind = CMD_IND_READY;    count = 1;  end
       "mbist":        begin command.kind = CMD_MBIST;        count = 0;  end
       "mbist_reset":  begin command.kind = CMD_MBIST_RESET;  count = 2;  end
@@ -507,6 +509,11 @@ module rlm_tb;
         CMD_RESET: begin
           good = command.arg[1] >= 1 && fits(command.arg[1], 20);
           limit += 100_000.0 + APB_PERIOD * command.arg[1];
+        end
+        CMD_APPLY_RESET: begin
+          good = command.arg[0] >= 1 && fits(command.arg[0], 10) && command.arg[1] >= DRIVE_SKEW
+              && fits(command.arg[1], 10);
+          limit += 100_000.0;
         end
         CMD_IND_READY: begin
           good = command.arg[0] >= 0 && command.arg[0] <= 2 && fits(command.arg[1], 31);
@@ -1281,6 +1288,73 @@ module rlm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // apb reset after a take
+  // ---------------------------------------------------------------
+  // The next elements command starts with the first element of a symbol
+  // 11, at which ingest takes an apply. rst_apb_n falls delay_ns after the
+  // rx_clk edge that takes that element, and the element is held back
+  // until an apb_clk edge then follows the fall by 1 to 3 ns. A short
+  // delay thus gives the register file an edge in its reset before the
+  // next rx_clk edge, while ingest may still read the applied values. The
+  // default apply waits for the next take point, a subframe later, so
+  // CTRL.APPLY must read 1 meanwhile.
+  localparam int  APPLY_HELD_READS = 16;
+  localparam real EDGE_AFTER_MIN   = 1.0;
+  localparam real EDGE_AFTER_MAX   = 3.0;
+
+  function automatic real apb_edge_after(input real time_ns);
+    return apb_rise + APB_PERIOD * $ceil((time_ns - apb_rise) / APB_PERIOD) - time_ns;
+  endfunction
+
+  task automatic do_apply_reset(input int width_ns, input int delay_ns, input int command);
+    logic [31:0] data;
+    int          index;
+    real         edge_after;
+    bit          taken;
+    string       what;
+    what = $sformatf("the apb reset of %0d ns, %0d ns after the take", width_ns, delay_ns);
+    if (command < 0) fail({"no elements command follows ", what});
+    index = int'(commands[command].arg[0]);
+    if (index == 0 || element_list[index][43:40] != 4'd11 || element_list[index][47:40] == element_list[index - 1][47:40]) begin
+      fail($sformatf("element %0d after apply_reset is not the first of a symbol 11", index));
+    end
+
+    // Take-point element at the rx_clk edge that fits
+    align_rx();
+    forever begin
+      edge_after = apb_edge_after(rx_rise + RX_PERIOD + delay_ns);
+      if (edge_after >= EDGE_AFTER_MIN && edge_after < EDGE_AFTER_MAX) break;
+      rx_step();
+    end
+    present(index);
+    @(negedge rx_clk);
+    taken = elem_ready;
+    rx_step();
+    if (!taken) fail($sformatf("element %0d at the take point not taken at once", index));
+    take_next(command);
+
+    released = 1'b0;
+    fork
+      begin
+        #(last_take + delay_ns - $realtime);
+        rst_apb_n = 1'b0;
+        #(1.0 * width_ns);
+        rst_apb_n = 1'b1;
+        released = 1'b1;
+        check_first_access(what);
+        for (int read = 1; read <= APPLY_HELD_READS; read++) begin
+          apb_read(ADDR_CTRL, data);
+          if (!data[0]) begin
+            fail($sformatf("CTRL.APPLY reads 0 at read %0d after %s, before a take point could take the default apply",
+                           read, what));
+          end
+        end
+      end
+      run_across(command, what);
+    join
+  endtask
+
+  // ---------------------------------------------------------------
   // Level on bist_start
   // ---------------------------------------------------------------
   // bist_start low is held long enough for the synchronizer to see it,
@@ -1933,6 +2007,7 @@ module rlm_tb;
         CMD_ELEMENTS:     run_elements(i);
         CMD_GAP:          repeat (commands[i].arg[0]) rx_step();
         CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i), 0);
+        CMD_APPLY_RESET:  do_apply_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i));
         CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
         CMD_MBIST:        do_mbist(next_elements(i), 1'b0);
         CMD_MBIST_RESET:  do_reset(DSP, int'(commands[i].arg[1]), next_elements(i), int'(commands[i].arg[0]));
