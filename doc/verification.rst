@@ -54,16 +54,18 @@ time, and ends the run.
 
 The clocks are given in the table below. dsp_clk takes its period from the plusarg
 ``+period_ns``, so that the same testbench runs at any period that the sign-off
-command sets.
+command sets. The ``rx_period`` command slows rx_clk for a stretch of a run. The
+generator reads the period at each rising edge, so a new period begins with a whole
+high phase and no pulse is shortened.
 
-=========  =============  ================  ===========================
+=========  =============  ================  ============================
 Clock      Period (ns)    First edge (ns)   Source
-=========  =============  ================  ===========================
+=========  =============  ================  ============================
 dsp_clk    8.695          0.9               ``+period_ns``, else 8.695
-rx_clk     16.276         3.1               fixed
+rx_clk     16.276         3.1               ``rx_period``, else 16.276
 apb_clk    25.0           5.7               fixed
 scan_clk   40.0           none              test-mode sequence only
-=========  =============  ================  ===========================
+=========  =============  ================  ============================
 
 Outside the test-mode sequence of section 5, ``test_mode``, ``scan_se``, ``scan_si``
 and ``test_occ_sel`` are held at zero. Scan shift through the stitched chains and the
@@ -132,6 +134,9 @@ Command                           Action
 ``elements FIRST COUNT``          drives elements FIRST to FIRST + COUNT - 1, one per
                                   rx_clk cycle while ``elem_ready`` allows
 ``gap CYCLES``                    holds ``elem_valid`` low for CYCLES rx_clk cycles
+``rx_period NS``                  runs rx_clk at NS ns (17 to 1023) from its next
+                                  rising edge, or at 16.276 ns for 0, and returns
+                                  once the new period has begun
 ``reset DOMAIN CYCLES``           resets rx, dsp or apb alone for CYCLES cycles of its
                                   clock in mid-traffic (section 3.3), then opens a
                                   segment
@@ -355,17 +360,21 @@ Element after an ``ind_ready`` hold    2,048 rx_clk cycles after the stop ends
 ``wait_records`` and ``end``           500 us
 STATUS after a reset                   1,000 reads
 ``table_read``                         LIMIT dsp_clk cycles from its setup phase
+Take-point element of ``apply_reset``  64 rx_clk cycles (section 3.12)
 Whole run                              300 us, plus 100 us for each ``cfg``,
                                        ``apb_read``, ``apb_err``, ``reset``,
-                                       ``mbist_reset``, ``bist_start`` without a rise,
-                                       ``dsp_pulse``, ``short_count``, ``table_read``
-                                       and reset position of ``table_write_reset``, the
-                                       length of each reset, the DELAY of each
-                                       ``mbist_reset`` and the LIMIT of each
-                                       ``table_read``, 2 ms for each ``tables``,
-                                       ``tables_check``, ``mbist``, rise of
-                                       ``bist_start`` and ``table_write_reset``, four rx_clk
-                                       cycles for each element, the ``gap`` cycles and
+                                       ``apply_reset``, ``mbist_reset``, ``bist_start``
+                                       without a rise, ``dsp_pulse``, ``short_count``,
+                                       ``table_read`` and reset position of
+                                       ``table_write_reset``, the length of each reset,
+                                       the DELAY of each ``mbist_reset`` and the LIMIT
+                                       of each ``table_read``, 2 ms for each
+                                       ``tables``, ``tables_check``, ``mbist``, rise of
+                                       ``bist_start`` and ``table_write_reset``, four
+                                       rx_clk cycles for each element, the ``gap``
+                                       cycles, 64 rx_clk cycles for each
+                                       ``apply_reset`` and two for each ``rx_period``,
+                                       all at the rx_clk period in effect, the
                                        ``ind_ready`` holds, 500 us for each
                                        ``wait_records`` and 650 us for ``end``, and
                                        400 us for ``+test_modes``
@@ -462,16 +471,17 @@ register file leaves the reset. The applied values must therefore hold through t
 reset, and the default apply may start only once ingest reads free (specification,
 section 10).
 
-The rst_apb run ends with four tries at R = 1, where every symbol 11 is a take point
+The rst_apb run ends with seven tries at R = 1, where every symbol 11 is a take point
 (specification, section 3.4). Each try applies the run's cells with a loop gain, EESM
 and thresholds other than the defaults, so that a window of either configuration can
 be told apart. The ``apply_reset`` command then presents the first element of the
 next symbol 11 and pulls ``rst_apb_n`` low for WIDTH ns, DELAY ns after the rx_clk
 edge that takes that element. The testbench reaches no signal inside the block
-(section 1), so the take is found from the stream. The element is held back, for 19
-rx_clk cycles at most, until its edge puts an apb_clk edge 1 to 3 ns after the fall.
-With a delay under 13 ns the register file thus sees a clock edge in its reset before
-the next rx_clk edge. The following are checked after each reset:
+(section 1), so the take is found from the stream. The element is held back until its
+edge puts an apb_clk edge 1 to 3 ns after the fall, for 19 rx_clk cycles at most at
+16.276 ns and 24 at the slowed periods below. With a delay under 13 ns at 16.276 ns
+the register file thus sees a clock edge in its reset before the next rx_clk edge. The
+following are checked after each reset:
 
 * An ID read starts in the first apb_clk cycle after the release, as after ``reset``
   (section 3.3), and the next 16 reads of CTRL (about 0.8 us) must show APPLY = 1,
@@ -482,19 +492,33 @@ the next rx_clk edge. The following are checked after each reset:
   generation, and those of the next window the defaults. The dsp units run on, so the
   records stay in one segment.
 
-The tries are given in the table below, with the state of the handshake at the fall
-as a copy of ``rlm_tb`` that reads it inside the block found it. The watchdog allows
-100 us for each ``apply_reset``, and the tries add 0.44 ms of simulated time to the
-run.
+The rule of the specification, section 10, holds at any ratio of the clocks, but at
+the nominal clocks the synchronizer's delay alone covers it. Ingest sees the request
+fall two rx_clk edges after the reset clears it and drops its acknowledge at the third,
+within 48.8 ns. The register file leaves the reset at the second apb_clk edge after
+``rst_apb_n`` rises, and its busy synchronizer, whose reset value is 1, holds the
+default apply for two more edges, over 75 ns after the fall. Tries 5 to 7 therefore
+slow rx_clk to 53 to 61 ns with ``rx_period`` for the reset and the 16 CTRL reads,
+and return it to 16.276 ns before the stream goes on. Ingest then drops its
+acknowledge of the cut apply 150 to 182 ns after the fall, so it still holds it at the
+register file's first edge out of reset (77 ns), and only ingest's busy level holds
+back the default apply.
 
-===  ==========  ==========  ====================================================
-Try  Width (ns)  Delay (ns)  Handshake at the fall
-===  ==========  ==========  ====================================================
-1    2           1           request high, acknowledge not yet raised
-2    20          9           request high, acknowledge not yet raised
-3    5           50          request and acknowledge high
-4    10          110         request released, acknowledge still high
-===  ==========  ==========  ====================================================
+The tries are given in the table below, with the state of the handshake at the fall
+as a copy of ``rlm_tb`` that reads it inside the block found it. The tries add
+0.71 ms of simulated time to the run.
+
+===  ===========  ==========  ==========  ============================================
+Try  rx_clk (ns)  Width (ns)  Delay (ns)  Handshake at the fall
+===  ===========  ==========  ==========  ============================================
+1    16.276       2           1           request high, acknowledge not yet raised
+2    16.276       20          9           request high, acknowledge not yet raised
+3    16.276       5           50          request and acknowledge high
+4    16.276       10          110         request released, acknowledge still high
+5    61           2           1           request high, acknowledge not yet raised
+6    53           10          9           request high, acknowledge not yet raised
+7    57           5           70          request and acknowledge high
+===  ===========  ==========  ==========  ============================================
 
 The RTL of commit 9532c2a starts the default apply while the apb domain is still in
 reset. The first apb_clk edge of the reset then copies the defaults into the applied
@@ -510,6 +534,20 @@ apply's generation::
 ``make bench-bad`` makes the same change in the current RTL, an apply start that
 ignores ingest's busy level (``tests/cases/bench/apply_busy_ignored.sed``), and
 requires this failure.
+
+With ingest's busy level stuck at 0 (``tests/cases/bench/cfg_busy_stuck.sed``, also
+refused by ``make bench-bad``), the register file starts the default apply at the
+sixth apb_clk edge after the fall (127 ns), while ingest still acknowledges the cut
+apply. It takes that acknowledge for its own and ends the apply without a take, so
+CTRL.APPLY reads 0 within the 16 reads, and GEN rises by 1 instead of 2. The run stops
+at try 5::
+
+    BENCH FAIL CTRL.APPLY reads 0 at read 4 after the apb reset of 2 ns, 1 ns after
+    the take, before a take point could take the default apply (commands.txt line 40:
+    apply_reset 2 1, at 1102956.700 ns)
+
+A copy of ``rlm_tb`` that reports every failure and runs on found CTRL.APPLY at 0 in
+each of tries 5 to 7 (from read 4, 3 and 9), and none in tries 1 to 4.
 
 4 Runs
 ======
@@ -532,8 +570,9 @@ rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-0
                 memory test left with ``bist_start`` high over a dsp        DR-14,
                 reset, and a new edge (section 3.7)                         DR-15
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
-                configuration applied again, R = 2; then four apb resets
-                just after takes of an apply at R = 1 (section 3.12)
+                configuration applied again, R = 2; then seven apb resets
+                just after takes of an apply at R = 1, three of them with
+                rx_clk slowed to 53 to 61 ns (section 3.12)
 framing         short symbols, a gap inside a symbol, stray elements,
                 SHORT_COUNT, STRAY_COUNT and GEN read with an ID read
                 before each, so that every rx register read follows an
@@ -692,10 +731,11 @@ sign-off command does. It prints the time of each run. ``make -C tb run TEST=NAM
 builds if needed and makes the run of case NAME with its plusargs. Each run writes its
 log to ``build/tb/run.NAME.log``, whose last line but one gives the simulated time. The
 twelve runs together must take less than 40 s, because the gate-level and mutant checks
-repeat them many times. They simulate 11.9 ms in all, 1.4 ms of it for the checks of
-sections 3.7 to 3.10, and take about 30 s. The sign-off command
-builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs it with
-``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
+repeat them many times. They simulate 13.0 ms in all, 1.4 ms of it for the checks of
+sections 3.7 to 3.10 and 0.71 ms for those of section 3.12. They took 29 to 35 s in
+the last measurements, made while other jobs held the load average at 6 to 12. The
+sign-off command builds ``rlm_test_tb`` with the same options as ``rlm_tb`` and runs
+it with ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 
 8 Mutants
 =========
@@ -824,22 +864,14 @@ as open. The netlist simulations are not affected, since the cells' clock-to-out
 delays order the gated and ungated flops.
 
 On the RTL that waits for ingest to read free after an apb reset (commit af865db), the
-mutant ``u_ingest.cfg_busy`` stuck at 0 (``rlm_ingest``) passes all twelve runs, the
-tries of section 3.12 among them. It is not visible at the ports in func mode. An apb
-reset clears the request at once, and ingest sees it fall two rx_clk edges later and
-drops its acknowledge at the third, within 48.8 ns. The register file leaves the
-reset at the second apb_clk edge after ``rst_apb_n`` rises, and the reset value 1 of
-its busy synchronizer holds the default apply for two more edges whether the level
-is driven or stuck. The earliest acknowledge that the default apply can act on is
-therefore sampled at the fourth edge, over 75 ns after the fall, and since three
-rx_clk cycles are shorter than three apb_clk cycles, ingest is free by then. A copy of
-``rlm_tb`` that reads ingest's request and acknowledge found both low at the register
-file's first edge out of reset after each of 152 apb resets (widths of 2 to 20 ns,
-delays of 1 to 149 ns after the take), by 3.7 ns at least. What section 3.12 catches
-is an apply started while the apb domain is in reset, which the synchronizer's reset
-value prevents, and ``tests/cases/bench/apply_busy_ignored.sed`` is the bad input of
-that check. The sign-off counts ``rlm_tb`` alone, so the mutant stands as a listed
-miss.
+mutant ``u_ingest.cfg_busy`` stuck at 0 (``rlm_ingest``) is caught by the rst_apb run
+in tries 5 to 7 of section 3.12, which slow rx_clk to 53 to 61 ns. At the nominal
+clocks ingest drops its acknowledge within 48.8 ns of the fall, before the reset value
+of the register file's busy synchronizer has passed, so the level is not needed
+there, and the first four tries and the other eleven runs pass with the mutant. With
+rx_clk slowed, ingest still acknowledges the cut apply when the register file starts
+the default apply, and the run fails at try 5 with CTRL.APPLY reading 0 (section
+3.12). ``tests/cases/bench/cfg_busy_stuck.sed`` is the bad input of this check.
 
 9 RTL against the synthesized netlist
 =====================================

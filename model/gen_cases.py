@@ -49,10 +49,14 @@ CUT_LENGTHS_NS = ((1, 50), (128, 75))
 # Delays of the second flush after element 71 of a resumed symbol 0, rx_clk cycles
 FLUSH_DELAYS = range(41)
 
-# apb resets after a take, (width, delay) in ns from the rx_clk edge that takes the
-# first element of symbol 11, and the elements of the next symbol 11, which takes the
-# default apply, ahead of the CTRL and GEN reads
-TAKE_RESETS_NS = ((2, 1), (20, 9), (5, 50), (10, 110))
+# apb resets after a take, (width, delay, rx_clk period) in ns, the delay from the rx_clk
+# edge that takes the first element of symbol 11, and the elements of the next symbol 11,
+# which takes the default apply, ahead of the CTRL and GEN reads. A period other than 0
+# holds for the reset and the CTRL reads after it. Ingest then still acknowledges the cut
+# apply when the register file first samples it, so only ingest's busy level holds back
+# the default apply.
+TAKE_RESETS_NS = ((2, 1, 0), (20, 9, 0), (5, 50, 0), (10, 110, 0),
+                  (2, 1, 61), (10, 9, 53), (5, 70, 57))
 TAKE_READ_ELEMENTS = 64
 
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
@@ -263,7 +267,7 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
         "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
                "then R = 3; dsp reset with bist_start held high after a test",
         "apb": "Reset of the apb domain alone in reference symbol 4, R = 2; apb resets "
-               "just after four takes of an apply, R = 1",
+               "just after seven takes of an apply, three with rx_clk slowed, R = 1",
     }
     case = Case(name, seed, titles[domain], first_subframe)
     air = scene(case.source, [(own, 0.0), (neighbor, -6.0)], -18.0, 40.0)
@@ -304,11 +308,15 @@ def take_resets(case, air, config, tries):
     # At R = 1 every symbol 11 is a take point. Each apb reset cuts the handshake of an
     # apply of config just after its take, and the default apply that follows is taken at
     # the next symbol 11, so the windows alternate between config and the defaults.
-    for width, delay in tries:
+    for width, delay, period in tries:
         case.cfg(config)
         case.emit()
         case.until(air, 11, 0)
+        if period:
+            case.command("rx_period %d" % period)
         case.command("apply_reset %d %d" % (width, delay))
+        if period:
+            case.command("rx_period 0")
         case.emit()
         case.until(air, 11, TAKE_READ_ELEMENTS)
         case.command("apb_read 0x004 ? 0x1")
@@ -758,6 +766,7 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `tables_check` | Read both tables back and compare them with coef.hex and bler.hex, without loading them. After a reset the reads start once STATUS shows no domain in reset, since table accesses end with PSLVERR until then. |
 | `elements FIRST COUNT` | Drive elements FIRST to FIRST + COUNT - 1 of elements.hex, each held until elem_ready takes it. |
 | `gap CYCLES` | Hold elem_valid low for CYCLES rx_clk cycles. |
+| `rx_period NS` | Run rx_clk at a period of NS ns, from 17 to 1023, from its next rising edge on. 0 returns it to 16.276 ns. |
 | `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
 | `apply_reset WIDTH DELAY` | Present the first element of the next `elements` command, which must be the first of a symbol 11 and take an apply of other values than the defaults. rst_apb_n falls DELAY ns after the rx_clk edge that takes the element, for WIDTH ns, while the stream goes on, and the element is held back until an apb_clk edge then follows the fall by 1 to 3 ns. An ID read follows as for `reset`, and CTRL.APPLY must then read 1 sixteen times. The record segment goes on. |
 | `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
@@ -775,9 +784,9 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `table_write_reset INDEX FIRST LAST LENGTH` | For each delay D from FIRST to LAST ns, write BLER word INDEX + D - FIRST with its own value and assert the apb reset D ns after the setup phase begins, for LENGTH ns. Coefficient word 0 is read after each, and both tables after the last. No `elements` command may follow. |
 | `end` | Wait for every expected record, check them and print the figures. |
 
-The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records
-pass, never their content. A hold of ind_ready without CYCLES must end before the next
-`wait_records` or `end`, which the model checks.
+The flow commands (`gap`, `rx_period`, `ind_ready`, `wait_records`) change when elements
+and records pass, never their content. A hold of ind_ready without CYCLES must end
+before the next `wait_records` or `end`, which the model checks.
 """
 
 

@@ -1031,6 +1031,10 @@ class Chain:
                 raise ModelError("end while ind_ready is held low")
             if self.cut_at is not None:
                 raise ModelError("apply_reset without elements after it")
+        elif name == "rx_period":
+            # The period changes when elements pass, never their content
+            if len(fields) != 2 or int(fields[1], 0) < 0:
+                raise ModelError("bad command: " + line)
         elif name in ("gap", "apb_err"):
             pass
         else:

@@ -379,7 +379,7 @@ def test_apply_reset_needs_take():
     case.cfg(gen_cases.configure(123))
     case.command("tables")
     case.symbols(air, 3)
-    gen_cases.take_resets(case, air, gen_cases.configure(123, loop_gain=40), ((2, 1),))
+    gen_cases.take_resets(case, air, gen_cases.configure(123, loop_gain=40), ((2, 1, 0),))
     case.end()
     chain = model.Chain(case.elements, case.coef, case.bler)
     commands = chain.run(case.commands)

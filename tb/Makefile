@@ -97,7 +97,7 @@ clean:
 # ---------------------------------------------------------------
 # Each sed script of tests/cases/bench/ breaks one RTL file, and the
 # named run of the bench built on that copy must fail with the text.
-BAD_CASES := mbist_wait_12 cordic_stage_clear apply_busy_ignored
+BAD_CASES := mbist_wait_12 cordic_stage_clear apply_busy_ignored cfg_busy_stuck
 
 BAD_FILE_mbist_wait_12      := rlm_mbist.sv
 BAD_RUN_mbist_wait_12       := mbist
@@ -108,6 +108,9 @@ BAD_TEXT_cordic_stage_clear := BENCH FAIL APB read of 0x044
 BAD_FILE_apply_busy_ignored := rlm_regs.sv
 BAD_RUN_apply_busy_ignored  := rst_apb
 BAD_TEXT_apply_busy_ignored := BENCH FAIL segment 1 record 6: received
+BAD_FILE_cfg_busy_stuck     := rlm_ingest.sv
+BAD_RUN_cfg_busy_stuck      := rst_apb
+BAD_TEXT_cfg_busy_stuck     := BENCH FAIL CTRL.APPLY reads 0 at read
 
 .PHONY: bad $(addprefix bad-,$(BAD_CASES))
 

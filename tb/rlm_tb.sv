@@ -42,19 +42,20 @@ module rlm_tb;
   localparam logic [31:0] ID_VALUE           = 32'h524C_4D01;
 
   // Limits
-  localparam int  TAIL_ALLOWANCE   = 3;
-  localparam int  HEAD_ALLOWANCE   = 3;
-  localparam int  APB_WAIT_LIMIT   = 4096;
-  localparam int  RESUME_LIMIT     = 256;
-  localparam int  BIST_START_LIMIT = 64;
-  localparam int  BIST_PULSE       = 4;
-  localparam int  BIST_DONE_LIMIT  = 150_000;
-  localparam int  STATUS_POLLS     = 1000;
-  localparam real DRAIN_NS         = 50_000.0;
-  localparam real RECORD_WAIT_NS   = 500_000.0;
-  localparam real TEST_MODES_NS    = 200_000.0;
-  localparam int  STOP_CYCLES      = 512;
-  localparam int  REFILL_LIMIT     = 2048;
+  localparam int  TAIL_ALLOWANCE    = 3;
+  localparam int  HEAD_ALLOWANCE    = 3;
+  localparam int  APB_WAIT_LIMIT    = 4096;
+  localparam int  RESUME_LIMIT      = 256;
+  localparam int  BIST_START_LIMIT  = 64;
+  localparam int  BIST_PULSE        = 4;
+  localparam int  BIST_DONE_LIMIT   = 150_000;
+  localparam int  STATUS_POLLS      = 1000;
+  localparam real DRAIN_NS          = 50_000.0;
+  localparam real RECORD_WAIT_NS    = 500_000.0;
+  localparam real TEST_MODES_NS     = 200_000.0;
+  localparam int  STOP_CYCLES       = 512;
+  localparam int  REFILL_LIMIT      = 2048;
+  localparam int  EDGE_SEARCH_LIMIT = 64;
 
   // ---------------------------------------------------------------
   // Ports
@@ -137,6 +138,12 @@ module rlm_tb;
   real rx_rise         = -1.0;
   real apb_rise        = -1.0;
 
+  // rx_period takes effect at the next rising edge, and rx_cycle holds
+  // the period of the cycle that began at rx_rise.
+  real    rx_period = RX_PERIOD;
+  real    rx_cycle  = RX_PERIOD;
+  longint rx_edges  = 0;
+
   // Different start phases, and periods that drift against each other
   initial begin
     #0.9;
@@ -152,11 +159,13 @@ module rlm_tb;
   initial begin
     #3.1;
     forever begin
-      rx_clk  = 1'b1;
-      rx_rise = $realtime;
-      #(RX_PERIOD / 2.0);
+      rx_cycle = rx_period;
+      rx_clk   = 1'b1;
+      rx_rise  = $realtime;
+      rx_edges++;
+      #(rx_cycle / 2.0);
       rx_clk = 1'b0;
-      #(RX_PERIOD / 2.0);
+      #(rx_cycle / 2.0);
     end
   end
 
@@ -228,6 +237,7 @@ module rlm_tb;
     CMD_TABLES_CHECK,
     CMD_ELEMENTS,
     CMD_GAP,
+    CMD_RX_PERIOD,
     CMD_RESET,
     CMD_APPLY_RESET,
     CMD_IND_READY,
@@ -334,6 +344,7 @@ module rlm_tb;
       "tables_check": begin command.kind = CMD_TABLES_CHECK; count = 0;  end
       "elements":     begin command.kind = CMD_ELEMENTS;     count = 2;  end
       "gap":          begin command.kind = CMD_GAP;          count = 1;  end
+      "rx_period":    begin command.kind = CMD_RX_PERIOD;    count = 1;  end
       "reset":        begin command.kind = CMD_RESET;        count = 2;  end
       "apply_reset":  begin command.kind = CMD_APPLY_RESET;  count = 2;  end
       "ind_ready":    begin command.kind = CMD_IND_READY;    count = 1;  end
@@ -479,9 +490,11 @@ module rlm_tb;
 
   task automatic check_case();
     real  limit;
+    real  period;
     logic level;
-    limit = 300_000.0;
-    level = 1'b0;
+    limit  = 300_000.0;
+    period = RX_PERIOD;
+    level  = 1'b0;
     foreach (commands[i]) begin
       command_t command;
       bit       good;
@@ -500,11 +513,16 @@ module rlm_tb;
         end
         CMD_ELEMENTS: begin
           good = command.arg[0] >= 0 && command.arg[1] >= 0 && command.arg[0] + command.arg[1] <= element_list.size();
-          limit += 4.0 * RX_PERIOD * command.arg[1];
+          limit += 4.0 * period * command.arg[1];
         end
         CMD_GAP: begin
           good = fits(command.arg[0], 31);
-          limit += RX_PERIOD * command.arg[0];
+          limit += period * command.arg[0];
+        end
+        CMD_RX_PERIOD: begin
+          good   = command.arg[0] == 0 || (command.arg[0] >= RX_PERIOD && fits(command.arg[0], 10));
+          period = command.arg[0] == 0 ? RX_PERIOD : real'(command.arg[0]);
+          limit += 2.0 * period;
         end
         CMD_RESET: begin
           good = command.arg[1] >= 1 && fits(command.arg[1], 20);
@@ -513,7 +531,7 @@ module rlm_tb;
         CMD_APPLY_RESET: begin
           good = command.arg[0] >= 1 && fits(command.arg[0], 10) && command.arg[1] >= DRIVE_SKEW
               && fits(command.arg[1], 10);
-          limit += 100_000.0;
+          limit += 100_000.0 + period * EDGE_SEARCH_LIMIT;
         end
         CMD_IND_READY: begin
           good = command.arg[0] >= 0 && command.arg[0] <= 2 && fits(command.arg[1], 31);
@@ -689,10 +707,12 @@ module rlm_tb;
     elem_data       <= element_list[index][31:0];
   endtask
 
-  real last_take = 0.0;
+  real    last_take      = 0.0;
+  longint last_take_edge = 0;
 
   task automatic take_next(input int command);
-    last_take = rx_rise;
+    last_take      = rx_rise;
+    last_take_edge = rx_edges;
     commands[command].arg[0] = commands[command].arg[0] + 1;
     commands[command].arg[1] = commands[command].arg[1] - 1;
   endtask
@@ -1288,6 +1308,17 @@ module rlm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // rx_clk period
+  // ---------------------------------------------------------------
+  // The flush allowance follows at once, because the task returns only
+  // after the edge at which the new period starts.
+  task automatic do_rx_period(input int period_ns);
+    rx_period       = period_ns == 0 ? RX_PERIOD : real'(period_ns);
+    flush_allowance = 4.0 * dsp_period + 4.0 * rx_period;
+    rx_step();
+  endtask
+
+  // ---------------------------------------------------------------
   // apb reset after a take
   // ---------------------------------------------------------------
   // The next elements command starts with the first element of a symbol
@@ -1321,9 +1352,13 @@ module rlm_tb;
 
     // Take-point element at the rx_clk edge that fits
     align_rx();
-    forever begin
-      edge_after = apb_edge_after(rx_rise + RX_PERIOD + delay_ns);
+    for (int held = 0; ; held++) begin
+      edge_after = apb_edge_after(rx_rise + rx_cycle + delay_ns);
       if (edge_after >= EDGE_AFTER_MIN && edge_after < EDGE_AFTER_MAX) break;
+      if (held == EDGE_SEARCH_LIMIT) begin
+        fail($sformatf("no rx_clk edge in %0d cycles of %0.3f ns puts an apb_clk edge 1 to 3 ns after the fall",
+                       EDGE_SEARCH_LIMIT, rx_cycle));
+      end
       rx_step();
     end
     present(index);
@@ -1383,7 +1418,7 @@ module rlm_tb;
     dsp_step();
     rst_dsp_n        = 1'b0;
     from             = $realtime;
-    pulse_after_take = int'($floor((from - last_take) / RX_PERIOD));
+    pulse_after_take = int'(rx_edges - last_take_edge);
     dsp_flush_from = from + flush_allowance;
     repeat (cycles) dsp_step();
     rst_dsp_n = 1'b1;
@@ -1652,7 +1687,7 @@ module rlm_tb;
   // high (se_phase 1) phase of the selected clock.
   task automatic se_change(input int domain, input logic value);
     fast_edge(domain);
-    #((domain == DSP ? dsp_period : RX_PERIOD) * (se_phase == 0 ? 0.75 : 0.25));
+    #((domain == DSP ? dsp_period : rx_cycle) * (se_phase == 0 ? 0.75 : 0.25));
     scan_se = value;
   endtask
 
@@ -1943,7 +1978,7 @@ module rlm_tb;
     holds = 0;
     if (!$value$plusargs("period_ns=%f", dsp_period)) dsp_period = 8.695;
     dsp_high        = $floor(dsp_period * 500.0) / 1000.0;
-    flush_allowance = 4.0 * dsp_period + 4.0 * RX_PERIOD;
+    flush_allowance = 4.0 * dsp_period + 4.0 * rx_period;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME");
     count_stalls = test_name == "workload";
 
@@ -2006,6 +2041,7 @@ module rlm_tb;
         end
         CMD_ELEMENTS:     run_elements(i);
         CMD_GAP:          repeat (commands[i].arg[0]) rx_step();
+        CMD_RX_PERIOD:    do_rx_period(int'(commands[i].arg[0]));
         CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i), 0);
         CMD_APPLY_RESET:  do_apply_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i));
         CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
