@@ -68,6 +68,17 @@ CUT_LENGTHS_NS = ((1, 50), (128, 75))
 
 # Delays of the second flush after element 71 of a resumed symbol 0, rx_clk cycles
 FLUSH_DELAYS = range(41)
+
+# apb resets after a take, (width, delay, rx_clk period) in ns, the delay from the rx_clk
+# edge that takes the first element of symbol 11, and the elements of the next symbol 11,
+# which takes the default apply, ahead of the CTRL and GEN reads. A period other than 0
+# holds for the reset and the CTRL reads after it. Ingest then still acknowledges the cut
+# apply when the register file first samples it, so only ingest's busy level holds back
+# the default apply.
+TAKE_RESETS_NS = ((2, 1, 0), (20, 9, 0), (5, 50, 0), (10, 110, 0),
+                  (2, 1, 61), (10, 9, 53), (5, 70, 57))
+TAKE_READ_ELEMENTS = 64
+
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
 
 
@@ -276,7 +287,8 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
         "rx": "Reset of the rx domain alone in reference symbol 4, R = 2, then R = 4",
         "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
                "then R = 3; dsp reset with bist_start held high after a test",
-        "apb": "Reset of the apb domain alone in reference symbol 4, R = 2",
+        "apb": "Reset of the apb domain alone in reference symbol 4, R = 2; apb resets "
+               "just after seven takes of an apply, three with rx_clk slowed, R = 1",
     }
     case = Case(name, seed, titles[domain], first_subframe)
     air = scene(case.source, [(own, 0.0), (neighbor, -6.0)], -18.0, 40.0)
@@ -306,8 +318,32 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
     case.command("apb_read 0x058 ? 0xF")
     if domain == "dsp":
         held_bist_start(case, air)
+    if domain == "apb":
+        take_resets(case, air, configure(own, neighbor, loop_gain=30, eesm_scale=3000,
+                                         eesm_beta=350, qin=1000, qout=7000), TAKE_RESETS_NS)
     case.end()
     return case
+
+
+def take_resets(case, air, config, tries):
+    # At R = 1 every symbol 11 is a take point. Each apb reset cuts the handshake of an
+    # apply of config just after its take, and the default apply that follows is taken at
+    # the next symbol 11, so the windows alternate between config and the defaults.
+    for width, delay, period in tries:
+        case.cfg(config)
+        case.emit()
+        case.until(air, 11, 0)
+        if period:
+            case.command("rx_period %d" % period)
+        case.command("apply_reset %d %d" % (width, delay))
+        if period:
+            case.command("rx_period 0")
+        case.emit()
+        case.until(air, 11, TAKE_READ_ELEMENTS)
+        case.command("apb_read 0x004 ? 0x1")
+        case.command("apb_read 0x058 ? 0xF")
+    case.to_subframe_start(air)
+    case.subframes(air, 1)
 
 
 def held_bist_start(case, air):
@@ -779,7 +815,9 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `tables_check` | Read both tables back and compare them with coef.hex and bler.hex, without loading them. After a reset the reads start once STATUS shows no domain in reset, since table accesses end with PSLVERR until then. |
 | `elements FIRST COUNT` | Drive elements FIRST to FIRST + COUNT - 1 of elements.hex, each held until elem_ready takes it. |
 | `gap CYCLES` | Hold elem_valid low for CYCLES rx_clk cycles. |
+| `rx_period NS` | Run rx_clk at a period of NS ns, from 17 to 1023, from its next rising edge on. 0 returns it to 16.276 ns. |
 | `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
+| `apply_reset WIDTH DELAY` | Present the first element of the next `elements` command, which must be the first of a symbol 11 and take an apply of other values than the defaults. rst_apb_n falls DELAY ns after the rx_clk edge that takes the element, for WIDTH ns, while the stream goes on, and the element is held back until an apb_clk edge then follows the fall by 1 to 3 ns. An ID read follows as for `reset`, and CTRL.APPLY must then read 1 sixteen times. The record segment goes on. |
 | `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
 | `mbist` | Pulse bist_start, check that elem_ready stays low until bist_done and that bist_fail is low, then start a new record segment. The tables must be loaded again. |
 | `mbist_reset DELAY CYCLES` | Pulse bist_start as `mbist` does, and DELAY dsp_clk cycles after it rises assert the dsp reset for CYCLES dsp_clk cycles. The rest is as for `reset dsp`, and both tables must read back unchanged. |
@@ -796,9 +834,9 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `table_wait_reset INDEX DELAY LENGTH ADDR WRITE LIMIT` | Write TBL_ADDR = INDEX, start a TBL_DATA read of coefficient word INDEX, and DELAY ns after its setup phase begins assert the apb reset for LENGTH ns. The read must still wait then. In the first apb_clk cycle after the release, write TBL_ADDR = ADDR (unless ADDR is 0, its reset value) and then read TBL_DATA (WRITE = 0) or write it with bit 0 of the word inverted (WRITE = 1, BLER words only). The access must end within LIMIT dsp_clk cycles of its setup phase, without PSLVERR, with the word of coef.hex or bler.hex, and INDEX must step. A written word is read back and then restored. The stream pauses during the command. |
 | `end` | Wait for every expected record, check them and print the figures. |
 
-The flow commands (`gap`, `ind_ready`, `wait_records`) change when elements and records
-pass, never their content. A hold of ind_ready without CYCLES must end before the next
-`wait_records` or `end`, which the model checks.
+The flow commands (`gap`, `rx_period`, `ind_ready`, `wait_records`) change when elements
+and records pass, never their content. A hold of ind_ready without CYCLES must end
+before the next `wait_records` or `end`, which the model checks.
 """
 
 
