@@ -735,7 +735,10 @@ high while their request is seen, their acknowledge is high or a table request i
 held. The register file synchronizes each busy level into apb_clk with a reset value
 of 1, and raises a request, or starts an apply and changes the applied copy, only
 once that side reads free. An access after an apb reset thus waits until the access
-that the reset cut has ended, and then makes its own.
+that the reset cut has ended, and then makes its own. The rule holds at any ratio of
+the clocks. At the nominal clocks ingest and the rx agent drop a cut acknowledge
+within three rx_clk cycles, before the register file can act on it after its reset,
+so there the busy levels change the outcome only for the dsp agent's table requests.
 
 11 Clocks, resets and modes
 ===========================
