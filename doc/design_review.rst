@@ -564,11 +564,17 @@ The findings are given in the table below.
        access started after the reset, within that wait, takes the aborted access's
        answer: it reads that word, and its own access is not made.
      - medium
-     - None in this release. The apb side would have to wait, after its reset, until
-       the agent is free, or tag each request.
+     - The rx and dsp agents and ingest drive a busy level, synchronized into apb_clk
+       with a reset value of 1, and the register file raises a request or starts an
+       apply only once that side reads free (specification, section 10). The same
+       cause could lose the default apply after a short apb reset, which the change
+       covers too.
      - backpressure run, apb resets in a coefficient read's wait (verification plan,
-       section 3.11)
-     - open: the backpressure run fails at its first try on the RTL of release 1.4
+       section 3.11); rst_apb run, short apb resets just after an apply is taken, with
+       rx_clk slowed in three tries (section 3.12)
+     - closed: the backpressure run fails at its first try on the RTL of release 1.4,
+       and rst_apb in tries 1 and 2; both pass on release 1.5's RTL, laid out in
+       run 28 (release 1.5), which passed sign-off
    * - DR-50
      - A coefficient table access also waits while the interpolator drains a window
        into the lanes' credits and while its issue stalls behind ``ind_ready`` low, so

@@ -19,24 +19,31 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 26, release 1.4, is the routed layout of commit 3a107b3
-(``runs/run26.rst``), built by ``make signoff`` from a clean checkout; run 23,
-release 1.3, is that of commit 6b027c9 (``runs/run23.rst``). Release 1.4 changes the
-RTL for four defects and review item DR-48 and the tree and ECO stages of the flow,
-but no script of the floorplan, pin, grid or spare stages, and its die is run 23's
-(3,093,000 um2). Figures marked 23 were read on run 23 and not read again on run 26.
-Since
-release 1.1 (run 16, ``runs/run16.rst``), banks that are idle most of the time are
-clocked through 173 functional clock gates (specification, section 11.5), the clock
-trees are sized to their loads (specification, section 11.4), the stages of each
-synchronizer are placed together, and a timing ECO mends the trees after routing
+``runs/``. Run 28, release 1.5, is the routed layout of commit f01c490
+(``runs/run28.rst``), built by ``make signoff`` from a clean checkout. The checkout
+was moved to commit 835e280 during the timing ECO, so the sign-off of run 28 ran on
+the testbench and records of that commit. The two commits differ in no input of the
+flow. Run 26, release 1.4, is the routed layout of commit 3a107b3
+(``runs/run26.rst``), and run 23, release 1.3, that of commit 6b027c9
+(``runs/run23.rst``). Release 1.5 changes the RTL for review item DR-49 and the tree
+stage of the flow, but no script of the floorplan, pin, grid or spare stages. The
+DR-49 change adds nine flops, three busy levels and their synchronizers. A figure
+given for run 23 was read on run 23 and not read again on run 28.
+
+Since release 1.1 (run 16, ``runs/run16.rst``), banks that are idle most of the time
+are clocked through 173 functional clock gates (specification, section 11.5), the
+clock trees are sized to their loads (specification, section 11.4), the stages of
+each synchronizer are placed together, and a timing ECO mends the trees after routing
 with copies of tree buffers and pads. Since release 1.2 (run 20, ``runs/run20.rst``)
-the core also holds the spare groups of section 8. Synthesis gives 68,796 cells
-against run 16's 83,707, and the outline follows the synthesized cell area and the
-area reserved for the spare groups at the floorplan's starting utilization. The
-outline is therefore 33.12 um narrower and 26.46 um lower than run 16's and 28.32 um
-wider and 22.68 um higher than run 20's, and the pin centres, the abstract's
-rectangles and the straps below were read again on run 23's DEF and LEF.
+the core also holds the spare groups of section 8. The outline follows the
+synthesized cell area and the area reserved for the spare groups at the floorplan's
+starting utilization. Synthesis gives 69,142 cells in run 28 (run 16: 83,707), and
+the synthesized cell area at the floorplan is 1,058,189 um2 against 1,054,054 um2 in
+run 26. The outline of run 28 is therefore 4.80 um wider and 3.78 um higher than
+release 1.4's, and its die is 3,108,002 um2 against 3,093,000 um2. It is 28.32 um
+narrower and 22.68 um lower than run 16's and 33.12 um wider and 26.46 um higher than
+run 20's. The outline, the pin centres, the abstract's rectangles and the straps
+below were read again on run 28's DEF and LEF.
 
 2 Outline and pins
 ==================
@@ -50,12 +57,12 @@ corner of the macro.
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  1962.24 x 1576.26 um                             23
-Core                        1942.08 x 1553.58 um at (10.08, 11.34)           23
-Keep-out                    x 1752.16 to 1962.24, y 0 to 211.34              23
-Signal pin layers           Metal2 (north, south), Metal3 (west)             23
-Supply pins                 VDD and VSS, TopMetal1                           23
-Layers free over the block  TopMetal2                                        23
+Macro size                  1967.04 x 1580.04 um                             28
+Core                        1946.88 x 1557.36 um at (10.08, 11.34)           28
+Keep-out                    x 1756.96 to 1967.04, y 0 to 211.34              28
+Signal pin layers           Metal2 (north, south), Metal3 (west)             28
+Supply pins                 VDD and VSS, TopMetal1                           28
+Layers free over the block  TopMetal2                                        28
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -68,26 +75,26 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 23. The pins are
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 28. The pins are
 given in the table below by interface, with the range of their centres along the
 edge. A bus is laid out with its highest bit first, at the low end of the range.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 432.48 to 638.40  23
+Element input          elem_valid, elem_ready,                   west   y 434.40 to 640.32  28
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    23
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 985.74 to         23
-                       apb_paddr[11:0], apb_pwdata[31:0],               1370.04
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    28
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 988.68 to         28
+                       apb_paddr[11:0], apb_pwdata[31:0],               1372.98
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1374.66 to        23
-                       rst_dsp_n                                        1393.98
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1398.60 to        23
-                                                                        1710.66
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 861.42 to 967.26  23
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1377.60 to        28
+                       rst_dsp_n                                        1396.92
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1401.54 to        28
+                                                                        1713.60
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 863.94 to 969.78  28
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -101,13 +108,13 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
 per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
 TopMetal1 are the same two rectangles, which cover the whole outline but the
-keep-out, as the table below gives for run 23.
+keep-out, as the table below gives for run 28.
 
 =================================  ===================================================
 Rectangle (um)                     Covers
 =================================  ===================================================
-(0, 0) to (1752.16, 211.34)        the south strip west of the keep-out
-(0, 211.34) to (1962.24, 1576.26)  the rest of the outline above the keep-out
+(0, 0) to (1756.96, 211.34)        the south strip west of the keep-out
+(0, 211.34) to (1967.04, 1580.04)  the rest of the outline above the keep-out
 =================================  ===================================================
 
 The keep-out holds no obstruction and no pin on any layer. Because the OVERLAP
@@ -116,7 +123,7 @@ and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 23), and its
+metal layer over it (``check-floorplan`` on the placed database of run 28), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -132,9 +139,9 @@ y = 212.98 um, above the keep-out. The straps are given in the table below.
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    38      47.88 to 1912.68        0 to 1576.26, the 4 east       23
+VDD    38      47.88 to 1912.68        0 to 1580.04, the 4 east       28
                                        straps from 212.98
-VSS    39      22.68 to 1937.88        0 to 1576.26, the 4 east       23
+VSS    39      22.68 to 1937.88        0 to 1580.04, the 4 east       28
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -150,16 +157,15 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  300                  308                  26
-Static drop, workload          0.032 % (0.387 mV)   0.026 % (0.312 mV)   26
+Feed points (strap crossings)  300                  308                  28
+Static drop, workload          0.032 % (0.387 mV)   0.034 % (0.407 mV)   28
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 26, where the block drew 29.19 mW
-(run 23: 29.60 mW), against 97.63 mW in release 1.1 (run 16). The block takes 0.03 %
-of the 3 % budget,
-so the rest is left to the chip's grid down to the crossings.
+the typical corner, in the sign-off of run 28, where the block drew 30.05 mW (run 26:
+29.19 mW), against 97.63 mW in release 1.1 (run 16). The block takes 0.03 % of the
+3 % budget, so the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
 ========
@@ -171,7 +177,7 @@ idle most of the time are clocked through functional clock gates (specification,
 section 11.5). The timing ECO mends the trees on extractions of the routed layout,
 with copies of tree buffers beside their far sinks and pads on early register groups
 (specification, section 11.4). The trees after the ECO are given in the table below,
-from the clock report on the final database of run 26 (extracted, slow corner).
+from the clock report on the final database of run 28 (extracted, slow corner).
 Insertion is the latest arrival at a flop or SRAM clock pin from the port, through
 any functional gate, and skew the spread between earliest and latest. Gated sinks
 are those behind a functional gate.
@@ -180,36 +186,36 @@ are those behind a functional gate.
 Clock      Mode   Sinks  Gated   Gates  Root (ns)  Earliest   Insertion  Skew (ns)  Run
                          sinks                     (ns)       (ns)
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
-dsp_clk    func   8054   5530    140    0.563      2.113      2.592      0.479      26
-rx_clk     func   1429   1227    27     0.858      2.026      2.336      0.310      26
-apb_clk    func   352    262     6      0.455      1.488      1.870      0.382      26
-scan_clk   shift  9835   7019    173    --         2.092      2.585      0.493      26
+dsp_clk    func   8055   5530    140    0.570      2.193      2.679      0.486      28
+rx_clk     func   1431   1227    27     0.804      1.993      2.358      0.365      28
+apb_clk    func   358    262     6      0.443      1.505      1.903      0.398      28
+scan_clk   shift  9844   7019    173    --         2.166      2.652      0.486      28
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.493 ns of skew between them, within the limit. Within
-each tree the skew in shift is that of func to within 0.001 ns. The clock pin of each SRAM
-is on the leaf net of the earliest register that writes it, within 200 um of the
-pin, so that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
+reaches the three trees with 0.486 ns of skew between them, within the limit. Within
+each tree the skew in shift is the same as in func. The clock pin of each SRAM is on
+the leaf net of the earliest register that writes it, within 200 um of the pin, so
+that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 26.
+are given in the table below, from the sign-off's ``clocks`` check of run 28.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.244            1.437          0.971           0.061 (58 registers)   26
-rx_clk     func   2.078            1.318          0.885           0.070 (102 registers)  26
-apb_clk    func   1.672            1.044          0.682           0.210 (202 registers)  26
-scan_clk   shift  2.221            1.419          0.957           0.306 (16 registers)   26
+dsp_clk    func   2.302            1.487          1.015           0.103 (58 registers)   28
+rx_clk     func   2.105            1.322          0.878           0.147 (102 registers)  28
+apb_clk    func   1.664            1.039          0.680           0.187 (202 registers)  28
+scan_clk   shift  2.286            1.468          0.997           0.287 (16 registers)   28
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
-maximum clock tree path. The minimum of dsp_clk and rx_clk (0.142 and 0.429 ns at
-the slow corner in the func views of run 26; run 23: 0.145 and 0.455 ns) is that of
-the controllers' own flops,
-which the fast clocks reach ahead of the capture gate.
+maximum clock tree path. The minimum of dsp_clk and rx_clk (0.143 and 0.401 ns at the
+slow corner in the func views of run 28, against 0.142 and 0.429 ns in run 26) is
+that of the controllers' own flops, which the fast clocks reach ahead of the capture
+gate.
 
 5 Resets
 ========
@@ -247,8 +253,8 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 26 in the sign-off's gate simulation, from
-four initial states each, as they did on run 23's.
+rst_apb) pass on the final netlist of run 28 in the sign-off's gate simulation, from
+four initial states each, as they did on run 26's and run 23's.
 
 6 Port timing
 =============
@@ -487,7 +493,7 @@ own share of the figure (the flat timing less the flat timing without derates) b
 more than the same tolerance. The table goes to
 ``FLOW_OUT/handoff_compare/arcs.txt``.
 
-The result on run 26's database, from ``make handoff handoff-compare`` inside ``make
+The result on run 28's database, from ``make handoff handoff-compare`` inside ``make
 signoff``, is given in the table below. The margin is the view less the flat figure,
 signed so that a negative margin is optimistic.
 
@@ -496,19 +502,18 @@ Item                                                   Result
 =====================================================  ===============================================
 Figures compared                                       4,684 in 12 views (every arc table, rise and
                                                        fall, late and early)
-Largest optimism against the flat timing               0.000 ns (hold of apb_pwdata[21], func, slow)
+Largest optimism against the flat timing               0.000 ns (setup of apb_paddr[11], func, fast)
 Largest pessimism against the flat timing              +0.023 ns (late clock-to-output of
-                                                       apb_prdata[10] from scan_clk, capture,
-                                                       slow)
-Margins against the flat timing without derates        +0.004 to +0.369 ns
+                                                       apb_prdata[5] from scan_clk, shift, slow)
+Margins against the flat timing without derates        +0.004 to +0.398 ns
 Arcs optimistic by more than 0.002 ns                  none
 =====================================================  ===============================================
 
 The pessimism against the flat timing comes from the interpolation guard of section
 7.3, which moves the table points of the clock-to-output arcs towards pessimism. The
 margins against the flat timing without derates are what the derate explains. The
-largest, +0.369 ns, is the setup of apb_paddr[2] against scan_clk at the slow corner
-in shift, whose data path is the longest of the ports. No arc of run 26 was more
+largest, +0.398 ns, is the setup of apb_paddr[10] against scan_clk at the slow corner
+in shift, whose data path is the longest of the ports. No arc of run 28 was more
 pessimistic than the derates explain, and the largest margin beyond the derates'
 share was -0.004 ns, on the early minimum clock tree path of dsp_clk at the fast
 corner in func.
@@ -516,48 +521,46 @@ corner in func.
 ``make handoff-compare-bad`` runs the same comparison on the raw views, which come
 from the generator of release 1.2 and carry no derate, and must see it fail with
 elem_ready's late clock-to-output at the slow corner among the optimistic arcs. On
-run 26's database it failed with 2,332 optimistic arcs (run 23: 2,335). elem_ready's
-late clock-to-output was optimistic by 0.269 ns, and the largest optimism was
-2.121 ns, on
-the early clock-to-output of elem_ready, since a raw view gives the latest delay for
-min analysis as well. Six arcs of the raw views, the early minimum clock tree path of
-dsp_clk in each mode at both corners, were also more pessimistic than the derates
-explain, by up to 0.026 ns.
+run 28's database it failed with 2,332 optimistic arcs, as on run 26's (run 23:
+2,335). elem_ready's late clock-to-output was optimistic by 0.283 ns, and the largest
+optimism was 2.058 ns, on the early clock-to-output of elem_ready, since a raw view
+gives the latest delay for min analysis as well. Six arcs of the raw views, the early
+minimum clock tree path of dsp_clk in each mode at both corners, were also more
+pessimistic than the derates explain, by up to 0.026 ns.
 
 The second case of ``make handoff-compare-bad`` writes the raw func view of the fast
 corner from a session that holds both corners, where write_timing_model takes the
 corner as its scene (``write_timing_model -scene fast``), and compares it together
 with the published views of the other modes and corners. Such a view carries delays
 near the slow corner's, so its early clock-to-output of elem_ready must come out
-optimistic by more than 0.2 ns. On run 26's database it was optimistic by 3.790 ns
-(run 23: 4.020 ns).
-``make signoff`` runs both targets after the sign-off.
+optimistic by more than 0.2 ns. On run 28's database it was optimistic by 4.018 ns
+(run 26: 3.790 ns). ``make signoff`` runs both targets after the sign-off.
 
 In run 23, inside ``make signoff`` and at two threads for each session, ``make
 handoff`` took 657 s and ``make handoff-compare`` 382 s after it. ``make
 handoff-compare-bad`` took 71 s, of which 56 s wrote the view with both corners
-loaded. In run 26, by the times of their logs, ``make handoff`` took about 1,460 s
-beside the sign-off run, ``make handoff-compare`` 773 s and ``make
-handoff-compare-bad`` 46 s.
+loaded. In run 28, by the times of their logs, ``make handoff`` took about 1,245 s,
+partly beside the sign-off run, ``make handoff-compare`` 678 s and ``make
+handoff-compare-bad`` 118 s, of which 87 s wrote the view with both corners loaded.
 
 8 Spare cells
 =============
 
 The block holds spare groups for metal-only changes after the base layers are frozen
 (specification, section 14.2). The groups and their cells are given in the table
-below, from run 26's placement and floorplan check.
+below, from run 28's placement and floorplan check.
 
 ================================  ==============================================  =====
 Item                              Value                                           Run
 ================================  ==============================================  =====
-Groups                            113, on a 12 x 10 grid of 161.8 x 155.4 um      26
-Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    26
+Groups                            113, on a 12 x 10 grid of 162.2 x 155.7 um      28
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    28
                                   2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
                                   1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
                                   1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
                                   6 tielo
-Spare cells                       3,051 (2,373 without the tie cells)             26
-Largest distance to a group       167.7 um, limit 175 um (run 23: 167.4 um)       26
+Spare cells                       3,051 (2,373 without the tie cells)             28
+Largest distance to a group       166.8 um, limit 175 um (run 26: 167.7 um)       28
 holding each kind
 ================================  ==============================================  =====
 
@@ -588,8 +591,8 @@ Item                                                   State
 =====================================================  ==========================================
 Timing views without on-chip variation                 closed: the late and early views are
                                                        optimistic against the sign-off by at
-                                                       most 0.000 ns, tolerance 0.002 ns (run 26's
-                                                       database, ``make handoff
-                                                       handoff-compare``), against 0.276 ns for
-                                                       views made as release 1.2's were
+                                                       most 0.000 ns, tolerance 0.002 ns
+                                                       (run 28's database, ``make handoff
+                                                       handoff-compare``), against 0.283 ns
+                                                       for views made as release 1.2's were
 =====================================================  ==========================================

@@ -931,7 +931,12 @@ commit 07d54a9 (the RTL of commit 15d8046), again caught 26 of 30 and 20 of 20 w
 ``rlm_tb`` alone. Its four survivors are those listed above: the gate wrapper's
 clock stuck at 1, ``u_interf.queue[105]`` and the two ``rlm_sram_sp`` mutants.
 The sign-off of run 26 (release 1.4's RTL, commit 3a107b3) caught 26 of 30 and 20 of
-20 with ``rlm_tb`` alone, with the same four survivors (runs/run26.rst).
+20 with ``rlm_tb`` alone, with the same four survivors (runs/run26.rst). The RTL of
+release 1.5 adds one mutant to the draw, ``u_ingest.cfg_busy`` stuck at 0, which the
+next paragraph treats. The sign-off of run 28 (release 1.5, testbench of commit
+835e280) caught 26 of 30 and 20 of 20 with ``rlm_tb`` alone, with the same four
+survivors (runs/run28.rst). With the testbench of release 1.4, the same check on
+that RTL caught 25 of 30 and failed.
 
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were

@@ -1,7 +1,46 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Releases 1.4 to 1.0 of the rlm hard macro
+.. Releases 1.5 to 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.5
+=====================
+
+Release 1.5 of ``rlm`` is commit 835e280: release 1.4 with the RTL mended for review
+item DR-49 (README, RTL freeze), the bench checks of the verification plan, sections
+3.11 and 3.12, and the tree stage's gate step that keeps a late gate near its new net
+(specification, section 11.4). Its layout and views are those of run 28
+(``runs/run28.rst``), ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean
+checkout of commit f01c490 with an empty build folder, whose checkout was moved to
+835e280 during the timing ECO. The two commits differ in the testbench, model,
+cases, records and documents, and in no input of a flow stage, so a build of 835e280
+gives run 28's stages. The commits after it change records and documents only.
+
+**The block is signed off.** The sign-off run of run 28 ended in ``SIGNOFF PASS rlm:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and all 20 own
+scripts of ``make signoff`` passed. The release sign-off, ``signoff run
+signoff/rlm.toml --release``, was not run on run 28's database, so the record check of
+release 1.5 has not been made; runs/signoff.csv holds run 28's figures from
+``--record``::
+
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=69142
+    die_area_um2=3.108e+06 core_area_um2=3.032e+06 cell_area_um2=1.3801e+06
+    wire_length_um=3.8819e+06 power_mw=30.048 period_ns=8.695 setup_slack_ns=0.31945
+    hold_slack_ns=0.020754 timed_endpoints=66630 exceptions=34 excepted_endpoints=9396
+    max_delays_ns=89.971
+
+It takes 30.048 mW on the workload (release 1.4: 29.186 mW), with setup +0.319 ns and
+hold +0.021 ns, on a die of 3,108,002 um2 (release 1.4: 3,093,000 um2), which the
+floorplan sizes from the cell area. The clock report gives a dsp insertion of
+2.679 ns and 2.652 ns for the latest tree in shift, against 2.7 ns, and the worst
+clock-pin slew at the typical corner is 108.99 ps. Its 12 timing views are nowhere more optimistic than the sign-off's timing by more
+than 0.002 ns (4,684 figures, largest pessimism +0.023 ns). signoff/pending
+held no row. Not run: the kit's extra DRC rules and the density rules (no fill in the
+block).
+
+Release 1.4 (commit aad0dfb) stays buildable: check out aad0dfb and run ``make
+signoff`` with an empty build folder.
 
 =====================
 rlm release 1.4

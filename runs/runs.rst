@@ -305,6 +305,16 @@ propagated clocks. Each run has a short record in this folder.
      - -
      - not read
      - run27.rst
+   * - 28, make signoff from a clean checkout at commit f01c490, sign-off on commit
+       835e280 (release 1.5)
+     - GDS and whole sign-off (SIGNOFF PASS)
+     - +0.319
+     - 0.00
+     - +0.021
+     - 0
+     - 0 router violations
+     - 1,380,138
+     - run28.rst
 
 RTL freeze
 ==========

@@ -14,33 +14,43 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/run26.png" width="420" alt="Routed rlm, run 26: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
+<img src="runs/run28.png" width="420" alt="Routed rlm, run 28: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.4 (commit aad0dfb, run 26) is the signed-off release.** It was built by
-`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit 3a107b3
-with an empty build folder (run 26, runs/run26.rst, 2 h 57 min), whose sign-off run
-ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with all 20 own scripts passing. The release sign-off, `signoff run
-signoff/rlm.toml --release` on run 26's database with commit aad0dfb's configuration,
-ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, the record check among them (runs/release.rst). Commit aad0dfb differs from
-3a107b3 in records, documents and the sign-off's `[[retimed]]` list alone (DR-56: a
-first release sign-off with 3a107b3's list failed rtl), and in no input of a flow
-stage. To rebuild it, check out aad0dfb and run `make signoff` with an empty build
-folder.
+**Release 1.5 (commit 835e280, run 28) is the signed-off release.** It was built by
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit f01c490
+with an empty build folder (run 28, runs/run28.rst, 3 h 55 min). During the timing ECO
+the checkout was moved to commit 835e280, which adds bench checks and differs from
+f01c490 in no input of a flow stage, so the sign-off and the own scripts ran on
+835e280. The sign-off ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`, with all 20 own scripts passing.
+The release sign-off, `signoff run signoff/rlm.toml --release`, was not run on
+run 28's database, so its record check has not been made for release 1.5. To rebuild
+release 1.5, check out 835e280 and run `make signoff`
+with an empty build folder. The commits after it change records and documents only.
 
-Release 1.4 mends four defects of release 1.3's RTL (RTL freeze, below), each with a
-bench check that fails on release 1.3's RTL (verification plan, sections 3.7 to
-3.10), and review item DR-48 (an error answer lost to a dsp reset); the interface
-document and specification state the new behaviour. Its first two layouts failed:
-run 24 (runs/run24.rst) stopped in the timing ECO, and run 25 (runs/run25.rst)
-failed sign-off on three port nets that the ECO had routed anew under a copy's name
-and written unconnected (DR-52), on the dsp tree's insertion of 2.831 ns against
-2.7 ns (DR-54) and on five clock pins at 340.2 ps (DR-55). Release 1.4's flow gives
-such nets their names back after routing, and its tree stage mends tree nets that
-a row of SRAM halos parts (specification, section 11.4): run 26's dsp insertion is
-2.592 ns and its worst clock-pin slew 104.16 ps. DR-49, DR-50 and DR-53
+Release 1.5 mends review item DR-49: after an apb reset, a TBL_DATA access took the
+answer of the access that the reset cut, and its own access was never made. The
+register file now starts a request toward the rx or dsp agent, or an apply toward
+ingest, only once that side's busy level reads free (RTL freeze, below). Bench
+checks in the backpressure and rst_apb runs (verification plan, sections 3.11 and
+3.12) fail on release 1.4's RTL. Its first layout, run 27 (runs/run27.rst), was
+stopped after the tree stage had moved a clock gate 800 um up its branch and left
+the dsp tree's latest sink at 3.150 ns against 2.7 ns. The tree stage now keeps such
+moves within 300 um and undoes one that makes a gate's flops later (specification,
+section 11.4), and run 28's dsp insertion is 2.679 ns. DR-50 and DR-53
 (doc/design_review.rst) stay open.
+
+Release 1.4 (commit aad0dfb, run 26, runs/release.rst) stays buildable: check out
+aad0dfb and run `make signoff` with an empty build folder. It mends four defects of
+release 1.3's RTL (RTL freeze, below), each with a bench check that fails on release
+1.3's RTL (verification plan, sections 3.7 to 3.10), and review item DR-48 (an error
+answer lost to a dsp reset). Its first two layouts failed: run 24 (runs/run24.rst)
+stopped in the timing ECO, and run 25 (runs/run25.rst) failed sign-off on three port
+nets that the ECO had routed anew under a copy's name and written unconnected
+(DR-52), on the dsp tree's insertion of 2.831 ns against 2.7 ns (DR-54) and on five
+clock pins at 340.2 ps (DR-55). Release 1.4's flow gives such nets their names back
+after routing, and its tree stage mends tree nets that a row of SRAM halos parts
+(specification, section 11.4).
 
 Release 1.3 (commit 6b027c9, run 23, runs/release.rst) stays buildable: check out
 6b027c9 and run `make signoff` with an empty build folder.
@@ -94,41 +104,41 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 26, `make signoff` from a clean checkout of commit 3a107b3
-(release 1.4), recorded in runs/run26.rst; the sign-off's figures are in
-runs/signoff.csv. Release 1.3's are in runs/run23.rst.
+Figures come from run 28, `make signoff` from a clean checkout of commit f01c490
+whose sign-off ran on commit 835e280 (release 1.5), recorded in runs/run28.rst; the
+sign-off's figures are in runs/signoff.csv. Release 1.4's are in runs/run26.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.534 ns (u_combiner/angle_request to u_combiner/u_cordic/y[0][2]) | run 26, commit 3a107b3 |
-| Hold, every mode and corner | no negative slack | +0.030 ns (fast corner, u_xbuf/ram_a_wdata[16] to u_xbuf_ram A_DIN[16]) | run 26, commit 3a107b3 |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.479, rx 0.310, apb 0.382 ns | run 26, commit 3a107b3 |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.592, rx 2.336, apb 1.870 ns; shift 2.585 ns | run 26, commit 3a107b3 |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.493 ns | run 26, commit 3a107b3 |
-| Clock-pin slew, typical corner | 150 ps | 104.16 ps (u_interp/gen_queue[0].u_queue/entry[26]), no pin over | run 26, commit 3a107b3 |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_acc0_ram A_DIN[5] 0.5635 ns against 0.5952 ns (slow) | run 26, commit 3a107b3 |
-| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 26, commit 3a107b3 |
-| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_xbuf/u_rd_follow_sync), limit 20 um; 42 of 42 bits on one net | run 26, commit 3a107b3 |
-| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 167.7 um at most | run 26, commit 3a107b3 |
-| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.023 ns pessimism, 4,684 figures | run 26, commit 3a107b3 |
-| Router markers, opens, shorts, antennas | none | none | run 26, commit 3a107b3 |
-| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 26, commit 3a107b3 |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0323 %, VSS 0.026 % | run 26, commit 3a107b3 |
-| Power, workload | 50 mW (goal) | 29.19 mW (release 1.3: 29.60 mW) | run 26, commit 3a107b3 |
-| Die area | at most 3,220,000 um2 | 3,093,000 um2 (1962.24 x 1576.26 um) | run 26, commit 3a107b3 |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.87 %, 1.250 (core), spare groups counted | run 26, commit 3a107b3 |
-| Element input stall, workload | 0 cycles | 0 | run 26, commit 3a107b3 |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 26, commit 3a107b3 |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 26, commit 3a107b3 |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 26, commit 3a107b3 |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 26, commit 3a107b3 |
-| Coverage, lines and branches, main bench alone | 90 % | 94.3 %, 93.6 % | run 26, commit 3a107b3 |
-| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 525 of 30,872 compare points rest on 20,000 random cycles, not on a proof | run 26, commit 3a107b3 |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved | run 25's synthesized netlist of commit 1f04554, whose RTL release 1.4 keeps; run 26's differs from it only in source attributes |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 26, commit 3a107b3 |
-| Equivalence, crossings, structure | pass | pass | run 26, commit 3a107b3 |
-| Size | 62,000 cells, 1.5 times at most | 68,738 synthesized cells, 64,292 in the size check | run 26, commit 3a107b3 |
-| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 26, commit 3a107b3 |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.319 ns (u_combiner/angle_request to u_combiner/u_cordic/x[0][6]) | run 28, commit 835e280 |
+| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner, u_combiner/e_i[10] to u_interp/u_fill/first_word[22] SCD) | run 28, commit 835e280 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.486, rx 0.365, apb 0.398 ns | run 28, commit 835e280 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.679, rx 2.358, apb 1.903 ns; shift 2.652 ns | run 28, commit 835e280 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.486 ns | run 28, commit 835e280 |
+| Clock-pin slew, typical corner | 150 ps | 108.99 ps (u_interp/coef_addr[5]), no pin over | run 28, commit 835e280 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_acc1_ram A_DIN[24] 0.4514 ns against 0.5952 ns (slow) | run 28, commit 835e280 |
+| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 28, commit 835e280 |
+| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_regs/u_dsp_busy_sync), limit 20 um; 45 of 45 bits on one net | run 28, commit 835e280 |
+| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 166.8 um at most | run 28, commit 835e280 |
+| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.023 ns pessimism, 4,684 figures | run 28, commit 835e280 |
+| Router markers, opens, shorts, antennas | none | none | run 28, commit 835e280 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 28, commit 835e280 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0323 %, VSS 0.0339 % | run 28, commit 835e280 |
+| Power, workload | 50 mW (goal) | 30.05 mW (release 1.4: 29.19 mW) | run 28, commit 835e280 |
+| Die area | at most 3,220,000 um2 | 3,108,002 um2 (1967.04 x 1580.04 um) | run 28, commit 835e280 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.74 %, 1.250 (core), spare groups counted | run 28, commit 835e280 |
+| Element input stall, workload | 0 cycles | 0 | run 28, commit 835e280 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 28, commit 835e280 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 28, commit 835e280 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 28, commit 835e280 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 28, commit 835e280 |
+| Coverage, lines and branches, main bench alone | 90 % | 95.3 %, 94.4 % | run 28, commit 835e280 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 525 of 30,908 compare points rest on 20,000 random cycles, not on a proof | run 28, commit 835e280 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved (u_combiner in 283 s) | run 28's synthesized netlist, commit f01c490 |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 28, commit 835e280 |
+| Equivalence, crossings, structure | pass | pass | run 28, commit 835e280 |
+| Size | 62,000 cells, 1.5 times at most | 69,142 synthesized cells, 64,709 in the size check | run 28, commit 835e280 |
+| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 28, commit 835e280 |
 
 Closed: the specification and interface (doc/), the review table with DR-01 to DR-56
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
@@ -189,6 +199,13 @@ Open at run 25 and closed in release 1.4 (runs/run25.rst, runs/run26.rst):
 - Sign-off `clocks` on run 25: five request_clk register clock pins at 340.2 ps, a
   leaf with registers above and below u_coef_ram (DR-55); 104.16 ps on run 26.
 
+Open at run 27 and closed in release 1.5 (runs/run27.rst, runs/run28.rst):
+- The tree stage of run 27 moved u_combiner/u_gate_correlation 800 um up its branch
+  to a net whose wire it did not count, and its flops came at 3.150 ns, the dsp
+  tree's latest sink, against 2.7 ns. The gate step now takes nets within 300 um
+  and undoes a move that makes the gate's flops later; on run 28's own placement,
+  which is run 27's, the tree stage gave 2.697 ns and the routed layout 2.679 ns.
+
 signoff/pending is empty. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
 goes in at chip level.
@@ -223,6 +240,13 @@ waits while windows queue, a TBL_DATA write cut by an apb reset no longer lands 
 coefficient word 0, and a symbol is counted short even when a flush comes before its
 padding. The dsp agent's error bit keeps its value through a dsp reset (DR-48), with a
 unit bench case that fails without the change.
+
+Release 1.5 changes the RTL for review item DR-49, with the bench check of the
+verification plan, section 3.11, as the reason: it fails on release 1.4's RTL, where a
+TBL_DATA access right after an apb reset took the answer of the access that the reset
+cut. The rx and dsp agents and ingest now drive a busy level, and the register file
+starts a request or an apply only once that side reads free (specification,
+section 10).
 
 ## Tools
 
