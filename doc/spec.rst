@@ -725,7 +725,10 @@ low until the other side acknowledges. The request's address, table address and
 data are captured at the start of an access and held until the next one, through a
 reset of either domain, so the other side samples them only after its synchronized
 request rises. The applied copy is likewise held through an apb reset until the
-default apply replaces it.
+default apply replaces it. The default apply loads the default values themselves, not
+the staged registers, since software may write those before it starts; an APPLY
+written before or in the cycle of its start joins it, and it then copies the staged
+registers (interface, section 2.1).
 
 An apb reset clears the register file's side of a request at once, while the other
 side may still be working on it: a TBL_DATA access can hold a table request for up
@@ -739,6 +742,9 @@ that the reset cut has ended, and then makes its own. The rule holds at any rati
 the clocks. At the nominal clocks ingest and the rx agent drop a cut acknowledge
 within three rx_clk cycles, before the register file can act on it after its reset,
 so there the busy levels change the outcome only for the dsp agent's table requests.
+At any ratio, the values that an apply carries do not depend on how long its start
+waits: the defaults for the apply after an apb reset, and for an APPLY the staged
+registers at its start.
 
 11 Clocks, resets and modes
 ===========================

@@ -151,6 +151,7 @@ module rlm_regs
   apply_t      apply_state;
   logic        apply_queued;
   logic        apply_copy;
+  logic        apply_default;
   logic        apply_write;
   logic        apply_start;
   logic        rx_leaves_reset;
@@ -501,7 +502,9 @@ module rlm_regs
   // Apply queue and four-phase request to ingest
   // ---------------------------------------------------------------
   // An apb reset queues the defaults. The end of an rx reset queues the
-  // applied values again.
+  // applied values again. In APPLY_IDLE ingest reads free except after
+  // an apb reset, so only the default apply, and an APPLY that joins it,
+  // wait for cfg_busy_seen.
   assign apply_start = (apply_state == APPLY_IDLE) && apply_queued && !cfg_busy_seen;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
@@ -523,7 +526,10 @@ module rlm_regs
           end
         end
         default: begin
-          if (!cfg_ack_seen) begin
+          // In flight until ingest reads free, one rx_clk cycle after
+          // its acknowledge falls: an APPLY written meanwhile is queued,
+          // and one written in APPLY_IDLE starts at the next edge
+          if (!cfg_ack_seen && !cfg_busy_seen) begin
             apply_state <= APPLY_IDLE;
           end
         end
@@ -533,7 +539,10 @@ module rlm_regs
 
   // Applied values, stable while the request is high. Ingest may still
   // take them after an apb reset has cleared the request, so they have no
-  // reset: the default apply copies the staged defaults.
+  // reset: the default apply loads the defaults when it starts. Its start
+  // waits for ingest's busy level, and the staged registers may be written
+  // by then, so it loads CFG_DEFAULT and not the staged registers, unless
+  // an APPLY written before or in its start cycle has joined it.
   logic cfg_clk;
 
   rlm_clkgate u_gate_cfg (
@@ -544,23 +553,29 @@ module rlm_regs
   );
 
   always_ff @(posedge cfg_clk) begin
-    cfg <= staged;
+    cfg <= (apply_default && !apply_write) ? CFG_DEFAULT : staged;
   end
 
-  // A write of APPLY in the cycle of a start joins that start
+  // A write of APPLY in the cycle of a start joins that start. An apb
+  // reset queues the default apply (apply_copy and apply_default), and a
+  // write of APPLY before it starts turns it into a copy of the staged
+  // registers.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apply_queued <= 1'b1;
-      apply_copy   <= 1'b1;
+      apply_queued  <= 1'b1;
+      apply_copy    <= 1'b1;
+      apply_default <= 1'b1;
     end else if (apply_start) begin
-      apply_queued <= rx_leaves_reset;
-      apply_copy   <= 1'b0;
+      apply_queued  <= rx_leaves_reset;
+      apply_copy    <= 1'b0;
+      apply_default <= 1'b0;
     end else begin
       if (apply_write || rx_leaves_reset) begin
         apply_queued <= 1'b1;
       end
       if (apply_write) begin
-        apply_copy <= 1'b1;
+        apply_copy    <= 1'b1;
+        apply_default <= 1'b0;
       end
     end
   end
