@@ -104,25 +104,28 @@ domain.
 CELL, NEIGHBOR, WINDOW, EESM and THRESH are *staged*: a write changes only the value
 read back. Writing 1 to CTRL.APPLY copies them into the applied configuration, which
 ingest takes at its next take point and holds for a whole window (specification,
-section 3.4). An apply is in flight from its start until the four-phase handshake
-with ingest has ended, after the take. A write of APPLY while an apply is in flight
-is queued and copies the staged values when it starts. More writes while one is
-queued change nothing. GEN counts the applies that ingest has taken since the rx
-reset, modulo 16. An apply is taken at the first take point more than 8 rx_clk
-cycles after the APPLY write ends, or, when it was queued, more than 24 rx_clk cycles
-after the take of the apply before it. At a take point closer than that, whether it
-is taken there or at the next one is free.
+section 3.4). An apply is in flight from its start until ingest has ended the
+four-phase handshake, one rx_clk cycle after its acknowledge falls. A write of APPLY
+while an apply is in flight is queued and copies the staged values when it starts.
+More writes while one is queued change nothing. GEN counts the applies that ingest
+has taken since the rx reset, modulo 16. An apply is taken at the first take point
+more than 8 rx_clk cycles after the APPLY write ends, or, when it was queued, more
+than 24 rx_clk cycles after the take of the apply before it. At a take point closer
+than that, whether it is taken there or at the next one is free.
 
 The register file also applies the configuration after an apb reset (the defaults)
-and when the rx domain leaves reset (the applied values). CTRL.APPLY reads 1 after an
-apb reset until the default apply has been taken. An apply not yet taken when the rx
-domain enters reset is taken after the reset, ahead of the register file's own
+and when the rx domain leaves reset (the applied values). CTRL.APPLY reads 1 after
+an apb reset until the default apply has been taken. An apply not yet taken when the
+rx domain enters reset is taken after the reset, ahead of the register file's own
 apply. An APPLY that meets the register file's own apply after a reset (queued when
 the rx domain leaves reset, or written in the first apb_clk cycles after a reset
 ends) is either joined with it or taken as a separate apply. The staged values are
-applied either way, and only GEN differs. An apply in flight when an apb reset comes
-is either taken before the default apply or not at all, and the default apply starts
-only once ingest has ended the handshake of the cut one.
+applied either way, and only GEN differs. A joined APPLY copies them when the apply
+that it joins starts. Without an APPLY, the apply after an apb reset carries the
+defaults of the table below, also when a staged register was written before it
+started. An apply in flight when an apb reset comes is either taken before the
+default apply or not at all, and the default apply starts only once ingest has ended
+the handshake of the cut one.
 
 The configuration fields are given in the table below.
 
