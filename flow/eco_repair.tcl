@@ -361,9 +361,13 @@ proc repair_round {round tag before saved_guides {extra_nets {}}} {
             lappend locked $inst
         }
     }
+    set released [release_firm_overlaps]
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $released {
+        $inst setPlacementStatus FIRM
     }
     check_placement
 

@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/clock_tree.tcl
 source flow/eco_common.tcl
 source flow/eco_repair.tcl
+source flow/firm_cells.tcl
 set_thread_count 12
 open_stage eco_timing
 set ::clock_tree_built 1

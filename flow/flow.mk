@@ -34,12 +34,13 @@ flow-synth: $(FLOW_OUT)/synth.v
 # OpenROAD stages, each from the previous database
 # ---------------------------------------------------------------
 # Scripts that a stage sources besides common.tcl
-STAGE_SOURCES_floorplan  = flow/spares.tcl
-STAGE_SOURCES_placed     = flow/spares.tcl
-STAGE_SOURCES_cts        = flow/clock_tree.tcl
-STAGE_SOURCES_eco        = flow/eco_common.tcl flow/extract.tcl
-STAGE_SOURCES_eco_timing = flow/clock_tree.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_round.tcl \
-                           flow/extract.tcl flow/spef_drop.py
+STAGE_SOURCES_floorplan    = flow/spares.tcl
+STAGE_SOURCES_placed       = flow/spares.tcl
+STAGE_SOURCES_cts          = flow/clock_tree.tcl
+STAGE_SOURCES_route_global = flow/firm_cells.tcl
+STAGE_SOURCES_eco          = flow/eco_common.tcl flow/extract.tcl
+STAGE_SOURCES_eco_timing   = flow/clock_tree.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_round.tcl \
+                             flow/extract.tcl flow/spef_drop.py flow/firm_cells.tcl
 
 # stage NAME, INPUT
 define openroad_stage

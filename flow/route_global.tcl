@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/firm_cells.tcl
 set_thread_count 8
 open_stage cts
 set ::clock_tree_built 1
@@ -57,7 +58,11 @@ repair_timing -hold -hold_margin 0.05
 # Hold repair puts delay cells in front of SRAM inputs, whose slow edges
 # break the macros' 0.595 ns transition limit (run 5).
 repair_design -slew_margin 20 -cap_margin 20
+set released [release_firm_overlaps]
 detailed_placement
+foreach inst $released {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_route -end_incremental \
     -congestion_report_file $flow_out/reports/congestion_repair.rpt
