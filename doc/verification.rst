@@ -54,7 +54,8 @@ time, and ends the run.
 
 The clocks are given in the table below. dsp_clk takes its period from the plusarg
 ``+period_ns``, so that the same testbench runs at any period that the sign-off
-command sets. The ``rx_period`` command slows rx_clk for a stretch of a run. The
+command sets. The ``rx_period`` command slows rx_clk for a stretch of a run, which the
+rst_apb run does at 53 to 61 ns and at 227 ns (sections 3.12 and 3.13). The
 generator reads the period at each rising edge, so a new period begins with a whole
 high phase and no pulse is shortened.
 
@@ -145,6 +146,15 @@ Command                           Action
                                   apb domain for WIDTH ns from DELAY ns after the
                                   element is taken, while the stream goes on
                                   (section 3.12)
+``reset_write WIDTH ADDR DATA``   resets the apb domain for WIDTH ns from an apb_clk
+                                  drive point while the stream goes on, and from the
+                                  first drive point after the release writes DATA
+                                  to ADDR, one of CELL to THRESH, without APPLY
+                                  (section 3.13)
+``apply_write READS ADDR DATA``   reads CTRL back to back until APPLY reads 0, at
+                                  most READS times, the first read showing 1, then
+                                  writes CTRL.APPLY = 1 and DATA to ADDR, one of CELL
+                                  to THRESH, in the next two accesses (section 3.13)
 ``ind_ready PATTERN [CYCLES]``    0 holds ``ind_ready`` low, 1 high, 2 random; with
                                   CYCLES the pattern holds for CYCLES dsp_clk cycles
                                   in the background and ``ind_ready`` then returns
@@ -159,6 +169,7 @@ Command                           Action
                                   ``(data & MASK) == EXP``
 ``apb_err ADDR WRITE DATA``       reads or writes ADDR, checks PSLVERR, and for a read
                                   checks that the data is zero
+``apb_write ADDR DATA``           writes ADDR and checks no PSLVERR
 ``wait_records N``                waits until N records of the current segment are
                                   received
 ``segment``                       opens a segment
@@ -370,14 +381,18 @@ STATUS after a reset                   1,000 reads
 Access after the reset of              LIMIT dsp_clk cycles from its setup phase
 ``table_wait_reset``
 Take-point element of ``apply_reset``  64 rx_clk cycles (section 3.12)
+CTRL reads of ``apply_write``          READS reads (section 3.13)
 Whole run                              300 us, plus 100 us for each ``cfg``,
-                                       ``apb_read``, ``apb_err``, ``reset``,
-                                       ``apply_reset``, ``mbist_reset``, ``bist_start``
+                                       ``apb_read``, ``apb_err``, ``apb_write``,
+                                       ``reset``, ``apply_reset``, ``reset_write``,
+                                       ``apply_write``, ``mbist_reset``, ``bist_start``
                                        without a rise, ``dsp_pulse``, ``short_count``,
                                        ``table_read`` and reset position of
                                        ``table_write_reset``, the length of each reset,
                                        the DELAY of each ``mbist_reset`` and the LIMIT
                                        of each ``table_read`` and ``table_wait_reset``,
+                                       two apb_clk cycles for each read that
+                                       ``apply_write`` allows,
                                        200 us for each ``table_wait_reset``, 2 ms for
                                        each ``tables``, ``tables_check``, ``mbist``,
                                        rise of ``bist_start`` and ``table_write_reset``,
@@ -625,6 +640,105 @@ at try 5::
 A copy of ``rlm_tb`` that reports every failure and runs on found CTRL.APPLY at 0 in
 each of tries 5 to 7 (from read 4, 3 and 9), and none in tries 1 to 4.
 
+3.13 Staged writes after an apb reset and after an apply
+--------------------------------------------------------
+
+A write of CELL, NEIGHBOR, WINDOW, EESM or THRESH changes only the value read back.
+An APPLY written while no apply is queued or in flight carries the staged values at
+its write, and the apply after an apb reset carries the defaults until software
+writes APPLY (*Hengelo-RLM interface*, section 2.1). Both can wait for ingest's busy
+level before they start, and the values that they carry must not depend on that wait
+(specification, section 10). A staged write that ends during the wait must therefore
+reach ingest only with a later APPLY. The rst_apb run ends with two checks of this,
+which add 0.40 ms of simulated time to it.
+
+For both checks the stream carries the run's cells 318 and 322 and cell 0 at -3 dB,
+with noise at -18 dB, so that the defaults monitor a real cell. A window of the
+defaults then gives an SINR of -28 to -45 (1/16 of a factor of two) and is told apart
+from one of the run's configuration of section 3.12, which gives -11 to 8.
+
+The first check starts with that configuration applied and taken. In each of the
+next five subframes the ``reset_write`` command pulls ``rst_apb_n`` low in symbol 2
+for WIDTH ns from an apb_clk drive point, while the stream goes on, and writes one
+staged register from the first drive point after the release, with no APPLY. The
+write ends at the second apb_clk edge after the register file leaves its reset, the
+edge at which the reset value of the busy synchronizer has just passed (section
+3.12), one edge before the default apply can start. The register is then read back,
+and the default apply is taken at the subframe's symbol 11. The reset falls 1 ns
+after an apb_clk edge, so the release comes 1 to 24 ns ahead of the next one. The
+tries are given in the table below.
+
+===  ==========  ============  ========  ==========  ===================================
+Try  Width (ns)  Release (ns   Register  Value       Fields written
+                 before edge)
+===  ==========  ============  ========  ==========  ===================================
+1    50          24            CELL      0x005B013E  OWN_PCI 318, SEQ_OFFSET 91
+2    123         1             NEIGHBOR  0x00008142  N1_PCI 322, N1_EN 1
+3    172         2             WINDOW    0x001E0001  REPS 1, LOOP_GAIN 30
+4    201         23            EESM      0x015E0BB8  EESM_SCALE 3000, EESM_BETA 350
+5    250         24            THRESH    0xFFFF4000  QIN 16384, QOUT 65535
+===  ==========  ============  ========  ==========  ===================================
+
+Each written value changes what the records of a window show: the cell, the
+interference of a neighbor, R, the EESM result, or the in-sync and out-of-sync flags
+of a window whose BLER lies above 2 %. The records of the window after each try must
+carry the defaults with the try's generation, as the model gives them, and every
+register must read back its written value. An APPLY written in the first cycles
+after a reset can join the default apply or follow it, which changes only GEN, so
+the tries write none there and the model gives every generation.
+
+The second check applies the same configuration again and stops the stream after
+the first element of the next symbol 11, which takes it. rx_clk is then slowed to
+227 ns with ``rx_period``, so that ingest's acknowledge and busy level fall one such
+cycle apart, and the ``apply_write`` command reads CTRL back to back until APPLY
+reads 0 (at most 256 reads, the first of which must read 1). In the next two
+accesses it writes CTRL.APPLY = 1 and CELL = 0x005B00DF (OWN_PCI 223, a cell that
+the stream does not carry). rx_clk then returns to 16.276 ns, CELL must read back
+0x005B00DF, and the stream goes on. The APPLY is taken at the next symbol 11, and the
+records of the window after it must carry cell 318. An ``apb_write`` of CTRL.APPLY = 1
+early in the next subframe is taken one symbol 11 later, and the records of the last
+window must carry cell 223 (out of sync) with GEN up by one more.
+
+Each access of the testbench takes two apb_clk cycles, so the CELL write ends five
+apb_clk edges after the edge that answers the first read of 0. An APPLY that waits
+for the busy level can only carry that write when the level reaches the register
+file seven or eight apb_clk edges after the acknowledge, depending on where the CTRL
+reads fall, that is with rx_clk slower than about 175 to 200 ns. On an RTL whose
+apply ends on the acknowledge alone (release 1.5's with the default apply mended),
+the check passed with rx_clk at 53, 57, 61, 100, 150 and 175 ns and failed at 200
+and 227 ns, so the periods of section 3.12 do not reach this case. CTRL.APPLY reads 0 at read
+21 on the RTL of commit ab63601 and at read 16 on that RTL.
+
+On the RTL of release 1.5 (``rlm_regs.sv`` of commit 835e280) the run fails at the
+first record of the window after try 1, which carries cell 318 with the default
+apply's generation::
+
+    BENCH FAIL segment 1 record 21: received c514007800094018 (valid 1 in 1 out 0
+    subframe 5 window 20 bler 120 sinr 9 gen 4 sequence 24), expected
+    85141269ffda4000 (valid 1 in 0 out 0 subframe 5 window 20 bler 4713 sinr -38
+    gen 4 sequence 0) (commands.txt line 72: elements 68210 2688, at 1508152.997 ns)
+
+Copies of the case with a single try, placed where try 1 is, were run on that RTL,
+and each failed. With tries 2, 4 and 5 the first record after the try differs too
+(SINR -41 and -39 instead of -38, and the in-sync flag set), and try 3 stops at
+``apply_write`` with CTRL.APPLY still 1 after 256 reads, because the default apply
+carried R = 2 and moved the take point. A copy of the case without the five tries
+fails on that RTL at the window after the APPLY of the second check, which carries
+cell 223::
+
+    BENCH FAIL segment 1 record 22: received 861518a9ffd65019 (valid 1 in 0 out 0
+    subframe 6 window 21 bler 6313 sinr -42 gen 5 sequence 25), expected
+    c615005e000c5000 (valid 1 in 1 out 0 subframe 6 window 21 bler 94 sinr 12 gen 5
+    sequence 0) (commands.txt line 72: elements 65522 7630, at 1553523.507 ns)
+
+On release 1.5's RTL with only the default apply mended, the whole run passes the
+first check and fails at the window after the APPLY of the second::
+
+    BENCH FAIL segment 1 record 27: received 811a0bbcffe0a01e (valid 1 in 0 out 0
+    subframe 1 window 26 bler 3004 sinr -32 gen 10 sequence 30), expected
+    c11a00820008a000 (valid 1 in 1 out 0 subframe 1 window 26 bler 130 sinr 8 gen 10
+    sequence 0) (commands.txt line 87: elements 78962 7630, at 1772715.762 ns)
+
 4 Runs
 ======
 
@@ -648,7 +762,10 @@ rst_dsp         dsp reset alone in reference symbol 7 at R = 2, tables      DR-0
 rst_apb         apb reset alone in reference symbol 4, defaults read back,
                 configuration applied again, R = 2; then seven apb resets
                 just after takes of an apply at R = 1, three of them with
-                rx_clk slowed to 53 to 61 ns (section 3.12)
+                rx_clk slowed to 53 to 61 ns (section 3.12); then five apb
+                resets, each followed at once by a staged write, and an
+                APPLY and a CELL write as soon as an apply has ended with
+                rx_clk at 227 ns (section 3.13)
 framing         short symbols, a gap inside a symbol, stray elements,
                 SHORT_COUNT, STRAY_COUNT and GEN read with an ID read
                 before each, so that every rx register read follows an
@@ -691,7 +808,7 @@ low_sinr        records go out of sync and come back
 ==============  ==========================================================  ==========
 
 The sign-off takes at most twelve runs of the testbench, so the checks of sections 3.7
-to 3.11 are appended to the runs of their topic and follow every earlier check of the
+to 3.13 are appended to the runs of their topic and follow every earlier check of the
 run. The hold of ``bist_start`` from time zero is the exception: it opens the mbist
 run, and a test that it starts ends that run before its other checks. The
 requirements that these checks cover are given in the table below.
@@ -714,6 +831,9 @@ reset cut still waits
 The defaults are applied after an apb     interface 2.1,              rst_apb       3.12
 reset, and the applied values hold until  specification 10 and 11.2
 ingest reads free
+A staged write reaches ingest only with   interface 2.1,              rst_apb       3.13
+an APPLY written after it, however long   specification 10
+an apply waits for ingest's busy level
 ========================================  ==========================  ============  =======
 
 The findings of the design review that this testbench does not cover are the glitch
@@ -812,11 +932,14 @@ sign-off command does. It prints the time of each run. ``make -C tb run TEST=NAM
 builds if needed and makes the run of case NAME with its plusargs. Each run writes its
 log to ``build/tb/run.NAME.log``, whose last line but one gives the simulated time. The
 twelve runs together must take less than 40 s, because the gate-level and mutant checks
-repeat them many times. They simulate 13.6 ms in all, 1.4 ms of it for the checks of
-sections 3.7 to 3.10, 0.57 ms for those of section 3.11 and 0.71 ms for those of
-section 3.12, and took 31.8 s at a load average of 3.4 (``make -C tb all`` on the
-RTL of release 1.5). Earlier measurements on a shared machine ranged from 28 to 45 s
-with the load. The sign-off command builds ``rlm_test_tb`` with the same options as
+repeat them many times. They simulate 13.97 ms in all, 1.4 ms of it for the checks of
+sections 3.7 to 3.10, 0.57 ms for those of section 3.11, 0.71 ms for those of
+section 3.12 and 0.40 ms for those of section 3.13. On the RTL of commit ab63601
+they took 45.2 s at a load average of 1.3 (``make -C tb all``, rst_apb 6.3 s), and
+42.5 s without the checks of section 3.13 at a load average of 4.3. On the RTL of
+release 1.5 they took 31.8 s at a load average of 3.4, and earlier measurements on a
+shared machine ranged from 28 to 45 s with the load, so the limit of 40 s is met only
+on a quiet machine. The sign-off command builds ``rlm_test_tb`` with the same options as
 ``rlm_tb`` and runs it with ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 
 8 Mutants
@@ -960,6 +1083,9 @@ there, and the first four tries and the other eleven runs pass with the mutant. 
 rx_clk slowed, ingest still acknowledges the cut apply when the register file starts
 the default apply, and the run fails at try 5 with CTRL.APPLY reading 0 (section
 3.12). ``tests/cases/bench/cfg_busy_stuck.sed`` is the bad input of this check.
+
+The checks of section 3.13 came after run 28, and the mutant check has not been run
+with them.
 
 9 RTL against the synthesized netlist
 =====================================

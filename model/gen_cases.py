@@ -79,6 +79,23 @@ TAKE_RESETS_NS = ((2, 1, 0), (20, 9, 0), (5, 50, 0), (10, 110, 0),
                   (2, 1, 61), (10, 9, 53), (5, 70, 57))
 TAKE_READ_ELEMENTS = 64
 
+# apb resets early in a subframe, each followed at once by a write of one staged register
+# without APPLY, (width in ns, address, value). The reset falls at an apb_clk drive point,
+# so the widths put the release 24, 1, 2, 23 and 24 ns ahead of the next apb_clk edge.
+STAGED_RESETS_NS = ((50, 0x010, 318 | SEQ_OFFSET << 16),
+                    (123, 0x014, 322 | 1 << 15),
+                    (172, 0x018, 1 | 30 << 16),
+                    (201, 0x01C, 3000 | 350 << 16),
+                    (250, 0x020, 16384 | 65535 << 16))
+
+# An apply taken with rx_clk slowed to this period, then APPLY written as soon as
+# CTRL.APPLY reads 0 and a CELL write at once. Ingest's busy level falls one rx_clk cycle
+# after its acknowledge, nine apb_clk cycles at this period, so it is still high when
+# both writes have ended. At 175 ns and below the CELL write would end after it.
+APPLY_WAIT_PERIOD_NS = 227
+APPLY_WAIT_READS = 256
+APPLY_WAIT_CELL = 223 | SEQ_OFFSET << 16
+
 FILES = ("commands.txt", "elements.hex", "records.hex", "coef.hex", "bler.hex")
 
 
@@ -288,7 +305,9 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
         "dsp": "Reset of the dsp domain alone in reference symbol 7, tables kept, R = 2, "
                "then R = 3; dsp reset with bist_start held high after a test",
         "apb": "Reset of the apb domain alone in reference symbol 4, R = 2; apb resets "
-               "just after seven takes of an apply, three with rx_clk slowed, R = 1",
+               "just after seven takes of an apply, three with rx_clk slowed, R = 1; a staged "
+               "write just after each of five apb resets; APPLY and CELL written as soon as "
+               "an apply ends with rx_clk slowed",
     }
     case = Case(name, seed, titles[domain], first_subframe)
     air = scene(case.source, [(own, 0.0), (neighbor, -6.0)], -18.0, 40.0)
@@ -319,8 +338,12 @@ def reset_case(name, seed, domain, cycles, own, neighbor, first_subframe, new_re
     if domain == "dsp":
         held_bist_start(case, air)
     if domain == "apb":
-        take_resets(case, air, configure(own, neighbor, loop_gain=30, eesm_scale=3000,
-                                         eesm_beta=350, qin=1000, qout=7000), TAKE_RESETS_NS)
+        other = configure(own, neighbor, loop_gain=30, eesm_scale=3000, eesm_beta=350,
+                          qin=1000, qout=7000)
+        take_resets(case, air, other, TAKE_RESETS_NS)
+        both = scene(case.source, [(own, 0.0), (neighbor, -6.0), (0, -3.0)], -18.0, 40.0)
+        staged_resets(case, both, other, STAGED_RESETS_NS)
+        apply_wait(case, both, other, APPLY_WAIT_CELL, APPLY_WAIT_PERIOD_NS)
     case.end()
     return case
 
@@ -343,7 +366,41 @@ def take_resets(case, air, config, tries):
         case.command("apb_read 0x004 ? 0x1")
         case.command("apb_read 0x058 ? 0xF")
     case.to_subframe_start(air)
+
+
+def staged_resets(case, air, config, writes):
+    # config is taken at the symbol 11 of the first subframe. Each try then resets the apb
+    # domain early in the next subframe and writes one staged register, whose default
+    # apply is taken at that subframe's symbol 11, so every window after a try must carry
+    # the defaults.
+    case.cfg(config)
     case.subframes(air, 1)
+    for width, address, value in writes:
+        case.until(air, 2, 50)
+        case.command("reset_write %d 0x%03X 0x%08X" % (width, address, value))
+        case.command("apb_read 0x%03X ? 0xFFFFFFFF" % address)
+        case.emit()
+        case.to_subframe_start(air)
+
+
+def apply_wait(case, air, config, cell, period):
+    # config is taken at the first element of symbol 11 and its handshake ends with
+    # rx_clk slowed. The APPLY written then carries config again and is taken a subframe
+    # later, and the CELL written after it only with the APPLY after that.
+    case.cfg(config)
+    case.until(air, 11, 1)
+    case.command("rx_period %d" % period)
+    case.command("apply_write %d 0x010 0x%08X" % (APPLY_WAIT_READS, cell))
+    case.command("rx_period 0")
+    case.command("apb_read 0x010 ? 0xFFFFFFFF")
+    case.emit()
+    case.to_subframe_start(air)
+    case.until(air, 2, 50)
+    case.command("apb_write 0x004 0x1")
+    case.emit()
+    case.to_subframe_start(air)
+    case.subframes(air, 2)
+    case.command("apb_read 0x058 ? 0xF")
 
 
 def held_bist_start(case, air):
@@ -818,11 +875,14 @@ Numbers are decimal unless they start with 0x. The commands are given in the tab
 | `rx_period NS` | Run rx_clk at a period of NS ns, from 17 to 1023, from its next rising edge on. 0 returns it to 16.276 ns. |
 | `reset DOMAIN CYCLES` | Assert the reset of DOMAIN (rx, dsp or apb) for CYCLES cycles of its clock in mid-traffic. An APB access and the next element are presented in the first cycle after it ends, and a new record segment starts. |
 | `apply_reset WIDTH DELAY` | Present the first element of the next `elements` command, which must be the first of a symbol 11 and take an apply of other values than the defaults. rst_apb_n falls DELAY ns after the rx_clk edge that takes the element, for WIDTH ns, while the stream goes on, and the element is held back until an apb_clk edge then follows the fall by 1 to 3 ns. An ID read follows as for `reset`, and CTRL.APPLY must then read 1 sixteen times. The record segment goes on. |
+| `reset_write WIDTH ADDR DATA` | Assert the apb reset for WIDTH ns from an apb_clk drive point in mid-traffic, and from the first drive point after the release write DATA to ADDR, one of CELL, NEIGHBOR, WINDOW, EESM and THRESH, without APPLY. The stream goes on, and so does the record segment. |
+| `apply_write READS ADDR DATA` | Read CTRL back to back until APPLY reads 0, at most READS times, the first of which must read 1, then write CTRL.APPLY = 1 and DATA to ADDR (CELL to THRESH) in the next two accesses. |
 | `ind_ready PATTERN [CYCLES]` | Drive ind_ready low (0), high (1) or at random (2). With CYCLES the pattern holds for CYCLES dsp_clk cycles in the background and ind_ready then returns high, so that a following `elements` command can stall and resume. |
 | `mbist` | Pulse bist_start, check that elem_ready stays low until bist_done and that bist_fail is low, then start a new record segment. The tables must be loaded again. |
 | `mbist_reset DELAY CYCLES` | Pulse bist_start as `mbist` does, and DELAY dsp_clk cycles after it rises assert the dsp reset for CYCLES dsp_clk cycles. The rest is as for `reset dsp`, and both tables must read back unchanged. |
 | `apb_read ADDR EXP MASK` | Read ADDR and check that data & MASK equals EXP. |
 | `apb_err ADDR WRITE DATA` | Read (WRITE = 0) or write ADDR and check that the access ends with PSLVERR. |
+| `apb_write ADDR DATA` | Write DATA to ADDR and check that the access ends without PSLVERR. The model takes writes of CTRL and of the staged registers. |
 | `wait_records N` | Wait until N records of the current segment have been received. |
 | `segment` | Start a new record segment. |
 | `resync` | Start a new record segment at a header out of sequence, which the next `elements` command makes ingest write. Up to three records at the end of the previous segment may be missing, since the dsp units drop the subframes that they have not finished. |

@@ -5,7 +5,7 @@
 
 import math
 import os
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 
 SUBCARRIERS = 192
@@ -84,6 +84,20 @@ class Config:
             0x01C: self.eesm_scale | self.eesm_beta << 16,
             0x020: self.qin | self.qout << 16,
         }
+
+    def written(self, address, value):
+        if address == 0x010:
+            return replace(self, own_pci=value & 0x1FF, seq_offset=value >> 16 & 0xFF)
+        if address == 0x014:
+            return replace(self, n1_pci=value & 0x1FF, n1_en=value >> 15 & 1,
+                           n2_pci=value >> 16 & 0x1FF, n2_en=value >> 31 & 1)
+        if address == 0x018:
+            return replace(self, reps=value & 0xFF, loop_gain=value >> 16 & 0x7F)
+        if address == 0x01C:
+            return replace(self, eesm_scale=value & 0xFFFF, eesm_beta=value >> 16 & 0xFFFF)
+        if address == 0x020:
+            return replace(self, qin=value & 0xFFFF, qout=value >> 16 & 0xFFFF)
+        raise ModelError("write of 0x%03X is not modeled" % address)
 
     def command(self):
         fields = (self.own_pci, self.seq_offset, self.n1_pci, self.n1_en, self.n2_pci,
@@ -911,11 +925,29 @@ class Chain:
         if name == "cfg":
             values = [int(field, 0) for field in fields[1:]]
             self.applies.staged = Config(*values)
-            if not self.stream_started:
-                self.applies.write_apply(position)
-            else:
-                self.apply_positions.append((position, self.ingest.window_open))
-                self.applies.write_apply(position + APPLY_LATENCY)
+            self._write_apply(position)
+        elif name == "apb_write":
+            if len(fields) != 3:
+                raise ModelError("bad command: " + line)
+            address, value = int(fields[1], 0), int(fields[2], 0)
+            if address != 0x004:
+                self.applies.staged = self.applies.staged.written(address, value)
+            elif value & 1:
+                self._write_apply(position)
+        elif name == "reset_write":
+            # The default apply carries the defaults, whatever the write after the reset
+            if len(fields) != 4:
+                raise ModelError("bad command: " + line)
+            self.apply_positions.append((position, self.ingest.window_open))
+            self.applies.reset(position + APPLY_LATENCY)
+            self.applies.staged = self.applies.staged.written(int(fields[2], 0), int(fields[3], 0))
+        elif name == "apply_write":
+            # APPLY once no apply is in flight, so it carries the staged values from before
+            # the write that follows it
+            if len(fields) != 4 or self.applies.busy():
+                raise ModelError("apply_write with an apply in flight: " + line)
+            self._write_apply(position)
+            self.applies.staged = self.applies.staged.written(int(fields[2], 0), int(fields[3], 0))
         elif name == "tables":
             self.tables_loaded = True
             self.dsp.coef = self.coef_file
@@ -1049,6 +1081,13 @@ class Chain:
         else:
             raise ModelError("unknown command " + name)
         return line
+
+    def _write_apply(self, position):
+        if not self.stream_started:
+            self.applies.write_apply(position)
+        else:
+            self.apply_positions.append((position, self.ingest.window_open))
+            self.applies.write_apply(position + APPLY_LATENCY)
 
     def _cut(self, index):
         # Only an apply of other values than the defaults shows whether it was taken

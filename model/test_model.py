@@ -420,6 +420,41 @@ def test_apply_reset_needs_take():
         raise AssertionError("apply_reset accepted without a take of other values")
 
 
+def test_staged_writes():
+    # The default apply after reset_write carries the defaults, the APPLY of apply_write the
+    # staged values from before the write that follows it, and the next APPLY that write
+    case = gen_cases.Case("staged", 6, "staged writes after an apb reset and after an apply")
+    air = gen_cases.scene(case.source, [(123, 0.0)], -15.0)
+    config = gen_cases.configure(123, loop_gain=40)
+    case.cfg(config)
+    case.command("tables")
+    case.symbols(air, 3)
+    case.subframes(air, 1)
+    gen_cases.staged_resets(case, air, config, ((50, 0x010, 77), (75, 0x020, 0x00010002)))
+    gen_cases.apply_wait(case, air, config, 88, 227)
+    case.end()
+    chain = model.Chain(case.elements, case.coef, case.bler)
+    commands = chain.run(case.commands)
+    gen_cases.check_timing(case, chain)
+    default = model.DEFAULT_CONFIG
+    moved = replace(config, own_pci=88, seq_offset=0)
+    assert [take[4] for take in chain.ingest.takes] == [default, config, config, default, default,
+                                                        config, config, moved]
+    reads = [line for line in commands if line.startswith("apb_read 0x0")]
+    assert reads[:3] == ["apb_read 0x010 0x4D 0xFFFFFFFF", "apb_read 0x020 0x10002 0xFFFFFFFF",
+                         "apb_read 0x010 0x58 0xFFFFFFFF"], reads
+
+    elements = [(0x0B, subcarrier, 0) for subcarrier in range(192)]
+    for commands in (["apply_write 256 0x010 0x1", "elements 0 10", "end"],
+                     ["elements 0 10", "reset_write 50 0x100 0x1", "elements 10 10", "end"],
+                     ["elements 0 10", "apb_write 0x044 0x1", "end"]):
+        try:
+            model.Chain(elements, None, None).run(commands)
+        except model.ModelError:
+            continue
+        raise AssertionError("staged write sequence accepted: %s" % commands)
+
+
 def test_committed_cases():
     # the committed records must follow from the committed inputs
     for name in gen_cases.CASE_NAMES:

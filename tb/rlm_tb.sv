@@ -240,11 +240,14 @@ module rlm_tb;
     CMD_RX_PERIOD,
     CMD_RESET,
     CMD_APPLY_RESET,
+    CMD_RESET_WRITE,
+    CMD_APPLY_WRITE,
     CMD_IND_READY,
     CMD_MBIST,
     CMD_MBIST_RESET,
     CMD_APB_READ,
     CMD_APB_ERR,
+    CMD_APB_WRITE,
     CMD_WAIT_RECORDS,
     CMD_SEGMENT,
     CMD_RESYNC,
@@ -348,11 +351,14 @@ module rlm_tb;
       "rx_period":    begin command.kind = CMD_RX_PERIOD;    count = 1;  end
       "reset":        begin command.kind = CMD_RESET;        count = 2;  end
       "apply_reset":  begin command.kind = CMD_APPLY_RESET;  count = 2;  end
+      "reset_write":  begin command.kind = CMD_RESET_WRITE;  count = 3;  end
+      "apply_write":  begin command.kind = CMD_APPLY_WRITE;  count = 3;  end
       "ind_ready":    begin command.kind = CMD_IND_READY;    count = 1;  end
       "mbist":        begin command.kind = CMD_MBIST;        count = 0;  end
       "mbist_reset":  begin command.kind = CMD_MBIST_RESET;  count = 2;  end
       "apb_read":     begin command.kind = CMD_APB_READ;     count = 3;  end
       "apb_err":      begin command.kind = CMD_APB_ERR;      count = 3;  end
+      "apb_write":    begin command.kind = CMD_APB_WRITE;    count = 2;  end
       "wait_records": begin command.kind = CMD_WAIT_RECORDS; count = 1;  end
       "segment":      begin command.kind = CMD_SEGMENT;      count = 0;  end
       "resync":       begin command.kind = CMD_RESYNC;       count = 0;  end
@@ -489,6 +495,10 @@ module rlm_tb;
     return value >= 0 && value < (longint'(1) << bits);
   endfunction
 
+  function automatic bit staged_address(input longint address);
+    return address inside {ADDR_CELL, ADDR_NEIGHBOR, ADDR_WINDOW, ADDR_EESM, ADDR_THRESH};
+  endfunction
+
   real watchdog_ns = 0.0;
 
   task automatic check_case();
@@ -535,6 +545,16 @@ module rlm_tb;
           good = command.arg[0] >= 1 && fits(command.arg[0], 10) && command.arg[1] >= DRIVE_SKEW
               && fits(command.arg[1], 10);
           limit += 100_000.0 + period * EDGE_SEARCH_LIMIT;
+        end
+        CMD_RESET_WRITE: begin
+          good = command.arg[0] >= 1 && fits(command.arg[0], 10) && staged_address(command.arg[1])
+              && fits(command.arg[2], 32);
+          limit += 100_000.0 + command.arg[0];
+        end
+        CMD_APPLY_WRITE: begin
+          good = command.arg[0] >= 2 && fits(command.arg[0], 12) && staged_address(command.arg[1])
+              && fits(command.arg[2], 32);
+          limit += 100_000.0 + 2.0 * APB_PERIOD * command.arg[0];
         end
         CMD_IND_READY: begin
           good = command.arg[0] >= 0 && command.arg[0] <= 2 && fits(command.arg[1], 31);
@@ -584,6 +604,10 @@ module rlm_tb;
         end
         CMD_APB_ERR: begin
           good = fits(command.arg[0], 12) && fits(command.arg[1], 1) && fits(command.arg[2], 32);
+          limit += 100_000.0;
+        end
+        CMD_APB_WRITE: begin
+          good = fits(command.arg[0], 12) && fits(command.arg[1], 32);
           limit += 100_000.0;
         end
         CMD_WAIT_RECORDS: begin
@@ -1400,6 +1424,56 @@ module rlm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Staged write after an apb reset
+  // ---------------------------------------------------------------
+  // rst_apb_n falls at an apb_clk drive point while the stream goes on.
+  // The write starts at the first drive point after the release, so it
+  // ends while the busy synchronizer's reset value still holds back the
+  // default apply. No APPLY is written.
+  task automatic do_reset_write(input int width_ns, input logic [11:0] address, input logic [31:0] data,
+                                input int command);
+    logic [31:0] ignored;
+    bit          error;
+    string       what;
+    what = $sformatf("the apb reset of %0d ns", width_ns);
+    if (command < 0) fail({"no elements command follows ", what});
+    released = 1'b0;
+    fork
+      begin
+        align_apb();
+        rst_apb_n = 1'b0;
+        #(1.0 * width_ns);
+        rst_apb_n = 1'b1;
+        released = 1'b1;
+        apb_access(address, 1'b1, data, ignored, error);
+        if (error) fail($sformatf("write of 0x%08h to 0x%03h after %s ended with PSLVERR", data, address, what));
+      end
+      run_across(command, what);
+    join
+  endtask
+
+  // ---------------------------------------------------------------
+  // APPLY as soon as the apply before it has ended
+  // ---------------------------------------------------------------
+  // CTRL is read back to back until APPLY reads 0, then APPLY and the
+  // register are written in the next two accesses. The first read must
+  // find an apply in flight, or there is nothing to follow.
+  task automatic do_apply_write(input int reads, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    int          read;
+    read = 0;
+    do begin
+      apb_read(ADDR_CTRL, value);
+      read++;
+      if (read == 1 && !value[0]) fail("CTRL.APPLY reads 0 at the first read, with no apply in flight to wait for");
+      if (read == reads && value[0]) fail($sformatf("CTRL.APPLY still reads 1 after %0d reads", reads));
+    end while (value[0]);
+    apb_write(ADDR_CTRL, 32'h0000_0001);
+    apb_write(address, data);
+    $display("NOTE CTRL.APPLY read 0 at read %0d, APPLY and the write of 0x%03h followed", read, address);
+  endtask
+
+  // ---------------------------------------------------------------
   // Level on bist_start
   // ---------------------------------------------------------------
   // bist_start low is held long enough for the synchronizer to see it,
@@ -2154,11 +2228,16 @@ module rlm_tb;
         CMD_RX_PERIOD:    do_rx_period(int'(commands[i].arg[0]));
         CMD_RESET:        do_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i), 0);
         CMD_APPLY_RESET:  do_apply_reset(int'(commands[i].arg[0]), int'(commands[i].arg[1]), next_elements(i));
+        CMD_RESET_WRITE:  begin
+          do_reset_write(int'(commands[i].arg[0]), commands[i].arg[1][11:0], commands[i].arg[2][31:0], next_elements(i));
+        end
+        CMD_APPLY_WRITE:  do_apply_write(int'(commands[i].arg[0]), commands[i].arg[1][11:0], commands[i].arg[2][31:0]);
         CMD_IND_READY:    do_ind_ready(int'(commands[i].arg[0]), commands[i].arg[1]);
         CMD_MBIST:        do_mbist(next_elements(i), 1'b0);
         CMD_MBIST_RESET:  do_reset(DSP, int'(commands[i].arg[1]), next_elements(i), int'(commands[i].arg[0]));
         CMD_APB_READ:     apb_expect(commands[i].arg[0][11:0], commands[i].arg[1][31:0], commands[i].arg[2][31:0]);
         CMD_APB_ERR:      apb_expect_error(commands[i].arg[0][11:0], commands[i].arg[1][0], commands[i].arg[2][31:0]);
+        CMD_APB_WRITE:    apb_write(commands[i].arg[0][11:0], commands[i].arg[1][31:0]);
         CMD_WAIT_RECORDS: wait_records(commands[i].arg[0], 1'b0);
         CMD_SEGMENT:      open_segment(0);
         CMD_RESYNC:       open_segment(TAIL_ALLOWANCE);
