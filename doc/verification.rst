@@ -704,10 +704,22 @@ apb_clk edges after the edge that answers the first read of 0. An APPLY that wai
 for the busy level can only carry that write when the level reaches the register
 file seven or eight apb_clk edges after the acknowledge, depending on where the CTRL
 reads fall, that is with rx_clk slower than about 175 to 200 ns. On an RTL whose
-apply ends on the acknowledge alone (release 1.5's with the default apply mended),
-the check passed with rx_clk at 53, 57, 61, 100, 150 and 175 ns and failed at 200
-and 227 ns, so the periods of section 3.12 do not reach this case. CTRL.APPLY reads 0 at read
+apply ends on the acknowledge alone (``release_busy_ignored.sed`` below), the check
+passed with rx_clk at 53, 57, 61, 100, 150 and 175 ns and failed at 200 and 227 ns,
+so the periods of section 3.12 do not reach this case. CTRL.APPLY reads 0 at read
 21 on the RTL of commit ab63601 and at read 16 on that RTL.
+
+The bad inputs of ``make bench-bad`` are given in the table below, with the record
+at which each must fail the rst_apb run.
+
+=============================  ========================================  =============
+Script                         Change in ``rlm_regs.sv``                 Failure
+=============================  ========================================  =============
+``default_copies_staged.sed``  the default apply copies the staged       record 21,
+                               registers                                 try 1
+``release_busy_ignored.sed``   an apply ends on ingest's acknowledge     record 27,
+                               alone, without its busy level             second check
+=============================  ========================================  =============
 
 On the RTL of release 1.5 (``rlm_regs.sv`` of commit 835e280) the run fails at the
 first record of the window after try 1, which carries cell 318 with the default
@@ -731,8 +743,9 @@ cell 223::
     c615005e000c5000 (valid 1 in 1 out 0 subframe 6 window 21 bler 94 sinr 12 gen 5
     sequence 0) (commands.txt line 72: elements 65522 7630, at 1553523.507 ns)
 
-On release 1.5's RTL with only the default apply mended, the whole run passes the
-first check and fails at the window after the APPLY of the second::
+``release_busy_ignored.sed`` gives release 1.5's logic with only the default apply
+mended. The whole run then passes the first check and fails at the window after the
+APPLY of the second::
 
     BENCH FAIL segment 1 record 27: received 811a0bbcffe0a01e (valid 1 in 0 out 0
     subframe 1 window 26 bler 3004 sinr -32 gen 10 sequence 30), expected
@@ -935,11 +948,12 @@ twelve runs together must take less than 40 s, because the gate-level and mutant
 repeat them many times. They simulate 13.97 ms in all, 1.4 ms of it for the checks of
 sections 3.7 to 3.10, 0.57 ms for those of section 3.11, 0.71 ms for those of
 section 3.12 and 0.40 ms for those of section 3.13. On the RTL of commit ab63601
-they took 45.2 s at a load average of 1.3 (``make -C tb all``, rst_apb 6.3 s), and
-42.5 s without the checks of section 3.13 at a load average of 4.3. On the RTL of
-release 1.5 they took 31.8 s at a load average of 3.4, and earlier measurements on a
-shared machine ranged from 28 to 45 s with the load, so the limit of 40 s is met only
-on a quiet machine. The sign-off command builds ``rlm_test_tb`` with the same options as
+they took 45.2 s at a load average of 1.3 and 47.0 s at one of 10 (``make -C tb
+all``), and 42.5 s without the checks of section 3.13 at a load average of 4.3. At
+about 390 us of simulated time a second, the rst_apb run took 4.8 s with those
+checks and 3.8 s without them. On the RTL of release 1.5 the runs took 31.8 s at a
+load average of 3.4, and earlier measurements on a shared machine ranged from 28 to
+45 s with the load, so the limit of 40 s is met only on a quiet machine. The sign-off command builds ``rlm_test_tb`` with the same options as
 ``rlm_tb`` and runs it with ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 
 8 Mutants

@@ -97,23 +97,30 @@ clean:
 # ---------------------------------------------------------------
 # Each sed script of tests/cases/bench/ breaks one RTL file, and the
 # named run of the bench built on that copy must fail with the text.
-BAD_CASES := mbist_wait_12 cordic_stage_clear regs_wait_ack apply_busy_ignored cfg_busy_stuck
+BAD_CASES := mbist_wait_12 cordic_stage_clear regs_wait_ack apply_busy_ignored cfg_busy_stuck \
+             default_copies_staged release_busy_ignored
 
-BAD_FILE_mbist_wait_12      := rlm_mbist.sv
-BAD_RUN_mbist_wait_12       := mbist
-BAD_TEXT_mbist_wait_12      := BENCH FAIL coefficient word 0 reads
-BAD_FILE_cordic_stage_clear := rlm_cordic.sv
-BAD_RUN_cordic_stage_clear  := framing
-BAD_TEXT_cordic_stage_clear := BENCH FAIL APB read of 0x044
-BAD_FILE_regs_wait_ack      := rlm_regs.sv
-BAD_RUN_regs_wait_ack       := backpressure
-BAD_TEXT_regs_wait_ack      := BENCH FAIL table_wait_reset try 1
-BAD_FILE_apply_busy_ignored := rlm_regs.sv
-BAD_RUN_apply_busy_ignored  := rst_apb
-BAD_TEXT_apply_busy_ignored := BENCH FAIL segment 1 record 6: received
-BAD_FILE_cfg_busy_stuck     := rlm_ingest.sv
-BAD_RUN_cfg_busy_stuck      := rst_apb
-BAD_TEXT_cfg_busy_stuck     := BENCH FAIL CTRL.APPLY reads 0 at read
+BAD_FILE_mbist_wait_12         := rlm_mbist.sv
+BAD_RUN_mbist_wait_12          := mbist
+BAD_TEXT_mbist_wait_12         := BENCH FAIL coefficient word 0 reads
+BAD_FILE_cordic_stage_clear    := rlm_cordic.sv
+BAD_RUN_cordic_stage_clear     := framing
+BAD_TEXT_cordic_stage_clear    := BENCH FAIL APB read of 0x044
+BAD_FILE_regs_wait_ack         := rlm_regs.sv
+BAD_RUN_regs_wait_ack          := backpressure
+BAD_TEXT_regs_wait_ack         := BENCH FAIL table_wait_reset try 1
+BAD_FILE_apply_busy_ignored    := rlm_regs.sv
+BAD_RUN_apply_busy_ignored     := rst_apb
+BAD_TEXT_apply_busy_ignored    := BENCH FAIL segment 1 record 6: received
+BAD_FILE_cfg_busy_stuck        := rlm_ingest.sv
+BAD_RUN_cfg_busy_stuck         := rst_apb
+BAD_TEXT_cfg_busy_stuck        := BENCH FAIL CTRL.APPLY reads 0 at read
+BAD_FILE_default_copies_staged := rlm_regs.sv
+BAD_RUN_default_copies_staged  := rst_apb
+BAD_TEXT_default_copies_staged := BENCH FAIL segment 1 record 21: received
+BAD_FILE_release_busy_ignored  := rlm_regs.sv
+BAD_RUN_release_busy_ignored   := rst_apb
+BAD_TEXT_release_busy_ignored  := BENCH FAIL segment 1 record 27: received
 
 .PHONY: bad $(addprefix bad-,$(BAD_CASES))
 
