@@ -707,7 +707,7 @@ reads fall, that is with rx_clk slower than about 175 to 200 ns. On an RTL whose
 apply ends on the acknowledge alone (``release_busy_ignored.sed`` below), the check
 passed with rx_clk at 53, 57, 61, 100, 150 and 175 ns and failed at 200 and 227 ns,
 so the periods of section 3.12 do not reach this case. CTRL.APPLY reads 0 at read
-21 on the RTL of commit ab63601 and at read 16 on that RTL.
+21 on the RTL of commit ab63601, and at read 16 with ``release_busy_ignored.sed``.
 
 The bad inputs of ``make bench-bad`` are given in the table below, with the record
 at which each must fail the rst_apb run.

@@ -285,8 +285,9 @@ on figure files of its own (`make compare-views-bad`) and the list of endpoints
 below the spare allowance on three tables (`make spare-allowance-bad`), runs `signoff run
 --early` on the placed database, and runs the project's own netlist simulations
 (controllers, four-state, scan shift) with their bad inputs. `make bench-bad` (part of CI) builds
-the bench on RTL copies that carry two once-surviving mutants and requires the named
-runs to fail. Other targets: `make help`. The flow half, which sets the time,
+the bench on seven RTL copies, each with a defect that a bench check of the
+verification plan was written for (tests/cases/bench), and requires the named run to
+fail with the named text. Other targets: `make help`. The flow half, which sets the time,
 starts at once, and the RTL half runs beside it at lower priority. A dry run of
 `.ci/run` on a clean clone of commit 459d0cb with an empty HOME took 1,354 s beside
 other load, against 2,225 s before (runs/ci_time.rst). On a clean clone of commit
