@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 set_thread_count 8
-open_stage eco_timing
+open_stage eco_pins
 global_connect
 
 # Written before any extraction, which drops the router's patches

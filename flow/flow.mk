@@ -41,6 +41,7 @@ STAGE_SOURCES_route_global = flow/firm_cells.tcl
 STAGE_SOURCES_eco          = flow/eco_common.tcl flow/extract.tcl
 STAGE_SOURCES_eco_timing   = flow/clock_tree.tcl flow/eco_common.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_round.tcl \
                              flow/extract.tcl flow/spef_drop.py flow/firm_cells.tcl
+STAGE_SOURCES_eco_pins     = flow/eco_common.tcl flow/eco_repair.tcl flow/extract.tcl
 
 # stage NAME, INPUT
 define openroad_stage
@@ -124,7 +125,8 @@ $(eval $(call openroad_stage,route_global,$(FLOW_OUT)/cts.odb))
 $(eval $(call openroad_stage,routed,$(FLOW_OUT)/route_global.odb))
 $(eval $(call openroad_stage,eco,$(FLOW_OUT)/routed.odb))
 $(eval $(call openroad_stage,eco_timing,$(FLOW_OUT)/eco.odb))
-$(eval $(call openroad_stage,final,$(FLOW_OUT)/eco_timing.odb))
+$(eval $(call openroad_stage,eco_pins,$(FLOW_OUT)/eco_timing.odb))
+$(eval $(call openroad_stage,final,$(FLOW_OUT)/eco_pins.odb))
 
 flow-cts: $(FLOW_OUT)/cts.odb
 flow-route: $(FLOW_OUT)/routed.odb
