@@ -959,6 +959,23 @@ extractions of the routed layout, and times them in shift mode
   scan input whose clock the round's own pads had moved after its repair; the
   0.01 ns target gives such a path another round.
 
+A move to the centre of the sinks does not help a buffer whose sinks stand in two
+groups far apart: in run 29 the leaf clkbuf_3_3__f of u_regs/u_dsp_agent/start_clk,
+whose input net had no room for a copy, moved between three sinks below and two
+above, and the sign-off read 309.1 ps on all five at the typical corner. The stage
+``eco_pins`` (flow/eco_pins.tcl), after the timing ECO, moves clock pins named in
+its list to a leaf of the same tree and depth that stands beside them and has room
+under the fanout limit, and routes the changed nets again. The list is written for
+one layout: the stage stops when a pin is not on the named leaf or the new leaf is
+full, and it must end with no router marker, no net without a wire and no open.
+
+Repair sizes cells in place, and the legalizer moves no FIRM cell. A synchronizer
+stage, which the placement stage fixes beside its partner, can then overlap a fixed
+neighbour once sized up (run 29, in global routing). Before each legalization after
+a repair, in global routing and in each round of the timing ECO, a FIRM cell that
+overlaps another one is handed to the legalizer, unless it is a spare, and fixed
+again afterwards (flow/firm_cells.tcl).
+
 The two stages of each synchronizer hang on one clock net. The net between them is
 dont-touch, so that no repair separates them, and the path between them therefore
 holds only with the first stage's clock-to-output against the skew between their

@@ -34,11 +34,12 @@ global_route -congestion_iterations 50 \
 # typical corner on all five against 150 ps. The two above move to
 # clkbuf_3_1__f, a leaf of the same tree and depth whose own three
 # sinks stand beside them.
+# The names are those of the database, backslashes included.
 set pin_moves {
-    {u_regs/u_dsp_agent/btbl_wdata\[13\]$_DFF_P_ CLK
-     clkbuf_3_3__f_u_regs\/u_dsp_agent\/start_clk clkbuf_3_1__f_u_regs\/u_dsp_agent\/start_clk}
-    {u_regs/u_dsp_agent/btbl_addr\[5\]$_DFF_P_ CLK
-     clkbuf_3_3__f_u_regs\/u_dsp_agent\/start_clk clkbuf_3_1__f_u_regs\/u_dsp_agent\/start_clk}
+    {{u_regs/u_dsp_agent/btbl_wdata\[13\]$_DFF_P_} CLK
+     {clkbuf_3_3__f_u_regs\/u_dsp_agent\/start_clk} {clkbuf_3_1__f_u_regs\/u_dsp_agent\/start_clk}}
+    {{u_regs/u_dsp_agent/btbl_addr\[5\]$_DFF_P_} CLK
+     {clkbuf_3_3__f_u_regs\/u_dsp_agent\/start_clk} {clkbuf_3_1__f_u_regs\/u_dsp_agent\/start_clk}}
 }
 
 set changed {}

@@ -248,6 +248,15 @@ cut. The rx and dsp agents and ingest now drive a busy level, and the register f
 starts a request or an apply only once that side reads free (specification,
 section 10).
 
+Release 1.6 changes the RTL for a defect of release 1.5, with the bench checks of the
+verification plan, section 3.13, as the reason: they fail on release 1.5's RTL. There
+the apply after an apb reset waited for ingest's busy level and then copied the
+staged registers, so a staged write that ended in the first apb_clk cycles after the
+reset was applied without APPLY. With rx_clk slow, an APPLY written just after
+CTRL.APPLY read 0 could also wait for that level and carry a staged write that ended
+after it. The apply after an apb reset now loads the defaults, and an apply stays in
+flight until ingest's busy level reads free (specification, section 10).
+
 ## Tools
 
 The installed sign-off command `signoff` is the project's sign-off and is required.
