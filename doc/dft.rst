@@ -154,8 +154,8 @@ captures in one fast domain.
 ---------------------------------------
 
 The functional clock gates (specification, section 11.5) are sg13g2_slgcp_1 cells
-with ``scan_se`` on their test pin. In run 28 there are 173 of them, 140 on dsp_clk,
-27 on rx_clk and 6 on apb_clk, and they clock 7,019 of the scan flops, as in run 26
+with ``scan_se`` on their test pin. In run 29 there are 173 of them, 140 on dsp_clk,
+27 on rx_clk and 6 on apb_clk, and they clock 7,019 of the scan flops, as in run 28
 (run 23: 7,010). In shift every gate is open, so every gated flop shifts on scan_clk.
 In capture ``scan_se`` is low, and each gate follows its functional enable. A pulse
 reaches a gated bank only if the bank's enable is asserted before it. For the first
@@ -189,34 +189,36 @@ integration notes, section 5, as the gate-level bench does.
 The chains are stitched by location after placement, each inside one clock domain,
 so no chain crosses between two clock trees. Chain ``i`` runs from ``scan_si[i]`` to
 ``scan_so[i]``. The chains are given in the table below, from the stitch log and the
-scan shift simulation of run 28.
+scan shift simulation of run 29.
 
 =====  ======  ======  ==========================================  ==========================================  =====
 Chain  Domain  Length  First flop                                  Last flop                                   Run
 =====  ======  ======  ==========================================  ==========================================  =====
-0      dsp     1,604   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                28
-1      dsp     1,605   ``u_interp/u_fill/operand[1]``              ``u_combiner/acc0_wdata[27]``               28
-2      dsp     1,604   ``u_acc0_ram/rdata[11]``                    ``u_acc0_ram/check_sample``                 28
-3      dsp     1,605   ``u_acc0_ram/rdata[25]``                    ``u_combiner/rotator_sin[4]``               28
-4      dsp     1,605   ``u_acc0_ram/rdata[46]``                    ``u_ivar_ram/state[1]``                     28
-5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/ready``                          28
-6      rx      708     ``u_xbuf/ram_a_wdata[15]``                  ``u_xbuf/write_gray[5]``                    28
-7      apb     345     ``u_regs/cfg[68]``                          ``u_regs/staged[37]``                       28
+0      dsp     1,604   ``u_xbuf_ram/rdata_b[0]``                   ``u_combiner/acc0_wdata[0]``                29
+1      dsp     1,605   ``u_interp/u_fill/operand[7]``              ``u_combiner/acc0_wdata[28]``               29
+2      dsp     1,604   ``u_acc0_ram/rdata[11]``                    ``u_acc0_ram/state[2]``                     29
+3      dsp     1,605   ``u_acc0_ram/rdata[26]``                    ``u_combiner/rotator_sin[6]``               29
+4      dsp     1,605   ``u_acc0_ram/rdata[46]``                    ``u_interf/ivar_en``                        29
+5      rx      707     ``u_xbuf/ram_a_wdata[0]``                   ``u_ingest/u_writer/read_pointer[1]``       29
+6      rx      708     ``u_xbuf/ram_a_wdata[15]``                  ``u_xbuf/u_read_gray_sync/q[7]``            29
+7      apb     346     ``u_regs/cfg[102]``                         ``u_regs/staged[34]``                       29
 =====  ======  ======  ==========================================  ==========================================  =====
 
-The chains hold 9,783 scan flops (run 26: 9,777), every scan flop of the netlist but
-the spares, and no chain is inverted. The spare groups (specification, section 14.2)
-hold 226 spare scan flops whose every input is on a tie cell. They are on no chain,
-and the scan trace and the floorplan check count them apart as held spares. A spare
-that a change takes must be stitched into a chain of its domain, and the scan trace
-fails while it is off the chains (``make sim-scan-bad``). The gated flops among them
-shift through their open gates (section 3.3.1). The 55 other registers of the 9,838
-that the sign-off counts are not scan flops. They are the 12 flops of the two clock
-controllers and 43 synchronizer first stages outside the controllers, which the
-specification leaves unscanned, and no chain ends on a synchronizer first stage. The
-floorplan check finds 45 synchronizer bits in run 28 (run 26: 42), two of them in the
-controllers. The three new bits carry the busy levels of the register agents and
-ingest into apb_clk (specification, section 10).
+The chains hold 9,784 scan flops (run 28: 9,783), every scan flop of the netlist but
+the spares, and no chain is inverted. The flop that release 1.6 adds
+(``u_regs/apply_default``) is on chain 7, which is one flop longer than in run 28.
+The spare groups (specification, section 14.2) hold 226 spare scan flops whose every
+input is on a tie cell. They are on no chain, and the scan trace and the floorplan
+check count them apart as held spares. A spare that a change takes must be stitched
+into a chain of its domain, and the scan trace fails while it is off the chains
+(``make sim-scan-bad``). The gated flops among them shift through their open gates
+(section 3.3.1). The 55 other registers of the 9,839 that the sign-off counts are not
+scan flops. They are the 12 flops of the two clock controllers and 43 synchronizer
+first stages outside the controllers, which the specification leaves unscanned, and
+no chain ends on a synchronizer first stage. The floorplan check finds 45
+synchronizer bits in run 29, as in run 28 (run 26: 42), two of them in the
+controllers. Three of them, added in release 1.5, carry the busy levels of the
+register agents and ingest into apb_clk (specification, section 10).
 
 5 Memory BIST
 =============
@@ -293,42 +295,47 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 28, release 1.5. Run 28 is the routed layout of
-commit f01c490, built by ``make signoff`` from a clean checkout. The checkout was
-moved to commit 835e280 during the timing ECO, so the sign-off's gate simulations
-ran on the testbench of commit 835e280, and the two commits differ in no input of the
-flow. The netlist simulations use the kit's cell models without delays, so they show
-the logic of the hand-over and the order of events, not their timing.
+case on the final netlist of run 29, release 1.6. Run 29 is the routed layout of
+commit ab63601 (``runs/run29.rst``), built by ``make signoff`` from a clean checkout.
+It stopped once in global routing and was started again after commit 3ba176c, which
+changes the flow alone. The checkout was moved to commit 734b56c during detailed
+routing, so the sign-off's gate simulations ran on the testbench of that commit,
+which adds bench checks and documents and no input of the flow. The sign-off of run
+29 failed only its clocks check, on clock-pin slew (*Hengelo-RLM integration notes*,
+section 4), and its gate simulations passed. The netlist simulations use the kit's
+cell models without delays, so they show the logic of the hand-over and the order of
+events, not their timing.
 
 ============================================  ==================================================  =====
 Simulation                                    Result                                              Run
 ============================================  ==================================================  =====
-Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     28
+Controller simulation (``make sim-clkctl``),  CLKCTL PASS: 12 windows per domain with scan_se     29
 scan_se dropped and raised across the fast    edges across 12 phases of the fast period, exactly
 period                                        two pulses, spacing 8.695 and 16.276 ns, none on
                                               the other root, only scan_clk in shift, done
                                               after the second pulse and held until scan_se
                                               rises, no glitch (shortest phase 4.347 and
                                               8.138 ns)
-DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   28
+DR-07 controller (``make sim-clkctl-bad``)    refused: 6 of 12 windows with a wrong pulse count   29
                                               in each domain, 19 glitches
-Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,783 of 9,783 scan        28
-                                              flops, 100 to 1,360 bits through each chain
+Scan shift simulation (``make sim-scan``)     SIM-SCAN PASS: 8 chains, 9,784 of 9,784 scan        29
+                                              flops, 100 to 1,359 bits through each chain
                                               without error
-Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  28
+Sign-off gate simulation,                     passes from 4 initial states, with scan_se changed  29
 ``test=tables,test_modes``                    in the low and the high fast phase, with done on
                                               the 6th and 3rd edges, two pulses per window, APB
                                               on scan_clk and resets in test mode
-Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         28
+Sign-off gate simulation, ``test=mbist``      passes from 4 initial states, with the test         29
                                               started in mid-traffic, ``elem_ready`` low until
                                               ``bist_done``, ``bist_fail`` low, tables reloaded
 ============================================  ==================================================  =====
 
-Release 1.4 (run 26) passed the same simulations with 9,777 scan flops, release 1.3
-(run 23) with 9,768, and release 1.2 (run 20, ``runs/run20.rst``) with the same
-figures as release 1.3. Release 1.1 (run 16) passed them with 9,776 scan flops, and
-its DR-07 case was refused with 18 glitches. The DR-07 case runs on the controller
-alone, synthesized from the altered RTL.
+Release 1.5 (run 28, ``runs/run28.rst``) passed the same simulations with 9,783
+scan flops and 100 to 1,360 bits through each chain, release 1.4 (run 26) with 9,777
+scan flops, release 1.3 (run 23) with 9,768, and release 1.2 (run 20,
+``runs/run20.rst``) with the same figures as release 1.3. Release 1.1 (run 16)
+passed them with 9,776 scan flops, and its DR-07 case was refused with 18 glitches.
+The DR-07 case runs on the controller alone, synthesized from the altered RTL.
 
 The items of the table below are not covered by these results.
 

@@ -19,16 +19,31 @@ corner of the outline is a keep-out for the chip's fuse bank (specification, sec
 notes*.
 
 Every figure below names the run that it comes from. The runs are recorded in
-``runs/``. Run 28, release 1.5, is the routed layout of commit f01c490
-(``runs/run28.rst``), built by ``make signoff`` from a clean checkout. The checkout
-was moved to commit 835e280 during the timing ECO, so the sign-off of run 28 ran on
-the testbench and records of that commit. The two commits differ in no input of the
-flow. Run 26, release 1.4, is the routed layout of commit 3a107b3
-(``runs/run26.rst``), and run 23, release 1.3, that of commit 6b027c9
-(``runs/run23.rst``). Release 1.5 changes the RTL for review item DR-49 and the tree
-stage of the flow, but no script of the floorplan, pin, grid or spare stages. The
-DR-49 change adds nine flops, three busy levels and their synchronizers. A figure
-given for run 23 was read on run 23 and not read again on run 28.
+``runs/``. Run 29, release 1.6, is the routed layout of commit ab63601
+(``runs/run29.rst``), built by ``make signoff`` from a clean checkout with an empty
+build folder. Its first attempt stopped in global routing (DPL-0033). ``make
+signoff`` was then started again in the same checkout after commit 3ba176c, which
+changes the flow alone, and every stage from synthesis to the clock tree was kept,
+since its inputs had not changed. The checkout was moved to commit 734b56c during
+detailed routing, so the sign-off and the own scripts of run 29 ran on that commit,
+which adds bench checks and documents but no input of the flow. The sign-off of run
+29 failed its ``clocks`` check on clock-pin slew (section 4), and its other checks
+passed. Run 28, release 1.5, is the routed layout of commit f01c490
+(``runs/run28.rst``), whose sign-off ran on commit 835e280. Run 26, release 1.4, is
+that of commit 3a107b3 (``runs/run26.rst``), and run 23, release 1.3, that of commit
+6b027c9 (``runs/run23.rst``).
+
+Release 1.6 changes the register file (``rtl/rlm_regs.sv``). The apply after an apb
+reset loads the defaults rather than the staged registers, and an apply stays in
+flight until ingest's busy level reads free. The change adds one flop
+(``u_regs/apply_default``). In the flow, ``flow/firm_cells.tcl`` hands a fixed cell
+that repair has left overlapping a fixed neighbour to the legalizer, in the repair of
+global routing and in each round of the timing ECO. No script of the floorplan, pin,
+grid or spare stages changed. Release 1.5 changed the tree stage of the flow and the
+RTL for review item DR-49, which added nine flops (three busy levels and their
+synchronizers). A figure given for run 23 was read on run 23 and not read again on
+run 28 or run 29. The figures of the hand-off views (sections 4, 7.5 and 9) are run
+28's and were not read again on run 29, whose views were not written (section 7.5).
 
 Since release 1.1 (run 16, ``runs/run16.rst``), banks that are idle most of the time
 are clocked through 173 functional clock gates (specification, section 11.5), the
@@ -37,13 +52,16 @@ each synchronizer are placed together, and a timing ECO mends the trees after ro
 with copies of tree buffers and pads. Since release 1.2 (run 20, ``runs/run20.rst``)
 the core also holds the spare groups of section 8. The outline follows the
 synthesized cell area and the area reserved for the spare groups at the floorplan's
-starting utilization. Synthesis gives 69,142 cells in run 28 (run 16: 83,707), and
-the synthesized cell area at the floorplan is 1,058,189 um2 against 1,054,054 um2 in
-run 26. The outline of run 28 is therefore 4.80 um wider and 3.78 um higher than
-release 1.4's, and its die is 3,108,002 um2 against 3,093,000 um2. It is 28.32 um
-narrower and 22.68 um lower than run 16's and 33.12 um wider and 26.46 um higher than
-run 20's. The outline, the pin centres, the abstract's rectangles and the straps
-below were read again on run 28's DEF and LEF.
+starting utilization, with the core's height rounded up to whole rows and its width
+to whole sites. Synthesis gives 69,322 cells in run 29 (run 28: 69,142, run 16:
+83,707), and the synthesized cell area at the floorplan is 1,059,308 um2 (run 28:
+1,058,189 um2). That growth stays within the rounding, so the outline of run 29 is
+that of run 28, and the utilization at the floorplan is 53.78 % (run 28: 53.74 %).
+The outline is 4.80 um wider and 3.78 um higher than release 1.4's, and its die is
+3,108,002 um2 against 3,093,000 um2 in run 26. It is 28.32 um narrower and 22.68 um
+lower than run 16's and 33.12 um wider and 26.46 um higher than run 20's. The
+outline, the pin centres, the abstract's rectangles and the straps below were read
+again on run 29's DEF and LEF and are unchanged from run 28.
 
 2 Outline and pins
 ==================
@@ -52,17 +70,17 @@ below were read again on run 28's DEF and LEF.
 -----------
 
 The outline is given in the table below. Coordinates are in um from the lower left
-corner of the macro.
+corner of the macro. Every row was read again on run 29 and is unchanged from run 28.
 
 ==========================  ===============================================  =====
 Item                        Value                                            Run
 ==========================  ===============================================  =====
-Macro size                  1967.04 x 1580.04 um                             28
-Core                        1946.88 x 1557.36 um at (10.08, 11.34)           28
-Keep-out                    x 1756.96 to 1967.04, y 0 to 211.34              28
-Signal pin layers           Metal2 (north, south), Metal3 (west)             28
-Supply pins                 VDD and VSS, TopMetal1                           28
-Layers free over the block  TopMetal2                                        28
+Macro size                  1967.04 x 1580.04 um                             29
+Core                        1946.88 x 1557.36 um at (10.08, 11.34)           29
+Keep-out                    x 1756.96 to 1967.04, y 0 to 211.34              29
+Signal pin layers           Metal2 (north, south), Metal3 (west)             29
+Supply pins                 VDD and VSS, TopMetal1                           29
+Layers free over the block  TopMetal2                                        29
 ==========================  ===============================================  =====
 
 The keep-out is the specification's 200 x 200 um square at the south-east corner of
@@ -75,26 +93,27 @@ Each pin is a 0.24 x 1.0 um rectangle on Metal2 at the north and south edges, an
 1.0 x 0.24 um rectangle on Metal3 at the west edge. The pins stand on the routing
 tracks of their layer near the pitch of the settings (``flow/settings.tcl``), so
 adjacent pins are 4.62 to 5.04 um apart on the north and south edges (pitch 4.8 um)
-and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 28. The pins are
+and 3.84 to 4.32 um apart on the west edge (pitch 4.2 um) in run 29. The pins are
 given in the table below by interface, with the range of their centres along the
-edge. A bus is laid out with its highest bit first, at the low end of the range.
+edge. A bus is laid out with its highest bit first, at the low end of the range. The
+spacings and the centres were read again on run 29 and are unchanged from run 28.
 
 =====================  ========================================  =====  ==================  =====
 Interface              Ports, in order along the edge            Edge   Centres (um)        Run
 =====================  ========================================  =====  ==================  =====
-Element input          elem_valid, elem_ready,                   west   y 434.40 to 640.32  28
+Element input          elem_valid, elem_ready,                   west   y 434.40 to 640.32  29
                        elem_symbol[7:0], elem_subcarrier[7:0],
                        elem_data[31:0]
-rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    28
-APB                    apb_psel, apb_penable, apb_pwrite,        north  x 988.68 to         28
+rx clock and reset     rx_clk, rst_rx_n                          north  x 39.90 to 44.52    29
+APB                    apb_psel, apb_penable, apb_pwrite,        north  x 988.68 to         29
                        apb_paddr[11:0], apb_pwdata[31:0],               1372.98
                        apb_prdata[31:0], apb_pready,
                        apb_pslverr
-Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1377.60 to        28
+Clocks and resets      rst_apb_n, apb_clk, scan_clk, dsp_clk,    north  x 1377.60 to        29
                        rst_dsp_n                                        1396.92
-Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1401.54 to        28
+Indication output      ind_valid, ind_ready, ind_data[63:0]      north  x 1401.54 to        29
                                                                         1713.60
-Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 863.94 to 969.78  28
+Scan, test and BIST    scan_se, scan_si[7:0], scan_so[7:0],      south  x 863.94 to 969.78  29
                        test_mode, test_occ_sel, test_occ_done,
                        bist_start, bist_done, bist_fail
 =====================  ========================================  =====  ==================  =====
@@ -105,10 +124,11 @@ controller and the trunk of its tree are, and rx_clk at the west end, above inge
 2.3 Abstract and keep-out
 -------------------------
 
-The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction
-per layer. The OVERLAP outline and the obstruction of each layer from Metal1 to
-TopMetal1 are the same two rectangles, which cover the whole outline but the
-keep-out, as the table below gives for run 28.
+The abstract (``rlm.lef``) holds the pins, an OVERLAP outline and one obstruction per
+layer. The OVERLAP outline and the obstruction of each layer from Metal1 to TopMetal1
+are the same two rectangles, which cover the whole outline but the keep-out, as the
+table below gives for run 29. The rectangles were read again on run 29 and are
+unchanged from run 28.
 
 =================================  ===================================================
 Rectangle (um)                     Covers
@@ -123,7 +143,7 @@ and a fuse bank placed there does not overlap the block.
 
 The chip may place the fuse bank in the keep-out and route there on every layer. The
 block places no cell and no supply wire there and holds a routing blockage on every
-metal layer over it (``check-floorplan`` on the placed database of run 28), and its
+metal layer over it (``check-floorplan`` on the placed database of run 29), and its
 abstract has no shape there (section 7.2). Over the rest of the block the chip may
 draw only on TopMetal2, which the block leaves free, and it connects to the supply
 pins from there.
@@ -134,14 +154,15 @@ pins from there.
 VDD and VSS are vertical TopMetal1 straps, 5.0 um wide, each net at a pitch of
 50.4 um and the two nets in turn, 25.2 um apart. The straps run the full height of
 the block, but for the eight with centres from x = 1761.48 um east, which start at
-y = 212.98 um, above the keep-out. The straps are given in the table below.
+y = 212.98 um, above the keep-out. The straps are given in the table below, read
+again on run 29 and unchanged from run 28.
 
 =====  ======  ======================  =============================  =====
 Net    Straps  Centres, x (um)         Height (um)                    Run
 =====  ======  ======================  =============================  =====
-VDD    38      47.88 to 1912.68        0 to 1580.04, the 4 east       28
+VDD    38      47.88 to 1912.68        0 to 1580.04, the 4 east       29
                                        straps from 212.98
-VSS    39      22.68 to 1937.88        0 to 1580.04, the 4 east       28
+VSS    39      22.68 to 1937.88        0 to 1580.04, the 4 east       29
                                        straps from 212.98
 =====  ======  ======================  =============================  =====
 
@@ -157,15 +178,16 @@ covered by this result.
 =============================  ===================  ===================  ==========
 Item                           VDD                  VSS                  Run
 =============================  ===================  ===================  ==========
-Feed points (strap crossings)  300                  308                  28
-Static drop, workload          0.032 % (0.387 mV)   0.034 % (0.407 mV)   28
+Feed points (strap crossings)  300                  308                  29
+Static drop, workload          0.031 % (0.375 mV)   0.029 % (0.353 mV)   29
 Limit of the block             3 % of the supply    3 % of the supply
 =============================  ===================  ===================  ==========
 
 The drop comes from the sign-off's ``power`` and ``ir`` checks on the workload at
-the typical corner, in the sign-off of run 28, where the block drew 30.05 mW (run 26:
-29.19 mW), against 97.63 mW in release 1.1 (run 16). The block takes 0.03 % of the
-3 % budget, so the rest is left to the chip's grid down to the crossings.
+the typical corner, in the sign-off of run 29, where the block drew 29.20 mW (run 28:
+30.05 mW), against 97.63 mW in release 1.1 (run 16). The feed points were read again
+on run 29 and are unchanged from run 28. The block takes 0.03 % of the 3 % budget, so
+the rest is left to the chip's grid down to the crossings.
 
 4 Clocks
 ========
@@ -177,7 +199,7 @@ idle most of the time are clocked through functional clock gates (specification,
 section 11.5). The timing ECO mends the trees on extractions of the routed layout,
 with copies of tree buffers beside their far sinks and pads on early register groups
 (specification, section 11.4). The trees after the ECO are given in the table below,
-from the clock report on the final database of run 28 (extracted, slow corner).
+from the clock report on the final database of run 29 (extracted, slow corner).
 Insertion is the latest arrival at a flop or SRAM clock pin from the port, through
 any functional gate, and skew the spread between earliest and latest. Gated sinks
 are those behind a functional gate.
@@ -186,36 +208,41 @@ are those behind a functional gate.
 Clock      Mode   Sinks  Gated   Gates  Root (ns)  Earliest   Insertion  Skew (ns)  Run
                          sinks                     (ns)       (ns)
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
-dsp_clk    func   8055   5530    140    0.570      2.193      2.679      0.486      28
-rx_clk     func   1431   1227    27     0.804      1.993      2.358      0.365      28
-apb_clk    func   358    262     6      0.443      1.505      1.903      0.398      28
-scan_clk   shift  9844   7019    173    --         2.166      2.652      0.486      28
+dsp_clk    func   8055   5530    140    0.574      2.009      2.477      0.468      29
+rx_clk     func   1431   1227    27     0.833      2.024      2.433      0.409      29
+apb_clk    func   359    262     6      0.472      1.665      2.096      0.431      29
+scan_clk   shift  9845   7019    173    --         1.982      2.450      0.468      29
 =========  =====  =====  ======  =====  =========  =========  =========  =========  =====
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew per domain. In shift, scan_clk
-reaches the three trees with 0.486 ns of skew between them, within the limit. Within
+reaches the three trees with 0.468 ns of skew between them, within the limit. Within
 each tree the skew in shift is the same as in func. The clock pin of each SRAM is on
 the leaf net of the earliest register that writes it, within 200 um of the pin, so
 that the SRAM is clocked no later than its write data (``flow/cts.tcl``).
 
 The port budgets of section 6 count from the mean clock arrival at the registers of
 each interface. The mean arrivals and the spread of the port registers around them
-are given in the table below, from the sign-off's ``clocks`` check of run 28.
+are given in the table below, from the sign-off's ``clocks`` check of run 29. That
+check failed in run 29 on clock-pin slew at the typical corner, where 5 of the 9,839
+register clock pins exceed the 150 ps limit, the worst being 309.1 ps at
+``u_regs/u_dsp_agent/ctbl_wdata[27]``. Its port arrival items, which the table gives,
+passed.
 
 =========  =====  ===============  =============  ==============  =====================  =====
 Clock      Mode   Slow (ns)        Typical (ns)   Fast (ns)       Farthest, slow (ns)    Run
 =========  =====  ===============  =============  ==============  =====================  =====
-dsp_clk    func   2.302            1.487          1.015           0.103 (58 registers)   28
-rx_clk     func   2.105            1.322          0.878           0.147 (102 registers)  28
-apb_clk    func   1.664            1.039          0.680           0.187 (202 registers)  28
-scan_clk   shift  2.286            1.468          0.997           0.287 (16 registers)   28
+dsp_clk    func   2.179            1.399          0.946           0.155 (58 registers)   29
+rx_clk     func   2.128            1.343          0.896           0.062 (102 registers)  29
+apb_clk    func   1.866            1.181          0.787           0.221 (319 registers)  29
+scan_clk   shift  2.148            1.375          0.928           0.200 (16 registers)   29
 =========  =====  ===============  =============  ==============  =====================  =====
 
 In the timing views each clock pin carries its insertion delay as a minimum and a
 maximum clock tree path. The minimum of dsp_clk and rx_clk (0.143 and 0.401 ns at the
 slow corner in the func views of run 28, against 0.142 and 0.429 ns in run 26) is
 that of the controllers' own flops, which the fast clocks reach ahead of the capture
-gate.
+gate. No published view of run 29 was written (section 7.5), so these figures were
+not read again on run 29.
 
 5 Resets
 ========
@@ -253,8 +280,10 @@ apb        The register file returns to its defaults and applies them, to be
 
 No port accepts a transfer while the logic behind it is in reset. The power-up order
 and a reset of each domain alone in mid-traffic (bench cases rst_rx, rst_dsp and
-rst_apb) pass on the final netlist of run 28 in the sign-off's gate simulation, from
-four initial states each, as they did on run 26's and run 23's.
+rst_apb) pass on the final netlist of run 29 in the sign-off's gate simulation, from
+four initial states each, as they did on run 28's, run 26's and run 23's. In run 29
+the rst_apb case also holds the checks of staged writes after an apb reset and after
+an apply (*Hengelo-RLM verification plan*, section 3.13).
 
 6 Port timing
 =============
@@ -493,6 +522,11 @@ own share of the figure (the flat timing less the flat timing without derates) b
 more than the same tolerance. The table goes to
 ``FLOW_OUT/handoff_compare/arcs.txt``.
 
+In run 29, ``make handoff`` inside ``make signoff`` was terminated while it wrote the
+raw views of the capture mode, before any published view had been written, and ``make
+handoff-compare`` and ``make handoff-compare-bad`` did not run. The figures of this
+section are therefore run 28's and were not read again on run 29.
+
 The result on run 28's database, from ``make handoff handoff-compare`` inside ``make
 signoff``, is given in the table below. The margin is the view less the flat figure,
 signed so that a negative margin is optimistic.
@@ -548,19 +582,20 @@ handoff-compare-bad`` 118 s, of which 87 s wrote the view with both corners load
 
 The block holds spare groups for metal-only changes after the base layers are frozen
 (specification, section 14.2). The groups and their cells are given in the table
-below, from run 28's placement and floorplan check.
+below, from run 29's placement and floorplan check. The group grid, the cells and
+their count were read again on run 29 and are unchanged from run 28.
 
 ================================  ==============================================  =====
 Item                              Value                                           Run
 ================================  ==============================================  =====
-Groups                            113, on a 12 x 10 grid of 162.2 x 155.7 um      28
-Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    28
+Groups                            113, on a 12 x 10 grid of 162.2 x 155.7 um      29
+Cells per group                   2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 2 nand2_1,    29
                                   2 nor2_1, 1 and2_1, 1 or2_1, 2 xor2_1,
                                   1 xnor2_1, 1 a21oi_1, 1 o21ai_1, 2 inv_1,
                                   1 buf_2, 1 dlygate4sd3_1, 1 antennanp,
                                   6 tielo
-Spare cells                       3,051 (2,373 without the tie cells)             28
-Largest distance to a group       166.8 um, limit 175 um (run 26: 167.7 um)       28
+Spare cells                       3,051 (2,373 without the tie cells)             29
+Largest distance to a group       166.4 um, limit 175 um (run 28: 166.8 um)       29
 holding each kind
 ================================  ==============================================  =====
 
@@ -584,7 +619,9 @@ views are written again.
 9 Open items
 ============
 
-The item of the table below concerned integration at run 20 and is closed.
+The item of the table below concerned integration at run 20 and is closed. Its
+figures are run 28's and were not read again on run 29, whose views were not written
+(section 7.5).
 
 =====================================================  ==========================================
 Item                                                   State
