@@ -25,8 +25,9 @@ the specification and both plans, and worked the cases of each through them, DR-
 the timing ECO of run 21, DR-44 to DR-47 from the sign-off and own scripts of
 run 22 (runs/run22.rst), DR-48 to DR-50 from a reading of the register file and
 the interpolator RTL after the four defects of release 1.3 were mended, DR-51
-from run 24 (runs/run24.rst), DR-52 to DR-55 from run 25 (runs/run25.rst), and DR-56 from the release sign-off
-of run 26 (runs/run26.rst, section 6). The
+from run 24 (runs/run24.rst), DR-52 to DR-55 from run 25 (runs/run25.rst), DR-56 from the release sign-off
+of run 26 (runs/run26.rst, section 6), and DR-57 and DR-58 from run 29
+(runs/run29.rst). The
 status column gives the result of the covering test on the design at the commit
 named in the README, or says what has not been run.
 
@@ -667,3 +668,32 @@ The findings are given in the table below.
      - release sign-off, rtl check
      - closed: the release sign-off with the new list passed rtl 7 of 7 and ended in
        SIGNOFF PASS rlm: 30 passed
+   * - DR-57
+     - The global routing stage of run 29's first attempt stopped with DPL-0033:
+       repair had sized the synchronizer stage u_regs/u_rx_agent/u_request_sync/q,
+       which the placement stage fixes (FIRM), from sdfrbpq_1 to sdfrbpq_2 into the
+       FIRM spare beside it, and the legalizer moves no FIRM cell.
+     - high
+     - Before each legalization after a repair, in global routing and in each round
+       of the timing ECO, a FIRM cell that overlaps another one is handed to the
+       legalizer, unless it is a spare, and fixed again afterwards
+       (flow/firm_cells.tcl; specification, section 11.4).
+     - global routing stage, check_placement; sign-off placement and synchronizer
+       distance
+     - closed: run 29's global routing released that one flop and passed
+       check_placement; the sign-off's placement check passed on runs 29 and 30
+   * - DR-58
+     - Five register clock pins of clkbuf_3_3__f, a leaf of u_regs/u_dsp_agent's
+       start_clk tree, read 309.1 ps of slew at the typical corner in run 29. The
+       timing ECO had moved the leaf to the centre of sinks that stand in two groups
+       about 200 um apart, because its input net had no room for a copy.
+     - high
+     - The stage eco_pins after the timing ECO moves the two upper pins to the leaf
+       clkbuf_3_1__f beside them (flow/eco_pins.tcl; specification, section 11.4).
+       The stage is written for this layout. The ECO's move to the centre of two
+       far groups, and the slew after such a move, are not judged by the ECO.
+     - sign-off clocks, slew at the typical corner
+     - closed: on run 30 the worst clock-pin slew at the typical corner is 108.31 ps,
+       0 of 9,839 pins over 150 ps (run 29: 309.1 ps, five over), and the sign-off
+       passed (runs/run30.rst). The ECO's move itself is unchanged, so another layout
+       can meet the same case

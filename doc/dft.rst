@@ -154,7 +154,7 @@ captures in one fast domain.
 ---------------------------------------
 
 The functional clock gates (specification, section 11.5) are sg13g2_slgcp_1 cells
-with ``scan_se`` on their test pin. In run 29 there are 173 of them, 140 on dsp_clk,
+with ``scan_se`` on their test pin. In runs 29 and 30 there are 173 of them, 140 on dsp_clk,
 27 on rx_clk and 6 on apb_clk, and they clock 7,019 of the scan flops, as in run 28
 (run 23: 7,010). In shift every gate is open, so every gated flop shifts on scan_clk.
 In capture ``scan_se`` is low, and each gate follows its functional enable. A pulse
@@ -295,14 +295,14 @@ the buffer is flushed.
 =========================
 
 The statements above rest on the simulations of the table below, all but the DR-07
-case on the final netlist of run 29, release 1.6. Run 29 is the routed layout of
-commit ab63601 (``runs/run29.rst``), built by ``make signoff`` from a clean checkout.
-It stopped once in global routing and was started again after commit 3ba176c, which
-changes the flow alone. The checkout was moved to commit 734b56c during detailed
-routing, so the sign-off's gate simulations ran on the testbench of that commit,
-which adds bench checks and documents and no input of the flow. The sign-off of run
-29 failed only its clocks check, on clock-pin slew (*Hengelo-RLM integration notes*,
-section 4), and its gate simulations passed. The netlist simulations use the kit's
+case on the final netlist of run 29. Run 29 is the routed layout of commit ab63601
+(``runs/run29.rst``), built by ``make signoff`` from a clean checkout. Its sign-off
+failed only its clocks check, on clock-pin slew, and its gate simulations passed.
+Release 1.6 is run 30 (``runs/run30.rst``), run 29's layout with two register clock
+pins moved to another leaf of the same tree, and every simulation of the table
+passed again on run 30's final netlist, in its sign-off and own scripts on commit
+046c1c9. The table keeps run 29's figures, which run 30's logs repeat.
+The netlist simulations use the kit's
 cell models without delays, so they show the logic of the hand-over and the order of
 events, not their timing.
 

@@ -953,7 +953,9 @@ all``), and 42.5 s without the checks of section 3.13 at a load average of 4.3. 
 about 390 us of simulated time a second, the rst_apb run took 4.8 s with those
 checks and 3.8 s without them. On the RTL of release 1.5 the runs took 31.8 s at a
 load average of 3.4, and earlier measurements on a shared machine ranged from 28 to
-45 s with the load, so the limit of 40 s is met only on a quiet machine. The sign-off command builds ``rlm_test_tb`` with the same options as
+45 s with the load, so the limit of 40 s is met only on a quiet machine. Inside the
+sign-offs of runs 29 and 30, beside other builds, the runs took 48 and 46 s, over
+the limit, and the sign-off noted that this slows its gate and mutant checks. The sign-off command builds ``rlm_test_tb`` with the same options as
 ``rlm_tb`` and runs it with ``+se_phase=0`` and ``+se_phase=1`` as an extra bench.
 
 8 Mutants
@@ -1073,7 +1075,10 @@ release 1.5 adds one mutant to the draw, ``u_ingest.cfg_busy`` stuck at 0, which
 next paragraph treats. The sign-off of run 28 (release 1.5, testbench of commit
 835e280) caught 26 of 30 and 20 of 20 with ``rlm_tb`` alone, with the same four
 survivors (runs/run28.rst). With the testbench of release 1.4, the same check on
-that RTL caught 25 of 30 and failed.
+that RTL caught 25 of 30 and failed. The RTL of release 1.6 adds the flop
+``u_regs.apply_default``, and the sign-offs of runs 29 and 30 (testbench of commits
+734b56c and 046c1c9) caught 26 of 30 and 20 of 20 with ``rlm_tb`` alone, with the
+same four survivors (runs/run29.rst, runs/run30.rst).
 
 Under Verilator, the gated RTL with the kit's model of sg13g2_slgcp_1 (a latch
 primitive) was seen to diverge from the ungated RTL when trace-only modules were

@@ -1,7 +1,53 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Releases 1.5 to 1.0 of the rlm hard macro
+.. Releases 1.6 to 1.0 of the rlm hard macro
 .. ------------------------------------------------------------------
+
+=====================
+rlm release 1.6
+=====================
+
+Release 1.6 of ``rlm`` is commit 046c1c9: release 1.5 with the register file mended
+so that the apply after an apb reset loads the defaults and an apply stays in flight
+until ingest reads free (README, RTL freeze), the bench checks of the verification
+plan, section 3.13, the hand-over of overlapping FIRM cells to the legalizer after
+repair (DR-57), and the stage ``eco_pins`` that moves two clock pins of the start_clk
+tree (DR-58; specification, section 11.4). Its layout is run 29's (``runs/run29.rst``),
+``make signoff`` from a clean checkout of commit ab63601 with an empty build folder,
+started again at commit 3ba176c after global routing had stopped, with the stage
+``eco_pins`` of run 30 (``runs/run30.rst``) on its timing ECO database. Run 30 ran
+in a checkout of commit c7ce84e with a copy of run 29's build folder and was moved to
+046c1c9 during its sign-off. A build of 046c1c9 runs every stage from the inputs that
+runs 29 and 30 ran it from. The commits after it change records and documents only.
+
+**The block is signed off.** The sign-off run of run 30 ended in ``SIGNOFF PASS rlm: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``,
+and all 20 own scripts of ``make signoff`` passed. The release sign-off,
+``signoff run signoff/rlm.toml --release -j 7`` on run 30's database in the same
+checkout, beside it, ended::
+
+    SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_elem_stall_cycles=0 bench_interp_cycles=4608 synth_cells=69322
+    die_area_um2=3.108e+06 core_area_um2=3.032e+06 cell_area_um2=1.3689e+06
+    wire_length_um=3.8718e+06 power_mw=29.194 period_ns=8.695 setup_slack_ns=0.5086
+    hold_slack_ns=0.020061 timed_endpoints=66638 exceptions=34 excepted_endpoints=9866
+    max_delays_ns=89.971
+
+It started at 20:33 UTC and ended at 21:24 UTC. Its record check passed 17 of 17
+items, and its rtl check 7 of 7 items in 3,103 s.
+
+runs/signoff.csv holds run 29's figures from ``--record``, and the release sign-off's
+record check compared run 30's with them. The block takes 29.194 mW on the
+workload (release 1.5: 30.048 mW), with setup +0.509 ns and hold +0.020 ns, on
+release 1.5's die of 3,108,002 um2. The clock report gives a dsp insertion of
+2.477 ns and 2.450 ns for the latest tree in shift, against 2.7 ns, and the worst
+clock-pin slew at the typical corner is 108.31 ps, with no pin over 150 ps (run 29: 309.1 ps). Its 12 timing views are nowhere more optimistic than the sign-off's timing by more
+than 0.002 ns (4,684 figures, largest pessimism +0.024 ns). signoff/pending holds
+no row. Not run: the kit's extra DRC rules and the density rules (no fill in the
+block).
+
+Release 1.5 (commit 835e280) stays buildable: check out 835e280 and run ``make
+signoff`` with an empty build folder.
 
 =====================
 rlm release 1.5

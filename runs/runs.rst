@@ -315,6 +315,27 @@ propagated clocks. Each run has a short record in this folder.
      - 0 router violations
      - 1,380,138
      - run28.rst
+   * - 29, make signoff from a clean checkout at commit ab63601, resumed at commit
+       3ba176c after global routing stopped, sign-off on commit 734b56c
+     - GDS and whole sign-off: SIGNOFF FAIL (28 passed; clocks failed, 5 clock pins
+       at 309.1 ps)
+     - +0.508
+     - 0.00
+     - +0.020
+     - 0
+     - 0 router violations
+     - 1,368,929
+     - run29.rst
+   * - 30, run 29's layout with the eco_pins stage (commit c7ce84e), sign-off on
+       commit 046c1c9
+     - GDS and whole sign-off (SIGNOFF PASS), release sign-off SIGNOFF PASS
+     - +0.509
+     - 0.00
+     - +0.020
+     - 0
+     - 0 router violations
+     - 1,368,929
+     - run30.rst
 
 RTL freeze
 ==========

@@ -14,19 +14,35 @@ block, `rlm`, on IHP SG13G2 with eight kit SRAMs, four asynchronous clocks (dsp_
 115 MHz, rx_clk 61.44 MHz, apb_clk 40 MHz, scan_clk 25 MHz) and three modes (func,
 shift, capture).
 
-<img src="runs/run28.png" width="420" alt="Routed rlm, run 28: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
+<img src="runs/run30.png" width="420" alt="Routed rlm, run 30: Metal2 red, Metal3 green, Metal4 blue, Metal5 yellow">
 
-**Release 1.5 (commit 835e280, run 28) is the signed-off release.** It was built by
-`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of commit f01c490
-with an empty build folder (run 28, runs/run28.rst, 3 h 55 min). During the timing ECO
-the checkout was moved to commit 835e280, which adds bench checks and differs from
-f01c490 in no input of a flow stage, so the sign-off and the own scripts ran on
-835e280. The sign-off ended in `SIGNOFF PASS rlm: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, with all 20 own scripts passing.
-The release sign-off, `signoff run signoff/rlm.toml --release`, was not run on
-run 28's database, so its record check has not been made for release 1.5. To rebuild
-release 1.5, check out 835e280 and run `make signoff`
-with an empty build folder. The commits after it change records and documents only.
+**Release 1.6 (commit 046c1c9, run 30) is the signed-off release.** Its layout is
+that of run 29 (runs/run29.rst), `make signoff SIGNOFF_FLAGS="--record -j 8"` from a
+clean checkout of commit ab63601 with an empty build folder. That run stopped in
+global routing and was started again in the same checkout at commit 3ba176c, which
+kept every stage through the clock tree. Its sign-off failed on five clock pins. Run
+30 (runs/run30.rst) is `make signoff SIGNOFF_FLAGS="-j 7"` at commit c7ce84e in a
+clean checkout whose build folder was a copy of run 29's, so that every stage through
+the timing ECO was kept and the new stage eco_pins ran on run 29's database. Its
+checkout was moved to commit 046c1c9 during the sign-off, which commits run 29's
+recorded figures as runs/signoff.csv. The sign-off ended in `SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
+all 20 own scripts passing, and the release sign-off, `signoff run
+signoff/rlm.toml --release`, on the same database and commit ended in
+`SIGNOFF PASS rlm: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(record check 17 of 17). To rebuild release 1.6, check out 046c1c9 and run `make signoff`
+with an empty build folder: every stage then runs from the inputs that runs 29 and 30
+ran it from. The commits after it change records and documents only.
+
+Release 1.6 mends a defect of release 1.5's register file. The apply after an apb
+reset copied the staged registers when it started, so a staged write that ended in
+the first apb_clk cycles after the reset was applied without APPLY, and with rx_clk
+slow an APPLY written just after CTRL.APPLY read 0 could carry a staged write that
+ended after it. The bench checks of the verification plan, section 3.13, fail on
+release 1.5's RTL and pass on release 1.6's (RTL freeze, below).
+
+Release 1.5 (commit 835e280, run 28, runs/release.rst) stays buildable: check out
+835e280 and run `make signoff` with an empty build folder. Its sign-off passed, and
+its release sign-off was not run.
 
 Release 1.5 mends review item DR-49: after an apb reset, a TBL_DATA access took the
 answer of the access that the reset cut, and its own access was never made. The
@@ -104,43 +120,46 @@ keeps the RTL's register names and encodings, and the merged registers are named
 
 ## Targets and results
 
-Figures come from run 28, `make signoff` from a clean checkout of commit f01c490
-whose sign-off ran on commit 835e280 (release 1.5), recorded in runs/run28.rst; the
-sign-off's figures are in runs/signoff.csv. Release 1.4's are in runs/run26.rst.
+Figures come from run 30 (release 1.6, runs/run30.rst), run 29's layout with the
+eco_pins stage, whose sign-off ran on commit 046c1c9; the figures that the stage
+does not touch were also read on run 29 (runs/run29.rst). runs/signoff.csv holds
+run 29's recorded figures, and the record check of run 30's sign-offs compared
+run 30's with them. Release 1.5's figures are in runs/run28.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.319 ns (u_combiner/angle_request to u_combiner/u_cordic/x[0][6]) | run 28, commit 835e280 |
-| Hold, every mode and corner | no negative slack | +0.021 ns (fast corner, u_combiner/e_i[10] to u_interp/u_fill/first_word[22] SCD) | run 28, commit 835e280 |
-| Clock skew per domain, routed | 0.6 ns | dsp 0.486, rx 0.365, apb 0.398 ns | run 28, commit 835e280 |
-| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.679, rx 2.358, apb 1.903 ns; shift 2.652 ns | run 28, commit 835e280 |
-| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.486 ns | run 28, commit 835e280 |
-| Clock-pin slew, typical corner | 150 ps | 108.99 ps (u_interp/coef_addr[5]), no pin over | run 28, commit 835e280 |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_acc1_ram A_DIN[24] 0.4514 ns against 0.5952 ns (slow) | run 28, commit 835e280 |
-| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 28, commit 835e280 |
-| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_regs/u_dsp_busy_sync), limit 20 um; 45 of 45 bits on one net | run 28, commit 835e280 |
-| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 166.8 um at most | run 28, commit 835e280 |
-| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.023 ns pessimism, 4,684 figures | run 28, commit 835e280 |
-| Router markers, opens, shorts, antennas | none | none | run 28, commit 835e280 |
-| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 28, commit 835e280 |
-| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0323 %, VSS 0.0339 % | run 28, commit 835e280 |
-| Power, workload | 50 mW (goal) | 30.05 mW (release 1.4: 29.19 mW) | run 28, commit 835e280 |
-| Die area | at most 3,220,000 um2 | 3,108,002 um2 (1967.04 x 1580.04 um) | run 28, commit 835e280 |
-| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.74 %, 1.250 (core), spare groups counted | run 28, commit 835e280 |
-| Element input stall, workload | 0 cycles | 0 | run 28, commit 835e280 |
-| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 28, commit 835e280 |
-| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 28, commit 835e280 |
-| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 28, commit 835e280 |
-| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 28, commit 835e280 |
-| Coverage, lines and branches, main bench alone | 90 % | 95.3 %, 94.4 % | run 28, commit 835e280 |
-| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 525 of 30,908 compare points rest on 20,000 random cycles, not on a proof | run 28, commit 835e280 |
-| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved (u_combiner in 283 s) | run 28's synthesized netlist, commit f01c490 |
-| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 28, commit 835e280 |
-| Equivalence, crossings, structure | pass | pass | run 28, commit 835e280 |
-| Size | 62,000 cells, 1.5 times at most | 69,142 synthesized cells, 64,709 in the size check | run 28, commit 835e280 |
-| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 28, commit 835e280 |
+| Setup, every mode (slow, extracted, 5 % OCV) | no negative slack | +0.509 ns (ind_ready to the gate of u_mapper/u_gate_output_head) | run 30, commit 046c1c9 |
+| Hold, every mode and corner | no negative slack | +0.020 ns (fast corner, u_combiner/theta_next[22] to u_interp/remainder[5] SCD) | run 30, commit 046c1c9 |
+| Clock skew per domain, routed | 0.6 ns | dsp 0.468, rx 0.409, apb 0.431 ns | run 30, commit 046c1c9 |
+| Insertion delay, port to every flop and SRAM pin, routed | 2.7 ns | dsp 2.477, rx 2.433, apb 2.096 ns; shift 2.450 ns | run 30, commit 046c1c9 |
+| scan_clk skew across the three trees, shift, routed | 0.6 ns | 0.468 ns | run 30, commit 046c1c9 |
+| Clock-pin slew, typical corner | 150 ps | 108.31 ps (u_interp/coef_addr[0]), no pin over (run 29: 309.1 ps, 5 pins over) | run 30, commit 046c1c9 |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in any mode or corner; worst u_xbuf_ram B_BIST_ADDR[7] 0.4346 ns against 0.5952 ns (slow) | run 30, commit 046c1c9 |
+| Port buffers | a buffer at each port that switches | 220 ports, each at its pin; ind_data[60] tied low | run 30, commit 046c1c9 |
+| Synchronizer stages | next to each other, on one clock net | largest distance 19.1 um (u_regs/u_bist_sync[1]), limit 20 um; 45 of 45 bits on one net | run 30, commit 046c1c9 |
+| Spare cells | every kind within 175 um of every row point | 113 groups, 3,051 cells, 166.4 um at most | run 30, commit 046c1c9 |
+| Hand-off views against the sign-off timing | 0.002 ns of optimism, no pessimism beyond the derates | 0.000 ns optimism, +0.024 ns pessimism, 4,684 figures | run 30, commit 046c1c9 |
+| Router markers, opens, shorts, antennas | none | none | run 30, commit 046c1c9 |
+| DRC (kit's main rules), LVS | no marker, clean | 3 of 3 items, 14 of 14 | run 30, commit 046c1c9 |
+| Static IR drop, fed at the chip's strap crossings | 3 % | VDD 0.0313 %, VSS 0.0294 % | run 30, commit 046c1c9 |
+| Power, workload | 50 mW (goal) | 29.19 mW (release 1.5: 30.05 mW) | run 30, commit 046c1c9 |
+| Die area | at most 3,220,000 um2 | 3,108,002 um2 (1967.04 x 1580.04 um) | run 30, commit 046c1c9 |
+| Utilization at floorplan, aspect | 54 %, 1.25:1 | 53.78 %, 1.250 (core), spare groups counted | run 29, commit ab63601 |
+| Element input stall, workload | 0 cycles | 0 | run 30, commit 046c1c9 |
+| Interpolation per window | 4,608 cycles (LANES = 1) | 4,608 | run 30, commit 046c1c9 |
+| Frequency loop bound | at most 20 dsp_clk cycles | 16 at R = 1, 2 and 4 | run 30, commit 046c1c9 |
+| Testbench | 12 runs pass | 12 pass (bench 18 of 18 items) | run 30, commit 046c1c9 |
+| Mutants, main bench alone | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors in doc/verification.rst, section 8) | run 30, commit 046c1c9 |
+| Coverage, lines and branches, main bench alone | 90 % | 95.5 %, 94.6 % | run 30, commit 046c1c9 |
+| RTL against the final netlist (rtl) | pass | pass, 7 of 7 items; 1,958 of 30,887 compare points rest on 20,000 random cycles, not on a proof (run 28: 525) | run 30, commit 046c1c9 |
+| RTL against the synthesized netlist, own check (make rtl-equiv) | every module proved | all 14 kept modules proved (u_combiner in 307 s) | run 29's synthesized netlist, commit ab63601 |
+| Gate simulation, synthesized and final netlists | pass | 24 of 24 | run 30, commit 046c1c9 |
+| Equivalence, crossings, structure | pass | pass | run 30, commit 046c1c9 |
+| Size | 62,000 cells, 1.5 times at most | 69,322 synthesized cells, 64,888 in the size check | run 30, commit 046c1c9 |
+| Own scripts of make signoff, each with its bad input | pass | 20 of 20 pass (controllers, four-state, clock report, floorplan, loop bound, feed points, ECO extraction, bench mutants, scan shift, views and their comparison, with their bad inputs) | run 30, commit 046c1c9 |
+| Release sign-off (signoff run --release) | SIGNOFF PASS | SIGNOFF PASS rlm: 30 passed (record 17 of 17 against run 29's figures) | run 30, commit 046c1c9 |
 
-Closed: the specification and interface (doc/), the review table with DR-01 to DR-56
+Closed: the specification and interface (doc/), the review table with DR-01 to DR-58
 (doc/design_review.rst, where the items still open are marked), the reference model and its twelve cases, the complete RTL,
 the testbench, the three mode constraints, the flow from synthesis to GDS with the
 floorplan, grid, port buffers, SRAM pin cells, scan chains and clock trees of the
@@ -205,6 +224,15 @@ Open at run 27 and closed in release 1.5 (runs/run27.rst, runs/run28.rst):
   tree's latest sink, against 2.7 ns. The gate step now takes nets within 300 um
   and undoes a move that makes the gate's flops later; on run 28's own placement,
   which is run 27's, the tree stage gave 2.697 ns and the routed layout 2.679 ns.
+
+Open at run 29 and closed in release 1.6 (runs/run29.rst, runs/run30.rst):
+- The global routing stage of run 29 stopped with DPL-0033: repair had sized a fixed
+  synchronizer stage into the fixed spare beside it (DR-57). A fixed cell that repair
+  leaves overlapping another one is now handed to the legalizer and fixed again.
+- Sign-off `clocks` on run 29: five register clock pins of a start_clk leaf at
+  309.1 ps against 150 ps, after the timing ECO had moved the leaf between two groups
+  of sinks about 200 um apart (DR-58). The stage eco_pins moves two of them to the
+  leaf beside them; 108.31 ps at most on run 30, no pin over.
 
 signoff/pending is empty. The kit's extra DRC rules and the density rules are
 not run; the sign-off leaves them out at this size, and the block has no fill, which
